@@ -109,7 +109,13 @@ module tse_apb_regs
       read_data = domain_mask_q[32*domain_index +: 32];
     end
     if (hit_counter) begin
-      read_data = counter_q[32*counter_index +: 32];
+      case (counter_index)
+        3'd0: read_data = counter_q[31:0];
+        3'd1: read_data = counter_q[63:32];
+        3'd2: read_data = counter_q[95:64];
+        3'd3: read_data = counter_q[127:96];
+        default: read_data = counter_q[159:128];
+      endcase
     end
   end
 
