@@ -1,0 +1,325 @@
+// Upload ports, batch slots and arrival order
+
+module tse_hub_upload
+  import tse_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset_n,
+
+  // upload ports, registered at the port
+  input  logic [CLUSTERS-1:0]    request,
+  input  logic [CLUSTERS-1:0]    upload_valid,
+  input  logic [UPLOAD_BITS-1:0] upload_data [CLUSTERS],
+  output logic [CLUSTERS-1:0]    grant,
+
+  // batch SRAM write ports
+  output logic [1:0]             write_enable,
+  output logic [6:0]             write_address [2],
+  output logic [ENTRY_BITS-1:0]  write_data [2],
+
+  // slot returned by the multicast
+  input  logic                   release_valid,
+  input  logic [3:0]             release_slot,
+
+  // oldest waiting batch
+  output logic                   head_valid,
+  output logic [3:0]             head_slot,
+  output logic [3:0]             head_last_index,
+  output logic [5:0]             head_originator,
+  input  logic                   head_pop
+);
+
+  localparam int BANKS = 2;
+  localparam int REQUEST_BITS = 9;
+  localparam int COUNT_BITS = $clog2(BATCH_SLOTS) + 1;
+
+  // per port state
+  logic [REQUEST_BITS-1:0] requests_q [CLUSTERS];
+  logic [1:0]              grants_q [CLUSTERS];
+  logic [3:0]              stream_slot_q [CLUSTERS][2];
+  logic [3:0]              write_index_q [CLUSTERS];
+  logic [CLUSTERS-1:0]     grant_q;
+
+  // per bank state
+  logic [BANKS-1:0]          owned_q;
+  logic [1:0]                owner_q [BANKS];
+  logic [SLOTS_PER_BANK-1:0] free_q [BANKS];
+
+  // per slot state and arrival queue
+  logic [3:0]                    last_index_q [BATCH_SLOTS];
+  logic [5:0]                    originator_q [BATCH_SLOTS];
+  logic [3:0]                    queue_q [BATCH_SLOTS];
+  logic [3:0]                    queue_head_q;
+  logic [COUNT_BITS-1:0]         queue_count_q;
+  logic [1:0]                    round_robin_q;
+
+  // find the bank each port owns
+  logic [CLUSTERS-1:0] owns;
+  logic [CLUSTERS-1:0] own_bank;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      owns[c] = 1'b0;
+      own_bank[c] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (owned_q[b] && owner_q[b] == 2'(c)) begin
+          owns[c] = 1'b1;
+          own_bank[c] = 1'(b);
+        end
+      end
+    end
+  end
+
+  // find candidates for a grant
+  // A port keeps one bank for as long as it holds grants, so its streams
+  // follow each other in that bank. A port that waits for a bank while no
+  // other bank has room stops the owners' grants ahead, which hands a bank
+  // over as soon as the owner's streams end.
+  logic [BANKS-1:0]    has_free;
+  logic [BANKS-1:0]    open_bank;
+  logic                open_any;
+  logic                open_choice;
+  logic [CLUSTERS-1:0] waiting;
+  logic                hand_over;
+  logic [CLUSTERS-1:0] candidate;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      has_free[b] = |free_q[b];
+      open_bank[b] = ~owned_q[b] & has_free[b];
+    end
+    open_any = |open_bank;
+    open_choice = ~open_bank[0];
+    for (int c = 0; c < CLUSTERS; c++) begin
+      waiting[c] = (requests_q[c] != '0) & ~owns[c];
+    end
+    hand_over = (|waiting) & ~open_any;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      candidate[c] = (requests_q[c] != '0) & (grants_q[c] != 2'd2)
+                     & (owns[c] ? (has_free[own_bank[c]] & ~hand_over) : open_any);
+    end
+  end
+
+  // pick a port round-robin
+  logic       grant_valid;
+  logic [1:0] grant_port;
+
+  always_comb begin
+    logic [1:0] port;
+    grant_valid = |candidate;
+    grant_port = round_robin_q;
+    for (int i = CLUSTERS - 1; i >= 0; i--) begin
+      port = round_robin_q + 2'(i);
+      if (candidate[port]) begin
+        grant_port = port;
+      end
+    end
+  end
+
+  // pick the bank and its lowest free slot
+  logic       grant_bank;
+  logic [2:0] grant_slot;
+
+  always_comb begin
+    grant_bank = owns[grant_port] ? own_bank[grant_port] : open_choice;
+    grant_slot = '0;
+    for (int s = SLOTS_PER_BANK - 1; s >= 0; s--) begin
+      if (free_q[grant_bank][s]) begin
+        grant_slot = 3'(s);
+      end
+    end
+  end
+
+  // decode stream ends
+  logic [CLUSTERS-1:0] stream_write;
+  logic [CLUSTERS-1:0] stream_last;
+  logic [CLUSTERS-1:0] grant_select;
+  logic [3:0]          stream_slot [CLUSTERS];
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      stream_write[c] = upload_valid[c] & (grants_q[c] != 2'd0);
+      stream_last[c] = stream_write[c] & upload_data[c][UPLOAD_LAST_BIT];
+      grant_select[c] = grant_valid & (grant_port == 2'(c));
+      stream_slot[c] = stream_slot_q[c][0];
+    end
+  end
+
+  // update port state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        requests_q[c] <= '0;
+        grants_q[c] <= '0;
+        write_index_q[c] <= '0;
+        stream_slot_q[c][0] <= '0;
+        stream_slot_q[c][1] <= '0;
+      end
+      grant_q <= '0;
+      round_robin_q <= '0;
+    end else begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        requests_q[c] <= requests_q[c] + REQUEST_BITS'(request[c]) - REQUEST_BITS'(grant_select[c]);
+        grants_q[c] <= grants_q[c] + 2'(grant_select[c]) - 2'(stream_last[c]);
+        if (stream_last[c]) begin
+          stream_slot_q[c][0] <= stream_slot_q[c][1];
+          write_index_q[c] <= '0;
+        end else if (stream_write[c]) begin
+          write_index_q[c] <= write_index_q[c] + 4'd1;
+        end
+        if (grant_select[c]) begin
+          if (grants_q[c] - 2'(stream_last[c]) == 2'd0) begin
+            stream_slot_q[c][0] <= {grant_bank, grant_slot};
+          end else begin
+            stream_slot_q[c][1] <= {grant_bank, grant_slot};
+          end
+        end
+      end
+      grant_q <= grant_select;
+      if (grant_valid) begin
+        round_robin_q <= grant_port + 2'd1;
+      end
+    end
+  end
+
+  assign grant = grant_q;
+
+  // own, free and release banks and slots
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owned_q <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        owner_q[b] <= '0;
+        free_q[b] <= '1;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant_valid && grant_bank == 1'(b)) begin
+          owned_q[b] <= 1'b1;
+          owner_q[b] <= grant_port;
+        end else if (owned_q[b] && stream_last[owner_q[b]] && grants_q[owner_q[b]] == 2'd1) begin
+          owned_q[b] <= 1'b0;
+        end
+        for (int s = 0; s < SLOTS_PER_BANK; s++) begin
+          if (grant_valid && grant_bank == 1'(b) && grant_slot == 3'(s)) begin
+            free_q[b][s] <= 1'b0;
+          end else if (release_valid && release_slot == {1'(b), 3'(s)}) begin
+            free_q[b][s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // register the SRAM writes of each bank's owner
+  // Writes go through one more register so that the port flops and the
+  // SRAM pins can sit at opposite ends of the partition.
+  logic [BANKS-1:0]      write_enable_q;
+  logic [6:0]            write_address_q [BANKS];
+  logic [ENTRY_BITS-1:0] write_data_q [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_enable_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        write_enable_q[b] <= owned_q[b] & stream_write[owner_q[b]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (owned_q[b] && stream_write[owner_q[b]]) begin
+        write_address_q[b] <= {stream_slot[owner_q[b]][2:0], write_index_q[owner_q[b]]};
+        write_data_q[b] <= upload_data[owner_q[b]][ENTRY_BITS-1:0];
+      end
+    end
+  end
+
+  assign write_enable = write_enable_q;
+  assign write_address = write_address_q;
+  assign write_data = write_data_q;
+
+  // record finished batches in arrival order, lower cluster first
+  logic [3:0]            push_position [CLUSTERS];
+  logic [COUNT_BITS-1:0] push_count;
+
+  always_comb begin
+    push_count = '0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      push_position[c] = queue_head_q + queue_count_q[3:0] + push_count[3:0];
+      push_count = push_count + COUNT_BITS'(stream_last[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_head_q <= '0;
+      queue_count_q <= '0;
+    end else begin
+      if (head_pop) begin
+        queue_head_q <= queue_head_q + 4'd1;
+      end
+      queue_count_q <= queue_count_q + push_count - COUNT_BITS'(head_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (stream_last[c]) begin
+        queue_q[push_position[c]] <= stream_slot[c];
+        last_index_q[stream_slot[c]] <= write_index_q[c];
+        originator_q[stream_slot[c]] <= {2'(c), upload_data[c][UPLOAD_CORE_LSB +: 4]};
+      end
+    end
+  end
+
+  assign head_valid = (queue_count_q != '0);
+  assign head_slot = queue_q[queue_head_q];
+  assign head_last_index = last_index_q[head_slot];
+  assign head_originator = originator_q[head_slot];
+
+  // check invariants
+  logic [CLUSTERS-1:0] bank_writer [BANKS];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        bank_writer[b][c] = stream_write[c] & (stream_slot[c][3] == 1'(b));
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
+    a_grant_has_request: assert property (@(posedge clk) disable iff (!reset_n)
+      grant_select[c] |-> (requests_q[c] != '0));
+
+    a_grants_ahead: assert property (@(posedge clk) disable iff (!reset_n)
+      grants_q[c] <= 2'd2);
+
+    a_stream_granted: assert property (@(posedge clk) disable iff (!reset_n)
+      upload_valid[c] |-> ((grants_q[c] != 2'd0) && owns[c] && own_bank[c] == stream_slot[c][3]));
+
+    a_stream_length: assert property (@(posedge clk) disable iff (!reset_n)
+      (stream_write[c] && write_index_q[c] == 4'd15) |-> upload_data[c][UPLOAD_LAST_BIT]);
+
+    a_request_count: assert property (@(posedge clk) disable iff (!reset_n)
+      request[c] |-> (requests_q[c] != '1));
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
+    a_one_writer: assert property (@(posedge clk) disable iff (!reset_n)
+      $onehot0(bank_writer[b]));
+
+    a_release_used: assert property (@(posedge clk) disable iff (!reset_n)
+      (release_valid && release_slot[3] == 1'(b)) |-> !free_q[b][release_slot[2:0]]);
+  end
+
+  a_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+    (int'(queue_count_q) + int'(push_count)) <= BATCH_SLOTS + int'(head_pop));
+
+  a_pop_valid: assert property (@(posedge clk) disable iff (!reset_n)
+    head_pop |-> head_valid);
+
+endmodule
