@@ -233,7 +233,7 @@ module tse_apb_regs
     busy_q |=> ($stable(quiet_cycles_q) && $stable(domain_mask_q)));
 
   // bound the wait states of a held write
-  assign write_held = access_phase & !pready_q;
+  assign write_held = access_phase & !pready_q & presetn;
 
   write_hold_bounded: assert property (@(posedge pclk) disable iff (!presetn)
     !(write_held && $past(write_held, 1) && $past(write_held, 2) && $past(write_held, 3)
