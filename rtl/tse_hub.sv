@@ -200,6 +200,7 @@ module tse_hub
   logic                completion_valid;
   logic [TAG_BITS-1:0] completion_tag;
   logic [5:0]          completion_originator;
+  logic [CLUSTERS-1:0] completion_cluster;
 
   tse_hub_retire u_retire (
     .clk                   (clk),
@@ -219,7 +220,8 @@ module tse_hub
     .credit_ok             (credit_ok),
     .completion_valid      (completion_valid),
     .completion_tag        (completion_tag),
-    .completion_originator (completion_originator)
+    .completion_originator (completion_originator),
+    .completion_cluster    (completion_cluster)
   );
 
   // output registers
@@ -240,6 +242,7 @@ module tse_hub
     .completion_valid      (completion_valid),
     .completion_tag        (completion_tag),
     .completion_originator (completion_originator),
+    .completion_cluster    (completion_cluster),
     .credit_ok             (credit_ok),
     .mcast_valid           (mcast_valid),
     .mcast_data            (mcast_data),

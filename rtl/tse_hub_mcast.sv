@@ -49,7 +49,8 @@ module tse_hub_mcast
   logic [3:0]          a_last_index_q;
   logic [3:0]          a_index_q;
   logic [TAG_BITS-1:0] a_tag_q;
-  logic [1:0]          a_cluster_q;
+  logic [5:0]          a_originator_q;
+  logic                a_alloc_q;
 
   // read data stage state
   logic                b_valid_q;
@@ -96,13 +97,16 @@ module tse_hub_mcast
   end
 
   // start the next batch as the previous one issues its sync
+  // The retire unit records the tag one cycle after the start, from the
+  // issue stage registers. No start can fall in that cycle, because every
+  // batch holds the issue stage for at least two cycles.
   logic start;
 
   assign start = (~a_active_q | a_sync) & head_valid & ~config_quiet & free_any;
   assign head_pop = start;
-  assign alloc_valid = start;
-  assign alloc_tag = free_tag;
-  assign alloc_originator = head_originator;
+  assign alloc_valid = a_alloc_q;
+  assign alloc_tag = a_tag_q;
+  assign alloc_originator = a_originator_q;
   assign release_valid = a_sync;
   assign release_slot = a_slot_q;
 
@@ -114,7 +118,7 @@ module tse_hub_mcast
       a_last_index_q <= '0;
       a_index_q <= '0;
       a_tag_q <= '0;
-      a_cluster_q <= '0;
+      a_originator_q <= '0;
     end else if (start) begin
       a_active_q <= 1'b1;
       a_sync_q <= 1'b0;
@@ -122,7 +126,7 @@ module tse_hub_mcast
       a_last_index_q <= head_last_index;
       a_index_q <= '0;
       a_tag_q <= free_tag;
-      a_cluster_q <= head_originator[5:4];
+      a_originator_q <= head_originator;
     end else if (a_sync) begin
       a_active_q <= 1'b0;
       a_sync_q <= 1'b0;
@@ -132,6 +136,14 @@ module tse_hub_mcast
       end else begin
         a_index_q <= a_index_q + 4'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_alloc_q <= 1'b0;
+    end else begin
+      a_alloc_q <= start;
     end
   end
 
@@ -152,7 +164,7 @@ module tse_hub_mcast
       b_sync_q <= a_sync_q;
       b_bank_q <= a_slot_q[3];
       b_tag_q <= a_tag_q;
-      b_cluster_q <= a_cluster_q;
+      b_cluster_q <= a_originator_q[5:4];
     end
   end
 
@@ -237,6 +249,9 @@ module tse_hub_mcast
 
   a_taken_valid: assert property (@(posedge clk) disable iff (!reset_n)
     flit_taken |-> c_valid_q);
+
+  a_start_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+    a_alloc_q |-> !start);
 
   a_union_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n)
     (start && !a_active_q && !b_valid_q && !c_valid_q) |-> (union_q == '0));

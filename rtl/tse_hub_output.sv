@@ -22,6 +22,7 @@ module tse_hub_output
   input  logic                   completion_valid,
   input  logic [TAG_BITS-1:0]    completion_tag,
   input  logic [5:0]             completion_originator,
+  input  logic [CLUSTERS-1:0]    completion_cluster,
   output logic [CLUSTERS-1:0]    credit_ok,
 
   // partition outputs
@@ -44,8 +45,8 @@ module tse_hub_output
     for (int c = 0; c < CLUSTERS; c++) begin
       has_credit[c] = (credits_q[c] != 4'd0);
       has_two_credits[c] = (credits_q[c] > 4'd1);
-      completion_here[c] = completion_valid & (completion_originator[5:4] == 2'(c));
     end
+    completion_here = completion_cluster;
     flit_taken = flit_valid & (&has_credit);
     spend = {CLUSTERS{flit_taken}} | completion_here;
   end
@@ -130,6 +131,10 @@ module tse_hub_output
     a_credit_not_above: assert property (@(posedge clk) disable iff (!reset_n)
       (credit_return[c] && !spend[c]) |-> (credits_q[c] != 4'(MCAST_CREDITS)));
   end
+
+  // check the completion select
+  a_completion_cluster: assert property (@(posedge clk) disable iff (!reset_n)
+    completion_valid |-> (completion_cluster == (CLUSTERS'(1) << completion_originator[5:4])));
 
   // count completions
   always_ff @(posedge clk) begin

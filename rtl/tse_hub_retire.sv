@@ -30,7 +30,8 @@ module tse_hub_retire
   // registered pick
   output logic                         completion_valid,
   output logic [TAG_BITS-1:0]          completion_tag,
-  output logic [5:0]                   completion_originator
+  output logic [5:0]                   completion_originator,
+  output logic [CLUSTERS-1:0]          completion_cluster
 );
 
   localparam int TAGS = BATCHES_IN_FLIGHT;
@@ -39,6 +40,7 @@ module tse_hub_retire
   logic [TAGS-1:0]  sync_sent_q;
   logic [TAGS-1:0]  pick_q;
   logic [5:0]       originator_q [TAGS];
+  logic [CLUSTERS-1:0] cluster_q [TAGS];
   logic [TAGS-1:0]  older_q [TAGS];
   logic [TAGS-1:0]  blocker_q [TAGS];
   logic [CORES-1:0] pending_q [TAGS];
@@ -91,7 +93,7 @@ module tse_hub_retire
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       blocked[t] = |(blocker_q[t] & in_flight_q);
-      credit_held[t] = credit_ok[originator_q[t][5:4]];
+      credit_held[t] = |(credit_ok & cluster_q[t]);
       ready[t] = in_flight_q[t] & sync_sent_q[t] & ~blocked[t] & credit_held[t];
     end
   end
@@ -147,7 +149,7 @@ module tse_hub_retire
     assign pending_q[t] = row_q;
   end
 
-  // order and originator, written at allocation only
+  // order, originator and its cluster, written at allocation only
   // Row t of older_q lists the tags allocated before t, and row t of
   // blocker_q those of them with the same originator. Allocating tag a
   // clears column a everywhere, so a reused tag never inherits the order of
@@ -174,6 +176,7 @@ module tse_hub_retire
         older_q[t] <= in_flight_q;
         blocker_q[t] <= in_flight_q & same_originator;
         originator_q[t] <= alloc_originator;
+        cluster_q[t] <= CLUSTERS'(1) << alloc_originator[5:4];
       end else begin
         older_q[t] <= older_q[t] & ~alloc_select;
         blocker_q[t] <= blocker_q[t] & ~alloc_select;
@@ -182,7 +185,15 @@ module tse_hub_retire
   end
 
   // encode the registered pick
+  // The cluster select comes straight from the one-hot pick, because it
+  // feeds the credit check of the next pick.
   always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      completion_cluster[c] = 1'b0;
+      for (int t = 0; t < TAGS; t++) begin
+        completion_cluster[c] = completion_cluster[c] | (pick_q[t] & cluster_q[t][c]);
+      end
+    end
     completion_valid = |pick_q;
     completion_tag = '0;
     completion_originator = '0;

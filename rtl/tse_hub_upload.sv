@@ -34,11 +34,16 @@ module tse_hub_upload
   localparam int COUNT_BITS = $clog2(BATCH_SLOTS) + 1;
 
   // per port state
-  logic [REQUEST_BITS-1:0] requests_q [CLUSTERS];
+  logic [REQUEST_BITS-1:0] requested_q [CLUSTERS];
+  logic [REQUEST_BITS-1:0] granted_q [CLUSTERS];
+  logic [CLUSTERS-1:0]     asking;
   logic [1:0]              grants_q [CLUSTERS];
   logic [3:0]              stream_slot_q [CLUSTERS][2];
   logic [3:0]              write_index_q [CLUSTERS];
   logic [CLUSTERS-1:0]     grant_q;
+
+  logic [CLUSTERS-1:0]     owns_q;
+  logic [CLUSTERS-1:0]     own_bank_q;
 
   // per bank state
   logic [BANKS-1:0]          owned_q;
@@ -50,25 +55,12 @@ module tse_hub_upload
   logic [5:0]                    originator_q [BATCH_SLOTS];
   logic [3:0]                    queue_q [BATCH_SLOTS];
   logic [3:0]                    queue_head_q;
+  logic [3:0]                    queue_tail_q;
   logic [COUNT_BITS-1:0]         queue_count_q;
   logic [1:0]                    round_robin_q;
-
-  // find the bank each port owns
-  logic [CLUSTERS-1:0] owns;
-  logic [CLUSTERS-1:0] own_bank;
-
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      owns[c] = 1'b0;
-      own_bank[c] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (owned_q[b] && owner_q[b] == 2'(c)) begin
-          owns[c] = 1'b1;
-          own_bank[c] = 1'(b);
-        end
-      end
-    end
-  end
+  logic                          grant_valid_q;
+  logic [1:0]                    grant_port_q;
+  logic                          grant_bank_q;
 
   // find candidates for a grant
   // A port keeps one bank for as long as it holds grants, so its streams
@@ -83,6 +75,15 @@ module tse_hub_upload
   logic                hand_over;
   logic [CLUSTERS-1:0] candidate;
 
+  // compare request and grant counts
+  // Two free-running counts keep the adders off the grant path. They never
+  // drift more than one cluster's closed batches apart.
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      asking[c] = (requested_q[c] != granted_q[c]);
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       has_free[b] = |free_q[b];
@@ -91,41 +92,62 @@ module tse_hub_upload
     open_any = |open_bank;
     open_choice = ~open_bank[0];
     for (int c = 0; c < CLUSTERS; c++) begin
-      waiting[c] = (requests_q[c] != '0) & ~owns[c];
+      waiting[c] = asking[c] & ~owns_q[c];
     end
     hand_over = (|waiting) & ~open_any;
     for (int c = 0; c < CLUSTERS; c++) begin
-      candidate[c] = (requests_q[c] != '0) & (grants_q[c] != 2'd2)
-                     & (owns[c] ? (has_free[own_bank[c]] & ~hand_over) : open_any);
+      candidate[c] = asking[c] & (grants_q[c] != 2'd2)
+                     & (owns_q[c] ? (has_free[own_bank_q[c]] & ~hand_over) : open_any);
     end
   end
 
   // pick a port round-robin
-  logic       grant_valid;
-  logic [1:0] grant_port;
+  // A choice is registered and applied in the next cycle, and no choice is
+  // made while one is pending, so the arbiter never sees stale state. This
+  // keeps the choice off the state update path at the cost of one grant
+  // every other cycle at most.
+  logic       choice_valid;
+  logic [1:0] choice_port;
 
   always_comb begin
     logic [1:0] port;
-    grant_valid = |candidate;
-    grant_port = round_robin_q;
+    choice_valid = (|candidate) & ~grant_valid_q;
+    choice_port = round_robin_q;
     for (int i = CLUSTERS - 1; i >= 0; i--) begin
       port = round_robin_q + 2'(i);
       if (candidate[port]) begin
-        grant_port = port;
+        choice_port = port;
       end
     end
   end
 
-  // pick the bank and its lowest free slot
-  logic       grant_bank;
+  // pick the bank now and its lowest free slot when the choice is applied
+  // Slots are only freed in between, so the bank still has room then.
+  logic       choice_bank;
   logic [2:0] grant_slot;
 
   always_comb begin
-    grant_bank = owns[grant_port] ? own_bank[grant_port] : open_choice;
+    choice_bank = owns_q[choice_port] ? own_bank_q[choice_port] : open_choice;
     grant_slot = '0;
     for (int s = SLOTS_PER_BANK - 1; s >= 0; s--) begin
-      if (free_q[grant_bank][s]) begin
+      if (free_q[grant_bank_q][s]) begin
         grant_slot = 3'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_valid_q <= 1'b0;
+      grant_port_q <= '0;
+      grant_bank_q <= 1'b0;
+      round_robin_q <= '0;
+    end else begin
+      grant_valid_q <= choice_valid;
+      if (choice_valid) begin
+        grant_port_q <= choice_port;
+        grant_bank_q <= choice_bank;
+        round_robin_q <= choice_port + 2'd1;
       end
     end
   end
@@ -138,9 +160,9 @@ module tse_hub_upload
 
   always_comb begin
     for (int c = 0; c < CLUSTERS; c++) begin
-      stream_write[c] = upload_valid[c] & (grants_q[c] != 2'd0);
+      stream_write[c] = upload_valid[c] & owns_q[c];
       stream_last[c] = stream_write[c] & upload_data[c][UPLOAD_LAST_BIT];
-      grant_select[c] = grant_valid & (grant_port == 2'(c));
+      grant_select[c] = grant_valid_q & (grant_port_q == 2'(c));
       stream_slot[c] = stream_slot_q[c][0];
     end
   end
@@ -149,17 +171,22 @@ module tse_hub_upload
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        requests_q[c] <= '0;
+        requested_q[c] <= '0;
+        granted_q[c] <= '0;
         grants_q[c] <= '0;
         write_index_q[c] <= '0;
         stream_slot_q[c][0] <= '0;
         stream_slot_q[c][1] <= '0;
       end
       grant_q <= '0;
-      round_robin_q <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        requests_q[c] <= requests_q[c] + REQUEST_BITS'(request[c]) - REQUEST_BITS'(grant_select[c]);
+        if (request[c]) begin
+          requested_q[c] <= requested_q[c] + REQUEST_BITS'(1);
+        end
+        if (grant_select[c]) begin
+          granted_q[c] <= granted_q[c] + REQUEST_BITS'(1);
+        end
         grants_q[c] <= grants_q[c] + 2'(grant_select[c]) - 2'(stream_last[c]);
         if (stream_last[c]) begin
           stream_slot_q[c][0] <= stream_slot_q[c][1];
@@ -169,22 +196,43 @@ module tse_hub_upload
         end
         if (grant_select[c]) begin
           if (grants_q[c] - 2'(stream_last[c]) == 2'd0) begin
-            stream_slot_q[c][0] <= {grant_bank, grant_slot};
+            stream_slot_q[c][0] <= {grant_bank_q, grant_slot};
           end else begin
-            stream_slot_q[c][1] <= {grant_bank, grant_slot};
+            stream_slot_q[c][1] <= {grant_bank_q, grant_slot};
           end
         end
       end
       grant_q <= grant_select;
-      if (grant_valid) begin
-        round_robin_q <= grant_port + 2'd1;
-      end
     end
   end
 
   assign grant = grant_q;
 
   // own, free and release banks and slots
+  logic [CLUSTERS-1:0] stream_done;
+
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      stream_done[c] = stream_last[c] & (grants_q[c] == 2'd1) & ~grant_select[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      owns_q <= '0;
+      own_bank_q <= '0;
+    end else begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (grant_select[c]) begin
+          owns_q[c] <= 1'b1;
+          own_bank_q[c] <= grant_bank_q;
+        end else if (stream_done[c]) begin
+          owns_q[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owned_q <= '0;
@@ -194,14 +242,14 @@ module tse_hub_upload
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        if (grant_valid && grant_bank == 1'(b)) begin
+        if (grant_valid_q && grant_bank_q == 1'(b)) begin
           owned_q[b] <= 1'b1;
-          owner_q[b] <= grant_port;
-        end else if (owned_q[b] && stream_last[owner_q[b]] && grants_q[owner_q[b]] == 2'd1) begin
+          owner_q[b] <= grant_port_q;
+        end else if (owned_q[b] && stream_done[owner_q[b]]) begin
           owned_q[b] <= 1'b0;
         end
         for (int s = 0; s < SLOTS_PER_BANK; s++) begin
-          if (grant_valid && grant_bank == 1'(b) && grant_slot == 3'(s)) begin
+          if (grant_valid_q && grant_bank_q == 1'(b) && grant_slot == 3'(s)) begin
             free_q[b][s] <= 1'b0;
           end else if (release_valid && release_slot == {1'(b), 3'(s)}) begin
             free_q[b][s] <= 1'b1;
@@ -215,15 +263,19 @@ module tse_hub_upload
   // Writes go through one more register so that the port flops and the
   // SRAM pins can sit at opposite ends of the partition.
   logic [BANKS-1:0]      write_enable_q;
+  logic [BANKS-1:0]      write_last_q;
   logic [6:0]            write_address_q [BANKS];
   logic [ENTRY_BITS-1:0] write_data_q [BANKS];
+  logic [5:0]            write_originator_q [BANKS];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_enable_q <= '0;
+      write_last_q <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         write_enable_q[b] <= owned_q[b] & stream_write[owner_q[b]];
+        write_last_q[b] <= owned_q[b] & stream_last[owner_q[b]];
       end
     end
   end
@@ -233,6 +285,7 @@ module tse_hub_upload
       if (owned_q[b] && stream_write[owner_q[b]]) begin
         write_address_q[b] <= {stream_slot[owner_q[b]][2:0], write_index_q[owner_q[b]]};
         write_data_q[b] <= upload_data[owner_q[b]][ENTRY_BITS-1:0];
+        write_originator_q[b] <= {owner_q[b], upload_data[owner_q[b]][UPLOAD_CORE_LSB +: 4]};
       end
     end
   end
@@ -242,22 +295,30 @@ module tse_hub_upload
   assign write_data = write_data_q;
 
   // record finished batches in arrival order, lower cluster first
-  logic [3:0]            push_position [CLUSTERS];
+  // Both banks can finish a batch in one cycle, and the cluster number in
+  // the originator orders them.
+  logic [BANKS-1:0]      push;
+  logic [BANKS-1:0]      push_second;
+  logic [3:0]            push_slot [BANKS];
   logic [COUNT_BITS-1:0] push_count;
 
   always_comb begin
-    push_count = '0;
-    for (int c = 0; c < CLUSTERS; c++) begin
-      push_position[c] = queue_head_q + queue_count_q[3:0] + push_count[3:0];
-      push_count = push_count + COUNT_BITS'(stream_last[c]);
+    push = write_last_q;
+    push_second[0] = push[1] & (write_originator_q[1][5:4] < write_originator_q[0][5:4]);
+    push_second[1] = push[0] & (write_originator_q[0][5:4] < write_originator_q[1][5:4]);
+    for (int b = 0; b < BANKS; b++) begin
+      push_slot[b] = {1'(b), write_address_q[b][6:4]};
     end
+    push_count = COUNT_BITS'(push[0]) + COUNT_BITS'(push[1]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_head_q <= '0;
+      queue_tail_q <= '0;
       queue_count_q <= '0;
     end else begin
+      queue_tail_q <= queue_tail_q + push_count[3:0];
       if (head_pop) begin
         queue_head_q <= queue_head_q + 4'd1;
       end
@@ -266,11 +327,11 @@ module tse_hub_upload
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      if (stream_last[c]) begin
-        queue_q[push_position[c]] <= stream_slot[c];
-        last_index_q[stream_slot[c]] <= write_index_q[c];
-        originator_q[stream_slot[c]] <= {2'(c), upload_data[c][UPLOAD_CORE_LSB +: 4]};
+    for (int b = 0; b < BANKS; b++) begin
+      if (push[b]) begin
+        queue_q[queue_tail_q + 4'(push_second[b])] <= push_slot[b];
+        last_index_q[push_slot[b]] <= write_address_q[b][3:0];
+        originator_q[push_slot[b]] <= write_originator_q[b];
       end
     end
   end
@@ -293,19 +354,25 @@ module tse_hub_upload
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
     a_grant_has_request: assert property (@(posedge clk) disable iff (!reset_n)
-      grant_select[c] |-> (requests_q[c] != '0));
+      grant_select[c] |-> asking[c]);
 
     a_grants_ahead: assert property (@(posedge clk) disable iff (!reset_n)
       grants_q[c] <= 2'd2);
 
     a_stream_granted: assert property (@(posedge clk) disable iff (!reset_n)
-      upload_valid[c] |-> ((grants_q[c] != 2'd0) && owns[c] && own_bank[c] == stream_slot[c][3]));
+      upload_valid[c] |-> ((grants_q[c] != 2'd0) && owns_q[c] && own_bank_q[c] == stream_slot[c][3]));
+
+    a_owner_agrees: assert property (@(posedge clk) disable iff (!reset_n)
+      owns_q[c] |-> (owned_q[own_bank_q[c]] && owner_q[own_bank_q[c]] == 2'(c)));
+
+    a_owner_holds_grants: assert property (@(posedge clk) disable iff (!reset_n)
+      owns_q[c] == (grants_q[c] != 2'd0));
 
     a_stream_length: assert property (@(posedge clk) disable iff (!reset_n)
       (stream_write[c] && write_index_q[c] == 4'd15) |-> upload_data[c][UPLOAD_LAST_BIT]);
 
     a_request_count: assert property (@(posedge clk) disable iff (!reset_n)
-      request[c] |-> (requests_q[c] != '1));
+      request[c] |-> (REQUEST_BITS'(requested_q[c] - granted_q[c]) != '1));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
