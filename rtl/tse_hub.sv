@@ -199,7 +199,7 @@ module tse_hub
   logic [CLUSTERS-1:0] credit_ok;
   logic                completion_valid;
   logic [TAG_BITS-1:0] completion_tag;
-  logic [5:0]          completion_originator;
+  logic [3:0]          completion_core;
   logic [CLUSTERS-1:0] completion_cluster;
 
   tse_hub_retire u_retire (
@@ -220,7 +220,7 @@ module tse_hub
     .credit_ok             (credit_ok),
     .completion_valid      (completion_valid),
     .completion_tag        (completion_tag),
-    .completion_originator (completion_originator),
+    .completion_core       (completion_core),
     .completion_cluster    (completion_cluster)
   );
 
@@ -241,7 +241,7 @@ module tse_hub
     .flit_taken            (flit_taken),
     .completion_valid      (completion_valid),
     .completion_tag        (completion_tag),
-    .completion_originator (completion_originator),
+    .completion_core       (completion_core),
     .completion_cluster    (completion_cluster),
     .credit_ok             (credit_ok),
     .mcast_valid           (mcast_valid),

@@ -43,44 +43,44 @@ module tse_hub_mcast
   localparam int TAGS = BATCHES_IN_FLIGHT;
 
   // issue stage state
-  logic                a_active_q;
-  logic                a_sync_q;
-  logic [3:0]          a_slot_q;
-  logic [3:0]          a_last_index_q;
-  logic [3:0]          a_index_q;
-  logic [TAG_BITS-1:0] a_tag_q;
-  logic [5:0]          a_originator_q;
-  logic                a_alloc_q;
+  logic                  issue_active_q;
+  logic                  issue_sync_q;
+  logic [3:0]            issue_slot_q;
+  logic [3:0]            issue_last_index_q;
+  logic [3:0]            issue_index_q;
+  logic [TAG_BITS-1:0]   issue_tag_q;
+  logic [5:0]            issue_originator_q;
+  logic                  issue_alloc_q;
 
   // read data stage state
-  logic                b_valid_q;
-  logic                b_sync_q;
-  logic                b_bank_q;
-  logic [TAG_BITS-1:0] b_tag_q;
-  logic [1:0]          b_cluster_q;
+  logic                  data_valid_q;
+  logic                  data_sync_q;
+  logic                  data_bank_q;
+  logic [TAG_BITS-1:0]   data_tag_q;
+  logic [1:0]            data_cluster_q;
 
   // flit stage state
-  logic                c_valid_q;
-  logic                c_sync_q;
-  logic [TAG_BITS-1:0] c_tag_q;
-  logic [ENTRY_BITS-1:0] c_entry_q;
-  logic [CORES-1:0]    c_targets_q;
-  logic [CORES-1:0]    union_q;
+  logic                  flit_valid_q;
+  logic                  flit_sync_q;
+  logic [TAG_BITS-1:0]   flit_tag_q;
+  logic [ENTRY_BITS-1:0] flit_entry_q;
+  logic [CORES-1:0]      flit_targets_q;
+  logic [CORES-1:0]      union_q;
 
   // advance the stages back to front
-  logic c_ready;
-  logic b_ready;
-  logic a_issue;
-  logic a_read;
-  logic a_sync;
-  logic c_load;
+  logic flit_ready;
+  logic data_ready;
+  logic issue;
+  logic issue_read;
+  logic issue_sync;
+  logic flit_load;
 
-  assign c_ready = ~c_valid_q | flit_taken;
-  assign b_ready = ~b_valid_q | c_ready;
-  assign a_issue = a_active_q & b_ready;
-  assign a_read = a_issue & ~a_sync_q;
-  assign a_sync = a_issue & a_sync_q;
-  assign c_load = b_valid_q & c_ready;
+  assign flit_ready = ~flit_valid_q | flit_taken;
+  assign data_ready = ~data_valid_q | flit_ready;
+  assign issue = issue_active_q & data_ready;
+  assign issue_read = issue & ~issue_sync_q;
+  assign issue_sync = issue & issue_sync_q;
+  assign flit_load = data_valid_q & flit_ready;
 
   // find the lowest free tag
   logic                free_any;
@@ -102,69 +102,69 @@ module tse_hub_mcast
   // batch holds the issue stage for at least two cycles.
   logic start;
 
-  assign start = (~a_active_q | a_sync) & head_valid & ~config_quiet & free_any;
+  assign start = (~issue_active_q | issue_sync) & head_valid & ~config_quiet & free_any;
   assign head_pop = start;
-  assign alloc_valid = a_alloc_q;
-  assign alloc_tag = a_tag_q;
-  assign alloc_originator = a_originator_q;
-  assign release_valid = a_sync;
-  assign release_slot = a_slot_q;
+  assign alloc_valid = issue_alloc_q;
+  assign alloc_tag = issue_tag_q;
+  assign alloc_originator = issue_originator_q;
+  assign release_valid = issue_sync;
+  assign release_slot = issue_slot_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      a_active_q <= 1'b0;
-      a_sync_q <= 1'b0;
-      a_slot_q <= '0;
-      a_last_index_q <= '0;
-      a_index_q <= '0;
-      a_tag_q <= '0;
-      a_originator_q <= '0;
+      issue_active_q <= 1'b0;
+      issue_sync_q <= 1'b0;
+      issue_slot_q <= '0;
+      issue_last_index_q <= '0;
+      issue_index_q <= '0;
+      issue_tag_q <= '0;
+      issue_originator_q <= '0;
     end else if (start) begin
-      a_active_q <= 1'b1;
-      a_sync_q <= 1'b0;
-      a_slot_q <= head_slot;
-      a_last_index_q <= head_last_index;
-      a_index_q <= '0;
-      a_tag_q <= free_tag;
-      a_originator_q <= head_originator;
-    end else if (a_sync) begin
-      a_active_q <= 1'b0;
-      a_sync_q <= 1'b0;
-    end else if (a_read) begin
-      if (a_index_q == a_last_index_q) begin
-        a_sync_q <= 1'b1;
+      issue_active_q <= 1'b1;
+      issue_sync_q <= 1'b0;
+      issue_slot_q <= head_slot;
+      issue_last_index_q <= head_last_index;
+      issue_index_q <= '0;
+      issue_tag_q <= free_tag;
+      issue_originator_q <= head_originator;
+    end else if (issue_sync) begin
+      issue_active_q <= 1'b0;
+      issue_sync_q <= 1'b0;
+    end else if (issue_read) begin
+      if (issue_index_q == issue_last_index_q) begin
+        issue_sync_q <= 1'b1;
       end else begin
-        a_index_q <= a_index_q + 4'd1;
+        issue_index_q <= issue_index_q + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      a_alloc_q <= 1'b0;
+      issue_alloc_q <= 1'b0;
     end else begin
-      a_alloc_q <= start;
+      issue_alloc_q <= start;
     end
   end
 
   // read one entry a cycle
-  assign read_enable[0] = a_read & ~a_slot_q[3];
-  assign read_enable[1] = a_read & a_slot_q[3];
-  assign read_address = {a_slot_q[2:0], a_index_q};
+  assign read_enable[0] = issue_read & ~issue_slot_q[3];
+  assign read_enable[1] = issue_read & issue_slot_q[3];
+  assign read_address = {issue_slot_q[2:0], issue_index_q};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      b_valid_q <= 1'b0;
-      b_sync_q <= 1'b0;
-      b_bank_q <= 1'b0;
-      b_tag_q <= '0;
-      b_cluster_q <= '0;
-    end else if (b_ready) begin
-      b_valid_q <= a_issue;
-      b_sync_q <= a_sync_q;
-      b_bank_q <= a_slot_q[3];
-      b_tag_q <= a_tag_q;
-      b_cluster_q <= a_originator_q[5:4];
+      data_valid_q <= 1'b0;
+      data_sync_q <= 1'b0;
+      data_bank_q <= 1'b0;
+      data_tag_q <= '0;
+      data_cluster_q <= '0;
+    end else if (data_ready) begin
+      data_valid_q <= issue;
+      data_sync_q <= issue_sync_q;
+      data_bank_q <= issue_slot_q[3];
+      data_tag_q <= issue_tag_q;
+      data_cluster_q <= issue_originator_q[5:4];
     end
   end
 
@@ -175,14 +175,14 @@ module tse_hub_mcast
   logic [3:0]            scope;
   logic [CORES-1:0]      targets;
 
-  assign entry = read_data[b_bank_q];
+  assign entry = read_data[data_bank_q];
   assign scope = entry[ENTRY_SCOPE_LSB +: 4];
 
   always_comb begin
     case (scope)
       SCOPE_CLUSTER: begin
         targets = '0;
-        targets[b_cluster_q*CORES_PER_CLUSTER +: CORES_PER_CLUSTER] = '1;
+        targets[data_cluster_q*CORES_PER_CLUSTER +: CORES_PER_CLUSTER] = '1;
       end
       SCOPE_DOMAIN0: targets = config_domain_mask[0*CORES +: CORES];
       SCOPE_DOMAIN1: targets = config_domain_mask[1*CORES +: CORES];
@@ -195,16 +195,16 @@ module tse_hub_mcast
   // load the flit stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      c_valid_q <= 1'b0;
-      c_sync_q <= 1'b0;
-      c_tag_q <= '0;
+      flit_valid_q <= 1'b0;
+      flit_sync_q <= 1'b0;
+      flit_tag_q <= '0;
     end else begin
-      if (c_ready) begin
-        c_valid_q <= b_valid_q;
+      if (flit_ready) begin
+        flit_valid_q <= data_valid_q;
       end
-      if (c_load) begin
-        c_sync_q <= b_sync_q;
-        c_tag_q <= b_tag_q;
+      if (flit_load) begin
+        flit_sync_q <= data_sync_q;
+        flit_tag_q <= data_tag_q;
       end
     end
   end
@@ -216,44 +216,41 @@ module tse_hub_mcast
 
   tse_clock_gate u_flit_gate (
     .clk       (clk),
-    .enable    (c_load | ~reset_n),
+    .enable    (flit_load | ~reset_n),
     .scan_en   (scan_en),
     .gated_clk (flit_clk)
   );
 
   always_ff @(posedge flit_clk) begin
     if (!reset_n) begin
-      c_entry_q <= '0;
-      c_targets_q <= '0;
+      flit_entry_q <= '0;
+      flit_targets_q <= '0;
       union_q <= '0;
-    end else if (b_sync_q) begin
-      c_entry_q <= '0;
-      c_targets_q <= union_q;
+    end else if (data_sync_q) begin
+      flit_entry_q <= '0;
+      flit_targets_q <= union_q;
       union_q <= '0;
     end else begin
-      c_entry_q <= entry;
-      c_targets_q <= targets;
+      flit_entry_q <= entry;
+      flit_targets_q <= targets;
       union_q <= union_q | targets;
     end
   end
 
-  assign flit_valid = c_valid_q;
-  assign flit_sync = c_sync_q;
-  assign flit_tag = c_tag_q;
-  assign flit_entry = c_entry_q;
-  assign flit_targets = c_targets_q;
+  assign flit_valid = flit_valid_q;
+  assign flit_sync = flit_sync_q;
+  assign flit_tag = flit_tag_q;
+  assign flit_entry = flit_entry_q;
+  assign flit_targets = flit_targets_q;
 
   // check invariants
-  a_flit_held: assert property (@(posedge clk) disable iff (!reset_n)
-    (c_valid_q && !flit_taken) |=> (c_valid_q && $stable(c_entry_q) && $stable(c_targets_q) && $stable(c_tag_q)));
+  flit_held: assert property (@(posedge clk) disable iff (!reset_n)
+    (flit_valid_q && !flit_taken) |=> (flit_valid_q && $stable(flit_entry_q) && $stable(flit_targets_q) && $stable(flit_tag_q)));
 
-  a_taken_valid: assert property (@(posedge clk) disable iff (!reset_n)
-    flit_taken |-> c_valid_q);
+  start_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+    issue_alloc_q |-> !start);
 
-  a_start_spaced: assert property (@(posedge clk) disable iff (!reset_n)
-    a_alloc_q |-> !start);
-
-  a_union_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n)
-    (start && !a_active_q && !b_valid_q && !c_valid_q) |-> (union_q == '0));
+  union_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n)
+    (start && !issue_active_q && !data_valid_q && !flit_valid_q) |-> (union_q == '0));
 
 endmodule

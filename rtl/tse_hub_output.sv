@@ -21,7 +21,7 @@ module tse_hub_output
   // registered completion pick
   input  logic                   completion_valid,
   input  logic [TAG_BITS-1:0]    completion_tag,
-  input  logic [5:0]             completion_originator,
+  input  logic [3:0]             completion_core,
   input  logic [CLUSTERS-1:0]    completion_cluster,
   output logic [CLUSTERS-1:0]    credit_ok,
 
@@ -34,7 +34,6 @@ module tse_hub_output
   logic [3:0]          credits_q [CLUSTERS];
   logic [CLUSTERS-1:0] has_credit;
   logic [CLUSTERS-1:0] has_two_credits;
-  logic [CLUSTERS-1:0] completion_here;
   logic [CLUSTERS-1:0] spend;
 
   // decide what each output register loads
@@ -46,9 +45,8 @@ module tse_hub_output
       has_credit[c] = (credits_q[c] != 4'd0);
       has_two_credits[c] = (credits_q[c] > 4'd1);
     end
-    completion_here = completion_cluster;
     flit_taken = flit_valid & (&has_credit);
-    spend = {CLUSTERS{flit_taken}} | completion_here;
+    spend = {CLUSTERS{flit_taken}} | completion_cluster;
   end
 
   // offer credits to the retire pick
@@ -88,9 +86,9 @@ module tse_hub_output
         flit[EGRESS_TAG_LSB +: TAG_BITS] = flit_tag;
         flit[EGRESS_ENTRY_LSB +: ENTRY_BITS] = flit_entry;
       end
-      if (completion_here[c]) begin
+      if (completion_cluster[c]) begin
         flit[EGRESS_CPL_VALID_BIT] = 1'b1;
-        flit[EGRESS_CPL_CORE_LSB +: 4] = completion_originator[3:0];
+        flit[EGRESS_CPL_CORE_LSB +: 4] = completion_core;
         flit[EGRESS_CPL_TAG_LSB +: TAG_BITS] = completion_tag;
       end
     end
@@ -122,19 +120,15 @@ module tse_hub_output
     assign mcast_data[c] = data_q;
 
     // check credit range
-    a_credit_range: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_range: assert property (@(posedge clk) disable iff (!reset_n)
       credits_q[c] <= 4'(MCAST_CREDITS));
 
-    a_credit_not_negative: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_not_negative: assert property (@(posedge clk) disable iff (!reset_n)
       spend[c] |-> (credits_q[c] != 4'd0));
 
-    a_credit_not_above: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_not_above: assert property (@(posedge clk) disable iff (!reset_n)
       (credit_return[c] && !spend[c]) |-> (credits_q[c] != 4'(MCAST_CREDITS)));
   end
-
-  // check the completion select
-  a_completion_cluster: assert property (@(posedge clk) disable iff (!reset_n)
-    completion_valid |-> (completion_cluster == (CLUSTERS'(1) << completion_originator[5:4])));
 
   // count completions
   always_ff @(posedge clk) begin

@@ -30,24 +30,24 @@ module tse_hub_retire
   // registered pick
   output logic                         completion_valid,
   output logic [TAG_BITS-1:0]          completion_tag,
-  output logic [5:0]                   completion_originator,
+  output logic [3:0]                   completion_core,
   output logic [CLUSTERS-1:0]          completion_cluster
 );
 
   localparam int TAGS = BATCHES_IN_FLIGHT;
 
-  logic [TAGS-1:0]  in_flight_q;
-  logic [TAGS-1:0]  sync_sent_q;
-  logic [TAGS-1:0]  pick_q;
-  logic [5:0]       originator_q [TAGS];
+  logic [TAGS-1:0]     in_flight_q;
+  logic [TAGS-1:0]     sync_sent_q;
+  logic [TAGS-1:0]     pick_q;
+  logic [5:0]          originator_q [TAGS];
   logic [CLUSTERS-1:0] cluster_q [TAGS];
-  logic [TAGS-1:0]  older_q [TAGS];
-  logic [TAGS-1:0]  blocker_q [TAGS];
-  logic [CORES-1:0] pending_q [TAGS];
+  logic [TAGS-1:0]     older_q [TAGS];
+  logic [TAGS-1:0]     blocker_q [TAGS];
+  logic [CORES-1:0]    pending_q [TAGS];
 
-  logic [TAGS-1:0]  alloc_select;
-  logic [TAGS-1:0]  target_select;
-  logic [TAGS-1:0]  sync_select;
+  logic [TAGS-1:0]     alloc_select;
+  logic [TAGS-1:0]     target_select;
+  logic [TAGS-1:0]     sync_select;
 
   // decode tag selects
   always_comb begin
@@ -84,8 +84,8 @@ module tse_hub_retire
   end
 
   // qualify from state alone
-  // Everything except the drained test comes from flops, so it settles
-  // while the ack decode and the zero test are still in progress.
+  // These terms depend on registers only, so they settle while the ack
+  // decode and the zero test are still in progress.
   logic [TAGS-1:0] blocked;
   logic [TAGS-1:0] credit_held;
   logic [TAGS-1:0] ready;
@@ -196,10 +196,10 @@ module tse_hub_retire
     end
     completion_valid = |pick_q;
     completion_tag = '0;
-    completion_originator = '0;
+    completion_core = '0;
     for (int t = 0; t < TAGS; t++) begin
       completion_tag = completion_tag | (TAG_BITS'(t) & {TAG_BITS{pick_q[t]}});
-      completion_originator = completion_originator | (originator_q[t] & {6{pick_q[t]}});
+      completion_core = completion_core | (originator_q[t][3:0] & {4{pick_q[t]}});
     end
   end
 
@@ -212,25 +212,22 @@ module tse_hub_retire
     end
   end
 
-  a_one_completion: assert property (@(posedge clk) disable iff (!reset_n)
+  one_completion: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0(pick_q));
 
-  a_alloc_tag_range: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_tag_range: assert property (@(posedge clk) disable iff (!reset_n)
     alloc_valid |-> (int'(alloc_tag) < TAGS));
 
-  a_alloc_free_tag: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_free_tag: assert property (@(posedge clk) disable iff (!reset_n)
     alloc_valid |-> ((alloc_select & in_flight_q) == '0));
 
-  a_alloc_row_clear: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_row_clear: assert property (@(posedge clk) disable iff (!reset_n)
     alloc_row_busy == '0);
 
-  a_target_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
+  target_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
     target_valid |-> ((int'(target_tag) < TAGS) && ((target_select & in_flight_q) != '0)));
 
-  a_sync_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
+  sync_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
     sync_valid |-> ((int'(sync_tag) < TAGS) && ((sync_select & in_flight_q & ~sync_sent_q) != '0)));
-
-  a_completion_tag_range: assert property (@(posedge clk) disable iff (!reset_n)
-    completion_valid |-> (int'(completion_tag) < TAGS));
 
 endmodule

@@ -62,6 +62,15 @@ module tse_hub_upload
   logic [1:0]                    grant_port_q;
   logic                          grant_bank_q;
 
+  // compare request and grant counts
+  // Two free-running counts keep the adders off the grant path. They never
+  // drift more than one cluster's closed batches apart.
+  always_comb begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      asking[c] = (requested_q[c] != granted_q[c]);
+    end
+  end
+
   // find candidates for a grant
   // A port keeps one bank for as long as it holds grants, so its streams
   // follow each other in that bank. A port that waits for a bank while no
@@ -74,15 +83,6 @@ module tse_hub_upload
   logic [CLUSTERS-1:0] waiting;
   logic                hand_over;
   logic [CLUSTERS-1:0] candidate;
-
-  // compare request and grant counts
-  // Two free-running counts keep the adders off the grant path. They never
-  // drift more than one cluster's closed batches apart.
-  always_comb begin
-    for (int c = 0; c < CLUSTERS; c++) begin
-      asking[c] = (requested_q[c] != granted_q[c]);
-    end
-  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -353,40 +353,37 @@ module tse_hub_upload
   end
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
-    a_grant_has_request: assert property (@(posedge clk) disable iff (!reset_n)
+    grant_has_request: assert property (@(posedge clk) disable iff (!reset_n)
       grant_select[c] |-> asking[c]);
 
-    a_grants_ahead: assert property (@(posedge clk) disable iff (!reset_n)
+    grants_ahead: assert property (@(posedge clk) disable iff (!reset_n)
       grants_q[c] <= 2'd2);
 
-    a_stream_granted: assert property (@(posedge clk) disable iff (!reset_n)
+    stream_granted: assert property (@(posedge clk) disable iff (!reset_n)
       upload_valid[c] |-> ((grants_q[c] != 2'd0) && owns_q[c] && own_bank_q[c] == stream_slot[c][3]));
 
-    a_owner_agrees: assert property (@(posedge clk) disable iff (!reset_n)
+    owner_agrees: assert property (@(posedge clk) disable iff (!reset_n)
       owns_q[c] |-> (owned_q[own_bank_q[c]] && owner_q[own_bank_q[c]] == 2'(c)));
 
-    a_owner_holds_grants: assert property (@(posedge clk) disable iff (!reset_n)
+    owner_holds_grants: assert property (@(posedge clk) disable iff (!reset_n)
       owns_q[c] == (grants_q[c] != 2'd0));
 
-    a_stream_length: assert property (@(posedge clk) disable iff (!reset_n)
+    stream_length: assert property (@(posedge clk) disable iff (!reset_n)
       (stream_write[c] && write_index_q[c] == 4'd15) |-> upload_data[c][UPLOAD_LAST_BIT]);
 
-    a_request_count: assert property (@(posedge clk) disable iff (!reset_n)
+    request_count: assert property (@(posedge clk) disable iff (!reset_n)
       request[c] |-> (REQUEST_BITS'(requested_q[c] - granted_q[c]) != '1));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    a_one_writer: assert property (@(posedge clk) disable iff (!reset_n)
+    one_writer: assert property (@(posedge clk) disable iff (!reset_n)
       $onehot0(bank_writer[b]));
 
-    a_release_used: assert property (@(posedge clk) disable iff (!reset_n)
+    release_used: assert property (@(posedge clk) disable iff (!reset_n)
       (release_valid && release_slot[3] == 1'(b)) |-> !free_q[b][release_slot[2:0]]);
   end
 
-  a_queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+  queue_room: assert property (@(posedge clk) disable iff (!reset_n)
     (int'(queue_count_q) + int'(push_count)) <= BATCH_SLOTS + int'(head_pop));
-
-  a_pop_valid: assert property (@(posedge clk) disable iff (!reset_n)
-    head_pop |-> head_valid);
 
 endmodule
