@@ -1,0 +1,47 @@
+# Duiker-TSE build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+LEVELS := cluster hub top
+SIGNOFF ?= signoff
+
+# Inputs of the early sign-off run: the synthesized netlist until a level is placed
+EARLY_INPUT_tse_cluster ?= build/tse_cluster/synth.v
+EARLY_INPUT_tse_hub ?= build/tse_hub/synth.v
+EARLY_INPUT_tse_top ?= build/tse_top/synth.v
+
+.PHONY: all synth check $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+        $(addprefix early-,$(LEVELS)) $(addprefix design-,$(LEVELS))
+
+all: synth
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include model/model.mk
+
+# Synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/tse_%/synth.v
+	@true
+
+# Sign-off on constraints and taps before routing
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_tse_$$*)
+	$(SIGNOFF) run signoff/tse_$*.toml --early $(EARLY_INPUT_tse_$*) --out build/signoff-tse_$*-early
+
+# Sign-off on the design description alone
+$(addprefix design-,$(LEVELS)): design-%:
+	$(SIGNOFF) run signoff/tse_$*.toml --only lock,design --out build/signoff-tse_$*-design
+
+# Lock, design and testbench at every level; every level runs, then any failure fails
+check:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "check: tse_$$level"; \
+	  $(SIGNOFF) run signoff/tse_$$level.toml --only lock,design,bench --out build/signoff-tse_$$level-check || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check: failed at$$failed"; exit 1; fi; \
+	echo "check: every level passed"

@@ -1,0 +1,68 @@
+# Duiker-TSE hub constraints
+
+# Pick the mode. The build mode (the default, for synthesis and layout) keeps
+# the functional clock and leaves scan_en free, so that repair also sees the
+# shift paths. Sign-off runs func and shift, which fix scan_en.
+set mode build
+if {[info exists ::env(TSE_MODE)]} {
+  set mode $::env(TSE_MODE)
+}
+
+# Clock
+set clk_period 1176.0
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it takes 10% in place of 5%.
+set sram [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+
+# Drivers and loads
+if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Scan mode
+if {$mode eq "func"} {
+  # Hold scan off, as in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$mode eq "shift"} {
+  # Hold scan on, so that every register shifts and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port but the clock: 60% of the period outside
+set outer_share [expr {0.6 * $clk_period}]
+
+# Cluster links
+set link_in [get_ports {cluster*_upload_request cluster*_upload_valid cluster*_upload_data* cluster*_mcast_credit cluster*_ack_valid cluster*_ack_data*}]
+set_input_delay {*}$outside -max $outer_share $link_in
+set_input_delay {*}$outside -min 0 $link_in
+set link_out [get_ports {cluster*_upload_grant cluster*_mcast_valid cluster*_mcast_data*}]
+set_output_delay {*}$outside -max $outer_share $link_out
+set_output_delay {*}$outside -min 0 $link_out
+
+# Configuration, events, reset and scan
+set control_in [get_ports {rst_n config_* scan_en scan_mode scan_in*}]
+set_input_delay {*}$outside -max $outer_share $control_in
+set_input_delay {*}$outside -min 0 $control_in
+set control_out [get_ports {event_* scan_out*}]
+set_output_delay {*}$outside -max $outer_share $control_out
+set_output_delay {*}$outside -min 0 $control_out

@@ -1,0 +1,125 @@
+# Duiker-TSE top constraints
+
+# Pick the mode. The build mode (the default, for synthesis and layout) keeps
+# the functional clocks and leaves scan_en free, so that repair also sees the
+# shift paths. Sign-off runs func and shift, which fix scan_en.
+set mode build
+if {[info exists ::env(TSE_MODE)]} {
+  set mode $::env(TSE_MODE)
+}
+
+# Core clock
+set clk_period 1176.0
+if {$mode eq "shift"} {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# APB clock
+set pclk_period 10000.0
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+set_clock_uncertainty -setup 35 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has only a typical view, so it takes 10% in place of 5%.
+set sram [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+
+# Drivers and loads
+if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Scan mode
+if {$mode eq "shift"} {
+  # Hold scan on, so that every register shifts and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+  # Hold the reset synchronizers' asynchronous clears released, as the tester does
+  set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # Hold the reset synchronizers' clears on the reset inputs, as in operation
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+  # Hold scan off, as in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Mesh ingress, with egress ready
+set mesh_in [get_ports {ingress*_valid ingress*_data* egress*_ready}]
+set_input_delay {*}$outside -max 500 $mesh_in
+set_input_delay {*}$outside -min 0 $mesh_in
+
+# Mesh acks
+set mesh_ack [get_ports {ack*_valid ack*_data*}]
+set_input_delay {*}$outside -max 470 $mesh_ack
+set_input_delay {*}$outside -min 0 $mesh_ack
+
+# Mesh egress, with ingress and ack ready
+set mesh_out [get_ports {egress*_valid egress*_data* ingress*_ready ack*_ready}]
+set_output_delay {*}$outside -max 590 $mesh_out
+set_output_delay {*}$outside -min 0 $mesh_out
+
+# APB
+set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_outside -max 4500 $apb_in
+set_input_delay {*}$apb_outside -min 0 $apb_in
+set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max 4500 $apb_out
+set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# Scan ports. The top keeps 80% of the period for its own wiring, so that the
+# partitions still see their own 60% outside budget at their pins. Chains 0 to
+# 22 shift on clk and chain 23 on pclk.
+set clk_chains {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_chains $chain
+}
+set scan_share [expr {0.2 * $clk_period}]
+set scan_clk_in [get_ports [concat scan_en [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]]
+set_input_delay {*}$outside -max $scan_share $scan_clk_in
+set_input_delay {*}$outside -min 0 $scan_clk_in
+set scan_clk_out [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
+set_output_delay {*}$outside -max $scan_share $scan_clk_out
+set_output_delay {*}$outside -min 0 $scan_clk_out
+
+# The APB chain. scan_en keeps its clk budget alone, and its paths to the
+# APB registers fall under the bound between the clocks below.
+set scan_apb_share [expr {0.2 * $pclk_period}]
+set_input_delay {*}$apb_outside -max $scan_apb_share [get_ports {scan_in[23]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$apb_outside -max $scan_apb_share [get_ports {scan_out[23]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+
+# The resets assert asynchronously and are released through the two-flop
+# synchronizers, so they get a bound to the synchronizers in place of a budget.
+set resets [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency -from $resets 1000
+# No hold check on the asynchronous resets, whose release is synchronized
+set_false_path -hold -from $resets
+
+# The configuration and counter words cross between clk and pclk under the
+# toggle handshake, and every toggle passes two synchronizer flops. Bound both
+# directions to one core period, so that the words settle before the toggle.
+set crossing_bound 1176
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
+# No hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between the asynchronous clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,92 @@
+include = "signoff/tse_top.limits.toml"
+design = "designs/tse_top.json"
+
+[files]
+synth = "build/tse_top/synth.v"
+def = "build/tse_top/final.def"
+gds = "build/tse_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tse_top.sdc"]
+vars = { TSE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tse_top.sdc"]
+vars = { TSE_MODE = "shift" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Partitions, hardened at their own level; views are written from their layouts
+[[macro]]
+name = "tse_cluster"
+lef = "build/tse_cluster/tse_cluster.lef"
+gds = "build/tse_cluster/final.gds"
+lib = { slow = "build/tse_cluster/tse_cluster_slow.lib", typical = "build/tse_cluster/tse_cluster_typical.lib", fast = "build/tse_cluster/tse_cluster_fast.lib" }
+
+[[macro]]
+name = "tse_hub"
+lef = "build/tse_hub/tse_hub.lef"
+gds = "build/tse_hub/final.gds"
+lib = { slow = "build/tse_hub/tse_hub_slow.lib", typical = "build/tse_hub/tse_hub_typical.lib", fast = "build/tse_hub/tse_hub_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
+
+# Shift mode keeps the functional budgets of the mesh and APB ports
+[[timing.port]]
+name = "ingress*_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "ack*_ready"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "egress*_ready"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ingress*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ack*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "egress*"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Scan ports: 20% of their clock's period outside, so that the partitions keep
+# their own 60% outside budget at their pins
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
