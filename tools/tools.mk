@@ -31,19 +31,26 @@ build/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES)
 	$(GATESYN) --run-record build/$*/synth.run.json tools/synth.tcl $* build/$* constraints/$*.sdc $(BLACKBOXES_$*) 2>&1 | tee build/$*/synth.log
 	@cat build/$*/summary.txt
 
-# Equivalence of the synthesized netlist with the RTL. The checker refuses
-# links and inputs in its own folder, so it runs in the real folder under
-# build/ with its inputs one folder below.
+# Equivalence of a level's netlist with the RTL. The checker refuses links
+# and inputs in its own folder, so it runs in the real folder under build/
+# with its inputs one folder below. A netlist other than synthesis's carries
+# scan: scan_en is held at 0 and scan_out is taken off both designs.
 EQUIV_BUDGET_S := 1800
 EQUIV_RESET_CYCLES := 4
+EQUIV_NETLIST_tse_cluster ?= build/tse_cluster/synth.v
+EQUIV_NETLIST_tse_hub ?= build/tse_hub/synth.v
+EQUIV_NETLIST_tse_top ?= build/tse_top/synth.v
+equiv_scan = $(if $(filter build/tse_$*/synth.v,$(EQUIV_NETLIST_tse_$*)),,yes)
 
-equiv-cluster equiv-hub equiv-top: equiv-%: build/tse_%/synth.v
+equiv-cluster equiv-hub equiv-top: equiv-%: build/tse_%/synth.v $$(EQUIV_NETLIST_tse_$$*)
 	@rm -rf build/equiv-tse_$* && mkdir -p build/equiv-tse_$*/inputs
-	@echo "equivalence of tse_$*: writing the reference"
+	@echo "equivalence of tse_$*: writing the reference of the RTL"
 	$(GATESYN) ref --top tse_$* $(foreach lib,$(SS_LIBS) $(SRAM_LIB),--lib $(lib)) \
-	  $(foreach box,$(BLACKBOXES_tse_$*),--blackbox $(box)) --threads $(TOOL_THREADS) \
-	  --findings build/equiv-tse_$*/inputs/ref.findings -o build/equiv-tse_$*/inputs/ref.v $(RTL_FILES) 2>&1 | tee build/equiv-tse_$*/ref.log
-	cp build/tse_$*/synth.v build/equiv-tse_$*/inputs/net.v
+	  $(foreach box,$(BLACKBOXES_tse_$*),--blackbox $(box)) $(if $(equiv_scan),--remove-port scan_out) \
+	  --threads $(TOOL_THREADS) --findings build/equiv-tse_$*/inputs/ref.findings \
+	  -o build/equiv-tse_$*/inputs/ref.v $(RTL_FILES) 2>&1 | tee build/equiv-tse_$*/ref.log
+	@echo "equivalence of tse_$*: netlist $(EQUIV_NETLIST_tse_$*)"
+	$(if $(equiv_scan),tclsh tools/remove_port.tcl $(EQUIV_NETLIST_tse_$*) build/equiv-tse_$*/inputs/net.v tse_$* scan_out,cp $(EQUIV_NETLIST_tse_$*) build/equiv-tse_$*/inputs/net.v)
 	cp -r build/tse_$*/stages build/equiv-tse_$*/inputs/stages
 	@printf '%s\n' \
 	  "input_paths:" \
@@ -58,6 +65,7 @@ equiv-cluster equiv-hub equiv-top: equiv-%: build/tse_%/synth.v
 	  "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(CLOCKS_tse_$*),'$(clock)'))]" \
 	  "reset: {$(subst @,$(space),$(subst $(space),$(comma)$(space),$(foreach reset,$(RESETS_tse_$*),$(reset):@0)))}" \
 	  "reset_cycles: $(EQUIV_RESET_CYCLES)" \
+	  $(if $(equiv_scan),"constants: {scan_en: 0}") \
 	  $(if $(word 2,$(CLOCKS_tse_$*)),"control_rule: off") \
 	  "hints: ['inputs/stages']" \
 	  "threads: $(TOOL_THREADS)" \
