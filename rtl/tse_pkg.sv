@@ -3,7 +3,7 @@
 package tse_pkg;
 
   // sizing
-  localparam int BATCHES_IN_FLIGHT = 16;
+  localparam int BATCHES_IN_FLIGHT = 24;
   localparam int TAG_BITS = 5;
   localparam int CLUSTERS = 4;
   localparam int CORES_PER_CLUSTER = 16;
