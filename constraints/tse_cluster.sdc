@@ -28,7 +28,9 @@ set sram [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
-# Drivers and loads
+# Drivers and loads. Timing views of a placed partition are written with
+# TSE_NO_DRIVING_CELL set, because a view counts the clock port's driver into
+# every arc and would read hold at the top too optimistic.
 if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

@@ -76,7 +76,9 @@
   "spec": "doc/specification.rst",
   "model": "tb/tse_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tse_cluster",
+    "tse_hub"
   ],
   "platform": "asap7",
   "flow": {

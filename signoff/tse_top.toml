@@ -47,6 +47,27 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in each clock domain"
 
+# Update handshake between the APB registers and the clk-domain shadow
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q*"]
+reason = "the update request is a toggle of the pclk half, taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_seen_q*"]
+reason = "the acknowledgement is a toggle of the clk half, taken into pclk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.quiet_cycles_q*", "u_apb.domain_mask_q*"]
+reason = "the configuration words stay still while an update is in flight, and clk loads them only when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot_q*"]
+reason = "the counter snapshot stays still until the next request, and pclk loads it only when the synchronized acknowledgement arrives"
+
 # Shift mode keeps the functional budgets of the mesh and APB ports
 [[timing.port]]
 name = "ingress*_ready"
