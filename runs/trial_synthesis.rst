@@ -62,21 +62,28 @@ Value  tse_cluster  tse_hub  Total         Placed, estimated
 =====  ===========  =======  ===========  ==================
 
 Each step of 4 adds about 120 cells to a cluster and about 2,400 to the hub,
-nearly all of them in the retire unit. Even at 24, the design comes out
+whose retire unit keeps a 64-bit pending vector and more for every tag. Even at 24, the design comes out
 24,000 to 35,000 cells below the planned 115,000 as placed, so 24 is the value
 that comes nearest the plan. It also raises the round trip that full rate
 tolerates to 17 x 24 - 22 = 386 cycles, against 250 at 16. The price is time
-in the hub: its estimated margin on the retire path falls from 21 ps at 16 to
-5 ps at 24, and the netlist's own worst slack from +70.5 ps to -19.8 ps, on
-the path from the ack port registers through the pending-vector clear to the
-tag's in-flight flag. This path must be watched at placement.
+in the hub. Its estimated margin falls from 21 ps at 16 to 5 ps at 24, where
+the latest path becomes the one from the ack port registers through the
+pending-vector clear to the tag's in-flight flag, and the netlist's own worst
+slack falls from +70.5 ps to -19.8 ps. This path must be watched at placement.
 
-The proposed value is 24. The package constant itself has not been changed
-here, and the counts above at 16 stand until it is.
+The package now holds 24. Resynthesized with it, the levels come out as
+follows, the top unchanged.
 
-The clusters come out at about 55% of their planned 21,000 cells and the hub
-at 68% of its planned 20,000 at the planned value of 16, and the top at 52% of
-its 11,000. The floorplan should therefore be derived from these areas, not
+===========  ======  =========  =====  ==========  ==========
+Level        Cells   Registers  SLVT   Area (um2)  Worst (ps)
+===========  ======  =========  =====  ==========  ==========
+tse_cluster  12,040  3,760      0.2%   2,483.7     -104.3
+tse_hub      18,738  5,129      2.3%   3,281.8     -19.8
+tse_top      5,757   2,202      0.3%   894.8       -22.4
+===========  ======  =========  =====  ==========  ==========
+
+At 24 the clusters come out at about 57% of their planned 21,000 cells, the
+hub at 94% of its planned 20,000 and the top at 52% of its 11,000. The floorplan should therefore be derived from these areas, not
 from the plan's first cut.
 
 What was not checked
@@ -85,5 +92,6 @@ What was not checked
 Hold is not timed in synthesis. The slack figures are estimates without
 placement, and they rest on a typical-only view of the SRAM, so they are
 estimates in any case. Equivalence of the netlist with the RTL was proved at every
-level (``make equiv-cluster``, ``equiv-hub`` and ``equiv-top``), but only at
-the planned value of 16, not for the scratch copies of the sweep.
+level (``make equiv-cluster``, ``equiv-hub`` and ``equiv-top``) at 16 and
+again at 24, but not for the scratch copies at 8, 12 and 20. The early
+sign-off run passes on the netlists at 24 at all three levels.
