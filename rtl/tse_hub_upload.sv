@@ -32,6 +32,7 @@ module tse_hub_upload
   localparam int BANKS = 2;
   localparam int REQUEST_BITS = 9;
   localparam int COUNT_BITS = $clog2(BATCH_SLOTS) + 1;
+  localparam int RUN_LIMIT = 4;
 
   // per port state
   logic [REQUEST_BITS-1:0] requested_q [CLUSTERS];
@@ -44,6 +45,7 @@ module tse_hub_upload
 
   logic [CLUSTERS-1:0]     owns_q;
   logic [CLUSTERS-1:0]     own_bank_q;
+  logic [2:0]              run_q [CLUSTERS];
 
   // per bank state
   logic [BANKS-1:0]          owned_q;
@@ -73,9 +75,11 @@ module tse_hub_upload
 
   // find candidates for a grant
   // A port keeps one bank for as long as it holds grants, so its streams
-  // follow each other in that bank. A port that waits for a bank while no
-  // other bank has room stops the owners' grants ahead, which hands a bank
-  // over as soon as the owner's streams end.
+  // follow each other in that bank. While another port waits for a bank and
+  // no bank is open, an owner gets grants ahead only until it has had
+  // RUN_LIMIT grants in its bank, so the bank is handed over after its
+  // streams end. The limit lets short batches from one cluster overlap
+  // their grant round trips without starving the others.
   logic [BANKS-1:0]    has_free;
   logic [BANKS-1:0]    open_bank;
   logic                open_any;
@@ -97,7 +101,8 @@ module tse_hub_upload
     hand_over = (|waiting) & ~open_any;
     for (int c = 0; c < CLUSTERS; c++) begin
       candidate[c] = asking[c] & (grants_q[c] != 2'd2)
-                     & (owns_q[c] ? (has_free[own_bank_q[c]] & ~hand_over) : open_any);
+                     & (owns_q[c] ? (has_free[own_bank_q[c]] & (~hand_over | (run_q[c] < 3'(RUN_LIMIT))))
+                                  : open_any);
     end
   end
 
@@ -221,11 +226,19 @@ module tse_hub_upload
     if (!reset_n) begin
       owns_q <= '0;
       own_bank_q <= '0;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        run_q[c] <= '0;
+      end
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
         if (grant_select[c]) begin
           owns_q[c] <= 1'b1;
           own_bank_q[c] <= grant_bank_q;
+          if (!owns_q[c]) begin
+            run_q[c] <= 3'd1;
+          end else if (run_q[c] != 3'(RUN_LIMIT)) begin
+            run_q[c] <= run_q[c] + 3'd1;
+          end
         end else if (stream_done[c]) begin
           owns_q[c] <= 1'b0;
         end
