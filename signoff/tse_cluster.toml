@@ -33,6 +33,11 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode is a port of every level, but only the top's reset synchronizers read it"
 
+[[allow]]
+what = "unread_input"
+names = ["ingress_data[77]", "ingress_data[78]", "ingress_data[79]"]
+reason = "the ingress flit's reserved bits are ignored"
+
 # Mesh ports take the top's budget plus 55 ps for the top's port buffer
 [[timing.port]]
 name = "ingress_ready"
