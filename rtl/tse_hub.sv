@@ -264,10 +264,10 @@ module tse_hub
   assign cluster3_mcast_data = mcast_data[3];
 
   // tie off scan until the chains are stitched
-  // The scan mode input is unread inside the partition.
-  logic unused_scan_mode;
+  // The scan mode and scan inputs are unread inside the partition.
+  logic unused_scan;
 
   assign scan_out = '0;
-  assign unused_scan_mode = scan_mode | (|scan_in);
+  assign unused_scan = scan_mode | (|scan_in);
 
 endmodule
