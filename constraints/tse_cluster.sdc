@@ -8,7 +8,7 @@ if {[info exists ::env(TSE_MODE)]} {
   set mode $::env(TSE_MODE)
 }
 
-# Clock
+# Define the clock
 set clk_period 1176.0
 if {$mode eq "shift"} {
   set clk_period 10000.0
@@ -23,12 +23,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so it takes 10% in place of 5%.
+# Derate the SRAM by 10% in place of 5%, because it has only a typical view
 set sram [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
-# Drivers and loads. Timing views of a placed partition are written with
+# Set drivers and loads. Timing views of a placed partition are written with
 # TSE_NO_DRIVING_CELL set, because a view counts the clock port's driver into
 # every arc and would read hold at the top too optimistic.
 if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
@@ -36,7 +36,7 @@ if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
 }
 set_load 4 [all_outputs]
 
-# Scan mode
+# Hold scan per mode
 if {$mode eq "func"} {
   # Hold scan off, as in functional operation
   set_case_analysis 0 [get_ports scan_en]
@@ -46,12 +46,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Budgets count from the mean clock arrival at the registers
+# Count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Mesh ports take the top's budget plus the top's port buffer. That buffer
-# (BUFx2 at SS, 40 ps input slew, up to 11.5 fF of wire and partition input)
+# Budget the mesh ports as the top's budget plus the top's port buffer. That
+# buffer (RVT BUFx2 at SS, 40 ps input slew, up to 11.5 fF of wire and partition input)
 # takes 52 ps, and 55 ps with the late derate.
 set port_buffer 55
 set mesh_in [get_ports {ingress_valid ingress_data* egress_ready}]
@@ -64,7 +64,8 @@ set mesh_out [get_ports {egress_valid egress_data* ingress_ready ack_ready}]
 set_output_delay {*}$outside -max [expr {590 + $port_buffer}] $mesh_out
 set_output_delay {*}$outside -min 0 $mesh_out
 
-# Hub side, configuration, events, reset and scan: 60% of the period outside
+# Budget the hub side, configuration, events, reset and scan at 60% of the
+# period outside
 set outer_share [expr {0.6 * $clk_period}]
 set inner_in [get_ports {rst_n hub_upload_grant hub_mcast_valid hub_mcast_data* config_* scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -max $outer_share $inner_in

@@ -8,7 +8,7 @@ if {[info exists ::env(TSE_MODE)]} {
   set mode $::env(TSE_MODE)
 }
 
-# Clock
+# Define the clock
 set clk_period 1176.0
 if {$mode eq "shift"} {
   set clk_period 10000.0
@@ -23,12 +23,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so it takes 10% in place of 5%.
+# Derate the SRAM by 10% in place of 5%, because it has only a typical view
 set sram [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
-# Drivers and loads. Timing views of a placed partition are written with
+# Set drivers and loads. Timing views of a placed partition are written with
 # TSE_NO_DRIVING_CELL set, because a view counts the clock port's driver into
 # every arc and would read hold at the top too optimistic.
 if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
@@ -36,7 +36,7 @@ if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
 }
 set_load 4 [all_outputs]
 
-# Scan mode
+# Hold scan per mode
 if {$mode eq "func"} {
   # Hold scan off, as in functional operation
   set_case_analysis 0 [get_ports scan_en]
@@ -46,14 +46,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Budgets count from the mean clock arrival at the registers
+# Count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port but the clock: 60% of the period outside
+# Budget every port but the clock at 60% of the period outside
 set outer_share [expr {0.6 * $clk_period}]
 
-# Cluster links
+# Budget the cluster links
 set link_in [get_ports {cluster*_upload_request cluster*_upload_valid cluster*_upload_data* cluster*_mcast_credit cluster*_ack_valid cluster*_ack_data*}]
 set_input_delay {*}$outside -max $outer_share $link_in
 set_input_delay {*}$outside -min 0 $link_in
@@ -61,7 +61,7 @@ set link_out [get_ports {cluster*_upload_grant cluster*_mcast_valid cluster*_mca
 set_output_delay {*}$outside -max $outer_share $link_out
 set_output_delay {*}$outside -min 0 $link_out
 
-# Configuration, events, reset and scan
+# Budget configuration, events, reset and scan
 set control_in [get_ports {rst_n config_* scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -max $outer_share $control_in
 set_input_delay {*}$outside -min 0 $control_in

@@ -8,7 +8,7 @@ if {[info exists ::env(TSE_MODE)]} {
   set mode $::env(TSE_MODE)
 }
 
-# Core clock
+# Define the core clock
 set clk_period 1176.0
 if {$mode eq "shift"} {
   set clk_period 10000.0
@@ -17,7 +17,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# APB clock
+# Define the APB clock
 set pclk_period 10000.0
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks pclk]
@@ -29,12 +29,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has only a typical view, so it takes 10% in place of 5%.
+# Derate the SRAM by 10% in place of 5%, because it has only a typical view
 set sram [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
-# Drivers and loads. Timing views of a placed partition are written with
+# Set drivers and loads. Timing views of a placed partition are written with
 # TSE_NO_DRIVING_CELL set, because a view counts the clock port's driver into
 # every arc and would read hold at the top too optimistic.
 if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
@@ -42,7 +42,7 @@ if {![info exists ::env(TSE_NO_DRIVING_CELL)]} {
 }
 set_load 4 [all_outputs]
 
-# Scan mode
+# Hold scan per mode
 if {$mode eq "shift"} {
   # Hold scan on, so that every register shifts and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
@@ -57,27 +57,27 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Budgets count from the mean clock arrival at the registers
+# Count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
-# Mesh ingress, with egress ready
+# Budget mesh ingress, with egress ready
 set mesh_in [get_ports {ingress*_valid ingress*_data* egress*_ready}]
 set_input_delay {*}$outside -max 500 $mesh_in
 set_input_delay {*}$outside -min 0 $mesh_in
 
-# Mesh acks
+# Budget mesh acks
 set mesh_ack [get_ports {ack*_valid ack*_data*}]
 set_input_delay {*}$outside -max 470 $mesh_ack
 set_input_delay {*}$outside -min 0 $mesh_ack
 
-# Mesh egress, with ingress and ack ready
+# Budget mesh egress, with ingress and ack ready
 set mesh_out [get_ports {egress*_valid egress*_data* ingress*_ready ack*_ready}]
 set_output_delay {*}$outside -max 590 $mesh_out
 set_output_delay {*}$outside -min 0 $mesh_out
 
-# APB
+# Budget the APB
 set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set_input_delay {*}$apb_outside -max 4500 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
@@ -85,9 +85,9 @@ set apb_out [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 4500 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
 
-# Scan ports. The top keeps 80% of the period for its own wiring, so that the
-# partitions still see their own 60% outside budget at their pins. Chains 0 to
-# 22 shift on clk and chain 23 on pclk.
+# Budget the scan ports at 20% outside. The top keeps the rest for its own
+# wiring, so that the partitions still see their own 60% outside budget at
+# their pins. Chains 0 to 22 shift on clk and chain 23 on pclk.
 set clk_chains {}
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend clk_chains $chain
@@ -100,7 +100,7 @@ set scan_clk_out [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chai
 set_output_delay {*}$outside -max $scan_share $scan_clk_out
 set_output_delay {*}$outside -min 0 $scan_clk_out
 
-# The APB chain. scan_en keeps its clk budget alone, and its paths to the
+# Budget the APB chain. scan_en keeps its clk budget alone, and its paths to the
 # APB registers fall under the bound between the clocks below.
 set scan_apb_share [expr {0.2 * $pclk_period}]
 set_input_delay {*}$apb_outside -max $scan_apb_share [get_ports {scan_in[23]}]
@@ -108,16 +108,16 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max $scan_apb_share [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
-# The resets assert asynchronously and are released through the two-flop
-# synchronizers, so they get a bound to the synchronizers in place of a budget.
+# Bound the resets in place of a budget. They assert asynchronously and are
+# released through the two-flop synchronizers.
 set resets [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from $resets 1000
 # No hold check on the asynchronous resets, whose release is synchronized
 set_false_path -hold -from $resets
 
-# The configuration and counter words cross between clk and pclk under the
-# toggle handshake, and every toggle passes two synchronizer flops. Bound both
-# directions to one core period, so that the words settle before the toggle.
+# Bound both directions between clk and pclk to one core period. The
+# configuration and counter words cross under the toggle handshake, whose
+# toggles pass two synchronizer flops, so the words settle before the toggle.
 set crossing_bound 1176
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $crossing_bound
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $crossing_bound
