@@ -1,0 +1,113 @@
+# Die outline and partition sizes
+
+# Kit grid
+set site_width 0.054
+set row_height 0.27
+set sram_width 8.36
+set sram_height 33.6
+
+# Margins of the die
+set die_aspect 1.4
+set die_margin 2.0
+set cluster_channel 4.0
+set keepout_size 30.0
+set keepout_margin 1.5
+set core_margin 1.08
+set macro_halo 2.0
+
+# Utilization targets
+set cluster_utilization 0.54
+set hub_utilization 0.52
+
+# The hub-side pins of a cluster take this much of its inner edge, and the
+# range must lie over the hub at all four sites.
+set hub_pin_range 16.0
+set hub_pin_inset 2.0
+
+# Stations take a strip above and below the hub, no wider than a plain channel
+set station_strip_max 12.0
+
+# Round a length up to a whole number of steps
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Middle band: the keep-out must sit wholly below the centre line
+proc middle_band_height {} {
+  global keepout_size keepout_margin
+  return [expr {2.0 * ($keepout_size + 2.0 * $keepout_margin)}]
+}
+
+# Cluster outline from its core area and the die aspect. The die is two
+# clusters and a channel wide, and two clusters and the middle band high.
+proc cluster_outline {core_area} {
+  global die_aspect die_margin cluster_channel core_margin row_height site_width
+  set band [middle_band_height]
+  set low 20.0
+  set high 200.0
+  for {set step 0} {$step < 60} {incr step} {
+    set height [expr {($low + $high) / 2.0}]
+    set width [expr {$core_area / ($height - 2.0 * $core_margin) + 2.0 * $core_margin}]
+    set die_width [expr {2.0 * $width + $cluster_channel + 2.0 * $die_margin}]
+    set die_height [expr {2.0 * $height + $band + 2.0 * $die_margin}]
+    if {$die_width > $die_aspect * $die_height} {
+      set low $height
+    } else {
+      set high $height
+    }
+  }
+  set core_height [snap_up [expr {$height - 2.0 * $core_margin}] [expr {2.0 * $row_height}]]
+  set core_width [snap_up [expr {$core_area / $core_height}] [expr {8.0 * $site_width}]]
+  return [dict create width [expr {$core_width + 2.0 * $core_margin}] \
+    height [expr {$core_height + 2.0 * $core_margin}] \
+    core_width $core_width core_height $core_height]
+}
+
+# Hub outline from its core area and the cluster width. It is as flat as the
+# station strips and the SRAM height allow, which keeps the west section
+# narrow, and wide enough that a cluster's hub-side pin range lies over it at
+# both sites of a band.
+proc hub_outline {core_area cluster_width} {
+  global cluster_channel hub_pin_range hub_pin_inset station_strip_max core_margin row_height site_width sram_height macro_halo
+  set band [middle_band_height]
+  set flattest [expr {$band - 2.0 * $station_strip_max - 2.0 * $core_margin}]
+  set shortest [expr {$sram_height + 2.0 * $macro_halo + 8.0 * $row_height}]
+  set core_height [snap_up [expr {max($flattest, $shortest)}] [expr {2.0 * $row_height}]]
+  set narrowest [expr {$cluster_width + $cluster_channel + $hub_pin_range + 2.0 * $hub_pin_inset - 2.0 * $core_margin}]
+  set core_width [snap_up [expr {max($core_area / $core_height, $narrowest)}] [expr {8.0 * $site_width}]]
+  if {$core_width * $core_height > 1.02 * $core_area} {
+    puts [format "warning: the hub core of %.0f um2 is over its %.0f um2 target, held up by the SRAM height and the cluster pin ranges" \
+      [expr {$core_width * $core_height}] $core_area]
+  }
+  return [dict create width [expr {$core_width + 2.0 * $core_margin}] \
+    height [expr {$core_height + 2.0 * $core_margin}] \
+    core_width $core_width core_height $core_height]
+}
+
+# Die and the places of the partitions and the keep-out, from the partition outlines
+proc die_outline {cluster_width cluster_height hub_width hub_height} {
+  global die_aspect die_margin cluster_channel keepout_size keepout_margin station_strip_max
+  set band [middle_band_height]
+  set die_width [expr {2.0 * $cluster_width + $cluster_channel + 2.0 * $die_margin}]
+  set die_height [expr {2.0 * $cluster_height + $band + 2.0 * $die_margin}]
+  set die_width [snap_up $die_width 0.432]
+  set die_height [snap_up $die_height 1.08]
+  set north_y [expr {$die_height - $die_margin - $cluster_height}]
+  set east_x [expr {$die_width - $die_margin - $cluster_width}]
+  set band_bottom [expr {$die_margin + $cluster_height}]
+  set hub_x [expr {$die_width - $die_margin - $hub_width}]
+  set hub_y [expr {$band_bottom + ($band - $hub_height) / 2.0}]
+  set keepout_x [expr {$die_margin + 2.0 * $keepout_margin}]
+  set keepout_y [expr {$band_bottom + $keepout_margin}]
+  set strip [expr {($band - $hub_height) / 2.0}]
+  if {$strip > $station_strip_max} {
+    puts "warning: station strips are [format %.1f $strip] um high, over $station_strip_max"
+  }
+  return [dict create die_width $die_width die_height $die_height band $band \
+    band_bottom $band_bottom strip $strip \
+    cluster0 [list $die_margin $north_y R0] cluster1 [list $east_x $north_y R0] \
+    cluster2 [list $die_margin $die_margin MX] cluster3 [list $east_x $die_margin MX] \
+    hub [list $hub_x $hub_y R0] \
+    keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]] \
+    west_width [expr {$hub_x - $die_margin}]]
+}

@@ -1,0 +1,106 @@
+# Stage reading, writing and figures
+
+# Load the kit and a level's synthesized netlist
+proc read_netlist_stage {netlist top sdc} {
+  read_kit_lefs
+  read_kit_slow_libs
+  read_verilog $netlist
+  link_design $top
+  read_sdc $sdc
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# Load a saved stage of a level
+proc read_saved_stage {odb sdc} {
+  read_kit_lefs
+  read_kit_slow_libs
+  read_db $odb
+  read_sdc $sdc
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# Save the database and the DEF of a stage
+proc write_stage {stage} {
+  global build_dir
+  file mkdir $build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+  puts "wrote $build_dir/$stage.odb and $build_dir/$stage.def"
+}
+
+# Count standard cells, their area and the share of SLVT cells
+proc cell_figures {} {
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set tap_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] eq "CORE" && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set blocked [blocked_core_area]
+  return [dict create cells $cells slvt $slvt cell_area $cell_area macro_area $macro_area \
+    tap_area $tap_area core_area $core_area blocked_area $blocked]
+}
+
+# Sum the placement blockages that lie inside the core
+proc blocked_core_area {} {
+  set area 0.0
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set area [expr {$area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  return $area
+}
+
+# Report the figures of a stage and keep them beside its DEF
+proc report_stage {stage} {
+  global build_dir
+  set figures [cell_figures]
+  dict with figures {
+    set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_area - $blocked_area)}]
+    set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
+  }
+  set wns 0.0
+  set tns 0.0
+  if {[llength [all_clocks]] > 0} {
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+  }
+  set lines [list \
+    "stage $stage" \
+    [format "wns_ps %.1f" [expr {min($wns, 0.0)}]] \
+    [format "worst_slack_ps %.1f" $wns] \
+    [format "tns_ps %.1f" $tns] \
+    [format "utilization_pct %.2f" $utilization] \
+    [format "cells %d" [dict get $figures cells]] \
+    [format "cell_area_um2 %.1f" [dict get $figures cell_area]] \
+    [format "macro_area_um2 %.1f" [dict get $figures macro_area]] \
+    [format "core_area_um2 %.1f" [dict get $figures core_area]] \
+    [format "slvt_pct %.1f" $slvt_share]]
+  set out [open $build_dir/$stage.figures w]
+  foreach line $lines {
+    puts "figure: $line"
+    puts $out $line
+  }
+  close $out
+}

@@ -1,0 +1,3 @@
+# Cluster clock tree
+
+error "the cluster's clock tree script is not written yet"

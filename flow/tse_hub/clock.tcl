@@ -1,0 +1,3 @@
+# Hub clock tree
+
+error "the hub's clock tree script is not written yet"

@@ -1,0 +1,93 @@
+# Hub floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+read_netlist_stage $::env(NETLIST) $design $::env(SDC_FILE)
+
+# Take the cluster's outline from its floorplan
+proc def_die_size {def} {
+  set text [read [set channel [open $def]]]
+  close $channel
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1
+  return [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+}
+lassign [def_die_size $::env(CLUSTER_DEF)] cluster_width cluster_height
+
+# Size the core from the netlist and the scan twins
+lassign [netlist_cell_area] cell_area scan_growth
+set srams [macros_of fakeregfile_128x64]
+set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
+set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $placement_growth) + $sram_area) / $utilization}]
+set outline [hub_outline $core_area $cluster_width]
+set width [dict get $outline width]
+set height [dict get $outline height]
+set die [die_outline $cluster_width $cluster_height $width $height]
+set hub_x [lindex [dict get $die hub] 0]
+puts [format "floorplan: cells %.1f um2, scan twins add %.1f, SRAMs %.1f, core %.1f um2" \
+  $cell_area $scan_growth $sram_area $core_area]
+puts [format "floorplan: hub %.3f x %.3f um at x %.3f, beside clusters of %.3f x %.3f um" \
+  $width $height $hub_x $cluster_width $cluster_height]
+
+# Make the die, rows and tracks
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers
+
+# Each cluster's link pins lie under that cluster's hub-side range
+proc cluster_range {die cluster hub_x cluster_width} {
+  global hub_pin_inset hub_pin_range
+  set end [expr {[lindex [dict get $die $cluster] 0] + $cluster_width - $hub_pin_inset - $hub_x}]
+  return [list [expr {$end - $hub_pin_range}] $end]
+}
+set west_range [cluster_range $die cluster0 $hub_x $cluster_width]
+set east_range [cluster_range $die cluster1 $hub_x $cluster_width]
+if {[lindex $west_range 0] < 1.0 || [lindex $east_range 1] > $width - 1.0} {
+  error "floorplan: cluster pin ranges $west_range and $east_range leave the hub"
+}
+
+# Place the SRAMs back to back between the two pin ranges, unturned, with
+# their pins facing the uploads from the west and east clusters
+if {[llength $srams] != 2} {
+  error "floorplan: expected two SRAMs, found [llength $srams]"
+}
+set middle [expr {([lindex $west_range 1] + [lindex $east_range 0]) / 2.0}]
+set sram_x [expr {round(($middle - $sram_width) / $site_width) * $site_width}]
+set sram_y [expr {round(($height - $sram_height) / 2.0 / $row_height) * $row_height}]
+place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $srams 1] getName] \
+  -location [list [expr {$sram_x + $sram_width}] $sram_y] -orientation MY -exact
+foreach sram $srams {
+  $sram setPlacementStatus FIRM
+}
+
+# Cluster links: 0 and 1 north, 2 and 3 south, in the cluster's pin order
+proc link_ports {cluster} {
+  set prefix cluster$cluster
+  return [concat ${prefix}_upload_request ${prefix}_upload_grant ${prefix}_upload_valid \
+    [bus_bits ${prefix}_upload_data 69] ${prefix}_mcast_valid [bus_bits ${prefix}_mcast_data 96] \
+    ${prefix}_mcast_credit ${prefix}_ack_valid [bus_bits ${prefix}_ack_data 96]]
+}
+place_ports_in_order [link_ports 0] top {*}$west_range M5
+place_ports_in_order [link_ports 1] top {*}$east_range M5
+place_ports_in_order [link_ports 2] bottom {*}$west_range M5
+place_ports_in_order [link_ports 3] bottom {*}$east_range M5
+
+# Clock at the middle of the west edge, which faces the clock trunk
+set middle_y [expr {$height / 2.0}]
+place_pin -pin_name clk -layer M4 -location [list 0.0 $middle_y] -force_to_die_boundary
+
+# Configuration, events, reset and scan on the west edge, towards the top's registers
+place_ports_in_order [concat [bus_bits config_domain_mask 256] config_quiet] left 1.0 [expr {$middle_y - 1.0}] M4
+place_ports_in_order [concat event_completion rst_n scan_en scan_mode [bus_bits scan_in 4] [bus_bits scan_out 4]] \
+  left [expr {$middle_y + 1.0}] [expr {$middle_y + 8.0}] M4
+
+# Taps and the power grid
+insert_taps
+partition_grid
+
+# Scan twins for every flop
+swap_scan_flops $scan_enable_port $scan_keep_off
+
+report_stage floorplan
+write_stage floorplan
