@@ -13,6 +13,8 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
 }
 read_def $::env(DEF)
 
-save_image -width 900 $::env(PICTURE)
+# Leave the rails and cell pins out, so that the placed cells show
+save_image -width 900 -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
+  -display_option {Layers/V1 false} $::env(PICTURE)
 puts "wrote $::env(PICTURE)"
 exit

@@ -69,6 +69,60 @@ proc place_ports_in_order {ports edge begin end layer} {
   }
 }
 
+# Place each port on an edge right across from the block pin that its net reaches
+proc place_ports_over_block_pins {ports edge layer} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    set target ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set target $iterm
+      }
+    }
+    if {$target eq ""} {
+      error "floorplan: port $port reaches no block pin"
+    }
+    set box [$target getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {$edge eq "top" ? [ord::dbu_to_microns [$die yMax]] : 0.0}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+# Take the rows out of a box, keeping the pieces on either side
+proc cut_rows_at {box} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y0 [ord::dbu_to_microns [$row_box yMin]]
+    set row_y1 [ord::dbu_to_microns [$row_box yMax]]
+    if {$row_y1 <= $y0 || $row_y0 >= $y1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$row_box xMin]
+    set row_x1 [$row_box xMax]
+    set cut_x0 [ord::microns_to_dbu $x0]
+    set cut_x1 [ord::microns_to_dbu $x1]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_x0 - $row_x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 [$row_box yMin] $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$row_x0 + int(ceil(double($cut_x1 - $row_x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($row_x1 - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start [$row_box yMin] $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+}
+
 # Put the well taps along the rows, clear of the macros' halo
 proc insert_taps {} {
   global macro_halo
@@ -96,5 +150,26 @@ proc partition_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid sram -layers {M4 M5}
+  pdngen
+}
+
+# Top grid: rails and M5 straps in the top's own rows, M6 and M7 straps over
+# everything, and the partitions' M5 supply pins joined to the M6 straps
+proc top_grid {} {
+  connect_supplies
+  define_pdn_grid -name core -voltage_domains CORE -pins M7
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Space the M6 to M7 cuts wider than the generator's default, which the
+  # rule deck's via spacing refuses
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tse_cluster tse_hub} -halo {0 0 0 0}
+  add_pdn_connect -grid partitions -layers {M5 M6}
   pdngen
 }

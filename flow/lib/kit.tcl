@@ -14,12 +14,12 @@ proc read_kit_lefs {} {
   read_lef $platform_dir/lef/fakeregfile_128x64.lef
 }
 
-# Read the slow corner, which every placed timing figure is taken at
-proc read_kit_slow_libs {} {
+# Read one corner (SS or FF). Every placed timing figure is taken at SS.
+proc read_kit_libs {{corner SS}} {
   global platform_dir kit_lib_vts
   foreach vt $kit_lib_vts {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
     }
   }
   read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib

@@ -24,8 +24,11 @@ set hub_utilization 0.52
 set hub_pin_range 16.0
 set hub_pin_inset 2.0
 
-# Stations take a strip above and below the hub, no wider than a plain channel
+# Stations take a strip above and below the hub, no wider than a plain
+# channel. The hub is sized for a little less, because the die height is
+# rounded up afterwards and the strips take up the difference.
 set station_strip_max 12.0
+set station_strip_plan 11.5
 
 # Round a length up to a whole number of steps
 proc snap_up {value step} {
@@ -68,9 +71,9 @@ proc cluster_outline {core_area} {
 # narrow, and wide enough that a cluster's hub-side pin range lies over it at
 # both sites of a band.
 proc hub_outline {core_area cluster_width} {
-  global cluster_channel hub_pin_range hub_pin_inset station_strip_max core_margin row_height site_width sram_height macro_halo
+  global cluster_channel hub_pin_range hub_pin_inset station_strip_plan core_margin row_height site_width sram_height macro_halo
   set band [middle_band_height]
-  set flattest [expr {$band - 2.0 * $station_strip_max - 2.0 * $core_margin}]
+  set flattest [expr {$band - 2.0 * $station_strip_plan - 2.0 * $core_margin}]
   set shortest [expr {$sram_height + 2.0 * $macro_halo + 8.0 * $row_height}]
   set core_height [snap_up [expr {max($flattest, $shortest)}] [expr {2.0 * $row_height}]]
   set narrowest [expr {$cluster_width + $cluster_channel + $hub_pin_range + 2.0 * $hub_pin_inset - 2.0 * $core_margin}]
@@ -92,6 +95,7 @@ proc die_outline {cluster_width cluster_height hub_width hub_height} {
   set die_height [expr {2.0 * $cluster_height + $band + 2.0 * $die_margin}]
   set die_width [snap_up $die_width 0.432]
   set die_height [snap_up $die_height 1.08]
+  set band [expr {$die_height - 2.0 * $die_margin - 2.0 * $cluster_height}]
   set north_y [expr {$die_height - $die_margin - $cluster_height}]
   set east_x [expr {$die_width - $die_margin - $cluster_width}]
   set band_bottom [expr {$die_margin + $cluster_height}]

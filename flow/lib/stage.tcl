@@ -3,7 +3,7 @@
 # Load the kit and a level's synthesized netlist
 proc read_netlist_stage {netlist top sdc} {
   read_kit_lefs
-  read_kit_slow_libs
+  read_kit_libs
   read_verilog $netlist
   link_design $top
   read_sdc $sdc
@@ -14,7 +14,7 @@ proc read_netlist_stage {netlist top sdc} {
 # Load a saved stage of a level
 proc read_saved_stage {odb sdc} {
   read_kit_lefs
-  read_kit_slow_libs
+  read_kit_libs
   read_db $odb
   read_sdc $sdc
   set_kit_rc
@@ -72,31 +72,33 @@ proc blocked_core_area {} {
   return $area
 }
 
-# Report the figures of a stage and keep them beside its DEF
-proc report_stage {stage} {
+# Report the figures of a stage and keep them beside its DEF. Slack is left
+# out before placement, where no wire has a length yet.
+proc report_stage {stage {timed 1}} {
   global build_dir
   set figures [cell_figures]
   dict with figures {
     set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / ($core_area - $blocked_area)}]
     set slvt_share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
+    set free_density [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $blocked_area - $macro_area)}]
   }
   set wns 0.0
   set tns 0.0
-  if {[llength [all_clocks]] > 0} {
+  if {$timed && [llength [all_clocks]] > 0} {
     set wns [worst_slack -max]
     set tns [total_negative_slack -max]
   }
-  set lines [list \
-    "stage $stage" \
-    [format "wns_ps %.1f" [expr {min($wns, 0.0)}]] \
-    [format "worst_slack_ps %.1f" $wns] \
-    [format "tns_ps %.1f" $tns] \
-    [format "utilization_pct %.2f" $utilization] \
+  set lines [list "stage $stage"]
+  if {$timed} {
+    lappend lines [format "wns_ps %.1f" [expr {min($wns, 0.0)}]] [format "worst_slack_ps %.1f" $wns] [format "tns_ps %.1f" $tns]
+  }
+  lappend lines [format "utilization_pct %.2f" $utilization] \
+    [format "free_area_density_pct %.2f" $free_density] \
     [format "cells %d" [dict get $figures cells]] \
     [format "cell_area_um2 %.1f" [dict get $figures cell_area]] \
     [format "macro_area_um2 %.1f" [dict get $figures macro_area]] \
     [format "core_area_um2 %.1f" [dict get $figures core_area]] \
-    [format "slvt_pct %.1f" $slvt_share]]
+    [format "slvt_pct %.1f" $slvt_share]
   set out [open $build_dir/$stage.figures w]
   foreach line $lines {
     puts "figure: $line"

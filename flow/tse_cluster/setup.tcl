@@ -21,7 +21,7 @@ set top_routing_layer M5
 
 # Scan
 set scan_enable_port scan_en
-set scan_keep_off {*reset_sync*}
+set scan_keep_off {}
 set scan_max_length 1200
 set scan_chains [list [list clk [bus_bits scan_in 4] [bus_bits scan_out 4]]]
 

@@ -89,5 +89,5 @@ partition_grid
 # Scan twins for every flop
 swap_scan_flops $scan_enable_port $scan_keep_off
 
-report_stage floorplan
+report_stage floorplan 0
 write_stage floorplan

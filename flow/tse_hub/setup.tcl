@@ -21,7 +21,7 @@ set top_routing_layer M5
 
 # Scan
 set scan_enable_port scan_en
-set scan_keep_off {*reset_sync*}
+set scan_keep_off {}
 # The port list fixes four chains, and the hub's flops fill them a little
 # past the usual 1,200
 set scan_max_length 1300

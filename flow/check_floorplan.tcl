@@ -1,0 +1,341 @@
+# Floorplan and scan check of a placed level
+
+source [file join [file dirname [info script]] $::env(LEVEL) setup.tcl]
+read_kit_lefs
+if {$design eq "tse_top"} {
+  foreach {folder name} $partition_views {
+    read_lef $folder/$name.lef
+  }
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set failures 0
+
+proc check {ok message} {
+  global failures
+  if {$ok} {
+    puts "check: ok   $message"
+  } else {
+    puts "check: FAIL $message"
+    incr failures
+  }
+}
+
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# Edge that a port's pin lies on
+proc port_edge {name} {
+  set block [ord::get_db_block]
+  set die [box_um [$block getDieArea]]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return "missing"
+  }
+  foreach pin [$bterm getBPins] {
+    lassign [box_um [$pin getBBox]] x0 y0 x1 y1
+    if {$y1 >= [lindex $die 3] - 0.01} { return top }
+    if {$y0 <= [lindex $die 1] + 0.01} { return bottom }
+    if {$x0 <= [lindex $die 0] + 0.01} { return left }
+    if {$x1 >= [lindex $die 2] - 0.01} { return right }
+  }
+  return "inside"
+}
+
+proc port_x {name} {
+  set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+  lassign [box_um [$pin getBBox]] x0 y0 x1 y1
+  return [expr {($x0 + $x1) / 2.0}]
+}
+
+# Check that every port matching a pattern sits on one edge, within a stretch
+proc check_ports {pattern edge {begin ""} {end ""}} {
+  set names [lsort [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[string match $pattern [$bterm getName]] ? [$bterm getName] : [continue]}
+  }]]
+  set wrong {}
+  foreach name $names {
+    if {[port_edge $name] ne $edge} {
+      lappend wrong $name
+    } elseif {$begin ne "" && ([port_x $name] < $begin || [port_x $name] > $end)} {
+      lappend wrong $name
+    }
+  }
+  set where [expr {$begin eq "" ? $edge : [format "%s %.2f-%.2f" $edge $begin $end]}]
+  check [expr {[llength $names] > 0 && [llength $wrong] == 0}] \
+    "[llength $names] ports $pattern on $where[expr {[llength $wrong] ? ", not: [lrange $wrong 0 4]" : ""}]"
+}
+
+# Utilization of cells, taps and macros over the core
+set figures [cell_figures]
+dict with figures {
+  set utilization [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
+}
+set die [box_um [$block getDieArea]]
+set die_width [lindex $die 2]
+set die_height [lindex $die 3]
+
+# Macros turn only in ways that keep fins and gates in their direction
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    check [expr {[$inst getOrient] in {R0 R180 MX MY}}] "[$inst getName] is placed [$inst getOrient]"
+  }
+}
+
+# Signal routing stays at or below the level's top layer
+set top_layer [lindex [split $signal_layers -] 1]
+check [expr {$top_layer eq $top_routing_layer}] "signal layers $signal_layers end at $top_routing_layer"
+set wanted_top [expr {$design eq "tse_top" ? "M7" : "M5"}]
+check [expr {$top_routing_layer eq $wanted_top}] "$design routes up to $top_routing_layer"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > [[[ord::get_db_tech] findLayer $wanted_top] getRoutingLevel]} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+check [expr {[llength $high_pins] == 0}] "no pin above $wanted_top"
+
+# Scan chains: walk each from its scan_in through SI and QN to its scan_out.
+# Repair may have put buffers or inverter pairs on the way, which the walk
+# passes through. Each net comes with the number of inversions before it.
+proc buffered_nets {net} {
+  set nets [list [list $net 0]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    lassign [lindex $nets $index] current inversions
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+      }
+    }
+  }
+  return $nets
+}
+proc next_scan_flop {net} {
+  foreach reached [lmap item [buffered_nets $net] {lindex $item 0}] {
+    foreach iterm [$reached getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return ""
+}
+proc reaches_port {net port} {
+  foreach reached [lmap item [buffered_nets $net] {lindex $item 0}] {
+    foreach bterm [$reached getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set chained [dict create]
+foreach domain $scan_chains {
+  lassign $domain clock inputs outputs
+  foreach input $inputs output $outputs {
+    set net [[$block findBTerm $input] getNet]
+    set length 0
+    set flop [expr {$net eq "NULL" ? "" : [next_scan_flop $net]}]
+    while {$flop ne "" && $length <= 20000} {
+      dict set chained [$flop getName] 1
+      incr length
+      set net [[$flop findITerm QN] getNet]
+      set flop [next_scan_flop $net]
+    }
+    set reaches [expr {$net ne "NULL" && [reaches_port $net $output]}]
+    check [expr {$length > 0 && $reaches && $length <= $scan_max_length}] \
+      "scan chain $input to $output on $clock holds $length flops (at most $scan_max_length)"
+  }
+}
+set loose {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    lappend loose [$inst getName]
+  }
+  if {[string match DFF* [[$inst getMaster] getName]] && ![matches_any [$inst getName] $scan_keep_off]} {
+    lappend loose [$inst getName]
+  }
+}
+check [expr {[llength $loose] == 0}] "every flop but the reset synchronizers' is on a chain[expr {[llength $loose] ? ", not: [lrange $loose 0 4]" : ""}]"
+
+# Scan enable reaches every SE pin through buffers and inverter pairs alone
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set reached_pins 0
+foreach item [buffered_nets $enable_net] {
+  lassign $item net inversions
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && $inversions % 2 == 0} {
+      incr reached_pins
+    }
+  }
+}
+set enable_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+    incr enable_pins
+  }
+}
+set port_fanout [llength [$enable_net getITerms]]
+check [expr {$reached_pins == $enable_pins && $port_fanout <= 32}] \
+  "$scan_enable_port reaches $reached_pins of $enable_pins SE pins through a buffer tree ($port_fanout loads at the port)"
+
+# Level rules
+switch $design {
+  tse_cluster -
+  tse_hub {
+    set target [expr {$design eq "tse_cluster" ? 100.0 * $cluster_utilization : 100.0 * $hub_utilization}]
+    check [expr {abs($utilization - $target) <= 1.0}] [format "utilization %.2f%% against %.0f%%" $utilization $target]
+  }
+}
+switch $design {
+  tse_cluster {
+    set hub_end [expr {$die_width - $hub_pin_inset + 0.1}]
+    set hub_begin [expr {$hub_end - $hub_pin_range - 0.2}]
+    foreach pattern {ingress_* egress_* ack_*} {
+      check_ports $pattern top
+    }
+    foreach pattern {hub_*} {
+      check_ports $pattern bottom $hub_begin $hub_end
+    }
+    check_ports clk bottom [expr {$die_width / 2.0 - 1.0}] [expr {$die_width / 2.0 + 1.0}]
+    foreach pattern {config_* event_* rst_n scan_*} {
+      check_ports $pattern bottom
+    }
+  }
+  tse_hub {
+    foreach cluster {0 1} {
+      check_ports cluster${cluster}_* top
+    }
+    foreach cluster {2 3} {
+      check_ports cluster${cluster}_* bottom
+    }
+    foreach pattern {clk config_* event_* rst_n scan_*} {
+      check_ports $pattern left
+    }
+  }
+  tse_top {
+    foreach cluster {0 1} {
+      foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
+        check_ports $pattern top
+      }
+    }
+    foreach cluster {2 3} {
+      foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
+        check_ports $pattern bottom
+      }
+    }
+    foreach pattern {clk pclk rst_n presetn apb_* scan_*} {
+      check_ports $pattern left
+    }
+
+    # Die aspect
+    check [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
+      [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+    # Keep-out: a placement blockage and obstructions on M1 to M7, and
+    # nothing placed or drawn over it
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+      set keepout [box_um [$blockage getBBox]]
+    }
+    check [expr {$keepout ne ""}] "keep-out blockage at $keepout"
+    if {$keepout ne ""} {
+      lassign $keepout x0 y0 x1 y1
+      check [expr {abs($x1 - $x0 - $keepout_size) < 0.01 && abs($y1 - $y0 - $keepout_size) < 0.01}] "keep-out is $keepout_size um square"
+      check [expr {$x1 <= $die_width / 2.0 && $y1 <= $die_height / 2.0}] "keep-out lies in the southwest quadrant"
+      set obstructed {}
+      foreach obstruction [$block getObstructions] {
+        if {[overlaps [box_um [$obstruction getBBox]] $keepout] || [box_um [$obstruction getBBox]] eq $keepout} {
+          lappend obstructed [[[$obstruction getBBox] getTechLayer] getName]
+        }
+      }
+      foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        check [expr {$layer in $obstructed}] "keep-out obstructs $layer"
+      }
+      set intruders {}
+      foreach inst [$block getInsts] {
+        if {[overlaps [box_um [$inst getBBox]] $keepout]} {
+          lappend intruders [$inst getName]
+        }
+      }
+      check [expr {[llength $intruders] == 0}] "no cell in the keep-out[expr {[llength $intruders] ? ", found: [lrange $intruders 0 4]" : ""}]"
+      set wires 0
+      foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+          foreach box [$swire getWires] {
+            if {[overlaps [box_um $box] $keepout]} {
+              incr wires
+            }
+          }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          foreach shape [odb::get_wire_shapes $wire] {
+            if {[overlaps [box_um $shape] $keepout]} {
+              incr wires
+            }
+          }
+        }
+      }
+      check [expr {$wires == 0}] "no wire in the keep-out ($wires found)"
+    }
+
+    # Channels between the partitions
+    set boxes [dict create]
+    foreach inst $macros {
+      dict set boxes [$inst getName] [box_um [$inst getBBox]]
+    }
+    set clusters [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "tse_cluster" ? [$inst getName] : [continue]}}]]
+    set hub [lmap inst $macros {expr {[[$inst getMaster] getName] eq "tse_hub" ? [$inst getName] : [continue]}}]
+    lassign $clusters c0 c1 c2 c3
+    set north_gap [expr {[lindex [dict get $boxes $c1] 0] - [lindex [dict get $boxes $c0] 2]}]
+    set south_gap [expr {[lindex [dict get $boxes $c3] 0] - [lindex [dict get $boxes $c2] 2]}]
+    set hub_box [dict get $boxes $hub]
+    set east_gap [expr {[lindex [dict get $boxes $c1] 2] - [lindex $hub_box 2]}]
+    set upper_strip [expr {[lindex [dict get $boxes $c0] 1] - [lindex $hub_box 3]}]
+    set lower_strip [expr {[lindex $hub_box 1] - [lindex [dict get $boxes $c2] 3]}]
+    foreach {name gap} [list "channel between clusters 0 and 1" $north_gap "channel between clusters 2 and 3" $south_gap \
+        "gap east of the hub" $east_gap "strip above the hub" $upper_strip "strip below the hub" $lower_strip] {
+      check [expr {$gap <= 12.0 + 1e-6}] [format "%s is %.2f um (at most 12)" $name $gap]
+    }
+
+    # Cluster orientations and hub-side pins over the hub
+    foreach name $clusters orient {R0 R0 MX MX} {
+      set inst [$block findInst $name]
+      check [expr {[$inst getOrient] eq $orient}] "$name is $orient"
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {[string match hub_* [[$iterm getMTerm] getName]]} {
+          lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+          if {$x0 < [lindex $hub_box 0] || $x1 > [lindex $hub_box 2]} {
+            incr outside
+          }
+        }
+      }
+      check [expr {$outside == 0}] "$name hub-side pins lie over the hub ($outside outside)"
+    }
+  }
+}
+
+if {$failures == 0} {
+  puts "check: PASS $design"
+} else {
+  puts "check: FAIL $design, $failures failed"
+}

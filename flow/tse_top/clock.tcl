@@ -1,0 +1,3 @@
+# Top clock tree
+
+error "the top's H-tree script is not written yet"
