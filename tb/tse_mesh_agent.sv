@@ -104,10 +104,10 @@ module tse_mesh_agent
       ready_low_run = 0;
     end
 
-    if (!rst_n || ingress_hold[CLUSTER]) begin
-      if (ingress_core < 0 || !rst_n) begin
+    // Posts stay presented through rst_n; the design must not take them.
+    if (ingress_hold[CLUSTER]) begin
+      if (ingress_core < 0) begin
         ingress_valid <= 0;
-        ingress_core = -1;
       end
     end else if (ingress_core < 0) begin
       ingress_core = chance(ingress_stall_percent) ? -1 : pick_core();
@@ -184,16 +184,7 @@ module tse_mesh_agent
       end
     end
 
-    // Hand back a flit that rst_n kept from being taken.
-    if (!rst_n) begin
-      for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
-        if (ack_lane[k] != null) begin
-          ack_queue[CLUSTER][k].push_front(ack_lane[k]);
-          ack_lane[k] = null;
-        end
-      end
-      ack_valid <= 0;
-    end else if (!(ack_valid && !ack_ready)) begin
+    if (!(ack_valid && !ack_ready)) begin
       flit = '0;
       any = 0;
       for (int k = 0; k < CORES_PER_CLUSTER; k++) begin

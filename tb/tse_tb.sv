@@ -13,6 +13,7 @@ module tse_tb;
   real period_ns = 1.176;
   real pclk_offset_ns;
   real watchdog_ns = 150000.0;
+  bit finished;
 
   // clocks and resets
   logic clk = 0;
@@ -125,6 +126,14 @@ module tse_tb;
     end
   end
 
+  // port trace of APB, at each pclk edge
+  always @(posedge pclk) begin
+    if (trace && (apb_psel || apb_pready)) begin
+      $display("[%0d] APB edge: psel %b penable %b pwrite %b paddr %h prdata %h pready %b pslverr %b", cycle,
+               apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_prdata, apb_pready, apb_pslverr);
+    end
+  end
+
   // clocks
   initial begin
     forever begin
@@ -153,20 +162,38 @@ module tse_tb;
     finish_run();
   end
 
-  // APB master
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error,
-                           output int waits);
+  // APB master. Inputs change 1 ns after a pclk edge, because the
+  // simulator turns nonblocking assignments in initial processes into
+  // blocking ones, which would race the design's flops at the edge.
+  task automatic apb_setup(input logic [11:0] address, input logic write, input logic [31:0] data,
+                           input bit at_once);
+    if (!at_once) begin
+      @(posedge pclk);
+      #1.0;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
     @(posedge pclk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= 1;
-    apb_paddr <= address;
-    apb_pwdata <= data;
+    #1.0;
+    apb_penable = 1;
+  endtask
+
+  task automatic apb_idle();
+    #1.0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error,
+                           output int waits, input bit at_once = 0);
     if (!expect_error) begin
       apb_written(address, data);
     end
-    @(posedge pclk);
-    apb_penable <= 1;
+    apb_setup(address, 1, data, at_once);
     waits = 0;
     forever begin
       @(posedge pclk);
@@ -185,20 +212,12 @@ module tse_tb;
     if (apb_pslverr !== expect_error) begin
       fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", data, address, apb_pslverr, expect_error));
     end
-    apb_psel <= 0;
-    apb_penable <= 0;
-    apb_pwrite <= 0;
+    apb_idle();
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error);
     int waits = 0;
-    @(posedge pclk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= 0;
-    apb_paddr <= address;
-    @(posedge pclk);
-    apb_penable <= 1;
+    apb_setup(address, 0, '0, 0);
     forever begin
       @(posedge pclk);
       if (apb_pready) begin
@@ -217,13 +236,12 @@ module tse_tb;
     if (apb_pslverr !== expect_error) begin
       fail($sformatf("APB read of %h: pslverr %b, expected %b", address, apb_pslverr, expect_error));
     end
-    apb_psel <= 0;
-    apb_penable <= 0;
+    apb_idle();
   endtask
 
-  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data, input bit at_once = 0);
     int waits;
-    apb_write(address, data, 0, waits);
+    apb_write(address, data, 0, waits, at_once);
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -277,8 +295,6 @@ module tse_tb;
 
   task automatic assert_apb_reset();
     presetn = 0;
-    apb_psel <= 0;
-    apb_penable <= 0;
     presetn_asserted();
   endtask
 
@@ -415,15 +431,19 @@ module tse_tb;
   endtask
 
   task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
     final_check();
     if (errors == 0) begin
       $display("[%0d] %s: %0d completions, all checks passed", cycle, test_name, total_completions);
       $display("BENCH PASS");
-      $finish;
+    end else begin
+      $display("[%0d] %s: %0d checks failed", cycle, test_name, errors);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
     end
-    $display("[%0d] %s: %0d checks failed", cycle, test_name, errors);
-    $display("BENCH FAIL");
-    $error("%s failed", test_name);
     $finish;
   endtask
 
@@ -891,11 +911,12 @@ module tse_tb;
 
     // traffic with slow acks, and a batch on core 3 that the reset will cut
     random_traffic(12, 10, 0, -1);
-    void'(queue_batch(0, 3, 8, SCOPE_ALL));
     wait_cycles(250);
+    void'(queue_batch(0, 3, 8, int'(SCOPE_ALL)));
     while (open_batch[3] == null || open_batch[3].entries.size() < 5) begin
       @(negedge clk);
-      if (cycle > 40000) begin
+      if (cycle > 20000) begin
+        fail("reset_clk: core 3 never had five entries of its batch in");
         break;
       end
     end
@@ -909,9 +930,10 @@ module tse_tb;
     release_clk_reset();
 
     // APB write in the first pclk cycle after release
-    write_register(ADDRESS_CONTROL, 32'(QUIET_CYCLES_DEFAULT));
+    write_register(ADDRESS_CONTROL, 32'(QUIET_CYCLES_DEFAULT), 1);
     $display("[%0d] reset_clk: rst_n released after 80 ns", cycle);
     wait_update_idle();
+    random_traffic(4, 8, 0, -1);
     wait_idle(20000, "reset_clk, cut batch");
     if (total_stale_acks == 0) begin
       fail("reset_clk: no ack outstanding across rst_n arrived after release");
@@ -919,16 +941,16 @@ module tse_tb;
     $display("[%0d] reset_clk: %0d acks from before the reset were dropped", cycle, total_stale_acks);
     check_counters("reset_clk, first");
 
-    // again with fast acks at a random point and length
+    // again with fast acks at a random point and length, posts still coming
     ack_delay_min = 0;
     ack_delay_max = 30;
-    ingress_stall_percent = 0;
+    ingress_stall_percent = 70;
     random_traffic(10, 16, 10, -1);
-    wait_cycles(100 + random_below(300));
+    wait_cycles(60 + random_below(100));
     assert_clk_reset();
     #(80.0 + random_below(70));
     release_clk_reset();
-    write_register(ADDRESS_DOMAIN, 32'hFFFF_FFFF);
+    write_register(ADDRESS_DOMAIN, 32'hFFFF_FFFF, 1);
     $display("[%0d] reset_clk: second rst_n released", cycle);
     apb_read(ADDRESS_STATUS, status, 0);
     wait_update_idle();
@@ -964,7 +986,7 @@ module tse_tb;
       repeat (8) @(posedge pclk);
       #0.2;
       release_apb_reset();
-      write_register(ADDRESS_CONTROL, 32);
+      write_register(ADDRESS_CONTROL, 32, 1);
       expect_register(ADDRESS_DOMAIN + 12'(8 * domain + 4), '1, "mask HI after presetn");
       wait_update_idle();
       void'(queue_batch(probe / 16, probe % 16, 1, int'(SCOPE_DOMAIN0) + domain));
@@ -991,7 +1013,7 @@ module tse_tb;
     #80.0;
     release_clk_reset();
     release_apb_reset();
-    write_register(ADDRESS_CONTROL, 32);
+    write_register(ADDRESS_CONTROL, 32, 1);
     $display("[%0d] reset_both: both resets released together", cycle);
     wait_update_idle();
     wait_cycles(300);
@@ -1004,7 +1026,7 @@ module tse_tb;
     release_clk_reset();
     #31.0;
     release_apb_reset();
-    write_register(ADDRESS_CONTROL, 32);
+    write_register(ADDRESS_CONTROL, 32, 1);
     $display("[%0d] reset_both: overlapping resets, rst_n first", cycle);
     wait_update_idle();
     wait_cycles(300);
@@ -1017,7 +1039,7 @@ module tse_tb;
     release_apb_reset();
     #23.0;
     release_clk_reset();
-    write_register(ADDRESS_CONTROL, 32);
+    write_register(ADDRESS_CONTROL, 32, 1);
     $display("[%0d] reset_both: overlapping resets, presetn first", cycle);
     wait_update_idle();
     wait_idle(20000, "reset_both, overlapping");
@@ -1035,7 +1057,7 @@ module tse_tb;
       repeat (8) @(posedge pclk);
       #0.3;
       release_apb_reset();
-      write_register(ADDRESS_CONTROL, 32);
+      write_register(ADDRESS_CONTROL, 32, 1);
       probe = 16 * (offset % 4) + 2 * offset;
       void'(queue_batch(probe / 16, probe % 16, 2, SCOPE_DOMAIN3));
       wait_update_idle();
