@@ -25,15 +25,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 # Partitions, hardened at their own level; views are written from their layouts
 [[macro]]
 name = "tse_cluster"
-lef = "build/tse_cluster/tse_cluster.lef"
+lef = "build/tse_cluster/views/tse_cluster.lef"
 gds = "build/tse_cluster/final.gds"
-lib = { slow = "build/tse_cluster/tse_cluster_slow.lib", typical = "build/tse_cluster/tse_cluster_typical.lib", fast = "build/tse_cluster/tse_cluster_fast.lib" }
+lib = { slow = "build/tse_cluster/views/tse_cluster_SS.lib", typical = "build/tse_cluster/views/tse_cluster_TT.lib", fast = "build/tse_cluster/views/tse_cluster_FF.lib" }
 
 [[macro]]
 name = "tse_hub"
-lef = "build/tse_hub/tse_hub.lef"
+lef = "build/tse_hub/views/tse_hub.lef"
 gds = "build/tse_hub/final.gds"
-lib = { slow = "build/tse_hub/tse_hub_slow.lib", typical = "build/tse_hub/tse_hub_typical.lib", fast = "build/tse_hub/tse_hub_fast.lib" }
+lib = { slow = "build/tse_hub/views/tse_hub_SS.lib", typical = "build/tse_hub/views/tse_hub_TT.lib", fast = "build/tse_hub/views/tse_hub_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
