@@ -43,8 +43,8 @@ EQUIV_NETLIST_tse_top ?= build/tse_top/synth.v
 LAYPNR ?= laypnr
 
 # Netlist of a placed level, for the equivalence check
-build/%/place.v: build/%/place.odb tools/write_netlist.tcl
-	LAYOUT_DB=$< NETLIST=$@ $(LAYPNR) -threads $(TOOL_THREADS) -exit tools/write_netlist.tcl 2>&1 | tee build/$*/place_netlist.log
+build/%/place.v: build/%/place.def tools/write_netlist.tcl
+	LAYOUT_DB=build/$*/place.odb NETLIST=$@ $(LAYPNR) -threads $(TOOL_THREADS) -exit tools/write_netlist.tcl 2>&1 | tee build/$*/place_netlist.log
 
 equiv_scan = $(if $(filter build/tse_$*/synth.v,$(EQUIV_NETLIST_tse_$*)),,yes)
 
