@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 PNR_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-VIEW_CORNERS := SS FF
+VIEW_CORNERS := SS TT FF
 
 .PHONY: $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
         $(addprefix views-,cluster hub) $(addprefix picture-,$(LEVELS)) \
@@ -39,16 +39,14 @@ build/tse_%/place.def: build/tse_%/floorplan.def flow/tse_%/place.tcl
 
 # Partition views, one session a corner so that each keeps its own delays
 define views_rule
-build/tse_$(1)/views/tse_$(1).lef: build/tse_$(1)/place.def flow/write_views.tcl
+build/tse_$(1)/views/tse_$(1).lef $(foreach corner,$(VIEW_CORNERS),build/tse_$(1)/views/tse_$(1)_$(corner).lib) &: \
+    build/tse_$(1)/place.def flow/write_views.tcl
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views of tse_$(1) at $$$$corner"; \
 	  $(call pnr_env,$(1)) LEVEL=tse_$(1) CORNER=$$$$corner $(LAYPNR) -exit flow/write_views.tcl \
 	    > build/tse_$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/tse_$(1)/views_$$$$corner.log; exit 1; }; \
 	  grep "^views:" build/tse_$(1)/views_$$$$corner.log; \
 	done
-
-$(foreach corner,$(VIEW_CORNERS),build/tse_$(1)/views/tse_$(1)_$(corner).lib): build/tse_$(1)/views/tse_$(1).lef
-	@test -f $$@
 endef
 $(foreach level,cluster hub,$(eval $(call views_rule,$(level))))
 
