@@ -15,7 +15,5 @@ estimate_parasitics -placement
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
-}
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 puts "views: wrote the $corner view of $design"
