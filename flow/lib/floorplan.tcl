@@ -151,6 +151,16 @@ proc partition_grid {} {
   define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid sram -layers {M4 M5}
   pdngen
+  check_supplies
+}
+
+# Stop on any supply shape or pin that the grid leaves unconnected
+proc check_supplies {} {
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "floorplan: the $net grid leaves shapes or pins unconnected"
+    }
+  }
 }
 
 # Top grid: rails and M5 straps in the top's own rows, M6 and M7 straps over
@@ -172,4 +182,5 @@ proc top_grid {} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {tse_cluster tse_hub} -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers {M5 M6}
   pdngen
+  check_supplies
 }

@@ -66,17 +66,29 @@ proc cluster_outline {core_area} {
     core_width $core_width core_height $core_height]
 }
 
+# Die size from the cluster outline. The height is two clusters and the middle
+# band; the width follows from the aspect, and the channel between the two
+# clusters of a band takes up what rounding leaves over.
+proc die_size {cluster_width cluster_height} {
+  global die_aspect die_margin
+  set die_height [snap_up [expr {2.0 * $cluster_height + [middle_band_height] + 2.0 * $die_margin}] 1.08]
+  set die_width [snap_up [expr {$die_aspect * $die_height}] 0.432]
+  set channel [expr {$die_width - 2.0 * $die_margin - 2.0 * $cluster_width}]
+  return [list $die_width $die_height $channel]
+}
+
 # Hub outline from its core area and the cluster width. It is as flat as the
 # station strips and the SRAM height allow, which keeps the west section
 # narrow, and wide enough that a cluster's hub-side pin range lies over it at
 # both sites of a band.
-proc hub_outline {core_area cluster_width} {
-  global cluster_channel hub_pin_range hub_pin_inset station_strip_plan core_margin row_height site_width sram_height macro_halo
+proc hub_outline {core_area cluster_width cluster_height} {
+  global hub_pin_range hub_pin_inset station_strip_plan core_margin row_height site_width sram_height macro_halo
   set band [middle_band_height]
   set flattest [expr {$band - 2.0 * $station_strip_plan - 2.0 * $core_margin}]
   set shortest [expr {$sram_height + 2.0 * $macro_halo + 8.0 * $row_height}]
   set core_height [snap_up [expr {max($flattest, $shortest)}] [expr {2.0 * $row_height}]]
-  set narrowest [expr {$cluster_width + $cluster_channel + $hub_pin_range + 2.0 * $hub_pin_inset - 2.0 * $core_margin}]
+  set channel [lindex [die_size $cluster_width $cluster_height] 2]
+  set narrowest [expr {$cluster_width + $channel + $hub_pin_range + 2.0 * $hub_pin_inset - 2.0 * $core_margin}]
   set core_width [snap_up [expr {max($core_area / $core_height, $narrowest)}] [expr {8.0 * $site_width}]]
   if {$core_width * $core_height > 1.02 * $core_area} {
     puts [format "warning: the hub core of %.0f um2 is over its %.0f um2 target, held up by the SRAM height and the cluster pin ranges" \
@@ -89,12 +101,11 @@ proc hub_outline {core_area cluster_width} {
 
 # Die and the places of the partitions and the keep-out, from the partition outlines
 proc die_outline {cluster_width cluster_height hub_width hub_height} {
-  global die_aspect die_margin cluster_channel keepout_size keepout_margin station_strip_max
-  set band [middle_band_height]
-  set die_width [expr {2.0 * $cluster_width + $cluster_channel + 2.0 * $die_margin}]
-  set die_height [expr {2.0 * $cluster_height + $band + 2.0 * $die_margin}]
-  set die_width [snap_up $die_width 0.432]
-  set die_height [snap_up $die_height 1.08]
+  global die_margin keepout_size keepout_margin station_strip_max
+  lassign [die_size $cluster_width $cluster_height] die_width die_height channel
+  if {$channel < 0.0 || $channel > 12.0} {
+    puts [format "warning: the channel between clusters is %.2f um" $channel]
+  }
   set band [expr {$die_height - 2.0 * $die_margin - 2.0 * $cluster_height}]
   set north_y [expr {$die_height - $die_margin - $cluster_height}]
   set east_x [expr {$die_width - $die_margin - $cluster_width}]
@@ -107,7 +118,7 @@ proc die_outline {cluster_width cluster_height hub_width hub_height} {
   if {$strip > $station_strip_max} {
     puts "warning: station strips are [format %.1f $strip] um high, over $station_strip_max"
   }
-  return [dict create die_width $die_width die_height $die_height band $band \
+  return [dict create die_width $die_width die_height $die_height band $band channel $channel \
     band_bottom $band_bottom strip $strip \
     cluster0 [list $die_margin $north_y R0] cluster1 [list $east_x $north_y R0] \
     cluster2 [list $die_margin $die_margin MX] cluster3 [list $east_x $die_margin MX] \

@@ -13,7 +13,8 @@ source $flow_dir/lib/scan.tcl
 
 # Floorplan
 set utilization $cluster_utilization
-set placement_growth 0.05
+# Placement grew the cluster's cells by 3% over the scan netlist
+set placement_growth 0.03
 
 # Routing
 set signal_layers M2-M5

@@ -13,6 +13,7 @@ source $flow_dir/lib/scan.tcl
 
 # Floorplan
 set utilization $hub_utilization
+# Placement grew the hub's cells by 4.5% over the scan netlist
 set placement_growth 0.05
 
 # Routing

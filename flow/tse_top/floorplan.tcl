@@ -15,8 +15,8 @@ set die [die_outline $cluster_width $cluster_height $hub_width $hub_height]
 set width [dict get $die die_width]
 set height [dict get $die die_height]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
-puts [format "floorplan: middle band %.1f um from y %.3f, station strips %.2f um, west section %.2f um" \
-  [dict get $die band] [dict get $die band_bottom] [dict get $die strip] [dict get $die west_width]]
+puts [format "floorplan: middle band %.1f um from y %.3f, station strips %.2f um, west section %.2f um, cluster channel %.2f um" \
+  [dict get $die band] [dict get $die band_bottom] [dict get $die strip] [dict get $die west_width] [dict get $die channel]]
 
 # Make the die, rows and tracks
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
