@@ -225,17 +225,27 @@ module tse_apb_regs
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the handshake
-  request_after_ack: assert property (@(posedge pclk) disable iff (!handshake_rst_n)
+  request_after_ack: assert property (@(posedge pclk) disable iff (!handshake_rst_n || !checks_armed)
     $changed(request_q) |-> $past(ack_sync == request_q));
 
-  data_stable_in_flight: assert property (@(posedge pclk) disable iff (!handshake_rst_n)
+  data_stable_in_flight: assert property (@(posedge pclk) disable iff (!handshake_rst_n || !checks_armed)
     busy_q |=> ($stable(quiet_cycles_q) && $stable(domain_mask_q)));
 
   // bound the wait states of a held write
   assign write_held = access_phase & !pready_q & presetn;
 
-  write_hold_bounded: assert property (@(posedge pclk) disable iff (!presetn)
+  write_hold_bounded: assert property (@(posedge pclk) disable iff (!presetn || !checks_armed)
     !(write_held && $past(write_held, 1) && $past(write_held, 2) && $past(write_held, 3)
       && $past(write_held, 4) && $past(write_held, 5) && $past(write_held, 6)
       && $past(write_held, 7) && $past(write_held, 8) && $past(write_held, 9)

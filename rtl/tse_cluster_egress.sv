@@ -153,14 +153,24 @@ module tse_cluster_egress
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
-  fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     mcast_valid_q |-> count_q < COUNT_BITS'(ROWS));
 
-  fifo_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_count_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     count_q <= COUNT_BITS'(ROWS));
 
-  credits_owed_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_owed_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     credits_owed_q < CREDIT_BITS'(MCAST_CREDITS));
 
 endmodule

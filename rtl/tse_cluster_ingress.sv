@@ -159,11 +159,21 @@ module tse_cluster_ingress
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
-  skid_row_free: assert property (@(posedge clk) disable iff (!rst_n)
+  skid_row_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     arrived |-> skid_count_q <= 2'd1);
 
-  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n)
+  skid_never_overflows: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     skid_count_q <= 2'd2);
 
 endmodule

@@ -114,8 +114,18 @@ module tse_cluster_merge
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
-  closing_entry_sent: assert property (@(posedge clk) disable iff (!rst_n)
+  closing_entry_sent: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     compare_valid_q & compare_last_q |=> hub_upload_valid & hub_upload_data[UPLOAD_LAST_BIT]);
 
 endmodule

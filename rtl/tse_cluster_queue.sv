@@ -271,19 +271,29 @@ module tse_cluster_queue
 
   assign read_entry = bank_data[read_bank_q];
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // invariants
   for (genvar core = 0; core < CORES_LOCAL; core++) begin : g_check
-    queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_within_depth: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       count_q[core] <= 5'(QUEUE_DEPTH));
 
-    read_from_filled_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    read_from_filled_queue: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       stream_active_q & (stream_core_q == 4'(core)) |-> count_q[core] != 5'd0);
   end
 
-  grants_within_two: assert property (@(posedge clk) disable iff (!rst_n)
+  grants_within_two: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     grants_q <= 2'd2);
 
-  claim_has_closed_batch: assert property (@(posedge clk) disable iff (!rst_n)
+  claim_has_closed_batch: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     stream_start |-> closed_q[pick_q] != 5'd0);
 
 endmodule

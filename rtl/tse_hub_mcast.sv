@@ -243,14 +243,24 @@ module tse_hub_mcast
   assign flit_entry = flit_entry_q;
   assign flit_targets = flit_targets_q;
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check invariants
-  flit_held: assert property (@(posedge clk) disable iff (!reset_n)
+  flit_held: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     (flit_valid_q && !flit_taken) |=> (flit_valid_q && $stable(flit_entry_q) && $stable(flit_targets_q) && $stable(flit_tag_q)));
 
-  start_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+  start_spaced: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     issue_alloc_q |-> !start);
 
-  union_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n)
+  union_empty_at_start: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     (start && !issue_active_q && !data_valid_q && !flit_valid_q) |-> (union_q == '0));
 
 endmodule

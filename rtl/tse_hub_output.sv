@@ -119,14 +119,24 @@ module tse_hub_output
     assign mcast_valid[c] = valid_q;
     assign mcast_data[c] = data_q;
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
     // check credit range
-    credit_range: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_range: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       credits_q[c] <= 4'(MCAST_CREDITS));
 
-    credit_not_negative: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_not_negative: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       spend[c] |-> (credits_q[c] != 4'd0));
 
-    credit_not_above: assert property (@(posedge clk) disable iff (!reset_n)
+    credit_not_above: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       (credit_return[c] && !spend[c]) |-> (credits_q[c] != 4'(MCAST_CREDITS)));
   end
 

@@ -212,22 +212,32 @@ module tse_hub_retire
     end
   end
 
-  one_completion: assert property (@(posedge clk) disable iff (!reset_n)
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  one_completion: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     $onehot0(pick_q));
 
-  alloc_tag_range: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_tag_range: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     alloc_valid |-> (int'(alloc_tag) < TAGS));
 
-  alloc_free_tag: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_free_tag: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     alloc_valid |-> ((alloc_select & in_flight_q) == '0));
 
-  alloc_row_clear: assert property (@(posedge clk) disable iff (!reset_n)
+  alloc_row_clear: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     alloc_row_busy == '0);
 
-  target_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
+  target_tag_live: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     target_valid |-> ((int'(target_tag) < TAGS) && ((target_select & in_flight_q) != '0)));
 
-  sync_tag_live: assert property (@(posedge clk) disable iff (!reset_n)
+  sync_tag_live: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     sync_valid |-> ((int'(sync_tag) < TAGS) && ((sync_select & in_flight_q & ~sync_sent_q) != '0)));
 
 endmodule

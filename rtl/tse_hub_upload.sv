@@ -365,38 +365,48 @@ module tse_hub_upload
     end
   end
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_check
-    grant_has_request: assert property (@(posedge clk) disable iff (!reset_n)
+    grant_has_request: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       grant_select[c] |-> asking[c]);
 
-    grants_ahead: assert property (@(posedge clk) disable iff (!reset_n)
+    grants_ahead: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       grants_q[c] <= 2'd2);
 
-    stream_granted: assert property (@(posedge clk) disable iff (!reset_n)
+    stream_granted: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       upload_valid[c] |-> ((grants_q[c] != 2'd0) && owns_q[c] && own_bank_q[c] == stream_slot[c][3]));
 
-    owner_agrees: assert property (@(posedge clk) disable iff (!reset_n)
+    owner_agrees: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       owns_q[c] |-> (owned_q[own_bank_q[c]] && owner_q[own_bank_q[c]] == 2'(c)));
 
-    owner_holds_grants: assert property (@(posedge clk) disable iff (!reset_n)
+    owner_holds_grants: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       owns_q[c] == (grants_q[c] != 2'd0));
 
-    stream_length: assert property (@(posedge clk) disable iff (!reset_n)
+    stream_length: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       (stream_write[c] && write_index_q[c] == 4'd15) |-> upload_data[c][UPLOAD_LAST_BIT]);
 
-    request_count: assert property (@(posedge clk) disable iff (!reset_n)
+    request_count: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       request[c] |-> (REQUEST_BITS'(requested_q[c] - granted_q[c]) != '1));
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
-    one_writer: assert property (@(posedge clk) disable iff (!reset_n)
+    one_writer: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       $onehot0(bank_writer[b]));
 
-    release_used: assert property (@(posedge clk) disable iff (!reset_n)
+    release_used: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
       (release_valid && release_slot[3] == 1'(b)) |-> !free_q[b][release_slot[2:0]]);
   end
 
-  queue_room: assert property (@(posedge clk) disable iff (!reset_n)
+  queue_room: assert property (@(posedge clk) disable iff (!reset_n || !checks_armed)
     (int'(queue_count_q) + int'(push_count)) <= BATCH_SLOTS + int'(head_pop));
 
 endmodule

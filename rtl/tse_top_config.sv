@@ -118,11 +118,21 @@ module tse_top_config
   assign config_ingress_enable = ingress_enable_q;
   assign config_quiet = quiet_q;
 
+  // Arm the checks once reset has been seen, because a random start state
+  // is not valid before the registered reset has acted.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the reset order of the outputs
-  quiet_until_enabled: assert property (@(posedge clk) disable iff (!rst_n)
+  quiet_until_enabled: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     !config_ingress_enable |-> config_quiet);
 
-  enable_on_landing: assert property (@(posedge clk) disable iff (!rst_n)
+  enable_on_landing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $rose(config_ingress_enable) |-> $past(capture));
 
 endmodule
