@@ -196,6 +196,60 @@ set port_fanout [llength [$enable_net getITerms]]
 check [expr {$reached_pins == $enable_pins && $port_fanout <= 32}] \
   "$scan_enable_port reaches $reached_pins of $enable_pins SE pins through a buffer tree ($port_fanout loads at the port)"
 
+# Port flops within 10 um of their pins, walking through buffers and inverters
+proc port_flop_distance {bterm} {
+  set pin [lindex [$bterm getBPins] 0]
+  lassign [box_um [$pin getBBox]] x0 y0 x1 y1
+  set pin_x [expr {($x0 + $x1) / 2.0}]
+  set pin_y [expr {($y0 + $y1) / 2.0}]
+  set nets [list [$bterm getNet]]
+  set nearest ""
+  for {set index 0} {$index < [llength $nets] && $index < 8} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_flop_master $master] && [[$iterm getMTerm] getName] in {D QN}} {
+        lassign [box_um [$inst getBBox]] fx0 fy0 fx1 fy1
+        set distance [expr {abs(($fx0 + $fx1) / 2.0 - $pin_x) + abs(($fy0 + $fy1) / 2.0 - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach pin_name {A Y} {
+          set other [[$inst findITerm $pin_name] getNet]
+          if {$other ne "NULL" && [lsearch -exact $nets $other] < 0} {
+            lappend nets $other
+          }
+        }
+      }
+    }
+  }
+  return $nearest
+}
+if {$design ne "tse_top"} {
+  set far {}
+  set unregistered {}
+  set measured 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(clk|scan_en|scan_mode|scan_in|scan_out|VDD|VSS)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set distance [port_flop_distance $bterm]
+    if {$distance eq ""} {
+      lappend unregistered [$bterm getName]
+      continue
+    }
+    incr measured
+    if {$distance > 10.0} {
+      lappend far [list [$bterm getName] [format %.1f $distance]]
+    }
+  }
+  check [expr {[llength $far] == 0}] "$measured port flops lie within 10 um of their pins[expr {[llength $far] ? ", not: [lrange $far 0 4]" : ""}]"
+  # A port that the logic reads or drives before any flop has no port flop
+  # to hold near its pin; it is listed, and timing alone covers it.
+  puts "check: note [llength $unregistered] ports reach no flop through buffers alone: [lsort -dictionary $unregistered]"
+}
+
 # Level rules
 switch $design {
   tse_cluster -

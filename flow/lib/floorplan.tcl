@@ -69,6 +69,86 @@ proc place_ports_in_order {ports edge begin end layer} {
   }
 }
 
+# Flops that take a port straight in or drive it, with the inverters or
+# buffers between (a flop has only QN, so an output often comes through one)
+proc port_flops {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set cells {}
+  for {set step 0} {$step < 3 && $net ne "NULL"} {incr step} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_flop_master $master] && [[$iterm getMTerm] getName] in {D QN}} {
+        lappend cells $inst
+      } elseif {[$iterm isOutputSignal] && [regexp {^(INV|BUF)} $master]} {
+        lappend cells $inst
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return $cells
+}
+
+# Keep every port's flop near its pin. The ports of one edge stretch are cut
+# into runs of a few pins, and each run's flops get a region of their own that
+# reaches in from the core edge under those pins. A run spans about
+# run_width, which must hold a scan flop beside a tap, and its region is made
+# deeper where its cells would fill more than 60% of it.
+proc keep_port_flops_near_pins {name ports edge min_depth run_width} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set along {}
+  foreach port $ports {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    if {$edge in {top bottom}} {
+      lappend along [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+      lappend along [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set count [llength $ports]
+  set pitch [ord::dbu_to_microns [expr {abs([lindex $along end] - [lindex $along 0]) / max($count - 1, 1)}]]
+  set run [expr {max(1, int(round($run_width / max($pitch, 0.001))))}]
+  set deepest 0.0
+  for {set first 0} {$first < $count} {incr first $run} {
+    set last [expr {min($first + $run, $count) - 1}]
+    set low [expr {$first == 0 ? [lindex $along 0] - ([lindex $along end] - [lindex $along 0]) / (2.0 * $count) - 500 \
+      : ([lindex $along [expr {$first - 1}]] + [lindex $along $first]) / 2}]
+    set high [expr {$last == $count - 1 ? [lindex $along end] + ([lindex $along end] - [lindex $along 0]) / (2.0 * $count) + 500 \
+      : ([lindex $along $last] + [lindex $along [expr {$last + 1}]]) / 2}]
+    set flops {}
+    set flop_area 0.0
+    foreach port [lrange $ports $first $last] {
+      foreach flop [port_flops $port] {
+        lappend flops $flop
+        set flop_area [expr {$flop_area + [master_area [$flop getMaster]]}]
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set width [ord::dbu_to_microns [expr {int($high - $low)}]]
+    set depth [expr {max($min_depth, $flop_area / (0.6 * $width))}]
+    set deepest [expr {max($deepest, $depth)}]
+    set reach [ord::microns_to_dbu $depth]
+    switch $edge {
+      top { set box [list $low [expr {[$core yMax] - $reach}] $high [$core yMax]] }
+      bottom { set box [list $low [$core yMin] $high [expr {[$core yMin] + $reach}]] }
+      left { set box [list [$core xMin] $low [expr {[$core xMin] + $reach}] $high] }
+      right { set box [list [expr {[$core xMax] - $reach}] $low [$core xMax] $high] }
+    }
+    set region [odb::dbRegion_create $block ${name}_$first]
+    odb::dbBox_create $region {*}[lmap value $box {expr {int($value)}}]
+    set group [odb::dbGroup_create $region ${name}_$first]
+    foreach flop $flops {
+      $group addInst $flop
+    }
+  }
+  puts [format "floorplan: port flops of %s kept within %.1f um of the %s edge" $name $deepest $edge]
+}
+
 # Place each port on an edge right across from the block pin that its net reaches
 proc place_ports_over_block_pins {ports edge layer} {
   set block [ord::get_db_block]

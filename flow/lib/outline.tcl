@@ -21,7 +21,7 @@ set hub_utilization 0.52
 
 # The hub-side pins of a cluster take this much of its inner edge, and the
 # range must lie over the hub at all four sites.
-set hub_pin_range 16.0
+set hub_pin_range 32.0
 set hub_pin_inset 2.0
 
 # Stations take a strip above and below the hub, no wider than a plain

@@ -65,5 +65,10 @@ partition_grid
 # Scan twins for every flop
 swap_scan_flops $scan_enable_port $scan_keep_off
 
+# Port flops stay close to their pins
+keep_port_flops_near_pins mesh $mesh_ports top 5.0 4.0
+keep_port_flops_near_pins hub $hub_ports bottom 5.0 4.0
+keep_port_flops_near_pins control $control_ports bottom 5.0 4.0
+
 report_stage floorplan 0
 write_stage floorplan

@@ -78,9 +78,13 @@ set middle_y [expr {$height / 2.0}]
 place_pin -pin_name clk -layer M4 -location [list 0.0 $middle_y] -force_to_die_boundary
 
 # Configuration, events, reset and scan on the west edge, towards the top's registers
-place_ports_in_order [concat [bus_bits config_domain_mask 256] config_quiet] left 1.0 [expr {$middle_y - 1.0}] M4
-place_ports_in_order [concat event_completion rst_n scan_en scan_mode [bus_bits scan_in 4] [bus_bits scan_out 4]] \
-  left [expr {$middle_y + 1.0}] [expr {$middle_y + 8.0}] M4
+set masks [bus_bits config_domain_mask 256]
+set config_low [lrange $masks 0 127]
+set config_high [concat [lrange $masks 128 end] config_quiet]
+set control_ports [concat event_completion rst_n scan_en scan_mode [bus_bits scan_in 4] [bus_bits scan_out 4]]
+place_ports_in_order $config_low left 1.0 [expr {$middle_y - 1.0}] M4
+place_ports_in_order $config_high left [expr {$middle_y + 1.0}] [expr {$height - 9.0}] M4
+place_ports_in_order $control_ports left [expr {$height - 8.0}] [expr {$height - 1.0}] M4
 
 # Taps and the power grid
 insert_taps
@@ -88,6 +92,14 @@ partition_grid
 
 # Scan twins for every flop
 swap_scan_flops $scan_enable_port $scan_keep_off
+
+# Port flops stay close to their pins
+foreach cluster {0 1 2 3} edge {top top bottom bottom} {
+  keep_port_flops_near_pins cluster$cluster [link_ports $cluster] $edge 5.0 4.0
+}
+keep_port_flops_near_pins config_low $config_low left 5.0 4.0
+keep_port_flops_near_pins config_high $config_high left 5.0 4.0
+keep_port_flops_near_pins control $control_ports left 5.0 4.0
 
 report_stage floorplan 0
 write_stage floorplan
