@@ -48,9 +48,10 @@ and the keep-out. That section would have held the top's registers at a few
 percent density beside the keep-out. The hub is now as flat as the 12 um limit
 on the station strips and the unturned SRAM (33.6 um plus its halo and two
 rows above and below) allow, which is the wide, flat hub of the plan. It must
-also be at least a cluster width plus the channel plus the 16 um pin range
-wide, so that each cluster's hub-side pins lie over it at both sites of a
-band; at 182.3 um it clears that by 44 um.
+also be at least a cluster width plus the channel plus the pin range wide,
+so that each cluster's hub-side pins lie over it at both sites of a band. The
+range was 16 um at first and is now 32 um (see the first placement's record);
+at 182.3 um the hub clears that by 25.5 um.
 
 The floorplan check then failed on the upper strip::
 

@@ -18,32 +18,61 @@ Level          Cells    Worst     TNS         SLVT   Util.   Chains
                placed   slack     (ps)               (%)
                (ps)
 =============  =======  ========  ==========  =====  ======  ========
-tse_cluster    12,699   +57.4     0           0.0%   54.20   4 x 940
-tse_hub        20,710   +82.9     0           3.2%   52.38   3 x 1,286,
+tse_cluster    12,791   +56.2     0           0.0%   54.30   4 x 940
+tse_hub        21,078   +26.0     0           2.5%   52.60   3 x 1,286,
                                                              1 x 1,283
-tse_top (own)  7,279    +97.1     0           0.2%   15.3    3 x 572,
+tse_top (own)  6,920    +87.9     0           0.2%   14.8    3 x 572,
                                                              1 x 471
 =============  =======  ========  ==========  =====  ======  ========
 
 Every level meets setup at the placed stage, so the aim of a worst slack no
-worse than -59 ps holds with margin. The top's utilization is that of its own
-cells over the core outside the partitions and the keep-out; of its cells,
-3,745 lie in the west section (APB block, configuration and counters) and
-3,502 in the two station strips. The partitions' timing at the top comes from
-their placed SS views, which still have ideal clocks.
+worse than -59 ps holds. The top's utilization is that of its own cells over
+the core outside the partitions and the keep-out. Most of its cells lie in the
+west section (APB block, configuration and counters) and in the two station
+strips. The partitions' timing at the top comes from their placed SS views,
+which still have ideal clocks.
 
-The cluster's worst paths run from ``egress_ready`` into the egress data
-registers, the hub's from ``scan_en`` into the ack port registers. These lines
-are from ``build/tse_cluster/place.timing.rpt`` and
+The hub's worst paths run from the ack port registers of cluster 0 through
+the retire cone (clear, zero test, pick) into ``u_retire.in_flight_q``, the
+path that the plan expected to bind. These lines are from
 ``build/tse_hub/place.timing.rpt``::
 
-    Startpoint: egress_ready (input port clocked by clk)
-    Endpoint: u_egress.egress_data[74]$_SDFFE_PP0P_
-              57.39   slack (MET)
+    Startpoint: ack_data_q[0][2]$_DFF_P_
+    Endpoint: u_retire.in_flight_q[15]$_SDFF_PP0_
+     159.21  159.21 v ack_data_q[0][2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      97.94  257.15 v rebuffer417/Y (BUFx3_ASAP7_75t_R)
+    ...
+              26.00   slack (MET)
 
-    Startpoint: scan_en (input port clocked by clk)
-    Endpoint: ack_data_q[3][58]$_DFF_P_
-              82.85   slack (MET)
+Cause and fix: port flops away from their pins
+----------------------------------------------
+
+In the first placement, timing-driven placement pulled many port registers
+towards the logic they feed, because the 60% outside budget of the hub-side
+ports leaves their paths slack. Measured from each pin to the nearest flop
+that reaches it through buffers and inverters, 306 of 548 cluster ports and 582
+of 1,310 hub ports had their register more than 10 um away (worst 95 um and
+122 um). That moves wire out of the partition and into the top's share of the
+period. Each run of about 4 um of pins now gets a placement region for its
+flops and their output inverters, reaching 5 to 7 um in from the core edge.
+The hub's link pin ranges were widened from 16 to 32 um and its configuration
+pins spread over the whole west edge, so that no region needs to be deeper.
+
+=========================  ============  ============
+Figure                     Before        After
+=========================  ============  ============
+Cluster ports over 10 um   306 of 548    0 (worst 9.2 um)
+Hub ports over 10 um       582 of 1,310  0 (worst 9.0 um)
+Cluster worst slack        +57.4 ps      +56.2 ps
+Hub worst slack            +82.9 ps      +26.0 ps
+=========================  ============  ============
+
+The hub lost slack because its ack port registers now stay at the far ends
+of the hub, about 120 um apart, and the retire cone between them gets longer
+wires. Eight cluster ports and seventeen hub ports reach no flop through
+buffers alone (``egress_ready``, the upload and ack valid bits and the
+configuration bits among them), because the RTL reads them through logic
+before the first register. The check lists them and holds only the others.
 
 Scan
 ----
