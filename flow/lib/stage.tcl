@@ -21,6 +21,14 @@ proc read_saved_stage {odb sdc} {
   set_kit_dont_use
 }
 
+# Stop where the constraints leave an endpoint untimed, a register without a
+# clock, or a combinational loop
+proc check_constraints {} {
+  if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "the constraints leave endpoints or registers untimed"
+  }
+}
+
 # Save the database and the DEF of a stage
 proc write_stage {stage} {
   global build_dir

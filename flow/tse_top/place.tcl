@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers
 # placement has already buffered scan_en to every SE pin by then.
 global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $scan_max_length
+check_constraints
 global_placement -incremental -timing_driven -density $place_density
 
 # Repair and legalize
