@@ -78,7 +78,9 @@ Scan
 ----
 
 Every flop but the 16 flops of the four reset synchronizers was replaced by
-its scan twin after the floorplan. Timing-driven placement buffers
+its scan twin after the floorplan. Once the chains are stitched, placement
+stops if the constraints leave any endpoint untimed or any register without
+a clock; no level does. Timing-driven placement buffers
 ``scan_en`` to every SE pin, and the floorplan check follows that tree through
 buffers and inverter pairs. The hub has 5,141 flops on the four chains that
 its ports allow, which is 1,286 a chain. That is a little over the usual
