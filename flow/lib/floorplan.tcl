@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 # Sum the standard cells of the netlist, and what the scan twins will add
 proc netlist_cell_area {} {
