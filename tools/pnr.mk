@@ -30,12 +30,14 @@ build/tse_%/floorplan.def: build/tse_%/synth.v constraints/tse_%.sdc flow/tse_%/
 	@echo "floorplan of tse_$*"
 	$(call pnr_env,$*) $(LAYPNR) -exit flow/tse_$*/floorplan.tcl 2>&1 | tee build/tse_$*/floorplan.log
 	@grep -q "^wrote build/tse_$*/floorplan.odb" build/tse_$*/floorplan.log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/floorplan.log || { echo "floorplan: a constraint matches nothing"; exit 1; }
 
 # Placement: timing-driven placement, scan stitching, repair and legalization
 build/tse_%/place.def: build/tse_%/floorplan.def flow/tse_%/place.tcl
 	@echo "placement of tse_$*"
 	$(call pnr_env,$*) $(LAYPNR) -exit flow/tse_$*/place.tcl 2>&1 | tee build/tse_$*/place.log
 	@grep -q "^wrote build/tse_$*/place.odb" build/tse_$*/place.log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/place.log || { echo "place: a constraint matches nothing"; exit 1; }
 
 # Partition views, one session a corner so that each keeps its own delays
 define views_rule

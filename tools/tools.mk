@@ -1,5 +1,7 @@
 # Tool command lines: synthesis and equivalence
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 TOOL_THREADS := 4
