@@ -13,7 +13,7 @@ EARLY_INPUT_tse_cluster ?= build/tse_cluster/synth.v
 EARLY_INPUT_tse_hub ?= build/tse_hub/synth.v
 EARLY_INPUT_tse_top ?= build/tse_top/synth.v
 
-.PHONY: all synth check $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+.PHONY: all synth check ci ci-flow $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
         $(addprefix early-,$(LEVELS)) $(addprefix design-,$(LEVELS))
 
 all: synth
@@ -41,7 +41,27 @@ check:
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "check: tse_$$level"; \
-	  $(SIGNOFF) run signoff/tse_$$level.toml --only lock,design,bench --out build/signoff-tse_$$level-check || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/tse_$$level.toml --only $(CHECK_GROUPS) --out build/signoff-tse_$$level-check || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check: failed at$$failed"; exit 1; fi; \
 	echo "check: every level passed"
+
+# Continuous integration: sign-off on the sources at every level, the cluster
+# through placement with its equivalence and floorplan checks, and the early
+# sign-off run on every level (the cluster on its placed layout)
+CHECK_GROUPS ?= lock,design,bench
+
+ci:
+	@echo "ci: sign-off on the sources ($(CHECK_GROUPS))"
+	$(MAKE) --no-print-directory check CHECK_GROUPS=$(CHECK_GROUPS)
+	@echo "ci: cluster through placement"
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: early sign-off of the hub and the top on their netlists"
+	$(MAKE) --no-print-directory early-hub early-top
+	@echo "ci: PASS"
+
+ci-flow:
+	$(MAKE) --no-print-directory place-cluster
+	$(MAKE) --no-print-directory check-floorplan-cluster
+	$(MAKE) --no-print-directory equiv-cluster EQUIV_NETLIST_tse_cluster=build/tse_cluster/place.v
+	$(MAKE) --no-print-directory early-cluster EARLY_INPUT_tse_cluster=build/tse_cluster/place.def
