@@ -199,6 +199,15 @@ module tse_mesh_agent
     end
   end
 
+  // Outputs are known once the first reset has acted.
+  known_controls: assert property (@(posedge clk) disable iff (!outputs_judged)
+                                   !$isunknown({ingress_ready, egress_valid, ack_ready}))
+    else $error("cluster %0d: a ready or valid output is unknown", CLUSTER);
+
+  known_egress: assert property (@(posedge clk) disable iff (!outputs_judged)
+                                 egress_valid |-> !$isunknown(egress_data))
+    else $error("cluster %0d: egress data unknown while valid", CLUSTER);
+
   // ports held by rst_n
   always @(posedge clk) begin
     if (reset_checks) begin

@@ -30,6 +30,7 @@ package tse_ref_pkg;
   int errors;
   bit trace;
   bit reset_checks;
+  bit outputs_judged;
   bit core_in_reset;
 
   function automatic void fail(string message);
@@ -391,9 +392,12 @@ package tse_ref_pkg;
     end
   endfunction
 
+  instance_c batch_instance [int];
+
   function automatic void bind_instance(instance_c item, batch_c batch);
     item.batch = batch;
     batch.bound = 1;
+    batch_instance[batch.id] = item;
     foreach (waiting_bind[i]) begin
       if (waiting_bind[i] == batch) begin
         waiting_bind.delete(i);
@@ -562,6 +566,7 @@ package tse_ref_pkg;
 
     last_latency = presented - item.last_ack;
     batch.completed = 1;
+    batch_instance.delete(batch.id);
     void'(outstanding[originator].pop_front());
     count_completions++;
     total_completions++;
@@ -727,6 +732,31 @@ package tse_ref_pkg;
     item.owner = owner;
     item.stray = stray;
     ack_queue[cluster][core].push_back(item);
+  endfunction
+
+  // Has the outstanding batch with this key been seen with its sync
+  // everywhere it targets, and acked by every core that saw the sync?
+  function automatic bit batch_acked(int key);
+    instance_c item;
+    for (int o = 0; o < CORES; o++) begin
+      foreach (outstanding[o][i]) begin
+        if (outstanding[o][i].key == key) begin
+          if (!batch_instance.exists(outstanding[o][i].id)) begin
+            return 0;
+          end
+          item = batch_instance[outstanding[o][i].id];
+          for (int c = 0; c < CLUSTERS; c++) begin
+            for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+              if (item.has_segment[c] && item.sync_mask[c][k] && item.ack_cycle[c * 16 + k] == 0) begin
+                return 0;
+              end
+            end
+          end
+          return 1;
+        end
+      end
+    end
+    return 0;
   endfunction
 
   // end of run

@@ -119,7 +119,12 @@ module tse_tb;
     );
   end
 
-  // APB protocol: reads never wait, and pready/pslverr only matter in access
+  // APB responses are known in every access phase
+  apb_known: assert property (@(posedge pclk) disable iff (!outputs_judged || !presetn)
+                              apb_psel && apb_penable |-> !$isunknown({apb_pready, apb_pslverr}))
+    else $error("APB pready or pslverr unknown in an access phase");
+
+  // reads never wait
   always @(posedge pclk) begin
     if (presetn && apb_psel && apb_penable && !apb_pwrite && !apb_pready) begin
       fail($sformatf("APB read of %h waited", apb_paddr));
@@ -310,6 +315,7 @@ module tse_tb;
     clk_reset_flush();
     repeat (RESET_GRACE_CYCLES) @(posedge clk);
     reset_checks = 1;
+    outputs_judged = 1;
     core_in_reset = 1;
     repeat (8 + random_below(3)) @(posedge pclk);
     #(0.1 + 0.01 * random_below(300));
@@ -749,6 +755,7 @@ module tse_tb;
     logic [63:0] masks [4] = '{64'h0000_0000_0000_FFFF, 64'h0000_FFFF_0000_0000, '1, '1};
     int unsigned count_before [CLUSTERS];
     longint stall_start;
+    int held_key;
     boot(32, masks);
     prime_cores();
     ingress_interleave = 0;
@@ -763,7 +770,7 @@ module tse_tb;
     $display("[%0d] egress_stall: cluster 2 egress stalled", cycle);
 
     // a cluster 2 batch that targets cluster 0 only, done while output 2 is full
-    void'(queue_batch(2, 7, 2, SCOPE_DOMAIN0));
+    held_key = queue_batch(2, 7, 2, int'(SCOPE_DOMAIN0));
     wait_cycles(10);
 
     // batches of the other clusters for their own cores
@@ -788,6 +795,9 @@ module tse_tb;
     end
     if (cluster_completions[2] != count_before[2]) begin
       fail("egress_stall: a completion left the stalled egress");
+    end
+    if (!batch_acked(held_key)) begin
+      fail("egress_stall: the cluster 2 batch was not fully acked during the stall, so its held completion was not exercised");
     end
     egress_hold[2] = 0;
     wait_idle(5000, "egress_stall");
