@@ -1,0 +1,179 @@
+========================
+Duiker-TSE design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. A second review of the plan later added five
+cases (S1 to S5). Each row gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Testbench runs are
+named by their plusarg. Requirements were not eased for any finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Core 5 posts pages 0x1000, 0x2000 and 0x1000 with ``last``. The merge
+       drops the third entry, no upload flit carries ``last``, the stream never
+       ends and core 5 never gets a completion. A duplicate 16th entry fails
+       the same way.
+     - serious
+     - The merge never drops the entry that closes a batch.
+     - ``+test=duplicates``
+   * - R2
+     - A ready computed from the offered flit's core field has 51 ps after the
+       mesh budgets. A ready registered from the previous flit lets a post
+       into a full queue, where it overwrites a closed batch.
+     - serious
+     - ``ingress_ready`` is a flop of state only, behind a two-entry skid
+       buffer. A post for a full queue waits there and stalls the cluster's
+       ingress.
+     - ``+test=full_queue``
+   * - R3
+     - An upload request held as a level is seen for about six cycles, so the
+       hub also grants the second bank, which then holds an empty reservation.
+     - serious
+     - One request pulse per closed batch, a request count per port and at
+       most one grant ahead per port.
+     - ``+test=single_cluster``, assertion that no slot is granted without a
+       stream
+   * - R4
+     - With a grant only after the previous ``last`` reaches the hub, one
+       cluster uploads a batch every 21 to 22 cycles instead of 17.
+     - serious
+     - The hub grants one batch ahead, and the cluster streams its next batch
+       in the cycle after ``last``.
+     - ``+test=single_cluster`` (at most 17 cycles a batch)
+   * - R5
+     - Masks written while ``rst_n`` is held are never sent. The shadow leaves
+       reset with zero masks, and a domain-scope batch completes with no core
+       invalidated.
+     - serious
+     - Masks reset to all ones in both domains, a full update follows the
+       release, and ingress stays not ready until it lands.
+     - ``+test=config`` (masks programmed during ``rst_n``)
+   * - R6
+     - A slow core acks tag 0 150 cycles after its sync, but ``rst_n`` lasts
+       about 40 cycles. The first batch after the reset also gets tag 0, and
+       the old ack completes it before that core invalidated anything.
+     - serious
+     - Quiet time after ``rst_n`` (``QUIET_CYCLES``, default 512): the
+       clusters drop and count every ack and the hub starts no multicast. The
+       message model shows the quiet time must outlast the slowest ack.
+     - ``+test=reset_clk`` (acks outstanding across ``rst_n``), message model
+   * - R7
+     - Equal taps feed a station's 70 ps local tree and a partition's 250 ps
+       tree. Stations are clocked about 180 ps early, over the 100 ps skew
+       limit, with hold at -131 ps at SS and about 5,400 hold buffers (19% of
+       the top's area against 8%).
+     - serious
+     - The top's local trees are padded to the partitions' internal
+       insertion.
+     - flat timing (station-to-port hold at both corners), skew and
+       hold-buffer share on the routed top
+   * - R8
+     - A 120 um hub centred in a 240 um band leaves a 58 um plain gap against
+       the 12 um channel limit, and the two clusters of a band have no common
+       hub-side pin range over the hub.
+     - serious
+     - A wide, flat hub east of a west section for the APB block and the
+       keep-out, gaps beside the hub at most 12 um (station strips of
+       11.5 um), and the cluster's hub-side pins in one range that lies over
+       the hub at every site.
+     - floorplan check in CI (channels, keep-out, pin sides)
+   * - R9
+     - An ack with a tag of ``BATCHES_IN_FLIGHT`` or above has no table row.
+       RTL reads X and drops it, while gates alias it to a lower tag and may
+       forward it.
+     - minor
+     - Such acks are dropped and counted in the cluster and ignored at the
+       hub.
+     - ``+test=errors``
+   * - R10
+     - With cluster 2's egress stalled for 500 cycles, its oldest done batch
+       blocks every other completion.
+     - minor
+     - A batch is eligible only while its originator's output holds a credit.
+     - ``+test=egress_stall``, retire model
+   * - R11
+     - The two halves of a mask written 20 ns apart fall in one handshake
+       round trip, and the second write is lost.
+     - minor
+     - A write during an update is held with ``apb_pready`` low until the
+       acknowledgement returns.
+     - ``+test=config`` (back-to-back mask writes during traffic)
+   * - R12
+     - The credit loop is 7 cycles, not about 6, and had no check or return
+       point. An 8-deep FIFO would send 8 flits in 9 cycles.
+     - minor
+     - Credit checked when the hub output register is loaded and returned at
+       FIFO exit. The FIFO is 10 deep.
+     - ``+test=workload`` (``FIGURE batch_cycles``)
+   * - R13
+     - The one-cycle retire path (ack port, decode, clear, 64-bit zero test,
+       eligibility, 24-way pick) sums to about 1,380 ps in RVT and 932 ps in
+       LVT, against 1,176 ps.
+     - minor
+     - The retire cone may use LVT and SLVT within the SLVT share. The zero
+       test moves one cycle later only with a written reason.
+     - placed timing of the hub at the trial netlist, flat timing
+   * - R14
+     - The hub's west-edge configuration pins sat behind its west SRAM.
+     - minor
+     - The hub's SRAMs stand upright, back to back in the middle of the hub,
+       so the west edge is free (the plan's R90 turn is withdrawn, see S4).
+     - floorplan check in CI
+   * - S1
+     - With 590 ps output delay and 500 ps planned insertion (525 ps with
+       OCV), egress data would have 26 ps left from the clock port. The
+       cluster's own sign-off would hide it.
+     - serious as raised, not a fault
+     - None needed. Port budgets count from the mean clock arrival at the
+       port registers, not from the clock pin, and the top's local trees are
+       padded to the partitions' internal insertion, so insertion does not
+       come out of the 590 ps.
+     - flat timing, the top's sign-off (port budgets and skew at port
+       registers)
+   * - S2
+     - ``presetn`` during an all-ones mask update loses it, and the shadow
+       keeps a mask of cores 0 to 3. A second case: ``presetn`` during the
+       full update after ``rst_n`` leaves ingress not ready for good.
+     - serious
+     - After the release of either reset, once both are inactive, the pclk
+       half sends one full update, and sends it again if a reset interrupts
+       it.
+     - ``+test=reset_apb``, ``+test=reset_both``
+   * - S3
+     - Core 3 has posted entries 1 to 5 of an eight-entry batch when
+       ``rst_n`` drops them. Entries 6 to 8 arrive after the release and
+       complete as a batch, and core 3 reuses pages 1 to 5 while other TLBs
+       still hold them.
+     - serious
+     - The first post accepted from each core after ``rst_n`` is replaced by
+       ``FLUSH_ALL_ENTRY``. The message model also showed that cores must set
+       ``last`` on the final entry of every batch.
+     - ``+test=reset_clk`` (batch cut by ``rst_n``), message model
+   * - S4
+     - The hub's SRAMs were turned R90, which a FinFET process cannot build,
+       and the hub's height, pin ranges and the middle band were derived from
+       the turned macro.
+     - serious
+     - Fixed. SRAMs are placed only R0, R180, MX or MY, and the hub
+       (182.3 x 43.2 um) and the middle band are re-derived with the upright
+       8.36 x 33.6 um macro.
+     - floorplan check in CI (macro orientation)
+   * - S5
+     - ``rst_n`` asserted just before a clk edge reaches the synchronous
+       resets straight from the synchronizer's asynchronous clear. A port
+       flop resolving late can leave ``egress_valid`` and ``cpl_valid`` set
+       while ``cpl_core`` changes, sending a false completion to another core.
+     - serious
+     - Fixed. Each reset synchronizer is followed by two plain flops, and the
+       minimum reset length counts them.
+     - ``+test=reset_clk``, ``+test=reset_both`` (minimum length, random
+       start state), the sign-off crossing check

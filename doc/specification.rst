@@ -1,0 +1,619 @@
+=========================
+Duiker-TSE specification
+=========================
+
+Duiker-TSE is the TLB shootdown engine of a 64-core compute die. Cores post
+page invalidations to it. It groups them into batches, multicasts every batch
+to the cores it targets, collects one acknowledgement per targeted core, and
+returns one completion per batch to the core that posted it. Completions reach
+each posting core in the order it posted its batches.
+
+The engine is built in ASAP7 at 850 MHz (clock period 1.176 ns) as three
+levels:
+
+=========  ===============  ==================================  =================  =====  ======
+Level      Module           Instances                           Planned cells      SRAMs  Layers
+=========  ===============  ==================================  =================  =====  ======
+Top        ``tse_top``      one                                 11,000 of its own  none   M1-M7
+Cluster    ``tse_cluster``  ``u_cluster0`` to ``u_cluster3``    21,000 each        two    M1-M5
+Hub        ``tse_hub``      ``u_hub``                           20,000             two    M1-M5
+=========  ===============  ==================================  =================  =====  ======
+
+Each cluster serves 16 cores and meets its mesh stop over three valid/ready
+links (ingress, egress and acks). The hub buffers the batches, runs the
+multicast and retires batches. The top holds the APB registers, the reset
+synchronizers, the clock-domain crossings and one pipeline station in each
+direction on every hub-cluster link. Every SRAM is a ``fakeregfile_128x64``
+(128 words of 64 bits, one read and one write port) behind the wrapper
+``tse_sram_128x64``. Its Liberty view is typical-only, so every timing and
+power figure that rests on it is an estimate.
+
+The sizing parameter ``BATCHES_IN_FLIGHT`` (number of batch tags) was planned
+at 16 and may be set from 8 to 24. Trial synthesis set it to 24, the value
+that comes nearest the planned cell count. Tags are 5 bits wide.
+All constants, field positions and defaults are in ``rtl/tse_pkg.sv``. The
+ports, flit fields, registers and every collision rule are specified in the
+Duiker-TSE interface specification, which you need to verify the design.
+
+Normal operation
+================
+
+A core posts entries one at a time on its cluster's ingress link. An entry is
+64 bits: a 40-bit page number, a 16-bit ASID, a size code and a scope code.
+The last entry of a batch carries ``last``. The cluster writes each entry into
+the posting core's queue. Once the batch is closed, the cluster asks the hub
+for an upload slot and streams the batch to it, dropping entries that repeat
+an earlier entry of the same batch.
+
+The hub keeps uploaded batches in arrival order. It takes the oldest one,
+gives it a free tag, and sends its entries one per cycle to all four clusters
+at once. Each cluster receives its own 16-bit slice of the entry's target set
+as the flit mask. A sync flit follows the last entry. Its mask on each cluster
+is that cluster's slice of the union of all the batch's targets, so every
+targeted core receives exactly one sync per batch.
+
+Each targeted core invalidates the entries it received and then acks the sync
+with the batch tag. The cluster forwards the ack to the hub, which clears the
+core's bit in the tag's pending vector. When the vector is empty, the hub
+sends the completion in the completion field of the next flit to the
+originator's cluster and frees the tag. The completion carries the originating
+core's local number and the tag.
+
+Sustained, the engine retires one 16-entry batch every 17 cycles. The next
+batch is multicast while the acks of earlier batches are still outstanding.
+
+Data flow
+=========
+
+Cluster
+-------
+
+**Ingress.** The ingress flit is registered at the port. Its parity is checked
+byte by byte. A post with a parity error is kept, its entry is replaced by
+``FLUSH_ALL_ENTRY`` (every page of every ASID on all 64 cores), and it is
+counted. Over-invalidation is always safe, so an error never loses an
+invalidation. Behind the port register sits a two-entry skid buffer.
+``ingress_ready`` is a flop that is 1 only while that buffer is empty, the
+cluster is out of reset and ingress is enabled. It never depends on the
+offered flit, because that path has too little time (see review finding R2 in
+the Duiker-TSE design review).
+
+**Queues.** Core k owns 16 slots in SRAM bank k[3], at word {k[2:0], slot}.
+A last flag per slot (256 flops) marks batch ends. A batch closes when an
+entry with ``last`` is written or when its 16th entry is written, so a full
+queue holds only closed batches. A post for a full queue waits at the head of
+the skid buffer and stalls the whole cluster ingress until the queue drains.
+
+**Drain, merge and upload.** Each closed batch produces one
+``hub_upload_request`` pulse. Each ``hub_upload_grant`` pulse allows one
+stream, and the cluster keeps at most two unused grants. With a grant and a
+closed batch, the drain picks a core with a closed batch round-robin and reads
+one entry a cycle. A 16-entry merge CAM (exact match on all 64 bits, cleared at
+each batch start, bypassed for the entry written one cycle earlier) drops an
+entry that repeats one already uploaded in the batch. The entry that closes
+the batch is never dropped, because it carries ``last`` and ends the stream.
+The next stream may start in the cycle after ``last``.
+
+**Egress.** Every hub flit is registered at ``hub_mcast_*``. A sync flit sets
+its mask bits in the expected-ack table at that register, before any core can
+see it. A flit with mask 0 and no completion is dropped there. Others enter a
+10-deep egress FIFO, which is bypassed when empty. One ``hub_mcast_credit``
+pulse returns for every flit that leaves the FIFO or is dropped.
+
+**Acks.** The ack flit is registered at the port. A lane is forwarded to the
+hub only if its bit in the expected-ack table (``BATCHES_IN_FLIGHT`` rows of 16
+bits) is set. Forwarding clears the bit. Every other lane is dropped and
+counted as a stray ack, including every lane during the quiet time after
+``rst_n`` and every lane whose tag is ``BATCHES_IN_FLIGHT`` or above.
+
+Hub
+---
+
+**Upload ports.** The hub counts request pulses per port. A round-robin
+arbiter grants a batch slot against a counted request, at most two grants
+unconsumed per port (the current stream and one ahead), so one cluster alone
+can stream a batch every 17 cycles. The 16 batch slots sit eight in each SRAM
+bank, slot s of bank b at words {s[2:0], entry}. A bank belongs to one stream
+at a time, so two streams (one per bank) can run at once.
+
+**Multicast.** Fully uploaded batches wait in arrival order (the cycle the last
+flit arrived, ties to the lower cluster number). While ``config_quiet`` is 0,
+the multicast takes the oldest waiting batch, allocates the lowest free tag,
+and sends its first entry in the same cycle. It stalls while every tag is in
+use. It then sends one entry per cycle and the sync, and the next batch may
+start in the cycle after the sync. The target set of an entry is all 64 cores
+for scope 0, the originator's 16 cores for scope 1, the domain mask for scopes
+2 to 5 and all 64 cores for any other code. It is ORed into the tag's pending
+vector. An entry or sync flit needs a credit on all four outputs. A completion
+alone needs one credit on its own output. A completion and an entry or sync in
+the same cycle share one flit and one credit.
+
+**Retire.** Each tag holds a 64-bit pending vector, the 6-bit originator, a
+sync-sent bit and its age. In one cycle the retire unit clears the bits of the
+four ack ports, tests every vector for zero after that clear, and marks a batch
+eligible when it is done (sync sent and vector zero), no older batch from the
+same originator is in flight and the originator's output holds a credit. The
+oldest eligible batch completes, and its tag is free from the next cycle on. A
+batch with an empty target set completes once its sync is sent. At most one
+batch completes per cycle. The retire unit is the hardest path in the design.
+It may use LVT and SLVT cells within the SLVT share. If it still misses, the
+zero test moves one cycle later only with a written reason, which makes ack to
+completion 10 cycles.
+
+Top
+---
+
+The top holds the reset synchronizers, the APB registers in the pclk domain,
+the configuration shadow and event counters in the clk domain, and one toggle
+handshake between them. An update copies CONTROL and the four domain masks
+into the shadow and returns a snapshot of the five counters in the same round
+trip. The top also places one register in each direction on every hub-cluster
+link signal, so every signal of a link is delayed by exactly one cycle.
+``config_*`` and ``event_*`` are not staged.
+
+Budgets
+=======
+
+Throughput and tags
+-------------------
+
+A 16-entry batch occupies every multicast output for 17 cycles (16 entries and
+the sync). Completions ride in their own field and cost no cycle. A tag is held
+for the 17 sending cycles, then the round trip R from the sync to the last
+ack at the hub, then 5 cycles until it is free again. With N tags the hub keeps
+issuing at full rate while a tag comes back before N batches have been sent::
+
+    17 + R + 5 <= 17 N,   so   R <= 17 N - 22
+
+This is 250 cycles at the planned N = 16 and 386 cycles at N = 24, the value
+in use.
+
+Two uploads can run at once and a port holds one grant ahead, so the uploads
+keep ahead of the multicast. Slower acks lower the rate but never stop the
+engine.
+
+Credit loop and egress FIFO
+---------------------------
+
+The credit is taken when the hub's output register is loaded and comes back
+when the flit leaves the cluster FIFO. The loop is 7 cycles:
+
+=====  =======================================
+Edge   Register
+=====  =======================================
+1      hub output register (credit taken)
+2      top station toward the cluster
+3      cluster multicast input register
+4      FIFO exit to the mesh (credit pulse set)
+5      top station toward the hub
+6      hub credit port register
+7      credit counter (credit usable again)
+=====  =======================================
+
+One flit a cycle therefore needs 7 credits. The FIFO is 10 deep and starts
+with 10 credits, which leaves 3 flits of slack for the mesh's ready stalls.
+
+Ack to completion
+-----------------
+
+Counted from the edge that takes the last ack at a cluster port to the edge
+that presents the completion at the originator's egress port, without
+contention:
+
+=====  ===================================================
+Edge   Register
+=====  ===================================================
+1      cluster ack input register
+2      expected-ack check, cluster ack output register
+3      top station toward the hub
+4      hub ack port register
+5      retire (clear, zero test, eligibility, pick)
+6      hub output register
+7      top station toward the cluster
+8      cluster multicast input register
+9      cluster egress output (FIFO bypassed)
+=====  ===================================================
+
+This gives 9 cycles against the limit of 11. One more station in each
+direction would reach 11 exactly, and moving the zero test one cycle later
+would give 10.
+
+Partition ports
+---------------
+
+Every partition port except the clock and scan ports is a flop within 10 um of
+its pin. A partition is budgeted once for all its sites. Port budgets count from
+the mean clock arrival at the port registers, not from the clock pin, so the
+insertion delay of the H-tree and of the partition's own tree never eats into
+them.
+
+==================================  ===========================================
+Port group                          Budget outside the partition
+==================================  ===========================================
+Hub-cluster links, both directions  60% of the period, 706 ps
+Cluster ingress data and valid      500 ps in, plus the top's port buffer
+Cluster ack data and valid          470 ps in, plus the top's port buffer
+Cluster egress data and valid       590 ps out, plus the top's port buffer
+``ingress_ready``, ``ack_ready``    590 ps out (the mesh stop's input budget)
+``egress_ready``                    500 ps in (the mesh stop's output budget)
+APB (top, pclk)                     4.5 ns each way
+==================================  ===========================================
+
+On a link port, 60% outside leaves 470 ps inside for the clock-to-output or
+input wire and setup, less the 35 ps setup uncertainty. On the egress data,
+1,176 - 590 - 35 = 551 ps remain from the mean register clock for
+clock-to-output, the cluster's output buffer and the top's port buffer. The
+top's port buffer and wire are taken from the placed top.
+
+Clock insertion and balancing
+-----------------------------
+
+Insertion delay is limited to 590 ps. It is planned as 250 ps of H-tree and
+250 ps inside a partition, which leaves 90 ps. The taps may differ by at most
+20 ps, and the skew limit is 100 ps.
+
+The top's own register groups (stations, APB block, counters) get local trees
+padded to the partitions' internal insertion, about 250 ps. A station's plain
+local tree is about 70 ps, so with equal taps alone a station would be clocked
+about 180 ps before the partition port register it drives. That would break
+the skew limit and cost thousands of hold buffers on the station-to-port bits.
+Hold between a station and a port register is closed under 5% OCV on the
+uncommon part of the clock path.
+
+IR drop
+-------
+
+Static IR drop is at most 3% per rail across both levels, because their drops
+add. It is split as 1.5% inside each partition and 1.5% in the top. Each SRAM
+is taken as 4 mW.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.4 times as wide as it is high, fixed at RTL
+freeze, in three bands:
+
+* North band: cluster 0 (west) and cluster 1 (east), placed R0, with the mesh
+  pins on their north edges in mesh-stop order.
+* Middle band: a west section, then the hub across the rest of the band, with
+  strips above and below the hub for the stations, hold buffers and counters.
+* South band: cluster 2 (west) and cluster 3 (east), placed MX so that their
+  mesh pins face south in the same bit order.
+
+APB, clock, reset and scan pins are on the west edge. The clock trunk enters
+the west section in the middle. The APB block sits above the trunk and the
+30 x 30 um thermal keep-out below it, in the southwest quadrant and away from
+the centre. The keep-out holds no cells and no routing on M1 to M7. The
+channel between the two clusters of a band and any gap beside the hub are at
+most 12 um wide. Each partition's clock pin is in the middle of its inner edge.
+Each cluster's hub-side pins lie in one range of its inner edge that sits over
+the hub at all four sites. The hub's cluster pins are on its north edge
+(clusters 0 and 1) and south edge (clusters 2 and 3) under their clusters, and
+its configuration and event pins are on its west edge.
+
+Partitions route on M1 to M5 with supply pins on M5. The top routes to M7,
+takes its supply at M7 pins and carries the H-tree on M6 and M7 between its
+straps.
+
+SRAMs may only be placed R0, R180, MX or MY. ASAP7 is a FinFET process, in
+which every fin runs one way and every gate the other, so a macro turned by 90
+degrees cannot be built, and its M4 pins would cross the preferred direction
+of M4. The macro (``fakeregfile_128x64``, 8.36 um wide and 33.6 um high,
+pins on its left edge) therefore stands upright in both partitions.
+
+The plan's first cut (0.12 um2 a cell, hub 168 x 34 um with turned SRAMs) has
+been replaced by an outline derived from the first synthesized netlists at
+``BATCHES_IN_FLIGHT`` = 24. Each partition's area is its cell area, the growth
+from scan flops and placement, and its two SRAMs, divided by its utilization
+target. The figures below rest on placed partitions without clock trees, so
+they are estimates. They must be re-derived from the routed areas before the
+outline is frozen (um2 stands for square micrometres):
+
+=================  =================================================  =======================
+Item               Derivation                                         Result
+=================  =================================================  =======================
+SRAM pair          2 x 8.36 um x 33.6 um                              562 um2
+Middle band        keep-out 30 um plus 1.5 um margins, twice, so      66.2 um
+                   that the keep-out lies below the centre line
+Cluster            (cells 1,933 + scan 274 um2) x 1.03 + 562 um2,     112.752 x 49.680 um
+                   over 0.54, plus a 1.08 um core margin
+Hub                (cells 2,743 + scan 375 um2) x 1.05 + 562 um2,     182.304 x 43.200 um
+                   over 0.52, as flat as the upright SRAM and the
+                   12 um station strips allow
+Die                height 2 x 49.680 + 66.2 + 2 x 2 um,               237.600 x 169.560 um
+                   width 1.4 times the height
+Cluster channel    237.600 - 2 x 112.752 - 2 x 2 um                   8.1 um
+Hub placement      east edge on the clusters' east edge               x 53.3 to 235.6 um
+Station strips     (66.2 - 43.2) / 2                                  11.5 um each
+West section       west of the hub                                    51.3 um
+Keep-out           bottom of the west section plus 1.5 um             x 5 to 35 um,
+                                                                      y 53.2 to 83.2 um
+=================  =================================================  =======================
+
+The keep-out ends 1.6 um below the centre line, so it lies wholly in the
+southwest quadrant. Clusters 0 and 1 sit at y 117.88 um and clusters 2 and 3
+at y 2 um, both at x 2 and 122.85 um. Each cluster's hub-side pins take a 32 um
+range of its inner edge, which lies over the hub at both sites of a band
+because the hub is wider than a cluster, the channel and that range together.
+
+In the clusters the SRAMs sit at the two ends with their pins facing the
+logic (MY at the west end, R0 at the east end). In the hub they stand back to
+back in the middle, between the pin ranges of the west and east clusters (R0,
+then MY), which keeps the west edge free for the configuration pins.
+
+Clocking and modes
+==================
+
+``clk`` runs at 1.176 ns and ``pclk`` at 10 ns. They are asynchronous. The
+H-tree runs on M6 and M7 from the west clock port to equal-delay taps at every
+partition's clock pin, at the four station groups and at the top's register
+block. The partitions build their own trees from their clock pin. ``pclk`` has
+a small tree in the APB block.
+
+========  =============================  =====================================
+Mode      ``scan_en``, ``scan_mode``     Clocks
+========  =============================  =====================================
+func      0, 0                           clk 1.176 ns, pclk 10 ns
+shift     1, 1                           clk 10 ns, pclk 10 ns
+========  =============================  =====================================
+
+Clock gates are ICG cells behind ``tse_clock_gate`` with SE tied to
+``scan_en``. They gate wide register banks with one enable (CAM rows, FIFO
+rows, the configuration shadow), and their enables come from flops or simple
+logic of flops.
+
+Scan
+====
+
+Every register takes a scan flop, which is why every register has a
+synchronous reset (ASAP7 has no scan flop with an asynchronous reset). Only
+the flops inside ``tse_reset_sync`` and ``tse_sync`` stay off the chains.
+Chains are split by clock domain and hold at most about 1,200 flops each.
+``scan_in`` and ``scan_out`` exist at every level. ``scan_out`` is tied to 0 in
+the RTL until the chains are stitched after placement. ``scan_mode`` releases
+the asynchronous clear inside the reset synchronizers so that the chains own
+the reset. The partitions do not read it.
+
+=============  ==================  =========================
+Top chains     Level               Clock
+=============  ==================  =========================
+[4c+3:4c]      cluster c           clk
+[19:16]        hub                 clk
+[22:20]        top                 clk
+[23]           top                 pclk
+=============  ==================  =========================
+
+Resets
+======
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and enters every domain that it resets through
+``tse_reset_sync``: two flops with an asynchronous clear, followed by two
+plain flops. The plain flops make the assertion land on a clock edge too. A
+synchronous reset that took the synchronizer's output directly could see the
+assertion in the middle of a cycle, resolve late across a wide reset network
+and leave some registers cleared and others not, such as a half-cleared
+completion field on the egress port. ``rst_n`` is synchronized into clk and
+pclk, and ``presetn`` into pclk and clk. The partitions take the synchronized
+``rst_n`` and register it once at their port before using it.
+
+No port accepts a transfer while the logic behind it is in reset:
+``ingress_ready``, ``ack_ready`` and ``apb_pready`` for writes that start an
+update are 0 or held as given in the Duiker-TSE interface specification.
+
+Reset of the clk domain alone
+-----------------------------
+
+``rst_n`` drops every queued and in-flight batch. No completion is sent for
+them. The cores and the mesh keep running through it, which leads to three
+rules:
+
+* After the release, ``config_ingress_enable`` stays 0 until the first full
+  update has landed, so the engine never works with a shadow it has not
+  received.
+* For the quiet time after that landing (``QUIET_CYCLES``, default 512 cycles)
+  ``config_quiet`` is 1. The clusters drop and count every ack and the hub
+  starts no multicast. Acks still owed for batches from before the reset carry
+  tags that will be reused, and without the quiet time such an ack could clear
+  the bit of a new batch before that core invalidated anything. The quiet time
+  must be longer than the slowest sync-to-ack time of any core plus the mesh
+  delay, and software must set ``QUIET_CYCLES`` accordingly.
+* The first post that each cluster accepts from each core after the reset is
+  replaced by ``FLUSH_ALL_ENTRY`` (core and ``last`` kept, not counted as a
+  parity error). Posts of a batch cut by the reset can still arrive from the
+  mesh after the release. Without the flush, the tail would complete as a
+  batch of its own and the core would reuse pages whose entries were dropped.
+
+Cores must mark the final entry of every batch with ``last``. Closing by count
+only protects the queue. A core that relies on it loses its count across
+``rst_n``, because the entries dropped by the reset no longer count, and its
+batches then end at other posts than in the cluster (see Protocol models).
+
+Reset of the pclk domain alone
+------------------------------
+
+``presetn`` returns the APB registers to their reset values. The clk-domain
+shadow keeps its values until the next full update lands, so a mask written
+just before ``presetn`` may be lost in flight and the shadow may still hold an
+older, narrower mask. The update after the release repairs that.
+
+Both resets, and the handshake
+------------------------------
+
+Both halves of the handshake are reset when either reset is asserted. After
+the release of either reset, once both are inactive, the pclk half sends one
+full update. If another reset interrupts that update, it is sent again after
+the release. This covers the two cases that a single trigger on ``rst_n``
+would miss: a mask written and lost to ``presetn`` (the shadow would keep the
+narrow mask and under-invalidate), and ``presetn`` during the update that
+follows ``rst_n`` (ingress would never be enabled).
+
+While the core domain is in reset (``CORE_IN_RESET`` = 1), APB writes complete
+at once and start nothing. Their values are sent by the full update after the
+release.
+
+Minimum reset lengths
+---------------------
+
+Each reset must be held low for at least 8 pclk cycles (80 ns) with both
+clocks running. The count for ``rst_n`` covers the pclk half of the
+handshake, which must stay in reset until the last toggle the clk half could
+send has passed its synchronizer:
+
+=============================================================  ===========
+Step                                                           pclk cycles
+=============================================================  ===========
+first pclk edge after the assertion (unknown phase)            1
+two plain flops behind the pclk reset synchronizer             2
+last toggle of the clk half before its own reset lands         1
+(first clk edge, two plain flops, port register, about 5 ns)
+that toggle through the two-flop synchronizer and the          3
+edge-detect register of the pclk half, all held in reset
+margin for the unknown phase of the two clocks                 1
+total                                                          8
+=============================================================  ===========
+
+The count for ``presetn`` covers the clk half and the counter snapshot in
+flight:
+
+=============================================================  ===========
+Step                                                           pclk cycles
+=============================================================  ===========
+first pclk edge after the assertion (unknown phase)            1
+two plain flops behind the pclk reset synchronizer             2
+clk half in reset through its own synchronizer and two plain   1
+flops, and the last request toggle through its synchronizer
+(about 6 clk cycles)
+acknowledgement toggle of that request through the pclk        3
+synchronizer and edge-detect register, held in reset
+margin for the unknown phase of the two clocks                 1
+total                                                          8
+=============================================================  ===========
+
+The clk-domain pipelines themselves need far less. A synchronous reset clears
+every clk register at one edge once the reset has passed the two plain flops
+and the partition's port register, about 5 clk cycles (6 ns).
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` check the protocol at the smallest size at
+which requests collide. ``make model`` compiles and runs both outside CI. Each
+prints its state count and PASS, and fails on any error, a time-out of five
+minutes or a missing result.
+
+Message model
+-------------
+
+``tse_messages.m`` covers post, upload request and grant, upload, entry, sync,
+ack and completion with 2 clusters of 2 cores, 2 tags, 2-entry core queues,
+2 hub slots, 2 credits per output, an ingress mesh that holds one post per
+cluster and one ``rst_n`` at any point. Cores keep running through the reset. A message
+that its receiver does not expect in its state is an error: an upload without
+a granted slot, a third unused grant, a flit at a full FIFO, a credit above
+the initial count, an ack the hub is not waiting for, a sync for a tag whose
+ack is still expected or still owed by the core, and a completion for a core
+with no closed batch. It checks that a completion reaches its core only after
+every targeted core has invalidated every page of that batch, that
+completions arrive in posting order per core, that a tag is reused only after
+its acks are in (also across ``rst_n``), that the cluster and the core close a
+batch at the same post, and that no state is stuck with full queues and no
+credits. The last run explored 12,533,917 states in 108 seconds on 4 threads
+with no error.
+
+Retire model
+------------
+
+``tse_retire.m`` steps the hub's retire pipeline one clock edge per rule with
+its tables: pending vectors, originator, sync-sent, age order and the credit
+counters, plus the ack port registers. It has 2 clusters of one core each,
+2 tags, 2 credits per output and batches of one or two entries. Each entry
+targets no core, the originator's cluster or both. It has only the stalls and
+bypasses that this specification states: the clear from the current ack port
+registers is seen by the zero test of the same cycle, a freed tag is allocated
+no earlier than the next cycle, the first entry leaves in the cycle its tag is
+allocated, and a completion shares the flit and credit of an entry or sync
+sent in the same cycle. It checks that a completion leaves only after every
+targeted ack has reached the retire stage, in order per originator and with a
+credit, that an ack never reaches a free tag, and that a tag is never freed or
+reallocated with pending bits or owed acks. The last run explored 630,552
+states in 10 seconds on 4 threads with no error.
+
+Decisions the models forced
+---------------------------
+
+Each rule below is a constant under "rules under test" at the top of its
+model. Setting it to the opposite value and running the model again gives the
+counterexample.
+
+* The quiet time is safe only if it outlasts every ack still owed from before
+  ``rst_n``. The message model ends the quiet time only when no such ack is
+  owed. Without that assumption it finds a core that still owes the old ack
+  for tag 0 when the first batch after the reset reuses tag 0 and reaches it.
+  The core's one ack would then complete the new batch for that core before
+  it invalidated the new entries (review finding R6).
+* Without the flush of the first post after ``rst_n``, the message model
+  finds a batch whose first entry was dropped by the reset completing on its
+  tail alone, with page A never invalidated.
+* Cores must set ``last`` on the final entry of every batch. When a core
+  relies on close-by-count, the model finds the core and its cluster closing
+  a batch at different posts after ``rst_n``, in seven steps.
+* Without the same-originator rule, both models find completions out of order
+  for one originator.
+* Without the credit condition, the retire model sends a completion to an
+  output with no credit.
+* A tag freed by a completion must not be allocated in the same cycle. With
+  that bypass, the retire model frees a tag whose new batch has already set
+  pending bits. The multicast therefore sees a freed tag from the next cycle
+  on.
+* Moving the zero test one cycle later (no clear bypass) keeps every check of
+  the retire model, so that fallback costs only the extra cycle.
+* A completion and an entry or sync for the same output in one cycle share
+  one flit and one credit. The retire model holds every credit check with
+  that rule.
+* Tag allocation takes the lowest free tag, in both models.
+
+What the models leave out
+-------------------------
+
+The message model moves a whole batch in one upload step, so streaming, bank
+arbitration and the merge CAM are not modelled. Completions travel in flits of
+their own. The acks of one cluster for one tag travel in one ack flit, and a
+flit leaving the FIFO reaches its cores in the same step. Only cores 0 and 3
+post, core 3 only one-entry batches, with at most 3 batches outstanding in
+all. The two posting cores sit in different clusters, so a full queue
+stalling the posts of another core of its cluster is left to the testbench
+(``+test=full_queue``). Entry pages follow their position in a batch (A, then B). Scopes are all
+cores and the originator's cluster only. ``presetn`` and the configuration
+handshake are not modelled, and the update landing and the end of the quiet
+time are single steps.
+
+The retire model has one core per cluster, every ack of one cycle carries the
+same tag, and only core 0 sends a tag out of range. A first version with 2
+cores per cluster explored 20,293,552 states without error but took 323
+seconds and was cut down to the size above.
+
+Neither model has a liveness property, because Rumur's liveness proof did not
+finish within the time limit. Deadlock (no rule enabled) is checked in the
+message model only, where every core has a bounded number of batches, so a
+stuck engine ends in a state with no enabled rule.
+
+Counterexamples and the runs that cover them
+--------------------------------------------
+
+=========================================  ===============================
+Counterexample                             Testbench run
+=========================================  ===============================
+Old ack after ``rst_n`` answers a new      ``+test=reset_clk`` (acks
+batch on a reused tag                      outstanding across ``rst_n``)
+Tail of a batch cut by ``rst_n``           ``+test=reset_clk`` (tail posted
+completes on its own                       after release)
+Core and cluster close a batch at          ``+test=reset_clk`` (tail posted
+different posts after ``rst_n``            after release, ``last`` on the
+                                           final entry)
+Completions out of order for one           ``+test=random +seed=1``,
+originator                                 ``+test=workload``
+Completion to an output with no credit     ``+test=egress_stall``
+Tag freed and reallocated in one cycle     ``+test=workload`` (all tags in
+                                           use)
+=========================================  ===============================
