@@ -141,7 +141,7 @@ var
   quiet: boolean;
   resets_left: 0..RESETS;
 
--- helpers
+-- index and target functions
 
 function cluster_of(core: core_t): cluster_t;
 begin
