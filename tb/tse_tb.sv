@@ -921,7 +921,13 @@ module tse_tb;
 
     // traffic with slow acks, and a batch on core 3 that the reset will cut
     random_traffic(12, 10, 0, -1);
-    wait_cycles(250);
+    while (acks_waiting() < 100) begin
+      @(negedge clk);
+      if (cycle > 20000) begin
+        fail("reset_clk: acks never piled up");
+        break;
+      end
+    end
     void'(queue_batch(0, 3, 8, int'(SCOPE_ALL)));
     while (open_batch[3] == null || open_batch[3].entries.size() < 5) begin
       @(negedge clk);
