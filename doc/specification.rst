@@ -118,10 +118,10 @@ at a time, so two streams (one per bank) can run at once.
 
 **Multicast.** Fully uploaded batches wait in arrival order (the cycle the last
 flit arrived, ties to the lower cluster number). While ``config_quiet`` is 0,
-the multicast takes the oldest waiting batch, allocates the lowest free tag,
-and sends its first entry in the same cycle. It stalls while every tag is in
-use. It then sends one entry per cycle and the sync, and the next batch may
-start in the cycle after the sync. The target set of an entry is all 64 cores
+the multicast takes the oldest waiting batch and allocates the lowest free
+tag. It stalls while every tag is in use. It sends one entry per cycle and
+then the sync, and the first entry of the next batch may follow in the cycle
+after the sync, so no cycle is lost between batches. The target set of an entry is all 64 cores
 for scope 0, the originator's 16 cores for scope 1, the domain mask for scopes
 2 to 5 and all 64 cores for any other code. It is ORed into the tag's pending
 vector. An entry or sync flit needs a credit on all four outputs. A completion
@@ -321,7 +321,7 @@ Hub                (cells 2,743 + scan 375 um2) x 1.05 + 562 um2,     182.304 x 
                    over 0.52, as flat as the upright SRAM and the
                    12 um station strips allow
 Die                height 2 x 49.680 + 66.2 + 2 x 2 um,               237.600 x 169.560 um
-                   width 1.4 times the height
+                   width 1.4 times the height, rounded up
 Cluster channel    237.600 - 2 x 112.752 - 2 x 2 um                   8.1 um
 Hub placement      east edge on the clusters' east edge               x 53.3 to 235.6 um
 Station strips     (66.2 - 43.2) / 2                                  11.5 um each
@@ -397,9 +397,9 @@ completion field on the egress port. ``rst_n`` is synchronized into clk and
 pclk, and ``presetn`` into pclk and clk. The partitions take the synchronized
 ``rst_n`` and register it once at their port before using it.
 
-No port accepts a transfer while the logic behind it is in reset:
-``ingress_ready``, ``ack_ready`` and ``apb_pready`` for writes that start an
-update are 0 or held as given in the Duiker-TSE interface specification.
+No port accepts a transfer while the logic behind it is in reset. The
+Duiker-TSE interface specification gives ``ingress_ready``, ``ack_ready`` and
+``apb_pready`` in each reset.
 
 Reset of the clk domain alone
 -----------------------------
@@ -435,7 +435,9 @@ Reset of the pclk domain alone
 ``presetn`` returns the APB registers to their reset values. The clk-domain
 shadow keeps its values until the next full update lands, so a mask written
 just before ``presetn`` may be lost in flight and the shadow may still hold an
-older, narrower mask. The update after the release repairs that.
+older, narrower mask. The full update after the release then loads the reset
+values (all-ones masks, ``QUIET_CYCLES`` 512) into the shadow, which can only
+widen the targets.
 
 Both resets, and the handshake
 ------------------------------
@@ -530,9 +532,9 @@ counters, plus the ack port registers. It has 2 clusters of one core each,
 2 tags, 2 credits per output and batches of one or two entries. Each entry
 targets no core, the originator's cluster or both. It has only the stalls and
 bypasses that this specification states: the clear from the current ack port
-registers is seen by the zero test of the same cycle, a freed tag is allocated
-no earlier than the next cycle, the first entry leaves in the cycle its tag is
-allocated, and a completion shares the flit and credit of an entry or sync
+registers is seen by the zero test of the same cycle, a freed tag is
+allocated no earlier than the next cycle, a batch's tag is taken with its
+first entry, and a completion shares the flit and credit of an entry or sync
 sent in the same cycle. It checks that a completion leaves only after every
 targeted ack has reached the retire stage, in order per originator and with a
 credit, that an ack never reaches a free tag, and that a tag is never freed or
