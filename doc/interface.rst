@@ -227,7 +227,7 @@ hub's, and all five are reset by ``rst_n``. The RO registers read 0 after
 
 A read of an address not in the table returns 0 with ``apb_pslverr`` = 1. A
 write to a RO register or to an unlisted address has no effect and ends with
-``apb_pslverr`` = 1. A read of SNAPSHOT returns 0 with ``apb_pslverr`` = 1.
+``apb_pslverr`` = 1. A read of SNAPSHOT returns 0 without an error.
 
 An update copies CONTROL and the four domain masks into the clk-domain shadow
 and returns a snapshot of the five counters, which the pclk side loads into
