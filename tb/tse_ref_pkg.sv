@@ -196,10 +196,23 @@ package tse_ref_pkg;
     end
   endfunction
 
+  // No multicast may reach the mesh until QUIET_CYCLES after rst_n is
+  // released, because the quiet time only starts when the first update lands.
+  longint release_cycle;
+  longint quiet_until;
+
+  function automatic void clk_reset_released();
+    release_cycle = cycle;
+    quiet_until = cycle + longint'(quiet_cycles_register);
+  endfunction
+
   function automatic void apb_written(logic [11:0] address, logic [31:0] data);
     int domain;
     if (address == ADDRESS_CONTROL) begin
       quiet_cycles_register = data[15:0];
+      if (cycle < quiet_until && release_cycle + longint'(data[15:0]) < quiet_until) begin
+        quiet_until = release_cycle + longint'(data[15:0]);
+      end
     end else if (address >= ADDRESS_DOMAIN && address < ADDRESS_DOMAIN + 12'h020 && address[1:0] == 0) begin
       domain = (address - ADDRESS_DOMAIN) / 8;
       if (address[2]) begin
@@ -598,6 +611,11 @@ package tse_ref_pkg;
     // a completion rides ahead of whatever else the flit carries
     if (cpl_valid) begin
       completion(cluster, cpl_core, cpl_tag, presented);
+    end
+
+    if ((sync || mask != 0) && cycle < quiet_until) begin
+      fail($sformatf("cluster %0d: multicast flit %0d cycles after rst_n release, inside the quiet time of %0d",
+                     cluster, cycle - release_cycle, quiet_until - release_cycle));
     end
 
     if (sync) begin

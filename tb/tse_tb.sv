@@ -296,6 +296,7 @@ module tse_tb;
     core_in_reset = 0;
     rst_n = 1;
     config_landed();
+    clk_reset_released();
   endtask
 
   task automatic assert_apb_reset();
@@ -337,6 +338,10 @@ module tse_tb;
     release_clk_reset();
     $display("[%0d] boot: resets released, quiet time %0d cycles", cycle, quiet_cycles);
     wait_update_idle();
+    apb_read(ADDRESS_STATUS, status, 0);
+    if (status[1] !== 1'b0) begin
+      fail($sformatf("STATUS %h: CORE_IN_RESET still set after rst_n release", status));
+    end
   endtask
 
   // waiting
