@@ -1,4 +1,4 @@
-// Mesh stop of one cluster: posting cores, receiving cores and their acks
+// Mesh stop agent for one cluster
 
 module tse_mesh_agent
   import tse_pkg::*;
@@ -210,6 +210,9 @@ module tse_mesh_agent
 
   // ports held by rst_n
   always @(posedge clk) begin
+    if (ack_ready_expected && rst_n && !ack_ready) begin
+      fail($sformatf("cluster %0d: ack_ready low out of reset", CLUSTER));
+    end
     if (reset_checks) begin
       if (ingress_ready) begin
         fail($sformatf("cluster %0d: ingress_ready high while rst_n holds the design", CLUSTER));

@@ -31,6 +31,7 @@ package tse_ref_pkg;
   bit trace;
   bit reset_checks;
   bit outputs_judged;
+  bit ack_ready_expected;
   bit core_in_reset;
 
   function automatic void fail(string message);

@@ -280,6 +280,7 @@ module tse_tb;
   task automatic assert_clk_reset();
     rst_n = 0;
     core_in_reset = 1;
+    ack_ready_expected = 0;
     fork
       begin
         repeat (RESET_GRACE_CYCLES) @(posedge clk);
@@ -297,6 +298,16 @@ module tse_tb;
     rst_n = 1;
     config_landed();
     clk_reset_released();
+
+    // acks are never held back once the clusters are out of reset
+    fork
+      begin
+        repeat (20) @(posedge clk);
+        if (rst_n) begin
+          ack_ready_expected = 1;
+        end
+      end
+    join_none
   endtask
 
   task automatic assert_apb_reset();
