@@ -74,3 +74,57 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: build/tse_%/place.de
 	@grep -q "^check: PASS" build/tse_$*/check_floorplan.log
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# Clock tree, then routing, fill, netlist and extraction of a partition
+.PHONY: $(addprefix cts-,cluster hub) $(addprefix route-,cluster hub) \
+        $(addprefix route-views-,cluster hub) $(addprefix picture-route-,cluster hub)
+.PRECIOUS: build/tse_%/cts.def build/tse_%/route.def build/tse_%/route.gds
+
+build/tse_%/cts.def: build/tse_%/place.def flow/tse_%/clock.tcl
+	@echo "clock tree of tse_$*"
+	$(call pnr_env,$*) $(LAYPNR) -exit flow/tse_$*/clock.tcl 2>&1 | tee build/tse_$*/cts.log
+	@grep -q "^wrote build/tse_$*/cts.odb" build/tse_$*/cts.log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/cts.log || { echo "cts: a constraint matches nothing"; exit 1; }
+
+build/tse_%/route.def: build/tse_%/cts.def flow/tse_%/route.tcl
+	@echo "routing of tse_$*"
+	$(call pnr_env,$*) $(LAYPNR) -exit flow/tse_$*/route.tcl 2>&1 | tee build/tse_$*/route.log
+	@grep -q "^wrote build/tse_$*/route.odb" build/tse_$*/route.log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/route.log || { echo "route: a constraint matches nothing"; exit 1; }
+
+# GDS streamed by KLayout from the routed DEF. The SRAM has no layout in the
+# kit, so its cell is allowed to stay empty.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/tse_%/route.gds: build/tse_%/route.def flow/stream_gds.py
+	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" \
+	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee build/tse_$*/stream.log
+
+# Views of the routed partition for the top, one session a corner
+define route_views_rule
+build/tse_$(1)/route_views/tse_$(1).lef $(foreach corner,$(VIEW_CORNERS),build/tse_$(1)/route_views/tse_$(1)_$(corner).lib) &: \
+    build/tse_$(1)/route.def flow/write_views.tcl
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "routed views of tse_$(1) at $$$$corner"; \
+	  $(call pnr_env,$(1)) LEVEL=tse_$(1) CORNER=$$$$corner STAGE=route $(LAYPNR) -exit flow/write_views.tcl \
+	    > build/tse_$(1)/route_views_$$$$corner.log 2>&1 || { tail -20 build/tse_$(1)/route_views_$$$$corner.log; exit 1; }; \
+	  grep "^views:" build/tse_$(1)/route_views_$$$$corner.log; \
+	done
+endef
+$(foreach level,cluster hub,$(eval $(call route_views_rule,$(level))))
+
+# Pictures of the routed partitions
+runs/tse_%_route.png: build/tse_%/route.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ BLOCK_LEFS="" \
+	  $(OPENROAD) -exit flow/picture.tcl > build/tse_$*/picture_route.log 2>&1 || { tail -20 build/tse_$*/picture_route.log; exit 1; }
+	@echo "picture: $@"
+
+$(addprefix cts-,cluster hub): cts-%: build/tse_%/cts.def
+$(addprefix route-,cluster hub): route-%: build/tse_%/route.gds
+route-views-cluster: build/tse_cluster/route_views/tse_cluster.lef
+route-views-hub: build/tse_hub/route_views/tse_hub.lef
+$(addprefix picture-route-,cluster hub): picture-route-%: runs/tse_%_route.png
