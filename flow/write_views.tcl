@@ -7,13 +7,25 @@ set corner $::env(CORNER)
 # corner's clock-to-output. The SDC is read without its driving cells.
 read_kit_lefs
 read_kit_libs $corner
-read_db $build_dir/place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build_dir/$stage.odb
 set ::env(TSE_NO_DRIVING_CELL) 1
-read_sdc $::env(SDC_FILE)
-set_kit_rc
-estimate_parasitics -placement
 
-file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+# A routed partition is timed with its tree and its extracted wires
+if {$stage eq "route"} {
+  read_spef $build_dir/route.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set views_dir $build_dir/route_views
+} else {
+  read_sdc $::env(SDC_FILE)
+  set_kit_rc
+  estimate_parasitics -placement
+  set views_dir $build_dir/views
+}
+
+file mkdir $views_dir
+write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 puts "views: wrote the $corner view of $design"

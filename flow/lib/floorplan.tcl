@@ -91,6 +91,41 @@ proc port_flops {port} {
   return $cells
 }
 
+# Put a buffer between each input port and the flops or logic it meets.
+# Ports that meet only buffers or inverters keep their nets as they are.
+proc buffer_bare_inputs {clock_port buffer_cell} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name eq $clock_port || $net eq "NULL"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set master_name [$master getName]
+      if {![regexp {^(BUF|INV)} $master_name]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+    lappend buffered $name
+  }
+  puts "floorplan: buffered [llength $buffered] inputs"
+}
+
 # Keep every port's flop near its pin. The ports of one edge stretch are cut
 # into runs of a few pins, and each run's flops get a region of their own that
 # reaches in from the core edge under those pins. A run spans about

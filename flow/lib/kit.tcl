@@ -15,19 +15,34 @@ proc read_kit_lefs {} {
 }
 
 # Read one corner (SS or FF). Every placed timing figure is taken at SS.
-proc read_kit_libs {{corner SS}} {
+proc read_kit_libs {{corner SS} {scene ""}} {
   global platform_dir kit_lib_vts
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $kit_lib_vts {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
+      read_liberty {*}$options [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*] 0]
     }
   }
-  read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty {*}$options $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# Read the slow and the fast corner into one session, for repair after the
+# clock tree. The SRAM has one view, which serves both.
+proc read_kit_corners {} {
+  define_corners slow fast
+  read_kit_libs SS slow
+  read_kit_libs FF fast
 }
 
 # Keep repair away from thin cells and from flops without a scan twin
 proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+}
+
+# Let hold repair use the delay cells, which the thin-cell pattern bars.
+# They give far more delay for their area than a chain of buffers.
+proc free_delay_cells {} {
+  unset_dont_use {HB*_ASAP7*}
 }
 
 # Wire values of the kit

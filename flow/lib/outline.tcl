@@ -5,6 +5,9 @@ set site_width 0.054
 set row_height 0.27
 set sram_width 8.36
 set sram_height 33.6
+# The SRAM's M4 pins lie one M4 track pitch above its origin, so its y must
+# be a whole number of pitches for the router to reach them
+set sram_pin_pitch 0.048
 
 # Margins of the die
 set die_aspect 1.4
@@ -29,6 +32,16 @@ set hub_pin_inset 2.0
 # rounded up afterwards and the strips take up the difference.
 set station_strip_max 12.0
 set station_strip_plan 11.5
+
+# Snap an unturned SRAM's x down to the site grid, with an M5 track on the
+# west edge of its pins. A via dropped onto a pin from an M5 track further
+# in comes too close to the SRAM's M4 supply bars, which start 48 nm from
+# the edge.
+proc snap_to_pin_access {x} {
+  set period 0.432
+  set offset 0.108
+  return [expr {floor(($x - $offset) / $period + 1e-9) * $period + $offset}]
+}
 
 # Round a length up to a whole number of steps
 proc snap_up {value step} {

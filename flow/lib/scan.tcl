@@ -110,23 +110,55 @@ proc serpentine_order {insts band} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
-# Drive an output port from a flop's net in place of its tie cell
+# Drive an output port from a flop's net in place of its tie cell, through
+# a buffer of its own at the pin. The tie's buffers go, or the old net would
+# keep the port's name and a second driver in every netlist written from
+# the layout.
 proc drive_port_from {port_name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
   set old_net [$bterm getNet]
+  $bterm disconnect
   if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        $iterm disconnect
-      }
-    }
-    $bterm disconnect
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_drivers $old_net
   }
-  $bterm connect $net
+  set base [string map {[ _ ] {}} $port_name]
+  set port_net [odb::dbNet_create $block ${base}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+}
+
+# Remove the ties, buffers and inverters that drive a net with no load left,
+# walking back from that net
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver $iterm
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(TIE|BUF|INV)} $master]} {
+        return
+      }
+      if {[set input [$inst findITerm A]] ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # Remove tie cells that drive nothing any more

@@ -21,6 +21,16 @@ proc read_saved_stage {odb sdc} {
   set_kit_dont_use
 }
 
+# Load a saved stage with the slow and the fast corner
+proc read_saved_stage_corners {odb sdc} {
+  read_kit_lefs
+  read_kit_corners
+  read_db $odb
+  read_sdc $sdc
+  set_kit_rc
+  set_kit_dont_use
+}
+
 # Stop where the constraints leave an endpoint untimed, a register without a
 # clock, or a combinational loop
 proc check_constraints {} {
@@ -111,6 +121,21 @@ proc report_stage {stage {timed 1}} {
   foreach line $lines {
     puts "figure: $line"
     puts $out $line
+  }
+  close $out
+}
+
+# Add the worst setup and hold slack of each corner to a stage's figures
+proc report_corners {stage} {
+  global build_dir
+  set out [open $build_dir/$stage.figures a]
+  foreach corner {slow fast} {
+    set lines [list [format "setup_%s_ps %.1f" $corner [worst_slack -max -corner $corner]] \
+      [format "hold_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]]
+    foreach line $lines {
+      puts "figure: $line"
+      puts $out $line
+    }
   }
   close $out
 }

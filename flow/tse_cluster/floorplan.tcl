@@ -26,7 +26,7 @@ set_routing_layers -signal $signal_layers
 if {[llength $srams] != 2} {
   error "floorplan: expected two SRAMs, found [llength $srams]"
 }
-set sram_y [expr {$height - $core_margin - $sram_height}]
+set sram_y [expr {floor(($height - $core_margin - $sram_height) / $sram_pin_pitch + 1e-9) * $sram_pin_pitch}]
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $core_margin $sram_y] -orientation MY -exact
 place_macro -macro_name [[lindex $srams 1] getName] \
   -location [list [expr {$width - $core_margin - $sram_width}] $sram_y] -orientation R0 -exact

@@ -10,6 +10,7 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/clock.tcl
 
 # Floorplan
 set utilization $cluster_utilization
@@ -18,7 +19,10 @@ set placement_growth 0.03
 
 # Routing
 set signal_layers M2-M5
+set clock_layers M4-M5
 set top_routing_layer M5
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan
 set scan_enable_port scan_en
@@ -28,3 +32,12 @@ set scan_chains [list [list clk [bus_bits scan_in 4] [bus_bits scan_out 4]]]
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 70
+set input_port_lead 40
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 6

@@ -1,3 +1,59 @@
 # Hub clock tree
 
-error "the hub's clock tree script is not written yet"
+source [file join [file dirname [info script]] setup.tcl]
+read_saved_stage_corners $build_dir/place.odb $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer the inputs that meet flops or logic
+buffer_bare_inputs clk $port_buffer_cell
+detailed_placement
+
+# Estimate the tree's wires on M5, where it will be routed, in place of the
+# kit's mean clock wire
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Take the SRAM clocks off the tree builder, which would give them a macro
+# tree of their own, clocked well apart from the flops around them
+set sram_clocks [detach_macro_clocks fakeregfile_128x64 {rclk wclk}]
+
+# Clock the flops behind the input ports early. Input budgets count from
+# the mean arrival with no hold margin outside, so a port flop on time
+# misses hold by the derates, the uncertainty and its own hold time, and
+# the port regions have no room for hold buffers.
+set_clock_latency -$input_port_lead [input_port_clock_pins clk]
+
+# Build the tree from the clock pin, the early port flops as planned skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
+  -max_skew $clock_max_skew -latency_as_skew
+attach_macro_clocks $sram_clocks clk $clock_macro_buffer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the constraints again, so that port budgets count from the tree's
+# mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion cts.tree clk
+report_clock_skew
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+free_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the tree stage
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build_dir/cts.timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $build_dir/cts.timing.rpt
+report_checks -path_delay max -corner slow
+report_checks -path_delay min -corner fast
+report_clock_skew
+report_stage cts
+report_corners cts
+report_insertion cts clk
+write_stage cts

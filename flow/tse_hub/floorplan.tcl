@@ -40,26 +40,39 @@ proc cluster_range {die cluster hub_x cluster_width} {
   set end [expr {[lindex [dict get $die $cluster] 0] + $cluster_width - $hub_pin_inset - $hub_x}]
   return [list [expr {$end - $hub_pin_range}] $end]
 }
-set west_range [cluster_range $die cluster0 $hub_x $cluster_width]
-set east_range [cluster_range $die cluster1 $hub_x $cluster_width]
-if {[lindex $west_range 0] < 1.0 || [lindex $east_range 1] > $width - 1.0} {
-  error "floorplan: cluster pin ranges $west_range and $east_range leave the hub"
-}
 
-# Place the SRAMs back to back between the two pin ranges, unturned, with
-# their pins facing the uploads from the west and east clusters
+# Place the SRAMs at the east end, unturned, with their pins facing west.
+# An SRAM blocks M1 to M4 over nearly the whole height of the hub, so in
+# the middle the pair would be a wall that every west-east net has to pass
+# through the strips above and below it. At the east end only the nets of
+# the outer SRAM pass, from the channel between the two.
 if {[llength $srams] != 2} {
   error "floorplan: expected two SRAMs, found [llength $srams]"
 }
-set middle [expr {([lindex $west_range 1] + [lindex $east_range 0]) / 2.0}]
-set sram_x [expr {round(($middle - $sram_width) / $site_width) * $site_width}]
-set sram_y [expr {round(($height - $sram_height) / 2.0 / $row_height) * $row_height}]
-place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $sram_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $srams 1] getName] \
-  -location [list [expr {$sram_x + $sram_width}] $sram_y] -orientation MY -exact
+set sram_east_x [snap_to_pin_access [expr {$width - $core_margin - $sram_width}]]
+set sram_west_x [snap_to_pin_access [expr {$sram_east_x - $sram_channel - $sram_width}]]
+set sram_y [expr {round(($height - $sram_height) / 2.0 / $sram_pin_pitch) * $sram_pin_pitch}]
+place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_west_x $sram_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_east_x $sram_y] -orientation R0 -exact
 foreach sram $srams {
   $sram setPlacementStatus FIRM
 }
+
+# Keep cells out of the channel, which is left to the outer SRAM's wires
+cut_rows_at [list [expr {$sram_west_x + $sram_width}] $sram_y $sram_east_x [expr {$sram_y + $sram_height}]]
+
+# The east clusters' pins end short of the SRAMs, west of their own range
+set west_range [cluster_range $die cluster0 $hub_x $cluster_width]
+set east_range [cluster_range $die cluster1 $hub_x $cluster_width]
+set east_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
+if {[lindex $east_range 1] > $east_end} {
+  set east_range [list [expr {$east_end - $hub_pin_range}] $east_end]
+}
+if {[lindex $west_range 0] < 1.0 || [lindex $west_range 1] > [lindex $east_range 0]} {
+  error "floorplan: cluster pin ranges $west_range and $east_range leave the hub or overlap"
+}
+puts [format "floorplan: SRAMs at x %.3f and %.3f, east cluster pins from %.3f to %.3f um" \
+  $sram_west_x $sram_east_x {*}$east_range]
 
 # Cluster links: 0 and 1 north, 2 and 3 south, in the cluster's pin order
 proc link_ports {cluster} {

@@ -10,15 +10,22 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/clock.tcl
 
 # Floorplan
 set utilization $hub_utilization
 # Placement grew the hub's cells by 4.5% over the scan netlist
 set placement_growth 0.05
+# Channel between the two SRAMs, and room between them and the nearest port flops
+set sram_channel 8.0
+set sram_clearance 4.0
 
 # Routing
 set signal_layers M2-M5
+set clock_layers M4-M5
 set top_routing_layer M5
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan
 set scan_enable_port scan_en
@@ -30,3 +37,15 @@ set scan_chains [list [list clk [bus_bits scan_in 4] [bus_bits scan_out 4]]]
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set port_buffer_cell BUFx2_ASAP7_75t_R
+# The hub's tree is deeper than the cluster's, so it is built of SLVT
+# buffers to keep its insertion near the budget, and its port flops lead by
+# more because the derates take more of a longer tree.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 80
+set input_port_lead 50
+set clock_macro_buffer BUFx12f_ASAP7_75t_SL
+set hold_margin 6
