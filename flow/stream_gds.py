@@ -48,7 +48,10 @@ def main():
         print(f"stream: FAIL {len(refused)} cells have no layout")
         return 1
 
-    layout.write(gds_file)
+    # Leave the time stamps out, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(gds_file, save)
     print(f"stream: wrote {gds_file}, top cell {design.name}, {len(list(design.each_child_cell()))} cell masters")
     return 0
 

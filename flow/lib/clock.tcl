@@ -118,17 +118,20 @@ proc attach_macro_clocks {detached port master} {
 }
 
 # Report the mean insertion at the register clock pins of each corner, and
-# keep it beside the stage's figures. The helper comes with the constraints.
-proc report_insertion {stage clock} {
+# keep it beside a stage's figures if one is named. The helper comes with
+# the constraints.
+proc report_insertion {clock {stage ""}} {
   global build_dir
   report_clock_latency -clock $clock
-  set out [open $build_dir/$stage.figures a]
   foreach corner {slow fast} {
     set line [format "insertion_%s_ps %.1f" $corner [mean_clock_arrival $clock $corner]]
     puts "figure: $line"
-    puts $out $line
+    if {$stage ne ""} {
+      set out [open $build_dir/$stage.figures a]
+      puts $out $line
+      close $out
+    }
   }
-  close $out
 }
 
 # Clock pins of the flops that take an input port in, straight or through

@@ -56,4 +56,4 @@ report_checks -path_delay min -corner fast
 report_clock_skew
 report_stage route
 report_corners route
-report_insertion route clk
+report_insertion clk route

@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_insertion cts.tree clk
+report_insertion clk
 report_clock_skew
 
 # Repair setup, then hold at both corners
@@ -55,5 +55,5 @@ report_checks -path_delay min -corner fast
 report_clock_skew
 report_stage cts
 report_corners cts
-report_insertion cts clk
+report_insertion clk cts
 write_stage cts
