@@ -118,8 +118,8 @@ proc attach_macro_clocks {detached port master} {
 }
 
 # Report the mean insertion at the register clock pins of each corner, and
-# keep it beside a stage's figures if one is named. The helper comes with
-# the constraints.
+# keep it beside a stage's figures if one is named. The mean comes from
+# the procedure that the constraints source.
 proc report_insertion {clock {stage ""}} {
   global build_dir
   report_clock_latency -clock $clock
