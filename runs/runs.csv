@@ -4,3 +4,13 @@ trial_synthesis/tse_hub/bif16,synthesis,0.071,0.000,,,,2537.7
 trial_synthesis/tse_top/bif16,synthesis,-0.022,-0.052,,,,894.8
 trial_synthesis/tse_cluster/bif24,synthesis,-0.104,-9.940,,,,2483.7
 trial_synthesis/tse_hub/bif24,synthesis,-0.020,-0.038,,,,3281.8
+route/tse_cluster/balanced_tree,cts,0.000,0.000,-0.0507,,,2392.8
+route/tse_cluster,cts,0.000,0.000,0.0060,,,2413.0
+route/tse_cluster,global_route,0.000,0.000,0.0056,0,,2413.0
+route/tse_cluster,route,0.000,0.000,0.0065,0,0,2430.7
+route/tse_cluster,signoff,0.000,0.000,0.0052,0,0,2436.3
+route/tse_hub/balanced_tree,cts,0.000,0.000,-0.0702,,,3424.4
+route/tse_hub/sram_middle,global_route,,,,4350,,3425.1
+route/tse_hub,cts,0.000,0.000,0.0060,,,3477.3
+route/tse_hub,global_route,-0.042,-0.632,-0.0034,0,,3477.3
+route/tse_hub,route,0.000,0.000,0.0071,0,0,3521.0
