@@ -106,7 +106,11 @@ module tse_apb_regs
       read_data[1] = core_in_reset;
     end
     if (hit_domain) begin
-      read_data = domain_mask_q[32*domain_index +: 32];
+      for (int word = 0; word < DOMAIN_WORDS; word++) begin
+        if (domain_index == 3'(word)) begin
+          read_data = domain_mask_q[32*word +: 32];
+        end
+      end
     end
     if (hit_counter) begin
       case (counter_index)
@@ -163,8 +167,10 @@ module tse_apb_regs
       if (hit_control) begin
         quiet_cycles_q <= apb_pwdata[15:0];
       end
-      if (hit_domain) begin
-        domain_mask_q[32*domain_index +: 32] <= apb_pwdata;
+      for (int word = 0; word < DOMAIN_WORDS; word++) begin
+        if (hit_domain && domain_index == 3'(word)) begin
+          domain_mask_q[32*word +: 32] <= apb_pwdata;
+        end
       end
     end
   end

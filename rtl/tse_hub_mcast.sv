@@ -181,8 +181,9 @@ module tse_hub_mcast
   always_comb begin
     case (scope)
       SCOPE_CLUSTER: begin
-        targets = '0;
-        targets[data_cluster_q*CORES_PER_CLUSTER +: CORES_PER_CLUSTER] = '1;
+        for (int c = 0; c < CLUSTERS; c++) begin
+          targets[c*CORES_PER_CLUSTER +: CORES_PER_CLUSTER] = {CORES_PER_CLUSTER{data_cluster_q == 2'(c)}};
+        end
       end
       SCOPE_DOMAIN0: targets = config_domain_mask[0*CORES +: CORES];
       SCOPE_DOMAIN1: targets = config_domain_mask[1*CORES +: CORES];
