@@ -1,0 +1,94 @@
+# Duiker-TSE
+
+Duiker-TSE is the TLB shootdown engine of a 64-core compute die. Cores post
+page invalidations over the mesh, four queue clusters collect them into
+batches of up to 16 entries, and a batch hub multicasts each batch to all
+cores, gathers their acknowledgements and returns one completion per batch,
+in order per posting core. It is built in ASAP7 at 850 MHz (1.176 ns) as a
+top level (`tse_top`) with four copies of the cluster partition
+(`tse_cluster`), one hub partition (`tse_hub`), the APB registers and the
+pipeline stations between hub and clusters.
+
+![Placed top level with its four clusters, hub, station strips and thermal keep-out](runs/tse_top.png)
+
+The design is **not signed off**. Both partitions are routed and pass every
+sign-off check but the gate-level simulation and the mutation bar. The top
+level is placed, and its clock H-tree, routing and whole sign-off run are
+still open. The table gives the targets against what has been measured so
+far. Partition figures come from the whole sign-off runs of commit 0639357
+(`runs/tse_cluster_route.rst`, `runs/tse_hub_route.rst`), bench figures from
+the testbench on the RTL of that commit, and top figures from the placement
+of commit 4d60cd4 (`runs/placement_first.rst`). Figures that depend on the
+SRAM's typical-only view (IR drop, power) are estimates.
+
+| Target | Limit | Cluster | Hub | Top |
+|---|---|---|---|---|
+| Setup slack at SS with 5% OCV | >= 0 | +82.3 ps routed | +87.2 ps routed | +87.9 ps placed, ideal clock |
+| Hold slack at FF | >= 0 | +5.2 ps routed | +6.1 ps routed | not run |
+| Utilization | 54% / 52% | 54.3% placed, 57.4% routed | 52.6% placed, 55.6% routed | n/a |
+| Hold buffers, share of cell area | < 8% | 2.5% | 3.0% | not run |
+| SLVT cells | <= 32% | 0.1% | 2.4% | 0.2% placed |
+| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.40% (estimate) | 0.46% (estimate) | not run |
+| Clock insertion (partition share) | 590 ps total | 167 ps | 211 ps | H-tree not built |
+| H-tree tap spread, skew | 20 ps, 100 ps | | | not built |
+| Plain channels | <= 12 um | | | 8.1 um between clusters, 11.5 um strips |
+| Batch rate, sustained (bench) | <= 17 cycles | | | 17.00 |
+| Ack to completion (bench) | <= 11 cycles | | | 9 |
+
+Synthesized cell counts are 12,040 per cluster, 18,843 for the hub and
+5,757 for the top's own logic, about 73,000 in all (`runs/trial_synthesis.rst`).
+`BATCHES_IN_FLIGHT` is 24, the value that comes nearest the planned 115,000
+cells. The design holds no logic added to reach a size, so it stays below
+that plan.
+
+## Using it
+
+You need the ASAP7 platform of the installed flow (`FLOW_HOME`), the
+tools listed in `tools/README.rst` and the `signoff` command, which is the
+project's sign-off. The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs sign-off on lock, design and testbench at every level, takes the
+cluster through placement with its floorplan and scan check, proves the
+placed netlist equal to the RTL, and runs the early sign-off on every level.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth-cluster` (`hub`, `top`) | synthesis into `build/tse_LEVEL/synth.v` |
+| `make place-cluster` (`hub`, `top`) | floorplan, power grid, scan and placement |
+| `make route-cluster` (`hub`) | clock tree, routing, fill, GDS |
+| `make route-views-cluster` (`hub`) | LEF and Liberty of a routed partition, one corner a session |
+| `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
+| `make equiv-cluster` (`hub`, `top`) | equivalence of a netlist with the RTL |
+| `make early-cluster` (`hub`, `top`) | sign-off of constraints and taps before routing |
+| `make check` | sign-off on lock, design and bench at every level |
+| `make model` | the two protocol models (outside CI) |
+
+Run a whole sign-off with `signoff run signoff/tse_cluster.toml`, one level at
+a time, since a run needs much memory. Make `build/` a link to a folder
+outside the checkout if you want builds kept apart from it.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file, with wrappers for the SRAM, clock gates and synchronizers |
+| `sim/` | simulation models of the register-file macro and of the clock-gate cell for the project's own runs |
+| `tb/` | the top-level testbench and its reference model |
+| `model/` | the message and retire-pipeline protocol models |
+| `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
+| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
+| `doc/` | the specification, the interface specification and the design review |
+| `runs/` | the run table, run records, sign-off excerpts and layout pictures |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+
+## Open items
+
+Every failing check and target stands in `signoff/pending` and
+`tb/pending` with its figure and cause. In short: the gate-level simulation
+and the mutation bar at the partitions, the top's clock H-tree, routing and
+sign-off, flat timing across the levels, the project's own scripts for tap
+spread, hold-buffer share and scan shift, and RTL freeze.
