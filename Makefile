@@ -13,7 +13,7 @@ EARLY_INPUT_tse_cluster ?= build/tse_cluster/synth.v
 EARLY_INPUT_tse_hub ?= build/tse_hub/synth.v
 EARLY_INPUT_tse_top ?= build/tse_top/synth.v
 
-.PHONY: all synth check ci ci-flow $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+.PHONY: all synth check ci ci-flow $(addprefix check-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
         $(addprefix early-,$(LEVELS)) $(addprefix design-,$(LEVELS))
 
 all: synth
@@ -36,21 +36,23 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_INPUT_tse_$$*)
 $(addprefix design-,$(LEVELS)): design-%:
 	$(SIGNOFF) run signoff/tse_$*.toml --only lock,design --out build/signoff-tse_$*-design
 
-# Lock, design and testbench at every level; every level runs, then any failure fails
+# Sign-off on the sources at every level, the levels side by side; every
+# level runs, then any failure fails
+CHECK_GROUPS ?= lock,design,bench,mutants
+
 check:
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  echo "check: tse_$$level"; \
-	  $(SIGNOFF) run signoff/tse_$$level.toml --only $(CHECK_GROUPS) --out build/signoff-tse_$$level-check || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "check: failed at$$failed"; exit 1; fi; \
-	echo "check: every level passed"
+	@$(MAKE) --no-print-directory -k -j 3 $(addprefix check-,$(LEVELS)) && echo "check: every level passed" \
+	  || { echo "check: failed, see build/signoff-tse_LEVEL-check"; exit 1; }
+
+$(addprefix check-,$(LEVELS)): check-%:
+	@echo "check: tse_$* ($(CHECK_GROUPS))"
+	$(SIGNOFF) run signoff/tse_$*.toml --only $(CHECK_GROUPS) --out build/signoff-tse_$*-check \
+	  > build/signoff-tse_$*-check.log 2>&1 || { cat build/signoff-tse_$*-check.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff-tse_$*-check.log
 
 # Continuous integration: sign-off on the sources at every level, the cluster
 # through placement with its equivalence and floorplan checks, and the early
 # sign-off run on every level (the cluster on its placed layout)
-CHECK_GROUPS ?= lock,design,bench
-
 ci:
 	@echo "ci: sign-off on the sources ($(CHECK_GROUPS))"
 	$(MAKE) --no-print-directory check CHECK_GROUPS=$(CHECK_GROUPS)
