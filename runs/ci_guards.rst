@@ -16,7 +16,7 @@ the rule's test then found the warnings and stopped::
     guard: floorplan: a constraint matches nothing
 
 On the committed constraints neither the floorplan nor the placement log of
-any level holds such a line. The other CI guards were shown to fail in their
-own records: the floorplan check on a cluster with one SRAM turned R90 (see
-the first placement record), and placement on untimed endpoints, which stops
-the flow through ``check_setup``.
+any level holds such a line. The floorplan check was shown to fail on a
+cluster with one SRAM turned R90 (see the first placement record). The stop
+of placement on untimed endpoints, through ``check_setup``, has not yet been
+provoked on a bad input.
