@@ -16,13 +16,16 @@ VIEW_CORNERS := SS TT FF
 pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) BUILD_DIR=build/tse_$(1) \
   NETLIST=build/tse_$(1)/synth.v SDC_FILE=constraints/tse_$(1).sdc \
   CLUSTER_DEF=build/tse_cluster/floorplan.def \
-  CLUSTER_VIEWS=build/tse_cluster/views HUB_VIEWS=build/tse_hub/views
+  CLUSTER_VIEWS=build/tse_cluster/$(PARTITION_VIEWS) HUB_VIEWS=build/tse_hub/$(PARTITION_VIEWS)
+
+# The top is laid out over the routed partitions' views
+PARTITION_VIEWS := route_views
 
 # Inputs of each level's floorplan beyond its own netlist
 FLOORPLAN_INPUTS_cluster :=
 FLOORPLAN_INPUTS_hub := build/tse_cluster/floorplan.def
-FLOORPLAN_INPUTS_top := $(foreach level,cluster hub,build/tse_$(level)/views/tse_$(level).lef \
-  $(foreach corner,$(VIEW_CORNERS),build/tse_$(level)/views/tse_$(level)_$(corner).lib))
+FLOORPLAN_INPUTS_top := $(foreach level,cluster hub,build/tse_$(level)/$(PARTITION_VIEWS)/tse_$(level).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/tse_$(level)/$(PARTITION_VIEWS)/tse_$(level)_$(corner).lib))
 
 # Floorplan: outline, macros, pins, taps, grid and scan twins
 build/tse_%/floorplan.def: build/tse_%/synth.v constraints/tse_%.sdc flow/tse_%/setup.tcl \
@@ -60,9 +63,11 @@ views-hub: build/tse_hub/views/tse_hub.lef
 # Pictures of the placed levels, drawn by OpenROAD off screen
 runs/tse_%.png: build/tse_%/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ \
-	  BLOCK_LEFS="$(if $(filter top,$*),build/tse_cluster/views/tse_cluster.lef build/tse_hub/views/tse_hub.lef)" \
+	  BLOCK_LEFS="$(if $(filter top,$*),$(PARTITION_LEFS))" \
 	  $(OPENROAD) -exit flow/picture.tcl > build/tse_$*/picture.log 2>&1 || { tail -20 build/tse_$*/picture.log; exit 1; }
 	@echo "picture: $@"
+
+PARTITION_LEFS = $(foreach level,cluster hub,build/tse_$(level)/$(PARTITION_VIEWS)/tse_$(level).lef)
 
 $(addprefix picture-,$(LEVELS)): picture-%: runs/tse_%.png
 pictures: $(addprefix picture-,$(LEVELS))
