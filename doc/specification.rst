@@ -222,10 +222,21 @@ Partition ports
 ---------------
 
 Every partition port except the clock and scan ports is a flop within 10 um of
-its pin. A partition is budgeted once for all its sites. Port budgets count from
-the mean clock arrival at the port registers, not from the clock pin, so the
-insertion delay of the H-tree and of the partition's own tree never eats into
-them.
+its pin. A few inputs also feed logic ahead of their first register:
+``egress_ready`` drives the egress pop and the credit return, because a
+registered ready could not sustain one flit a cycle, and valid and count inputs
+act as load enables of their own data registers. Their paths stay within the
+part of the period that the budget leaves inside the partition. A partition is
+budgeted once for all its sites. Port budgets count from the mean clock arrival
+at the port registers, not from the clock pin, so the insertion delay of the
+H-tree and of the partition's own tree never eats into them.
+
+Input budgets have a minimum delay of 0, so a port register clocked at the mean
+arrival would miss hold by the OCV derate of its clock path, the hold
+uncertainty and its own hold time, and the port regions leave no room for hold
+buffers. The registers that take an input in are therefore clocked early by
+planned skew of the partition's tree, 40 ps in the cluster and 50 ps in the
+hub, within the port skew limit of 5% of the period (58.8 ps).
 
 ==================================  ===========================================
 Port group                          Budget outside the partition
@@ -337,9 +348,13 @@ range of its inner edge, which lies over the hub at both sites of a band
 because the hub is wider than a cluster, the channel and that range together.
 
 In the clusters the SRAMs sit at the two ends with their pins facing the
-logic (MY at the west end, R0 at the east end). In the hub they stand back to
-back in the middle, between the pin ranges of the west and east clusters (R0,
-then MY), which keeps the west edge free for the configuration pins.
+logic (MY at the west end, R0 at the east end). In the hub they stand upright
+at the east end with an 8 um channel between them, which keeps the west edge
+free for the configuration pins. Standing back to back in the middle of the
+hub, they left 295 tracks for the 792 nets that cross from the west half to the
+east half, and global routing failed. Each SRAM is placed with its pins on the
+M4 track pitch, because the router finds no access to pins that lie between
+tracks.
 
 Clocking and modes
 ==================
