@@ -38,7 +38,7 @@ $(addprefix design-,$(LEVELS)): design-%:
 
 # Sign-off on the sources at every level, the levels side by side; every
 # level runs, then any failure fails
-CHECK_GROUPS ?= lock,design,bench,mutants
+CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 
 check:
 	@$(MAKE) --no-print-directory -k -j 3 $(addprefix check-,$(LEVELS)) && echo "check: every level passed" \
