@@ -21,6 +21,7 @@ all: synth
 include tools/tools.mk
 -include tools/pnr.mk
 -include model/model.mk
+-include tools/checks.mk
 
 # Synthesis
 synth: $(addprefix synth-,$(LEVELS))
