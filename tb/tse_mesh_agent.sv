@@ -83,7 +83,7 @@ module tse_mesh_agent
   // ingress driver
   always @(posedge clk) begin
     post_c item;
-    if (ingress_valid && ingress_ready) begin
+    if (ingress_valid && ingress_ready && outputs_judged) begin
       item = post_queue[CLUSTER][ingress_core].pop_front();
       post(CLUSTER, ingress_core, item.entry, item.last, ingress_bad_parity);
       if (item.last) begin
@@ -163,7 +163,8 @@ module tse_mesh_agent
     egress_waiting = egress_valid && !egress_ready;
     egress_previous = egress_data;
 
-    if (egress_hold[CLUSTER]) begin
+    // take no flit before the reset has acted
+    if (egress_hold[CLUSTER] || !outputs_judged) begin
       egress_ready <= 0;
     end else begin
       egress_ready <= !chance(egress_stall_percent);
@@ -175,7 +176,7 @@ module tse_mesh_agent
     logic [ACK_BITS-1:0] flit;
     bit any;
 
-    if (ack_valid && ack_ready) begin
+    if (ack_valid && ack_ready && outputs_judged) begin
       for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
         if (ack_lane[k] != null) begin
           ack_taken(CLUSTER, k, ack_lane[k]);

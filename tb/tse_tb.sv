@@ -325,6 +325,11 @@ module tse_tb;
     logic [31:0] status;
     init_masks();
     clk_reset_flush();
+
+    // Judge no mesh or APB output before the reset has had its minimum
+    // length, because the design starts from any state and the reset passes
+    // through the synchronizers and the partitions' port flops first.
+    repeat (8) @(posedge pclk);
     repeat (RESET_GRACE_CYCLES) @(posedge clk);
     reset_checks = 1;
     outputs_judged = 1;
