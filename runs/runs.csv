@@ -14,3 +14,8 @@ route/tse_hub/sram_middle,global_route,,,,4350,,3425.1
 route/tse_hub,cts,0.000,0.000,0.0060,,,3477.3
 route/tse_hub,global_route,-0.042,-0.632,-0.0034,0,,3477.3
 route/tse_hub,route,0.000,0.000,0.0071,0,0,3521.0
+place_first/tse_cluster,place,0.000,0.000,,,,
+place_first/tse_hub,place,0.000,0.000,,,,
+place_first/tse_top,place,0.000,0.000,,,,
+route/tse_cluster,place,0.000,0.000,,,,2270.7
+route/tse_hub,place,0.000,0.000,,,,3267.0
