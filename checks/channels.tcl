@@ -1,0 +1,168 @@
+# Channels and keep-out of the top layout
+
+set platform_dir $::env(PLATFORM_DIR)
+set channel_limit_um 12.0
+set keepout_um {5.0 53.18 35.0 83.18}
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# Read the kit and partition views, then the layout
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeregfile_128x64.lef
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+puts "channels: reading $::env(LAYOUT_DB)"
+read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+
+set failures 0
+proc judge {passed text} {
+  global failures
+  if {$passed} {
+    puts "channels: PASS $text"
+  } else {
+    puts "channels: FAIL $text"
+    incr failures
+  }
+}
+
+proc box_um {box} {
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Test for an overlap of positive area, so that touching edges do not count
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
+}
+
+# Find the partitions by master
+set clusters {}
+set hub ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "tse_cluster"} {
+    lappend clusters [list [$inst getName] [box_um [$inst getBBox]]]
+  } elseif {$master eq "tse_hub"} {
+    set hub [box_um [$inst getBBox]]
+  }
+}
+if {[llength $clusters] != 4 || $hub eq ""} {
+  puts "channels: FAIL found [llength $clusters] clusters and [expr {$hub eq "" ? 0 : 1}] hub"
+  exit 1
+}
+
+# Order the clusters: north row west to east, then south row west to east
+set north {}
+set south {}
+foreach item $clusters {
+  if {[lindex $item 1 1] > [lindex $hub 3]} {
+    lappend north $item
+  } else {
+    lappend south $item
+  }
+}
+set north [lsort -real -index {1 0} $north]
+set south [lsort -real -index {1 0} $south]
+if {[llength $north] != 2 || [llength $south] != 2} {
+  puts "channels: FAIL expected two clusters above and two below the hub"
+  exit 1
+}
+lassign [lmap item $north {lindex $item 1}] north_west north_east
+lassign [lmap item $south {lindex $item 1}] south_west south_east
+
+# Measure the plain channels between the partitions and beside the hub
+set gaps [list \
+  "between the north clusters" [expr {[lindex $north_east 0] - [lindex $north_west 2]}] \
+  "between the south clusters" [expr {[lindex $south_east 0] - [lindex $south_west 2]}] \
+  "above the hub" [expr {min([lindex $north_west 1], [lindex $north_east 1]) - [lindex $hub 3]}] \
+  "below the hub" [expr {[lindex $hub 1] - max([lindex $south_west 3], [lindex $south_east 3])}] \
+  "east of the hub" [expr {max([lindex $north_east 2], [lindex $south_east 2]) - [lindex $hub 2]}]]
+foreach {name gap} $gaps {
+  judge [expr {$gap <= $channel_limit_um + 1e-6}] [format "channel %s %.2f um (at most %.0f)" $name $gap $channel_limit_um]
+}
+
+# Check that the keep-out blockage stands where the floorplan puts it
+set blockages [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
+set found 0
+foreach box $blockages {
+  set same 1
+  foreach a $box b $keepout_um {
+    if {abs($a - $b) > 0.005} {
+      set same 0
+    }
+  }
+  incr found $same
+}
+judge [expr {$found == 1}] "keep-out blockage at $keepout_um um"
+
+# Check that no cell lies over the keep-out
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [box_um [$inst getBBox]] $keepout_um]} {
+    lappend intruders [$inst getName]
+  }
+}
+judge [expr {[llength $intruders] == 0}] "no cell in the keep-out ([llength $intruders] found[expr {[llength $intruders] ? ": [lrange $intruders 0 3]" : ""}])"
+
+# Count signal and supply shapes over the keep-out on M1 to M7
+set shapes [dict create]
+set routed_nets 0
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![overlaps [list [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+          [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]] $keepout_um]} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $keepout_layers} {
+          dict incr shapes $layer
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![overlaps [box_um $box] $keepout_um]} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $keepout_layers} {
+          dict incr shapes $layer
+        }
+      }
+    }
+  }
+}
+judge [expr {$routed_nets > 0}] "the layout is routed ($routed_nets nets with wires)"
+set count [expr {[dict size $shapes] ? [tcl::mathop::+ {*}[dict values $shapes]] : 0}]
+judge [expr {$count == 0}] "no wire in the keep-out on M1 to M7 ($count shapes[expr {$count ? ": $shapes" : ""}])"
+
+if {$failures} {
+  puts "channels: FAIL, $failures findings"
+  exit 1
+}
+puts "channels: PASS"
