@@ -1,0 +1,153 @@
+# Command lines of the project's own checks: scan shift, four-state reset, layout shares
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+CHECK_PYTHON ?= python3
+CHECK_THREADS := 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_DIR := build/checks
+
+.PHONY: own-checks own-checks-bad \
+        own-scan_shift-cluster own-scan_shift-hub own-scan_shift-cluster-bad own-scan_shift-hub-bad \
+        own-four_state_reset-top own-four_state_reset-top-bad \
+        own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top \
+        own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top own-channels-top-bad
+
+# Every check on the current layouts, then every check on its spoiled inputs.
+# Each check runs; any failure fails.
+own-checks:
+	@$(MAKE) --no-print-directory -k own-scan_shift-cluster own-scan_shift-hub own-four_state_reset-top \
+	  own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top \
+	  && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
+
+own-checks-bad:
+	@$(MAKE) --no-print-directory -k own-scan_shift-cluster-bad own-scan_shift-hub-bad own-four_state_reset-top-bad \
+	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad \
+	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
+
+# Scan shift through every chain of a routed partition, on the kit's RVT
+# cell models (the netlist's LVT and SLVT cells are simulated as their RVT
+# twins, which have the same function)
+SCAN_NETLIST_cluster ?= build/tse_cluster/route.v
+SCAN_NETLIST_hub ?= build/tse_hub/route.v
+SCAN_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SCAN_RUN ?=
+SCAN_EXPECT ?=
+scan_dir = $(CHECK_DIR)/scan_shift-$(1)$(if $(SCAN_RUN),-$(SCAN_RUN))
+
+own-scan_shift-cluster own-scan_shift-hub: own-scan_shift-%:
+	@test -f $(SCAN_NETLIST_$*) || { echo "scan: FAIL no netlist $(SCAN_NETLIST_$*)"; exit 1; }
+	@test -n "$(SCAN_MODELS)" || { echo "scan: FAIL no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(call scan_dir,$*)
+	$(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --simulation-netlist $(call scan_dir,$*)/net.v \
+	  --harness $(call scan_dir,$*)/chains.svh $(if $(SCAN_EXPECT),--expect $(SCAN_EXPECT))
+	$(POPPY) sim --threads $(CHECK_THREADS) -nospecify -I $(call scan_dir,$*) $(SCAN_MODELS) sim/fakeregfile_128x64.sv \
+	  $(call scan_dir,$*)/net.v checks/scan_shift_tb.sv --top scan_shift_tb 2>&1 | tee $(call scan_dir,$*)/sim.log
+	@grep -q "^scan: PASS, every chain" $(call scan_dir,$*)/sim.log
+
+# Spoiled netlists: chain 1 cut at flop 400, and flop 400 fed from flop 397.
+# Tracing must refuse each, and the simulation must fail each against the
+# clean netlist's chains.
+own-scan_shift-cluster-bad own-scan_shift-hub-bad: own-scan_shift-%-bad: own-scan_shift-%
+	@mkdir -p $(CHECK_DIR)/bad
+	@for mutant in cut skip; do \
+	  netlist=$(CHECK_DIR)/bad/$*_scan_$$mutant.v; \
+	  $(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --mutate $$mutant --chain 1 --position 400 --mutant $$netlist; \
+	  echo "bad: tracing $$netlist"; \
+	  if $(CHECK_PYTHON) checks/scan_chains.py $$netlist; then echo "bad: FAIL tracing missed the $$mutant mutant"; exit 1; fi; \
+	  echo "bad: simulating $$netlist against the clean chains"; \
+	  if $(MAKE) --no-print-directory own-scan_shift-$* SCAN_NETLIST_$*=$$netlist SCAN_RUN=$$mutant \
+	      SCAN_EXPECT=$(call scan_dir,$*)/chains.svh > $(CHECK_DIR)/bad/$*_scan_$$mutant.log 2>&1; then \
+	    echo "bad: FAIL the simulation missed the $$mutant mutant"; exit 1; fi; \
+	  grep -E "^scan: chain [0-9]+ (FAIL|shifts)|^scan: FAIL" $(CHECK_DIR)/bad/$*_scan_$$mutant.log; \
+	  grep -q "^scan: chain 1 FAIL" $(CHECK_DIR)/bad/$*_scan_$$mutant.log || { echo "bad: FAIL no chain finding"; exit 1; }; \
+	  echo "bad: $$mutant mutant caught"; \
+	done
+
+# Four-state simulation of the top's RTL from reset
+RESET_RTL_DIR ?= rtl
+reset_files = $(RESET_RTL_DIR)/tse_pkg.sv $(filter-out $(RESET_RTL_DIR)/tse_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
+reset_log = $(CHECK_DIR)/four_state_reset$(if $(filter-out rtl,$(RESET_RTL_DIR)),-bad).log
+
+own-four_state_reset-top:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(RESET_RTL_DIR)/tse_top.sv || { echo "reset: FAIL no RTL in $(RESET_RTL_DIR)"; exit 1; }
+	$(POPPY) sim --threads $(CHECK_THREADS) $(reset_files) sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv \
+	  checks/reset_tb.sv --top reset_tb 2>&1 | tee $(reset_log)
+	@grep -q "^reset: PASS, every control signal known after reset" $(reset_log)
+
+# Spoiled RTL: the cluster egress FIFO's count register loses its reset
+own-four_state_reset-top-bad:
+	@rm -rf $(CHECK_DIR)/bad/rtl && mkdir -p $(CHECK_DIR)/bad && cp -r rtl $(CHECK_DIR)/bad/rtl
+	sed -i "/^      count_q <= '0;$$/d" $(CHECK_DIR)/bad/rtl/tse_cluster_egress.sv
+	@! diff rtl/tse_cluster_egress.sv $(CHECK_DIR)/bad/rtl/tse_cluster_egress.sv || { echo "bad: FAIL the RTL was not spoiled"; exit 1; }
+	@if $(MAKE) --no-print-directory own-four_state_reset-top RESET_RTL_DIR=$(CHECK_DIR)/bad/rtl > /dev/null 2>&1; then \
+	  echo "bad: FAIL the reset check missed the missing reset"; exit 1; fi
+	@grep -E "^reset: FAIL" $(CHECK_DIR)/four_state_reset-bad.log
+	@grep -q "^reset: FAIL egress_valid" $(CHECK_DIR)/four_state_reset-bad.log || { echo "bad: FAIL no finding of the check itself"; exit 1; }
+	@echo "bad: missing reset caught"
+
+# Hold-buffer, SLVT and utilization shares of a routed layout
+SHARES_DB_cluster ?= build/tse_cluster/route.odb
+SHARES_DB_hub ?= build/tse_hub/route.odb
+SHARES_DB_top ?= build/tse_top/route.odb
+UTILIZATION_TARGET_cluster := 54
+UTILIZATION_TARGET_hub := 52
+UTILIZATION_TARGET_top :=
+SHARES_BLOCK_LEFS_top := $(foreach level,cluster hub,build/tse_$(level)/route_views/tse_$(level).lef)
+SHARES_RUN ?=
+shares_log = $(CHECK_DIR)/layout_shares-$(1)$(if $(SHARES_RUN),-$(SHARES_RUN)).log
+
+own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top: own-layout_shares-%:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(SHARES_DB_$*) || { echo "shares: FAIL no layout $(SHARES_DB_$*)"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(SHARES_DB_$*) UTILIZATION_TARGET=$(UTILIZATION_TARGET_$*) \
+	  BLOCK_LEFS="$(SHARES_BLOCK_LEFS_$*)" $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/layout_shares.tcl 2>&1 \
+	  | tee $(call shares_log,$*)
+	@grep -q "^shares: PASS$$" $(call shares_log,$*)
+
+# Spoiled layouts: two cells in five swapped to SLVT, and delay cells of a
+# tenth of the cell area added under the hold repair's names
+own-layout_shares-cluster-bad own-layout_shares-hub-bad: own-layout_shares-%-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@for mode in slvt hold; do \
+	  layout=$(CHECK_DIR)/bad/$*_$$mode.odb; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode LAYOUT_DB=$(SHARES_DB_$*) BAD_DB=$$layout \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/bad_layout.tcl > $(CHECK_DIR)/bad/$*_$$mode.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/bad/$*_$$mode.log; exit 1; }; \
+	  grep "^spoiled:" $(CHECK_DIR)/bad/$*_$$mode.log; \
+	  if $(MAKE) --no-print-directory own-layout_shares-$* SHARES_DB_$*=$$layout SHARES_RUN=$$mode > /dev/null 2>&1; then \
+	    echo "bad: FAIL the shares check passed $$layout"; exit 1; fi; \
+	  case $$mode in slvt) finding=SLVT;; hold) finding="hold cells";; esac; \
+	  grep "^shares: FAIL" $(CHECK_DIR)/layout_shares-$*-$$mode.log; \
+	  grep -q "^shares: FAIL $$finding" $(CHECK_DIR)/layout_shares-$*-$$mode.log || { echo "bad: FAIL no $$finding finding"; exit 1; }; \
+	  echo "bad: $$mode layout caught"; \
+	done
+
+# Channels between the partitions and the keep-out of the routed top
+CHANNELS_DB ?= build/tse_top/route.odb
+CHANNELS_RUN ?=
+channels_log = $(CHECK_DIR)/channels-top$(if $(CHANNELS_RUN),-$(CHANNELS_RUN)).log
+
+own-channels-top:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(CHANNELS_DB) || { echo "channels: FAIL no layout $(CHANNELS_DB)"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(CHANNELS_DB) BLOCK_LEFS="$(SHARES_BLOCK_LEFS_top)" \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/channels.tcl 2>&1 | tee $(channels_log)
+	@grep -q "^channels: PASS$$" $(channels_log)
+
+# Spoiled top: a cluster moved 5 um east, a buffer moved into the keep-out
+# and an M3 wire drawn across it
+own-channels-top-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(CHANNELS_DB) BAD_DB=$(CHECK_DIR)/bad/top_channels.odb \
+	  BLOCK_LEFS="$(SHARES_BLOCK_LEFS_top)" $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/bad_top.tcl \
+	  > $(CHECK_DIR)/bad/top_channels.log 2>&1 || { tail -5 $(CHECK_DIR)/bad/top_channels.log; exit 1; }
+	@grep "^spoiled:" $(CHECK_DIR)/bad/top_channels.log
+	@if $(MAKE) --no-print-directory own-channels-top CHANNELS_DB=$(CHECK_DIR)/bad/top_channels.odb CHANNELS_RUN=bad \
+	    > /dev/null 2>&1; then echo "bad: FAIL the channels check passed the spoiled top"; exit 1; fi
+	@grep "^channels: FAIL" $(CHECK_DIR)/channels-top-bad.log
+	@for finding in "channel between the north" "no cell in the keep-out" "no wire in the keep-out"; do \
+	  grep -q "^channels: FAIL $$finding" $(CHECK_DIR)/channels-top-bad.log || { echo "bad: FAIL no finding '$$finding'"; exit 1; }; \
+	done
+	@echo "bad: spoiled top caught"
