@@ -17,6 +17,13 @@ the rule's test then found the warnings and stopped::
 
 On the committed constraints neither the floorplan nor the placement log of
 any level holds such a line. The floorplan check was shown to fail on a
-cluster with one SRAM turned R90 (see the first placement record). The stop
-of placement on untimed endpoints, through ``check_setup``, has not yet been
-provoked on a bad input.
+cluster with one SRAM turned R90 (see the first placement record). Placement
+stops on untimed endpoints through ``check_setup``. That stop was provoked
+once with a copy of the cluster's SDC whose mesh output list leaves out
+``egress_data``, run through the cluster's placement script in a scratch
+folder::
+
+    Warning: There are 96 unconstrained endpoints.
+    Error: place.tcl, 11 the constraints leave endpoints or registers untimed
+
+The run ended with exit code 1 and wrote no placed database.
