@@ -11,6 +11,10 @@ stitch_scan_chains $scan_chains $scan_max_length
 check_constraints
 global_placement -incremental -timing_driven -density $place_density
 
+# Buffer every port. The mesh ports would otherwise meet the clusters' pins
+# straight, and the top must drive each port with a cell of its own.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -10,6 +10,8 @@ source $flow_dir/lib/stage.tcl
 source $flow_dir/lib/outline.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/htree.tcl
 
 # Partition views
 set partition_views [list $::env(CLUSTER_VIEWS) tse_cluster $::env(HUB_VIEWS) tse_hub]
@@ -17,6 +19,8 @@ set partition_views [list $::env(CLUSTER_VIEWS) tse_cluster $::env(HUB_VIEWS) ts
 # Routing
 set signal_layers M2-M7
 set top_routing_layer M7
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan: three clk chains and one pclk chain of the top's own flops
 set scan_enable_port scan_en
@@ -28,6 +32,22 @@ set scan_chains [list \
 
 # Placement
 set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Clock H-tree and local trees. The H-tree is routed on M6 and M7 alone, and
+# the local trees under its taps on M4 and M5 with the signals.
+set tree_layers M6-M7
+set clock_layers M4-M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx8_ASAP7_75t_L
+set tap_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set local_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_max_skew 60
+set tap_spread_limit 20.0
+set hold_margin 6
 
 # Read the kit, the partition views and the top's netlist
 proc read_top_stage {netlist_or_odb sdc {corner SS}} {
@@ -49,4 +69,85 @@ proc read_top_stage {netlist_or_odb sdc {corner SS}} {
   read_sdc $sdc
   set_kit_rc
   set_kit_dont_use
+}
+
+# Read a saved stage with the slow and the fast corner, each partition with
+# its own view of that corner
+proc read_top_stage_corners {odb sdc} {
+  global partition_views
+  read_kit_lefs
+  foreach {folder name} $partition_views {
+    read_lef $folder/$name.lef
+  }
+  define_corners slow fast
+  foreach corner {SS FF} scene {slow fast} {
+    read_kit_libs $corner $scene
+    foreach {folder name} $partition_views {
+      read_liberty -corner $scene $folder/${name}_$corner.lib
+    }
+  }
+  read_db $odb
+  read_sdc $sdc
+  set_kit_rc
+  set_kit_dont_use
+}
+
+# Tap pins of the H-tree: each partition's clock pin, and the output of the
+# tap buffer under which a local tree hangs
+proc top_tap_pins {} {
+  set taps [dict create]
+  foreach name {cluster0 cluster1 cluster2 cluster3 hub} {
+    dict set taps $name u_$name/clk
+  }
+  foreach name {stations0 stations1 stations2 stations3 registers} {
+    dict set taps $name htree_tap_$name/Y
+  }
+  return $taps
+}
+
+# Timing views of the partition behind each partition tap, without the corner
+proc top_tap_views {} {
+  global partition_views
+  set views [dict create]
+  foreach name {cluster0 cluster1 cluster2 cluster3} {
+    dict set views $name [lindex $partition_views 0]/tse_cluster
+  }
+  dict set views hub [lindex $partition_views 2]/tse_hub
+  return $views
+}
+
+# Nets of the H-tree itself, from the port down to the partitions' pins and
+# the tap buffers of the local trees
+proc htree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match htree_* $name] && ![string match htree_tap_stations* $name] \
+        && ![string match htree_tap_registers* $name]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+# Report the hold buffers' share of the cell area, and keep it beside a
+# stage's figures. Hold repair names every cell that it adds hold*.
+proc report_hold_cells {stage} {
+  global build_dir
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+      incr count
+    }
+  }
+  set cell_area [dict get [cell_figures] cell_area]
+  set out [open $build_dir/$stage.figures a]
+  foreach line [list "hold_cells $count" [format "hold_cell_area_um2 %.1f" $area] \
+      [format "hold_cell_share_pct %.2f" [expr {100.0 * $area / $cell_area}]]] {
+    puts "figure: $line"
+    puts $out $line
+  }
+  close $out
 }
