@@ -133,3 +133,23 @@ $(addprefix route-,cluster hub): route-%: build/tse_%/route.gds
 route-views-cluster: build/tse_cluster/route_views/tse_cluster.lef
 route-views-hub: build/tse_hub/route_views/tse_hub.lef
 $(addprefix picture-route-,cluster hub): picture-route-%: runs/tse_%_route.png
+
+# Clock tree, routing and GDS of the top. The top's GDS takes each
+# partition's layout from that partition's own routed GDS.
+.PHONY: cts-top route-top picture-route-top
+
+TOP_LEFS = $(KIT_LEFS) $(PARTITION_LEFS)
+TOP_CELL_GDS = $(KIT_GDS) build/tse_cluster/route.gds build/tse_hub/route.gds
+
+build/tse_top/route.gds: build/tse_top/route.def flow/stream_gds.py build/tse_cluster/route.gds build/tse_hub/route.gds
+	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
+	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee build/tse_top/stream.log
+
+runs/tse_top_route.png: build/tse_top/route.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ BLOCK_LEFS="$(PARTITION_LEFS)" \
+	  $(OPENROAD) -exit flow/picture.tcl > build/tse_top/picture_route.log 2>&1 || { tail -20 build/tse_top/picture_route.log; exit 1; }
+	@echo "picture: $@"
+
+cts-top: build/tse_top/cts.def
+route-top: build/tse_top/route.gds
+picture-route-top: runs/tse_top_route.png
