@@ -3,8 +3,8 @@ design = "designs/tse_top.json"
 
 [files]
 synth = "build/tse_top/synth.v"
-def = "build/tse_top/final.def"
-gds = "build/tse_top/final.gds"
+def = "build/tse_top/route.def"
+gds = "build/tse_top/route.gds"
 
 [[mode]]
 name = "func"
@@ -25,15 +25,15 @@ model = ["sim/fakeregfile_128x64.sv"]
 # Partitions, hardened at their own level; views are written from their layouts
 [[macro]]
 name = "tse_cluster"
-lef = "build/tse_cluster/views/tse_cluster.lef"
-gds = "build/tse_cluster/final.gds"
-lib = { slow = "build/tse_cluster/views/tse_cluster_SS.lib", typical = "build/tse_cluster/views/tse_cluster_TT.lib", fast = "build/tse_cluster/views/tse_cluster_FF.lib" }
+lef = "build/tse_cluster/route_views/tse_cluster.lef"
+gds = "build/tse_cluster/route.gds"
+lib = { slow = "build/tse_cluster/route_views/tse_cluster_SS.lib", typical = "build/tse_cluster/route_views/tse_cluster_TT.lib", fast = "build/tse_cluster/route_views/tse_cluster_FF.lib" }
 
 [[macro]]
 name = "tse_hub"
-lef = "build/tse_hub/views/tse_hub.lef"
-gds = "build/tse_hub/final.gds"
-lib = { slow = "build/tse_hub/views/tse_hub_SS.lib", typical = "build/tse_hub/views/tse_hub_TT.lib", fast = "build/tse_hub/views/tse_hub_FF.lib" }
+lef = "build/tse_hub/route_views/tse_hub.lef"
+gds = "build/tse_hub/route.gds"
+lib = { slow = "build/tse_hub/route_views/tse_hub_SS.lib", typical = "build/tse_hub/route_views/tse_hub_TT.lib", fast = "build/tse_hub/route_views/tse_hub_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
