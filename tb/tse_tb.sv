@@ -637,6 +637,14 @@ module tse_tb;
       queue_post(0, 11, b, 1);
     end
 
+    // two full batches of one core with the same sixteen entries
+    key = next_key++;
+    repeat (2) begin
+      for (int i = 0; i < 16; i++) begin
+        queue_post(3, 4, make_entry(SCOPE_ALL, 4'h2, 16'h0600, key, 20'(i)), i == 15);
+      end
+    end
+
     // entries that differ only in scope or ASID are kept
     key = next_key++;
     a = make_entry(SCOPE_ALL, 4'h0, 16'h0400, key, 20'h00500);
@@ -713,10 +721,28 @@ module tse_tb;
     check_counters("full_queue");
   endtask
 
+  // Ack every lane of every cluster with every tag while nothing is in
+  // flight, so that each bit of the clusters' expected-ack tables is seen
+  // to drop its ack. The last update has landed, so waiting out the quiet
+  // time from now is enough.
+  task automatic stray_sweep(input string what);
+    wait_cycles(int'(quiet_cycles_register) + 20);
+    for (int tag = 0; tag < 32; tag++) begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+          queue_ack(c, k, tag, null, 1, 0);
+        end
+      end
+    end
+    wait_idle(2000, what);
+    check_counters(what);
+  endtask
+
   task automatic run_errors();
     int key;
     logic [63:0] a;
     boot(32, default_masks);
+    stray_sweep("errors, acks after reset");
     ingress_interleave = 1;
     ack_delay_max = 20;
 
@@ -765,6 +791,7 @@ module tse_tb;
     queue_ack(0, 0, 0, null, 1, 0);
     wait_idle(2000, "errors, idle acks");
     check_counters("errors, idle acks");
+    stray_sweep("errors, acks after traffic");
 
     // traffic still completes after the stray acks
     random_traffic(4, 8, 0, -1);
