@@ -189,7 +189,7 @@ module tse_mesh_agent
       flit = '0;
       any = 0;
       for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
-        if (ack_queue[CLUSTER][k].size() != 0 && ack_queue[CLUSTER][k][0].due <= cycle) begin
+        if (!ack_hold[CLUSTER] && ack_queue[CLUSTER][k].size() != 0 && ack_queue[CLUSTER][k][0].due <= cycle) begin
           ack_lane[k] = ack_queue[CLUSTER][k].pop_front();
           flit[ACK_LANE_BITS * k +: ACK_LANE_BITS] = {1'b1, 5'(ack_lane[k].tag)};
           any = 1;

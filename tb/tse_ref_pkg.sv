@@ -82,6 +82,7 @@ package tse_ref_pkg;
   bit ingress_interleave = 1;
   bit egress_hold [CLUSTERS];
   bit ingress_hold [CLUSTERS];
+  bit ack_hold [CLUSTERS];
   int ingress_stall_longest [CLUSTERS];
   int parity_error_percent = 0;
 
@@ -112,6 +113,7 @@ package tse_ref_pkg;
 
   class instance_c;
     int tag;
+    int age = -1;
     batch_c batch;
     bit dropped;
     bit has_segment [CLUSTERS];
@@ -133,8 +135,19 @@ package tse_ref_pkg;
 
   ack_c ack_queue [CLUSTERS][CORES_PER_CLUSTER][$];
 
+  // A completion may not pass an older batch that has been ready for
+  // longer than this margin, counted from its last ack plus the planned
+  // ack-to-completion time. Only phases without egress stalls turn the
+  // check on, because a stalled output holds its own completions back.
+  localparam int ACK_TO_COMPLETION_CYCLES = 9;
+  localparam int ORDER_MARGIN_CYCLES = 2;
+  bit order_checks;
+  int order_checked;
+
   // model state
   int next_batch_id;
+  int next_age;
+  longint completed_cycle [CORES];
   int next_key = 1;
   batch_c open_batch [CORES];
   batch_c outstanding [CORES][$];
@@ -408,9 +421,13 @@ package tse_ref_pkg;
 
   instance_c batch_instance [int];
 
+  // originators in the order their batches were first seen multicast
+  int multicast_originators [$];
+
   function automatic void bind_instance(instance_c item, batch_c batch);
     item.batch = batch;
     batch.bound = 1;
+    multicast_originators.push_back(batch.originator);
     batch_instance[batch.id] = item;
     foreach (waiting_bind[i]) begin
       if (waiting_bind[i] == batch) begin
@@ -467,6 +484,7 @@ package tse_ref_pkg;
     if (found < 0) begin
       item = new;
       item.tag = tag;
+      item.age = next_age++;
       tag_instances[tag].push_back(item);
     end else begin
       item = tag_instances[tag][found];
@@ -497,6 +515,62 @@ package tse_ref_pkg;
       end
     end
     return item;
+  endfunction
+
+  // Cycle from which a batch may be presented as complete, or -1 while acks
+  // are still owed for it.
+  function automatic longint ready_cycle(batch_c batch, instance_c item);
+    longint ready;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (item.has_segment[c]) begin
+        for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+          if (item.sync_mask[c][k] && item.ack_cycle[c * 16 + k] == 0) begin
+            return -1;
+          end
+        end
+      end else begin
+        foreach (batch.uploads[i]) begin
+          if (!slice_allowed(batch.uploads[i], batch.originator, c, '0, batch.close_cycle, cycle)) begin
+            return -1;
+          end
+        end
+      end
+    end
+    ready = item.last_ack + ACK_TO_COMPLETION_CYCLES;
+    if (completed_cycle[batch.originator] + 1 > ready) begin
+      ready = completed_cycle[batch.originator] + 1;
+    end
+    return ready;
+  endfunction
+
+  // Check that no older batch, first of its core and fully acked, was
+  // passed over by this completion.
+  function automatic void check_completion_order(batch_c batch, instance_c item, longint presented);
+    batch_c older;
+    instance_c older_item;
+    longint ready;
+    if (!order_checks || item.age < 0) begin
+      return;
+    end
+    order_checked++;
+    for (int o = 0; o < CORES; o++) begin
+      if (outstanding[o].size() == 0 || outstanding[o][0] == batch) begin
+        continue;
+      end
+      older = outstanding[o][0];
+      if (!batch_instance.exists(older.id)) begin
+        continue;
+      end
+      older_item = batch_instance[older.id];
+      if (older_item.age < 0 || older_item.age > item.age) begin
+        continue;
+      end
+      ready = ready_cycle(older, older_item);
+      if (ready >= 0 && presented >= ready + ORDER_MARGIN_CYCLES) begin
+        fail($sformatf("completion of %s (tag %0d) passed older %s (tag %0d), ready since cycle %0d",
+                       batch_name(batch), item.tag, batch_name(older), older_item.tag, ready));
+      end
+    end
   endfunction
 
   function automatic void completion(int cluster, int core, int tag, longint presented);
@@ -578,7 +652,9 @@ package tse_ref_pkg;
       end
     end
 
+    check_completion_order(batch, item, presented);
     last_latency = presented - item.last_ack;
+    completed_cycle[originator] = presented;
     batch.completed = 1;
     batch_instance.delete(batch.id);
     void'(outstanding[originator].pop_front());

@@ -677,9 +677,175 @@ module tse_tb;
     check_counters("duplicates, random");
   endtask
 
+  // Hold every ack while the tags fill up. Each pair is a batch with
+  // targets and a second one of the same core, most often with no targets
+  // (domain 3 is empty), which is done at its sync but must wait for the
+  // first. The acks are then released on all clusters at once.
+  //
+  // In rounds 0 and 1 the pairs are posted one at a time from cores whose
+  // numbers have bits 0 and 2 clear, so that with the lowest free tag taken
+  // first the first batch of each pair sits on every even tag, and behind a
+  // filler on every odd tag. Each pair targets its own cluster, so that four
+  // batches become ready in each cycle after the release and the oldest must
+  // go first. Later rounds post pairs and fillers from random cores with
+  // random scopes, and every second one sends its acks after random delays
+  // instead of holding them.
+  task automatic tags_exhausted(input int round);
+    int cores [3] = '{0, 8, 10};
+    bit directed = round < 2;
+    int fillers = directed ? round : random_below(4);
+    int pairs = directed ? 12 - round : random_range(9, 12);
+    int cluster;
+    int core;
+    int scopes [4] = '{int'(SCOPE_CLUSTER), int'(SCOPE_ALL), int'(SCOPE_DOMAIN0), int'(SCOPE_DOMAIN1)};
+    bit slow = !directed && round % 2 == 1;
+    int unsigned count_before = total_completions;
+    ack_delay_min = 0;
+    ack_delay_max = slow ? 250 : 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = !slow;
+    end
+    for (int i = 0; i < fillers; i++) begin
+      void'(queue_batch(directed ? 3 : random_below(CLUSTERS), directed ? 15 : random_below(CORES_PER_CLUSTER),
+                        random_range(1, 3), directed ? int'(SCOPE_CLUSTER) : scopes[random_below(4)]));
+      if (directed) begin
+        wait_cycles(40);
+      end
+    end
+    for (int i = 0; i < pairs; i++) begin
+      if (directed) begin
+        cluster = i % CLUSTERS;
+        core = cores[i / CLUSTERS];
+        void'(queue_batch(cluster, core, 1 + i % 3, SCOPE_CLUSTER));
+        void'(queue_batch(cluster, core, 1, SCOPE_DOMAIN3));
+        wait_cycles(40);
+      end else begin
+        cluster = random_below(CLUSTERS);
+        core = random_below(CORES_PER_CLUSTER);
+        void'(queue_batch(cluster, core, random_range(1, 3), scopes[random_below(4)]));
+        void'(queue_batch(cluster, core, 1, chance(70) ? int'(SCOPE_DOMAIN3) : scopes[random_below(4)]));
+      end
+    end
+    wait_cycles(directed ? 100 : 500);
+    if (!slow && total_completions != count_before) begin
+      fail($sformatf("full_queue: %0d completions while every ack was held", total_completions - count_before));
+    end
+    $display("[%0d] full_queue: round %0d, %0d fillers and %0d pairs in flight, acks released", cycle, round,
+             fillers, pairs);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 0;
+    end
+    wait_idle(5000, $sformatf("full_queue, all tags in use, round %0d", round));
+  endtask
+
+  // Reuse a low tag while a higher one is still in flight. Tags 0 to older
+  // are filled one at a time with acks held: the batch on the reused tag
+  // targets cluster 3 alone, the one on the older tag cluster 1 alone, and
+  // the rest are fillers from cluster 0. Cluster 3's acks free the reused
+  // tag, which then takes batch C: a batch of the older tag's core with no
+  // targets, or a batch for cluster 2 (or 1). Batch D for cluster 3 follows
+  // on the next tag. Clusters 1 and 2 are released together, so that the
+  // older batch and C are ready in the same cycle, and D's acks come 30
+  // cycles later, so that D must not pass a ready C. Fillers for cores 21
+  // and 32 (domain 2) with C for cluster 1 leave C's ack from core 21
+  // behind a dozen others, while the fillers wait for cluster 2 to the end.
+  task automatic tag_reuse(input int reused, input int older, input bit same_core, input int filler_scope,
+                           input int other_cluster = 2);
+    int unsigned count_before;
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 1;
+    end
+    for (int t = 0; t <= older; t++) begin
+      if (t == reused) begin
+        void'(queue_batch(3, 1, 1, SCOPE_CLUSTER));
+      end else if (t == older) begin
+        void'(queue_batch(1, 2, 2, SCOPE_CLUSTER));
+      end else begin
+        void'(queue_batch(0, t % CORES_PER_CLUSTER, 1, filler_scope));
+      end
+      wait_cycles(40);
+    end
+    ack_hold[3] = 0;
+    wait_cycles(80);
+    ack_hold[3] = 1;
+    count_before = total_completions;
+    if (same_core) begin
+      void'(queue_batch(1, 2, 1, SCOPE_DOMAIN3));
+    end else begin
+      void'(queue_batch(other_cluster, 3, 2, SCOPE_CLUSTER));
+    end
+    wait_cycles(40);
+    void'(queue_batch(3, 4, 1, SCOPE_CLUSTER));
+    wait_cycles(60);
+    if (total_completions != count_before) begin
+      fail($sformatf("full_queue: tag %0d reused, %0d completions while the acks were held", reused,
+                     total_completions - count_before));
+    end
+    ack_hold[1] = 0;
+    ack_hold[other_cluster] = 0;
+    wait_cycles(30);
+    ack_hold[3] = 0;
+    wait_cycles(60);
+    ack_hold[0] = 0;
+    ack_hold[2] = 0;
+    wait_idle(5000, $sformatf("full_queue, tag %0d reused while tag %0d is in flight", reused, older));
+  endtask
+
+  // Fill every tag and every hub slot from clusters 1 to 3 while acks are
+  // held, so that cluster 0 gets no grant while two batches close on each of
+  // its cores. Once the acks flow, cluster 0 must drain its cores round-robin.
+  task automatic drain_order();
+    int order [$];
+    for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+      void'(queue_batch(0, k, 1, SCOPE_CLUSTER));
+    end
+    wait_idle(3000, "full_queue, cluster 0 primed");
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 1;
+    end
+    for (int i = 0; i < 42; i++) begin
+      void'(queue_batch(1 + i % 3, i / 3, 1, SCOPE_CLUSTER));
+    end
+    wait_cycles(400);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+        void'(queue_batch(0, k, 2, SCOPE_CLUSTER));
+      end
+    end
+    wait_cycles(300);
+    multicast_originators.delete();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 0;
+    end
+    wait_idle(8000, "full_queue, cluster 0 drain");
+
+    // check the rotation over cluster 0's cores
+    foreach (multicast_originators[i]) begin
+      if (multicast_originators[i] < CORES_PER_CLUSTER) begin
+        order.push_back(multicast_originators[i]);
+      end
+    end
+    if (order.size() != 2 * CORES_PER_CLUSTER) begin
+      fail($sformatf("full_queue: %0d batches of cluster 0 seen multicast, expected %0d", order.size(),
+                     2 * CORES_PER_CLUSTER));
+    end
+    for (int i = 1; i < order.size(); i++) begin
+      if (order[i] != (order[i - 1] + 1) % CORES_PER_CLUSTER) begin
+        fail($sformatf("full_queue: cluster 0 drained core %0d after core %0d, not round-robin", order[i],
+                       order[i - 1]));
+        break;
+      end
+    end
+    $display("[%0d] full_queue: cluster 0 drained %0d batches, from core %0d", cycle, order.size(),
+             order.size() > 0 ? order[0] : -1);
+  endtask
+
   task automatic run_full_queue();
     int key;
-    boot(900, default_masks);
+    logic [63:0] masks [4] = '{'1, '1, 64'h0000_0001_0020_0000, '0};
+    boot(900, masks);
     ingress_interleave = 0;
     ack_delay_max = 4;
 
@@ -718,6 +884,22 @@ module tse_tb;
     end
     random_traffic(10, 12, 0, -1);
     wait_idle(20000, "full_queue, slow acks");
+
+    // every tag in use, with the pairs on even and on odd tags
+    prime_cores();
+    order_checks = 1;
+    for (int round = 0; round < 10; round++) begin
+      tags_exhausted(round);
+    end
+    tag_reuse(0, 15, 0, SCOPE_CLUSTER);
+    tag_reuse(8, 13, 0, SCOPE_CLUSTER);
+    tag_reuse(2, 15, 1, SCOPE_CLUSTER);
+    tag_reuse(7, 12, 0, SCOPE_CLUSTER);
+    tag_reuse(5, 23, 1, SCOPE_CLUSTER);
+    tag_reuse(9, 14, 0, SCOPE_DOMAIN2, 1);
+    order_checks = 0;
+    $display("[%0d] full_queue: completion order checked %0d times", cycle, order_checked);
+    drain_order();
     check_counters("full_queue");
   endtask
 
@@ -860,6 +1042,7 @@ module tse_tb;
       egress_hold[c] = 0;
       wait_idle(8000, $sformatf("egress_stall, cluster %0d", c));
     end
+
     check_counters("egress_stall");
   endtask
 
