@@ -167,7 +167,7 @@ module tse_mesh_agent
     if (egress_hold[CLUSTER] || !outputs_judged) begin
       egress_ready <= 0;
     end else begin
-      egress_ready <= !chance(egress_stall_percent);
+      egress_ready <= !chance(egress_stall_percent + cluster_stall_percent[CLUSTER]);
     end
   end
 

@@ -83,6 +83,7 @@ package tse_ref_pkg;
   bit egress_hold [CLUSTERS];
   bit ingress_hold [CLUSTERS];
   bit ack_hold [CLUSTERS];
+  int cluster_stall_percent [CLUSTERS];
   int ingress_stall_longest [CLUSTERS];
   int parity_error_percent = 0;
 

@@ -1043,6 +1043,16 @@ module tse_tb;
       wait_idle(8000, $sformatf("egress_stall, cluster %0d", c));
     end
 
+    // Stall cluster 1's egress in most cycles while its own completions and
+    // everyone's multicast compete for output 1's last credits.
+    ack_delay_max = 3;
+    cluster_stall_percent[1] = 85;
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_batch(i % 2 == 0 ? 1 : random_below(CLUSTERS), random_below(CORES_PER_CLUSTER),
+                        random_range(1, 3), -1));
+    end
+    wait_idle(15000, "egress_stall, output 1 short of credits");
+    cluster_stall_percent[1] = 0;
     check_counters("egress_stall");
   endtask
 
