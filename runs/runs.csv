@@ -19,3 +19,9 @@ place_first/tse_hub,place,0.000,0.000,,,,
 place_first/tse_top,place,0.000,0.000,,,,
 route/tse_cluster,place,0.000,0.000,,,,2270.7
 route/tse_hub,place,0.000,0.000,,,,3267.0
+route/tse_top/west_branch,route,0.000,0.000,-0.0033,0,0,1343.9
+route/tse_top/no_port_buffers,cts,0.000,0.000,-0.0157,,,
+route/tse_top,cts,0.000,0.000,0.0074,,,1439.2
+route/tse_top,global_route,0.000,0.000,0.0027,0,,1439.2
+route/tse_top,route,0.000,0.000,0.0066,0,0,1471.9
+route/tse_top,signoff,0.000,0.000,0.0081,0,0,1472.1
