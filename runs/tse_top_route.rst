@@ -215,6 +215,14 @@ DRC                        passed      (82 of 408
 
 The slack is timed by the partitions' views, not flat.
 
+The project's own layout checks were run on the final routed database,
+with their logs kept in the scratch folder. The shares check counts 802
+hold cells (47.3 um2, 3.22%) and no port buffer resized into a delay cell,
+with SLVT at 0.12%, and passes. Its earlier FAIL at 8.91% in the own checks'
+record was taken on the first routed top, the west-branch layout above. The
+channels check passes, with no cell and no shape in the keep-out on M1 to
+M7.
+
 Open
 ----
 
