@@ -7,9 +7,9 @@ and streamed to GDS with each partition's own routed GDS inside. The runs
 were ``make place-top``, ``make cts-top``, ``make route-top`` and ``make
 picture-route-top``. The partitions' routed databases and views were used
 as they stood (``build/tse_cluster/route_views``, ``build/tse_hub/route_views``)
-and were not rebuilt. Make had to be told to take the views as current,
-because every level's netlist depends on every RTL file and the last RTL
-change touched only the top's APB block.
+and were not rebuilt. Make was given the views' LEF and Liberty files with
+``-o``, because every level's netlist depends on every RTL file and the
+last RTL change touched only the top's APB block.
 
 The clock tree
 --------------
@@ -34,14 +34,15 @@ arrival at SS equals the cluster tap plus the cluster's internal insertion
 (152.7 ps, the mean of the shortest and longest clock tree path of the
 cluster's SS view at a 20 ps clock slew). The clusters' views are the
 reference because the mesh ports reach the clusters' port registers
-straight while their budgets count from the mean of the top's own
-registers.
+through a single port buffer, while their budgets count from the mean of
+the top's own registers.
 
 Figures are on the routed, extracted layout. A tap is a partition's clock
 pin, or the output of the tap buffer above a local tree. The mean of a
 partition adds the mean of its view's shortest and longest clock path to
 its tap. Insertion across both levels is the latest tap plus the longest
-path inside the hub (231.9 ps at SS).
+path inside a partition (the hub's, 231.9 ps at SS), or the latest register
+of the top if that is later.
 
 ==================  ==========  ==========  ===========  ===========
 Tap                 Tap SS      Tap FF      Mean SS      Mean FF
