@@ -138,11 +138,11 @@ package tse_ref_pkg;
 
   // A completion may not pass an older batch that has been ready for
   // longer than this margin, counted from its last ack plus the planned
-  // ack-to-completion time. Only phases without egress stalls turn the
-  // check on, because a stalled output holds its own completions back.
+  // ack-to-completion time. Runs with egress stalls turn the check off,
+  // because a stalled output holds its own completions back.
   localparam int ACK_TO_COMPLETION_CYCLES = 9;
   localparam int ORDER_MARGIN_CYCLES = 2;
-  bit order_checks;
+  bit order_checks = 1;
   int order_checked;
 
   // model state

@@ -463,6 +463,7 @@ module tse_tb;
     end
     finished = 1;
     final_check();
+    $display("[%0d] %s: completion order checked at %0d completions", cycle, test_name, order_checked);
     if (errors == 0) begin
       $display("[%0d] %s: %0d completions, all checks passed", cycle, test_name, total_completions);
       $display("BENCH PASS");
@@ -567,6 +568,7 @@ module tse_tb;
       masks[d] = random64() | (64'h1 << random_below(64));
     end
     boot(40, masks);
+    order_checks = 0;
     ingress_interleave = chance(50);
     ingress_stall_percent = 30;
     egress_stall_percent = 25;
@@ -887,7 +889,6 @@ module tse_tb;
 
     // every tag in use, with the pairs on even and on odd tags
     prime_cores();
-    order_checks = 1;
     for (int round = 0; round < 10; round++) begin
       tags_exhausted(round);
     end
@@ -897,8 +898,6 @@ module tse_tb;
     tag_reuse(7, 12, 0, SCOPE_CLUSTER);
     tag_reuse(5, 23, 1, SCOPE_CLUSTER);
     tag_reuse(9, 14, 0, SCOPE_DOMAIN2, 1);
-    order_checks = 0;
-    $display("[%0d] full_queue: completion order checked %0d times", cycle, order_checked);
     drain_order();
     check_counters("full_queue");
   endtask
@@ -987,6 +986,7 @@ module tse_tb;
     longint stall_start;
     int held_key;
     boot(32, masks);
+    order_checks = 0;
     prime_cores();
     ingress_interleave = 0;
     ack_delay_min = 150;
