@@ -151,3 +151,28 @@ own-channels-top-bad:
 	  grep -q "^channels: FAIL $$finding" $(CHECK_DIR)/channels-top-bad.log || { echo "bad: FAIL no finding '$$finding'"; exit 1; }; \
 	done
 	@echo "bad: spoiled top caught"
+
+# Flat timing across the levels, from the final netlists and parasitics of
+# each level's whole sign-off run, in both modes at both corners
+FLAT_RUN_tse_top ?= build/signoff-tse_top-full
+FLAT_RUN_tse_cluster ?= build/signoff-tse_cluster-full
+FLAT_RUN_tse_hub ?= build/signoff-tse_hub-full
+FLAT_CASES := func.SS func.FF shift.SS shift.FF
+
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) TSE_MODE=$(1) CORNER=$(2) REPORT=build/flat/$(1).$(2).rpt \
+  TOP_NETLIST=$(FLAT_RUN_tse_top)/layout/final.v TOP_SPEF=$(FLAT_RUN_tse_top)/parasitics/$(2).spef \
+  CLUSTER_NETLIST=$(FLAT_RUN_tse_cluster)/layout/final.v CLUSTER_SPEF=$(FLAT_RUN_tse_cluster)/parasitics/$(2).spef \
+  HUB_NETLIST=$(FLAT_RUN_tse_hub)/layout/final.v HUB_SPEF=$(FLAT_RUN_tse_hub)/parasitics/$(2).spef
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_CASES))
+
+flat-timing:
+	@$(MAKE) --no-print-directory -k $(addprefix flat-timing-,$(FLAT_CASES)) \
+	  && echo "flat-timing: PASS" || { echo "flat-timing: FAIL"; exit 1; }
+
+$(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
+	@mkdir -p build/flat
+	$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/flat_timing.tcl > build/flat/$*.log 2>&1 \
+	  || { grep "^flat" build/flat/$*.log; tail -5 build/flat/$*.log; exit 1; }
+	@grep "^flat" build/flat/$*.log
