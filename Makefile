@@ -13,7 +13,7 @@ EARLY_INPUT_tse_cluster ?= build/tse_cluster/synth.v
 EARLY_INPUT_tse_hub ?= build/tse_hub/synth.v
 EARLY_INPUT_tse_top ?= build/tse_top/synth.v
 
-.PHONY: all synth check ci ci-flow $(addprefix check-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+.PHONY: all synth check ci ci-flow signoff $(addprefix check-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
         $(addprefix early-,$(LEVELS)) $(addprefix design-,$(LEVELS))
 
 all: synth
@@ -68,3 +68,21 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan-cluster
 	$(MAKE) --no-print-directory equiv-cluster EQUIV_NETLIST_tse_cluster=build/tse_cluster/place.v
 	$(MAKE) --no-print-directory early-cluster EARLY_INPUT_tse_cluster=build/tse_cluster/place.def
+
+# Sign-off of the whole design from a clean checkout: every level to GDS, one
+# whole sign-off run at a time (each needs much memory), then flat timing and
+# the project's own checks. Every step runs; any failure fails.
+SIGNOFF_THREADS := 4
+
+signoff:
+	$(MAKE) --no-print-directory route-cluster route-hub route-views-cluster route-views-hub
+	$(MAKE) --no-print-directory route-top
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  echo "signoff: tse_$$level"; \
+	  $(SIGNOFF) run signoff/tse_$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff-tse_$$level-full || failed="$$failed tse_$$level"; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
