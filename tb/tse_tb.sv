@@ -1151,6 +1151,15 @@ module tse_tb;
     check_counters("config, after rst_n");
   endtask
 
+  task automatic full_batches(input string what);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+        void'(queue_batch(c, k, QUEUE_DEPTH, -1));
+      end
+    end
+    wait_idle(20000, {what, ", full batches"});
+  endtask
+
   task automatic run_reset_clk();
     int waits;
     logic [31:0] status;
@@ -1198,6 +1207,10 @@ module tse_tb;
     $display("[%0d] reset_clk: %0d acks from before the reset were dropped", cycle, total_stale_acks);
     check_counters("reset_clk, first");
 
+    // fill every queue to sixteen entries, which a queue that kept its count
+    // across rst_n could not take without a stall that never ends
+    full_batches("reset_clk, first");
+
     // again with fast acks at a random point and length, posts still coming
     ack_delay_min = 0;
     ack_delay_max = 30;
@@ -1212,6 +1225,7 @@ module tse_tb;
     apb_read(ADDRESS_STATUS, status, 0);
     wait_update_idle();
     wait_idle(20000, "reset_clk, second");
+    full_batches("reset_clk, second");
     check_counters("reset_clk, second");
   endtask
 
