@@ -9,28 +9,31 @@ top level (`tse_top`) with four copies of the cluster partition
 (`tse_cluster`), one hub partition (`tse_hub`), the APB registers and the
 pipeline stations between hub and clusters.
 
-![Placed top level with its four clusters, hub, station strips and thermal keep-out](runs/tse_top.png)
+![Top level with its four clusters, hub, station strips and thermal keep-out, as placed](runs/tse_top.png)
 
-The design is **not signed off**. Both partitions are routed and pass every
-sign-off check but the gate-level simulation and the mutation bar. The top
-level is placed, and its clock H-tree, routing and whole sign-off run are
-still open. The table gives the targets against what has been measured so
-far. Partition figures come from the whole sign-off runs of commit 0639357
-(`runs/tse_cluster_route.rst`, `runs/tse_hub_route.rst`), bench figures from
-the testbench on the RTL of that commit, and top figures from the placement
-of commit 4d60cd4 (`runs/placement_first.rst`). Figures that depend on the
-SRAM's typical-only view (IR drop, power) are estimates.
+The design is **not signed off**. Every level is routed to GDS and has a
+whole sign-off run on record. The partitions pass every check but the
+gate-level simulation and the mutation bar, and the top passes every check
+but the mutation bar and `levels`, which waits for the partitions. Flat
+timing across the levels passes in both modes at both corners. Partition
+figures come from the whole sign-off runs on the layouts of commit 0639357
+(`runs/tse_cluster_route.rst`, `runs/tse_hub_route.rst`), top figures from
+the whole run on the layout of commit d016724 (`runs/tse_top_route.rst`),
+flat timing from commit 24b491e (`runs/flat_timing.rst`) and bench figures
+from the testbench on the RTL. Figures that depend on the SRAM's
+typical-only view (IR drop, power) are estimates.
 
 | Target | Limit | Cluster | Hub | Top |
 |---|---|---|---|---|
-| Setup slack at SS with 5% OCV | >= 0 | +82.3 ps routed | +87.2 ps routed | +87.9 ps placed, ideal clock |
-| Hold slack at FF | >= 0 | +5.2 ps routed | +6.1 ps routed | not run |
-| Utilization | 54% / 52% | 54.3% placed, 57.4% routed | 52.6% placed, 55.6% routed | n/a |
-| Hold buffers, share of cell area | < 8% | 2.5% | 3.0% | not run |
-| SLVT cells | <= 32% | 0.1% | 2.4% | 0.2% placed |
-| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.40% (estimate) | 0.46% (estimate) | not run |
-| Clock insertion (partition share) | 590 ps total | 167 ps | 211 ps | H-tree not built |
-| H-tree tap spread, skew | 20 ps, 100 ps | | | not built |
+| Setup slack at SS with 5% OCV | >= 0 | +82.3 ps | +87.2 ps | +46.0 ps; flat +40.3 ps |
+| Hold slack at FF | >= 0 | +5.2 ps | +6.1 ps | +8.1 ps; flat +6.2 ps |
+| Utilization | 54% / 52% | 54.3% placed, 57.4% routed (open) | 52.1% placed, 55.6% routed (open) | n/a |
+| Hold buffers, share of cell area | < 8% | 2.5% | 3.0% | 3.2% |
+| SLVT cells | <= 32% | 0.1% | 2.4% | 0.1% |
+| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.40% (estimate) | 0.46% (estimate) | 1.44% (estimate) |
+| H-tree tap spread | 20 ps | | | 7.5 ps SS, 4.1 ps FF |
+| Insertion across both levels | 590 ps | 167 ps inside | 211 ps inside | 383 ps at SS |
+| Clock skew | 100 ps | 58.7 ps | 65.1 ps | 49.4 ps (top's registers) |
 | Plain channels | <= 12 um | | | 8.1 um between clusters, 11.5 um strips |
 | Batch rate, sustained (bench) | <= 17 cycles | | | 17.00 |
 | Ack to completion (bench) | <= 11 cycles | | | 9 |
@@ -58,12 +61,15 @@ Other targets:
 |---|---|
 | `make synth-cluster` (`hub`, `top`) | synthesis into `build/tse_LEVEL/synth.v` |
 | `make place-cluster` (`hub`, `top`) | floorplan, power grid, scan and placement |
-| `make route-cluster` (`hub`) | clock tree, routing, fill, GDS |
+| `make route-cluster` (`hub`, `top`) | clock tree (the top's H-tree), routing, fill, GDS |
 | `make route-views-cluster` (`hub`) | LEF and Liberty of a routed partition, one corner a session |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
 | `make equiv-cluster` (`hub`, `top`) | equivalence of a netlist with the RTL |
 | `make early-cluster` (`hub`, `top`) | sign-off of constraints and taps before routing |
 | `make check` | sign-off on lock, design and bench at every level |
+| `make flat-timing` | flat timing across the levels in both modes at SS and FF |
+| `make own-checks` | scan shift through every chain, four-state reset, layout shares, channels |
+| `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks |
 | `make model` | the two protocol models (outside CI) |
 
 Run a whole sign-off with `signoff run signoff/tse_cluster.toml`, one level at
@@ -87,8 +93,8 @@ outside the checkout if you want builds kept apart from it.
 
 ## Open items
 
-Every failing check and target stands in `signoff/pending` and
-`tb/pending` with its figure and cause. In short: the gate-level simulation
-and the mutation bar at the partitions, the top's clock H-tree, routing and
-sign-off, flat timing across the levels, the project's own scripts for tap
-spread, hold-buffer share and scan shift, and RTL freeze.
+Every failing check and target stands in `signoff/pending` with its figure
+and cause. In short: the gate-level simulation and the mutation bar at the
+partitions, the mutation bar at the top, the partitions' routed utilization
+(the tree and hold repair add 3 points, so the outline must be re-derived
+before it is frozen), and RTL freeze, which is not declared yet.
