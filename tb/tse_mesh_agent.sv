@@ -45,6 +45,13 @@ module tse_mesh_agent
     ack_data = '0;
   end
 
+  // Drive junk on a data bus while its valid is low, because the design
+  // must not read it then. The junk has its own generator, so the traffic
+  // of a run does not change with it.
+  function automatic logic [127:0] junk_bits();
+    return {junk64(), junk64()};
+  endfunction
+
   function automatic logic [7:0] even_parity(logic [63:0] entry);
     logic [7:0] parity;
     for (int i = 0; i < 8; i++) begin
@@ -108,6 +115,7 @@ module tse_mesh_agent
     if (ingress_hold[CLUSTER]) begin
       if (ingress_core < 0) begin
         ingress_valid <= 0;
+        ingress_data <= INGRESS_BITS'(junk_bits());
       end
     end else if (ingress_core < 0) begin
       ingress_core = chance(ingress_stall_percent) ? -1 : pick_core();
@@ -121,6 +129,7 @@ module tse_mesh_agent
         ingress_valid <= 1;
       end else begin
         ingress_valid <= 0;
+        ingress_data <= INGRESS_BITS'(junk_bits());
       end
     end
   end
@@ -196,7 +205,7 @@ module tse_mesh_agent
         end
       end
       ack_valid <= any;
-      ack_data <= flit;
+      ack_data <= any ? flit : ACK_BITS'(junk_bits());
     end
   end
 

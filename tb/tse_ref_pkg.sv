@@ -49,6 +49,15 @@ package tse_ref_pkg;
     return random_state;
   endfunction
 
+  longint unsigned junk_state = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic longint unsigned junk64();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 7;
+    junk_state ^= junk_state << 17;
+    return junk_state;
+  endfunction
+
   function automatic void seed_random(int unsigned seed);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ ({32'h0, seed} * 64'hBF58_476D_1CE4_E5B9);
     if (random_state == 0) begin
