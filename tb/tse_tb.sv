@@ -647,6 +647,22 @@ module tse_tb;
       end
     end
 
+    // on every cluster, a batch closed by count and a duplicate of the
+    // thirteenth upload
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      key = next_key++;
+      for (int i = 0; i < 16; i++) begin
+        queue_post(cluster, 14, make_entry(SCOPE_CLUSTER, 4'h4, 16'h0700, key, 20'(i)), 0);
+      end
+      key = next_key++;
+      for (int i = 0; i < 13; i++) begin
+        queue_post(cluster, 15, make_entry(SCOPE_CLUSTER, 4'h5, 16'h0800, key, 20'(i)), 0);
+      end
+      queue_post(cluster, 15, make_entry(SCOPE_CLUSTER, 4'h5, 16'h0800, key, 20'd12), 0);
+      queue_post(cluster, 15, make_entry(SCOPE_CLUSTER, 4'h5, 16'h0800, key, 20'd13), 0);
+      queue_post(cluster, 15, make_entry(SCOPE_CLUSTER, 4'h5, 16'h0800, key, 20'd14), 1);
+    end
+
     // entries that differ only in scope or ASID are kept
     key = next_key++;
     a = make_entry(SCOPE_ALL, 4'h0, 16'h0400, key, 20'h00500);
@@ -796,8 +812,10 @@ module tse_tb;
   endtask
 
   // Fill every tag and every hub slot from clusters 1 to 3 while acks are
-  // held, so that cluster 0 gets no grant while two batches close on each of
-  // its cores. Once the acks flow, cluster 0 must drain its cores round-robin.
+  // held, so that cluster 0 gets no grant while two batches of eight close
+  // on each of its cores, which fills every queue, and a third batch waits
+  // at its ingress. Once the acks flow, cluster 0 must drain its cores
+  // round-robin for the first two rounds.
   task automatic drain_order();
     int order [$];
     for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
@@ -811,12 +829,12 @@ module tse_tb;
       void'(queue_batch(1 + i % 3, i / 3, 1, SCOPE_CLUSTER));
     end
     wait_cycles(400);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
-        void'(queue_batch(0, k, 2, SCOPE_CLUSTER));
+        void'(queue_batch(0, k, round < 2 ? 8 : 4, SCOPE_CLUSTER));
       end
     end
-    wait_cycles(300);
+    wait_cycles(400);
     multicast_originators.delete();
     for (int c = 0; c < CLUSTERS; c++) begin
       ack_hold[c] = 0;
@@ -829,11 +847,11 @@ module tse_tb;
         order.push_back(multicast_originators[i]);
       end
     end
-    if (order.size() != 2 * CORES_PER_CLUSTER) begin
+    if (order.size() != 3 * CORES_PER_CLUSTER) begin
       fail($sformatf("full_queue: %0d batches of cluster 0 seen multicast, expected %0d", order.size(),
-                     2 * CORES_PER_CLUSTER));
+                     3 * CORES_PER_CLUSTER));
     end
-    for (int i = 1; i < order.size(); i++) begin
+    for (int i = 1; i < order.size() && i < 2 * CORES_PER_CLUSTER; i++) begin
       if (order[i] != (order[i - 1] + 1) % CORES_PER_CLUSTER) begin
         fail($sformatf("full_queue: cluster 0 drained core %0d after core %0d, not round-robin", order[i],
                        order[i - 1]));
@@ -1151,10 +1169,16 @@ module tse_tb;
     check_counters("config, after rst_n");
   endtask
 
+  // Post sixteen entries without a last flag on every core, so that every
+  // batch closes by count.
   task automatic full_batches(input string what);
+    int key;
     for (int c = 0; c < CLUSTERS; c++) begin
       for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
-        void'(queue_batch(c, k, QUEUE_DEPTH, -1));
+        key = next_key++;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          queue_post(c, k, make_entry(4'(random_below(16)), 4'h6, 16'(k), key, 20'(i)), 0);
+        end
       end
     end
     wait_idle(20000, {what, ", full batches"});
@@ -1208,7 +1232,8 @@ module tse_tb;
     check_counters("reset_clk, first");
 
     // fill every queue to sixteen entries, which a queue that kept its count
-    // across rst_n could not take without a stall that never ends
+    // across rst_n could not take without a stall that never ends, and close
+    // each batch by count
     full_batches("reset_clk, first");
 
     // again with fast acks at a random point and length, posts still coming
