@@ -9,7 +9,7 @@ tse_cluster,excepted_endpoints,0
 tse_cluster,exceptions,2
 tse_cluster,hold_slack_ns,0.005213
 tse_cluster,period_ns,1.176
-tse_cluster,power_mw,21.1115
+tse_cluster,power_mw,21.4463
 tse_cluster,setup_slack_ns,0.082293
 tse_cluster,synth_cells,12038
 tse_cluster,timed_endpoints,15974
