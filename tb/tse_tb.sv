@@ -523,6 +523,35 @@ module tse_tb;
     end
     wait_idle(20000, "single_cluster");
     check_counters("single_cluster");
+
+    // repeat with every pair of clusters
+    for (int first = 0; first < CLUSTERS; first++) begin
+      for (int second = first + 1; second < CLUSTERS; second++) begin
+        cluster_pair(first, second);
+      end
+    end
+    check_counters("single_cluster, pairs");
+  endtask
+
+  // Two clusters that post at once each stream into a bank of their own,
+  // and either alone sustains one 16-entry batch every 17 cycles, so
+  // uploads arrive at twice the multicast's rate. The multicast must then
+  // never wait for an upload, which keeps it at 17 cycles a batch (16
+  // entries and the sync). A hub that lets the pair share one bank pays
+  // for each hand-over of that bank and falls behind.
+  task automatic cluster_pair(input int first, input int second);
+    real mean;
+    for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+      void'(queue_batch(first, k, 16, -1));
+      void'(queue_batch(second, k, 16, -1));
+    end
+    measure_rate(total_completions + 4, 24, mean);
+    $display("[%0d] single_cluster: clusters %0d and %0d, %0.2f cycles a batch", cycle, first, second, mean);
+    if (mean > 17.0) begin
+      fail($sformatf("single_cluster: clusters %0d and %0d at once, %0.2f cycles a batch, above 17", first, second,
+                     mean));
+    end
+    wait_idle(5000, $sformatf("single_cluster, clusters %0d and %0d", first, second));
   endtask
 
   task automatic run_latency();
