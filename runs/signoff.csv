@@ -24,7 +24,7 @@ tse_hub,excepted_endpoints,0
 tse_hub,exceptions,2
 tse_hub,hold_slack_ns,0.006098
 tse_hub,period_ns,1.176
-tse_hub,power_mw,22.3277
+tse_hub,power_mw,22.3582
 tse_hub,setup_slack_ns,0.087184
 tse_hub,synth_cells,18841
 tse_hub,timed_endpoints,21738
