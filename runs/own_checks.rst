@@ -76,7 +76,7 @@ Four-state reset, top       24 signal groups known from 75 ns to 3,075   PASS
                             ns, first update and quiet time done
 Shares, cluster             hold 3.22%, SLVT 0.06%, utilization 57.30%   FAIL
 Shares, hub                 hold 4.33%, SLVT 2.44%, utilization 55.54%   FAIL
-Shares, top                 hold 8.91%, SLVT 0.09% (top's own cells)     FAIL
+Shares, top                 hold 3.22%, SLVT 0.12% on the final route    PASS
 Channels, top               Channels of 8.11, 8.11, 11.46, 11.54 and 0   PASS
                             um, keep-out empty of cells and shapes
 ==========================  ===========================================  ========
@@ -98,6 +98,14 @@ The top misses the hold target on its own cells, where hold repair inserted
 and its five partitions together the share would be 4.0% (585.7 of 14,587.7
 um2, summed by hand from the three logs). The check judges the top's own
 cells, and the target does not say which of the two is meant.
+
+That figure came from an intermediate route of the top, which was replaced.
+On the final routed top (``make own-layout_shares-top`` at 08:15 UTC on the
+layout of commit d016724) the same check passes::
+
+    shares: hold repair inserted 802 cells (47.3 um2) and resized 0 port buffers into delay cells (0.0 um2)
+    shares: PASS hold cells 3.22% of cell area (limit under 8%)
+    shares: PASS SLVT 12 cells, 0.12% of cells (limit 32%)
 
 Failing on bad inputs
 ---------------------
