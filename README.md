@@ -12,23 +12,28 @@ pipeline stations between hub and clusters.
 ![Top level with its four clusters, hub, station strips and thermal keep-out, as placed](runs/tse_top.png)
 
 The design is **not signed off**. Every level is routed to GDS and has a
-whole sign-off run on record. The partitions pass every check but the
-gate-level simulation and the mutation bar, and the top passes every check
-but the mutation bar and `levels`, which waits for the partitions. Flat
-timing across the levels passes in both modes at both corners. Partition
-figures come from the whole sign-off runs on the layouts of commit 0639357
-(`runs/tse_cluster_route.rst`, `runs/tse_hub_route.rst`), top figures from
-the whole run on the layout of commit d016724 (`runs/tse_top_route.rst`),
-flat timing from commit 24b491e (`runs/flat_timing.rst`) and bench figures
-from the testbench on the RTL. Figures that depend on the SRAM's
-typical-only view (IR drop, power) are estimates.
+whole sign-off run on record. The cluster and the hub give SIGNOFF PASS
+(`runs/tse_cluster_signoff.rst`, `runs/tse_hub_signoff.rst`), and flat
+timing across the levels passes in both modes at both corners. The top's whole run
+passed every check and failed only on two rows of the open-item list that it
+read at its start and that were removed during the run, so it has to be
+repeated (`runs/tse_top_signoff.rst`).
+The project's own layout check still fails on utilization, because the
+clock trees, hold repair and port buffers raised both partitions about three
+points above their targets after placement met them, so the outline has to be
+re-derived before it is frozen. Partition figures come from the whole runs on
+the layouts of commit 0639357, top figures from the whole run on the layout
+of commit d016724 (`runs/tse_top_route.rst`), flat timing from commit
+24b491e (`runs/flat_timing.rst`) and bench figures from the testbench on the
+RTL. Figures that depend on the SRAM's typical-only view (IR drop, power)
+are estimates.
 
 | Target | Limit | Cluster | Hub | Top |
 |---|---|---|---|---|
 | Setup slack at SS with 5% OCV | >= 0 | +82.3 ps | +87.2 ps | +46.0 ps; flat +40.3 ps |
 | Hold slack at FF | >= 0 | +5.2 ps | +6.1 ps | +8.1 ps; flat +6.2 ps |
 | Utilization | 54% / 52% | 54.3% placed, 57.4% routed (open) | 52.1% placed, 55.6% routed (open) | n/a |
-| Hold buffers, share of cell area | < 8% | 2.5% | 3.0% | 3.2% |
+| Hold buffers, share of cell area | < 8% | 3.2% | 4.3% | 3.2% |
 | SLVT cells | <= 32% | 0.1% | 2.4% | 0.1% |
 | Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.40% (estimate) | 0.46% (estimate) | 1.44% (estimate) |
 | H-tree tap spread | 20 ps | | | 7.5 ps SS, 4.1 ps FF |
@@ -94,7 +99,9 @@ outside the checkout if you want builds kept apart from it.
 ## Open items
 
 Every failing check and target stands in `signoff/pending` with its figure
-and cause. In short: the gate-level simulation and the mutation bar at the
-partitions, the mutation bar at the top, the partitions' routed utilization
-(the tree and hold repair add 3 points, so the outline must be re-derived
-before it is frozen), and RTL freeze, which is not declared yet.
+and cause. In short: the partitions' routed utilization (57.4% and 55.6%
+against 54% and 52%), which needs a re-derived outline, and RTL freeze, which
+is not declared yet because the outline is to be frozen with it. The top's
+port buffers sit 20 to 70 um from their pins, because no rows lie between
+the clusters' mesh edges and the die edge; timing closes, but a wider die
+margin would shorten those nets.
