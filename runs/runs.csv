@@ -25,3 +25,6 @@ route/tse_top,cts,0.000,0.000,0.0074,,,1439.2
 route/tse_top,global_route,0.000,0.000,0.0027,0,,1439.2
 route/tse_top,route,0.000,0.000,0.0066,0,0,1471.9
 route/tse_top,signoff,0.000,0.000,0.0081,0,0,1472.1
+signoff_pass/tse_cluster,signoff,0.000,0.000,0.0052,0,0,2436.3
+signoff_pass/tse_hub,signoff,0.000,0.000,0.0061,0,0,3526.6
+signoff/tse_top,signoff,0.000,0.000,0.0081,0,0,1472.1

@@ -434,7 +434,7 @@ module tse_tb;
              cycle - start_cycle);
   endtask
 
-  // traffic helpers
+  // traffic tasks
 
   // Post one single-entry batch from every core, so that the flush that
   // replaces each core's first post after rst_n is out of the way.
