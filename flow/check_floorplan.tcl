@@ -254,8 +254,19 @@ if {$design ne "tse_top"} {
 switch $design {
   tse_cluster -
   tse_hub {
+    # The target holds at the routed stage. A placed layout is judged by its
+    # cells grown as the tree, hold repair and port buffers grew them before.
     set target [expr {$design eq "tse_cluster" ? 100.0 * $cluster_utilization : 100.0 * $hub_utilization}]
-    check [expr {abs($utilization - $target) <= 1.0}] [format "utilization %.2f%% against %.0f%%" $utilization $target]
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "route"} {
+      set judged $utilization
+      set what "utilization"
+    } else {
+      dict with figures {
+        set judged [expr {100.0 * ($cell_area * (1.0 + $route_growth) + $macro_area + $tap_area) / $core_area}]
+      }
+      set what [format "utilization %.2f%% placed, routed estimate" $utilization]
+    }
+    check [expr {abs($judged - $target) <= 1.0}] [format "%s %.2f%% against %.0f%%" $what $judged $target]
   }
 }
 switch $design {

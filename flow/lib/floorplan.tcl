@@ -130,7 +130,8 @@ proc buffer_bare_inputs {clock_port buffer_cell} {
 # into runs of a few pins, and each run's flops get a region of their own that
 # reaches in from the core edge under those pins. A run spans about
 # run_width, which must hold a scan flop beside a tap, and its region is made
-# deeper where its cells would fill more than 60% of it.
+# deeper where its cells would fill more than 60% of it. The last run takes
+# up the pins that would make a run of less than half.
 proc keep_port_flops_near_pins {name ports edge min_depth run_width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -147,8 +148,14 @@ proc keep_port_flops_near_pins {name ports edge min_depth run_width} {
   set pitch [ord::dbu_to_microns [expr {abs([lindex $along end] - [lindex $along 0]) / max($count - 1, 1)}]]
   set run [expr {max(1, int(round($run_width / max($pitch, 0.001))))}]
   set deepest 0.0
-  for {set first 0} {$first < $count} {incr first $run} {
+  for {set first 0} {$first < $count} {set first [expr {$last + 1}]} {
+    # A last run of fewer than half the pins joins the one before it, since
+    # a region that narrow can lose its whole width to a tap and the halo of
+    # an SRAM beside it
     set last [expr {min($first + $run, $count) - 1}]
+    if {$count - 1 - $last < ($run + 1) / 2} {
+      set last [expr {$count - 1}]
+    }
     set low [expr {$first == 0 ? [lindex $along 0] - ([lindex $along end] - [lindex $along 0]) / (2.0 * $count) - 500 \
       : ([lindex $along [expr {$first - 1}]] + [lindex $along $first]) / 2}]
     set high [expr {$last == $count - 1 ? [lindex $along end] + ([lindex $along end] - [lindex $along 0]) / (2.0 * $count) + 500 \

@@ -14,8 +14,12 @@ source $flow_dir/lib/clock.tcl
 
 # Floorplan
 set utilization $cluster_utilization
-# Placement grew the cluster's cells by 3% over the scan netlist
+# The core is sized for the target at the routed stage. In the layout of
+# commit 0639357, placement grew the cluster's cells by 2.9% over the scan
+# netlist, and the clock tree, hold repair and port buffers by another 7.0%
+# over the placed cells (2,270.7 to 2,430.7 um2).
 set placement_growth 0.03
+set route_growth 0.07
 
 # Routing
 set signal_layers M2-M5

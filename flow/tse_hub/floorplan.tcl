@@ -13,11 +13,12 @@ proc def_die_size {def} {
 }
 lassign [def_die_size $::env(CLUSTER_DEF)] cluster_width cluster_height
 
-# Size the core from the netlist and the scan twins
+# Size the core from the netlist, the scan twins and the growth to the
+# routed stage
 lassign [netlist_cell_area] cell_area scan_growth
 set srams [macros_of fakeregfile_128x64]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
-set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $placement_growth) + $sram_area) / $utilization}]
+set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $placement_growth) * (1.0 + $route_growth) + $sram_area) / $utilization}]
 set outline [hub_outline $core_area $cluster_width $cluster_height]
 set width [dict get $outline width]
 set height [dict get $outline height]

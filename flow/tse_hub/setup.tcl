@@ -14,8 +14,12 @@ source $flow_dir/lib/clock.tcl
 
 # Floorplan
 set utilization $hub_utilization
-# Placement grew the hub's cells by 4.5% over the scan netlist
+# The core is sized for the target at the routed stage. In the layout of
+# commit 0639357, placement grew the hub's cells by 4.8% over the scan
+# netlist, and the clock tree, hold repair and port buffers by another 7.8%
+# over the placed cells (3,267.0 to 3,521.0 um2).
 set placement_growth 0.05
+set route_growth 0.08
 # Channel between the two SRAMs, and room between them and the nearest port flops
 set sram_channel 8.0
 set sram_clearance 4.0
