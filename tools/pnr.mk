@@ -75,6 +75,7 @@ pictures: $(addprefix picture-,$(LEVELS))
 # Floorplan and scan targets held against a placed level (CHECK_DEF picks another layout)
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: build/tse_%/place.def
 	$(call pnr_env,$*) LEVEL=tse_$* CHECK_DEF=$(or $(CHECK_DEF),build/tse_$*/place.def) \
+	  CHECK_STAGE=$(if $(findstring route,$(notdir $(CHECK_DEF))),route,place) \
 	  $(LAYPNR) -exit flow/check_floorplan.tcl 2>&1 | tee build/tse_$*/check_floorplan.log
 	@grep -q "^check: PASS" build/tse_$*/check_floorplan.log
 
