@@ -32,11 +32,32 @@ $moved setPlacementStatus PLACED
 $moved setLocation [expr {$x + [ord::microns_to_dbu 5.0]}] $y
 puts "spoiled: moved [$moved getName] 5 um east"
 
+# Move the keep-out 40 um north, across the centre line, and make it the
+# box that the buffer and the wire below are put into
+set keepout ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box dx] == [ord::microns_to_dbu 30.0] && [$box dy] == [ord::microns_to_dbu 30.0]} {
+    set keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+    break
+  }
+}
+if {$keepout eq ""} {
+  error "spoiled: the layout has no keep-out blockage"
+}
+lassign $keepout kx0 ky0 kx1 ky1
+set shift [ord::microns_to_dbu 40.0]
+set ky0 [expr {$ky0 + $shift}]
+set ky1 [expr {$ky1 + $shift}]
+odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
+puts "spoiled: moved the keep-out 40 um north"
+
 # Move one buffer into the keep-out
 foreach inst [$block getInsts] {
   if {[string match BUF* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
-    $inst setLocation [ord::microns_to_dbu 20.0] [ord::microns_to_dbu 60.0]
+    $inst setLocation [expr {$kx0 + [ord::microns_to_dbu 15.0]}] [expr {$ky0 + [ord::microns_to_dbu 5.0]}]
     puts "spoiled: moved [$inst getName] into the keep-out"
     break
   }
@@ -48,8 +69,8 @@ set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
 $encoder newPath [$tech findLayer M3] ROUTED
-$encoder addPoint [ord::microns_to_dbu 10.0] [ord::microns_to_dbu 70.0]
-$encoder addPoint [ord::microns_to_dbu 10.0] [ord::microns_to_dbu 75.0]
+$encoder addPoint [expr {$kx0 + [ord::microns_to_dbu 5.0]}] [expr {$ky0 + [ord::microns_to_dbu 15.0]}]
+$encoder addPoint [expr {$kx0 + [ord::microns_to_dbu 5.0]}] [expr {$ky0 + [ord::microns_to_dbu 20.0]}]
 $encoder end
 puts "spoiled: drew an M3 wire in the keep-out"
 

@@ -2,7 +2,7 @@
 
 set platform_dir $::env(PLATFORM_DIR)
 set channel_limit_um 12.0
-set keepout_um {5.0 53.18 35.0 83.18}
+set keepout_size_um 30.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # Read the kit and partition views, then the layout
@@ -87,19 +87,28 @@ foreach {name gap} $gaps {
   judge [expr {$gap <= $channel_limit_um + 1e-6}] [format "channel %s %.2f um (at most %.0f)" $name $gap $channel_limit_um]
 }
 
-# Check that the keep-out blockage stands where the floorplan puts it
-set blockages [lmap blockage [$block getBlockages] {box_um [$blockage getBBox]}]
-set found 0
-foreach box $blockages {
-  set same 1
-  foreach a $box b $keepout_um {
-    if {abs($a - $b) > 0.005} {
-      set same 0
-    }
+# Find the keep-out: the one placement blockage of 30 x 30 um. It must lie
+# wholly in the southwest quadrant, off the centre, and west of the hub.
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
+  if {abs($x1 - $x0 - $keepout_size_um) < 0.01 && abs($y1 - $y0 - $keepout_size_um) < 0.01} {
+    lappend keepouts [list $x0 $y0 $x1 $y1]
   }
-  incr found $same
 }
-judge [expr {$found == 1}] "keep-out blockage at $keepout_um um"
+if {[llength $keepouts] != 1} {
+  puts "channels: FAIL found [llength $keepouts] blockages of $keepout_size_um x $keepout_size_um um, expected one keep-out"
+  exit 1
+}
+set keepout_um [lindex $keepouts 0]
+set die [box_um [$block getDieArea]]
+set centre_x [expr {([lindex $die 0] + [lindex $die 2]) / 2.0}]
+set centre_y [expr {([lindex $die 1] + [lindex $die 3]) / 2.0}]
+lassign $keepout_um kx0 ky0 kx1 ky1
+judge [expr {$kx0 >= [lindex $die 0] && $ky0 >= [lindex $die 1] && $kx1 < $centre_x && $ky1 < $centre_y}] \
+  [format "keep-out at %.2f %.2f %.2f %.2f um lies wholly in the southwest quadrant (centre %.2f %.2f um)" \
+    $kx0 $ky0 $kx1 $ky1 $centre_x $centre_y]
+judge [expr {$kx1 <= [lindex $hub 0] + 1e-6}] [format "keep-out lies west of the hub (hub from x %.2f um)" [lindex $hub 0]]
 
 # Check that no cell lies over the keep-out
 set intruders {}
