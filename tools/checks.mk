@@ -136,8 +136,8 @@ own-channels-top:
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/channels.tcl 2>&1 | tee $(channels_log)
 	@grep -q "^channels: PASS$$" $(channels_log)
 
-# Spoiled top: a cluster moved 5 um east, a buffer moved into the keep-out
-# and an M3 wire drawn across it
+# Spoiled top: a cluster moved 5 um east, the keep-out moved north across
+# the centre line, a buffer moved into it and an M3 wire drawn across it
 own-channels-top-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(CHANNELS_DB) BAD_DB=$(CHECK_DIR)/bad/top_channels.odb \
@@ -147,7 +147,7 @@ own-channels-top-bad:
 	@if $(MAKE) --no-print-directory own-channels-top CHANNELS_DB=$(CHECK_DIR)/bad/top_channels.odb CHANNELS_RUN=bad \
 	    > /dev/null 2>&1; then echo "bad: FAIL the channels check passed the spoiled top"; exit 1; fi
 	@grep "^channels: FAIL" $(CHECK_DIR)/channels-top-bad.log
-	@for finding in "channel between the north" "no cell in the keep-out" "no wire in the keep-out"; do \
+	@for finding in "channel between the north" "keep-out at" "no cell in the keep-out" "no wire in the keep-out"; do \
 	  grep -q "^channels: FAIL $$finding" $(CHECK_DIR)/channels-top-bad.log || { echo "bad: FAIL no finding '$$finding'"; exit 1; }; \
 	done
 	@echo "bad: spoiled top caught"
