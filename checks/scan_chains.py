@@ -4,12 +4,16 @@
 import argparse
 import re
 import sys
+from collections import namedtuple
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|\[\d+:\d+\]|[(),;.=]")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|\[\d+:\d+\]|[(),;.={}]")
+
+Chain = namedtuple("Chain", "chain length inversion clock passes")
 
 
 class Netlist:
@@ -50,20 +54,36 @@ class Netlist:
             elif head in ("wire", "endmodule"):
                 continue
             elif len(tokens) >= 3 and tokens[2] == "(":
-                pins = {}
-                index = 3
-                while index < len(tokens):
-                    if tokens[index] == "." and index + 3 < len(tokens):
-                        pin = tokens[index + 1]
-                        net = tokens[index + 3] if tokens[index + 3] != ")" else None
-                        pins[pin] = net
-                        index += 4
-                    else:
-                        index += 1
-                self.instances.append((head, tokens[1], pins))
+                self.instances.append((head, tokens[1], connections(tokens[3:])))
 
     def logic_instances(self):
         return [inst for inst in self.instances if not PHYSICAL_ONLY.match(inst[0])]
+
+
+# Map an instance's pins to nets, a concatenation bit by bit from its
+# most significant end
+def connections(tokens):
+    pins = {}
+    index = 0
+    while index < len(tokens):
+        if tokens[index] != "." or index + 3 >= len(tokens):
+            index += 1
+            continue
+        pin = tokens[index + 1]
+        index += 3
+        if tokens[index] == "{":
+            bits = []
+            index += 1
+            while index < len(tokens) and tokens[index] != "}":
+                if tokens[index] != ",":
+                    bits.append(tokens[index])
+                index += 1
+            for position, net in enumerate(reversed(bits)):
+                pins[f"{pin}[{position}]"] = net
+        else:
+            pins[pin] = tokens[index] if tokens[index] != ")" else None
+        index += 1
+    return pins
 
 
 def output_pin(master):
@@ -88,8 +108,38 @@ def instance_pins(netlist):
     return {name: (master, pins) for master, name, pins in netlist.logic_instances()}
 
 
-# Walk forward through buffers and inverters to the next scan input or port
-def next_stage(net, loads, pins_of, ports_wanted):
+# Map each clock net to the buffer, inverter or clock gate driving it
+def clock_drivers(netlist):
+    drivers = {}
+    for master, name, pins in netlist.logic_instances():
+        if PASS_THROUGH.match(master) and pins.get("Y"):
+            drivers[pins["Y"]] = (master, pins.get("A"))
+        elif CLOCK_GATE.match(master) and pins.get("GCLK"):
+            drivers[pins["GCLK"]] = (master, pins.get("CLK"))
+    return drivers
+
+
+# Walk back from a clock pin through buffers, inverters and clock gates to
+# the input port that drives it
+def clock_root(net, drivers, netlist):
+    inverted = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if netlist.ports.get(net, ("",))[0] == "input":
+            return f"{net} inverted" if inverted else net
+        if net not in drivers:
+            return None
+        master, net = drivers[net]
+        if master.startswith(("INV", "CKINV")):
+            inverted ^= 1
+    return None
+
+
+# Walk forward through buffers and inverters to the next scan input or port.
+# A scan input of a partition counts as one stage, which the partition's own
+# chain then carries to its scan output.
+def next_stage(net, loads, pins_of, ports_wanted, blocks=None):
     reached = []
     frontier = [(net, 0)]
     seen = set()
@@ -99,25 +149,31 @@ def next_stage(net, loads, pins_of, ports_wanted):
             continue
         seen.add(current)
         if current in ports_wanted:
-            reached.append(("port", current, inverted))
+            reached.append(("port", current, inverted, None))
         for master, name, pin in loads.get(current, []):
             if master == "port":
                 if name in ports_wanted:
-                    reached.append(("port", name, inverted))
+                    reached.append(("port", name, inverted, None))
             elif SCAN_FLOP.match(master) and pin == "SI":
-                reached.append(("flop", name, inverted))
+                reached.append(("flop", name, inverted, None))
+            elif blocks and master in blocks and pin.startswith("scan_in["):
+                reached.append(("block", name, inverted, int(pin[8:-1])))
             elif PASS_THROUGH.match(master) and pin == "A":
                 step = 1 if master.startswith(("INV", "CKINV")) else 0
                 frontier.append((pins_of[name][1]["Y"], inverted ^ step))
     return reached
 
 
-def trace(netlist):
+def trace(netlist, blocks=None):
+    blocks = blocks or {}
     loads = build_loads(netlist)
     pins_of = instance_pins(netlist)
+    drivers = clock_drivers(netlist)
     chains = netlist.ports.get("scan_in", ("input", 0))[1]
     scan_outs = {f"scan_out[{index}]" for index in range(chains)}
     scan_flops = {name for master, name, pins in netlist.logic_instances() if SCAN_FLOP.match(master)}
+    block_chains = {f"{name} chain {index}" for master, name, pins in netlist.logic_instances()
+                    if master in blocks for index in range(blocks[master]["count"])}
     on_chain = {}
     results = []
     errors = []
@@ -126,54 +182,101 @@ def trace(netlist):
         net = f"scan_in[{chain}]"
         length = 0
         inversion = 0
+        clocks = set()
+        passes = []
         while True:
-            reached = next_stage(net, loads, pins_of, scan_outs)
+            reached = next_stage(net, loads, pins_of, scan_outs, blocks)
             if len(reached) != 1:
                 where = f"after {length} flops" if length else "at its scan input"
                 names = ", ".join(item[1] for item in reached[:4]) or "nothing"
                 errors.append(f"chain {chain}: {len(reached)} scan inputs reached {where} ({names})")
                 break
-            kind, name, inverted = reached[0]
+            kind, name, inverted, inner = reached[0]
             inversion ^= inverted
             if kind == "port":
                 if name != f"scan_out[{chain}]":
                     errors.append(f"chain {chain}: ends on {name}")
-                results.append((chain, length, inversion))
+                elif len(clocks) != 1 or any(clock is None or clock.endswith(" inverted") for clock in clocks):
+                    found = ", ".join(sorted(clock or "no port" for clock in clocks)) or "none"
+                    errors.append(f"chain {chain}: flops on clocks {found}, not on one rising edge")
+                else:
+                    results.append(Chain(chain, length, inversion, clocks.pop(), passes))
                 break
-            if name in on_chain:
-                errors.append(f"chain {chain}: flop {name} already on chain {on_chain[name]}")
+            key = name if kind == "flop" else f"{name} chain {inner}"
+            if key in on_chain:
+                errors.append(f"chain {chain}: {key} already on chain {on_chain[key]}")
                 break
-            on_chain[name] = chain
-            length += 1
-            inversion ^= 1
-            net = pins_of[name][1].get("QN")
+            on_chain[key] = chain
+            pins = pins_of[name][1]
+            if kind == "flop":
+                length += 1
+                inversion ^= 1
+                clocks.add(clock_root(pins.get("CLK"), drivers, netlist))
+                net = pins.get("QN")
+                continue
+            block = blocks[pins_of[name][0]]["chains"].get(inner)
+            if block is None:
+                errors.append(f"chain {chain}: {key} did not trace")
+                break
+            length += block.length
+            inversion ^= block.inversion
+            clocks.add(clock_root(pins.get(block.clock), drivers, netlist))
+            passes.append(key)
+            net = pins.get(f"scan_out[{inner}]")
 
     off_chain = sorted(scan_flops - set(on_chain))
     if off_chain and not errors:
         errors.append(f"{len(off_chain)} scan flops on no chain ({', '.join(off_chain[:4])})")
-    return results, errors, len(scan_flops)
+    unused = sorted(block_chains - set(on_chain))
+    if unused and not errors:
+        errors.append(f"{len(unused)} partition chains on no chain ({', '.join(unused[:4])})")
+    own = len(scan_flops & set(on_chain))
+    return results, errors, len(scan_flops), own
+
+
+# Trace a partition's own chains, for the chains of the level above
+def trace_block(path):
+    print(f"scan: reading partition {path}")
+    netlist = Netlist(path)
+    results, errors, _, _ = trace(netlist)
+    for result in results:
+        print(f"scan: {netlist.module} chain {result.chain}: {result.length} flops, "
+              f"output {'inverted' if result.inversion else 'true'}, clock {result.clock}")
+    errors = [f"{netlist.module} {error}" for error in errors]
+    block = {"count": netlist.ports.get("scan_in", ("input", 0))[1],
+             "chains": {result.chain: result for result in results}}
+    return netlist, block, errors
 
 
 # Write the copy for simulation, without physical-only cells and with every
 # cell on its RVT twin, the only threshold the kit has models for
-def write_simulation_netlist(netlist, path):
+def write_simulation_netlist(netlists, path):
     vt = re.compile(r"\b(\w+)_ASAP7_75t_(?:L|SL)\b")
     with open(path, "w") as out:
-        for line in netlist.lines:
-            if PHYSICAL_ONLY.match(line.strip()):
-                continue
-            out.write(vt.sub(r"\1_ASAP7_75t_R", line))
+        for netlist in netlists:
+            for line in netlist.lines:
+                if PHYSICAL_ONLY.match(line.strip()):
+                    continue
+                out.write(vt.sub(r"\1_ASAP7_75t_R", line))
 
 
-# Write the harness include, with the expected chains and the instance, every
-# other input tied low
+# Write the harness include, with the expected chains, their clocks and the
+# instance, every other input tied low
 def write_harness(netlist, results, path):
-    lengths = ", ".join(str(length) for _, length, _ in results)
-    inversions = ", ".join(f"1'b{inversion}" for _, _, inversion in results)
-    scan_ports = {"clk", "scan_en", "scan_mode", "scan_in", "scan_out"}
+    clocks = []
+    for result in results:
+        if result.clock not in clocks:
+            clocks.append(result.clock)
+    lengths = ", ".join(str(result.length) for result in results)
+    inversions = ", ".join(f"1'b{result.inversion}" for result in results)
+    clock_of = ", ".join(str(clocks.index(result.clock)) for result in results)
+    names = ", ".join(f'"{clock}"' for clock in clocks)
+    scan_ports = {"scan_en", "scan_mode", "scan_in", "scan_out"}
     connections = []
     for port, (direction, width) in sorted(netlist.ports.items()):
-        if port in scan_ports:
+        if port in clocks:
+            connections.append(f"    .{port}(clock[{clocks.index(port)}])")
+        elif port in scan_ports:
             connections.append(f"    .{port}({port})")
         elif direction == "input":
             connections.append(f"    .{port}({width}'b0)")
@@ -182,7 +285,10 @@ def write_harness(netlist, results, path):
     with open(path, "w") as out:
         out.write(f"localparam int CHAINS = {len(results)};\n")
         out.write(f"localparam int LENGTH [CHAINS] = '{{{lengths}}};\n")
-        out.write(f"localparam bit INVERTED [CHAINS] = '{{{inversions}}};\n\n")
+        out.write(f"localparam bit INVERTED [CHAINS] = '{{{inversions}}};\n")
+        out.write(f"localparam int CLOCKS = {len(clocks)};\n")
+        out.write(f"localparam string CLOCK_NAME [CLOCKS] = '{{{names}}};\n")
+        out.write(f"localparam int CLOCK [CHAINS] = '{{{clock_of}}};\n\n")
         out.write(f"`define SCAN_DUT \\\n  {netlist.module} dut ( \\\n")
         out.write(", \\\n".join(connections))
         out.write(" \\\n  );\n")
@@ -201,6 +307,9 @@ def mutate(netlist, kind, chain, position, path):
             break
         order.append(reached[0][1])
         net = pins_of[reached[0][1]][1]["QN"]
+    if position >= len(order):
+        print(f"mutant: FAIL chain {chain} has only {len(order)} flops of its own")
+        return 1
     victim = order[position]
     if kind == "cut":
         source = None
@@ -219,11 +328,14 @@ def mutate(netlist, kind, chain, position, path):
                 line = pattern.sub(lambda match: match.group(1) + (source or "") + match.group(3), line)
                 inside = False
             out.write(line)
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a partition instantiated in this one, traced through")
     parser.add_argument("--simulation-netlist")
     parser.add_argument("--harness")
     parser.add_argument("--expect", help="take the expected chains from this harness include, not the netlist")
@@ -237,19 +349,30 @@ def main():
     netlist = Netlist(args.netlist)
 
     if args.mutate:
-        mutate(netlist, args.mutate, args.chain, args.position, args.mutant)
-        return 0
+        return mutate(netlist, args.mutate, args.chain, args.position, args.mutant)
 
-    results, errors, flops = trace(netlist)
-    for chain, length, inversion in results:
-        polarity = "inverted" if inversion else "true"
-        print(f"scan: chain {chain}: {length} flops, output {polarity}")
-    print(f"scan: {flops} scan flops, {sum(length for _, length, _ in results)} on chains")
+    # Trace the partitions first, then the chains through them
+    blocks = {}
+    block_netlists = []
+    errors = []
+    for path in args.block:
+        block_netlist, block, block_errors = trace_block(path)
+        blocks[block_netlist.module] = block
+        block_netlists.append(block_netlist)
+        errors += block_errors
+
+    results, top_errors, flops, own = trace(netlist, blocks)
+    errors += top_errors
+    for result in results:
+        polarity = "inverted" if result.inversion else "true"
+        through = f", through {', '.join(result.passes)}" if result.passes else ""
+        print(f"scan: chain {result.chain}: {result.length} flops, output {polarity}, clock {result.clock}{through}")
+    print(f"scan: {flops} scan flops, {own} on chains")
     plain = sum(1 for master, _, _ in netlist.logic_instances() if PLAIN_FLOP.match(master))
     if plain:
         print(f"scan: {plain} flops without scan")
     if args.simulation_netlist:
-        write_simulation_netlist(netlist, args.simulation_netlist)
+        write_simulation_netlist([netlist] + block_netlists, args.simulation_netlist)
     if errors:
         for error in errors:
             print(f"scan: FAIL {error}")

@@ -6,10 +6,9 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  localparam real PERIOD = 10.0;
   localparam int SEED = 7;
 
-  logic clk = 1'b0;
+  logic [CLOCKS-1:0] clock = '0;
   logic scan_en = 1'b1;
   logic scan_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
@@ -17,7 +16,15 @@ module scan_shift_tb;
 
   `SCAN_DUT
 
-  always #(PERIOD / 2) clk = ~clk;
+  // Run each further clock 4 ns slower than the one before, so that a chain
+  // which strays onto another clock drops or repeats bits
+  function automatic real period(int index);
+    return 10.0 + 4.0 * index;
+  endfunction
+
+  for (genvar index = 0; index < CLOCKS; index++) begin : clocks
+    always #(period(index) / 2) clock[index] = ~clock[index];
+  end
 
   function automatic int longest();
     int result = 0;
@@ -34,6 +41,22 @@ module scan_shift_tb;
 
   logic pattern [CHAINS][PATTERN_BITS];
   logic observed [CHAINS][CYCLES];
+
+  // Shift the chains of one clock, sampling and driving at its falling edge
+  task automatic shift(int index);
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge clock[index]);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (CLOCK[chain] == index) begin
+          observed[chain][cycle] = scan_out[chain];
+          scan_in[chain] = cycle < PATTERN_BITS ? pattern[chain][cycle] : 1'b0;
+        end
+      end
+      if (cycle % 1000 == 0) begin
+        $display("scan: %s cycle %0d of %0d", CLOCK_NAME[index], cycle, CYCLES);
+      end
+    end
+  endtask
 
   // Count the cycles at which a chain's output misses the pattern delayed by lag
   function automatic int misses(int chain, int lag, bit inverted, int limit);
@@ -61,27 +84,30 @@ module scan_shift_tb;
         pattern[chain][bit_index] = random_state[0];
       end
     end
-    $display("scan: %0d chains, longest %0d flops, %0d pattern bits a chain, clock %0.1f ns",
-             CHAINS, longest(), PATTERN_BITS, PERIOD);
-
-    // Shift the patterns in, sampling and driving at the falling edge
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
-      @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        observed[chain][cycle] = scan_out[chain];
-        scan_in[chain] = cycle < PATTERN_BITS ? pattern[chain][cycle] : 1'b0;
+    $display("scan: %0d chains, longest %0d flops, %0d pattern bits a chain", CHAINS, longest(), PATTERN_BITS);
+    for (int index = 0; index < CLOCKS; index++) begin
+      automatic int count = 0;
+      foreach (CLOCK[chain]) begin
+        count += CLOCK[chain] == index;
       end
-      if (cycle % 1000 == 0) begin
-        $display("scan: cycle %0d of %0d", cycle, CYCLES);
-      end
+      $display("scan: clock %s at %0.1f ns drives %0d of %0d chains", CLOCK_NAME[index], period(index), count, CHAINS);
     end
+
+    // Shift the patterns in on every clock at once
+    for (int index = 0; index < CLOCKS; index++) begin
+      fork
+        automatic int own = index;
+        shift(own);
+      join_none
+    end
+    wait fork;
 
     // Compare each chain at its traced length and polarity
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int missed = misses(chain, LENGTH[chain], INVERTED[chain], PATTERN_BITS);
       if (missed == 0) begin
-        $display("scan: chain %0d PASS, %0d bits out after %0d cycles, %s", chain, PATTERN_BITS,
-                 LENGTH[chain], INVERTED[chain] ? "inverted" : "true");
+        $display("scan: chain %0d PASS, %0d bits out after %0d %s cycles, %s", chain, PATTERN_BITS,
+                 LENGTH[chain], CLOCK_NAME[CLOCK[chain]], INVERTED[chain] ? "inverted" : "true");
       end else begin
         failures++;
         $display("scan: chain %0d FAIL, %0d of %0d bits differ at length %0d", chain, missed,
