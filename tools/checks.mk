@@ -8,7 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_DIR := build/checks
 
 .PHONY: own-checks own-checks-bad \
-        own-scan_shift-cluster own-scan_shift-hub own-scan_shift-cluster-bad own-scan_shift-hub-bad \
+        own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top \
+        own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad \
         own-four_state_reset-top own-four_state_reset-top-bad \
         own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top \
         own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top own-channels-top-bad
@@ -16,51 +17,67 @@ CHECK_DIR := build/checks
 # Every check on the current layouts, then every check on its spoiled inputs.
 # Each check runs; any failure fails.
 own-checks:
-	@$(MAKE) --no-print-directory -k own-scan_shift-cluster own-scan_shift-hub own-four_state_reset-top \
+	@$(MAKE) --no-print-directory -k own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top own-four_state_reset-top \
 	  own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top \
 	  && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
 
 own-checks-bad:
-	@$(MAKE) --no-print-directory -k own-scan_shift-cluster-bad own-scan_shift-hub-bad own-four_state_reset-top-bad \
+	@$(MAKE) --no-print-directory -k own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad \
+	  own-four_state_reset-top-bad \
 	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad \
 	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
 
-# Scan shift through every chain of a routed partition, on the kit's RVT
-# cell models (the netlist's LVT and SLVT cells are simulated as their RVT
-# twins, which have the same function)
+# Scan shift through every chain of a routed level, on the kit's RVT cell
+# models (the netlist's LVT and SLVT cells are simulated as their RVT twins,
+# which have the same function). The top is simulated whole, with the
+# partitions' routed netlists in it, so that scan_in[19:0] are flushed from
+# the top's ports through the partitions' chains and back out.
 SCAN_NETLIST_cluster ?= build/tse_cluster/route.v
 SCAN_NETLIST_hub ?= build/tse_hub/route.v
+SCAN_NETLIST_top ?= build/tse_top/route.v
+SCAN_BLOCKS_top := build/tse_cluster/route.v build/tse_hub/route.v
+scan_blocks = $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block))
 SCAN_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SCAN_RUN ?=
 SCAN_EXPECT ?=
 scan_dir = $(CHECK_DIR)/scan_shift-$(1)$(if $(SCAN_RUN),-$(SCAN_RUN))
 
-own-scan_shift-cluster own-scan_shift-hub: own-scan_shift-%:
-	@test -f $(SCAN_NETLIST_$*) || { echo "scan: FAIL no netlist $(SCAN_NETLIST_$*)"; exit 1; }
+own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top: own-scan_shift-%:
+	@for netlist in $(SCAN_NETLIST_$*) $(SCAN_BLOCKS_$*); do \
+	  test -f $$netlist || { echo "scan: FAIL no netlist $$netlist"; exit 1; }; \
+	done
 	@test -n "$(SCAN_MODELS)" || { echo "scan: FAIL no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	@mkdir -p $(call scan_dir,$*)
-	$(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --simulation-netlist $(call scan_dir,$*)/net.v \
+	$(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) $(call scan_blocks,$*) --simulation-netlist $(call scan_dir,$*)/net.v \
 	  --harness $(call scan_dir,$*)/chains.svh $(if $(SCAN_EXPECT),--expect $(SCAN_EXPECT))
 	$(POPPY) sim --threads $(CHECK_THREADS) -nospecify -I $(call scan_dir,$*) $(SCAN_MODELS) sim/fakeregfile_128x64.sv \
 	  $(call scan_dir,$*)/net.v checks/scan_shift_tb.sv --top scan_shift_tb 2>&1 | tee $(call scan_dir,$*)/sim.log
 	@grep -q "^scan: PASS, every chain" $(call scan_dir,$*)/sim.log
 
-# Spoiled netlists: chain 1 cut at flop 400, and flop 400 fed from flop 397.
-# Tracing must refuse each, and the simulation must fail each against the
-# clean netlist's chains.
-own-scan_shift-cluster-bad own-scan_shift-hub-bad: own-scan_shift-%-bad: own-scan_shift-%
-	@mkdir -p $(CHECK_DIR)/bad
+# Spoiled netlists: one chain cut at flop 400, and flop 400 fed from flop
+# 397. That is chain 1 in a partition and chain 21 in the top, one of the
+# top's own. Tracing must refuse each, and the simulation must fail each
+# against the clean netlist's chains.
+SCAN_BAD_CHAIN_cluster := 1
+SCAN_BAD_CHAIN_hub := 1
+SCAN_BAD_CHAIN_top := 21
+
+own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad: own-scan_shift-%-bad: own-scan_shift-%
+	@mkdir -p $(CHECK_DIR)/scan_shift-$*-bad
 	@for mutant in cut skip; do \
-	  netlist=$(CHECK_DIR)/bad/$*_scan_$$mutant.v; \
-	  $(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --mutate $$mutant --chain 1 --position 400 --mutant $$netlist; \
+	  netlist=$(CHECK_DIR)/scan_shift-$*-bad/$$mutant.v; \
+	  $(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --mutate $$mutant --chain $(SCAN_BAD_CHAIN_$*) --position 400 \
+	    --mutant $$netlist || exit 1; \
 	  echo "bad: tracing $$netlist"; \
-	  if $(CHECK_PYTHON) checks/scan_chains.py $$netlist; then echo "bad: FAIL tracing missed the $$mutant mutant"; exit 1; fi; \
+	  if $(CHECK_PYTHON) checks/scan_chains.py $$netlist $(call scan_blocks,$*); then \
+	    echo "bad: FAIL tracing missed the $$mutant mutant"; exit 1; fi; \
 	  echo "bad: simulating $$netlist against the clean chains"; \
 	  if $(MAKE) --no-print-directory own-scan_shift-$* SCAN_NETLIST_$*=$$netlist SCAN_RUN=$$mutant \
-	      SCAN_EXPECT=$(call scan_dir,$*)/chains.svh > $(CHECK_DIR)/bad/$*_scan_$$mutant.log 2>&1; then \
+	      SCAN_EXPECT=$(call scan_dir,$*)/chains.svh > $(CHECK_DIR)/scan_shift-$*-bad/$$mutant.log 2>&1; then \
 	    echo "bad: FAIL the simulation missed the $$mutant mutant"; exit 1; fi; \
-	  grep -E "^scan: chain [0-9]+ (FAIL|shifts)|^scan: FAIL" $(CHECK_DIR)/bad/$*_scan_$$mutant.log; \
-	  grep -q "^scan: chain 1 FAIL" $(CHECK_DIR)/bad/$*_scan_$$mutant.log || { echo "bad: FAIL no chain finding"; exit 1; }; \
+	  grep -E "^scan: chain [0-9]+ (FAIL|shifts)|^scan: FAIL" $(CHECK_DIR)/scan_shift-$*-bad/$$mutant.log; \
+	  grep -q "^scan: chain $(SCAN_BAD_CHAIN_$*) FAIL" $(CHECK_DIR)/scan_shift-$*-bad/$$mutant.log \
+	    || { echo "bad: FAIL no chain finding"; exit 1; }; \
 	  echo "bad: $$mutant mutant caught"; \
 	done
 
