@@ -82,10 +82,62 @@ Aspect                 1.399           1.399           1.401
 Cluster channel        4.2 um          4.2 um          8.1 um
 =====================  ==============  ==============  ==============
 
-Not yet checked
----------------
+Sized at the routed stage
+-------------------------
 
-The outline rests on placed partitions without clock trees. Hold buffers, the
-trees and routing will add area, and the partitions will be sized again from
-their routed areas before the outline is frozen. Routing congestion in the
-strips and over the hub's pin ranges has not been measured.
+The outline above rested on placed partitions without clock trees. Routed,
+they came to 57.30% (cluster) and 55.54% (hub) against targets of 54% and
+52%, in the whole sign-off runs on the layouts of commit 0639357. From the
+scan netlist to the routed layout the cells had grown by 2.9% in placement
+and by another 7.0% (cluster, 2,270.7 to 2,430.7 um2) and 7.8% (hub, 3,267.0
+to 3,521.0 um2) from the clock tree, hold repair and port buffers. Each core
+is now sized for the routed stage::
+
+    core area = ((cells + scan twins) x (1 + placement) x (1 + routing) + SRAMs) / target
+
+with a placement growth of 3% (cluster) and 5% (hub) and a routing growth
+of 7% and 8%. The floorplan check judges a placed layout by its cells grown
+by the routing share. A routed DEF is judged by its own utilization.
+
+=====================  ==========================  ===========================
+Item                   Derivation                  Result
+=====================  ==========================  ===========================
+Cluster core           (1,933.3 + 274.1) x 1.03    5,545.5 um2 wanted,
+                       x 1.07 + 561.8, over 0.54   113.184 x 49.140 um
+Cluster                core + 1.08 um margin       115.344 x 51.300 um
+Hub core               (2,743.0 + 374.8) x 1.05    7,879.6 um2 wanted,
+                       x 1.08 + 561.8, over 0.52   192.240 x 41.040 um
+Hub                    core + 1.08 um margin       194.400 x 43.200 um
+Die height             2 x 51.300 + 66 + 2 x 2     172.800 um (rounded to 1.08)
+Die width              1.4 x 172.800               241.920 um, aspect 1.400
+Die area                                           41,803.8 um2
+Cluster channel        241.920 - 4 - 2 x 115.344   7.23 um
+Hub                    east edge on the clusters'  x 45.52 to 239.92 um,
+                       east edge, centred in band  y 64.80 to 108.00 um
+West section           hub x - die margin          43.52 um
+Station strips         (66.2 - 43.2) / 2           11.50 um each
+Keep-out               west section, band bottom   x 5.0 to 35.0 um,
+                       + 1.5 um                    y 54.8 to 84.8 um
+=====================  ==========================  ===========================
+
+The keep-out ends 1.6 um below the centre line (y 86.4 um). The hub is
+still held to 41.04 um of core height by the 12 um strips and the upright
+SRAM, so its extra area went into width; at 194.4 um it clears the east
+clusters' pin ranges by more than before.
+
+Routed at commit 6ad7839 (``make route-cluster``, ``make route-hub``), the
+partitions came to:
+
+=========  ==========  ==========  ===========  ===========
+Partition  Placed      Routed      Target       Own check
+=========  ==========  ==========  ===========  ===========
+Cluster    51.45%      53.95%      54%          PASS
+Hub        48.75%      52.40%      52%          PASS
+=========  ==========  ==========  ===========  ===========
+
+The placed figures are the floorplan check's, the routed ones the own
+layout-shares check's on the routed databases. The cluster first failed
+detailed placement on this outline (DPL-0036 on two ack_data port flops):
+the last run of mesh pins held two pins, and its region beside the
+east SRAM's halo was narrower than a scan flop beside a tap. A last run of
+fewer than half a run's pins now joins the run before it.

@@ -2,33 +2,33 @@ name,figure,value
 tse_cluster,bench_ack_to_completion_cycles,9
 tse_cluster,bench_batch_cycles,17
 tse_cluster,bench_single_cluster_batch_cycles,17
-tse_cluster,cell_area_um2,2436.33
-tse_cluster,core_area_um2,5255.33
-tse_cluster,die_area_um2,5601.52
+tse_cluster,cell_area_um2,2424.76
+tse_cluster,core_area_um2,5561.86
+tse_cluster,die_area_um2,5917.15
 tse_cluster,excepted_endpoints,0
 tse_cluster,exceptions,2
-tse_cluster,hold_slack_ns,0.005213
+tse_cluster,hold_slack_ns,0.007778
 tse_cluster,period_ns,1.176
-tse_cluster,power_mw,21.4463
-tse_cluster,setup_slack_ns,0.082293
+tse_cluster,power_mw,21.2901
+tse_cluster,setup_slack_ns,0.036804
 tse_cluster,synth_cells,12038
 tse_cluster,timed_endpoints,15974
-tse_cluster,wire_length_um,89744.4
+tse_cluster,wire_length_um,90077.6
 tse_hub,bench_ack_to_completion_cycles,9
 tse_hub,bench_batch_cycles,17
 tse_hub,bench_single_cluster_batch_cycles,17
-tse_hub,cell_area_um2,3526.64
-tse_hub,core_area_um2,7393.11
-tse_hub,die_area_um2,7875.53
+tse_hub,cell_area_um2,3554.11
+tse_hub,core_area_um2,7889.53
+tse_hub,die_area_um2,8398.08
 tse_hub,excepted_endpoints,0
 tse_hub,exceptions,2
-tse_hub,hold_slack_ns,0.006098
+tse_hub,hold_slack_ns,0.006511
 tse_hub,period_ns,1.176
-tse_hub,power_mw,22.3582
-tse_hub,setup_slack_ns,0.087184
+tse_hub,power_mw,22.5175
+tse_hub,setup_slack_ns,0.077979
 tse_hub,synth_cells,18841
 tse_hub,timed_endpoints,21738
-tse_hub,wire_length_um,193032
+tse_hub,wire_length_um,191569
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17

@@ -2,61 +2,66 @@ Cluster sign-off
 ================
 
 The whole sign-off run of the cluster, ``signoff run signoff/tse_cluster.toml
---record``, on the layout routed at commit 0639357 and the bench of commit
-f0f1e14, ended with SIGNOFF PASS. Its figures are recorded in
-``runs/signoff.csv``. The bench change that made it pass is in the bench's
-own commits: no output is judged before reset has acted (gate simulation),
-and sharper checks catch 27 of 30 mutants (the bar is 26).
+-j 4 --record``, on the layout routed at commit 6ad7839 (the outline sized
+for the routed stage, ``runs/floorplan_outline.rst``), ended with SIGNOFF
+PASS. Its figures are recorded in ``runs/signoff.csv``.
 
 These are the verdict lines of the run::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 10 s
-    PASS  grid         7 of 7 items passed, 14 s
-    PASS  size         2 of 2 items passed, 23 s
-    PASS  structure    7 of 7 items passed, 24 s
-    PASS  design       14 of 14 items passed, 34 s
-    PASS  lvs          7 of 7 items passed, 55 s
-    PASS  equiv        6 of 6 items passed, 205 s
-    PASS  macros       7 of 7 items passed, 205 s
-    PASS  crossings    2 of 2 items passed, 215 s
-    PASS  rtl          7 of 7 items passed, 226 s
-    PASS  parasitics   3 of 3 items passed, 234 s
-    PASS  electrical   13 of 13 items passed, 234 s
-    PASS  slack        36 of 36 items passed, 234 s
-    PASS  corners      11 of 11 items passed, 234 s
-    PASS  power        3 of 3 items passed, 444 s
-    PASS  ir           2 of 2 items passed, 465 s
-    PASS  exceptions   3 of 3 items passed, 487 s
-    PASS  constrained  19 of 19 items passed, 488 s
-    PASS  clocks       10 of 10 items passed, 488 s
-    PASS  sdc          20 of 20 items passed, 488 s
-    PASS  bench        15 of 15 items passed, 539 s
-    PASS  routing      6 of 6 items passed, 556 s
-    PASS  coverage     3 of 3 items passed, 670 s
-    PASS  gatesim      24 of 24 items passed, 756 s
-    PASS  drc          3 of 3 items passed, 830 s
-    PASS  mutants      2 of 2 items passed, 916 s
-    N/A   levels       no macro is a hardened block with a gds and no netl
+    PASS  grid         7 of 7 items passed, 16 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  lvs          7 of 7 items passed, 52 s
+    PASS  equiv        6 of 6 items passed, 61 s
+    PASS  crossings    2 of 2 items passed, 75 s
+    PASS  routing      6 of 6 items passed, 91 s
+    PASS  parasitics   3 of 3 items passed, 129 s
+    PASS  placement    4 of 4 items passed, 129 s
+    PASS  electrical   13 of 13 items passed, 130 s
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  corners      11 of 11 items passed, 130 s
+    PASS  rtl          7 of 7 items passed, 182 s
+    PASS  macros       7 of 7 items passed, 184 s
+    PASS  clocks       10 of 10 items passed, 452 s
+    PASS  exceptions   3 of 3 items passed, 452 s
+    PASS  constrained  19 of 19 items passed, 453 s
+    PASS  sdc          20 of 20 items passed, 453 s
+    PASS  coverage     3 of 3 items passed, 794 s
+    PASS  power        3 of 3 items passed, 831 s
+    PASS  bench        15 of 15 items passed, 851 s
+    PASS  ir           2 of 2 items passed, 878 s
+    PASS  gatesim      24 of 24 items passed, 953 s
+    PASS  drc          3 of 3 items passed, 968 s
+    PASS  mutants      2 of 2 items passed, 1068 s
+    N/A   levels       no macro is a hardened block with a gds and no netlis
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       15 figures were written to runs/signoff.csv, not co
-    SIGNOFF PASS tse_cluster: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    N/A   record       15 figures were written to runs/signoff.csv, not comp
+    SIGNOFF PASS tse_cluster: 27 passed; not applicable: frozen, antenna, re
 
-======================  =========
-Figure                  Value
-======================  =========
-Setup slack, SS         +82.3 ps
-Hold slack, FF          +5.2 ps
-Cells (synthesis)       12,038
-Cell area               2,436.3 um2
-Core area               5,255.3 um2
-Power (estimate)        21.4 mW
-======================  =========
+======================  =========  ==================
+Figure                  Value      Earlier run
+                                   (layout 0639357)
+======================  =========  ==================
+Setup slack, SS         +36.8 ps   +82.3 ps
+Hold slack, FF          +7.8 ps    +5.2 ps
+Cells (synthesis)       12,038     12,038
+Cell area (um2)         2,424.8    2,436.3
+Core area (um2)         5,561.9    5,255.3
+Power (estimate)        21.3 mW    21.4 mW
+======================  =========  ==================
 
-The run does not judge the utilization target of 54%, which the project's own
-layout check holds: the routed cluster fills 57.3% of its core, so that target
-stays open even though sign-off passes.
+The setup slack is smaller than in the earlier run. The worst path runs
+from the ``egress_ready`` input, which the egress logic reads before any
+port flop, into the egress data registers; its budget is the top's 500 ps
+plus 55 ps for the top's port buffer. The cause of the 45 ps lost against
+the earlier layout was not traced.
+
+The run does not judge the utilization target of 54%, which the project's
+own layout check holds: the routed cluster fills 53.95% of its core and
+passes (``runs/own_checks.rst``).
