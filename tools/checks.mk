@@ -18,13 +18,13 @@ CHECK_DIR := build/checks
 # Each check runs; any failure fails.
 own-checks:
 	@$(MAKE) --no-print-directory -k own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top own-four_state_reset-top \
-	  own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top \
+	  own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top own-clock_tree-top \
 	  && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
 
 own-checks-bad:
 	@$(MAKE) --no-print-directory -k own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad \
 	  own-four_state_reset-top-bad \
-	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad \
+	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad own-clock_tree-top-bad \
 	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
 
 # Scan shift through every chain of a routed level, on the kit's RVT cell
@@ -193,3 +193,40 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/flat_timing.tcl > build/flat/$*.log 2>&1 \
 	  || { grep "^flat" build/flat/$*.log; tail -5 build/flat/$*.log; exit 1; }
 	@grep "^flat" build/flat/$*.log
+
+# Clock tree figures across the levels (tap spread, insertion, skew, clock
+# slew), flat from the same final netlists and parasitics, at SS, TT and FF
+CLOCK_CORNERS := SS TT FF
+CLOCK_TOP_NETLIST ?= $(FLAT_RUN_tse_top)/layout/final.v
+CLOCK_RUN ?=
+clock_log = $(CHECK_DIR)/clock_tree-$(1)$(if $(CLOCK_RUN),-$(CLOCK_RUN)).log
+
+.PHONY: own-clock_tree-top own-clock_tree-top-bad
+
+own-clock_tree-top:
+	@mkdir -p $(CHECK_DIR)
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+	    TOP_SPEF=$(FLAT_RUN_tse_top)/parasitics/$$corner.spef \
+	    CLUSTER_NETLIST=$(FLAT_RUN_tse_cluster)/layout/final.v CLUSTER_SPEF=$(FLAT_RUN_tse_cluster)/parasitics/$$corner.spef \
+	    HUB_NETLIST=$(FLAT_RUN_tse_hub)/layout/final.v HUB_SPEF=$(FLAT_RUN_tse_hub)/parasitics/$$corner.spef \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/clock_tree.tcl > $(call clock_log,$$corner) 2>&1 \
+	    || failed="$$failed $$corner"; \
+	  grep "^clocks" $(call clock_log,$$corner) || tail -5 $(call clock_log,$$corner); \
+	done; \
+	if [ -n "$$failed" ]; then echo "clocks: FAIL at$$failed"; exit 1; fi; echo "clocks: PASS"
+
+# Spoiled top: the tap buffer of cluster 1 swapped for the kit's slowest
+# delay cell, which must break the tap spread at every corner
+own-clock_tree-top-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	sed -E 's/^( *)BUFx[0-9a-z]+_ASAP7_75t_[RLS]+ htree_tap_cluster1 /\1HB4xp67_ASAP7_75t_R htree_tap_cluster1 /' \
+	  $(FLAT_RUN_tse_top)/layout/final.v > $(CHECK_DIR)/bad/top_clock.v
+	@! cmp -s $(FLAT_RUN_tse_top)/layout/final.v $(CHECK_DIR)/bad/top_clock.v || { echo "bad: FAIL the tap buffer was not swapped"; exit 1; }
+	@if $(MAKE) --no-print-directory own-clock_tree-top CLOCK_TOP_NETLIST=$(CHECK_DIR)/bad/top_clock.v CLOCK_RUN=bad \
+	    > $(CHECK_DIR)/bad/top_clock.log 2>&1; then echo "bad: FAIL the clock check passed the spoiled top"; exit 1; fi
+	@for corner in $(CLOCK_CORNERS); do \
+	  grep "^clocks: FAIL taps spread" $(CHECK_DIR)/clock_tree-$$corner-bad.log \
+	    || { echo "bad: FAIL no tap finding at $$corner"; exit 1; }; \
+	done
+	@echo "bad: spoiled clock tree caught"
