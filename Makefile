@@ -22,6 +22,7 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include model/model.mk
 -include tools/checks.mk
+include tools/handoff.mk
 
 # Synthesis
 synth: $(addprefix synth-,$(LEVELS))

@@ -68,6 +68,7 @@ Other targets:
 | `make place-cluster` (`hub`, `top`) | floorplan, power grid, scan and placement |
 | `make route-cluster` (`hub`, `top`) | clock tree (the top's H-tree), routing, fill, GDS |
 | `make route-views-cluster` (`hub`) | LEF and Liberty of a routed partition, one corner a session |
+| `make handoff` (`handoff-cluster`, `hub`, `top`) | GDS, LEF, Liberty, netlist, SPEF, SDC per mode and pin table of each routed level in `build/handoff/`, read back |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
 | `make equiv-cluster` (`hub`, `top`) | equivalence of a netlist with the RTL |
 | `make early-cluster` (`hub`, `top`) | sign-off of constraints and taps before routing |
