@@ -1,0 +1,315 @@
+=============================
+Duiker-TSE integration notes
+=============================
+
+Duiker-TSE reaches chip integration as one hardened block, ``tse_top``, built
+in ASAP7 for ``clk`` at 850 MHz (1.176 ns) and ``pclk`` at 100 MHz. Its GDS
+already holds the layouts of its four ``tse_cluster`` instances and its
+``tse_hub``, so you place only the top. The partitions are handed over too,
+with the views that the top was laid out over, so that you can time the
+design flat and review the partitions' edges.
+
+The hand-off set
+================
+
+Each level has a folder ``build/handoff/tse_LEVEL`` that holds the files
+below. All of them come from the routed layout of that level.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+``tse_LEVEL.gds``          final layout, streamed from the routed DEF
+``tse_LEVEL.lef``          abstract: outline, pins, supply pins, obstructions
+``tse_LEVEL_SS.lib``       timing view at SS, likewise ``_TT`` and ``_FF``
+``tse_LEVEL.v``            final netlist of the router, with filler and tap cells
+``tse_LEVEL.spef``         parasitics extracted from the routed layout
+``tse_LEVEL_func.sdc``     constraints of the functional mode, plain SDC
+``tse_LEVEL_shift.sdc``    constraints of the scan shift mode, plain SDC
+``tse_LEVEL_pins.csv``     signal pins by edge, in order along each edge
+``manifest.sha256``        checksum of every file, the commit, the state of the sources
+=========================  ====================================================
+
+The partitions' LEF and Liberty files are the ones that the top was laid out
+over, copied unchanged. The top's are written from its routed database, one
+session a corner, in the same way. Each timing view is written from the
+level's constraints without their driving cells, because the writer would
+otherwise count the clock port's driver into every arc and make hold at the
+next level look better than it is.
+
+Rebuilding the set
+------------------
+
+You build the set with ``make handoff``, or one level with ``make
+handoff-cluster``, ``handoff-hub`` or ``handoff-top``. The top's target
+builds the partitions' first, because it reads their views. The target
+takes every level's layout as it stands and never reruns placement or
+routing. Each level must therefore have been routed before, with ``make
+route-cluster``, ``route-hub``, ``route-views-cluster``, ``route-views-hub``
+and ``route-top``. The whole set takes about a minute.
+
+The target fails if an input is missing, if a level's views are older than
+its routed database, or if the top's layout is older than a partition's views
+or GDS. A level is written into ``tse_LEVEL.partial`` and moved into place
+only after every file has been read back (see Read-back checks below), so a
+folder named ``tse_LEVEL`` is always complete. The session logs are kept in
+``build/handoff/logs``.
+
+The manifest starts with three comment lines: the commit that was checked
+out, the sources (RTL, constraints, flow and tool scripts) that differed from
+it, and whether make held the routed layout current with those sources. To
+verify a copy of the set, run ``sha256sum -c manifest.sha256`` in its folder.
+
+Outlines
+========
+
+The die is 241.920 x 172.800 um. The figures below are those of the routed
+DEFs, and the derivation is in the outline record (Outline from the first
+netlists, section Sized at the routed stage). Offsets are the lower-left
+corners of the placed partitions in the top.
+
+==============  ==================  =====================  ===========
+Instance        Size (um)           Offset in top (um)     Orientation
+==============  ==================  =====================  ===========
+``u_cluster0``  115.344 x 51.300    2.016, 119.500         R0
+``u_cluster1``  115.344 x 51.300    124.608, 119.500       R0
+``u_cluster2``  115.344 x 51.300    2.016, 2.000           MX
+``u_cluster3``  115.344 x 51.300    124.608, 2.000         MX
+``u_hub``       194.400 x 43.200    45.552, 64.800         R0
+==============  ==================  =====================  ===========
+
+The top keeps an area of 30 x 30 um at x 5 to 35 um and y 54.8 to 84.8 um
+free of cells and of routing on M1 to M7, for the die's thermal monitor.
+The top's LEF obstructs every layer that the top uses over the whole die
+except this area, which is left open so that you can place the monitor in it.
+The other layers are closed, so your router will not enter the top on them.
+
+Pins
+====
+
+Every pin table lists the level's signal pins with their direction, edge,
+layer and the centre of the pin shape in the level's own coordinates. Pins
+on the north and south edges are ordered from west to east, those on the
+west edge from south to north. Bits of a bus follow the same order, bit 0
+first. Clusters 2 and 3 are mirrored at the top (MX), so their north edge
+faces south there, with the same x order. No level has a pin on its east
+edge.
+
+=======  ======  =====  =====  =====================================================
+Level    Edge    Pins   Layer  Pins along the edge
+=======  ======  =====  =====  =====================================================
+top      north   556    M5     mesh ports of cluster 0 (x 14.6 to 104.7 um) and
+                               cluster 1 (x 137.2 to 227.3 um)
+top      south   556    M5     mesh ports of clusters 2 and 3, at the same x
+top      west    135    M4     ``clk`` (y 86.412 um), ``pclk``, ``presetn``,
+                               ``rst_n``, APB, scan (up to y 144.3 um)
+cluster  north   278    M5     ingress, egress and ack ports (x 12.6 to 102.7 um)
+cluster  south   289    M5     reset, configuration, events and scan (x 34.2 to
+                               55.2 um), ``clk`` (x 57.660 um), hub links (x 81.4
+                               to 113.3 um)
+hub      north   534    M5     links of cluster 0 (x 37.9 to 69.8 um) and
+                               cluster 1 (x 130.2 to 162.1 um)
+hub      south   534    M5     links of clusters 2 and 3, at the same x
+hub      west    270    M4     ``config_domain_mask`` in two runs of 128 around
+                               ``clk`` (y 21.612 um), then ``config_quiet``,
+                               ``event_completion``, ``rst_n`` and scan
+=======  ======  =====  =====  =====================================================
+
+The ports themselves are specified in the Duiker-TSE interface
+specification, section Top-level ports.
+
+Clock
+=====
+
+``clk`` enters at the west edge of the top and drives an H-tree on M6 and M7
+to equal-delay taps at every partition's clock pin, at the four station
+groups and at the top's register block. Each partition builds its own tree
+from its clock pin. ``pclk`` enters beside ``clk`` and has a small tree in
+the APB block. The timing views carry each level's clock insertion as clock
+tree path arcs.
+
+The routing record of the top (Top clock tree and routing, sections The
+clock tree and Sign-off) gives these figures for the layout it describes:
+
+=================================  ============  ==========
+Figure                             Recorded      Limit
+=================================  ============  ==========
+Tap spread, SS and FF              7.5, 4.1 ps   20 ps
+Insertion across both levels, SS   382.7 ps      590 ps
+Insertion across both levels, FF   242.8 ps
+Mean clock arrival at SS           302 ps
+Clock slew at TT                   25.5 ps       60 ps
+=================================  ============  ==========
+
+The layout in the present set was routed again on the outline sized for the
+routed stage. Its routing run reports a tap spread of 9.5 ps (SS) and 5.2 ps
+(FF) and an insertion across both levels of 369.9 ps (SS) and 235.8 ps (FF),
+in ``build/tse_top/route.figures``.
+
+Power
+=====
+
+Each level has one supply net pair, ``VDD`` and ``VSS``, and no power
+domains. The supply pins are the straps of the level's top grid layer.
+
+=======  ============  ============================================================
+Level    Supply pins   Grid
+=======  ============  ============================================================
+top      M7            rails on M1 and M2, M5 straps in its own rows, M6 straps
+                       every 5.4 um and M7 straps every 10.8 um (0.288 um wide)
+                       over the whole die, partitions joined from M6 to their
+                       M5 pins
+cluster  M5            rails on M1 and M2, M5 straps every 5.4 um (0.12 um wide),
+                       SRAM supply bars on M4 joined to the M5 straps
+hub      M5            as the cluster
+=======  ============  ============================================================
+
+You connect the top at its M7 straps (24 ``VDD`` and 25 ``VSS`` shapes in
+the LEF). The static IR drop budget is 3% per rail across the top and its
+partitions, 1.5% in each level, as the Duiker-TSE specification gives in
+section IR drop. The sign-off run in the top's routing record measured 1.44%
+on the earlier layout (an estimate, see Estimates and limits below). The drop
+of your grid above M7 comes on top of that.
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the level's registers, so
+neither the H-tree nor a partition's own tree eats into it. In the written
+SDC each delay therefore names a register's clock pin as ``-reference_pin``.
+Every minimum input and output delay is 0.
+
+==============================================  ===============  ==============
+Ports                                           Cluster          Top
+==============================================  ===============  ==============
+``ingress*_data``, ``ingress*_valid``,          555 ps in        500 ps in
+``egress*_ready``
+``ack*_data``, ``ack*_valid``                   525 ps in        470 ps in
+``egress*_data``, ``egress*_valid``,            645 ps out       590 ps out
+``ingress*_ready``, ``ack*_ready``
+APB (``pclk``)                                                   4.5 ns each way
+``scan_en``, scan ports on ``clk``              60% of clk       20% of clk
+Scan chain 23 (``pclk``)                                         2 ns
+Resets (``rst_n``, and ``presetn`` at the top)  60% of clk       at most 1 ns,
+                                                                 no hold check
+==============================================  ===============  ==============
+
+The hub budgets every port, and the cluster its hub links, configuration and
+event ports, at 60% of the clock period outside (705.6 ps in func, 6 ns in
+shift). The cluster's mesh budgets are the top's plus the top's port buffer
+(55 ps with the late derate), because the top passes every mesh port through
+one buffer.
+
+These figures agree with the Duiker-TSE specification, section Partition
+ports, with one exception. Its table gives ``ingress_ready`` and ``ack_ready``
+590 ps out and ``egress_ready`` 500 ps in, which are the top's budgets. The
+cluster's constraints add the port buffer to these three as to the other mesh
+ports (645 and 555 ps).
+
+Modes and scan
+==============
+
+The set has one SDC per mode. Synthesis and layout ran in a third, build
+mode, which leaves ``scan_en`` free and is not handed over.
+
+========  =============================  =====================================
+Mode      ``scan_en``, ``scan_mode``     Clocks
+========  =============================  =====================================
+func      0, 0                           clk 1.176 ns, pclk 10 ns
+shift     1, 1                           clk 10 ns, pclk 10 ns
+========  =============================  =====================================
+
+The top has 24 scan chains, each a ``scan_in`` and ``scan_out`` bit. Bits
+[4c+3:4c] are the chains of cluster c, [19:16] those of the hub, [22:20] the
+top's own ``clk`` chains and [23] its ``pclk`` chain. Only the flops of the
+reset synchronizers and the two-flop synchronizers are off the chains. In
+shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
+released, so that the chains own the reset. The partitions do not read
+``scan_mode``.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. You
+may assert each asynchronously, because each enters every domain through a
+synchronizer inside the top. Hold each low for at least 8 ``pclk`` cycles
+(80 ns) with both clocks running. Paths from both reset ports are bounded at
+1 ns in the top's constraints and have no hold check. The partitions take
+``rst_n`` synchronized and register it once at their port.
+
+After ``rst_n`` the engine accepts no post until the first full
+configuration update from the APB side has landed, and then stays quiet for
+``QUIET_CYCLES`` cycles (512 by default), during which acks are dropped and
+no multicast starts. Software must set ``QUIET_CYCLES`` above the slowest
+sync-to-ack time of any core plus the mesh delay. The reasons, the reset of
+one domain alone and the derivation of the minimum lengths are in the
+Duiker-TSE specification, section Resets. What each port shows during a
+reset is in the interface specification.
+
+Estimates and limits
+====================
+
+The SRAM (``fakeregfile_128x64``) has a typical view only. It serves every
+corner, with a derate of 10% in place of 5%, so every timing view, power and
+IR figure that rests on it is an estimate. The SRAM also has no layout in the
+kit, so its cell in every GDS is empty. You must merge the real macro's
+layout, and no DRC or LVS has judged one.
+
+Other points to note:
+
+* Each GDS carries two marker layers that are not in the kit's layer map:
+  31/0 with the partitions' placement regions and 32/0 with the top's
+  keep-out outline. Neither is layout, and you can drop both.
+* The netlists hold the filler and tap cells, which have no Liberty, so a
+  timer warns about them and passes them by.
+* There is one SPEF a level. The kit has a single set of wire values, so it
+  serves every corner.
+* The written SDC keeps the levels' driving cells (``BUFx4_ASAP7_75t_R``) and
+  loads (4 fF). Its reference pins name registers of the handed-over netlist,
+  so it reads only on that netlist.
+* Writing the top's timing view leaves out the exceptions that have a ``-to``
+  list. These are the bounds between ``clk`` and ``pclk``, which constrain
+  paths inside the top and no port arc.
+
+Read-back checks
+================
+
+``make handoff`` reads every file of a level back before it moves the level
+into place, and fails on any finding:
+
+* The GDS has a single top cell named after the level, spans exactly the
+  routed die, and holds no shape in the keep-out.
+* The LEF is a block of the routed die's size, leaves the keep-out open, and
+  has exactly the pins of the pin table, with the same directions. The
+  Liberty of every corner has the same pins.
+* Each mode's SDC is read on the netlist with its SPEF (the top with the
+  partitions' hand-off views). No name may fail to match, every loaded net
+  must be annotated, no endpoint may be left untimed, and neither setup at
+  SS nor hold at FF may be negative.
+
+The set was last built at commit f213221. Every check passed. The manifest
+recorded that the RTL in the work tree differed from that commit, so make
+did not hold the routed layouts current with it. The slack figures of the
+read-back sessions were as follows:
+
+=======  =====  ==============  ============
+Level    Mode   Setup, SS       Hold, FF
+=======  =====  ==============  ============
+cluster  func   +32.4 ps        +8.2 ps
+cluster  shift  +3,741.3 ps     +8.2 ps
+hub      func   +70.7 ps        +6.4 ps
+hub      shift  +3,674.6 ps     +6.4 ps
+top      func   +22.7 ps        +9.0 ps
+top      shift  +784.1 ps       +9.0 ps
+=======  =====  ==============  ============
+
+These read-back sessions time each level alone, on the router's SPEF, with
+both corners loaded. They are not sign-off figures, which come from a session
+a corner on a fresh extraction. The top's figures rest on the partitions'
+views. The hand-off step runs no DRC or LVS and copies each routed GDS
+unchanged.
+
+Each check was also seen to fail on a spoiled copy: a LEF with a renamed
+pin, a Liberty view without a pin, an SDC with an unknown port (caught in the
+session log), without its clock or with a 1,000 ps period, a SPEF without
+three nets, a GDS with a shape in the keep-out, and the top's LEF before the
+keep-out was opened.
