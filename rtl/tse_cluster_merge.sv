@@ -114,13 +114,21 @@ module tse_cluster_merge
     end
   end
 
-  // Arm the checks once reset has been seen, because a random start state
-  // is not valid before the registered reset has acted.
+  // Arm the checks once reset has been held for several cycles. From a
+  // random start state the registered reset chain, up to five flops deep,
+  // can show a short false reset before the real one arrives.
+  localparam int ARM_CYCLES = 7;
+  int unsigned reset_cycles = 0;
   bit checks_armed = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      checks_armed <= 1'b1;
+      if (reset_cycles >= ARM_CYCLES - 1) begin
+        checks_armed <= 1'b1;
+      end
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      reset_cycles <= 0;
     end
   end
 
