@@ -200,10 +200,7 @@ shift). The cluster's mesh budgets are the top's plus the top's port buffer
 one buffer.
 
 These figures agree with the Duiker-TSE specification, section Partition
-ports, with one exception. Its table gives ``ingress_ready`` and ``ack_ready``
-590 ps out and ``egress_ready`` 500 ps in, which are the top's budgets. The
-cluster's constraints add the port buffer to these three as to the other mesh
-ports (645 and 555 ps).
+ports.
 
 Modes and scan
 ==============

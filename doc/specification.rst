@@ -245,8 +245,10 @@ Hub-cluster links, both directions  60% of the period, 706 ps
 Cluster ingress data and valid      500 ps in, plus the top's port buffer
 Cluster ack data and valid          470 ps in, plus the top's port buffer
 Cluster egress data and valid       590 ps out, plus the top's port buffer
-``ingress_ready``, ``ack_ready``    590 ps out (the mesh stop's input budget)
-``egress_ready``                    500 ps in (the mesh stop's output budget)
+``ingress_ready``, ``ack_ready``    590 ps out (the mesh stop's input budget),
+                                    plus the top's port buffer
+``egress_ready``                    500 ps in (the mesh stop's output budget),
+                                    plus the top's port buffer
 APB (top, pclk)                     4.5 ns each way
 ==================================  ===========================================
 
@@ -254,7 +256,11 @@ On a link port, 60% outside leaves 470 ps inside for the clock-to-output or
 input wire and setup, less the 35 ps setup uncertainty. On the egress data,
 1,176 - 590 - 35 = 551 ps remain from the mean register clock for
 clock-to-output, the cluster's output buffer and the top's port buffer. The
-top's port buffer and wire are taken from the placed top.
+top's port buffer and wire are taken as 55 ps in the cluster's constraints
+(an RVT BUFx2 at SS with its wire, derated), so a cluster sees 555 ps on
+``ingress`` and ``egress_ready``, 525 ps on ``ack`` and 645 ps on its
+outputs to the mesh. The top itself holds the mesh stop's budgets at its
+own ports.
 
 Clock insertion and balancing
 -----------------------------
@@ -313,12 +319,14 @@ of M4. The macro (``fakeregfile_128x64``, 8.36 um wide and 33.6 um high,
 pins on its left edge) therefore stands upright in both partitions.
 
 The plan's first cut (0.12 um2 a cell, hub 168 x 34 um with turned SRAMs) has
-been replaced by an outline derived from the first synthesized netlists at
-``BATCHES_IN_FLIGHT`` = 24. Each partition's area is its cell area, the growth
-from scan flops and placement, and its two SRAMs, divided by its utilization
-target. The figures below rest on placed partitions without clock trees, so
-they are estimates. They must be re-derived from the routed areas before the
-outline is frozen (um2 stands for square micrometres):
+been replaced by an outline derived from the synthesized netlists at
+``BATCHES_IN_FLIGHT`` = 24. Each partition's core is its cell area, the
+growth from scan flops, placement and the routed stage (clock tree, hold
+repair and port buffers), and its two SRAMs, divided by its utilization
+target, which holds at the routed stage. The growth figures were measured
+from the scan netlist to the routed layout in the whole sign-off runs of the
+first full pass. The outline below is the one frozen with the RTL (um2
+stands for square micrometres):
 
 =================  =================================================  =======================
 Item               Derivation                                         Result
@@ -326,26 +334,27 @@ Item               Derivation                                         Result
 SRAM pair          2 x 8.36 um x 33.6 um                              562 um2
 Middle band        keep-out 30 um plus 1.5 um margins, twice, so      66.2 um
                    that the keep-out lies below the centre line
-Cluster            (cells 1,933 + scan 274 um2) x 1.03 + 562 um2,     112.752 x 49.680 um
-                   over 0.54, plus a 1.08 um core margin
-Hub                (cells 2,743 + scan 375 um2) x 1.05 + 562 um2,     182.304 x 43.200 um
-                   over 0.52, as flat as the upright SRAM and the
-                   12 um station strips allow
-Die                height 2 x 49.680 + 66.2 + 2 x 2 um,               237.600 x 169.560 um
+Cluster            (cells 1,933 + scan 274 um2) x 1.03 x 1.07         115.344 x 51.300 um
+                   + 562 um2, over 0.54, plus a 1.08 um core margin
+Hub                (cells 2,743 + scan 375 um2) x 1.05 x 1.08         194.400 x 43.200 um
+                   + 562 um2, over 0.52, as flat as the upright SRAM
+                   and the 12 um station strips allow
+Die                height 2 x 51.300 + 66.2 + 2 x 2 um,               241.920 x 172.800 um
                    width 1.4 times the height, rounded up
-Cluster channel    237.600 - 2 x 112.752 - 2 x 2 um                   8.1 um
-Hub placement      east edge on the clusters' east edge               x 53.3 to 235.6 um
+Cluster channel    241.920 - 2 x 115.344 - 2 x 2 um                   7.2 um
+Hub placement      east edge on the clusters' east edge               x 45.5 to 239.9 um
 Station strips     (66.2 - 43.2) / 2                                  11.5 um each
-West section       west of the hub                                    51.3 um
+West section       west of the hub                                    43.5 um
 Keep-out           bottom of the west section plus 1.5 um             x 5 to 35 um,
-                                                                      y 53.2 to 83.2 um
+                                                                      y 54.8 to 84.8 um
 =================  =================================================  =======================
 
-The keep-out ends 1.6 um below the centre line, so it lies wholly in the
-southwest quadrant. Clusters 0 and 1 sit at y 117.88 um and clusters 2 and 3
-at y 2 um, both at x 2 and 122.85 um. Each cluster's hub-side pins take a 32 um
-range of its inner edge, which lies over the hub at both sites of a band
-because the hub is wider than a cluster, the channel and that range together.
+The keep-out ends 1.6 um below the centre line (y 86.4 um), so it lies wholly
+in the southwest quadrant. Clusters 0 and 1 sit at y 119.5 um and clusters 2
+and 3 at y 2 um, both at x 2 and 124.576 um. Each cluster's hub-side pins take
+a 32 um range of its inner edge, which lies over the hub at both sites of a
+band because the hub is wider than a cluster, the channel and that range
+together. Routed, the cluster fills 53.95% of its core and the hub 52.40%.
 
 In the clusters the SRAMs sit at the two ends with their pins facing the
 logic (MY at the west end, R0 at the east end). In the hub they stand upright
