@@ -17,14 +17,17 @@ Target                          What it checks
 ==============================  ===========================================================
 ``own-scan_shift-cluster``      The routed netlist's chains are traced from each
 ``own-scan_shift-hub``          ``scan_in`` through buffers, delay cells and inverters to
-                                its ``scan_out``. Every scan flop must lie on exactly one
-                                chain. The netlist is then simulated in shift mode
-                                (``scan_en`` and ``scan_mode`` at 1, 10 ns clock, every
-                                other input at 0) on the kit's cell models. A pattern of
-                                twice the longest chain plus 100 bits (alternating bits,
-                                then random ones) goes into every chain, and each
-                                ``scan_out`` must give exactly that pattern after exactly
-                                the traced length, inverted where the trace says so.
+``own-scan_shift-top``          its ``scan_out``, and at the top through the partitions'
+                                routed netlists as well. Every scan flop must lie on
+                                exactly one chain, clocked by one clock. The netlist is
+                                then simulated in shift mode (``scan_en`` and
+                                ``scan_mode`` at 1, every other input at 0) on the kit's
+                                cell models, each chain on its own clock (clk 10 ns,
+                                pclk 14 ns). A pattern of twice the longest chain plus
+                                100 bits (alternating bits, then random ones) goes into
+                                every chain, and each ``scan_out`` must give exactly
+                                that pattern after exactly the traced length, inverted
+                                where the trace says so.
 ``own-four_state_reset-top``    The top's RTL runs in four states with both clocks. Both
                                 resets are held low for 8 pclk cycles (80 ns) with every
                                 other input at 0, then released. From the eighth pclk
@@ -39,7 +42,8 @@ Target                          What it checks
                                 cluster, 52% hub), as the floorplan check holds it.
 ``own-channels-top``            The routed top's plain channels between the partitions and
                                 beside the hub must be at most 12 um wide. The keep-out
-                                blockage must stand at x 5 to 35 um, y 53.18 to 83.18 um,
+                                is the one 30 x 30 um placement blockage. It must lie
+                                wholly in the southwest quadrant and west of the hub,
                                 with no cell and no signal or supply shape over it on M1
                                 to M7.
 ==============================  ===========================================================
@@ -60,10 +64,9 @@ kit has Verilog models of RVT cells only and the function is the same.
 Results on the current layouts
 ------------------------------
 
-The partitions were checked on ``build/tse_cluster/route.*`` and
-``build/tse_hub/route.*`` of 05:45 UTC, and the top on
-``build/tse_top/route.odb`` of 06:12 UTC on 25 December 2026, while the top's
-routing was still being worked on.
+All checks were run with ``make own-checks`` on the layouts routed at
+commit 6ad7839 (partitions) and on the top routed over their views, on 25
+December 2026, and passed.
 
 ==========================  ===========================================  ========
 Check                       Figures                                      Result
@@ -72,40 +75,39 @@ Scan shift, cluster         4 chains of 940 flops, all true, 3,760 of    PASS
                             3,760 scan flops on chains
 Scan shift, hub             3 chains of 1,286 flops (true) and one of    PASS
                             1,283 (inverted), 5,141 of 5,141 on chains
-Four-state reset, top       24 signal groups known from 75 ns to 3,075   PASS
-                            ns, first update and quiet time done
-Shares, cluster             hold 3.22%, SLVT 0.06%, utilization 57.30%   FAIL
-Shares, hub                 hold 4.33%, SLVT 2.44%, utilization 55.54%   FAIL
-Shares, top                 hold 3.22%, SLVT 0.12% on the final route    PASS
-Channels, top               Channels of 8.11, 8.11, 11.46, 11.54 and 0   PASS
-                            um, keep-out empty of cells and shapes
+Scan shift, top             24 chains through the whole top: 16 through  PASS
+                            the clusters (940), 4 through the hub, the
+                            top's own 572, 572, 571 (clk) and 471
+                            (pclk), 2,186 of 2,186 top scan flops on
+                            chains, the 16 flops of the four reset
+                            synchronizers off them
+Four-state reset, top       every control signal known after reset,      PASS
+                            first update and quiet time done
+Shares, cluster             hold 3.40%, SLVT 0.06%, utilization 53.95%   PASS
+Shares, hub                 hold 5.17%, SLVT 2.26%, utilization 52.40%   PASS
+Shares, top                 hold 1.46%, SLVT 3.57%                       PASS
+Channels, top               Channels of 7.25, 7.25, 11.50, 11.50 and 0   PASS
+                            um, keep-out at x 5 to 35 um, y 54.8 to
+                            84.8 um, empty of cells and shapes
 ==========================  ===========================================  ========
 
 The shares check reports the counts behind each figure, for example::
 
-    shares: 14515 cells, 2430.7 um2; macros 561.8 um2; taps 18.8 um2; core 5255.3 um2
-    shares: hold repair inserted 1022 cells (60.0 um2) and resized 264 port buffers into delay cells (18.4 um2)
-    shares: FAIL utilization 57.30% against 54% (within 1 point)
+    shares: 14517 cells, 2419.2 um2; macros 561.8 um2; taps 19.5 um2; core 5561.9 um2
+    shares: hold repair inserted 1139 cells (67.4 um2) and resized 208 port buffers into delay cells (14.8 um2)
+    shares: PASS utilization 53.95% against 54% (within 1 point)
 
-Both partitions miss their utilization target after routing. Placed, they
-met it (54.26% and 52.11%, the same script run on ``place.odb``). The clock tree
-and hold repair added 1,728 cells to the cluster and 3,040 to the hub, so the
-outline must be re-derived from the routed areas, as the Duiker-TSE
-specification (section Floorplan) already requires.
+On the earlier outline (layouts of commit 0639357) both partitions failed
+their utilization target after routing, at 57.30% and 55.54%, while placed
+they had met it. The outline was sized again for the routed stage
+(``runs/floorplan_outline.rst``). The channels check then failed on the
+new die, because it held the keep-out to the corners of the old one::
 
-The top misses the hold target on its own cells, where hold repair inserted
-1,793 cells (119.1 um2) among 9,299 cells of 1,343.9 um2. Counted over the top
-and its five partitions together the share would be 4.0% (585.7 of 14,587.7
-um2, summed by hand from the three logs). The check judges the top's own
-cells, and the target does not say which of the two is meant.
+    channels: FAIL keep-out blockage at 5.0 53.18 35.0 83.18 um
+    channels: FAIL no cell in the keep-out (1 found: u_cluster2)
 
-That figure came from an intermediate route of the top, which was replaced.
-On the final routed top (``make own-layout_shares-top`` at 08:15 UTC on the
-layout of commit d016724) the same check passes::
-
-    shares: hold repair inserted 802 cells (47.3 um2) and resized 0 port buffers into delay cells (0.0 um2)
-    shares: PASS hold cells 3.22% of cell area (limit under 8%)
-    shares: PASS SLVT 12 cells, 0.12% of cells (limit 32%)
+It now finds the keep-out by its size and judges its place by the
+requirements' rule, the southwest quadrant.
 
 Failing on bad inputs
 ---------------------

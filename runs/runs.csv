@@ -28,3 +28,17 @@ route/tse_top,signoff,0.000,0.000,0.0081,0,0,1472.1
 signoff_pass/tse_cluster,signoff,0.000,0.000,0.0052,0,0,2436.3
 signoff_pass/tse_hub,signoff,0.000,0.000,0.0061,0,0,3526.6
 signoff/tse_top,signoff,0.000,0.000,0.0081,0,0,1472.1
+routed_outline/tse_cluster,place,0.000,0.000,,,,2280.5
+routed_outline/tse_cluster,cts,0.000,0.000,0.0060,,,2396.2
+routed_outline/tse_cluster,global_route,0.000,0.000,0.0021,0,,2396.2
+routed_outline/tse_cluster,route,0.000,0.000,0.0068,0,0,2419.2
+routed_outline/tse_hub,place,0.000,0.000,,,,3260.5
+routed_outline/tse_hub,cts,0.000,0.000,0.0060,,,3469.8
+routed_outline/tse_hub,global_route,-0.0078,-0.0250,-0.0059,0,,3469.8
+routed_outline/tse_hub,route,0.000,0.000,0.0049,0,0,3548.5
+routed_outline/tse_top,place,0.000,0.000,,,,1304.5
+routed_outline/tse_top,cts,0.000,0.000,0.0065,,,1482.4
+routed_outline/tse_top,global_route,-0.0209,-0.0393,0.0032,0,,1482.4
+routed_outline/tse_top,route,0.000,0.000,0.0076,0,0,1501.9
+signoff_routed_outline/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
+signoff_routed_outline/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
