@@ -218,6 +218,34 @@ module tse_mesh_agent
                                  egress_valid |-> !$isunknown(egress_data))
     else $error("cluster %0d: egress data unknown while valid", CLUSTER);
 
+  // The ports must be clear by the fourth clk edge after rst_n falls: two
+  // plain flops behind the reset synchronizer, the partition's port register
+  // and the synchronous clear itself. Edges are counted only after the fall,
+  // because a fall in the same time step as an edge may or may not be seen
+  // by the design at that edge.
+  localparam int RESET_CLEAR_EDGES = 4;
+  realtime reset_fall_time;
+  int reset_edges = -1;
+
+  always @(negedge rst_n) begin
+    if (outputs_judged) begin
+      reset_fall_time = $realtime;
+      reset_edges = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges = -1;
+    end else if (reset_edges >= 0 && $realtime > reset_fall_time) begin
+      reset_edges++;
+      if (reset_edges > RESET_CLEAR_EDGES && (ingress_ready || ack_ready || egress_valid)) begin
+        fail($sformatf("cluster %0d: ingress_ready %b ack_ready %b egress_valid %b at clk edge %0d after rst_n fell",
+                       CLUSTER, ingress_ready, ack_ready, egress_valid, reset_edges));
+      end
+    end
+  end
+
   // ports held by rst_n
   always @(posedge clk) begin
     if (ack_ready_expected && rst_n && !ack_ready) begin
