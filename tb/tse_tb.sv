@@ -891,6 +891,62 @@ module tse_tb;
              order.size() > 0 ? order[0] : -1);
   endtask
 
+  // Hold every ack while one batch from each of clusters 0 to 2 takes every
+  // tag, then post one batch from each of cluster 3's cores. The hub has a
+  // slot for each of these sixteen, so all of them are uploaded while
+  // multicast waits for a tag. Batches that clusters 0 to 2 post after that
+  // find no free slot until multicast moves on, so they arrive later and must
+  // be multicast after all sixteen. Earlier rounds have used every slot, so
+  // a slot that is never given back shows here.
+  task automatic slots_in_order();
+    int later = 0;
+    int position = 0;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 1;
+    end
+
+    // take every tag
+    for (int i = 0; i < BATCHES_IN_FLIGHT; i++) begin
+      void'(queue_batch(i % 3, i / 3, 1, SCOPE_CLUSTER));
+    end
+    wait_cycles(300);
+    multicast_originators.delete();
+
+    // fill every batch slot from cluster 3
+    for (int k = 0; k < CORES_PER_CLUSTER; k++) begin
+      void'(queue_batch(3, k, 1, SCOPE_CLUSTER));
+    end
+    wait_cycles(400);
+    for (int c = 0; c < 3; c++) begin
+      void'(queue_batch(c, 12, 1, SCOPE_CLUSTER));
+    end
+    wait_cycles(200);
+    $display("[%0d] full_queue: %0d tags and %0d slots filled, %0d later batches waiting, acks released", cycle,
+             BATCHES_IN_FLIGHT, BATCH_SLOTS, 3);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 0;
+    end
+    wait_idle(5000, "full_queue, every slot in use");
+
+    // check that the slot holders went first
+    foreach (multicast_originators[i]) begin
+      if (multicast_originators[i] / CORES_PER_CLUSTER == 3) begin
+        position++;
+        if (later != 0) begin
+          fail($sformatf("full_queue: batch of core %0d multicast after %0d later batches, though it had a slot",
+                         multicast_originators[i], later));
+        end
+      end else begin
+        later++;
+      end
+    end
+    if (position != CORES_PER_CLUSTER || later != 3) begin
+      fail($sformatf("full_queue: %0d slot holders and %0d later batches seen multicast, expected %0d and 3",
+                     position, later, CORES_PER_CLUSTER));
+    end
+    $display("[%0d] full_queue: %0d slot holders multicast ahead of %0d later batches", cycle, position, later);
+  endtask
+
   task automatic run_full_queue();
     int key;
     logic [63:0] masks [4] = '{'1, '1, 64'h0000_0001_0020_0000, '0};
@@ -946,6 +1002,7 @@ module tse_tb;
     tag_reuse(5, 23, 1, SCOPE_CLUSTER);
     tag_reuse(9, 14, 0, SCOPE_DOMAIN2, 1);
     drain_order();
+    slots_in_order();
     check_counters("full_queue");
   endtask
 
