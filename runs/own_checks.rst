@@ -46,6 +46,13 @@ Target                          What it checks
                                 wholly in the southwest quadrant and west of the hub,
                                 with no cell and no signal or supply shape over it on M1
                                 to M7.
+``own-clock_tree-top``          The final netlists and parasitics of every level are read
+                                flat, as for flat timing, at SS, TT and FF. The ten tap
+                                buffers must arrive within 20 ps of each other, every
+                                register of ``clk`` within 590 ps of the port, any two
+                                registers within 100 ps of each other, and every pin of
+                                the clock network at TT within a 60 ps slew, the
+                                sign-off's clock-pin limit for this kit.
 ==============================  ===========================================================
 
 The control signals of the reset check are the top's ``apb_pready``,
@@ -89,6 +96,9 @@ Shares, top                 hold 1.46%, SLVT 3.57%                       PASS
 Channels, top               Channels of 7.25, 7.25, 11.50, 11.50 and 0   PASS
                             um, keep-out at x 5 to 35 um, y 54.8 to
                             84.8 um, empty of cells and shapes
+Clock tree, top (flat)      SS: taps 8.8 ps, insertion 392.0 ps, skew    PASS
+                            99.5 ps. FF: 4.4, 249.9 and 73.0 ps. TT:
+                            clock slew 47.7 ps
 ==========================  ===========================================  ========
 
 The shares check reports the counts behind each figure, for example::
@@ -112,8 +122,9 @@ requirements' rule, the southwest quadrant.
 Failing on bad inputs
 ---------------------
 
-``make own-checks-bad`` passed: every check failed on each of its spoiled
-inputs, with the finding it was meant to make.
+``make own-checks-bad`` passed on 25 December 2026, on the layouts of
+commit 6ad7839: every check failed on each of its spoiled inputs, with the
+finding it was meant to make.
 
 ===================  ==========================================  ====================================
 Check                Spoiled input                               Finding
@@ -128,13 +139,18 @@ Four-state reset     Reset of ``count_q`` in the cluster egress  ``egress_valid`
 Shares               Two cells in five swapped for SLVT twins    SLVT 40.03% (hub 41.47%)
 Shares               Delay cells of a tenth of the cell area     Hold cells 12.02% (hub 13.03%)
                      added under the names ``hold<N>``
-Channels             Cluster 1 moved 5 um east, a buffer moved   Channel of 13.11 um, one cell and
-                     into the keep-out, an M3 wire drawn         one M3 shape in the keep-out
+Scan shift, top      Chain 21 cut at flop 400, and flop 400 of   Tracing stops, chain 21 misses every
+                     chain 21 fed from flop 397                  bit or shifts as 570 flops
+Channels             Cluster 1 moved 5 um east, the keep-out     Channel of 12.25 um, keep-out over
+                     moved 40 um north across the centre line,   the centre line, cells and shapes
+                     a buffer moved into it, an M3 wire drawn    in the keep-out
                      across it
+Clock tree           The tap buffer of cluster 1 swapped for     Tap spread of 88.5 ps (SS), 56.8 ps
+                     the kit's slowest delay cell (HB4)          (TT) and 39.9 ps (FF)
 ===================  ==========================================  ====================================
 
-The scan rows were run on both partitions, and the shares rows on both. These
-lines come from the cluster's logs::
+The partition scan rows were run on both partitions, and the shares rows on
+both. These lines come from the logs of the cluster and the top::
 
     scan: FAIL chain 1: 0 scan inputs reached after 400 flops (nothing)
     scan: chain 1 FAIL, 1980 of 1980 bits differ at length 940
@@ -144,9 +160,9 @@ lines come from the cluster's logs::
     reset: FAIL egress_valid unknown in 2840 samples, first at 87.024 ns
     shares: FAIL SLVT 5811 cells, 40.03% of cells (limit 32%)
     shares: FAIL hold cells 12.02% of cell area (limit under 8%)
-    channels: FAIL channel between the north clusters 13.11 um (at most 12)
-    channels: FAIL no cell in the keep-out (1 found: rebuffer1)
-    channels: FAIL no wire in the keep-out on M1 to M7 (1 shapes: M3 1)
+    channels: FAIL channel between the north clusters 12.25 um (at most 12)
+    channels: FAIL keep-out at 5.00 94.80 35.00 124.80 um lies wholly in the southwest quadrant (centre 120.96 86.40 um)
+    clocks: FAIL taps spread over 88.5 ps (at most 20), 10 taps
 
 The simulations of the spoiled netlists were held against the chains traced
 on the clean netlist, because tracing refuses a spoiled one before any
@@ -172,6 +188,10 @@ count above.
 
 The shift simulation runs without timing (no specify paths), so it proves
 the chains' connection and order, not shift-mode hold. Shift-mode timing is
-left to the sign-off's timing check. The top's own chains (``scan_in[23:20]``)
-and the chains through the whole top have not been simulated. Flat timing
-across the hierarchy is not among these checks and has not been run here.
+left to the sign-off's timing check. Flat timing is a target of its own
+(``make flat-timing``, ``runs/flat_timing.rst``).
+
+The clock-tree check takes skew over every pair of registers, related by a
+path or not, on the late arrivals. That is stricter than the sign-off's
+skew between related registers, and it leaves 0.5 ps at SS. The check was
+added after the layouts were routed, so the layouts were not built to it.

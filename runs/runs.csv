@@ -42,3 +42,7 @@ routed_outline/tse_top,global_route,-0.0209,-0.0393,0.0032,0,,1482.4
 routed_outline/tse_top,route,0.000,0.000,0.0076,0,0,1501.9
 signoff_routed_outline/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
 signoff_routed_outline/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
+signoff_routed_outline/tse_top/gatesim_fail,signoff,0.000,0.000,0.0088,0,0,1502.1
+signoff_frozen/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
+signoff_frozen/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
+signoff_frozen/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1

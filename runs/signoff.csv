@@ -32,16 +32,16 @@ tse_hub,wire_length_um,191569
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17
-tse_top,cell_area_um2,1472.13
-tse_top,core_area_um2,39412.7
-tse_top,die_area_um2,40287.5
+tse_top,cell_area_um2,1502.08
+tse_top,core_area_um2,40912.6
+tse_top,die_area_um2,41803.8
 tse_top,excepted_endpoints,1760
 tse_top,exceptions,10
-tse_top,hold_slack_ns,0.008102
+tse_top,hold_slack_ns,0.008783
 tse_top,max_delays_ns,2.176
 tse_top,period_ns,1.176
-tse_top,power_mw,111.669
-tse_top,setup_slack_ns,0.046047
+tse_top,power_mw,111.442
+tse_top,setup_slack_ns,0.0209
 tse_top,synth_cells,5718
 tse_top,timed_endpoints,13816
-tse_top,wire_length_um,180923
+tse_top,wire_length_um,185159

@@ -1,60 +1,69 @@
 Hub sign-off
 ============
 
-The whole sign-off run of the hub, ``signoff run signoff/tse_hub.toml
---record``, on the layout routed at commit 0639357 and the bench of commit
-1f8d277, ended with SIGNOFF PASS. Its figures are recorded in
-``runs/signoff.csv``.
-
-The run before it, on the bench of commit f0f1e14 and the same layout,
-ended with SIGNOFF FAIL: its mutants passed, but the list of open items
-still held a row for them, which the check refuses once nothing fails under
-it. The row was removed and the run repeated. The mutants that decided it:
-25 of 30 were caught at first, and the bench's measurement of every pair of
-clusters posting at once (at most 17 cycles a batch, because two uploads run
-at once, one per bank) caught a mutant that makes two clusters share one
-bank, for 26 of 30 (the bar is 26). Three survivors change only when a bank
-is handed over or lose one batch slot, which no rule of the specification
-turns into a rate that 16-entry batches could miss.
+The whole sign-off run of the hub, ``signoff run signoff/tse_hub.toml -j 4
+--record``, on the layout routed at commit 6ad7839 (the outline sized for
+the routed stage, ``runs/floorplan_outline.rst``), the frozen RTL and the
+testbench of commit de79c02, ended with SIGNOFF PASS. An earlier run on the
+same layout, before the last RTL and testbench commits, passed with the same
+timing figures. Its figures are recorded in ``runs/signoff.csv``.
 
 These are the verdict lines of the run::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 14 s
-    PASS  grid         7 of 7 items passed, 22 s
-    PASS  size         2 of 2 items passed, 29 s
-    PASS  structure    7 of 7 items passed, 31 s
-    PASS  design       14 of 14 items passed, 34 s
-    PASS  lvs          7 of 7 items passed, 116 s
-    PASS  equiv        6 of 6 items passed, 141 s
-    PASS  crossings    2 of 2 items passed, 226 s
-    PASS  parasitics   3 of 3 items passed, 315 s
-    PASS  slack        36 of 36 items passed, 315 s
-    PASS  electrical   13 of 13 items passed, 315 s
-    PASS  corners      11 of 11 items passed, 315 s
-    PASS  macros       7 of 7 items passed, 426 s
-    PASS  rtl          6 of 6 items passed, 606 s
-    PASS  exceptions   3 of 3 items passed, 635 s
-    PASS  clocks       10 of 10 items passed, 636 s
-    PASS  constrained  19 of 19 items passed, 636 s
-    PASS  sdc          20 of 20 items passed, 636 s
-    PASS  routing      6 of 6 items passed, 866 s
-    PASS  bench        15 of 15 items passed, 867 s
-    PASS  coverage     3 of 3 items passed, 874 s
-    PASS  power        3 of 3 items passed, 914 s
-    PASS  ir           2 of 2 items passed, 945 s
-    PASS  gatesim      24 of 24 items passed, 983 s
-    PASS  drc          3 of 3 items passed, 1034 s
-    PASS  mutants      2 of 2 items passed, 1141 s
-    N/A   levels       no macro is a hardened block with a gds and no netl
+    PASS  placement    4 of 4 items passed, 21 s
+    PASS  grid         7 of 7 items passed, 28 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  design       14 of 14 items passed, 38 s
+    PASS  equiv        6 of 6 items passed, 82 s
+    PASS  lvs          7 of 7 items passed, 86 s
+    PASS  routing      6 of 6 items passed, 164 s
+    PASS  parasitics   3 of 3 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 180 s
+    PASS  slack        36 of 36 items passed, 181 s
+    PASS  corners      11 of 11 items passed, 181 s
+    PASS  macros       7 of 7 items passed, 510 s
+    PASS  crossings    2 of 2 items passed, 530 s
+    PASS  exceptions   3 of 3 items passed, 744 s
+    PASS  clocks       10 of 10 items passed, 744 s
+    PASS  constrained  19 of 19 items passed, 744 s
+    PASS  sdc          20 of 20 items passed, 746 s
+    PASS  bench        15 of 15 items passed, 779 s
+    PASS  rtl          6 of 6 items passed, 784 s
+    PASS  coverage     3 of 3 items passed, 794 s
+    PASS  power        3 of 3 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 994 s
+    PASS  gatesim      24 of 24 items passed, 1119 s
+    PASS  drc          3 of 3 items passed, 1143 s
+    PASS  mutants      2 of 2 items passed, 1265 s
+    N/A   levels       no macro is a hardened block with a gds and no netlis
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       15 figures were written to runs/signoff.csv, not co
-    SIGNOFF PASS tse_hub: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    N/A   record       15 figures were written to runs/signoff.csv, not comp
+    SIGNOFF PASS tse_hub: 27 passed; not applicable: frozen, antenna, rebuil
 
-The run does not judge the utilization target of 52%, which the project's own
-layout check holds: the routed hub fills 55.6% of its core, so that target
-stays open even though sign-off passes.
+The mutation check caught 26 of 30 mutants in the whole draw (three more
+were proved equivalent) and 19 of 20 in the control draw (one more
+equivalent). The survivors are worked through in ``runs/mutants.rst``. A
+mutant that never released one batch slot (control draw) is now caught by
+the testbench's full-queue run.
+
+======================  =========  ==================
+Figure                  Value      Earlier run
+                                   (layout 0639357)
+======================  =========  ==================
+Setup slack, SS         +78.0 ps   +87.2 ps
+Hold slack, FF          +6.5 ps    +6.1 ps
+Cells (synthesis)       18,841     18,841
+Cell area (um2)         3,554.1    3,526.6
+Core area (um2)         7,889.5    7,393.1
+Power (estimate)        22.5 mW    22.4 mW
+======================  =========  ==================
+
+The run does not judge the utilization target of 52%, which the project's
+own layout check holds: the routed hub fills 52.40% of its core and passes
+(``runs/own_checks.rst``).

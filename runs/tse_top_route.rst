@@ -11,6 +11,39 @@ and were not rebuilt. Make was given the views' LEF and Liberty files with
 ``-o``, because every level's netlist depends on every RTL file and the
 last RTL change touched only the top's APB block.
 
+Layout on the frozen outline
+----------------------------
+
+The top was laid out again on the die that the outline sized for the
+routed stage gives (241.920 x 172.800 um, ``runs/floorplan_outline.rst``),
+over the partitions routed at commit 6ad7839, with ``make route-top``. The
+flow is the one described below, unchanged.
+
+================  =======  =======  =======  ======  =========
+Stage             Setup    Hold SS  Hold FF  Cells   Cell area
+                                                     (um2)
+================  =======  =======  =======  ======  =========
+Placed            +22.3                      8,812   1,304.5
+Clock tree        +2.0     +14.5    +6.5     9,531   1,482.4
+Global route      -20.9    +16.4    +3.2     9,531   1,482.4
+Repaired          -20.7    +27.4    +8.0     9,816   1,501.9
+Routed            +4.4     +27.2    +7.6     9,816   1,501.9
+================  =======  =======  =======  ======  =========
+
+Global routing ended with no overflow (34 gcell edges over the adjusted
+capacity, all within their free tracks) and detailed routing with no
+violation. The worst routed setup path now runs from ``egress1_ready``
+through the top's port buffer into the cluster's egress data registers,
+and setup came back from the global route's estimate of -20.7 ps once the
+wires were extracted. The taps spread over 9.5 ps at SS and 5.2 ps at FF,
+insertion across both levels is 369.9 ps at SS and 235.8 ps at FF, and
+hold repair inserted 367 cells (22.0 um2, 1.46% of the top's cell area).
+The register block's local tree came out 5 ps early against the clusters'
+mean (296.5 against 301.6 to 303.3 ps at SS).
+
+The rest of this record describes the first route of the top on the
+earlier outline (237.600 x 169.560 um), where the flow was developed.
+
 The clock tree
 --------------
 
@@ -227,14 +260,13 @@ M7.
 Open
 ----
 
-The port buffers lie 20 to 70 um from their pins (689 of 1,112 between 50
-and 60 um). The die margin along the clusters' mesh edges holds no rows,
-so the buffers went to the channels and station strips, and each mesh net
-crosses its cluster twice on M6 and M7. That is also where global routing
-is crowded. Setup and hold still close, but rows along those edges need a
-wider die margin, which is an outline change. The floorplan check was not
-run on the routed layout, because its scan walk cannot pass the hold cells
-and its wire walk does not run there. The keep-out was checked by the route
-script instead. Flat timing across both levels has not been run, and the
-partitions' own sign-off runs still fail on their gate simulation and
-mutants.
+On the first route the port buffers lay 20 to 70 um from their pins (689 of
+1,112 between 50 and 60 um). The die margin along the clusters' mesh edges
+holds no rows, so the buffers went to the channels and station strips, and
+each mesh net crosses its cluster twice on M6 and M7. The frozen outline
+keeps the same 2 um margin, so this holds on the current layout too, though
+the distances were not measured again. Setup and hold close, but rows along
+those edges would need a wider die margin. The floorplan check was not run
+on the routed layout, because its scan walk cannot pass the hold cells and
+its wire walk does not run there. The keep-out is checked by the route
+script and by the own channels check.

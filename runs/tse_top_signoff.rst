@@ -1,62 +1,84 @@
 Top sign-off
 ============
 
-The whole sign-off run of the top, ``signoff run signoff/tse_top.toml
---record``, on the layout routed at commit d016724 with the partitions'
-passing runs beside it, ended with SIGNOFF FAIL. Every check passed, and
-``levels`` accepted both partitions' runs. The two failures are items of the
-list of open items alone: the run read that list when it started, while it
-still held rows for ``levels`` and ``record``, and those rows were removed
-from the repository during the run because nothing failed under them any
-more::
+The whole sign-off run of the top, ``signoff run signoff/tse_top.toml -j 4
+--record``, on the top routed over the partitions of commit 6ad7839 (the
+outline sized for the routed stage), the frozen RTL and the testbench of
+commit de79c02, ended with SIGNOFF PASS. It ran after the partitions' own
+whole runs on the same commit, which ``levels`` accepted. Its figures are
+recorded in ``runs/signoff.csv``.
 
-    fail pending/*: nothing fails under the pending row tse_top:levels: remove the row
-    fail pending/*: nothing fails under the pending row tse_top:record: remove the row
+These are the verdict lines of the run::
 
-A repeated run on the current list is needed before the top can be called
-signed off. These are the verdict lines of the run::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 19 s
-    PASS  structure    6 of 6 items passed, 19 s
-    PASS  design       14 of 14 items passed, 25 s
-    PASS  equiv        6 of 6 items passed, 32 s
-    PASS  placement    4 of 4 items passed, 32 s
-    PASS  parasitics   3 of 3 items passed, 78 s
-    PASS  electrical   13 of 13 items passed, 100 s
-    PASS  slack        39 of 39 items passed, 100 s
-    PASS  crossings    7 of 7 items passed, 100 s
-    PASS  corners      11 of 11 items passed, 105 s
-    PASS  grid         7 of 7 items passed, 134 s
-    PASS  rtl          6 of 6 items passed, 134 s
-    PASS  lvs          7 of 7 items passed, 186 s
-    PASS  routing      6 of 6 items passed, 209 s
-    PASS  clocks       16 of 16 items passed, 276 s
-    PASS  constrained  19 of 19 items passed, 276 s
-    PASS  exceptions   3 of 3 items passed, 276 s
-    PASS  sdc          21 of 21 items passed, 277 s
-    PASS  power        4 of 4 items passed, 431 s
-    PASS  macros       11 of 11 items passed, 565 s
-    PASS  bench        16 of 16 items passed, 592 s
-    PASS  coverage     3 of 3 items passed, 610 s
-    PASS  ir           2 of 2 items passed, 632 s
-    PASS  gatesim      24 of 24 items passed, 693 s
-    PASS  drc          3 of 3 items passed, 1112 s
-    PASS  mutants      2 of 2 items passed, 1234 s
-    FAIL  levels       2 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 28 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  placement    4 of 4 items passed, 200 s
+    PASS  crossings    7 of 7 items passed, 202 s
+    PASS  routing      6 of 6 items passed, 212 s
+    PASS  lvs          7 of 7 items passed, 275 s
+    PASS  grid         7 of 7 items passed, 310 s
+    PASS  parasitics   3 of 3 items passed, 329 s
+    PASS  rtl          6 of 6 items passed, 329 s
+    PASS  electrical   13 of 13 items passed, 330 s
+    PASS  slack        39 of 39 items passed, 330 s
+    PASS  corners      11 of 11 items passed, 330 s
+    PASS  clocks       16 of 16 items passed, 602 s
+    PASS  constrained  19 of 19 items passed, 603 s
+    PASS  exceptions   3 of 3 items passed, 603 s
+    PASS  sdc          21 of 21 items passed, 604 s
+    PASS  bench        16 of 16 items passed, 734 s
+    PASS  power        4 of 4 items passed, 762 s
+    PASS  coverage     3 of 3 items passed, 850 s
+    PASS  macros       11 of 11 items passed, 887 s
+    PASS  ir           2 of 2 items passed, 894 s
+    PASS  gatesim      24 of 24 items passed, 923 s
+    PASS  drc          3 of 3 items passed, 1609 s
+    PASS  mutants      2 of 2 items passed, 1729 s
+    PASS  levels       2 of 2 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    FAIL  record       0 of 1 items passed, 0 s
-    SIGNOFF FAIL tse_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not comp
+    SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuil
 
-======================  =========
-Figure                  Value
-======================  =========
-Setup slack, SS         +46.0 ps
-Hold slack, FF          +8.1 ps
-Cells (synthesis, own)  5,718
-Power (estimate)        111.7 mW
-======================  =========
+The mutation check caught 27 of 30 mutants in the whole draw (one set
+aside) and 18 of 20 in the control draw. The survivors are listed in
+``runs/mutants.rst``.
+
+======================  =========  ==================
+Figure                  Value      Earlier run
+                                   (layout d016724)
+======================  =========  ==================
+Setup slack, SS         +20.9 ps   +46.0 ps
+Hold slack, FF          +8.8 ps    +8.1 ps
+Cells (synthesis, own)  5,718      5,718
+Cell area (um2)         1,502.1    1,472.1
+IR drop (estimate)      1.45%      1.44%
+Power (estimate)        111.4 mW   111.7 mW
+======================  =========  ==================
+
+Cause and fix: a false reset in the gate simulation
+---------------------------------------------------
+
+The run before this one, on the same layout, failed its gate simulation at
+one random start state in every test::
+
+    FAIL  gatesim      12 of 24 items passed, 934 s
+            fail final/test=latency: fails from seed2: %Error: tse_hub_output.sv:139:
+            Assertion failed in tse_tb.dut.u_u_hub.u_output.g_output[0].credit_not_above
+
+The assertion fired at 3 ns. The random values in the plain flops behind the
+reset synchronizer showed the hub one cycle of reset, which armed its
+assertions, and then a release, while the stations still held random valid
+bits and returned a credit to a full counter. The assertions are now armed
+only after seven consecutive cycles of reset (commit 07c18ff), which a
+random chain at most five flops deep cannot fake. The code is simulation
+only, and the synthesized netlists of all three levels are unchanged. A run
+of the gate simulation alone then passed (24 of 24), and so did this whole
+run. The same earlier run also failed ``levels``, because the RTL had been
+edited while it ran.

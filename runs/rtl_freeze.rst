@@ -1,0 +1,78 @@
+RTL freeze
+==========
+
+The RTL of all three levels is frozen. The last change to ``rtl/`` is commit
+07c18ff, which touches simulation-only assertion code and leaves every
+synthesized netlist unchanged, so the freeze rests on the layouts routed at
+commit 6ad7839 with the outline below. From here on, an RTL change needs a
+reason from a report, a review finding or a failing test. Its commit
+message names that reason, and the change is added to the table of changes
+below.
+
+State at freeze
+---------------
+
+=================================  ===============================================
+Item                               State
+=================================  ===============================================
+Testbench (commit de79c02)         12 runs pass in the sign-off's bench check,
+                                   batch_cycles 17.00,
+                                   ack_to_completion_cycles 9
+Coverage (sign-off)                100% of lines and branches at every level
+                                   (cluster 343 and 124, hub 405 and 114, top
+                                   929 and 309), checked in CI at 90%
+Whole sign-off, tse_cluster        SIGNOFF PASS (``runs/tse_cluster_signoff.rst``)
+Whole sign-off, tse_hub            SIGNOFF PASS (``runs/tse_hub_signoff.rst``)
+Whole sign-off, tse_top            SIGNOFF PASS (``runs/tse_top_signoff.rst``)
+Flat timing                        passes in both modes at SS and FF
+                                   (``runs/flat_timing.rst``)
+Own checks                         all pass, utilization 53.95% cluster and
+                                   52.40% hub against 54% and 52%
+                                   (``runs/own_checks.rst``)
+=================================  ===============================================
+
+Outline at freeze
+-----------------
+
+The partitions are sized from their synthesized cell areas, the scan
+twins, the growth measured from the scan netlist to the routed layout and
+their two SRAMs each, over the utilization targets. The derivation is in
+``runs/floorplan_outline.rst``. The areas that fixed the growth came from
+the whole sign-off runs on the layouts of commit 0639357.
+
+==============  =======================  =======================  ==============
+Outline         Die (um)                 Core (um)                Utilization,
+                                                                  routed
+==============  =======================  =======================  ==============
+Die             241.920 x 172.800        (41,803.8 um2, 1.400:1)
+tse_cluster     115.344 x 51.300         113.184 x 49.140         53.95%
+tse_hub         194.400 x 43.200         192.240 x 41.040         52.40%
+==============  =======================  =======================  ==============
+
+The clusters stand at x 2.0 and 124.576 um, y 2.0 (MX) and 119.5 um (R0),
+7.23 um apart. The hub stands at x 45.52 um, y 64.8 um, with station strips
+of 11.5 um above and below it. The keep-out is at x 5 to 35 um, y 54.8 to
+84.8 um.
+
+RTL changes after the trial netlist
+-----------------------------------
+
+=========  ====================================================  ==============================
+Commit     Change                                                Reason
+=========  ====================================================  ==============================
+72a36ce    Hub grant, arrival and retire paths shortened         Trial synthesis missed the
+                                                                 1.176 ns clock on them
+e4a7696    ``BATCHES_IN_FLIGHT`` set to 24                       Trial synthesis cell counts
+c35ef80    A bank owner keeps up to four grants ahead while      Bench: short batches from four
+           other ports wait                                      clusters at 6.7 cycles a batch
+045b91d    The hub's unread scan inputs renamed                  A name that matched only one of
+                                                                 the two inputs it ties off
+f5a852e    RTL assertions armed only after reset                 Gate simulation failed at every
+                                                                 level from a random start state
+a4c3531    Domain words and cluster slices chosen by loop        Mutation run: its SystemVerilog
+                                                                 reader took the part-selects
+                                                                 differently, every run failed
+07c18ff    RTL assertions armed after seven cycles of reset      Top's gate simulation failed
+                                                                 from one random start state
+                                                                 (seed 2) on a false reset
+=========  ====================================================  ==============================

@@ -11,37 +11,43 @@ pipeline stations between hub and clusters.
 
 ![Top level with its four clusters, hub, station strips and thermal keep-out, as placed](runs/tse_top.png)
 
-The design is **not signed off**. Every level is routed to GDS and has a
-whole sign-off run on record. The cluster and the hub give SIGNOFF PASS
-(`runs/tse_cluster_signoff.rst`, `runs/tse_hub_signoff.rst`), and flat
-timing across the levels passes in both modes at both corners. The top's whole run
-passed every check and failed only on two rows of the open-item list that it
-read at its start and that were removed during the run, so it has to be
-repeated (`runs/tse_top_signoff.rst`).
-The project's own layout check still fails on utilization, because the
-clock trees, hold repair and port buffers raised both partitions about three
-points above their targets after placement met them, so the outline has to be
-re-derived before it is frozen. Partition figures come from the whole runs on
-the layouts of commit 0639357, top figures from the whole run on the layout
-of commit d016724 (`runs/tse_top_route.rst`), flat timing from commit
-24b491e (`runs/flat_timing.rst`) and bench figures from the testbench on the
-RTL. Figures that depend on the SRAM's typical-only view (IR drop, power)
-are estimates.
+The design is **signed off**: the whole sign-off runs of `tse_cluster`,
+`tse_hub` and `tse_top` end with SIGNOFF PASS, flat timing across the levels
+passes in both modes at SS and FF, and every own check passes.
+
+The RTL is frozen (`runs/rtl_freeze.rst`), and the outline frozen with it is
+sized so that the routed partitions meet their utilization targets: die
+241.920 x 172.800 um (aspect 1.400), cluster 115.344 x 51.300 um, hub
+194.400 x 43.200 um (`runs/floorplan_outline.rst`). Every figure below comes
+from the layouts routed at commit 6ad7839 (partitions) and the top routed
+over them, through the whole sign-off runs of commit de79c02
+(`runs/tse_*_signoff.rst`), flat timing and the own checks on those runs'
+netlists and parasitics (`runs/flat_timing.rst`, `runs/own_checks.rst`), and
+the testbench on the RTL. Figures that depend on the SRAM's typical-only
+view (IR drop, power) are estimates.
 
 | Target | Limit | Cluster | Hub | Top |
 |---|---|---|---|---|
-| Setup slack at SS with 5% OCV | >= 0 | +82.3 ps | +87.2 ps | +46.0 ps; flat +40.3 ps |
-| Hold slack at FF | >= 0 | +5.2 ps | +6.1 ps | +8.1 ps; flat +6.2 ps |
-| Utilization | 54% / 52% | 54.3% placed, 57.4% routed (open) | 52.1% placed, 55.6% routed (open) | n/a |
-| Hold buffers, share of cell area | < 8% | 3.2% | 4.3% | 3.2% |
-| SLVT cells | <= 32% | 0.1% | 2.4% | 0.1% |
-| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.40% (estimate) | 0.46% (estimate) | 1.44% (estimate) |
-| H-tree tap spread | 20 ps | | | 7.5 ps SS, 4.1 ps FF |
-| Insertion across both levels | 590 ps | 167 ps inside | 211 ps inside | 383 ps at SS |
-| Clock skew | 100 ps | 58.7 ps | 65.1 ps | 49.4 ps (top's registers) |
-| Plain channels | <= 12 um | | | 8.1 um between clusters, 11.5 um strips |
+| Setup slack at SS with 5% OCV | >= 0 | +36.8 ps | +78.0 ps | +20.9 ps; flat +4.8 ps |
+| Hold slack at FF | >= 0 | +7.8 ps | +6.5 ps | +8.8 ps; flat +6.5 ps |
+| Utilization, routed | 54% / 52% | 53.95% | 52.40% | n/a |
+| Hold buffers, share of cell area | < 8% | 3.40% | 5.17% | 1.46% |
+| SLVT cells | <= 32% | 0.06% | 2.26% | 3.57% |
+| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.45% (estimate) | 0.40% (estimate) | 1.45% (estimate) |
+| H-tree tap spread, flat | 20 ps | | | 8.8 ps SS, 4.4 ps FF |
+| Insertion, clk port to any register, flat | 590 ps | | | 392.0 ps SS, 249.9 ps FF |
+| Skew between any two registers, flat | 100 ps | 50.9 ps alone | 60.9 ps alone | 99.5 ps SS, 73.0 ps FF |
+| Clock slew, flat, at TT | 60 ps | | | 47.7 ps |
+| Plain channels | <= 12 um | | | 7.25 um between clusters, 11.5 um strips |
 | Batch rate, sustained (bench) | <= 17 cycles | | | 17.00 |
 | Ack to completion (bench) | <= 11 cycles | | | 9 |
+
+Two margins are thin. Flat setup is +4.8 ps on the path from the top's
+`egress*_ready` inputs into the clusters' egress data registers, which the
+cluster reads before any port flop. The flat skew of 99.5 ps at SS is taken
+between any two registers of the die (the earliest is a counter of the top,
+the latest a multicast register of the hub), which is stricter than the
+sign-off's skew between related registers.
 
 Synthesized cell counts are 12,040 per cluster, 18,843 for the hub and
 5,757 for the top's own logic, about 73,000 in all (`runs/trial_synthesis.rst`).
@@ -74,7 +80,7 @@ Other targets:
 | `make early-cluster` (`hub`, `top`) | sign-off of constraints and taps before routing |
 | `make check` | sign-off on lock, design and bench at every level |
 | `make flat-timing` | flat timing across the levels in both modes at SS and FF |
-| `make own-checks` | scan shift through every chain, four-state reset, layout shares, channels |
+| `make own-checks` | scan shift through every chain at every level, four-state reset, layout shares, channels and keep-out, flat clock-tree figures |
 | `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks |
 | `make model` | the two protocol models (outside CI) |
 
@@ -99,10 +105,16 @@ outside the checkout if you want builds kept apart from it.
 
 ## Open items
 
-Every failing check and target stands in `signoff/pending` with its figure
-and cause. In short: the partitions' routed utilization (57.4% and 55.6%
-against 54% and 52%), which needs a re-derived outline, and RTL freeze, which
-is not declared yet because the outline is to be frozen with it. The top's
-port buffers sit 20 to 70 um from their pins, because no rows lie between
-the clusters' mesh edges and the die edge; timing closes, but a wider die
-margin would shorten those nets.
+`signoff/pending` lists every failing check with its figure and cause, and
+is empty. These are known limits rather than failures:
+
+- The top's port buffers sit away from their pins (20 to 70 um on the first
+  route), because no rows lie between the clusters' mesh edges and the die
+  edge. Timing closes, but a wider die margin would shorten those nets.
+- The hub's scan chains hold up to 1,286 flops, against about 1,200 planned.
+- Eleven mutants survive the testbench at the partitions. Each was worked
+  through by hand and changes nothing that the top's ports can show
+  (`runs/mutants.rst`). That reading is not a proof.
+- The four-state reset check runs on RTL, where a register without reset
+  can still settle to a known value, so it misses some missing resets
+  (`runs/own_checks.rst`).
