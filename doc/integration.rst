@@ -127,23 +127,21 @@ from its clock pin. ``pclk`` enters beside ``clk`` and has a small tree in
 the APB block. The timing views carry each level's clock insertion as clock
 tree path arcs.
 
-The routing record of the top (Top clock tree and routing, sections The
-clock tree and Sign-off) gives these figures for the layout it describes:
+The figures below come from the top's whole sign-off run and from the
+project's flat clock-tree check on the final netlists and parasitics of
+all three levels (Own checks, section Results on the current layouts):
 
-=================================  ============  ==========
-Figure                             Recorded      Limit
-=================================  ============  ==========
-Tap spread, SS and FF              7.5, 4.1 ps   20 ps
-Insertion across both levels, SS   382.7 ps      590 ps
-Insertion across both levels, FF   242.8 ps
-Mean clock arrival at SS           302 ps
-Clock slew at TT                   25.5 ps       60 ps
-=================================  ============  ==========
-
-The layout in the present set was routed again on the outline sized for the
-routed stage. Its routing run reports a tap spread of 9.5 ps (SS) and 5.2 ps
-(FF) and an insertion across both levels of 369.9 ps (SS) and 235.8 ps (FF),
-in ``build/tse_top/route.figures``.
+=========================================  ==================  ==========
+Figure                                     Measured            Limit
+=========================================  ==================  ==========
+Tap spread, flat, SS and FF                8.8, 4.4 ps         20 ps
+Insertion, clk port to any register, SS    392.0 ps            590 ps
+Insertion, clk port to any register, FF    249.9 ps
+Skew between any two registers, SS         99.5 ps             100 ps
+Mean clock arrival at the top, SS          302 ps
+Clock-pin slew at TT (sign-off)            23.2 ps             60 ps
+Clock slew at any clock pin, flat, TT      47.7 ps             60 ps
+=========================================  ==================  ==========
 
 Power
 =====
@@ -166,8 +164,8 @@ hub      M5            as the cluster
 You connect the top at its M7 straps (24 ``VDD`` and 25 ``VSS`` shapes in
 the LEF). The static IR drop budget is 3% per rail across the top and its
 partitions, 1.5% in each level, as the Duiker-TSE specification gives in
-section IR drop. The sign-off run in the top's routing record measured 1.44%
-on the earlier layout (an estimate, see Estimates and limits below). The drop
+section IR drop. The top's whole sign-off run measured 1.45% (an estimate,
+see Estimates and limits below). The drop
 of your grid above M7 comes on top of that.
 
 Port budgets
@@ -283,10 +281,9 @@ into place, and fails on any finding:
   must be annotated, no endpoint may be left untimed, and neither setup at
   SS nor hold at FF may be negative.
 
-The set was last built at commit f213221. Every check passed. The manifest
-recorded that the RTL in the work tree differed from that commit, so make
-did not hold the routed layouts current with it. The slack figures of the
-read-back sessions were as follows:
+The set was last built at commit 3756c32, with no source changed since
+that commit and the routed layouts current with the sources. Every check
+passed. The slack figures of the read-back sessions were as follows:
 
 =======  =====  ==============  ============
 Level    Mode   Setup, SS       Hold, FF
