@@ -960,18 +960,18 @@ module tse_tb;
     end
     wait_cycles(100);
 
-    // sixteen posts fill core 3's queue, four more wait for it, and posts for
+    // sixteen posts fill core 9's queue, four more wait for it, and posts for
     // cores 4 and 5 come right behind them
     key = next_key++;
     for (int i = 0; i < 20; i++) begin
-      queue_post(0, 3, make_entry(SCOPE_ALL, 4'h0, 16'h0033, key, 20'(i)), i == 19);
+      queue_post(0, 9, make_entry(SCOPE_ALL, 4'h0, 16'h0033, key, 20'(i)), i == 19);
     end
     void'(queue_batch(0, 4, 3, 1));
     void'(queue_batch(0, 5, 2, 0));
     for (int k = 0; k < 4; k++) begin
       void'(queue_batch(2, k, 4, 1));
     end
-    $display("[%0d] full_queue: core 3 posts 20 entries behind a full hub", cycle);
+    $display("[%0d] full_queue: core 9 posts 20 entries behind a full hub", cycle);
     wait_cycles(300);
     if (ingress_stall_longest[0] < 100) begin
       fail($sformatf("full_queue: cluster 0 ingress stalled only %0d cycles", ingress_stall_longest[0]));
@@ -1001,6 +1001,7 @@ module tse_tb;
     tag_reuse(7, 12, 0, SCOPE_CLUSTER);
     tag_reuse(5, 23, 1, SCOPE_CLUSTER);
     tag_reuse(9, 14, 0, SCOPE_DOMAIN2, 1);
+    tag_reuse(14, 21, 1, SCOPE_CLUSTER);
     drain_order();
     slots_in_order();
     check_counters("full_queue");
@@ -1084,6 +1085,54 @@ module tse_tb;
     check_counters("errors, after");
   endtask
 
+  // flits at cluster 1's egress
+  int watch_key = -1;
+  longint watch_sync_cycle;
+  longint watch_entry_cycle;
+
+  always @(posedge clk) begin
+    if (watch_key >= 0 && egress_valid[1] && egress_ready[1]) begin
+      if (egress_data[1][EGRESS_SYNC_BIT] && watch_sync_cycle < 0) begin
+        watch_sync_cycle = cycle;
+      end else if (egress_data[1][EGRESS_MASK_LSB +: 16] != '0 && watch_entry_cycle < 0
+                   && entry_key(egress_data[1][EGRESS_ENTRY_LSB +: 64]) == watch_key) begin
+        watch_entry_cycle = cycle;
+      end
+    end
+  end
+
+  // Hold cluster 0's egress until output 0 runs out of credits with a sync
+  // waiting, then upload the next batch behind it. Output 0's FIFO drains
+  // one flit a cycle once released, so the next batch must follow the sync
+  // in the very next cycle at cluster 1, whose egress never stalls.
+  task automatic sync_behind_stall();
+    int later_key;
+    wait_idle(3000, "egress_stall, before the held sync");
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 1;
+    end
+    egress_hold[0] = 1;
+    void'(queue_batch(1, 0, MCAST_CREDITS, SCOPE_ALL));
+    wait_cycles(150);
+    later_key = queue_batch(2, 0, 1, SCOPE_ALL);
+    wait_cycles(150);
+    watch_sync_cycle = -1;
+    watch_entry_cycle = -1;
+    watch_key = later_key;
+    egress_hold[0] = 0;
+    wait_cycles(100);
+    watch_key = -1;
+    $display("[%0d] egress_stall: sync at cluster 1 in cycle %0d, next batch in cycle %0d", cycle,
+             watch_sync_cycle, watch_entry_cycle);
+    if (watch_sync_cycle < 0 || watch_entry_cycle != watch_sync_cycle + 1) begin
+      fail("egress_stall: the batch waiting behind a held sync lost a cycle once credits returned");
+    end
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 0;
+    end
+    wait_idle(5000, "egress_stall, batch behind a held sync");
+  endtask
+
   task automatic run_egress_stall();
     logic [63:0] masks [4] = '{64'h0000_0000_0000_FFFF, 64'h0000_FFFF_0000_0000, '1, '1};
     int unsigned count_before [CLUSTERS];
@@ -1135,6 +1184,7 @@ module tse_tb;
     end
     egress_hold[2] = 0;
     wait_idle(5000, "egress_stall");
+    sync_behind_stall();
 
     // stall each cluster in turn under random traffic
     ack_delay_min = 0;
