@@ -70,8 +70,34 @@ These arguments were made by reading the RTL and the bench, not by a proof.
 Survivors at the top
 --------------------
 
-The top's whole run draws its own mutants across all levels. Five
-survived: 13 (a merge row of cluster 2 never written), 20 (one bit of the
-retire unit's blocker vector stuck at 0), 21 (a queue count of cluster 0
-read for another core), 94 and 95 (control: the multicast's data ready and
-one SRAM read enable). They have not been worked through yet.
+The top's whole run draws its own mutants across all levels. Five survived
+the run on the testbench of commit de79c02. Three of them led to new checks (commit
+0a66645), and two cannot be seen at the ports.
+
+===========  ==============================================  ===============================================
+Mutant       Change                                          Check or reason
+===========  ==============================================  ===============================================
+top 20       Bit 21 of one retire blocker vector stuck at    ``+test=full_queue`` reuses tag 14 behind tag 21
+             0, so a younger batch of the same originator    from the same originator. The younger batch must
+             can complete first                              not complete first.
+top 21       Core 9's queue count in cluster 0 read from     ``+test=full_queue`` now fills core 9's queue,
+             core 1's                                        so a 17th post must stall the ingress.
+top 94       The multicast read stage cannot load while      ``+test=egress_stall`` holds cluster 0's egress
+(control)    the flit stage waits for credits                until a sync waits for credits, with a batch
+                                                             behind it. At cluster 1 the batch's first entry
+                                                             must follow the sync in the next cycle, since the
+                                                             specification loses no cycle between batches.
+top 13       Row 15 of cluster 2's merge CAM is never        Row 15 takes only the 16th entry of a batch,
+             written                                         which closes the batch. The next entry compared
+                                                             starts a new batch with every row invalid, so
+                                                             row 15 is never matched while valid.
+top 95       Bank 0's SRAM read enable ignores one slot      The mutant only adds reads of bank 0 while a
+(control)    bit                                             bank 1 batch is issued, whose entries come from
+                                                             bank 1. A new read happens only when the data
+                                                             stage moves on in the same cycle, so no bank 0
+                                                             entry is lost.
+===========  ==============================================  ===============================================
+
+The top's whole run on the testbench of commit 0a66645 caught 29 of 30
+mutants in the whole draw and 19 of 20 in the control draw. Mutants 20, 21
+and 94 were caught there. Mutants 13 and 95 survived, as argued above.

@@ -15,7 +15,7 @@ State at freeze
 =================================  ===============================================
 Item                               State
 =================================  ===============================================
-Testbench (commit de79c02)         12 runs pass in the sign-off's bench check,
+Testbench (commit 0a66645)         12 runs pass in the sign-off's bench check,
                                    batch_cycles 17.00,
                                    ack_to_completion_cycles 9
 Coverage (sign-off)                100% of lines and branches at every level

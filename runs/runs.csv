@@ -46,3 +46,6 @@ signoff_routed_outline/tse_top/gatesim_fail,signoff,0.000,0.000,0.0088,0,0,1502.
 signoff_frozen/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
 signoff_frozen/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
 signoff_frozen/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1
+signoff_final/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
+signoff_final/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
+signoff_final/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1

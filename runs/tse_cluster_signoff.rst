@@ -4,42 +4,42 @@ Cluster sign-off
 The whole sign-off run of the cluster, ``signoff run signoff/tse_cluster.toml
 -j 4 --record``, on the layout routed at commit 6ad7839 (the outline sized
 for the routed stage, ``runs/floorplan_outline.rst``), the frozen RTL and
-the testbench of commit de79c02, ended with SIGNOFF PASS. An earlier run on
+the testbench of commit 0a66645, ended with SIGNOFF PASS. Earlier runs on
 the same layout, before the last RTL and testbench commits, passed with the
 same timing figures. Its figures are recorded in ``runs/signoff.csv``.
 
 These are the verdict lines of the run::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 26 s
-    PASS  structure    7 of 7 items passed, 26 s
-    PASS  design       14 of 14 items passed, 34 s
-    PASS  lvs          7 of 7 items passed, 73 s
-    PASS  equiv        6 of 6 items passed, 78 s
-    PASS  crossings    2 of 2 items passed, 78 s
-    PASS  placement    4 of 4 items passed, 288 s
-    PASS  grid         7 of 7 items passed, 291 s
-    PASS  parasitics   3 of 3 items passed, 329 s
-    PASS  electrical   13 of 13 items passed, 330 s
-    PASS  slack        36 of 36 items passed, 330 s
-    PASS  corners      11 of 11 items passed, 330 s
-    PASS  routing      6 of 6 items passed, 553 s
-    PASS  exceptions   3 of 3 items passed, 606 s
-    PASS  constrained  19 of 19 items passed, 606 s
-    PASS  clocks       10 of 10 items passed, 606 s
-    PASS  sdc          20 of 20 items passed, 607 s
-    PASS  macros       7 of 7 items passed, 657 s
-    PASS  bench        15 of 15 items passed, 690 s
-    PASS  power        3 of 3 items passed, 703 s
-    PASS  coverage     3 of 3 items passed, 788 s
-    PASS  ir           2 of 2 items passed, 801 s
-    PASS  rtl          7 of 7 items passed, 832 s
-    PASS  gatesim      24 of 24 items passed, 878 s
-    PASS  drc          3 of 3 items passed, 970 s
-    PASS  mutants      2 of 2 items passed, 1064 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  lvs          7 of 7 items passed, 105 s
+    PASS  grid         7 of 7 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 232 s
+    PASS  placement    4 of 4 items passed, 382 s
+    PASS  parasitics   3 of 3 items passed, 417 s
+    PASS  electrical   13 of 13 items passed, 417 s
+    PASS  slack        36 of 36 items passed, 418 s
+    PASS  corners      11 of 11 items passed, 418 s
+    PASS  routing      6 of 6 items passed, 472 s
+    PASS  macros       7 of 7 items passed, 473 s
+    PASS  rtl          7 of 7 items passed, 498 s
+    PASS  exceptions   3 of 3 items passed, 570 s
+    PASS  constrained  19 of 19 items passed, 570 s
+    PASS  clocks       10 of 10 items passed, 570 s
+    PASS  sdc          20 of 20 items passed, 570 s
+    PASS  crossings    2 of 2 items passed, 879 s
+    PASS  power        3 of 3 items passed, 1025 s
+    PASS  coverage     3 of 3 items passed, 1059 s
+    PASS  bench        15 of 15 items passed, 1083 s
+    PASS  ir           2 of 2 items passed, 1097 s
+    PASS  drc          3 of 3 items passed, 1109 s
+    PASS  gatesim      24 of 24 items passed, 1109 s
+    PASS  mutants      2 of 2 items passed, 1208 s
     N/A   levels       no macro is a hardened block with a gds and no netlis
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run

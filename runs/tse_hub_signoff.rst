@@ -4,42 +4,42 @@ Hub sign-off
 The whole sign-off run of the hub, ``signoff run signoff/tse_hub.toml -j 4
 --record``, on the layout routed at commit 6ad7839 (the outline sized for
 the routed stage, ``runs/floorplan_outline.rst``), the frozen RTL and the
-testbench of commit de79c02, ended with SIGNOFF PASS. An earlier run on the
+testbench of commit 0a66645, ended with SIGNOFF PASS. Earlier runs on the
 same layout, before the last RTL and testbench commits, passed with the same
 timing figures. Its figures are recorded in ``runs/signoff.csv``.
 
 These are the verdict lines of the run::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 21 s
-    PASS  grid         7 of 7 items passed, 28 s
-    PASS  size         2 of 2 items passed, 32 s
-    PASS  structure    7 of 7 items passed, 32 s
-    PASS  design       14 of 14 items passed, 38 s
-    PASS  equiv        6 of 6 items passed, 82 s
-    PASS  lvs          7 of 7 items passed, 86 s
-    PASS  routing      6 of 6 items passed, 164 s
-    PASS  parasitics   3 of 3 items passed, 180 s
-    PASS  electrical   13 of 13 items passed, 180 s
-    PASS  slack        36 of 36 items passed, 181 s
-    PASS  corners      11 of 11 items passed, 181 s
-    PASS  macros       7 of 7 items passed, 510 s
-    PASS  crossings    2 of 2 items passed, 530 s
-    PASS  exceptions   3 of 3 items passed, 744 s
-    PASS  clocks       10 of 10 items passed, 744 s
-    PASS  constrained  19 of 19 items passed, 744 s
-    PASS  sdc          20 of 20 items passed, 746 s
-    PASS  bench        15 of 15 items passed, 779 s
-    PASS  rtl          6 of 6 items passed, 784 s
-    PASS  coverage     3 of 3 items passed, 794 s
-    PASS  power        3 of 3 items passed, 846 s
-    PASS  ir           2 of 2 items passed, 994 s
-    PASS  gatesim      24 of 24 items passed, 1119 s
-    PASS  drc          3 of 3 items passed, 1143 s
-    PASS  mutants      2 of 2 items passed, 1265 s
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 25 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  lvs          7 of 7 items passed, 84 s
+    PASS  routing      6 of 6 items passed, 149 s
+    PASS  crossings    2 of 2 items passed, 166 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    PASS  electrical   13 of 13 items passed, 209 s
+    PASS  slack        36 of 36 items passed, 209 s
+    PASS  corners      11 of 11 items passed, 209 s
+    PASS  macros       7 of 7 items passed, 334 s
+    PASS  rtl          6 of 6 items passed, 335 s
+    PASS  power        3 of 3 items passed, 644 s
+    PASS  exceptions   3 of 3 items passed, 700 s
+    PASS  constrained  19 of 19 items passed, 701 s
+    PASS  clocks       10 of 10 items passed, 701 s
+    PASS  sdc          20 of 20 items passed, 702 s
+    PASS  equiv        6 of 6 items passed, 740 s
+    PASS  ir           2 of 2 items passed, 742 s
+    PASS  bench        15 of 15 items passed, 742 s
+    PASS  coverage     3 of 3 items passed, 760 s
+    PASS  gatesim      24 of 24 items passed, 1023 s
+    PASS  drc          3 of 3 items passed, 1044 s
+    PASS  mutants      2 of 2 items passed, 1160 s
     N/A   levels       no macro is a hardened block with a gds and no netlis
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run

@@ -4,7 +4,7 @@ Top sign-off
 The whole sign-off run of the top, ``signoff run signoff/tse_top.toml -j 4
 --record``, on the top routed over the partitions of commit 6ad7839 (the
 outline sized for the routed stage), the frozen RTL and the testbench of
-commit de79c02, ended with SIGNOFF PASS. It ran after the partitions' own
+commit 0a66645, ended with SIGNOFF PASS. It ran after the partitions' own
 whole runs on the same commit, which ``levels`` accepted. Its figures are
 recorded in ``runs/signoff.csv``.
 
@@ -14,40 +14,42 @@ These are the verdict lines of the run::
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 28 s
-    PASS  structure    6 of 6 items passed, 28 s
-    PASS  equiv        6 of 6 items passed, 37 s
-    PASS  design       14 of 14 items passed, 39 s
-    PASS  placement    4 of 4 items passed, 200 s
-    PASS  crossings    7 of 7 items passed, 202 s
-    PASS  routing      6 of 6 items passed, 212 s
-    PASS  lvs          7 of 7 items passed, 275 s
-    PASS  grid         7 of 7 items passed, 310 s
-    PASS  parasitics   3 of 3 items passed, 329 s
-    PASS  rtl          6 of 6 items passed, 329 s
-    PASS  electrical   13 of 13 items passed, 330 s
-    PASS  slack        39 of 39 items passed, 330 s
-    PASS  corners      11 of 11 items passed, 330 s
-    PASS  clocks       16 of 16 items passed, 602 s
-    PASS  constrained  19 of 19 items passed, 603 s
-    PASS  exceptions   3 of 3 items passed, 603 s
-    PASS  sdc          21 of 21 items passed, 604 s
-    PASS  bench        16 of 16 items passed, 734 s
-    PASS  power        4 of 4 items passed, 762 s
-    PASS  coverage     3 of 3 items passed, 850 s
-    PASS  macros       11 of 11 items passed, 887 s
-    PASS  ir           2 of 2 items passed, 894 s
-    PASS  gatesim      24 of 24 items passed, 923 s
-    PASS  drc          3 of 3 items passed, 1609 s
-    PASS  mutants      2 of 2 items passed, 1729 s
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  structure    6 of 6 items passed, 25 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 47 s
+    PASS  crossings    7 of 7 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 239 s
+    PASS  lvs          7 of 7 items passed, 274 s
+    PASS  parasitics   3 of 3 items passed, 376 s
+    PASS  slack        39 of 39 items passed, 376 s
+    PASS  electrical   13 of 13 items passed, 376 s
+    PASS  corners      11 of 11 items passed, 376 s
+    PASS  clocks       16 of 16 items passed, 565 s
+    PASS  constrained  19 of 19 items passed, 565 s
+    PASS  exceptions   3 of 3 items passed, 565 s
+    PASS  sdc          21 of 21 items passed, 566 s
+    PASS  rtl          6 of 6 items passed, 566 s
+    PASS  routing      6 of 6 items passed, 579 s
+    PASS  power        4 of 4 items passed, 604 s
+    PASS  bench        16 of 16 items passed, 621 s
+    PASS  ir           2 of 2 items passed, 728 s
+    PASS  coverage     3 of 3 items passed, 739 s
+    PASS  macros       11 of 11 items passed, 741 s
+    PASS  gatesim      24 of 24 items passed, 776 s
+    PASS  drc          3 of 3 items passed, 1352 s
+    PASS  mutants      2 of 2 items passed, 1449 s
     PASS  levels       2 of 2 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not comp
     SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuil
 
-The mutation check caught 27 of 30 mutants in the whole draw (one set
-aside) and 18 of 20 in the control draw. The survivors are listed in
+The mutation check caught 29 of 30 mutants in the whole draw (one set
+aside) and 19 of 20 in the control draw. A run on the testbench of commit
+de79c02 had caught 27 and 18. The three mutants that the new checks of
+commit 0a66645 catch, and the two that survive, are described in
 ``runs/mutants.rst``.
 
 ======================  =========  ==================

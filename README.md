@@ -20,7 +20,7 @@ sized so that the routed partitions meet their utilization targets: die
 241.920 x 172.800 um (aspect 1.400), cluster 115.344 x 51.300 um, hub
 194.400 x 43.200 um (`runs/floorplan_outline.rst`). Every figure below comes
 from the layouts routed at commit 6ad7839 (partitions) and the top routed
-over them, through the whole sign-off runs of commit de79c02
+over them, through the whole sign-off runs of commit 0a66645
 (`runs/tse_*_signoff.rst`), flat timing and the own checks on those runs'
 netlists and parasitics (`runs/flat_timing.rst`, `runs/own_checks.rst`), and
 the testbench on the RTL. Figures that depend on the SRAM's typical-only
@@ -112,9 +112,10 @@ is empty. These are known limits rather than failures:
   route), because no rows lie between the clusters' mesh edges and the die
   edge. Timing closes, but a wider die margin would shorten those nets.
 - The hub's scan chains hold up to 1,286 flops, against about 1,200 planned.
-- Eleven mutants survive the testbench at the partitions. Each was worked
-  through by hand and changes nothing that the top's ports can show
-  (`runs/mutants.rst`). That reading is not a proof.
+- Mutants survive the testbench: 3 of 30 at the cluster, 4 of 30 at the
+  hub and 1 of 30 at the top, with a few more in the control draws. Each
+  was worked through by hand and changes nothing that the top's ports can
+  show (`runs/mutants.rst`). That reading is not a proof.
 - The four-state reset check runs on RTL, where a register without reset
   can still settle to a known value, so it misses some missing resets
   (`runs/own_checks.rst`).
