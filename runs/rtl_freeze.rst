@@ -54,6 +54,17 @@ The clusters stand at x 2.0 and 124.576 um, y 2.0 (MX) and 119.5 um (R0),
 of 11.5 um above and below it. The keep-out is at x 5 to 35 um, y 54.8 to
 84.8 um.
 
+Limits after freeze
+-------------------
+
+With the freeze, the specification's limits hold the outline above as goals
+on the die area (``die_area_um2``): tse_cluster 5,910 to 5,925 um2, tse_hub
+8,390 to 8,405 um2 and tse_top 41,760 to 41,850 um2. The cell ceilings fell
+to twice the corrected sizes: tse_cluster 24,000, tse_hub 38,000 and tse_top
+12,000 cells of its own. The copies in ``signoff/`` follow them. The routed
+layouts at freeze lie inside every one of them (die areas 5,917.15, 8,398.08
+and 41,803.8 um2; synthesized cells 12,038, 18,841 and 5,718).
+
 RTL changes after the trial netlist
 -----------------------------------
 

@@ -1,7 +1,7 @@
 # Duiker-TSE cluster partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 24000
 
 [timing]
 
@@ -26,3 +26,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline fixed at RTL freeze: 115.344 x 51.300 um
+[[goal]]
+figure = "die_area_um2"
+min = 5910.0
+max = 5925.0

@@ -1,7 +1,7 @@
 # Duiker-TSE hub partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 38000
 
 [timing]
 
@@ -26,3 +26,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline fixed at RTL freeze: 194.400 x 43.200 um
+[[goal]]
+figure = "die_area_um2"
+min = 8390.0
+max = 8405.0

@@ -1,7 +1,7 @@
 # Duiker-TSE top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 22000
+cells = 12000
 
 [timing]
 
@@ -82,3 +82,9 @@ max = 17.0
 [[goal]]
 figure = "bench_ack_to_completion_cycles"
 max = 11.0
+
+# Outline fixed at RTL freeze: 241.920 x 172.800 um, aspect 1.4:1
+[[goal]]
+figure = "die_area_um2"
+min = 41760.0
+max = 41850.0
