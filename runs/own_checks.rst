@@ -195,3 +195,147 @@ The clock-tree check takes skew over every pair of registers, related by a
 path or not, on the late arrivals. That is stricter than the sign-off's
 skew between related registers, and it leaves 0.5 ps at SS. The check was
 added after the layouts were routed, so the layouts were not built to it.
+
+Four-state reset of the routed netlists
+---------------------------------------
+
+The RTL run above misses a register without reset wherever its ``else``
+branch loads a constant, so the same check also runs on each level's routed
+netlist, where every flop starts unknown. The targets are
+``own-four_state_reset-cluster``, ``own-four_state_reset-hub`` and
+``own-four_state_reset-top-netlist``. Each reads ``build/tse_LEVEL/final.v`` by
+default (``RESET_NETLIST_cluster``, ``RESET_NETLIST_hub``,
+``RESET_NETLIST_top``). The top is simulated whole, with both partitions'
+netlists inside it, on the kit's RVT cell models (clock gate included), the
+SRAM model and no specify paths, as in the scan check.
+
+The resets are applied as the Duiker-TSE specification, section Resets, and
+the integration notes, section Resets, give them. At the top both resets are
+held low for 8 pclk cycles (80 ns) with both clocks running and then released,
+followed by 300 pclk cycles of idle operation. A partition takes its
+synchronized ``rst_n`` directly, which is held low for 68 clk cycles (80 ns)
+and then released, followed by 300 clk cycles with ``config_quiet`` at 1 and
+ingress disabled, and 300 more with ``config_quiet`` at 0 and ingress enabled.
+``scan_en`` and ``scan_mode`` are held at 0. Every valid and other control
+input is held at 0, and every payload input (``*_data``, ``apb_paddr``,
+``apb_pwdata``) is driven unknown, because a sender may drive anything there
+while its valid is low.
+
+The check fails if any of the following is found:
+
+* A control output port is unknown at a falling edge of either clock, from
+  the last edge in reset to the end of the run. The control outputs are every
+  output except ``*_data``, ``apb_prdata`` and ``scan_out``.
+* An ``ingress*_ready`` port is not 1 at the end. At the top this shows that
+  the first update landed and the quiet time ended.
+* A flop or clock gate is still unknown at the end and its register is not a
+  datapath register.
+
+A register counts as datapath only if the RTL gives it no reset and every read
+of it is qualified in the same cycle by a register that reset clears (a valid
+bit, an occupancy count, or a row's in-flight or in-use bit). Its value then
+reaches no control output and no register with a reset while that qualifier
+is clear. Every other register is a control register and must be known. The
+datapath registers are listed in the script by module and RTL name, each with
+its qualifier. They were taken from ``rtl/*.sv`` by reading every
+``always_ff`` block without a reset.
+
+Results
+~~~~~~~
+
+The current routed netlists (``build/tse_LEVEL/route.v``, written on 25
+December 2026 at 10:31) were checked by overriding the three netlist
+variables, because ``final.v`` does not exist yet.
+
+=================  ============  =========================  =========================  ======
+Level              Flops and     Unknown after reset        Control outputs            Result
+                   clock gates
+=================  ============  =========================  =========================  ======
+Cluster            3,787         2,615, of them 256         11 ports, all known        FAIL
+                                 control
+Hub                5,171         2,430, all datapath        9 ports, all known         PASS
+Top with           22,524        11,846, of them 1,024      14 ports, all known,       FAIL
+partitions                       control                    ingress ready at the end
+=================  ============  =========================  =========================  ======
+
+No control output was unknown at any level. The one control register left
+unknown is ``last_flag_q`` in the cluster queues (256 flops in each cluster,
+1,024 at the top)::
+
+    reset: FAIL control register tse_cluster u_queue.last_flag_q[] unknown in 256 flops (u_queue.last_flag_q[0][0]$_DFFE_PP_)
+    reset: FAIL control register tse_cluster u_queue.last_flag_q[] unknown in 1024 flops (u_cluster0.u_queue.last_flag_q[0][0]$_DFFE_PP_)
+
+The batch-end flags have no reset and are written only when their slot is
+written. At each stream start the whole 16-bit row of the picked core is
+copied into ``stream_flags_q``, which reset clears and which decides
+``stream_ending``. The flags of slots never written since reset enter that
+register unknown. A stream reads only the written slots up to the one that
+closed its batch, so no unknown flag has been seen to reach ``read_last`` or a
+port. The flag row is nonetheless copied into a control register without a
+qualifier, so the rule counts it as control. Resetting ``last_flag_q`` removes
+the finding. With that change in a copy of the RTL, synthesis gave 12,081
+cells and 2,487.8 um2 against 12,040 cells and 2,483.7 um2 unchanged. The
+check then passed on the synthesized cluster netlist, with 2,359 flops unknown
+and none of them control. The routed netlists were not rebuilt.
+
+The datapath registers left unknown are these:
+
+=========  ======================================  ===========================================
+Module     Registers                               Qualifier
+=========  ======================================  ===========================================
+Cluster    ``u_ingress.port_data_q``               ``port_valid_q`` and ``ready_seen_q``
+Cluster    ``u_ingress.g_skid_row[].flit_q``       ``skid_count_q`` nonzero
+Cluster    ``u_merge.compare_entry_q``             ``compare_valid_q``, ``row_valid_q``
+Cluster    ``u_merge.g_row[].entry_q``             ``row_valid_q``
+Cluster    ``u_egress.mcast_data_q``               ``mcast_valid_q``
+Cluster    ``u_egress.g_row[].flit_q``             ``count_q`` nonzero
+Cluster    ``u_acks.ack_data_q``                   ``ack_valid_q`` and ``ready_seen_q``
+Hub        ``upload_data_q[]``, ``ack_data_q[]``   ``upload_valid_q``, ``ack_valid_q``
+Hub        ``u_upload.write_address_q[]``,         ``write_enable_q``, ``write_last_q``
+           ``write_data_q[]``,
+           ``write_originator_q[]``
+Hub        ``u_upload.queue_q[]``,                 ``queue_count_q`` nonzero, head slot only
+           ``last_index_q[]``, ``originator_q[]``
+Hub        ``u_retire.originator_q[]``,            the tag's ``in_flight_q`` or ``pick_q`` bit,
+           ``cluster_q[]``, ``older_q[]``,         rows written whole at allocation
+           ``blocker_q[]``
+=========  ======================================  ===========================================
+
+The hub's port payload registers are known at the top, because the clusters
+reset their link outputs. The partitions' port registers ``rst_n_q``,
+``reset_n``, ``port_valid_q`` (ingress) and ``ack_valid_q`` (acks) have no
+reset either. They are control registers, known one edge after a known input,
+and were known in every run.
+
+Failing on bad inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``-bad`` target writes a copy of the netlist in which one control flop
+takes its D input from ``1'bx``, as if its reset logic had been cut. It then
+requires the check to fail with a finding at a named control output and one
+for the flop's register. All three were run on the ``route.v`` netlists and
+passed.
+
+=============  ================================  ====================================================
+Level          Spoiled flop                      Findings
+=============  ================================  ====================================================
+Cluster        ``u_egress.count_q[0]``           ``egress_valid`` unknown from 82.6 ns, ``count_q``,
+                                                 ``read_q``, ``egress_valid`` and ``egress_data``
+                                                 unknown
+Hub            ``u_upload.requested_q[0][0]``    ``cluster0..3_upload_grant`` unknown from 83.8 ns,
+                                                 15 control registers of the upload unit unknown
+Top            ``u_config.ingress_enable_q``     ``ingress0..3_ready`` unknown from 88.5 ns and at the
+                                                 end, ``config_ingress_enable_q`` and
+                                                 ``config_quiet_q`` in all four clusters unknown
+=============  ================================  ====================================================
+
+A simulation that stops before its summary also fails. In a trial on a
+synthesized netlist, whose first line is a comment that the netlist reader
+does not take, the testbench did not compile, and the check reported
+``reset: FAIL no result from the simulation``.
+
+The check proves known values only along the idle run. A register that is
+loaded only by traffic, such as ``stream_flags_q`` above, is judged by the
+rule from the RTL, not by simulation. ``make own-checks`` and ``make
+own-checks-bad`` were not run as a whole, and the default ``final.v`` inputs
+were not checked.

@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+# Four-state reset of a routed netlist
+
+import argparse
+import re
+import sys
+
+from scan_chains import Netlist, PLAIN_FLOP, SCAN_FLOP, CLOCK_GATE, write_simulation_netlist
+
+# Output ports that carry a payload under a valid of their own link, and the
+# scan data. Every other output port is a control output.
+DATA_PORT = re.compile(r"(_data|^apb_prdata|^scan_out)$")
+
+# Payload inputs, driven unknown, because a sender may put anything there
+# while its valid is low
+DATA_INPUT = re.compile(r"(_data|^apb_paddr|^apb_pwdata)$")
+
+# Inputs that the testbench drives, by port name. Every other input is tied low.
+DRIVEN = {
+    "clk": "clk",
+    "pclk": "pclk",
+    "rst_n": "rst_n",
+    "presetn": "presetn",
+    "config_quiet": "quiet",
+    "config_ingress_enable": "enable",
+}
+
+# Registers that may stay unknown after reset, by module and RTL name, with
+# the qualifier that guards each. The rule: the RTL gives the register no
+# reset, and every read of it is qualified in the same cycle by a register
+# that reset clears (a valid bit, an occupancy count, a row's in-flight or
+# in-use bit), so that its value reaches no control output and no register
+# with a reset while the qualifier is clear. Every other register is a
+# control register and must be known.
+DATAPATH = {
+    "tse_cluster": [
+        ("u_ingress.port_data_q", "ingress flit at the port, read only when it arrived "
+         "(port_valid_q and ready_seen_q)"),
+        ("u_ingress.g_skid_row[].flit_q", "skid buffer rows, read only while skid_count_q is nonzero"),
+        ("u_merge.compare_entry_q", "SRAM word under compare, read only under compare_valid_q "
+         "and matched only against rows with row_valid_q set"),
+        ("u_merge.g_row[].entry_q", "merge CAM rows, matched only where row_valid_q is set"),
+        ("u_egress.mcast_data_q", "hub flit at the port, read only under mcast_valid_q"),
+        ("u_egress.g_row[].flit_q", "egress FIFO rows, read only while count_q is nonzero"),
+        ("u_acks.ack_data_q", "ack flit at the port, lanes read only when taken "
+         "(ack_valid_q and ready_seen_q)"),
+    ],
+    "tse_hub": [
+        ("upload_data_q[]", "upload flits at the port, read only under upload_valid_q"),
+        ("ack_data_q[]", "ack flits at the port, lanes read only under ack_valid_q"),
+        ("domain_mask_q", "domain masks, read only into the flit stage when an entry is loaded (flit_load)"),
+        ("u_upload.write_address_q[]", "SRAM write stage, read only under write_enable_q or write_last_q"),
+        ("u_upload.write_data_q[]", "SRAM write stage, read only under write_enable_q"),
+        ("u_upload.write_originator_q[]", "SRAM write stage, read only under write_last_q"),
+        ("u_upload.queue_q[]", "arrival queue rows, read only at the head while queue_count_q is nonzero"),
+        ("u_upload.last_index_q[]", "slot field written at the push, read only for the head slot "
+         "while queue_count_q is nonzero"),
+        ("u_upload.originator_q[]", "slot field written at the push, read only for the head slot "
+         "while queue_count_q is nonzero"),
+        ("u_retire.originator_q[]", "tag row written whole at allocation, read only under the "
+         "tag's in_flight_q or pick_q bit"),
+        ("u_retire.cluster_q[]", "tag row written whole at allocation, read only under the "
+         "tag's in_flight_q or pick_q bit"),
+        ("u_retire.older_q[]", "tag row written whole at allocation, read only under the "
+         "tag's eligible bit, column by column under eligible"),
+        ("u_retire.blocker_q[]", "tag row written whole at allocation, read only under the "
+         "tag's in_flight_q bit, column by column under in_flight_q"),
+    ],
+    "tse_top": [
+        ("u_station_*.data_q", "link station payload, read only under the station's valid bits"),
+        ("u_config.snapshot_q", "counter snapshot, taken by the APB bank only when the update's ack returns"),
+    ],
+}
+
+FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+BIT_INDEX = re.compile(r"\[\d+\]$")
+GENERATE_INDEX = re.compile(r"\[\d+\]")
+RESULT = re.compile(r"^reset: (\d+) of (\d+) flops and clock gates unknown")
+
+
+# Name of the RTL register behind a flop, without the bit and with every
+# array or generate index left open
+def register_name(flop):
+    name = BIT_INDEX.sub("", FLOP_SUFFIX.sub("", flop.lstrip("\\").rstrip()))
+    return GENERATE_INDEX.sub("[]", name)
+
+
+def classify(module, flop):
+    register = register_name(flop)
+    for pattern, reason in DATAPATH.get(module, []):
+        regex = "^" + re.escape(pattern).replace(r"\*", "[^.]*") + "$"
+        if re.match(regex, register):
+            return register, reason
+    return register, None
+
+
+def reference(name):
+    return f"{name} " if name.startswith("\\") else name
+
+
+def plain(name):
+    return name.replace("\\", "").replace(" ", "")
+
+
+# Write the harness include: the instance with its ports wired, the control
+# outputs, and a task that reports every flop and clock gate still unknown
+def write_harness(netlist, blocks, path):
+    control = []
+    connections = []
+    position = 0
+    for port, (direction, width) in sorted(netlist.ports.items()):
+        if direction == "input" and DATA_INPUT.search(port):
+            connections.append(f"    .{port}({width}'bx)")
+        elif direction == "input":
+            connections.append(f"    .{port}({DRIVEN.get(port, f'{width}' + chr(39) + 'b0')})")
+        elif DATA_PORT.search(port):
+            connections.append(f"    .{port}()")
+        else:
+            connections.append(f"    .{port}(control[{position + width - 1}:{position}])")
+            control.append((port, position, width))
+            position += width
+
+    registers = []
+    for master, name, pins in netlist.logic_instances():
+        if master in blocks:
+            for inner_master, inner_name, _ in blocks[master].logic_instances():
+                registers.append((master, name, inner_name, inner_master))
+        else:
+            registers.append((netlist.module, "", name, master))
+    registers = [item for item in registers
+                 if SCAN_FLOP.match(item[3]) or PLAIN_FLOP.match(item[3]) or CLOCK_GATE.match(item[3])]
+
+    ready = ", ".join("1'b1" if re.fullmatch(r"ingress\d*_ready", port) else "1'b0" for port, _, _ in control)
+    with open(path, "w") as out:
+        out.write(f"localparam bit TWO_CLOCKS = {int('pclk' in netlist.ports)};\n")
+        out.write(f"localparam int CONTROL_BITS = {position};\n")
+        out.write(f"localparam int CONTROL_PORTS = {len(control)};\n")
+        out.write("localparam string CONTROL_NAME [CONTROL_PORTS] = '{"
+                  + ", ".join(f'"{port}"' for port, _, _ in control) + "};\n")
+        out.write("localparam int CONTROL_LOW [CONTROL_PORTS] = '{"
+                  + ", ".join(str(low) for _, low, _ in control) + "};\n")
+        out.write("localparam int CONTROL_WIDTH [CONTROL_PORTS] = '{"
+                  + ", ".join(str(width) for _, _, width in control) + "};\n")
+        out.write(f"localparam bit INGRESS_READY [CONTROL_PORTS] = '{{{ready}}};\n")
+        out.write(f"localparam int REGISTERS = {len(registers)};\n\n")
+        out.write(f"`define RESET_DUT \\\n  {netlist.module} dut ( \\\n")
+        out.write(", \\\n".join(connections))
+        out.write(" \\\n  );\n\n")
+        out.write("task automatic report_registers(output int unknown);\n  unknown = 0;\n")
+        for module, instance, name, master in registers:
+            pin = "GCLK" if CLOCK_GATE.match(master) else "QN"
+            path_name = f"{instance}.{reference(name)}" if instance else reference(name)
+            where = f" in {instance}" if instance else ""
+            out.write(f"  if ($isunknown(dut.{path_name}.{pin})) begin unknown++; "
+                      f"$display(\"reset: unknown {module} {plain(name)}{where}\"); end\n")
+        out.write("endtask\n")
+    print(f"reset: {len(control)} control output ports ({position} bits), "
+          f"{len(registers)} flops and clock gates")
+    for port, _, width in control:
+        print(f"reset: control output {port}" + (f" [{width - 1}:0]" if width > 1 else ""))
+    return 0
+
+
+# Judge the simulation log: every control output known, and every register
+# still unknown a datapath register by the table above
+def judge(log_path):
+    failures = []
+    unknown = []
+    passed_ports = False
+    counted = None
+    with open(log_path) as log:
+        for line in log:
+            if line.startswith("reset: unknown "):
+                fields = line.split()
+                unknown.append((fields[2], fields[3], fields[5] if len(fields) > 5 else ""))
+            elif line.startswith("reset: PASS every control output known"):
+                passed_ports = True
+            elif line.startswith("reset: FAIL"):
+                failures.append(line.strip()[len("reset: FAIL"):].lstrip(", "))
+            elif RESULT.match(line):
+                counted = (int(RESULT.match(line).group(1)), int(RESULT.match(line).group(2)))
+    if counted is None or (not passed_ports and not failures):
+        failures.append(f"no result from the simulation in {log_path}")
+    elif counted[1] == 0:
+        failures.append("no flops found in the netlist")
+    elif counted[0] != len(unknown):
+        failures.append(f"{counted[0]} flops counted unknown, {len(unknown)} listed")
+
+    groups = {}
+    for module, flop, instance in unknown:
+        register, reason = classify(module, flop)
+        groups.setdefault((module, register, reason), []).append(f"{instance}.{flop}" if instance else flop)
+    control = 0
+    for (module, register, reason), flops in sorted(groups.items(), key=lambda item: (item[0][2] is None, item[0][:2])):
+        if reason is None:
+            control += len(flops)
+            failures.append(f"control register {module} {register} unknown in {len(flops)} flops ({flops[0]})")
+        else:
+            print(f"reset: datapath {module} {register} unknown in {len(flops)} flops, {reason}")
+    print(f"reset: {len(unknown)} flops and clock gates unknown after reset, {control} of them control")
+    for failure in failures:
+        print(f"reset: FAIL {failure}")
+    if failures:
+        return 1
+    print("reset: PASS, every control output and control register known after reset")
+    return 0
+
+
+# Write a spoiled netlist in which one flop takes an unknown D input, as if
+# its reset logic had been cut
+def cut(netlist, register, path):
+    victims = [name for master, name, _ in netlist.logic_instances()
+               if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master))
+               and FLOP_SUFFIX.sub("", name.lstrip("\\")) == register]
+    if len(victims) != 1:
+        print(f"spoiled: FAIL {len(victims)} flops named {register} in {netlist.path}")
+        return 1
+    pattern = re.compile(r"\.D\([^)]*\)")
+    inside = False
+    done = False
+    with open(path, "w") as out:
+        for line in netlist.lines:
+            fields = line.split()
+            if len(fields) >= 2 and fields[1] == victims[0]:
+                inside = True
+            if inside and ".D(" in line:
+                line = pattern.sub(".D(1'bx)", line)
+                inside = False
+                done = True
+            out.write(line)
+    if not done:
+        print(f"spoiled: FAIL no D pin found on {victims[0]}")
+        return 1
+    print(f"spoiled: {plain(victims[0])} takes D from 1'bx in {path}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", nargs="?")
+    parser.add_argument("--block", action="append", default=[],
+                        help="netlist of a partition instantiated in this one")
+    parser.add_argument("--simulation-netlist")
+    parser.add_argument("--harness")
+    parser.add_argument("--judge", help="simulation log to judge")
+    parser.add_argument("--cut", help="flop whose D input is replaced by an unknown, by RTL name and bit")
+    parser.add_argument("--mutant")
+    args = parser.parse_args()
+
+    if args.judge:
+        return judge(args.judge)
+
+    print(f"reset: reading {args.netlist}")
+    netlist = Netlist(args.netlist)
+    if args.cut:
+        return cut(netlist, args.cut, args.mutant)
+
+    blocks = {}
+    for path in args.block:
+        print(f"reset: reading partition {path}")
+        block = Netlist(path)
+        blocks[block.module] = block
+    write_simulation_netlist([netlist] + list(blocks.values()), args.simulation_netlist)
+    return write_harness(netlist, blocks, args.harness)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
