@@ -20,8 +20,8 @@ foreach corner {SS FF} scene {slow fast} {
     }
   }
 }
-read_db $build_dir/route.odb
-read_spef $build_dir/route.spef
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 
 # Read the level's constraints after the tree, so that each port budget
 # takes its reference register from the routed clock arrivals

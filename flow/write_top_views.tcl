@@ -12,8 +12,8 @@ foreach {folder name} $partition_views {
   read_lef $folder/$name.lef
   read_liberty $folder/${name}_$corner.lib
 }
-read_db $build_dir/route.odb
-read_spef $build_dir/route.spef
+read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 
 # Time the tree and the extracted wires. The SDC is read without its driving
 # cells, as for the partitions' views.

@@ -12,8 +12,8 @@ read_db $build_dir/$stage.odb
 set ::env(TSE_NO_DRIVING_CELL) 1
 
 # A routed partition is timed with its tree and its extracted wires
-if {$stage eq "route"} {
-  read_spef $build_dir/route.spef
+if {$stage in {route final}} {
+  read_spef $build_dir/$stage.spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]

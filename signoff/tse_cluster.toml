@@ -3,8 +3,8 @@ design = "designs/tse_cluster.json"
 
 [files]
 synth = "build/tse_cluster/synth.v"
-def = "build/tse_cluster/route.def"
-gds = "build/tse_cluster/route.gds"
+def = "build/tse_cluster/final.def"
+gds = "build/tse_cluster/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/tse_hub.json"
 
 [files]
 synth = "build/tse_hub/synth.v"
-def = "build/tse_hub/route.def"
-gds = "build/tse_hub/route.gds"
+def = "build/tse_hub/final.def"
+gds = "build/tse_hub/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "designs/tse_top.json"
 
 [files]
 synth = "build/tse_top/synth.v"
-def = "build/tse_top/route.def"
-gds = "build/tse_top/route.gds"
+def = "build/tse_top/final.def"
+gds = "build/tse_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,13 +26,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 [[macro]]
 name = "tse_cluster"
 lef = "build/tse_cluster/route_views/tse_cluster.lef"
-gds = "build/tse_cluster/route.gds"
+gds = "build/tse_cluster/final.gds"
 lib = { slow = "build/tse_cluster/route_views/tse_cluster_SS.lib", typical = "build/tse_cluster/route_views/tse_cluster_TT.lib", fast = "build/tse_cluster/route_views/tse_cluster_FF.lib" }
 
 [[macro]]
 name = "tse_hub"
 lef = "build/tse_hub/route_views/tse_hub.lef"
-gds = "build/tse_hub/route.gds"
+gds = "build/tse_hub/final.gds"
 lib = { slow = "build/tse_hub/route_views/tse_hub_SS.lib", typical = "build/tse_hub/route_views/tse_hub_TT.lib", fast = "build/tse_hub/route_views/tse_hub_FF.lib" }
 
 [[inserted]]

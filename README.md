@@ -72,8 +72,9 @@ Other targets:
 |---|---|
 | `make synth-cluster` (`hub`, `top`) | synthesis into `build/tse_LEVEL/synth.v` |
 | `make place-cluster` (`hub`, `top`) | floorplan, power grid, scan and placement |
-| `make route-cluster` (`hub`, `top`) | clock tree (the top's H-tree), routing, fill, GDS |
-| `make route-views-cluster` (`hub`) | LEF and Liberty of a routed partition, one corner a session |
+| `make route-cluster` (`hub`, `top`) | clock tree (the top's H-tree), routing, fill, ECO, GDS |
+| `make eco-cluster` (`hub`, `top`) | ECO on the routed layout into `build/tse_LEVEL/final.*`, which every later step reads; fails while a violation remains |
+| `make route-views-cluster` (`hub`) | LEF and Liberty of a final partition, one corner a session |
 | `make handoff` (`handoff-cluster`, `hub`, `top`) | GDS, LEF, Liberty, netlist, SPEF, SDC per mode and pin table of each routed level in `build/handoff/`, read back |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, chains, layers |
 | `make equiv-cluster` (`hub`, `top`) | equivalence of a netlist with the RTL |
