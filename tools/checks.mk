@@ -18,12 +18,14 @@ CHECK_DIR := build/checks
 # Each check runs; any failure fails.
 own-checks:
 	@$(MAKE) --no-print-directory -k own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top own-four_state_reset-top \
+	  own-four_state_reset-cluster own-four_state_reset-hub own-four_state_reset-top-netlist \
 	  own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top own-clock_tree-top \
 	  && echo "own-checks: PASS" || { echo "own-checks: FAIL"; exit 1; }
 
 own-checks-bad:
 	@$(MAKE) --no-print-directory -k own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad \
 	  own-four_state_reset-top-bad \
+	  own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad \
 	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad own-clock_tree-top-bad \
 	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
 
@@ -32,10 +34,10 @@ own-checks-bad:
 # which have the same function). The top is simulated whole, with the
 # partitions' routed netlists in it, so that scan_in[19:0] are flushed from
 # the top's ports through the partitions' chains and back out.
-SCAN_NETLIST_cluster ?= build/tse_cluster/route.v
-SCAN_NETLIST_hub ?= build/tse_hub/route.v
-SCAN_NETLIST_top ?= build/tse_top/route.v
-SCAN_BLOCKS_top := build/tse_cluster/route.v build/tse_hub/route.v
+SCAN_NETLIST_cluster ?= build/tse_cluster/final.v
+SCAN_NETLIST_hub ?= build/tse_hub/final.v
+SCAN_NETLIST_top ?= build/tse_top/final.v
+SCAN_BLOCKS_top := build/tse_cluster/final.v build/tse_hub/final.v
 scan_blocks = $(foreach block,$(SCAN_BLOCKS_$(1)),--block $(block))
 SCAN_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SCAN_RUN ?=
@@ -104,10 +106,68 @@ own-four_state_reset-top-bad:
 	@grep -q "^reset: FAIL egress_valid" $(CHECK_DIR)/four_state_reset-bad.log || { echo "bad: FAIL no finding of the check itself"; exit 1; }
 	@echo "bad: missing reset caught"
 
+# Four-state reset of each level's routed netlist, on the same cell models as
+# the scan check. The top is simulated whole, with the partitions' netlists in
+# it. The rule that tells datapath from control registers is in the script.
+RESET_NETLIST_cluster ?= build/tse_cluster/final.v
+RESET_NETLIST_hub ?= build/tse_hub/final.v
+RESET_NETLIST_top ?= build/tse_top/final.v
+RESET_BLOCKS_top = $(RESET_NETLIST_cluster) $(RESET_NETLIST_hub)
+RESET_RUN ?=
+reset_level = $(patsubst %-netlist,%,$(1))
+reset_dir = $(CHECK_DIR)/four_state_reset-$(1)$(if $(RESET_RUN),-$(RESET_RUN))
+
+.PHONY: own-four_state_reset-cluster own-four_state_reset-hub own-four_state_reset-top-netlist \
+        own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad
+
+own-four_state_reset-cluster own-four_state_reset-hub own-four_state_reset-top-netlist: own-four_state_reset-%:
+	@for netlist in $(RESET_NETLIST_$(call reset_level,$*)) $(RESET_BLOCKS_$(call reset_level,$*)); do \
+	  test -f $$netlist || { echo "reset: FAIL no netlist $$netlist"; exit 1; }; \
+	done
+	@test -n "$(SCAN_MODELS)" || { echo "reset: FAIL no cell models under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(call reset_dir,$*)
+	$(CHECK_PYTHON) checks/reset_netlist.py $(RESET_NETLIST_$(call reset_level,$*)) \
+	  $(foreach block,$(RESET_BLOCKS_$(call reset_level,$*)),--block $(block)) \
+	  --simulation-netlist $(call reset_dir,$*)/net.v --harness $(call reset_dir,$*)/registers.svh
+	$(POPPY) sim --threads $(CHECK_THREADS) -nospecify -I $(call reset_dir,$*) $(SCAN_MODELS) sim/fakeregfile_128x64.sv \
+	  $(call reset_dir,$*)/net.v checks/reset_netlist_tb.sv --top reset_netlist_tb > $(call reset_dir,$*)/sim.log 2>&1 \
+	  || { tail -20 $(call reset_dir,$*)/sim.log; exit 1; }
+	@grep -v "^reset: unknown " $(call reset_dir,$*)/sim.log
+	$(CHECK_PYTHON) checks/reset_netlist.py --judge $(call reset_dir,$*)/sim.log | tee $(call reset_dir,$*)/result.log
+	@grep -q "^reset: PASS, every control output" $(call reset_dir,$*)/result.log
+
+# Spoiled netlists: one control flop takes an unknown D input, as if its reset
+# logic were cut. The check must name the flop's register and a control
+# output that the unknown reaches.
+RESET_BAD_FLOP_cluster := u_egress.count_q[0]
+RESET_BAD_REGISTER_cluster := tse_cluster u_egress.count_q
+RESET_BAD_PORT_cluster := egress_valid
+RESET_BAD_FLOP_hub := u_upload.requested_q[0][0]
+RESET_BAD_REGISTER_hub := tse_hub u_upload.requested_q[]
+RESET_BAD_PORT_hub := cluster0_upload_grant
+RESET_BAD_FLOP_top := u_config.ingress_enable_q
+RESET_BAD_REGISTER_top := tse_top u_config.ingress_enable_q
+RESET_BAD_PORT_top := ingress0_ready
+
+own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad: own-four_state_reset-%-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	$(CHECK_PYTHON) checks/reset_netlist.py $(RESET_NETLIST_$(call reset_level,$*)) \
+	  --cut '$(RESET_BAD_FLOP_$(call reset_level,$*))' --mutant $(CHECK_DIR)/bad/$*_reset.v
+	@! cmp -s $(RESET_NETLIST_$(call reset_level,$*)) $(CHECK_DIR)/bad/$*_reset.v || { echo "bad: FAIL the netlist was not spoiled"; exit 1; }
+	@if $(MAKE) --no-print-directory own-four_state_reset-$* RESET_NETLIST_$(call reset_level,$*)=$(CHECK_DIR)/bad/$*_reset.v \
+	    RESET_RUN=bad > $(CHECK_DIR)/bad/$*_reset.log 2>&1; then \
+	  echo "bad: FAIL the reset check passed $(CHECK_DIR)/bad/$*_reset.v"; exit 1; fi
+	@grep "^reset: FAIL" $(CHECK_DIR)/four_state_reset-$*-bad/result.log
+	@grep -q "^reset: FAIL $(RESET_BAD_PORT_$(call reset_level,$*)) unknown" $(CHECK_DIR)/four_state_reset-$*-bad/result.log \
+	  || { echo "bad: FAIL no finding at $(RESET_BAD_PORT_$(call reset_level,$*))"; exit 1; }
+	@grep -qF "reset: FAIL control register $(RESET_BAD_REGISTER_$(call reset_level,$*)) unknown" \
+	  $(CHECK_DIR)/four_state_reset-$*-bad/result.log || { echo "bad: FAIL no control register finding"; exit 1; }
+	@echo "bad: cut reset caught"
+
 # Hold-buffer, SLVT and utilization shares of a routed layout
-SHARES_DB_cluster ?= build/tse_cluster/route.odb
-SHARES_DB_hub ?= build/tse_hub/route.odb
-SHARES_DB_top ?= build/tse_top/route.odb
+SHARES_DB_cluster ?= build/tse_cluster/final.odb
+SHARES_DB_hub ?= build/tse_hub/final.odb
+SHARES_DB_top ?= build/tse_top/final.odb
 UTILIZATION_TARGET_cluster := 54
 UTILIZATION_TARGET_hub := 52
 UTILIZATION_TARGET_top :=
@@ -142,7 +202,7 @@ own-layout_shares-cluster-bad own-layout_shares-hub-bad: own-layout_shares-%-bad
 	done
 
 # Channels between the partitions and the keep-out of the routed top
-CHANNELS_DB ?= build/tse_top/route.odb
+CHANNELS_DB ?= build/tse_top/final.odb
 CHANNELS_RUN ?=
 channels_log = $(CHECK_DIR)/channels-top$(if $(CHANNELS_RUN),-$(CHANNELS_RUN)).log
 

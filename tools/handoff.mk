@@ -25,7 +25,7 @@ handoff: handoff-top
 handoff-top: handoff-cluster handoff-hub
 
 # Inputs taken from each routed level as they stand, so that the layout never reruns here
-handoff_routed = $(foreach kind,odb def gds v spef,build/tse_$(1)/route.$(kind)) constraints/tse_$(1).sdc
+handoff_routed = $(foreach kind,odb def gds v spef,build/tse_$(1)/final.$(kind)) constraints/tse_$(1).sdc
 handoff_views = build/tse_$(1)/route_views/tse_$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),build/tse_$(1)/route_views/tse_$(1)_$(corner).lib)
 HANDOFF_INPUTS_cluster = $(call handoff_routed,cluster) $(call handoff_views,cluster)
@@ -34,11 +34,11 @@ HANDOFF_INPUTS_top = $(call handoff_routed,top) $(call handoff_views,cluster) $(
   $(foreach level,cluster hub,$(HANDOFF_DIR)/tse_$(level)/tse_$(level).lef)
 
 # Pairs of files whose first must not be older than its second
-HANDOFF_ORDER_cluster = build/tse_cluster/route_views/tse_cluster.lef:build/tse_cluster/route.odb
-HANDOFF_ORDER_hub = build/tse_hub/route_views/tse_hub.lef:build/tse_hub/route.odb
-HANDOFF_ORDER_top = build/tse_top/route.odb:build/tse_cluster/route_views/tse_cluster.lef \
-  build/tse_top/route.odb:build/tse_hub/route_views/tse_hub.lef \
-  build/tse_top/route.gds:build/tse_cluster/route.gds build/tse_top/route.gds:build/tse_hub/route.gds
+HANDOFF_ORDER_cluster = build/tse_cluster/route_views/tse_cluster.lef:build/tse_cluster/final.odb
+HANDOFF_ORDER_hub = build/tse_hub/route_views/tse_hub.lef:build/tse_hub/final.odb
+HANDOFF_ORDER_top = build/tse_top/final.odb:build/tse_cluster/route_views/tse_cluster.lef \
+  build/tse_top/final.odb:build/tse_hub/route_views/tse_hub.lef \
+  build/tse_top/final.gds:build/tse_cluster/final.gds build/tse_top/final.gds:build/tse_hub/final.gds
 
 # Copy the partitions' views that the top was laid out over, and write the
 # top's own, one session a corner
@@ -83,11 +83,11 @@ handoff-$(1):
 	rm -rf $(HANDOFF_DIR)/tse_$(1) $(HANDOFF_DIR)/tse_$(1).partial $(HANDOFF_LOGS)/tse_$(1)_*
 	mkdir -p $(HANDOFF_DIR)/tse_$(1).partial $(HANDOFF_LOGS)
 
-	cp build/tse_$(1)/route.gds $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).gds
-	cp build/tse_$(1)/route.v $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).v
-	cp build/tse_$(1)/route.spef $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).spef
+	cp build/tse_$(1)/final.gds $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).gds
+	cp build/tse_$(1)/final.v $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).v
+	cp build/tse_$(1)/final.spef $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).spef
 	$(call $(if $(filter top,$(1)),handoff_views_top,handoff_views_partition),$(1),$(HANDOFF_DIR)/tse_$(1).partial)
-	$(HANDOFF_PYTHON) flow/open_keepout.py build/tse_$(1)/route.def $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).lef
+	$(HANDOFF_PYTHON) flow/open_keepout.py build/tse_$(1)/final.def $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).lef
 
 	@for mode in $(HANDOFF_MODES); do \
 	  echo "handoff: constraints of tse_$(1) in mode $$$$mode"; \
@@ -99,12 +99,12 @@ handoff-$(1):
 	  grep "^sdc:" $(HANDOFF_LOGS)/tse_$(1)_sdc_$$$$mode.log; \
 	done
 
-	$(HANDOFF_PYTHON) flow/pin_table.py build/tse_$(1)/route.def $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1)_pins.csv
+	$(HANDOFF_PYTHON) flow/pin_table.py build/tse_$(1)/final.def $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1)_pins.csv
 
 	@echo "handoff: reading back the GDS of tse_$(1)"
-	$(GDS_PYTHON) flow/check_gds.py tse_$(1) $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).gds build/tse_$(1)/route.def
+	$(GDS_PYTHON) flow/check_gds.py tse_$(1) $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).gds build/tse_$(1)/final.def
 	@echo "handoff: reading back the LEF and Liberty of tse_$(1)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tse_$(1) HANDOFF_DIR=$(HANDOFF_DIR)/tse_$(1).partial ROUTED_DEF=build/tse_$(1)/route.def \
+	@PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tse_$(1) HANDOFF_DIR=$(HANDOFF_DIR)/tse_$(1).partial ROUTED_DEF=build/tse_$(1)/final.def \
 	  $(LAYPNR) -threads $(HANDOFF_THREADS) -exit flow/check_handoff_views.tcl > $(HANDOFF_LOGS)/tse_$(1)_check_views.log 2>&1 \
 	  || { grep "^check:" $(HANDOFF_LOGS)/tse_$(1)_check_views.log; tail -5 $(HANDOFF_LOGS)/tse_$(1)_check_views.log; exit 1; }
 	@grep "^check:" $(HANDOFF_LOGS)/tse_$(1)_check_views.log
@@ -121,7 +121,7 @@ handoff-$(1):
 	@echo "handoff: manifest of tse_$(1)"
 	@commit=$$$$(git rev-parse HEAD) || { echo "handoff: FAIL no commit to record"; exit 1; }; \
 	  changed=$$$$(git status --porcelain -- $(HANDOFF_SOURCES) | awk '{print $$$$2}' | tr '\n' ' '); \
-	  current=yes; $(MAKE_COMMAND) -q build/tse_$(1)/route.gds > /dev/null 2>&1 || current=no; \
+	  current=yes; $(MAKE_COMMAND) -q build/tse_$(1)/final.gds > /dev/null 2>&1 || current=no; \
 	  cd $(HANDOFF_DIR)/tse_$(1).partial && { \
 	    echo "# Duiker-TSE hand-off of tse_$(1)"; \
 	    echo "# commit $$$$commit"; \

@@ -18,7 +18,7 @@ pnr_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) BUILD_DIR=build/ts
   CLUSTER_DEF=build/tse_cluster/floorplan.def \
   CLUSTER_VIEWS=build/tse_cluster/$(PARTITION_VIEWS) HUB_VIEWS=build/tse_hub/$(PARTITION_VIEWS)
 
-# The top is laid out over the routed partitions' views
+# The top is laid out over the views of the partitions' final layouts
 PARTITION_VIEWS := route_views
 
 # Inputs of each level's floorplan beyond its own netlist
@@ -75,16 +75,16 @@ pictures: $(addprefix picture-,$(LEVELS))
 # Floorplan and scan targets held against a placed level (CHECK_DEF picks another layout)
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: build/tse_%/place.def
 	$(call pnr_env,$*) LEVEL=tse_$* CHECK_DEF=$(or $(CHECK_DEF),build/tse_$*/place.def) \
-	  CHECK_STAGE=$(if $(findstring route,$(notdir $(CHECK_DEF))),route,place) \
+	  CHECK_STAGE=$(if $(filter route.def final.def,$(notdir $(CHECK_DEF))),route,place) \
 	  $(LAYPNR) -exit flow/check_floorplan.tcl 2>&1 | tee build/tse_$*/check_floorplan.log
 	@grep -q "^check: PASS" build/tse_$*/check_floorplan.log
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
 
 # Clock tree, then routing, fill, netlist and extraction of a partition
-.PHONY: $(addprefix cts-,cluster hub) $(addprefix route-,cluster hub) \
+.PHONY: $(addprefix cts-,cluster hub) $(addprefix route-,cluster hub) $(addprefix eco-,$(LEVELS)) \
         $(addprefix route-views-,cluster hub) $(addprefix picture-route-,cluster hub)
-.PRECIOUS: build/tse_%/cts.def build/tse_%/route.def build/tse_%/route.gds
+.PRECIOUS: build/tse_%/cts.def build/tse_%/route.def build/tse_%/final.def build/tse_%/final.gds
 
 build/tse_%/cts.def: build/tse_%/place.def flow/tse_%/clock.tcl
 	@echo "clock tree of tse_$*"
@@ -98,7 +98,18 @@ build/tse_%/route.def: build/tse_%/cts.def flow/tse_%/route.tcl
 	@grep -q "^wrote build/tse_$*/route.odb" build/tse_$*/route.log
 	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/route.log || { echo "route: a constraint matches nothing"; exit 1; }
 
-# GDS streamed by KLayout from the routed DEF. The SRAM has no layout in the
+# ECO on the routed layout of every level: repair what its extraction
+# breaks, route the changes and write the final layout, which every later
+# step reads. The stage fails while any violation remains.
+build/tse_%/final.def: build/tse_%/route.def flow/tse_%/eco.tcl flow/eco_steps.tcl
+	@echo "eco of tse_$*"
+	$(call pnr_env,$*) $(LAYPNR) -exit flow/tse_$*/eco.tcl 2>&1 | tee build/tse_$*/eco.log
+	@grep -q "^wrote build/tse_$*/final.odb" build/tse_$*/eco.log
+	@grep -q "^wrote build/tse_$*/final.spef" build/tse_$*/eco.log
+	@grep -E "^eco: (nothing to repair|[0-9]+ cells added)" build/tse_$*/eco.log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" build/tse_$*/eco.log || { echo "eco: a constraint matches nothing"; exit 1; }
+
+# GDS streamed by KLayout from the final DEF. The SRAM has no layout in the
 # kit, so its cell is allowed to stay empty.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -106,51 +117,52 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-build/tse_%/route.gds: build/tse_%/route.def flow/stream_gds.py
+build/tse_%/final.gds: build/tse_%/final.def flow/stream_gds.py
 	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" \
 	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee build/tse_$*/stream.log
 
-# Views of the routed partition for the top, one session a corner
+# Views of the final partition for the top, one session a corner
 define route_views_rule
 build/tse_$(1)/route_views/tse_$(1).lef $(foreach corner,$(VIEW_CORNERS),build/tse_$(1)/route_views/tse_$(1)_$(corner).lib) &: \
-    build/tse_$(1)/route.def flow/write_views.tcl
+    build/tse_$(1)/final.def flow/write_views.tcl
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "routed views of tse_$(1) at $$$$corner"; \
-	  $(call pnr_env,$(1)) LEVEL=tse_$(1) CORNER=$$$$corner STAGE=route $(LAYPNR) -exit flow/write_views.tcl \
+	  $(call pnr_env,$(1)) LEVEL=tse_$(1) CORNER=$$$$corner STAGE=final $(LAYPNR) -exit flow/write_views.tcl \
 	    > build/tse_$(1)/route_views_$$$$corner.log 2>&1 || { tail -20 build/tse_$(1)/route_views_$$$$corner.log; exit 1; }; \
 	  grep "^views:" build/tse_$(1)/route_views_$$$$corner.log; \
 	done
 endef
 $(foreach level,cluster hub,$(eval $(call route_views_rule,$(level))))
 
-# Pictures of the routed partitions
-runs/tse_%_route.png: build/tse_%/route.def flow/picture.tcl
+# Pictures of the final partitions
+runs/tse_%_route.png: build/tse_%/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ BLOCK_LEFS="" \
 	  $(OPENROAD) -exit flow/picture.tcl > build/tse_$*/picture_route.log 2>&1 || { tail -20 build/tse_$*/picture_route.log; exit 1; }
 	@echo "picture: $@"
 
 $(addprefix cts-,cluster hub): cts-%: build/tse_%/cts.def
-$(addprefix route-,cluster hub): route-%: build/tse_%/route.gds
+$(addprefix eco-,$(LEVELS)): eco-%: build/tse_%/final.def
+$(addprefix route-,cluster hub): route-%: build/tse_%/final.gds
 route-views-cluster: build/tse_cluster/route_views/tse_cluster.lef
 route-views-hub: build/tse_hub/route_views/tse_hub.lef
 $(addprefix picture-route-,cluster hub): picture-route-%: runs/tse_%_route.png
 
 # Clock tree, routing and GDS of the top. The top's GDS takes each
-# partition's layout from that partition's own routed GDS.
+# partition's layout from that partition's own final GDS.
 .PHONY: cts-top route-top picture-route-top
 
 TOP_LEFS = $(KIT_LEFS) $(PARTITION_LEFS)
-TOP_CELL_GDS = $(KIT_GDS) build/tse_cluster/route.gds build/tse_hub/route.gds
+TOP_CELL_GDS = $(KIT_GDS) build/tse_cluster/final.gds build/tse_hub/final.gds
 
-build/tse_top/route.gds: build/tse_top/route.def flow/stream_gds.py build/tse_cluster/route.gds build/tse_hub/route.gds
+build/tse_top/final.gds: build/tse_top/final.def flow/stream_gds.py build/tse_cluster/final.gds build/tse_hub/final.gds
 	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
 	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee build/tse_top/stream.log
 
-runs/tse_top_route.png: build/tse_top/route.def flow/picture.tcl
+runs/tse_top_route.png: build/tse_top/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ BLOCK_LEFS="$(PARTITION_LEFS)" \
 	  $(OPENROAD) -exit flow/picture.tcl > build/tse_top/picture_route.log 2>&1 || { tail -20 build/tse_top/picture_route.log; exit 1; }
 	@echo "picture: $@"
 
 cts-top: build/tse_top/cts.def
-route-top: build/tse_top/route.gds
+route-top: build/tse_top/final.gds
 picture-route-top: runs/tse_top_route.png
