@@ -154,12 +154,10 @@ proc view_insertion {lib_file} {
   return [expr {($shortest + $longest) / 2.0}]
 }
 
-# Mean arrival at the register clock pins behind a tap net, in one corner.
-# The walk follows buffers and clock gates down to the registers, and every
-# few pins are sampled on a wide tree to keep the padding loop quick.
-proc local_tree_arrival {net corner {samples 48}} {
+# Register clock pins behind a list of clock nets. The walk follows buffers
+# and clock gates down to the registers.
+proc tree_clock_pins {nets} {
   set pins {}
-  set nets [list $net]
   while {[llength $nets] > 0} {
     set next {}
     foreach current $nets {
@@ -182,6 +180,12 @@ proc local_tree_arrival {net corner {samples 48}} {
     }
     set nets $next
   }
+  return $pins
+}
+
+# Mean arrival at a list of clock pins in one corner. Every few pins are
+# sampled on a wide tree to keep the padding loop quick.
+proc mean_pin_arrival {pins corner {samples 48}} {
   set step [expr {max(1, [llength $pins] / $samples)}]
   set total 0.0
   set count 0
@@ -189,7 +193,28 @@ proc local_tree_arrival {net corner {samples 48}} {
     set total [expr {$total + [clock_pin_arrival [lindex $pins $index] $corner]}]
     incr count
   }
-  return [list [expr {$total / max($count, 1)}] [llength $pins]]
+  return [expr {$total / max($count, 1)}]
+}
+
+# Mean arrival at the register clock pins behind a tap net, in one corner
+proc local_tree_arrival {net corner {samples 48}} {
+  set pins [tree_clock_pins [list $net]]
+  return [list [mean_pin_arrival $pins $corner $samples] [llength $pins]]
+}
+
+# Register clock pins behind one load of a tap net
+proc branch_clock_pins {load} {
+  set inst [$load getInst]
+  if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    return [tree_clock_pins $outputs]
+  }
+  return [list "[$inst getName]/[[$load getMTerm] getName]"]
 }
 
 # Take a buffer out of a clock net again, its loads back on its input net
@@ -206,28 +231,26 @@ proc take_out_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Pad a local tree to a mean arrival in the slow corner, with delay cells put
-# in one at a time right after its tap buffer. Each new cell gets the master
-# that comes closest to the target, and is kept only if it brings the mean
-# closer.
-proc pad_local_tree {tap_buffer target masters} {
+# Pad one branch of a clock net to a mean arrival in the slow corner at its
+# register clock pins. Delay cells are put in one at a time ahead of the
+# branch's load pin. Each new cell gets the master that comes closest to the
+# target, and is kept only if it brings the mean closer. Returns the number
+# of cells kept.
+proc pad_branch {load pins target masters location prefix first} {
   set db [ord::get_db]
-  set block [ord::get_db_block]
-  set inst [$block findInst $tap_buffer]
-  lassign [iterm_centre [$inst findITerm Y]] x y
+  set load_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
   set added 0
   while {$added < 16} {
-    set net [[$inst findITerm Y] getNet]
-    set gap [expr {$target - [lindex [local_tree_arrival $net slow] 0]}]
+    set gap [expr {$target - [mean_pin_arrival $pins slow 256]}]
     if {$gap <= 0} {
       break
     }
-    set name "${tap_buffer}_pad$added"
-    insert_buffer -buffer_cell [lindex $masters 0] -net [get_nets [$net getName]] -location [list $x $y] \
+    set name "${prefix}_pad[expr {$first + $added}]"
+    insert_buffer -buffer_cell [lindex $masters 0] -load_pins [get_pins $load_pin] -location $location \
       -buffer_name $name -net_name ${name}_net
-    set pad [[[$inst findITerm Y] getNet] getITerms]
-    foreach iterm $pad {
-      if {![$iterm isOutputSignal]} {
+    set pad ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
         set pad [$iterm getInst]
       }
     }
@@ -236,7 +259,7 @@ proc pad_local_tree {tap_buffer target masters} {
     foreach master $masters {
       $pad swapMaster [$db findMaster $master]
       estimate_parasitics -placement
-      set trial [expr {abs($target - [lindex [local_tree_arrival [[$inst findITerm Y] getNet] slow] 0])}]
+      set trial [expr {abs($target - [mean_pin_arrival $pins slow 256])}]
       if {$trial < $best_gap} {
         set best $master
         set best_gap $trial
@@ -250,6 +273,27 @@ proc pad_local_tree {tap_buffer target masters} {
     $pad swapMaster [$db findMaster $best]
     estimate_parasitics -placement
     incr added
+  }
+  puts [format "clock: branch at %s padded with %d cells, mean %.1f ps against %.1f" \
+    $load_pin $added [mean_pin_arrival $pins slow 256] $target]
+  return $added
+}
+
+# Pad a local tree to a mean arrival in the slow corner, one branch of its
+# tap net at a time, so that a branch behind a clock gate is not padded
+# along with the free branch beside it
+proc pad_local_tree {tap_buffer target masters} {
+  set inst [[ord::get_db_block] findInst $tap_buffer]
+  set location [iterm_centre [$inst findITerm Y]]
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set added 0
+  foreach load $loads {
+    incr added [pad_branch $load [branch_clock_pins $load] $target $masters $location $tap_buffer $added]
   }
   set mean [lindex [local_tree_arrival [[$inst findITerm Y] getNet] slow] 0]
   puts [format "clock: %s padded with %d cells, mean %.1f ps against %.1f" $tap_buffer $added $mean $target]

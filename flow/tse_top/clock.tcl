@@ -193,6 +193,8 @@ foreach corner {slow fast} {
 # port registers on either side are clocked together. The mesh ports reach
 # the clusters' port registers straight, and their budgets count from the
 # mean of the top's own registers, so that mean must match the clusters'.
+# Each branch of a tap is padded on its own, since the register block's free
+# branch came 25 ps before its two gated branches.
 # The pads are LVT buffers, as the clusters' trees are, so that the match
 # holds at both corners.
 set internal [view_insertion [lindex $partition_views 0]/tse_cluster_SS.lib]
