@@ -297,8 +297,12 @@ freeze, in three bands:
 * South band: cluster 2 (west) and cluster 3 (east), placed MX so that their
   mesh pins face south in the same bit order.
 
-APB, clock, reset and scan pins are on the west edge. The clock trunk enters
-the west section in the middle. The APB block sits above the trunk and the
+APB, clock, reset and scan pins are on the west edge, the APB, reset and
+scan pins in the upper half of the middle band. Every top port but the
+clocks has a buffer of its own within 6 um of its pin. Along the north and
+south edges these buffers stand in rows between the die edge and the
+clusters, and along the west edge in the middle band's rows. The clock trunk
+enters the west section in the middle. The APB block sits above the trunk and the
 30 x 30 um thermal keep-out below it, in the southwest quadrant and away from
 the centre. The keep-out holds no cells and no routing on M1 to M7. The
 channel between the two clusters of a band and any gap beside the hub are at

@@ -310,6 +310,45 @@ switch $design {
       check_ports $pattern left
     }
 
+    # Port buffers beside their pins, once placement has put them in. The
+    # clock ports lead to the trees' roots, which the clock check judges.
+    if {[llength [$block getInsts]] > [llength $macros] + 2000} {
+      set far {}
+      set worst 0.0
+      set worst_port ""
+      foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk pclk}} {
+          continue
+        }
+        set cells [lmap iterm [$net getITerms] {
+          expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}
+        }]
+        if {[llength $cells] == 0} {
+          lappend far "[$bterm getName] (no buffer)"
+          continue
+        }
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
+        set nearest ""
+        foreach cell $cells {
+          lassign [box_um [$cell getBBox]] cx0 cy0 cx1 cy1
+          set distance [expr {abs(($cx0 + $cx1 - $px0 - $px1) / 2.0) + abs(($cy0 + $cy1 - $py0 - $py1) / 2.0)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        if {$nearest > $worst} {
+          set worst $nearest
+          set worst_port [$bterm getName]
+        }
+        if {$nearest > $port_buffer_distance} {
+          lappend far [format "%s (%.1f um)" [$bterm getName] $nearest]
+        }
+      }
+      check [expr {[llength $far] == 0}] [format "port buffers within %.1f um of their pins, worst %.1f um at %s%s" \
+        $port_buffer_distance $worst $worst_port [expr {[llength $far] ? ", [llength $far] not: [lrange $far 0 4]" : ""}]]
+    }
+
     # Die aspect
     check [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
       [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]

@@ -19,6 +19,7 @@ puts [format "floorplan: middle band %.1f um from y %.3f, station strips %.2f um
   [dict get $die band] [dict get $die band_bottom] [dict get $die strip] [dict get $die west_width] [dict get $die channel]]
 
 # Make the die, rows and tracks
+set block [ord::get_db_block]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -59,19 +60,31 @@ foreach cluster {0 1 2 3} {
   place_ports_over_block_pins $ports [expr {$cluster < 2 ? "top" : "bottom"}] M5
 }
 
-# Clock at the middle of the west edge, where the trunk starts; APB and the
-# resets above it, beside the APB block; scan in the north band
+# Clock at the middle of the west edge, where the trunk starts. APB, the
+# resets and scan above it, where the middle band has rows beside the pins
+# for their buffers.
 set middle [expr {$height / 2.0}]
 set band_top [expr {[dict get $die band_bottom] + [dict get $die band]}]
 place_pin -pin_name clk -layer M4 -location [list 0.0 $middle] -force_to_die_boundary
 set apb_ports [concat pclk presetn rst_n apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 12] \
   [bus_bits apb_pwdata 32] [bus_bits apb_prdata 32] apb_pready apb_pslverr]
-place_ports_in_order $apb_ports left [expr {$middle + 1.0}] [expr {$band_top - 1.0}] M4
-place_ports_in_order [concat scan_en scan_mode [bus_bits scan_in 24] [bus_bits scan_out 24]] \
-  left [expr {$band_top + 1.0}] [expr {$band_top + 25.0}] M4
+set scan_ports [concat scan_en scan_mode [bus_bits scan_in 24] [bus_bits scan_out 24]]
+place_ports_in_order [concat $apb_ports $scan_ports] left [expr {$middle + 1.0}] [expr {$band_top - 1.0}] M4
 
-# Taps and the power grid
+# Taps, and rows for the mesh port buffers along the north and south edges.
+# The taps' halo around the clusters takes out the rows between a cluster
+# and the die edge, so they are laid again. In the south they stop short of
+# the clusters, because the mesh pins there are reached from below and the
+# rails' via stacks in the last row blocked 24 of them.
 insert_taps
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set south_rows [add_edge_rows $core_bottom [expr {[lindex [dict get $die cluster2] 1] - $pin_access_strip}]]
+set north_rows [add_edge_rows [expr {[lindex [dict get $die cluster0] 1] + $cluster_height}] $core_top]
+puts "floorplan: $south_rows rows along the south edge and $north_rows along the north edge for the port buffers"
+
+# Power grid
 top_grid
 
 # Scan twins for the top's own flops

@@ -15,6 +15,39 @@ global_placement -incremental -timing_driven -density $place_density
 # straight, and the top must drive each port with a cell of its own.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
+# Move every port's buffer beside its pin. Timing-driven placement has
+# already buffered a few long scan nets, and buffer_ports keeps those
+# buffers where they stand, up to 50 um inside. It also skips scan_mode,
+# which the constraints hold at 0, so that port gets its buffer here.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+  set cells [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [$iterm getInst]}}]
+  if {[llength $cells] == 1} {
+    [lindex $cells 0] setLocation $x $y
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name [$bterm getName]_buffer
+  }
+}
+
+# Hold the short nets between ports and their buffers. Repair would
+# otherwise buffer a long scan net right at its port and leave the port
+# buffer tens of microns inside.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -34,6 +34,12 @@ set scan_chains [list \
 set place_density 0.60
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
+# A port buffer must stand in the rows beside its pin. The mesh edges have
+# three rows between the die edge and the clusters, the west edge the rows
+# of the middle band.
+set port_buffer_distance 6.0
+set pin_access_strip 0.3
+
 # Clock H-tree and local trees. The H-tree is routed on M6 and M7 alone, and
 # the local trees under its taps on M4 and M5 with the signals.
 set tree_layers M6-M7
@@ -150,4 +156,50 @@ proc report_hold_cells {stage} {
     puts $out $line
   }
   close $out
+}
+
+# Lay full-width rows between two heights on the core's row grid, with a
+# tap at each end and every 25 um. Rows and taps already there are replaced.
+proc add_edge_rows {bottom top} {
+  global row_height
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+  set tap_width [$tap_master getWidth]
+  set pitch [ord::microns_to_dbu $row_height]
+  set first [expr {int(ceil(([ord::microns_to_dbu $bottom] - [$core yMin]) / double($pitch) - 1e-6))}]
+  set last [expr {int(floor(([ord::microns_to_dbu $top] - [$core yMin]) / double($pitch) + 1e-6)) - 1}]
+  set count 0
+  for {set index $first} {$index <= $last} {incr index} {
+    set y [expr {[$core yMin] + $index * $pitch}]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        odb::dbRow_destroy $row
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [lindex [$inst getLocation] 1] == $y} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
+    set sites [expr {([$core xMax] - [$core xMin]) / $site_width}]
+    odb::dbRow_create $block EDGE_ROW_$index $site [$core xMin] $y $orient HORIZONTAL $sites $site_width
+    set row_end [expr {[$core xMin] + $sites * $site_width}]
+    set spacing [ord::microns_to_dbu 25.0]
+    set positions [list [$core xMin] [expr {$row_end - $tap_width}]]
+    for {set x [expr {[$core xMin] + ($index % 2 == 0 ? $spacing : $spacing / 2)}]} {$x < $row_end - $spacing / 2} {incr x $spacing} {
+      lappend positions [expr {$x - $x % $site_width}]
+    }
+    foreach x $positions {
+      set tap [odb::dbInst_create $block $tap_master EDGE_TAP_${index}_$x]
+      $tap setOrient $orient
+      $tap setLocation $x $y
+      $tap setPlacementStatus FIRM
+    }
+    incr count
+  }
+  return $count
 }
