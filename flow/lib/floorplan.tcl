@@ -293,8 +293,36 @@ proc top_grid {} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # Keep the first M6 pair inside the strip of rows under the south
+  # clusters. One across their edge took the access to their mesh pins.
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.164
   add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+
+  # Add an M6 pair across the middle of each cluster row. The IR analysis
+  # draws a partition's current from the middle of every M5 supply pin,
+  # which the 5.4 um pitch can leave 2.7 um of thin pin away from a via.
+  # The hub gets none, because the H-tree trunk runs on M6 along its middle.
+  set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+  set middles {}
+  foreach inst [macros_of tse_cluster] {
+    set box [$inst getBBox]
+    lappend middles [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+  }
+  # Move a pair that would come within 0.2 um of a regular one, which the
+  # generator would otherwise drop
+  set regular_low [expr {$core_bottom + 0.164 - 0.144}]
+  foreach middle [lsort -unique -real $middles] {
+    set low [expr {$middle - 0.336}]
+    set phase [expr {fmod($low - $regular_low, 5.4)}]
+    if {$phase < 0.872} {
+      set low [expr {$low + 0.872 - $phase}]
+    } elseif {$phase > 5.4 - 0.872} {
+      set low [expr {$low - ($phase - (5.4 - 0.872))}]
+    }
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+      -offset [expr {$low + 0.144 - $core_bottom}] -number_of_straps 1
+  }
+
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
