@@ -101,7 +101,7 @@ top      north   556    M5     mesh ports of cluster 0 (x 14.6 to 104.7 um) and
                                cluster 1 (x 137.2 to 227.3 um)
 top      south   556    M5     mesh ports of clusters 2 and 3, at the same x
 top      west    135    M4     ``clk`` (y 86.412 um), ``pclk``, ``presetn``,
-                               ``rst_n``, APB, scan (up to y 144.3 um)
+                               ``rst_n``, APB, scan (up to y 118.4 um)
 cluster  north   278    M5     ingress, egress and ack ports (x 12.6 to 102.7 um)
 cluster  south   289    M5     reset, configuration, events and scan (x 34.2 to
                                55.2 um), ``clk`` (x 57.660 um), hub links (x 81.4
@@ -220,6 +220,32 @@ reset synchronizers and the two-flop synchronizers are off the chains. In
 shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
 released, so that the chains own the reset. The partitions do not read
 ``scan_mode``.
+
+The chains are stitched by placement, each level's flops split evenly over
+that level's scan ports. Chains 19, 22 and 23 come out inverted, because
+the scan flops have only an inverted output. The lengths below are those
+that the own scan-shift check traced and flushed through the whole top.
+
+==========  =========  ========  ==========  ===========
+Chains      Level      Clock     Flops       Output
+==========  =========  ========  ==========  ===========
+0 to 15     clusters   ``clk``   940 each    true
+16 to 18    hub        ``clk``   1,286 each  true
+19          hub        ``clk``   1,283       inverted
+20, 21      top        ``clk``   572 each    true
+22          top        ``clk``   571         inverted
+23          top        ``pclk``  471         inverted
+==========  =========  ========  ==========  ===========
+
+A pattern takes as many shift cycles as the longest chain, 1,286, plus one
+capture cycle, so at the shift mode's 10 ns it takes 12.87 us to load one
+pattern while the previous one is unloaded. The hub sets that time. Its
+5,141 scan flops over its four scan ports give 1,286 at the most, about 7%
+over the 1,200 that the plan allowed. The stitch cannot do better, because
+every chain stays inside its own level and the hub has only four scan
+ports, and a fifth hub port would change the frozen RTL. The shortest
+chains, the top's own, could take about 2,000 more flops without adding to
+the shift time.
 
 Resets
 ======
