@@ -86,13 +86,32 @@ The H-tree does not use these lines. ``top_grid`` now derives the two
 lines from the placed clusters and adds the pairs. On the routed top, the
 edited procedure gave the same supply wiring as the tested DEF.
 
+With the edge rows
+------------------
+
+The port buffers' rows along the north and south edges (see the record Top
+port buffers at their pins) brought their own supply. The first M6 pair now
+lies inside the south rows. The north rows lie above the last regular pair,
+and with their rails fed only at the ends and through the channel between
+the clusters the IR-only run on that layout read::
+
+    fail drop/VDD: 7.9856 % (at most 1.5), 55.9 mV at input2909 (15.741, 171.45)
+
+A narrow pair (0.16 um straps) now runs over the north rows. The generator
+refuses a pair closer than about 0.1 um to the core's edge, so it sits
+0.2 um below it. A middle pair that comes within 0.2 um of a regular pair
+is moved away from it, because the generator dropped one strap of such a
+pair. On the top laid out and routed again with all of this, over the
+partitions of commit 6ad7839, the IR-only run read::
+
+    drop/VDD  0.83729 % (at most 1.5), 5.86 mV at u_hub (142.824, 86.4)
+    drop/VSS  0.77086 % (at most 1.5), 5.4 mV at u_hub (142.632, 86.4)
+
+The figure of the whole sign-off is in the sign-off records.
+
 Not checked
 -----------
 
-The top was not placed, routed or signed off again with the new grid, so
-routing, DRC of the new straps and vias, the grid check and timing are
-unchecked. In the tested DEF the five signal segments at y 27.65 overlap
-the new VSS strap. The IR check reads supply shapes only, so this does not
-change its figures. The floorplan of the top was not rerun with the edited
-procedure. A first IR-only run, whose configuration named no partition
+The hub was given no pair of its own, and one just below the H-tree's trunk
+was not tried. A first IR-only run, whose configuration named no partition
 reports, counted the partitions at 0 mW and was discarded.

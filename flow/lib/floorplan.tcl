@@ -323,6 +323,14 @@ proc top_grid {} {
       -offset [expr {$low + 0.144 - $core_bottom}] -number_of_straps 1
   }
 
+  # Add a narrow M6 pair over the edge rows along the north edge, which the
+  # regular pitch misses. Fed only along their rails, the port buffers
+  # there saw 8% of drop. The generator keeps a pair 0.1 um or more inside
+  # the core's edge.
+  set core_top [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMax]]
+  add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 5.4 \
+    -offset [expr {$core_top - $core_bottom - 0.54}] -number_of_straps 1
+
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}

@@ -73,15 +73,15 @@ place_ports_in_order [concat $apb_ports $scan_ports] left [expr {$middle + 1.0}]
 
 # Taps, and rows for the mesh port buffers along the north and south edges.
 # The taps' halo around the clusters takes out the rows between a cluster
-# and the die edge, so they are laid again. In the south they stop short of
-# the clusters, because the mesh pins there are reached from below and the
-# rails' via stacks in the last row blocked 24 of them.
+# and the die edge, so they are laid again. They stop short of the
+# clusters, because the rails' via stacks in a row beside them blocked
+# the access to 24 of their mesh pins.
 insert_taps
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set south_rows [add_edge_rows $core_bottom [expr {[lindex [dict get $die cluster2] 1] - $pin_access_strip}]]
-set north_rows [add_edge_rows [expr {[lindex [dict get $die cluster0] 1] + $cluster_height}] $core_top]
+set north_rows [add_edge_rows [expr {[lindex [dict get $die cluster0] 1] + $cluster_height + $pin_access_strip}] $core_top]
 puts "floorplan: $south_rows rows along the south edge and $north_rows along the north edge for the port buffers"
 
 # Power grid
