@@ -49,7 +49,11 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # more because the derates take more of a longer tree.
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_max_skew 80
+# The skew limit also bounds the skew that the tree builder plans on
+# purpose (41 ps at a limit of 80), which went to the gated registers and
+# made them the latest of the hub. Below 45 ps it plans none and builds the
+# whole tree about 20 ps later.
+set clock_max_skew 50
 set input_port_lead 50
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 6
