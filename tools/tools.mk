@@ -26,7 +26,9 @@ RESETS_tse_cluster := rst_n
 RESETS_tse_hub := rst_n
 RESETS_tse_top := rst_n presetn
 
-# Synthesis, one netlist per level
+# Synthesis, one netlist per level. Sign-off reads the netlist, so make
+# must keep it after the layout that it feeds.
+.PRECIOUS: build/%/synth.v
 build/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES)
 	@mkdir -p build/$*
 	@echo "synthesis of $* into build/$*"
