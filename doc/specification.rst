@@ -92,7 +92,18 @@ one entry a cycle. A 16-entry merge CAM (exact match on all 64 bits, cleared at
 each batch start, bypassed for the entry written one cycle earlier) drops an
 entry that repeats one already uploaded in the batch. The entry that closes
 the batch is never dropped, because it carries ``last`` and ends the stream.
-The next stream may start in the cycle after ``last``.
+
+A stream starts as soon as the cluster holds an unused grant, has a closed
+batch and has no stream running. The batch must have closed at least two
+cycles earlier, because the drain picks its core one cycle ahead. From an idle
+drain, the first entry is on ``hub_upload_valid`` in the sixth cycle after the
+cycle in which ``hub_upload_grant`` was 1. When a grant is held and another
+batch has closed before the cycle in which a stream reads its last entry, the
+next stream follows with no lost cycle, so its first entry is read in the
+cycle after the last entry of the previous one, and it reaches
+``hub_upload_valid`` in the cycle after that entry's flit unless the merge
+drops it. This holds whatever the length of the previous stream and whichever
+core the next batch belongs to.
 
 **Egress.** Every hub flit is registered at ``hub_mcast_*``. A sync flit sets
 its mask bits in the expected-ack table at that register, before any core can
@@ -113,8 +124,28 @@ Hub
 arbiter grants a batch slot against a counted request, at most two grants
 unconsumed per port (the current stream and one ahead), so one cluster alone
 can stream a batch every 17 cycles. The 16 batch slots sit eight in each SRAM
-bank, slot s of bank b at words {s[2:0], entry}. A bank belongs to one stream
+bank, slot s of bank b at words {s[2:0], entry}. A bank belongs to one port
 at a time, so two streams (one per bank) can run at once.
+
+**Bank hand-over.** A port takes a bank with its first grant and keeps it
+while it holds grants, so all its streams in that time go to that bank. It
+gives the bank up when the last stream it holds a grant for ends at the hub.
+The arbiter chooses at most once every other cycle, and it goes round-robin
+over the candidate ports, starting with the port after the one granted last.
+A port is a candidate when it has a request not yet granted and holds fewer
+than two grants, and
+
+* if it owns a bank, that bank has a free slot, or
+* if it owns no bank, a bank is open, that is, owned by no port and with a
+  free slot. A port that takes a bank gets bank 0 if that one is open.
+
+A port waits for a bank when it has a request not yet granted and owns no
+bank. While a port waits and no bank is open, an owner stays a candidate
+only until it has had four grants (``RUN_LIMIT``) since it took its bank.
+Its bank opens once its streams have ended, and the round-robin then decides
+between the waiting ports, the former owner among them. While no port waits,
+an owner is not limited, so two clusters that each own a bank are never
+slowed by a hand-over.
 
 **Multicast.** Fully uploaded batches wait in arrival order (the cycle the last
 flit arrived, ties to the lower cluster number). While ``config_quiet`` is 0,

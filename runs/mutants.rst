@@ -7,6 +7,9 @@ It passes at every level. Each mutant that survived the partitions' whole
 runs on the layouts of commit 6ad7839 was worked through by hand. Two of them led to new
 checks in the testbench. The others change nothing that the top's ports can
 show, for the reasons below, and stand as known limits of the bench.
+Three of them (cluster 1, hub 16 and hub 21) change timing or order that the
+ports can show, so the specification now settles the upload start and the
+bank hand-over, and the bench checks both.
 
 New checks
 ----------
@@ -45,27 +48,112 @@ hub 15,       The hub takes cluster 1's ack link (or the cluster its own
 cluster 101   ``hub_ack_valid``) as valid in every cycle. The cluster fills the ack
               data from the same vector as the valid, so every lane is 0 whenever
               the valid is 0, and nothing is cleared.
-hub 16,       A port's run count or waiting state is read for the wrong cluster,
-hub 21        which only changes when a bank is handed over. Uploads stay faster
-              than the multicast with two banks (the pair runs still measure 17
-              cycles a batch), and the specification bounds no single port's
-              share of the banks.
 hub 95        Grant loses its priority over release for one slot in the same
               cycle, but a slot is granted only while free and released only
               while in use, so the two never meet.
-cluster 1,    A core's closed count is read for another core, or the pick's
-cluster 15,   started flag is inverted. They differ only when a core's single
-cluster 104   closed batch has just started and no other batch is closed, and a
+cluster 15,   A core's closed count is read for another core, or the pick
+cluster 104   ignores a start. They differ only when a core's single closed
+              batch has just started and no other batch is closed, and a
               second start would then need a grant that cannot exist, since
               grants held and in flight never exceed the closed batches not yet
-              started. Where cluster 1 differs in timing only, it delays the
-              next stream by one cycle, which no specified rate can see.
+              started.
 cluster 19,   A counter skips its reset or steps once on the first reset edge.
 cluster 112   In reset the value drains or is cleared within about 10 cycles,
               and the minimum reset is 80 ns, about 68 cycles.
 ============  =======================================================================
 
-These arguments were made by reading the RTL and the bench, not by a proof.
+These arguments were made by reading the RTL and the bench. The proofs
+below did not confirm any of them.
+
+Upload start and bank hand-over
+-------------------------------
+
+The specification now gives the cycle in which a stream starts (section
+Data flow, Cluster, "Drain, merge and upload") and the rule by which the hub
+hands a bank to the next port ("Bank hand-over" under Data flow, Hub). Both
+were read from the RTL, which is unchanged. The bench checks them in
+``+test=single_cluster``:
+
+* Bank hand-over. Every tag is taken from one cluster with the acks held,
+  and the other three clusters then post eight single-entry batches each at
+  once. The 24 batches must be multicast in the cluster order that the rule
+  gives. The expected order was worked out by hand from the rule, not by a
+  model. The run is made once after cluster 3 and once after cluster 2, so
+  that every port is an owner while another port waits.
+* Banks kept. Clusters 0 and 3 post twelve single-entry batches each. No
+  port waits, so no bank may be handed over, and the multicast must repeat
+  with a fixed period of four batches (12 cycles in the run below).
+
+The upload start is not checked directly, because the cluster's upload
+port lies inside the top and the bench sees only the top's ports.
+
+The reference model (``tb/tse_ref_pkg.sv``) only notes the cycle in which
+each batch is first seen multicast. It does not model the arbiter, and the
+Murphi models leave streaming and bank arbitration out, as before.
+
+===========  ==============================================  ===============================================
+Mutant       Change                                          Result
+===========  ==============================================  ===============================================
+hub 16       Port 3's run count is stepped from port 2's     Caught by the second hand-over, where port 3
+             count instead of its own                        owns a bank while port 1 waits. Port 3 hands
+                                                             its bank over after two grants instead of
+                                                             four, so batch 4 comes from cluster 0.
+hub 21       Port 3 counts as waiting while it owns a bank   Caught by the banks-kept check. Both owners
+                                                             are limited to four grants and hand their
+                                                             banks over, which stretches one period from
+                                                             12 to 16 cycles.
+cluster 1    The pick after a start is invalid when the      Not caught. The mutant loses a cycle only
+             started core had one closed batch and another   after a single-entry stream that started while
+             core has one                                    the cluster held two unused grants. The hub
+                                                             counts a grant as unused until the stream's
+                                                             last entry reaches it, gives at most one grant
+                                                             every other cycle, and the cluster starts a
+                                                             stream in the cycle after a grant is counted.
+                                                             The cluster therefore never holds a second
+                                                             unused grant when such a stream starts, and
+                                                             the top's ports cannot show the lost cycle. A
+                                                             bench at the cluster's own ports could. This
+                                                             was argued by reading.
+===========  ==============================================  ===============================================
+
+Proofs against the original RTL
+-------------------------------
+
+``make -f tools/checks.mk own-mutant_equiv`` restates each survivor as an
+edit of the RTL (``checks/mutant_patches.py``) and compares the mutated
+level with the original at the level's ports. The reset is held for 64
+cycles, after which every input is free, and the registers are matched
+freely. The proof therefore sees a hub or a cluster under any inputs, not
+under the other levels. Each job had a budget of 120 s.
+
+===========  ===========  =====================================================================
+Mutant       Verdict      Notes
+===========  ===========  =====================================================================
+cluster 19   different    Differs on ``hub_mcast_credit``. Free inputs can deliver flits all
+                          through the reset, so the unreset count never drains. The argument
+                          needs the hub to send nothing for most of a reset, which this proof
+                          does not assume.
+cluster 112  different    Differs on bank 0's SRAM write enable. The edit drops the reset of
+                          every core's count, while the mutant touches one write enable of
+                          core 11's count, so this verdict says nothing about the mutant.
+hub 95       different    Differs on bank 1's SRAM write address. Free upload inputs can end
+                          a stream that holds no grant, which no cluster does. The trace was
+                          not read further.
+top 13       undecided    Restated in the cluster, where row 15 of the merge CAM is never
+                          written. The budget ran out at 107 s with no relation found. The
+                          CAM rows have no reset, and the checker suggests
+                          ``unset_registers: chosen_after_reset``, which was not tried.
+cluster 1    different    Differs on bank 1's SRAM read enable, as expected, since the
+                          mutant shows at the cluster's own ports.
+===========  ===========  =====================================================================
+
+No survivor was proven equivalent. Hub 4, hub 15 and cluster 101, 15 and
+104 were not attempted. Their arguments rest on what the neighbouring level
+sends (ack lanes, grants), which a proof at one level's free ports cannot
+assume, and cluster 101 changes an output of the cluster itself. Top 95 was
+not attempted either, because it changes only the SRAM's read pins, which
+the checker compares as outputs. Every argument in the table above
+therefore still rests on reading.
 
 Survivors at the top
 --------------------
@@ -101,3 +189,27 @@ top 95       Bank 0's SRAM read enable ignores one slot      The mutant only add
 The top's whole run on the testbench of commit 0a66645 caught 29 of 30
 mutants in the whole draw and 19 of 20 in the control draw. Mutants 20, 21
 and 94 were caught there. Mutants 13 and 95 survived, as argued above.
+
+Figures on the working tree
+---------------------------
+
+The runs below are ``--only bench,coverage,mutants`` on the working tree
+that holds the new checks, on top of commit edd698e. The RTL is the same as
+at the freeze.
+
+=======  ===================  ===================  ======================================
+Level    Whole draw           Control draw         Survivors
+=======  ===================  ===================  ======================================
+Cluster  27 of 30 (1 proved   17 of 20 (3 proved   1, 15, 19 (all), 101, 104, 112
+         equivalent)          equivalent)          (control)
+Hub      28 of 30 (3 proved   19 of 20 (1 proved   4, 15 (all), 95 (control)
+         equivalent)          equivalent)
+=======  ===================  ===================  ======================================
+
+Before these checks the hub caught 26 of 30 in the whole draw, with hub 16
+and 21 surviving. The cluster figures are unchanged, because cluster 1
+cannot be caught through the hub. The hub's mutation run was made before a
+one-line change to ``+test=reset_clk`` (a test for a null handle, which the
+coverage build needs), and the hub's bench and coverage were run again
+after it and pass. The bench and coverage pass at both levels. The top's
+mutation run was not repeated.

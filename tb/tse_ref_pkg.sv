@@ -433,11 +433,13 @@ package tse_ref_pkg;
 
   // originators in the order their batches were first seen multicast
   int multicast_originators [$];
+  longint multicast_cycles [$];
 
   function automatic void bind_instance(instance_c item, batch_c batch);
     item.batch = batch;
     batch.bound = 1;
     multicast_originators.push_back(batch.originator);
+    multicast_cycles.push_back(cycle);
     batch_instance[batch.id] = item;
     foreach (waiting_bind[i]) begin
       if (waiting_bind[i] == batch) begin

@@ -531,6 +531,91 @@ module tse_tb;
       end
     end
     check_counters("single_cluster, pairs");
+    bank_hand_over(3);
+    bank_kept();
+    bank_hand_over(2);
+  endtask
+
+  // Take every tag from one cluster with the acks held, then post eight
+  // single-entry batches from each of the other three at once. Uploads
+  // fill the slots in grant order and are multicast in that order once the
+  // acks flow. Counted from the port after the tag taker, the first port
+  // waits from the start, so the second and third get banks 0 and 1 and four
+  // grants each. Bank 0 opens first and goes to the waiting port, the next
+  // round-robin, and bank 1 to the second port. The third then waits while
+  // the other two have four grants each, and takes bank 0 back with the
+  // first port following in bank 1. Run once from cluster 3 and once from
+  // cluster 2, so that every port is an owner with a neighbour waiting.
+  task automatic bank_hand_over(input int taker);
+    int order [24] = '{1, 2, 1, 2, 1, 2, 1, 2, 3, 1, 3, 1, 3, 1, 3, 1, 2, 3, 2, 3, 2, 3, 2, 3};
+    int expected;
+    string seen = "";
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 1;
+    end
+    for (int i = 0; i < BATCHES_IN_FLIGHT; i++) begin
+      void'(queue_batch(taker, i % CORES_PER_CLUSTER, 1, SCOPE_CLUSTER));
+    end
+    wait_cycles(300);
+    multicast_originators.delete();
+    multicast_cycles.delete();
+
+    // post from three clusters at once
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 1; c < CLUSTERS; c++) begin
+        void'(queue_batch((taker + c) % CLUSTERS, k, 1, SCOPE_CLUSTER));
+      end
+    end
+    wait_cycles(400);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      ack_hold[c] = 0;
+    end
+    wait_idle(5000, "single_cluster, bank hand-over");
+
+    // compare the grant order
+    foreach (multicast_originators[i]) begin
+      seen = {seen, $sformatf(" %0d", multicast_originators[i] / CORES_PER_CLUSTER)};
+    end
+    $display("[%0d] single_cluster: bank hand-over after cluster %0d, order of clusters:%s", cycle, taker, seen);
+    if (multicast_originators.size() != 24) begin
+      fail($sformatf("single_cluster: %0d batches seen in the hand-over, expected 24", multicast_originators.size()));
+    end
+    foreach (multicast_originators[i]) begin
+      expected = (taker + order[i % 24]) % CLUSTERS;
+      if (i < 24 && multicast_originators[i] / CORES_PER_CLUSTER != expected) begin
+        fail($sformatf("single_cluster: batch %0d of the hand-over after cluster %0d from cluster %0d, expected %0d",
+                       i, taker, multicast_originators[i] / CORES_PER_CLUSTER, expected));
+        break;
+      end
+    end
+  endtask
+
+  // Clusters 0 and 3 post single-entry batches and nobody waits for a bank,
+  // so neither bank is handed over and each cluster is held back only by
+  // its two grants in flight. The multicast then repeats with a period of
+  // four batches, two from each cluster. A hand-over stretches one period.
+  task automatic bank_kept();
+    longint period;
+    multicast_originators.delete();
+    multicast_cycles.delete();
+    for (int k = 0; k < 12; k++) begin
+      void'(queue_batch(0, k, 1, SCOPE_CLUSTER));
+      void'(queue_batch(3, k, 1, SCOPE_CLUSTER));
+    end
+    wait_idle(5000, "single_cluster, banks kept");
+    if (multicast_cycles.size() != 24) begin
+      fail($sformatf("single_cluster: %0d batches seen with banks kept, expected 24", multicast_cycles.size()));
+      return;
+    end
+    period = multicast_cycles[4] - multicast_cycles[0];
+    for (int i = 0; i + 4 < 24; i++) begin
+      if (multicast_cycles[i + 4] - multicast_cycles[i] != period) begin
+        fail($sformatf("single_cluster: batch %0d of clusters 0 and 3 came %0d cycles after batch %0d, not %0d",
+                       i + 4, multicast_cycles[i + 4] - multicast_cycles[i], i, period));
+        break;
+      end
+    end
+    $display("[%0d] single_cluster: clusters 0 and 3 keep their banks, 4 batches every %0d cycles", cycle, period);
   endtask
 
   // Two clusters that post at once each stream into a bank of their own,
@@ -1339,7 +1424,9 @@ module tse_tb;
       end
     end
     void'(queue_batch(0, 3, 8, int'(SCOPE_ALL)));
-    while (open_batch[3] == null || open_batch[3].entries.size() < 5) begin
+    // Test for null first in a branch of its own, because a coverage build
+    // evaluates both operands of || and would dereference the null handle.
+    while (open_batch[3] == null ? 1'b1 : open_batch[3].entries.size() < 5) begin
       @(negedge clk);
       if (cycle > 20000) begin
         fail("reset_clk: core 3 never had five entries of its batch in");
