@@ -290,3 +290,19 @@ own-clock_tree-top-bad:
 	    || { echo "bad: FAIL no tap finding at $$corner"; exit 1; }; \
 	done
 	@echo "bad: spoiled clock tree caught"
+
+# Mutant survivors against the original RTL, proved at their level's ports
+# from reset by the equivalence checker. It passes only when every survivor
+# is proven equivalent. Not part of own-checks, because each proof may take
+# its whole budget.
+MUTANT_EQUIV_DIR ?= $(CHECK_DIR)/mutant_equiv
+MUTANT_EQUIV_NAMES ?=
+
+.PHONY: own-mutant_equiv
+
+own-mutant_equiv:
+	MUTANT_EQUIV_THREADS=$(CHECK_THREADS) sh tools/mutant_equiv.sh $(MUTANT_EQUIV_DIR) $(MUTANT_EQUIV_NAMES)
+	@echo "mutant_equiv: $$(grep -c EQUIVALENT $(MUTANT_EQUIV_DIR)/summary.txt) equivalent," \
+	  "$$(grep -c DIFFERENT $(MUTANT_EQUIV_DIR)/summary.txt) different," \
+	  "$$(grep -c UNDECIDED $(MUTANT_EQUIV_DIR)/summary.txt) undecided, see $(MUTANT_EQUIV_DIR)/summary.txt"
+	@! grep -qv "EQUIVALENT" $(MUTANT_EQUIV_DIR)/summary.txt || { echo "mutant_equiv: FAIL, not every survivor was proven equivalent"; exit 1; }
