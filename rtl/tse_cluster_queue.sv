@@ -232,9 +232,15 @@ module tse_cluster_queue
 
   // mark batch ends
   always_ff @(posedge clk) begin
-    for (int core = 0; core < CORES_LOCAL; core++) begin
-      if (write_here[core]) begin
-        last_flag_q[core][tail_q[core]] <= close_here[core];
+    if (!rst_n) begin
+      for (int core = 0; core < CORES_LOCAL; core++) begin
+        last_flag_q[core] <= '0;
+      end
+    end else begin
+      for (int core = 0; core < CORES_LOCAL; core++) begin
+        if (write_here[core]) begin
+          last_flag_q[core][tail_q[core]] <= close_here[core];
+        end
       end
     end
   end
