@@ -1,10 +1,12 @@
 RTL freeze
 ==========
 
-The RTL of all three levels is frozen. The last change to ``rtl/`` is commit
-07c18ff, which touches simulation-only assertion code and leaves every
-synthesized netlist unchanged, so the freeze rests on the layouts routed at
-commit 6ad7839 with the outline below. From here on, an RTL change needs a
+The RTL of all three levels is frozen. The freeze was declared on the
+layouts routed at commit 6ad7839 with the outline below. One change was
+made after it, for the reason in the table of changes: commit 9469600 gives the
+cluster queue's batch-end flags a reset (41 more cells in the cluster's
+synthesized netlist), and every level was laid out and signed off again
+with it. From here on, an RTL change needs a
 reason from a report, a review finding or a failing test. Its commit
 message names that reason, and the change is added to the table of changes
 below.
@@ -86,4 +88,8 @@ a4c3531    Domain words and cluster slices chosen by loop        Mutation run: i
 07c18ff    RTL assertions armed after seven cycles of reset      Top's gate simulation failed
                                                                  from one random start state
                                                                  (seed 2) on a false reset
+9469600    The cluster queue's batch-end flags are reset         Four-state check of the routed
+                                                                 cluster netlist: 256 control
+                                                                 flops unknown after reset
+                                                                 (``runs/own_checks.rst``)
 =========  ====================================================  ==============================
