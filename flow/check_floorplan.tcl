@@ -110,7 +110,7 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $high_pins] == 0}] "no pin above $wanted_top"
 
 # Scan chains: walk each from its scan_in through SI and QN to its scan_out.
-# Repair may have put buffers or inverter pairs on the way, which the walk
+# Repair may have put buffers, hold delay cells or inverter pairs on the way, which the walk
 # passes through. Each net comes with the number of inversions before it.
 proc buffered_nets {net} {
   set nets [list [list $net 0]]
@@ -119,7 +119,7 @@ proc buffered_nets {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
       }
     }
@@ -381,6 +381,8 @@ switch $design {
       }
       check [expr {[llength $intruders] == 0}] "no cell in the keep-out[expr {[llength $intruders] ? ", found: [lrange $intruders 0 4]" : ""}]"
       set wires 0
+      set iterator [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
       foreach net [$block getNets] {
         foreach swire [$net getSWires] {
           foreach box [$swire getWires] {
@@ -391,7 +393,8 @@ switch $design {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-          foreach shape [odb::get_wire_shapes $wire] {
+          $iterator begin $wire
+          while {[$iterator next $shape]} {
             if {[overlaps [box_um $shape] $keepout]} {
               incr wires
             }
