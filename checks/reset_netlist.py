@@ -206,35 +206,6 @@ def judge(log_path):
     return 0
 
 
-# Write a spoiled netlist in which one flop takes an unknown D input, as if
-# its reset logic had been cut
-def cut(netlist, register, path):
-    victims = [name for master, name, _ in netlist.logic_instances()
-               if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master))
-               and FLOP_SUFFIX.sub("", name.lstrip("\\")) == register]
-    if len(victims) != 1:
-        print(f"spoiled: FAIL {len(victims)} flops named {register} in {netlist.path}")
-        return 1
-    pattern = re.compile(r"\.D\([^)]*\)")
-    inside = False
-    done = False
-    with open(path, "w") as out:
-        for line in netlist.lines:
-            fields = line.split()
-            if len(fields) >= 2 and fields[1] == victims[0]:
-                inside = True
-            if inside and ".D(" in line:
-                line = pattern.sub(".D(1'bx)", line)
-                inside = False
-                done = True
-            out.write(line)
-    if not done:
-        print(f"spoiled: FAIL no D pin found on {victims[0]}")
-        return 1
-    print(f"spoiled: {plain(victims[0])} takes D from 1'bx in {path}")
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?")
@@ -243,8 +214,6 @@ def main():
     parser.add_argument("--simulation-netlist")
     parser.add_argument("--harness")
     parser.add_argument("--judge", help="simulation log to judge")
-    parser.add_argument("--cut", help="flop whose D input is replaced by an unknown, by RTL name and bit")
-    parser.add_argument("--mutant")
     args = parser.parse_args()
 
     if args.judge:
@@ -252,8 +221,6 @@ def main():
 
     print(f"reset: reading {args.netlist}")
     netlist = Netlist(args.netlist)
-    if args.cut:
-        return cut(netlist, args.cut, args.mutant)
 
     blocks = {}
     for path in args.block:

@@ -294,43 +294,6 @@ def write_harness(netlist, results, path):
         out.write(" \\\n  );\n")
 
 
-# Write a spoiled netlist, with one chain cut or shortened
-def mutate(netlist, kind, chain, position, path):
-    loads = build_loads(netlist)
-    pins_of = instance_pins(netlist)
-    scan_outs = {f"scan_out[{chain}]"}
-    order = []
-    net = f"scan_in[{chain}]"
-    while True:
-        reached = next_stage(net, loads, pins_of, scan_outs)
-        if len(reached) != 1 or reached[0][0] == "port":
-            break
-        order.append(reached[0][1])
-        net = pins_of[reached[0][1]][1]["QN"]
-    if position >= len(order):
-        print(f"mutant: FAIL chain {chain} has only {len(order)} flops of its own")
-        return 1
-    victim = order[position]
-    if kind == "cut":
-        source = None
-        print(f"mutant: chain {chain} cut at the scan input of {victim} (flop {position})")
-    else:
-        source = pins_of[order[position - 3]][1]["QN"]
-        print(f"mutant: chain {chain} flop {position} ({victim}) takes its scan input from flop {position - 3}")
-    pattern = re.compile(r"(\.SI\()([^)]*)(\))")
-    inside = False
-    with open(path, "w") as out:
-        for line in netlist.lines:
-            stripped = line.split()
-            if len(stripped) >= 2 and stripped[1] == victim and SCAN_FLOP.match(stripped[0]):
-                inside = True
-            if inside and ".SI(" in line:
-                line = pattern.sub(lambda match: match.group(1) + (source or "") + match.group(3), line)
-                inside = False
-            out.write(line)
-    return 0
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -339,17 +302,10 @@ def main():
     parser.add_argument("--simulation-netlist")
     parser.add_argument("--harness")
     parser.add_argument("--expect", help="take the expected chains from this harness include, not the netlist")
-    parser.add_argument("--mutate", choices=["cut", "skip"])
-    parser.add_argument("--chain", type=int, default=0)
-    parser.add_argument("--position", type=int, default=100)
-    parser.add_argument("--mutant")
     args = parser.parse_args()
 
     print(f"scan: reading {args.netlist}")
     netlist = Netlist(args.netlist)
-
-    if args.mutate:
-        return mutate(netlist, args.mutate, args.chain, args.position, args.mutant)
 
     # Trace the partitions first, then the chains through them
     blocks = {}

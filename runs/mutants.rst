@@ -120,7 +120,7 @@ Proofs against the original RTL
 -------------------------------
 
 ``make -f tools/checks.mk own-mutant_equiv`` restates each survivor as an
-edit of the RTL (``checks/mutant_patches.py``) and compares the mutated
+edit of the RTL (``tests/cases/mutant_patches.py``) and compares the mutated
 level with the original at the level's ports. The reset is held for 64
 cycles, after which every input is free, and the registers are matched
 freely. The proof therefore sees a hub or a cluster under any inputs, not

@@ -1,0 +1,2 @@
+# Egress count without its reset
+/^      count_q <= '0;$/d

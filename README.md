@@ -84,6 +84,7 @@ Other targets:
 | `make own-checks` | scan shift through every chain at every level, four-state reset, layout shares, channels and keep-out, flat clock-tree figures |
 | `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks |
 | `make model` | the two protocol models (outside CI) |
+| `make own-checks-bad`, `make model-bad` | the own checks and the models on the spoiled inputs of `tests/cases/`, each of which must fail |
 
 Run a whole sign-off with `signoff run signoff/tse_cluster.toml`, one level at
 a time, since a run needs much memory. Make `build/` a link to a folder
@@ -97,6 +98,8 @@ outside the checkout if you want builds kept apart from it.
 | `sim/` | simulation models of the register-file macro and of the clock-gate cell for the project's own runs |
 | `tb/` | the top-level testbench and its reference model |
 | `model/` | the message and retire-pipeline protocol models |
+| `checks/` | the project's own layout, scan and reset checks with their benches |
+| `tests/cases/` | the spoiled inputs that the own checks and the models must fail on, and the RTL edits of the surviving mutants |
 | `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
 | `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
