@@ -6,6 +6,7 @@ CHECK_PYTHON ?= python3
 CHECK_THREADS := 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_DIR := build/checks
+CASES_DIR := tests/cases
 
 .PHONY: own-checks own-checks-bad \
         own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top \
@@ -27,6 +28,7 @@ own-checks-bad:
 	  own-four_state_reset-top-bad \
 	  own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad \
 	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad own-clock_tree-top-bad \
+	  check-floorplan-top-bad \
 	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
 
 # Scan shift through every chain of a routed level, on the kit's RVT cell
@@ -68,8 +70,8 @@ own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad: own-sc
 	@mkdir -p $(CHECK_DIR)/scan_shift-$*-bad
 	@for mutant in cut skip; do \
 	  netlist=$(CHECK_DIR)/scan_shift-$*-bad/$$mutant.v; \
-	  $(CHECK_PYTHON) checks/scan_chains.py $(SCAN_NETLIST_$*) --mutate $$mutant --chain $(SCAN_BAD_CHAIN_$*) --position 400 \
-	    --mutant $$netlist || exit 1; \
+	  $(CHECK_PYTHON) $(CASES_DIR)/scan_mutant.py $(SCAN_NETLIST_$*) $$mutant --chain $(SCAN_BAD_CHAIN_$*) --position 400 \
+	    --out $$netlist || exit 1; \
 	  echo "bad: tracing $$netlist"; \
 	  if $(CHECK_PYTHON) checks/scan_chains.py $$netlist $(call scan_blocks,$*); then \
 	    echo "bad: FAIL tracing missed the $$mutant mutant"; exit 1; fi; \
@@ -98,7 +100,7 @@ own-four_state_reset-top:
 # Spoiled RTL: the cluster egress FIFO's count register loses its reset
 own-four_state_reset-top-bad:
 	@rm -rf $(CHECK_DIR)/bad/rtl && mkdir -p $(CHECK_DIR)/bad && cp -r rtl $(CHECK_DIR)/bad/rtl
-	sed -i "/^      count_q <= '0;$$/d" $(CHECK_DIR)/bad/rtl/tse_cluster_egress.sv
+	sed -i -f $(CASES_DIR)/egress_count_no_reset.sed $(CHECK_DIR)/bad/rtl/tse_cluster_egress.sv
 	@! diff rtl/tse_cluster_egress.sv $(CHECK_DIR)/bad/rtl/tse_cluster_egress.sv || { echo "bad: FAIL the RTL was not spoiled"; exit 1; }
 	@if $(MAKE) --no-print-directory own-four_state_reset-top RESET_RTL_DIR=$(CHECK_DIR)/bad/rtl > /dev/null 2>&1; then \
 	  echo "bad: FAIL the reset check missed the missing reset"; exit 1; fi
@@ -151,8 +153,8 @@ RESET_BAD_PORT_top := ingress0_ready
 
 own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad: own-four_state_reset-%-bad:
 	@mkdir -p $(CHECK_DIR)/bad
-	$(CHECK_PYTHON) checks/reset_netlist.py $(RESET_NETLIST_$(call reset_level,$*)) \
-	  --cut '$(RESET_BAD_FLOP_$(call reset_level,$*))' --mutant $(CHECK_DIR)/bad/$*_reset.v
+	$(CHECK_PYTHON) $(CASES_DIR)/reset_cut.py $(RESET_NETLIST_$(call reset_level,$*)) \
+	  '$(RESET_BAD_FLOP_$(call reset_level,$*))' --out $(CHECK_DIR)/bad/$*_reset.v
 	@! cmp -s $(RESET_NETLIST_$(call reset_level,$*)) $(CHECK_DIR)/bad/$*_reset.v || { echo "bad: FAIL the netlist was not spoiled"; exit 1; }
 	@if $(MAKE) --no-print-directory own-four_state_reset-$* RESET_NETLIST_$(call reset_level,$*)=$(CHECK_DIR)/bad/$*_reset.v \
 	    RESET_RUN=bad > $(CHECK_DIR)/bad/$*_reset.log 2>&1; then \
@@ -190,7 +192,7 @@ own-layout_shares-cluster-bad own-layout_shares-hub-bad: own-layout_shares-%-bad
 	@for mode in slvt hold; do \
 	  layout=$(CHECK_DIR)/bad/$*_$$mode.odb; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode LAYOUT_DB=$(SHARES_DB_$*) BAD_DB=$$layout \
-	    $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/bad_layout.tcl > $(CHECK_DIR)/bad/$*_$$mode.log 2>&1 \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CASES_DIR)/bad_layout.tcl > $(CHECK_DIR)/bad/$*_$$mode.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/bad/$*_$$mode.log; exit 1; }; \
 	  grep "^spoiled:" $(CHECK_DIR)/bad/$*_$$mode.log; \
 	  if $(MAKE) --no-print-directory own-layout_shares-$* SHARES_DB_$*=$$layout SHARES_RUN=$$mode > /dev/null 2>&1; then \
@@ -218,7 +220,7 @@ own-channels-top:
 own-channels-top-bad:
 	@mkdir -p $(CHECK_DIR)/bad
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(CHANNELS_DB) BAD_DB=$(CHECK_DIR)/bad/top_channels.odb \
-	  BLOCK_LEFS="$(SHARES_BLOCK_LEFS_top)" $(LAYPNR) -threads $(CHECK_THREADS) -exit checks/bad_top.tcl \
+	  BLOCK_LEFS="$(SHARES_BLOCK_LEFS_top)" $(LAYPNR) -threads $(CHECK_THREADS) -exit $(CASES_DIR)/bad_top.tcl \
 	  > $(CHECK_DIR)/bad/top_channels.log 2>&1 || { tail -5 $(CHECK_DIR)/bad/top_channels.log; exit 1; }
 	@grep "^spoiled:" $(CHECK_DIR)/bad/top_channels.log
 	@if $(MAKE) --no-print-directory own-channels-top CHANNELS_DB=$(CHECK_DIR)/bad/top_channels.odb CHANNELS_RUN=bad \
@@ -280,8 +282,7 @@ own-clock_tree-top:
 # delay cell, which must break the tap spread at every corner
 own-clock_tree-top-bad:
 	@mkdir -p $(CHECK_DIR)/bad
-	sed -E 's/^( *)BUFx[0-9a-z]+_ASAP7_75t_[RLS]+ htree_tap_cluster1 /\1HB4xp67_ASAP7_75t_R htree_tap_cluster1 /' \
-	  $(FLAT_RUN_tse_top)/layout/final.v > $(CHECK_DIR)/bad/top_clock.v
+	sed -E -f $(CASES_DIR)/slow_tap_cluster1.sed $(FLAT_RUN_tse_top)/layout/final.v > $(CHECK_DIR)/bad/top_clock.v
 	@! cmp -s $(FLAT_RUN_tse_top)/layout/final.v $(CHECK_DIR)/bad/top_clock.v || { echo "bad: FAIL the tap buffer was not swapped"; exit 1; }
 	@if $(MAKE) --no-print-directory own-clock_tree-top CLOCK_TOP_NETLIST=$(CHECK_DIR)/bad/top_clock.v CLOCK_RUN=bad \
 	    > $(CHECK_DIR)/bad/top_clock.log 2>&1; then echo "bad: FAIL the clock check passed the spoiled top"; exit 1; fi

@@ -1,9 +1,9 @@
 #!/bin/sh
 # Mutant survivors against the RTL, by eqcheck
-# tools/mutant_equiv.sh OUT_DIR [NAME...], names from checks/mutant_patches.py --list
+# tools/mutant_equiv.sh OUT_DIR [NAME...], names from tests/cases/mutant_patches.py --list
 out=${1:?out folder}
 shift
-names=${*:-$(python3 checks/mutant_patches.py --list | cut -d' ' -f1)}
+names=${*:-$(python3 tests/cases/mutant_patches.py --list | cut -d' ' -f1)}
 threads=${MUTANT_EQUIV_THREADS:-4}
 budget=${MUTANT_EQUIV_BUDGET_S:-120}
 reset_cycles=${MUTANT_EQUIV_RESET_CYCLES:-64}
@@ -22,11 +22,11 @@ mkdir -p $out
 summary=$out/summary.txt
 : > $summary
 for name in $names; do
-  level=$(python3 checks/mutant_patches.py --list | awk -v n=$name '$1 == n {print $2}')
+  level=$(python3 tests/cases/mutant_patches.py --list | awk -v n=$name '$1 == n {print $2}')
   job=$(realpath -m $out/$name)
   rm -rf $job && mkdir -p $job/inputs
   echo "mutant $name: patching the RTL of $level"
-  python3 checks/mutant_patches.py $name rtl $job/rtl || { echo "$name FAIL patch" >> $summary; continue; }
+  python3 tests/cases/mutant_patches.py $name rtl $job/rtl || { echo "$name FAIL patch" >> $summary; continue; }
 
   # reference of the original, netlist of the mutant
   # The checker reads word cells only in the golden, so the mutant is

@@ -73,13 +73,45 @@ $(addprefix picture-,$(LEVELS)): picture-%: runs/tse_%.png
 pictures: $(addprefix picture-,$(LEVELS))
 
 # Floorplan and scan targets held against a placed level (CHECK_DEF picks another layout)
+floorplan_check = $(call pnr_env,$(1)) LEVEL=tse_$(1) CHECK_DEF=$(2) CHECK_STAGE=$(3) \
+  $(LAYPNR) -exit flow/check_floorplan.tcl
+
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: build/tse_%/place.def
-	$(call pnr_env,$*) LEVEL=tse_$* CHECK_DEF=$(or $(CHECK_DEF),build/tse_$*/place.def) \
-	  CHECK_STAGE=$(if $(filter route.def final.def,$(notdir $(CHECK_DEF))),route,place) \
-	  $(LAYPNR) -exit flow/check_floorplan.tcl 2>&1 | tee build/tse_$*/check_floorplan.log
+	$(call floorplan_check,$*,$(or $(CHECK_DEF),build/tse_$*/place.def),$(if $(filter route.def final.def,$(notdir $(CHECK_DEF))),route,place)) \
+	  2>&1 | tee build/tse_$*/check_floorplan.log
 	@grep -q "^check: PASS" build/tse_$*/check_floorplan.log
 
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# Spoiled top: the port buffer of egress0_ready moved 20 um south. The
+# layout's own DEF must pass the port buffer rule first, or the finding
+# proves nothing. The placed layout is the default because the check stops
+# on a routed DEF (laypnr has no odb::get_wire_shapes).
+PORT_BUFFER_DB ?= build/tse_top/place.odb
+PORT_BUFFER_BAD := build/checks/bad/top_port_buffer
+port_buffer_stage = $(if $(filter route.odb final.odb,$(notdir $(PORT_BUFFER_DB))),route,place)
+
+.PHONY: check-floorplan-top-bad
+
+check-floorplan-top-bad:
+	@mkdir -p $(dir $(PORT_BUFFER_BAD))
+	@test -f $(PORT_BUFFER_DB) || { echo "bad: FAIL no layout $(PORT_BUFFER_DB)"; exit 1; }
+	$(call floorplan_check,top,$(PORT_BUFFER_DB:.odb=.def),$(port_buffer_stage)) \
+	  > $(PORT_BUFFER_BAD).clean.log 2>&1 || { tail -5 $(PORT_BUFFER_BAD).clean.log; exit 1; }
+	@grep "port buffers within" $(PORT_BUFFER_BAD).clean.log
+	@grep -q "^check: ok   port buffers within" $(PORT_BUFFER_BAD).clean.log \
+	  || { echo "bad: FAIL $(PORT_BUFFER_DB:.odb=.def) already breaks the port buffer rule"; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DB=$(PORT_BUFFER_DB) BAD_DEF=$(PORT_BUFFER_BAD).def BLOCK_LEFS="$(PARTITION_LEFS)" \
+	  PORT=egress0_ready SOUTH_UM=20 $(LAYPNR) -threads $(PNR_THREADS) -exit tests/cases/bad_port_buffer.tcl \
+	  > $(PORT_BUFFER_BAD).log 2>&1 || { tail -5 $(PORT_BUFFER_BAD).log; exit 1; }
+	@grep "^spoiled:" $(PORT_BUFFER_BAD).log
+	$(call floorplan_check,top,$(PORT_BUFFER_BAD).def,$(port_buffer_stage)) \
+	  > $(PORT_BUFFER_BAD).check.log 2>&1 || { tail -5 $(PORT_BUFFER_BAD).check.log; exit 1; }
+	@grep "^check: FAIL" $(PORT_BUFFER_BAD).check.log
+	@! grep -q "^check: PASS" $(PORT_BUFFER_BAD).check.log || { echo "bad: FAIL the floorplan check passed the spoiled top"; exit 1; }
+	@grep -qE "^check: FAIL port buffers within [0-9.]+ um of their pins, worst [0-9.]+ um at egress0_ready" \
+	  $(PORT_BUFFER_BAD).check.log || { echo "bad: FAIL no port buffer finding at egress0_ready"; exit 1; }
+	@echo "bad: far port buffer caught"
 
 # Clock tree, then routing, fill, netlist and extraction of a partition
 .PHONY: $(addprefix cts-,cluster hub) $(addprefix route-,cluster hub) $(addprefix eco-,$(LEVELS)) \
