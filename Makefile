@@ -52,12 +52,15 @@ $(addprefix check-,$(LEVELS)): check-%:
 	  > build/signoff-tse_$*-check.log 2>&1 || { cat build/signoff-tse_$*-check.log; exit 1; }
 	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff-tse_$*-check.log
 
-# Continuous integration: sign-off on the sources at every level, the cluster
-# through placement with its equivalence and floorplan checks, and the early
-# sign-off run on every level (the cluster on its placed layout)
+# Continuous integration: sign-off on the sources at every level, the
+# protocol models, the cluster through placement with its equivalence and
+# floorplan checks, and the early sign-off run on every level (the cluster
+# on its placed layout)
 ci:
 	@echo "ci: sign-off on the sources ($(CHECK_GROUPS))"
 	$(MAKE) --no-print-directory check CHECK_GROUPS=$(CHECK_GROUPS)
+	@echo "ci: protocol models, and each refusing its broken rule"
+	$(MAKE) --no-print-directory model model-bad
 	@echo "ci: cluster through placement"
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: early sign-off of the hub and the top on their netlists"
