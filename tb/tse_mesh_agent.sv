@@ -246,6 +246,24 @@ module tse_mesh_agent
     end
   end
 
+  // Ingress stays closed until the first update after rst_n lands. That
+  // update starts only after the pclk half has left reset through its four
+  // synchronizer flops, so ingress_ready must stay low for 40 ns.
+  localparam real FIRST_UPDATE_NS = 40.0;
+  realtime release_time = -1.0;
+
+  always @(posedge rst_n) begin
+    release_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (outputs_judged && rst_n && release_time >= 0 && $realtime - release_time < FIRST_UPDATE_NS
+        && ingress_ready) begin
+      fail($sformatf("cluster %0d: ingress_ready high %0.1f ns after rst_n release, before any update could land",
+                     CLUSTER, $realtime - release_time));
+    end
+  end
+
   // ports held by rst_n
   always @(posedge clk) begin
     if (ack_ready_expected && rst_n && !ack_ready) begin

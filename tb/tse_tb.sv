@@ -124,10 +124,43 @@ module tse_tb;
                               apb_psel && apb_penable |-> !$isunknown({apb_pready, apb_pslverr}))
     else $error("APB pready or pslverr unknown in an access phase");
 
-  // reads never wait
+  // Reads never wait, except in the first 60 ns after presetn rises, while
+  // the release passes the four flops of the reset synchronizer.
+  localparam real APB_RELEASE_NS = 60.0;
+  realtime presetn_rise_time = -1.0;
+
+  always @(posedge presetn) begin
+    presetn_rise_time = $realtime;
+  end
+
   always @(posedge pclk) begin
-    if (presetn && apb_psel && apb_penable && !apb_pwrite && !apb_pready) begin
+    if (presetn && apb_psel && apb_penable && !apb_pwrite && !apb_pready
+        && (presetn_rise_time < 0 || $realtime - presetn_rise_time > APB_RELEASE_NS)) begin
       fail($sformatf("APB read of %h waited", apb_paddr));
+    end
+  end
+
+  // apb_pready must be clear by the fourth pclk edge after presetn falls:
+  // two plain flops behind the reset synchronizer and the synchronous clear.
+  localparam int APB_CLEAR_EDGES = 3;
+  realtime presetn_fall_time;
+  int presetn_edges = -1;
+
+  always @(negedge presetn) begin
+    if (outputs_judged) begin
+      presetn_fall_time = $realtime;
+      presetn_edges = 0;
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (presetn) begin
+      presetn_edges = -1;
+    end else if (presetn_edges >= 0 && $realtime > presetn_fall_time) begin
+      presetn_edges++;
+      if (presetn_edges > APB_CLEAR_EDGES && apb_pready) begin
+        fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", presetn_edges));
+      end
     end
   end
 
@@ -1405,6 +1438,72 @@ module tse_tb;
     wait_idle(20000, {what, ", full batches"});
   endtask
 
+  // Cut a mask update with rst_n at each clk cycle from the pclk edge before
+  // its APB write to the return of its acknowledgement, so that the reset
+  // lands in every cycle of both crossings. A post on one core of each
+  // cluster is presented through the reset and from the first clk cycle
+  // after the release. The full update after the release copies the
+  // counters as it lands, before ingress opens, so they must read zero
+  // though the pclk bank held a snapshot of earlier traffic.
+  task automatic reset_in_update_clk();
+    logic [31:0] narrow;
+    int domain;
+    int probe;
+    ingress_stall_percent = 0;
+    ack_delay_min = 0;
+    ack_delay_max = 5;
+    write_register(ADDRESS_CONTROL, 32);
+    for (int d = 0; d < 4; d++) begin
+      write_register(ADDRESS_DOMAIN + 12'(8 * d + 4), '0);
+    end
+    wait_update_idle();
+    for (int offset = 0; offset < 36; offset++) begin
+      domain = offset % 4;
+      narrow = (32'h3 << (offset % 30)) | 32'h1;
+      probe = 16 * (offset % 4) + (offset * 7) % 16;
+
+      // leave a snapshot of this traffic in the pclk bank
+      void'(queue_batch(probe / 16, probe % 16, 2, SCOPE_CLUSTER));
+      wait_core_idle(probe, 3000);
+      write_register(ADDRESS_SNAPSHOT, 0);
+      wait_update_idle();
+      expect_register(ADDRESS_POSTS, count_posts, "POSTS before the cut");
+
+      // write the mask, and assert rst_n offset clk cycles after the edge before it
+      @(posedge pclk);
+      #1.0;
+      fork
+        write_register(ADDRESS_DOMAIN + 12'(8 * domain), narrow, 1);
+        begin
+          repeat (offset) @(posedge clk);
+          #0.2;
+          assert_clk_reset();
+          fork
+            #80.0;
+            begin
+              repeat (RESET_GRACE_CYCLES + 1) @(posedge clk);
+              for (int c = 0; c < CLUSTERS; c++) begin
+                void'(queue_batch(c, probe % 16, 1, SCOPE_CLUSTER));
+              end
+            end
+          join
+        end
+      join
+      release_clk_reset();
+
+      // check the counters and the mask after the full update
+      wait_update_idle();
+      expect_register(ADDRESS_POSTS, 0, "POSTS after rst_n");
+      expect_register(ADDRESS_COMPLETIONS, 0, "COMPLETIONS after rst_n");
+      expect_register(ADDRESS_DOMAIN + 12'(8 * domain), narrow, "mask after rst_n");
+      wait_idle(3000, $sformatf("reset_clk, rst_n %0d clk cycles into an update, posts held through it", offset));
+      void'(queue_batch(probe / 16, probe % 16, 2, int'(SCOPE_DOMAIN0) + domain));
+      wait_core_idle(probe, 3000);
+      $display("[%0d] reset_clk: rst_n %0d clk cycles into an update, first posts flushed, domain %0d mask %h",
+               cycle, offset, domain, narrow);
+    end
+  endtask
+
   task automatic run_reset_clk();
     int waits;
     logic [31:0] status;
@@ -1475,6 +1574,110 @@ module tse_tb;
     wait_idle(20000, "reset_clk, second");
     full_batches("reset_clk, second");
     check_counters("reset_clk, second");
+    reset_in_update_clk();
+    check_counters("reset_clk, updates cut");
+  endtask
+
+  // Cut a mask update with presetn at each clk cycle from the pclk edge
+  // before its APB write to the return of its acknowledgement, while a
+  // batch posts and completes in the clk domain. The first APB access after
+  // each release starts in the first pclk cycle and must see the reset
+  // values. The counter bank, cleared by presetn, must hold the model's
+  // counts, that batch included, once the full update has returned.
+  task automatic reset_in_update_apb();
+    logic [31:0] narrow;
+    logic [31:0] data;
+    int domain;
+    int probe;
+    ingress_stall_percent = 0;
+    ack_delay_min = 0;
+    ack_delay_max = 5;
+    for (int offset = 0; offset < 36; offset++) begin
+      domain = offset % 4;
+      narrow = (32'h5 << (offset % 29)) | 32'h8000_0000;
+      probe = 16 * ((offset + 1) % 4) + (offset * 5) % 16;
+
+      // write the mask, and assert presetn offset clk cycles after the edge before it
+      @(posedge pclk);
+      #1.0;
+      fork
+        write_register(ADDRESS_DOMAIN + 12'(8 * domain), narrow, 1);
+        begin
+          repeat (offset) @(posedge clk);
+          #0.2;
+          assert_apb_reset();
+          #80.0;
+        end
+        begin
+          repeat (offset + 10) @(posedge clk);
+          void'(queue_batch(probe / 16, probe % 16, 1, SCOPE_CLUSTER));
+          wait_core_idle(probe, 3000);
+        end
+      join
+
+      // every third time, present a read of STATUS before the release, which
+      // must wait through presetn
+      if (offset % 3 == 2) begin
+        apb_setup(ADDRESS_STATUS, 0, '0, 0);
+      end
+      @(posedge pclk);
+      #0.2;
+      release_apb_reset();
+
+      // one access in the first pclk cycle after the release
+      case (offset % 3)
+        0: begin
+          apb_setup(ADDRESS_CONTROL, 0, '0, 1);
+          first_access_done(data);
+          if (data !== 32'(QUIET_CYCLES_DEFAULT)) begin
+            fail($sformatf("reset_apb: CONTROL read in the first pclk cycle after presetn gave %h", data));
+          end
+        end
+        1: begin
+          apb_setup(ADDRESS_DOMAIN + 12'(8 * domain), 0, '0, 1);
+          first_access_done(data);
+          if (data !== '1) begin
+            fail($sformatf("reset_apb: DOMAIN%0d_MASK_LO read in the first pclk cycle after presetn gave %h",
+                           domain, data));
+          end
+        end
+        default: begin
+          first_access_done(data);
+        end
+      endcase
+
+      // the counters come back with the full update
+      wait_update_idle();
+      expect_register(ADDRESS_POSTS, count_posts, "POSTS after presetn");
+      expect_register(ADDRESS_COMPLETIONS, count_completions, "COMPLETIONS after presetn");
+      void'(queue_batch(probe / 16, probe % 16, 2, int'(SCOPE_DOMAIN0) + domain));
+      wait_core_idle(probe, 3000);
+      $display("[%0d] reset_apb: presetn %0d clk cycles into an update, domain %0d back to all ones", cycle,
+               offset, domain);
+    end
+  endtask
+
+  // Finish an access whose setup phase is already on the bus, within the
+  // four synchronizer flops and the ready flop after presetn rises.
+  // apb_pready during presetn is judged by its own check.
+  task automatic first_access_done(output logic [31:0] data);
+    int waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 5) begin
+        fail("first APB access after presetn never completed");
+        break;
+      end
+    end
+    data = apb_prdata;
+    if (apb_pslverr !== 1'b0) begin
+      fail("first APB access after presetn ended with pslverr");
+    end
+    apb_idle();
   endtask
 
   task automatic run_reset_apb();
@@ -1515,6 +1718,8 @@ module tse_tb;
     end
     wait_idle(20000, "reset_apb");
     check_counters("reset_apb");
+    reset_in_update_apb();
+    check_counters("reset_apb, updates cut");
   endtask
 
   task automatic run_reset_both();
@@ -1523,6 +1728,8 @@ module tse_tb;
     ingress_interleave = 1;
     ingress_stall_percent = 50;
     ack_delay_max = 20;
+    write_domain(1, 64'h0000_0F00_0000_00F0);
+    wait_update_idle();
     random_traffic(20, 8, 10, -1);
     wait_cycles(200);
 
@@ -1535,6 +1742,14 @@ module tse_tb;
     write_register(ADDRESS_CONTROL, 32, 1);
     $display("[%0d] reset_both: both resets released together", cycle);
     wait_update_idle();
+
+    // the first write landed, the mask is back to all ones in both domains
+    expect_register(ADDRESS_CONTROL, 32, "CONTROL written in the first pclk cycle after both resets");
+    expect_register(ADDRESS_DOMAIN + 8, '1, "DOMAIN1_MASK_LO after both resets");
+    expect_register(ADDRESS_DOMAIN + 12, '1, "DOMAIN1_MASK_HI after both resets");
+    probe = 16 * random_below(4) + random_below(16);
+    void'(queue_batch(probe / 16, probe % 16, 2, SCOPE_DOMAIN1));
+    wait_core_idle(probe, 3000);
     wait_cycles(300);
 
     // overlapping, rst_n first
