@@ -145,11 +145,13 @@ module tse_apb_regs
     end
   end
 
-  // capture read data in the setup phase
+  // Capture read data on the edge that raises ready. An access set up in
+  // the first cycles after presetn is released waits out the synchronizer,
+  // and a capture in its setup phase alone would return the cleared value.
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       prdata_q <= '0;
-    end else if (apb_psel && !apb_penable) begin
+    end else if (apb_psel && !(access_phase && pready_q)) begin
       prdata_q <= apb_pwrite ? 32'h0 : read_data;
     end
   end
