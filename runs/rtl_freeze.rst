@@ -2,11 +2,12 @@ RTL freeze
 ==========
 
 The RTL of all three levels is frozen. The freeze was declared on the
-layouts routed at commit 6ad7839 with the outline below. One change was
-made after it, for the reason in the table of changes: commit 9469600 gives the
+layouts routed at commit 6ad7839 with the outline below. Two changes were
+made after it, for the reasons in the table of changes: commit 9469600 gives the
 cluster queue's batch-end flags a reset (41 more cells in the cluster's
-synthesized netlist), and every level was laid out and signed off again
-with it. From here on, an RTL change needs a
+synthesized netlist), and commit 747d1b9 makes an APB read in the first cycle
+after ``presetn`` return the reset value. Every level was laid out and
+signed off again with both. From here on, an RTL change needs a
 reason from a report, a review finding or a failing test. Its commit
 message names that reason, and the change is added to the table of changes
 below.
@@ -92,4 +93,8 @@ a4c3531    Domain words and cluster slices chosen by loop        Mutation run: i
                                                                  cluster netlist: 256 control
                                                                  flops unknown after reset
                                                                  (``runs/own_checks.rst``)
+747d1b9    An APB read takes its data on the edge that raises    Bench: a read set up in the
+           ``apb_pready``                                        first pclk cycle after
+                                                                 ``presetn`` returned 0
+                                                                 (``runs/reset_tests.rst``)
 =========  ====================================================  ==============================
