@@ -75,8 +75,10 @@ ci-flow:
 
 # Sign-off of the whole design from a clean checkout: every level to GDS, one
 # whole sign-off run at a time (each needs much memory), then flat timing and
-# the project's own checks. Every step runs; any failure fails.
+# the project's own checks. Every step runs; any failure fails. A release
+# runs it with SIGNOFF_FLAGS=--release, under which nothing may stay open.
 SIGNOFF_THREADS := 4
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory route-cluster route-hub route-views-cluster route-views-hub
@@ -84,7 +86,7 @@ signoff:
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  echo "signoff: tse_$$level"; \
-	  $(SIGNOFF) run signoff/tse_$$level.toml -j $(SIGNOFF_THREADS) --out build/signoff-tse_$$level-full || failed="$$failed tse_$$level"; \
+	  $(SIGNOFF) run signoff/tse_$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff-tse_$$level-full || failed="$$failed tse_$$level"; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
