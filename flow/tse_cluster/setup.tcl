@@ -42,6 +42,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 70
-set input_port_lead 40
+# The input-port flops are the die's earliest registers, so their lead sets
+# the flat skew against the hub's latest: 100.6 ps at SS with 40 ps of
+# lead, 78.5 ps with 30. Hold repair covers the 10 ps at the ports.
+set input_port_lead 30
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 6
