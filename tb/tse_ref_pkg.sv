@@ -488,7 +488,11 @@ package tse_ref_pkg;
       if (item.has_segment[cluster]) begin
         continue;
       end
-      if (item.batch == null || (key != 0 && item.batch.key == key) || (key == 0 && item.batch.has_flush)) begin
+      if (item.batch == null) begin
+        found = i;
+        break;
+      end
+      if ((key != 0 && item.batch.key == key) || (key == 0 && item.batch.has_flush)) begin
         found = i;
         break;
       end
@@ -727,11 +731,16 @@ package tse_ref_pkg;
   endfunction
 
   function automatic void ack_taken(int cluster, int core, ack_c ack);
-    if (ack.stray || ack.owner == null || ack.owner.dropped) begin
+    if (ack.stray || ack.owner == null) begin
       count_stray_acks++;
       if (!ack.stray) begin
         total_stale_acks++;
       end
+      return;
+    end
+    if (ack.owner.dropped) begin
+      count_stray_acks++;
+      total_stale_acks++;
       return;
     end
     ack.owner.ack_cycle[cluster * 16 + core] = cycle;

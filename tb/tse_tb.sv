@@ -1523,9 +1523,14 @@ module tse_tb;
       end
     end
     void'(queue_batch(0, 3, 8, int'(SCOPE_ALL)));
-    // Test for null first in a branch of its own, because a coverage build
-    // evaluates both operands of || and would dereference the null handle.
-    while (open_batch[3] == null ? 1'b1 : open_batch[3].entries.size() < 5) begin
+    // Test for null in an if of its own, because a coverage build evaluates
+    // every operand of a condition and would dereference the null handle.
+    forever begin
+      if (open_batch[3] != null) begin
+        if (open_batch[3].entries.size() >= 5) begin
+          break;
+        end
+      end
       @(negedge clk);
       if (cycle > 20000) begin
         fail("reset_clk: core 3 never had five entries of its batch in");
