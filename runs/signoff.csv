@@ -37,11 +37,11 @@ tse_top,core_area_um2,40912.6
 tse_top,die_area_um2,41803.8
 tse_top,excepted_endpoints,1760
 tse_top,exceptions,10
-tse_top,hold_slack_ns,0.00658
+tse_top,hold_slack_ns,0.007987
 tse_top,max_delays_ns,2.176
 tse_top,period_ns,1.176
 tse_top,power_mw,110.089
-tse_top,setup_slack_ns,0.103894
+tse_top,setup_slack_ns,0.060034
 tse_top,synth_cells,5755
 tse_top,timed_endpoints,13816
 tse_top,wire_length_um,69265.2
