@@ -13,12 +13,13 @@ The hand-off set
 ================
 
 Each level has a folder ``build/handoff/tse_LEVEL`` that holds the files
-below. All of them come from the routed layout of that level.
+below. All of them come from the final layout of that level, which the ECO
+stage writes from the routed one.
 
 =========================  ====================================================
 File                       Contents
 =========================  ====================================================
-``tse_LEVEL.gds``          final layout, streamed from the routed DEF
+``tse_LEVEL.gds``          final layout, streamed from the DEF of the ECO stage
 ``tse_LEVEL.lef``          abstract: outline, pins, supply pins, obstructions
 ``tse_LEVEL_SS.lib``       timing view at SS, likewise ``_TT`` and ``_FF``
 ``tse_LEVEL.v``            final netlist of the router, with filler and tap cells
@@ -83,6 +84,30 @@ The top's LEF obstructs every layer that the top uses over the whole die
 except this area, which is left open so that you can place the monitor in it.
 The other layers are closed, so your router will not enter the top on them.
 
+Layout figures
+--------------
+
+These are the figures of the release run's final layouts, from the
+project's layout-share and channel checks (Own checks, section Results on
+the current layouts). Hold buffers are the cells that hold repair inserted
+or turned into delay cells, over the standard-cell area. Utilization counts
+cells, taps and macros over the core.
+
+=======  ============  ============  ===========  ======================================
+Level    Hold buffers  SLVT cells    Utilization  Channels
+=======  ============  ============  ===========  ======================================
+cluster  2.54%         0.06%         54.11%
+hub      2.98%         2.20%         51.14%
+top      5.72%         0.01%         81.79%       7.25 um between the clusters of each
+                                                  row, 11.50 um strips above and below
+                                                  the hub, 0 east of the hub
+=======  ============  ============  ===========  ======================================
+
+The limits are under 8% for hold buffers, 32% for SLVT cells, 54% (cluster)
+and 52% (hub) within a point for utilization, and 12 um for a plain
+channel. The top's utilization has no target, since its core is mostly the
+partitions.
+
 Pins
 ====
 
@@ -127,20 +152,22 @@ from its clock pin. ``pclk`` enters beside ``clk`` and has a small tree in
 the APB block. The timing views carry each level's clock insertion as clock
 tree path arcs.
 
-The figures below come from the top's whole sign-off run and from the
-project's flat clock-tree check on the final netlists and parasitics of
-all three levels (Own checks, section Results on the current layouts):
+The figures below come from the release run (commit ed4af0c): the top's
+whole sign-off run and the project's flat clock-tree check on the final
+netlists and parasitics of all three levels (Own checks, section Results on
+the current layouts):
 
 =========================================  ==================  ==========
 Figure                                     Measured            Limit
 =========================================  ==================  ==========
-Tap spread, flat, SS and FF                8.8, 4.4 ps         20 ps
-Insertion, clk port to any register, SS    392.0 ps            590 ps
-Insertion, clk port to any register, FF    249.9 ps
-Skew between any two registers, SS         99.5 ps             100 ps
-Mean clock arrival at the top, SS          302 ps
-Clock-pin slew at TT (sign-off)            23.2 ps             60 ps
-Clock slew at any clock pin, flat, TT      47.7 ps             60 ps
+Tap spread, flat, SS and FF                6.7, 4.1 ps         20 ps
+Insertion, clk port to any register, SS    384.8 ps            590 ps
+Insertion, clk port to any register, FF    248.4 ps
+Skew between any two registers, SS         78.6 ps             100 ps
+Skew between any two registers, FF         59.2 ps             100 ps
+Mean clock arrival at the top, SS          306 ps
+Clock-pin slew at TT (sign-off)            23.6 ps             60 ps
+Clock slew at any clock pin, flat, TT      38.2 ps             60 ps
 =========================================  ==================  ==========
 
 Power
@@ -154,8 +181,9 @@ Level    Supply pins   Grid
 =======  ============  ============================================================
 top      M7            rails on M1 and M2, M5 straps in its own rows, M6 straps
                        every 5.4 um and M7 straps every 10.8 um (0.288 um wide)
-                       over the whole die, partitions joined from M6 to their
-                       M5 pins
+                       over the whole die, an extra M6 pair across the middle
+                       of each row of clusters and a narrow one over the north
+                       edge rows, partitions joined from M6 to their M5 pins
 cluster  M5            rails on M1 and M2, M5 straps every 5.4 um (0.12 um wide),
                        SRAM supply bars on M4 joined to the M5 straps
 hub      M5            as the cluster
@@ -164,9 +192,15 @@ hub      M5            as the cluster
 You connect the top at its M7 straps (24 ``VDD`` and 25 ``VSS`` shapes in
 the LEF). The static IR drop budget is 3% per rail across the top and its
 partitions, 1.5% in each level, as the Duiker-TSE specification gives in
-section IR drop. The top's whole sign-off run measured 1.45% (an estimate,
-see Estimates and limits below). The drop
-of your grid above M7 comes on top of that.
+section IR drop. The release run measured 0.83% at the top, 0.51% in the
+cluster and 0.40% in the hub (estimates, see Estimates and limits below).
+The drop of your grid above M7 comes on top of that.
+
+Power at the sustained workload is 110.2 mW for the whole top (an
+estimate). Of it, 107.5 mW are the partitions' own runs, 21.3 mW a cluster
+and 22.2 mW for the hub, each with its two SRAMs at the 4 mW that the limits
+give. The activity comes from the workload run on the top's final netlist,
+each partition's from its own final netlist in the same bench.
 
 Port budgets
 ============
@@ -307,19 +341,20 @@ into place, and fails on any finding:
   must be annotated, no endpoint may be left untimed, and neither setup at
   SS nor hold at FF may be negative.
 
-The set was last built at commit 3756c32, with no source changed since
-that commit and the routed layouts current with the sources. Every check
-passed. The slack figures of the read-back sessions were as follows:
+The set was last built at commit ed4af0c, the release commit, with no
+source changed since that commit and the layouts current with the sources.
+Every check passed. The slack figures of the read-back sessions were as
+follows:
 
 =======  =====  ==============  ============
 Level    Mode   Setup, SS       Hold, FF
 =======  =====  ==============  ============
-cluster  func   +32.4 ps        +8.2 ps
-cluster  shift  +3,741.3 ps     +8.2 ps
-hub      func   +70.7 ps        +6.4 ps
-hub      shift  +3,674.6 ps     +6.4 ps
-top      func   +22.7 ps        +9.0 ps
-top      shift  +784.1 ps       +9.0 ps
+cluster  func   +63.0 ps        +3.4 ps
+cluster  shift  +3,716.5 ps     +3.4 ps
+hub      func   +69.4 ps        +5.2 ps
+hub      shift  +3,661.1 ps     +5.2 ps
+top      func   +52.8 ps        +8.8 ps
+top      shift  +783.9 ps       +8.8 ps
 =======  =====  ==============  ============
 
 These read-back sessions time each level alone, on the router's SPEF, with

@@ -190,26 +190,32 @@ The top's whole run on the testbench of commit 0a66645 caught 29 of 30
 mutants in the whole draw and 19 of 20 in the control draw. Mutants 20, 21
 and 94 were caught there. Mutants 13 and 95 survived, as argued above.
 
-Figures on the working tree
----------------------------
+Figures of the release run
+--------------------------
 
-The runs below are ``--only bench,coverage,mutants`` on the working tree
-that holds the new checks, on top of commit edd698e. The RTL is the same as
-at the freeze.
+These are the whole sign-off runs in ``make signoff`` on a clean checkout of
+commit ed4af0c (record Release 1.0), with the bench that holds the hand-over
+checks and every reset test of the specification.
 
 =======  ===================  ===================  ======================================
 Level    Whole draw           Control draw         Survivors
 =======  ===================  ===================  ======================================
-Cluster  27 of 30 (1 proved   17 of 20 (3 proved   1, 15, 19 (all), 101, 104, 112
-         equivalent)          equivalent)          (control)
-Hub      28 of 30 (3 proved   19 of 20 (1 proved   4, 15 (all), 95 (control)
-         equivalent)          equivalent)
+Cluster  27 of 30             17 of 20             1, 15, 19 (all), 101, 104, 112
+                                                   (control)
+Hub      28 of 30             19 of 20             4, 15 (all), 95 (control)
+Top      28 of 30             19 of 20             13, 28 (all), 95 (control)
 =======  ===================  ===================  ======================================
 
-Before these checks the hub caught 26 of 30 in the whole draw, with hub 16
-and 21 surviving. The cluster figures are unchanged, because cluster 1
-cannot be caught through the hub. The hub's mutation run was made before a
-one-line change to ``+test=reset_clk`` (a test for a null handle, which the
-coverage build needs), and the hub's bench and coverage were run again
-after it and pass. The bench and coverage pass at both levels. The top's
-mutation run was not repeated.
+Before the hand-over checks the hub caught 26 of 30 in the whole draw, with
+hub 16 and 21 surviving. The cluster figures are unchanged, because cluster
+1 cannot be caught through the hub. The top's draw set 18 mutants aside by
+its own rule and drew others in their place. Top 13 and 95 survive as
+argued above.
+
+Top 28 is new. It takes back the reset of the cluster queue's batch-end
+flags, which the RTL gained after freeze for the four-state check of the
+routed netlist (record RTL freeze). A stream reads only the flags of slots
+that were written since the reset, so in two states the bench cannot see
+the lost reset. The four-state netlist check of the cluster, which is not
+part of the mutation run, fails on exactly this case (record Own checks).
+This is argued by reading and by that check's finding, not proven.

@@ -71,9 +71,8 @@ kit has Verilog models of RVT cells only and the function is the same.
 Results on the current layouts
 ------------------------------
 
-All checks were run with ``make own-checks`` on the layouts routed at
-commit 6ad7839 (partitions) and on the top routed over their views, on 25
-December 2026, and passed.
+All checks ran in ``make signoff`` on a clean checkout of commit ed4af0c
+(record Release 1.0), on the final layouts of every level, and passed.
 
 ==========================  ===========================================  ========
 Check                       Figures                                      Result
@@ -85,27 +84,36 @@ Scan shift, hub             3 chains of 1,286 flops (true) and one of    PASS
 Scan shift, top             24 chains through the whole top: 16 through  PASS
                             the clusters (940), 4 through the hub, the
                             top's own 572, 572, 571 (clk) and 471
-                            (pclk), 2,186 of 2,186 top scan flops on
-                            chains, the 16 flops of the four reset
+                            (pclk), the 16 flops of the four reset
                             synchronizers off them
-Four-state reset, top       every control signal known after reset,      PASS
+Four-state reset, top RTL   every control signal known after reset,      PASS
                             first update and quiet time done
-Shares, cluster             hold 3.40%, SLVT 0.06%, utilization 53.95%   PASS
-Shares, hub                 hold 5.17%, SLVT 2.26%, utilization 52.40%   PASS
-Shares, top                 hold 1.46%, SLVT 3.57%                       PASS
+Four-state reset, cluster   every control output and control register    PASS
+netlist                     known, 2,359 datapath flops unknown
+Four-state reset, hub       every control output and control register    PASS
+netlist                     known, 2,430 datapath flops unknown
+Four-state reset, top       every control output and control register    PASS
+netlist                     known through the partitions, 10,822
+                            datapath flops unknown
+Shares, cluster             hold 2.54%, SLVT 0.06%, utilization 54.11%   PASS
+Shares, hub                 hold 2.98%, SLVT 2.20%, utilization 51.14%   PASS
+Shares, top                 hold 5.72%, SLVT 0.01%                       PASS
 Channels, top               Channels of 7.25, 7.25, 11.50, 11.50 and 0   PASS
                             um, keep-out at x 5 to 35 um, y 54.8 to
                             84.8 um, empty of cells and shapes
-Clock tree, top (flat)      SS: taps 8.8 ps, insertion 392.0 ps, skew    PASS
-                            99.5 ps. FF: 4.4, 249.9 and 73.0 ps. TT:
-                            clock slew 47.7 ps
+Clock tree, top (flat)      SS: taps 6.7 ps, insertion 384.8 ps, skew    PASS
+                            78.6 ps. FF: 4.1, 248.4 and 59.2 ps. TT:
+                            clock slew 38.2 ps
 ==========================  ===========================================  ========
+
+Sign-off reports the cluster's utilization as 54.21% by a count of its
+own, 0.1 point above the shares check. The difference was not traced.
 
 The shares check reports the counts behind each figure, for example::
 
-    shares: 14517 cells, 2419.2 um2; macros 561.8 um2; taps 19.5 um2; core 5561.9 um2
-    shares: hold repair inserted 1139 cells (67.4 um2) and resized 208 port buffers into delay cells (14.8 um2)
-    shares: PASS utilization 53.95% against 54% (within 1 point)
+    shares: 14591 cells, 2428.0 um2; macros 561.8 um2; taps 19.5 um2; core 5561.9 um2
+    shares: hold repair inserted 896 cells (54.1 um2) and resized 106 port buffers into delay cells (7.5 um2)
+    shares: PASS utilization 54.11% against 54% (within 1 point)
 
 On the earlier outline (layouts of commit 0639357) both partitions failed
 their utilization target after routing, at 57.30% and 55.54%, while placed

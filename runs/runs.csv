@@ -49,3 +49,6 @@ signoff_frozen/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1
 signoff_final/tse_cluster,signoff,0.000,0.000,0.0078,0,0,2424.8
 signoff_final/tse_hub,signoff,0.000,0.000,0.0065,0,0,3554.1
 signoff_final/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1
+release_1.0/tse_cluster,signoff,0.000,0.000,0.0011,0,0,2433.6
+release_1.0/tse_hub,signoff,0.000,0.000,0.0030,0,0,3455.3
+release_1.0/tse_top,signoff,0.000,0.000,0.0080,0,0,1342.0

@@ -1,86 +1,79 @@
 Top sign-off
 ============
 
-The whole sign-off run of the top, ``signoff run signoff/tse_top.toml -j 4
---record``, on the top routed over the partitions of commit 6ad7839 (the
-outline sized for the routed stage), the frozen RTL and the testbench of
-commit 0a66645, ended with SIGNOFF PASS. It ran after the partitions' own
-whole runs on the same commit, which ``levels`` accepted. Its figures are
-recorded in ``runs/signoff.csv``.
+The whole sign-off run of the top in ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of commit ed4af0c (see the record Release 1.0) ended with
+SIGNOFF PASS. It ran after the partitions' own whole runs in the same
+``make signoff``, which ``levels`` accepted. The run holds the port buffers
+at their pins, the new grid, the branch padding of the local trees, the ECO
+stage, the APB change after freeze and the testbench with every reset test
+of the specification. Its main figures lie within 2% of ``runs/signoff.csv``.
 
 These are the verdict lines of the run::
 
-    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 25 s
-    PASS  structure    6 of 6 items passed, 25 s
-    PASS  design       14 of 14 items passed, 34 s
-    PASS  equiv        6 of 6 items passed, 40 s
-    PASS  placement    4 of 4 items passed, 47 s
-    PASS  crossings    7 of 7 items passed, 54 s
-    PASS  grid         7 of 7 items passed, 239 s
-    PASS  lvs          7 of 7 items passed, 274 s
-    PASS  parasitics   3 of 3 items passed, 376 s
-    PASS  slack        39 of 39 items passed, 376 s
-    PASS  electrical   13 of 13 items passed, 376 s
-    PASS  corners      11 of 11 items passed, 376 s
-    PASS  clocks       16 of 16 items passed, 565 s
-    PASS  constrained  19 of 19 items passed, 565 s
-    PASS  exceptions   3 of 3 items passed, 565 s
-    PASS  sdc          21 of 21 items passed, 566 s
-    PASS  rtl          6 of 6 items passed, 566 s
-    PASS  routing      6 of 6 items passed, 579 s
-    PASS  power        4 of 4 items passed, 604 s
-    PASS  bench        16 of 16 items passed, 621 s
-    PASS  ir           2 of 2 items passed, 728 s
-    PASS  coverage     3 of 3 items passed, 739 s
-    PASS  macros       11 of 11 items passed, 741 s
-    PASS  gatesim      24 of 24 items passed, 776 s
-    PASS  drc          3 of 3 items passed, 1352 s
-    PASS  mutants      2 of 2 items passed, 1449 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  structure    6 of 6 items passed, 20 s
+    PASS  design       14 of 14 items passed, 25 s
+    PASS  parasitics   3 of 3 items passed, 100 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  placement    4 of 4 items passed, 104 s
+    PASS  slack        39 of 39 items passed, 105 s
+    PASS  electrical   13 of 13 items passed, 106 s
+    PASS  crossings    7 of 7 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 109 s
+    PASS  corners      11 of 11 items passed, 112 s
+    PASS  routing      6 of 6 items passed, 162 s
+    PASS  lvs          7 of 7 items passed, 208 s
+    PASS  rtl          6 of 6 items passed, 401 s
+    PASS  clocks       16 of 16 items passed, 500 s
+    PASS  constrained  19 of 19 items passed, 500 s
+    PASS  exceptions   3 of 3 items passed, 501 s
+    PASS  sdc          21 of 21 items passed, 501 s
+    PASS  power        4 of 4 items passed, 546 s
+    PASS  macros       11 of 11 items passed, 552 s
+    PASS  bench        16 of 16 items passed, 554 s
+    PASS  ir           2 of 2 items passed, 574 s
+    PASS  coverage     3 of 3 items passed, 698 s
+    PASS  gatesim      24 of 24 items passed, 785 s
+    PASS  drc          3 of 3 items passed, 1181 s
+    PASS  mutants      2 of 2 items passed, 1328 s
     PASS  levels       2 of 2 items passed, 0 s
-    PASS  goals        2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not comp
-    SIGNOFF PASS tse_top: 29 passed; not applicable: frozen, antenna, rebuil
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tse_top: 30 passed; not applicable: frozen, antenna, rebuilt,
 
-The mutation check caught 29 of 30 mutants in the whole draw (one set
-aside) and 19 of 20 in the control draw. A run on the testbench of commit
-de79c02 had caught 27 and 18. The three mutants that the new checks of
-commit 0a66645 catch, and the two that survive, are described in
+The mutation check caught 28 of 30 mutants in the whole draw and 19 of 20
+in the control draw. Its survivors (13, 28 and 95) are worked through in
 ``runs/mutants.rst``.
 
-======================  =========  ==================
-Figure                  Value      Earlier run
-                                   (layout d016724)
-======================  =========  ==================
-Setup slack, SS         +20.9 ps   +46.0 ps
-Hold slack, FF          +8.8 ps    +8.1 ps
-Cells (synthesis, own)  5,718      5,718
-Cell area (um2)         1,502.1    1,472.1
-IR drop (estimate)      1.45%      1.44%
-Power (estimate)        111.4 mW   111.7 mW
-======================  =========  ==================
+======================  ==========  =================================
+Figure                  This run    Whole run of commit 0a66645
+======================  ==========  =================================
+Setup slack, SS         +60.0 ps    +20.9 ps
+Hold slack, FF          +8.0 ps     +8.8 ps
+Cells (synthesis, own)  5,755       5,718
+Cells (placed)          9,280
+Cell area (um2)         1,342.0     1,502.1
+Wire length (um)        68,821      185,159
+Wire on M6 and M7 (um)  10,709
+IR drop (estimate)      0.83%       1.45%
+Power (estimate)        110.2 mW    111.4 mW
+Cells, all levels       72,876
+======================  ==========  =================================
 
-Cause and fix: a false reset in the gate simulation
----------------------------------------------------
+The wire length fell by 63%, because the mesh port buffers now stand at
+their pins and the mesh nets no longer cross the clusters twice (record Top
+port buffers at their pins). The IR drop fell with the M6 pairs across the
+clusters' middles (record IR drop of the top). The worst setup path is the
+top's own, in the ``posts`` counter of the counter block.
 
-The run before this one, on the same layout, failed its gate simulation at
-one random start state in every test::
-
-    FAIL  gatesim      12 of 24 items passed, 934 s
-            fail final/test=latency: fails from seed2: %Error: tse_hub_output.sv:139:
-            Assertion failed in tse_tb.dut.u_u_hub.u_output.g_output[0].credit_not_above
-
-The assertion fired at 3 ns. The random values in the plain flops behind the
-reset synchronizer showed the hub one cycle of reset, which armed its
-assertions, and then a release, while the stations still held random valid
-bits and returned a credit to a full counter. The assertions are now armed
-only after seven consecutive cycles of reset (commit 07c18ff), which a
-random chain at most five flops deep cannot fake. The code is simulation
-only, and the synthesized netlists of all three levels are unchanged. A run
-of the gate simulation alone then passed (24 of 24), and so did this whole
-run. The same earlier run also failed ``levels``, because the RTL had been
-edited while it ran.
+An earlier clean run, at commit 8290726, passed every check of the top but
+``record``: the clusters' new timing views had moved the top's setup slack
+from the +103.9 ps recorded on the layouts before the cluster's port lead
+changed to +60.0 ps, beyond 2% of the period. The top's slack was recorded
+again from that run, and this run was made on the commit that holds it.

@@ -9,51 +9,53 @@ top level (`tse_top`) with four copies of the cluster partition
 (`tse_cluster`), one hub partition (`tse_hub`), the APB registers and the
 pipeline stations between hub and clusters.
 
-![Top level with its four clusters, hub, station strips and thermal keep-out, as placed](runs/tse_top.png)
+![The released top, routed: four clusters, the hub, the station strips, the edge rows of the port buffers and the thermal keep-out](runs/tse_top_route.png)
 
-The design is **signed off**: the whole sign-off runs of `tse_cluster`,
-`tse_hub` and `tse_top` end with SIGNOFF PASS, flat timing across the levels
-passes in both modes at SS and FF, and every own check passes.
+This is **release 1.0**, and it is **signed off**. One `make -j2 signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit ed4af0c, with an empty
+`build/`, built every level to GDS through its ECO stage and ended with
+SIGNOFF PASS for `tse_cluster`, `tse_hub` and `tse_top` under the release
+bars. Flat timing across the levels passed in both modes at SS and FF, and
+every own check passed (`runs/release_1.0.rst`). Every figure below comes
+from that run. Figures that rest on the SRAM's typical-only view (IR drop,
+power) are estimates.
 
-The RTL is frozen (`runs/rtl_freeze.rst`), and the outline frozen with it is
-sized so that the routed partitions meet their utilization targets: die
-241.920 x 172.800 um (aspect 1.400), cluster 115.344 x 51.300 um, hub
-194.400 x 43.200 um (`runs/floorplan_outline.rst`). Every figure below comes
-from the layouts routed at commit 6ad7839 (partitions) and the top routed
-over them, through the whole sign-off runs of commit 0a66645
-(`runs/tse_*_signoff.rst`), flat timing and the own checks on those runs'
-netlists and parasitics (`runs/flat_timing.rst`, `runs/own_checks.rst`), and
-the testbench on the RTL. Figures that depend on the SRAM's typical-only
-view (IR drop, power) are estimates.
+The RTL is frozen (`runs/rtl_freeze.rst`), with two changes after freeze,
+each for a finding of a check: the cluster queue's batch-end flags gained a
+reset, and an APB read in the first cycle after `presetn` returns the reset
+value. The outline frozen with the RTL is held by the limits: die 241.920 x
+172.800 um (aspect 1.400), cluster 115.344 x 51.300 um, hub 194.400 x 43.200
+um (`runs/floorplan_outline.rst`). What changed after freeze, and why, is in
+`runs/closure.rst`.
 
 | Target | Limit | Cluster | Hub | Top |
 |---|---|---|---|---|
-| Setup slack at SS with 5% OCV | >= 0 | +36.8 ps | +78.0 ps | +20.9 ps; flat +4.8 ps |
-| Hold slack at FF | >= 0 | +7.8 ps | +6.5 ps | +8.8 ps; flat +6.5 ps |
-| Utilization, routed | 54% / 52% | 53.95% | 52.40% | n/a |
-| Hold buffers, share of cell area | < 8% | 3.40% | 5.17% | 1.46% |
-| SLVT cells | <= 32% | 0.06% | 2.26% | 3.57% |
-| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.45% (estimate) | 0.40% (estimate) | 1.45% (estimate) |
-| H-tree tap spread, flat | 20 ps | | | 8.8 ps SS, 4.4 ps FF |
-| Insertion, clk port to any register, flat | 590 ps | | | 392.0 ps SS, 249.9 ps FF |
-| Skew between any two registers, flat | 100 ps | 50.9 ps alone | 60.9 ps alone | 99.5 ps SS, 73.0 ps FF |
-| Clock slew, flat, at TT | 60 ps | | | 47.7 ps |
+| Setup slack at SS with 5% OCV | >= 0 | +68.9 ps | +93.9 ps | +60.0 ps; flat +61.1 ps |
+| Hold slack at FF | >= 0 | +1.1 ps | +3.0 ps | +8.0 ps; flat +6.9 ps |
+| Utilization, routed | 54% / 52% | 54.11% | 51.14% | n/a |
+| Hold buffers, share of cell area | < 8% | 2.54% | 2.98% | 5.72% |
+| SLVT cells | <= 32% | 0.06% | 2.20% | 0.01% |
+| Static IR drop per rail (each SRAM 4 mW) | 1.5% per level | 0.51% (estimate) | 0.40% (estimate) | 0.83% (estimate) |
+| H-tree tap spread, flat | 20 ps | | | 6.7 ps SS, 4.1 ps FF |
+| Insertion, clk port to any register, flat | 590 ps | | | 384.8 ps SS, 248.4 ps FF |
+| Skew between any two registers, flat | 100 ps | | | 78.6 ps SS, 59.2 ps FF |
+| Clock slew, flat, at TT | 60 ps | | | 38.2 ps |
 | Plain channels | <= 12 um | | | 7.25 um between clusters, 11.5 um strips |
-| Batch rate, sustained (bench) | <= 17 cycles | | | 17.00 |
-| Ack to completion (bench) | <= 11 cycles | | | 9 |
+| Die area, held at freeze | goal | 5,917.1 um2 | 8,398.1 um2 | 41,803.8 um2 |
+| Batch rate, sustained (bench) | <= 17 cycles | | | 17.00, also on every final netlist |
+| Ack to completion (bench) | <= 11 cycles | | | 9, also on every final netlist |
 
-Two margins are thin. Flat setup is +4.8 ps on the path from the top's
-`egress*_ready` inputs into the clusters' egress data registers, which the
-cluster reads before any port flop. The flat skew of 99.5 ps at SS is taken
-between any two registers of the die (the earliest is a counter of the top,
-the latest a multicast register of the hub), which is stricter than the
-sign-off's skew between related registers.
+The thinnest margins are hold at the partitions alone. The cluster's worst
+hold path runs from its `scan_in[3]` port to the first flop of the chain
+(+1.1 ps) and the hub's from its `rst_n` port to its reset register (+3.0
+ps), both on the port budget's minimum of 0. In the die, where those ports
+are driven through the top's buffers and reset synchronizers, flat hold is
++6.9 ps at the worst, inside the clusters.
 
-Synthesized cell counts are 12,040 per cluster, 18,843 for the hub and
-5,757 for the top's own logic, about 73,000 in all (`runs/trial_synthesis.rst`).
-`BATCHES_IN_FLIGHT` is 24, the value that comes nearest the planned 115,000
-cells. The design holds no logic added to reach a size, so it stays below
-that plan.
+Synthesized cell counts are 12,079 per cluster, 18,841 for the hub and
+5,755 for the top's own logic, 72,876 in all. `BATCHES_IN_FLIGHT` is 24,
+the value that comes nearest the planned 115,000 cells. The design holds no
+logic added to reach a size, so it stays below that plan.
 
 ## Using it
 
@@ -83,7 +85,7 @@ Other targets:
 | `make flat-timing` | flat timing across the levels in both modes at SS and FF |
 | `make own-checks` | scan shift through every chain at every level, four-state reset, layout shares, channels and keep-out, flat clock-tree figures |
 | `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks |
-| `make model` | the two protocol models (outside CI) |
+| `make model` | the two protocol models (run in CI with `make model-bad`) |
 | `make own-checks-bad`, `make model-bad` | the own checks and the models on the spoiled inputs of `tests/cases/`, each of which must fail |
 
 Run a whole sign-off with `signoff run signoff/tse_cluster.toml`, one level at
@@ -109,17 +111,24 @@ outside the checkout if you want builds kept apart from it.
 
 ## Open items
 
-`signoff/pending` lists every failing check with its figure and cause, and
-is empty. These are known limits rather than failures:
+`signoff/pending` is empty. These are known limits rather than failures:
 
-- The top's port buffers sit away from their pins (20 to 70 um on the first
-  route), because no rows lie between the clusters' mesh edges and the die
-  edge. Timing closes, but a wider die margin would shorten those nets.
-- The hub's scan chains hold up to 1,286 flops, against about 1,200 planned.
-- Mutants survive the testbench: 3 of 30 at the cluster, 4 of 30 at the
-  hub and 1 of 30 at the top, with a few more in the control draws. Each
-  was worked through by hand and changes nothing that the top's ports can
-  show (`runs/mutants.rst`). That reading is not a proof.
-- The four-state reset check runs on RTL, where a register without reset
-  can still settle to a known value, so it misses some missing resets
-  (`runs/own_checks.rst`).
+- Mutants survive the testbench: 3 of 30 at the cluster, 2 of 30 at the
+  hub and 2 of 30 at the top, with a few more in the control draws. Each
+  was worked through by hand (`runs/mutants.rst`). Cluster mutant 1 loses
+  a cycle that the hub never lets arise, so only a bench at the cluster's
+  own ports could show it. No survivor was proven equivalent: the
+  equivalence runs at one level's free ports found differences that the
+  neighbouring level never drives, or ran out of time.
+- The reference model does not model the hub's bank hand-over. The bench
+  checks the hand-over order against an order worked out by hand from the
+  rule in the specification.
+- The hub's scan chains hold up to 1,286 flops, against about 1,200 planned,
+  and set the shift time (12.87 us a pattern). Only a fifth hub scan port,
+  an RTL change, would shorten them.
+- The flat skew reached 78.6 ps at SS, within the aim of 85 ps. Its ends
+  are a cluster register and the hub's gated multicast registers, whose
+  tree is built inside the hub.
+- The reset of the clk half of the APB update handshake by `presetn` is not
+  seen by any test, because the clk half then copies the reset values and
+  the ports behave as with the reset in place (`runs/reset_tests.rst`).
