@@ -92,3 +92,21 @@ signoff:
 	$(MAKE) --no-print-directory -k own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed at$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
+
+# Mask-hold ECO on the released top. Its RTL and bench changes are patches,
+# applied to a copy of the released sources.
+MASK_HOLD_DIR := build/mask_hold
+MASK_HOLD_PATCHES := eco/mask_hold/rtl.patch $(wildcard eco/mask_hold/bench.patch)
+
+.PHONY: mask-hold-sources
+
+mask-hold-sources: $(MASK_HOLD_DIR)/src/applied
+
+$(MASK_HOLD_DIR)/src/applied: $(MASK_HOLD_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+	rm -rf $(MASK_HOLD_DIR)/src && mkdir -p $(MASK_HOLD_DIR)/src
+	cp -r rtl tb $(MASK_HOLD_DIR)/src/
+	@for patch in $(MASK_HOLD_PATCHES); do \
+	  echo "mask-hold: applying $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MASK_HOLD_DIR)/src < $$patch || exit 1; \
+	done
+	touch $@
