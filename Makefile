@@ -110,3 +110,5 @@ $(MASK_HOLD_DIR)/src/applied: $(MASK_HOLD_PATCHES) $(RTL_FILES) $(wildcard tb/*)
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MASK_HOLD_DIR)/src < $$patch || exit 1; \
 	done
 	touch $@
+
+include tools/mask_hold.mk

@@ -42,9 +42,10 @@ set_register_policy keep
 set_keep_registers
 set_reset_gates -where_needed
 
-# Read the RTL, package first
-set rtl_files [list rtl/tse_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
+# Read the RTL, package first. RTL_DIR names a patched copy of the RTL.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set rtl_files [list $rtl_dir/tse_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
   if {$file ni $rtl_files} {
     lappend rtl_files $file
   }
