@@ -43,7 +43,7 @@ $(addprefix design-,$(LEVELS)): design-%:
 CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 
 check:
-	@$(MAKE) --no-print-directory -k -j 3 $(addprefix check-,$(LEVELS)) && echo "check: every level passed" \
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix check-,$(LEVELS)) check-mask-hold && echo "check: every level passed" \
 	  || { echo "check: failed, see build/signoff-tse_LEVEL-check"; exit 1; }
 
 $(addprefix check-,$(LEVELS)): check-%:
@@ -98,7 +98,7 @@ signoff:
 MASK_HOLD_DIR := build/mask_hold
 MASK_HOLD_PATCHES := eco/mask_hold/rtl.patch $(wildcard eco/mask_hold/bench.patch)
 
-.PHONY: mask-hold-sources
+.PHONY: mask-hold-sources check-mask-hold
 
 mask-hold-sources: $(MASK_HOLD_DIR)/src/applied
 
@@ -110,5 +110,14 @@ $(MASK_HOLD_DIR)/src/applied: $(MASK_HOLD_PATCHES) $(RTL_FILES) $(wildcard tb/*)
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(MASK_HOLD_DIR)/src < $$patch || exit 1; \
 	done
 	touch $@
+
+# Sign-off of the ECO's sources: lock, design, bench and mutants
+MASK_HOLD_CHECK_GROUPS := lock,design,bench,mutants
+
+check-mask-hold: mask-hold-sources
+	@echo "check: tse_top_mask_hold ($(MASK_HOLD_CHECK_GROUPS))"
+	$(SIGNOFF) run signoff/tse_top_mask_hold.toml --only $(MASK_HOLD_CHECK_GROUPS) --out build/signoff-tse_top_mask_hold-check \
+	  > build/signoff-tse_top_mask_hold-check.log 2>&1 || { cat build/signoff-tse_top_mask_hold-check.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff-tse_top_mask_hold-check.log
 
 include tools/mask_hold.mk
