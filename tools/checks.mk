@@ -88,7 +88,8 @@ own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad: own-sc
 # Four-state simulation of the top's RTL from reset
 RESET_RTL_DIR ?= rtl
 reset_files = $(RESET_RTL_DIR)/tse_pkg.sv $(filter-out $(RESET_RTL_DIR)/tse_pkg.sv,$(sort $(wildcard $(RESET_RTL_DIR)/*.sv)))
-reset_log = $(CHECK_DIR)/four_state_reset$(if $(filter-out rtl,$(RESET_RTL_DIR)),-bad).log
+RESET_LOG_SUFFIX ?= $(if $(filter-out rtl,$(RESET_RTL_DIR)),-bad)
+reset_log = $(CHECK_DIR)/four_state_reset$(RESET_LOG_SUFFIX).log
 
 own-four_state_reset-top:
 	@mkdir -p $(CHECK_DIR)
@@ -238,7 +239,9 @@ FLAT_RUN_tse_cluster ?= build/signoff-tse_cluster-full
 FLAT_RUN_tse_hub ?= build/signoff-tse_hub-full
 FLAT_CASES := func.SS func.FF shift.SS shift.FF
 
-flat_env = PLATFORM_DIR=$(PLATFORM_DIR) TSE_MODE=$(1) CORNER=$(2) REPORT=build/flat/$(1).$(2).rpt \
+FLAT_DIR ?= build/flat
+
+flat_env = PLATFORM_DIR=$(PLATFORM_DIR) TSE_MODE=$(1) CORNER=$(2) REPORT=$(FLAT_DIR)/$(1).$(2).rpt \
   TOP_NETLIST=$(FLAT_RUN_tse_top)/layout/final.v TOP_SPEF=$(FLAT_RUN_tse_top)/parasitics/$(2).spef \
   CLUSTER_NETLIST=$(FLAT_RUN_tse_cluster)/layout/final.v CLUSTER_SPEF=$(FLAT_RUN_tse_cluster)/parasitics/$(2).spef \
   HUB_NETLIST=$(FLAT_RUN_tse_hub)/layout/final.v HUB_SPEF=$(FLAT_RUN_tse_hub)/parasitics/$(2).spef
@@ -250,11 +253,11 @@ flat-timing:
 	  && echo "flat-timing: PASS" || { echo "flat-timing: FAIL"; exit 1; }
 
 $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
-	@mkdir -p build/flat
+	@mkdir -p $(FLAT_DIR)
 	$(call flat_env,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*))) \
-	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/flat_timing.tcl > build/flat/$*.log 2>&1 \
-	  || { grep "^flat" build/flat/$*.log; tail -5 build/flat/$*.log; exit 1; }
-	@grep "^flat" build/flat/$*.log
+	  $(LAYPNR) -threads $(CHECK_THREADS) -exit flow/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || { grep "^flat" $(FLAT_DIR)/$*.log; tail -5 $(FLAT_DIR)/$*.log; exit 1; }
+	@grep "^flat" $(FLAT_DIR)/$*.log
 
 # Clock tree figures across the levels (tap spread, insertion, skew, clock
 # slew), flat from the same final netlists and parasitics, at SS, TT and FF

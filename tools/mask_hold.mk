@@ -33,3 +33,36 @@ $(MASK_HOLD_DIR)/final.def: build/tse_top/final.def flow/tse_top/mask_hold.tcl f
 $(MASK_HOLD_DIR)/final.gds: $(MASK_HOLD_DIR)/final.def flow/stream_gds.py build/tse_cluster/final.gds build/tse_hub/final.gds
 	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(TOP_LEFS)" CELL_GDS="$(TOP_CELL_GDS)" \
 	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee $(MASK_HOLD_DIR)/stream.log
+
+# Sign-off of the ECO's top: its whole sign-off run, flat timing with the
+# released partitions' runs, and the own checks on its layout. The
+# partitions' whole runs come from make signoff.
+MASK_HOLD_CHECKS := build/checks-mask-hold
+MASK_HOLD_PARTITION_RUNS := build/signoff-tse_cluster-full build/signoff-tse_hub-full
+MASK_HOLD_OWN_CHECKS := own-scan_shift-top own-four_state_reset-top own-four_state_reset-top-netlist \
+  own-layout_shares-top own-channels-top own-clock_tree-top
+
+mask_hold_check_vars = CHECK_DIR=$(MASK_HOLD_CHECKS) FLAT_DIR=build/flat-mask-hold FLAT_RUN_tse_top=$(MASK_HOLD_SIGNOFF) \
+  SCAN_NETLIST_top=$(MASK_HOLD_DIR)/final.v RESET_NETLIST_top=$(MASK_HOLD_DIR)/final.v \
+  SHARES_DB_top=$(MASK_HOLD_DIR)/final.odb CHANNELS_DB=$(MASK_HOLD_DIR)/final.odb \
+  RESET_RTL_DIR=$(MASK_HOLD_RTL_DIR) RESET_LOG_SUFFIX=
+
+# Chain 23 gains the MASK_HOLD register, one more inversion
+MASK_HOLD_CHAIN_23 := scan: chain 23: 472 flops, output true, clock pclk
+
+signoff-mask-hold: mask-hold
+	@for run in $(MASK_HOLD_PARTITION_RUNS); do \
+	  test -f $$run/report.json || { echo "signoff-mask-hold: FAIL no partition run $$run (make signoff makes it)"; exit 1; }; \
+	done
+	@mkdir -p $(MASK_HOLD_CHECKS)
+	@failed=""; \
+	echo "signoff: tse_top_mask_hold"; \
+	$(SIGNOFF) run signoff/tse_top_mask_hold.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(MASK_HOLD_SIGNOFF) \
+	  || failed="$$failed tse_top_mask_hold"; \
+	$(MAKE) --no-print-directory flat-timing $(mask_hold_check_vars) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory -k $(MASK_HOLD_OWN_CHECKS) $(mask_hold_check_vars) > $(MASK_HOLD_CHECKS)/own-checks.log 2>&1 \
+	  || failed="$$failed own-checks"; \
+	grep -E "^(scan|reset|shares|channels|clocks): " $(MASK_HOLD_CHECKS)/own-checks.log; \
+	grep -qF "$(MASK_HOLD_CHAIN_23)" $(MASK_HOLD_CHECKS)/own-checks.log || failed="$$failed chain-23"; \
+	if [ -n "$$failed" ]; then echo "signoff-mask-hold: failed at$$failed"; exit 1; fi; \
+	echo "signoff-mask-hold: the ECO's top and every own check passed"
