@@ -66,3 +66,7 @@ signoff-mask-hold: mask-hold
 	grep -qF "$(MASK_HOLD_CHAIN_23)" $(MASK_HOLD_CHECKS)/own-checks.log || failed="$$failed chain-23"; \
 	if [ -n "$$failed" ]; then echo "signoff-mask-hold: failed at$$failed"; exit 1; fi; \
 	echo "signoff-mask-hold: the ECO's top and every own check passed"
+
+# Picture of the new cells (red) among the M2 and M3 wires of the APB block
+runs/tse_top_mask_hold_cells.png: $(MASK_HOLD_DIR)/final.gds flow/eco_picture.py
+	$(PYTHON) flow/eco_picture.py $< $(MASK_HOLD_DIR)/final.def $@ "5 85 40 108" '^(eco_|u_apb\.mask_hold_q)'
