@@ -9,12 +9,22 @@ already holds the layouts of its four ``tse_cluster`` instances and its
 with the views that the top was laid out over, so that you can time the
 design flat and review the partitions' edges.
 
+Two releases have been handed over. Release 1.1 changes the top alone: an
+ECO on release 1.0's final top layout adds the MASK_HOLD bit of CONTROL (see
+Mask hold below) and stitches its register into scan chain 23. Its
+partitions are those of release 1.0, file for file. A figure in these notes
+belongs to release 1.0 unless it is marked as release 1.1, and was not
+measured again on the 1.1 top.
+
 The hand-off set
 ================
 
-Each level has a folder ``build/handoff/tse_LEVEL`` that holds the files
-below. All of them come from the final layout of that level, which the ECO
-stage writes from the routed one.
+Each level has a folder ``build/handoff/tse_LEVEL`` (release 1.0) or
+``build/handoff-1.1/tse_LEVEL`` (release 1.1) that holds the files below.
+All of them come from the final layout of that level, which the ECO stage
+writes from the routed one. The top of release 1.1 comes from the mask-hold
+ECO's final layout in ``build/mask_hold``, which ``make mask-hold`` writes
+from release 1.0's.
 
 =========================  ====================================================
 File                       Contents
@@ -59,6 +69,31 @@ The manifest starts with three comment lines: the commit that was checked
 out, the sources (RTL, constraints, flow and tool scripts) that differed from
 it, and whether make held the routed layout current with those sources. To
 verify a copy of the set, run ``sha256sum -c manifest.sha256`` in its folder.
+
+Release 1.1
+-----------
+
+You build release 1.1's set with ``make handoff-1.1``, after ``make
+handoff``. It runs the same rules into ``build/handoff-1.1``, with the top
+taken from ``build/mask_hold`` in place of ``build/tse_top``, and writes the
+partitions again from their release 1.0 routed files. The top's manifest
+then tells whether make holds ``build/mask_hold/final.gds`` current with the
+sources, and the sources it watches include the ECO's patches (``eco``).
+
+Two steps follow the read-back. The scan chains of the ECO's netlist
+``build/mask_hold/final.v`` are traced, with the partitions' final netlists,
+and the target fails unless chain 23 has 472 flops and a true output. Then
+every file of ``build/handoff-1.1/tse_cluster`` and ``tse_hub`` is compared
+with its namesake in ``build/handoff`` by SHA-256, and the target fails on a
+file that differs or is in one set only. Of the manifests only the checksum
+lines are compared, because the comment lines record the commit and the
+sources at the time each set was written.
+
+In the run of ``make handoff-1.1`` that built ``build/handoff-1.1``, all 11
+files of ``tse_cluster`` and all 11 of ``tse_hub`` were identical to those
+that ``make handoff`` had written into ``build/handoff`` from the same
+routed files. The partitions' hand-off files of release 1.1 are therefore
+those of release 1.0, and the top's are the only new ones.
 
 Outlines
 ========
@@ -247,29 +282,42 @@ func      0, 0                           clk 1.176 ns, pclk 10 ns
 shift     1, 1                           clk 10 ns, pclk 10 ns
 ========  =============================  =====================================
 
-The top has 24 scan chains, each a ``scan_in`` and ``scan_out`` bit. Bits
-[4c+3:4c] are the chains of cluster c, [19:16] those of the hub, [22:20] the
-top's own ``clk`` chains and [23] its ``pclk`` chain. Only the flops of the
+The top has 24 scan chains in both releases, each a ``scan_in`` and
+``scan_out`` bit. Bits [4c+3:4c] are the chains of cluster c, [19:16] those
+of the hub, [22:20] the top's own ``clk`` chains and [23] its ``pclk``
+chain. Only the flops of the
 reset synchronizers and the two-flop synchronizers are off the chains. In
 shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
 released, so that the chains own the reset. The partitions do not read
 ``scan_mode``.
 
 The chains are stitched by placement, each level's flops split evenly over
-that level's scan ports. Chains 19, 22 and 23 come out inverted, because
-the scan flops have only an inverted output. The lengths below are those
-that the own scan-shift check traced and flushed through the whole top.
+that level's scan ports. The scan flops have only an inverted output, so a
+chain of an odd number of flops comes out inverted: chains 19 and 22 in
+both releases, and chain 23 in release 1.0. In release 1.1 the ECO stitches
+the MASK_HOLD register into chain 23, which then has 472 flops and comes out
+true. The table gives the lengths that the own scan-shift check traced and
+flushed through release 1.0's whole top. The row of release 1.1 is from the
+chain trace of ``make handoff-1.1`` on the ECO's final netlist (log
+``build/handoff-1.1/logs/tse_top_scan_chains.log``), which printed ``scan:
+chain 23: 472 flops, output true, clock pclk``, with chains 0 to 22 as in
+release 1.0. That run traces the netlist and simulates no shift.
 
-==========  =========  ========  ==========  ===========
-Chains      Level      Clock     Flops       Output
-==========  =========  ========  ==========  ===========
-0 to 15     clusters   ``clk``   940 each    true
-16 to 18    hub        ``clk``   1,286 each  true
-19          hub        ``clk``   1,283       inverted
-20, 21      top        ``clk``   572 each    true
-22          top        ``clk``   571         inverted
-23          top        ``pclk``  471         inverted
-==========  =========  ========  ==========  ===========
+==========  =========  ========  ==========  ===========  ========
+Chains      Level      Clock     Flops       Output       Release
+==========  =========  ========  ==========  ===========  ========
+0 to 15     clusters   ``clk``   940 each    true         1.0, 1.1
+16 to 18    hub        ``clk``   1,286 each  true         1.0, 1.1
+19          hub        ``clk``   1,283       inverted     1.0, 1.1
+20, 21      top        ``clk``   572 each    true         1.0, 1.1
+22          top        ``clk``   571         inverted     1.0, 1.1
+23          top        ``pclk``  471         inverted     1.0
+23          top        ``pclk``  472         true         1.1
+==========  =========  ========  ==========  ===========  ========
+
+Your test patterns for chain 23 must follow the release. In release 1.1 a
+bit shifted in at ``scan_in[23]`` reaches ``scan_out[23]`` after 472 shift
+cycles instead of 471, and no longer inverted.
 
 A pattern takes as many shift cycles as the longest chain, 1,286, plus one
 capture cycle, so at the shift mode's 10 ns it takes 12.87 us to load one
@@ -280,6 +328,37 @@ every chain stays inside its own level and the hub has only four scan
 ports, and a fifth hub port would change the frozen RTL. The shortest
 chains, the top's own, could take about 2,000 more flops without adding to
 the shift time.
+
+Mask hold
+=========
+
+Release 1.1 adds one bit to the CONTROL register. The rest of the register
+map is as in the Duiker-TSE interface specification, section Configuration
+registers, which describes release 1.0, where CONTROL[31:16] read 0. In
+release 1.1 only CONTROL[31:17] read 0, and the reset value of CONTROL stays
+0x0000_0200.
+
+============  ===  =========  ======  =====  ======================
+Register      Bit  Field      Access  Reset  Register in ``tse_top``
+============  ===  =========  ======  =====  ======================
+CONTROL       16   MASK_HOLD  RW      0      ``u_apb.mask_hold_q``
+============  ===  =========  ======  =====  ======================
+
+Every update carries MASK_HOLD to the ``clk`` domain, and the four shadow
+domain masks load only at an update that has it clear. An update that
+carries MASK_HOLD = 1 leaves the masks as they were. MASK_HOLD holds the
+masks alone. To change several domain masks so that they take effect in
+the same ``clk`` cycle, software must:
+
+1. set MASK_HOLD, with a CONTROL write that keeps the wanted QUIET_CYCLES,
+2. write the mask words (``DOMAINd_MASK_LO`` and ``DOMAINd_MASK_HI``),
+3. clear MASK_HOLD, again with a CONTROL write.
+
+The update that the last write starts loads all four masks at once. Each of
+these writes starts an update and is held while the previous one is in
+flight, as for any configuration write, so no write is lost. The register
+sits on the ungated ``pclk`` leaf that clocks CONTROL and is reset by
+``presetn``.
 
 Resets
 ======
@@ -341,10 +420,10 @@ into place, and fails on any finding:
   must be annotated, no endpoint may be left untimed, and neither setup at
   SS nor hold at FF may be negative.
 
-The set was last built at commit ed4af0c, the release commit, with no
-source changed since that commit and the layouts current with the sources.
-Every check passed. The slack figures of the read-back sessions were as
-follows:
+Release 1.0's set was last built at commit ed4af0c, the release commit,
+with no source changed since that commit and the layouts current with the
+sources. Every check passed. The slack figures of the read-back sessions
+were as follows:
 
 =======  =====  ==============  ============
 Level    Mode   Setup, SS       Hold, FF
@@ -355,6 +434,20 @@ hub      func   +69.4 ps        +5.2 ps
 hub      shift  +3,661.1 ps     +5.2 ps
 top      func   +52.8 ps        +8.8 ps
 top      shift  +783.9 ps       +8.8 ps
+=======  =====  ==============  ============
+
+Release 1.1's set was built by ``make handoff-1.1`` into
+``build/handoff-1.1`` at commit 0e4fd4c, with the hand-off rules for
+release 1.1 and other scripts not yet committed (the manifests list
+them as changed sources) and every layout current with the sources. Every
+check passed. The partitions' sessions gave exactly the figures above, and
+the top's were as follows (logs in ``build/handoff-1.1/logs``):
+
+=======  =====  ==============  ============
+Level    Mode   Setup, SS       Hold, FF
+=======  =====  ==============  ============
+top      func   +52.6 ps        +8.8 ps
+top      shift  +783.7 ps       +8.8 ps
 =======  =====  ==============  ============
 
 These read-back sessions time each level alone, on the router's SPEF, with
