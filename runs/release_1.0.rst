@@ -120,7 +120,15 @@ Not run, or estimated
   no DRC or LVS has judged a real macro. The kit has no LVS deck, so
   sign-off traced metal and vias to the cells' pins and extracted no device.
 * The DRC deck ran on a sample of each die's windows, as sign-off draws
-  them.
+  them: 36 of the cluster's 72 windows, 36 of the hub's 100 and 90 of the
+  top's 450. The windows left out were judged after release (record DRC
+  window coverage).
+* The cluster's ``rtl`` check was not a full proof. It printed ``note: not a
+  full proof: 3 of 11848 compare points rest on 20000 random cycles
+  (u_acks.event_stray_acks[1], u_acks.event_stray_acks[2],
+  u_acks.event_stray_acks[3])``. The project's own equivalence check proved
+  those points after release (record Release 1.1, section Findings on
+  release 1.0).
 * The mutant survivors are argued by reading, and none was proven
   equivalent (record Mutants).
 * The flat clock figures and flat timing come from the project's own

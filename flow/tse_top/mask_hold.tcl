@@ -315,6 +315,12 @@ set added [list $register \
 [$mask_enable findITerm $capture_pin] disconnect
 [$mask_enable findITerm $capture_pin] connect $capture_held
 
+# Read constraints on the new cells that a test of the repair adds
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+  puts "mask_hold: read $::env(EXTRA_SDC)"
+}
+
 # Stitch the register into chain 23 ahead of the nearest chain register
 set anchor [$control_bit getLocation]
 set nearest ""
@@ -413,8 +419,10 @@ set rerouted [route_changes $cells $connections]
 set found [eco_violations]
 report_violations routed $found
 
-# Repair only what the change broke: each failing hold end gets a delay
-# cell of its own, and setup, slew or load misses stop the stage
+# Repair only what the change broke. The released layout has no failing
+# end, so each failing hold end is one that the change made, and it gets a
+# delay cell of its own in each round. Resizing is left out, because it
+# would change released cells. Setup, slew or load misses stop the stage.
 set round 0
 while {[eco_failing $found] && $round < 3} {
   incr round
@@ -424,17 +432,20 @@ while {[eco_failing $found] && $round < 3} {
   report_checks -path_delay min -corner fast -group_path_count 10
   global_route -start_incremental
   free_delay_cells
-  set_kit_dont_use
-  set buffered [buffer_hold_leftovers HB1xp67_ASAP7_75t_R]
+  set buffered [buffer_hold_leftovers HB4xp67_ASAP7_75t_R]
   foreach inst [$block getInsts] {
     if {![dict exists $cells [$inst getName]] && [$inst getPlacementStatus] ne "PLACED" && ![is_filler $inst]} {
       $inst setPlacementStatus PLACED
     }
   }
+  set delay_cells {}
   foreach inst [$block getInsts] {
-    if {[string match eco_hold* [$inst getName]]} {
-      clear_fillers_around $inst 3.0
+    if {![dict exists $cells [$inst getName]] && ![is_filler $inst]} {
+      lappend delay_cells $inst
     }
+  }
+  foreach inst $delay_cells {
+    clear_fillers_around $inst 3.0
   }
   legalize_new_cells $cells
   incr rerouted [route_changes $cells $connections]
@@ -492,10 +503,10 @@ foreach corner {slow fast} {
     error "mask_hold: the taps spread over [format %.1f $spread] ps in the $corner corner"
   }
 }
-if {[dict get $counts moved] + [dict get $counts removed] + [dict get $counts resized] > 0} {
-  error "mask_hold: released cells were moved, removed or resized"
-}
 if {[eco_failing $found]} {
   error "mask_hold: violations remain"
+}
+if {[dict get $counts moved] + [dict get $counts removed] + [dict get $counts resized] > 0} {
+  error "mask_hold: released cells were moved, removed or resized"
 }
 puts "mask_hold: PASS"
