@@ -70,3 +70,24 @@ signoff-mask-hold: mask-hold
 # Picture of the new cells (red) among the M2 and M3 wires of the APB block
 runs/tse_top_mask_hold_cells.png: $(MASK_HOLD_DIR)/final.gds flow/eco_picture.py
 	$(PYTHON) flow/eco_picture.py $< $(MASK_HOLD_DIR)/final.def $@ "5 85 40 108" '^(eco_|u_apb\.mask_hold_q)'
+
+# The ECO stage's repair and failure, each on a copy: a hold bound on the
+# new register that delay cells can meet must be repaired, and one that
+# they cannot must stop the stage
+.PHONY: mask-hold-repair-test
+
+mask-hold-repair-test: build/tse_top/final.def
+	@for case in slow_hold hold_unmet; do \
+	  folder=build/mask_hold-$$case; rm -rf $$folder; mkdir -p $$folder; \
+	  echo "mask-hold-repair-test: $$case"; \
+	  status=0; $(call pnr_env,top) BUILD_DIR=$$folder START_DIR=build/tse_top EXTRA_SDC=$(CASES_DIR)/mask_hold_$$case.sdc \
+	    $(LAYPNR) -exit flow/tse_top/mask_hold.tcl > $$folder/mask_hold.log 2>&1 || status=$$?; \
+	  echo $$status > $$folder/status; \
+	  grep -E "^mask_hold: [0-9]+ cells|^eco: (routed|repair|final)|^Error" $$folder/mask_hold.log || true; \
+	done
+	@[ "$$(cat build/mask_hold-slow_hold/status)" = 0 ] && grep -q "^eco: repair round 1" build/mask_hold-slow_hold/mask_hold.log \
+	  && grep -q "^mask_hold: PASS" build/mask_hold-slow_hold/mask_hold.log \
+	  || { echo "mask-hold-repair-test: FAIL the reachable hold bound was not repaired"; exit 1; }
+	@[ "$$(cat build/mask_hold-hold_unmet/status)" != 0 ] && grep -q "mask_hold: violations remain" build/mask_hold-hold_unmet/mask_hold.log \
+	  || { echo "mask-hold-repair-test: FAIL the stage passed an unmet hold bound"; exit 1; }
+	@echo "mask-hold-repair-test: PASS, repaired the reachable bound and stopped on the unmet one"
