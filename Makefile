@@ -120,4 +120,25 @@ check-mask-hold: mask-hold-sources
 	  > build/signoff-tse_top_mask_hold-check.log 2>&1 || { cat build/signoff-tse_top_mask_hold-check.log; exit 1; }
 	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff-tse_top_mask_hold-check.log
 
+# The ECO's bench on spoiled copies of the patched RTL, each of which must
+# fail it (tests/cases/mask_hold-*.sed)
+MASK_HOLD_BAD_CASES := $(patsubst tests/cases/mask_hold-%.sed,%,$(wildcard tests/cases/mask_hold-*.sed))
+
+.PHONY: check-mask-hold-bad
+
+check-mask-hold-bad: mask-hold-sources
+	@for case in $(MASK_HOLD_BAD_CASES); do \
+	  folder=$(MASK_HOLD_DIR)/bad/$$case; rm -rf $$folder; mkdir -p $$folder; \
+	  cp -r $(MASK_HOLD_DIR)/src $$folder/src; \
+	  sed -i -f tests/cases/mask_hold-$$case.sed $$folder/src/rtl/*.sv; \
+	  ! diff -rq $(MASK_HOLD_DIR)/src/rtl $$folder/src/rtl > /dev/null || { echo "bad: FAIL $$case spoils nothing"; exit 1; }; \
+	  sed "s|$(MASK_HOLD_DIR)/src/|$$folder/src/|" designs/tse_top_mask_hold.json > $$folder/design.json; \
+	  sed "s|^design = .*|design = \"$$folder/design.json\"|" signoff/tse_top_mask_hold.toml > $$folder/signoff.toml; \
+	  echo "bad: bench on $$case"; \
+	  if $(SIGNOFF) run $$folder/signoff.toml --only bench -j 4 --out $$folder/signoff > $$folder/signoff.log 2>&1; then \
+	    echo "bad: FAIL the bench passed $$case"; exit 1; fi; \
+	  grep -E "^(FAIL|ERROR) +bench" $$folder/signoff.log || { echo "bad: FAIL no bench finding for $$case"; exit 1; }; \
+	done
+	@echo "check-mask-hold-bad: the bench failed every spoiled copy"
+
 include tools/mask_hold.mk
