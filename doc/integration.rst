@@ -332,11 +332,11 @@ the shift time.
 Mask hold
 =========
 
-Release 1.1 adds one bit to the CONTROL register. The rest of the register
-map is as in the Duiker-TSE interface specification, section Configuration
-registers, which describes release 1.0, where CONTROL[31:16] read 0. In
-release 1.1 only CONTROL[31:17] read 0, and the reset value of CONTROL stays
-0x0000_0200.
+Release 1.1 adds one bit to the CONTROL register, and the rest of the
+register map is unchanged. In release 1.0 CONTROL[31:16] read 0, and in
+release 1.1 only CONTROL[31:17] do. The reset value of CONTROL stays
+0x0000_0200. The Duiker-TSE interface specification, section Changing masks
+with MASK_HOLD, gives what software can rely on.
 
 ============  ===  =========  ======  =====  ======================
 Register      Bit  Field      Access  Reset  Register in ``tse_top``

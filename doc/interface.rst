@@ -6,7 +6,9 @@ This document gives what you see at the ports and registers of Duiker-TSE:
 every port, flit field and APB register, the handshakes, and the outcome
 wherever two requests meet on one address or resource. The design and its
 budgets are in the Duiker-TSE specification. Field positions and constants
-match ``rtl/tse_pkg.sv``.
+match ``rtl/tse_pkg.sv``. It describes release 1.1, which differs from
+release 1.0 only in the MASK_HOLD bit of CONTROL (see Changing masks with
+MASK_HOLD).
 
 Top-level ports
 ===============
@@ -205,7 +207,8 @@ byte address and 32-bit data. Reads never wait.
 ========  ==================  ======  ====================  ==========================================
 Address   Name                Access  Reset                 Fields
 ========  ==================  ======  ====================  ==========================================
-0x000     CONTROL             RW      0x0000_0200           [15:0] QUIET_CYCLES, [31:16] read 0
+0x000     CONTROL             RW      0x0000_0200           [15:0] QUIET_CYCLES, [16] MASK_HOLD,
+                                                            [31:17] read 0
 0x004     STATUS              RO      see fields            [0] UPDATE_BUSY, [1] CORE_IN_RESET
 0x008     SNAPSHOT            WO      --                    any write starts an update with counters
 0x010+8d  DOMAINd_MASK_LO     RW      0xFFFF_FFFF           cores 31 to 0 of domain d (d = 0 to 3)
@@ -229,15 +232,56 @@ A read of an address not in the table returns 0 with ``apb_pslverr`` = 1. A
 write to a RO register or to an unlisted address has no effect and ends with
 ``apb_pslverr`` = 1. A read of SNAPSHOT returns 0 without an error.
 
-An update copies CONTROL and the four domain masks into the clk-domain shadow
-and returns a snapshot of the five counters, which the pclk side loads into
-its counter registers. A write to CONTROL, to a DOMAIN register or to SNAPSHOT
-starts one.
+An update copies QUIET_CYCLES, MASK_HOLD and the four domain masks into the
+clk domain and returns a snapshot of the five counters, which the pclk side
+loads into its counter registers. The shadow masks load only at an update
+that carries MASK_HOLD = 0. A write to CONTROL, to a DOMAIN register or to
+SNAPSHOT starts an update.
 
 After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512.
 ``config_ingress_enable`` is 0 until the first update after ``rst_n`` lands.
 ``config_quiet`` is 1 from ``rst_n`` until QUIET_CYCLES cycles after that
 landing, counted from the landed value.
+
+Changing masks with MASK_HOLD
+-----------------------------
+
+A domain mask is two APB words, and each write starts an update of its own.
+Without MASK_HOLD, an entry multicast between the two half-updates goes to
+one new and one old half. A core moved from one half to the other is then
+never invalidated, and the batch still completes. MASK_HOLD removes this
+window. To change one or more masks, you write:
+
+1. CONTROL with MASK_HOLD = 1 and the QUIET_CYCLES you want,
+2. the mask words, in any order,
+3. CONTROL with MASK_HOLD = 0.
+
+You do not need to poll between the writes. Each is held while the previous
+update is in flight, and MASK_HOLD stays unchanged while an update is in
+flight, like the masks. The update that clears MASK_HOLD loads all four
+masks in one ``clk`` cycle. You can rely on the following:
+
+* Until the update that clears MASK_HOLD lands, every entry and sync is sent
+  with the masks in force before MASK_HOLD was set, each mask whole.
+* Once STATUS.UPDATE_BUSY reads 0 after the write that clears MASK_HOLD,
+  every entry and sync multicast from then on uses the new masks, each whole.
+* A batch in flight at the switch can have entries sent under both sets of
+  masks, as in release 1.0, and its sync mask on each cluster is the OR of
+  the targets actually sent there.
+* Posts, uploads, acks and completions are not affected.
+
+The resets treat MASK_HOLD as part of CONTROL. ``rst_n`` alone sets the
+shadow masks to all ones, and if MASK_HOLD is still 1 the full update after
+the release leaves them all ones until an update clears MASK_HOLD. All ones
+can only widen the targets. ``presetn`` alone clears MASK_HOLD and resets the
+mask words to all ones, which the full update after the release loads. Both
+resets together behave as ``presetn``. A CONTROL write while the core domain
+is in reset completes at once and starts no update, and the full update after
+the release carries its MASK_HOLD.
+
+MASK_HOLD is in release 1.1, made as an ECO on release 1.0's top. Release 1.0
+reads bit 16 as 0 and ignores a write to it, so this sequence on release 1.0
+changes the masks one half at a time.
 
 Where requests meet
 ===================
@@ -287,9 +331,17 @@ Tag freed by a completion                         Can be allocated from the next
 Configuration write during an update              Held with ``apb_pready`` = 0 until that update's
                                                   acknowledgement returns. It then completes and starts a new
                                                   update. No write is lost.
-Two halves of a mask written back to back         The second write is held as above. Batches may use the old
-                                                  or the new value of a mask while an update is in flight, and
-                                                  the sync mask is the OR of the targets actually sent.
+Two halves of a mask written back to back         The second write is held as above. Without MASK_HOLD each
+                                                  half lands on its own, so entries may go to the old mask,
+                                                  the new one or one half of each, and the sync mask is the
+                                                  OR of the targets actually sent.
+Mask words written under MASK_HOLD                Each write is held as above and starts an update that
+                                                  leaves the shadow masks unchanged. Entries and syncs use
+                                                  the masks from before MASK_HOLD was set, each whole, until
+                                                  the update that clears MASK_HOLD lands.
+Batch in flight when MASK_HOLD clears             Entries sent before the clearing update lands use the old
+                                                  masks and later ones the new masks, each whole. The sync
+                                                  mask is the OR of the targets actually sent.
 APB read while an update is in flight             Completes at once with the pclk register value.
 APB read while the core domain is in reset        Completes at once. RW registers return their pclk values,
                                                   STATUS shows CORE_IN_RESET = 1, counters return the last
@@ -303,6 +355,15 @@ Write to SNAPSHOT during an update                Held like any configuration wr
                                                   inactive, one full update is sent.
 ``rst_n`` during an update                        Same as for ``presetn``. ``config_ingress_enable`` stays 0
                                                   until the full update after the release lands.
+``rst_n`` with MASK_HOLD = 1                      The shadow masks are all ones. The full update after the
+                                                  release carries MASK_HOLD and leaves them all ones until an
+                                                  update clears MASK_HOLD.
+``presetn`` with MASK_HOLD = 1                    MASK_HOLD clears with the rest of CONTROL and the mask
+                                                  words return to all ones, so words written under MASK_HOLD
+                                                  are lost. The shadow keeps the masks from before MASK_HOLD
+                                                  was set until the full update after the release loads the
+                                                  all-ones masks.
+Both resets with MASK_HOLD = 1                    As for ``presetn``.
 Counter event and snapshot in one cycle           The event is counted. Whether it is in this snapshot or the
                                                   next is not specified.
 ================================================  ============================================================
