@@ -177,3 +177,72 @@ named by their plusarg. Requirements were not eased for any finding.
        minimum reset length counts them.
      - ``+test=reset_clk``, ``+test=reset_both`` (minimum length, random
        start state), the sign-off crossing check
+
+Mask-hold ECO
+=============
+
+The first plan for the change after release 1.0 held new posts while
+software rewrote a domain mask (CONTROL[16] as INGRESS_HOLD). The plan was
+reviewed in the same way, against the requirements, the released interface
+specification and the RTL it touches, and was changed to the mask hold of
+release 1.1. The rows below are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Core 3 closes batch B while all 24 tags are busy, so B waits in the
+       hub. Software holds ingress and writes DOMAIN0_MASK_LO, whose update
+       lands. The HI write waits about 40 clk cycles for the acknowledgement,
+       a tag frees in between, and B's entries go to {old HI, new LO}. A core
+       moved into the HI half is never invalidated and B still completes.
+       An open batch never drains under the hold.
+     - serious
+     - Posts are never held. MASK_HOLD freezes the shadow masks instead
+       (``mask_load = (capture & !mask_hold) | !rst_n``), so the update
+       that clears it loads all four masks in one cycle.
+     - ``+test=config`` (the case with every tag busy and the whole-mask
+       check), which fails on a copy that loads the masks at every update
+   * - E2
+     - Under an ingress hold ``config_ingress_enable`` falls, and the
+       released assertion ``quiet_until_enabled`` fires.
+     - minor
+     - Gone with E1: ``config_ingress_enable`` no longer changes.
+     - every run of the ECO's bench, with every release 1.0 assertion
+   * - E3
+     - The new pclk register reaches clk with no synchronizer, and the top's
+       configuration lists only the quiet time and the masks as qualified
+       crossings.
+     - minor
+     - The ECO's configuration declares ``u_apb.mask_hold_q`` with the
+       masks, and the stable-in-flight assertion covers the new bit.
+     - the ECO's sign-off (``crossings``), the assertion in every bench run
+   * - E4
+     - The scan flops have only an inverted output, so chain 23 turns from
+       471 flops, inverted, to 472, true. Patterns written for release 1.0
+       would miscompare.
+     - minor
+     - The integration notes and the hand-off give chain 23's new length
+       and polarity.
+     - scan shift through every chain of the ECO's top, and the chain trace
+       of ``make handoff-1.1``
+   * - E5
+     - On the gated pclk clock of the counter snapshot the new flop would
+       load only on an acknowledgement.
+     - minor
+     - The ECO puts the flop on the ungated leaf that clocks CONTROL.
+     - the ECO's sign-off (``equiv``, ``rtl``, ``frozen`` with the one new
+       sink on that leaf), ``+test=config`` (CONTROL read-back)
+
+The review also worked through the update handshake under each reset and at
+each point of the handshake, writes held during an update, a CONTROL write
+while the core domain is in reset, the quiet time, scan shift, the new paths
+against the APB budget and the 1,176 ps bound between the clocks, one more
+sink on a pclk leaf against the 100 ps skew limit, and free sites near the
+APB block, and found them sound.
