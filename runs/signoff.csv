@@ -45,3 +45,19 @@ tse_top,setup_slack_ns,0.060034
 tse_top,synth_cells,5755
 tse_top,timed_endpoints,13816
 tse_top,wire_length_um,69265.2
+tse_top_mask_hold,bench_ack_to_completion_cycles,9
+tse_top_mask_hold,bench_batch_cycles,17
+tse_top_mask_hold,bench_single_cluster_batch_cycles,17
+tse_top_mask_hold,cell_area_um2,1342.93
+tse_top_mask_hold,core_area_um2,40912.6
+tse_top_mask_hold,die_area_um2,41803.8
+tse_top_mask_hold,excepted_endpoints,1764
+tse_top_mask_hold,exceptions,10
+tse_top_mask_hold,hold_slack_ns,0.008004
+tse_top_mask_hold,max_delays_ns,2.176
+tse_top_mask_hold,period_ns,1.176
+tse_top_mask_hold,power_mw,110.196
+tse_top_mask_hold,setup_slack_ns,0.060374
+tse_top_mask_hold,synth_cells,5762
+tse_top_mask_hold,timed_endpoints,13820
+tse_top_mask_hold,wire_length_um,68949.4
