@@ -89,7 +89,7 @@ file that differs or is in one set only. Of the manifests only the checksum
 lines are compared, because the comment lines record the commit and the
 sources at the time each set was written.
 
-In the run of ``make handoff-1.1`` that built ``build/handoff-1.1``, all 11
+In the run of ``make handoff-1.1`` of that clean run, all 11
 files of ``tse_cluster`` and all 11 of ``tse_hub`` were identical to those
 that ``make handoff`` had written into ``build/handoff`` from the same
 routed files. The partitions' hand-off files of release 1.1 are therefore
@@ -437,10 +437,9 @@ top      shift  +783.9 ps       +8.8 ps
 =======  =====  ==============  ============
 
 Release 1.1's set was built by ``make handoff-1.1`` into
-``build/handoff-1.1`` at commit 0e4fd4c, with the hand-off rules for
-release 1.1 and other scripts not yet committed (the manifests list
-them as changed sources) and every layout current with the sources. Every
-check passed. The partitions' sessions gave exactly the figures above, and
+``build/handoff-1.1`` in the clean run of release 1.1, at commit bd64a9f,
+with no source changed since that commit and every layout current with the
+sources. Every check passed. The partitions' sessions gave exactly the figures above, and
 the top's were as follows (logs in ``build/handoff-1.1/logs``):
 
 =======  =====  ==============  ============

@@ -90,11 +90,10 @@ Case                     Result                                Stage
 Sign-off figures
 ----------------
 
-The whole sign-off of ``signoff/tse_top_mask_hold.toml`` on this layout,
-with the partitions' whole runs of the same build, passed every check but
-``record``, which then had no row for the ECO (run
-``build/signoff-tse_top_mask_hold-full``, before the bench patch). The
-release figures are those of release 1.0's record.
+The whole sign-off of ``signoff/tse_top_mask_hold.toml`` passed under the
+release bars in the clean run of release 1.1 (record Release 1.1), with the
+partitions' whole runs of the same build. Its figures against release 1.0's
+top from the same run:
 
 =========================  ============  ===========
 Figure                     Release 1.0   ECO's top
