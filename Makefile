@@ -141,4 +141,24 @@ check-mask-hold-bad: mask-hold-sources
 	done
 	@echo "check-mask-hold-bad: the bench failed every spoiled copy"
 
+# DRC of the partition tiles that sign-off's seeded draw never reached: the
+# flow's deck on each tile with 31 um of its surroundings, judged against
+# the rules that sign-off's judged windows break (run folders build/drc/)
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_STAND_IN_cluster := --grid 12x6 --tile 0,2
+DRC_STAND_IN_hub := --grid 20x5 --tile 1,0 --tile 1,4 --tile 18,2 --tile 18,3 --tile 19,3
+
+.PHONY: drc-stand-in drc-stand-in-bad
+
+drc-stand-in:
+	$(foreach level,cluster hub,$(PYTHON) checks/drc_stand_in.py build/tse_$(level)/final.gds $(DRC_STAND_IN_$(level)) \
+	  --runs $$(ls -d build/drc/$(level)-* | grep -v '\.log$$') --deck $(DRC_DECK) --out build/drc-stand-in/$(level) &&) true
+
+# A 10 nm M4 wire drawn in the cluster's tile must fail the stand-in
+drc-stand-in-bad:
+	@if $(PYTHON) checks/drc_stand_in.py build/tse_cluster/final.gds $(DRC_STAND_IN_cluster) \
+	    --runs $$(ls -d build/drc/cluster-* | grep -v '\.log$$') --deck $(DRC_DECK) --out build/drc-stand-in/cluster-bad --spoil; \
+	  then echo "bad: FAIL the stand-in passed a 10 nm M4 wire"; exit 1; fi
+	@echo "bad: the spoiled tile failed the stand-in"
+
 include tools/mask_hold.mk
