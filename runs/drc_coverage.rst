@@ -1,0 +1,251 @@
+DRC window coverage
+===================
+
+On ASAP7 the sign-off ``drc`` check cuts each die into tiles of about
+10 um and runs the flow's KLayout deck on a draw of them, 36 tiles or a
+fifth of the die, whichever is more. The release sign-off therefore judged
+36 of the cluster's 72 windows, 36 of the hub's 100 and 90 of the top's 450.
+This record covers the further ``drc`` runs with other seeds that were made
+to judge the rest, and the tool that merges their window lists.
+
+Windows
+-------
+
+The tiles divide the die evenly, with as many columns and rows as 10 um
+steps are needed to span it. A window is a tile plus a halo of about
+0.6 um.
+
+=================  ===============  =======  ===========  ===============
+Level              Die (um)         Grid     Tile (um)    Windows per run
+=================  ===============  =======  ===========  ===============
+tse_cluster        115.344 x 51.3   12 x 6   9.61 x 8.55  36
+tse_hub            194.4 x 43.2     20 x 5   9.72 x 8.64  36
+tse_top            241.92 x 172.8   25 x 18  9.68 x 9.6   90
+=================  ===============  =======  ===========  ===============
+
+A run's report gives only the count (``note: the deck ran on 36 of the
+die's 72 windows; --seed draws others``). Neither the seed nor the tiles
+are recorded, and ``drc/windowK.gds`` is numbered in each run's own order,
+so the same K names different tiles in different runs. The tile is found
+from the window's content instead. Each window GDS holds, flattened, every
+shape that touches the tile and its halo, plus the shapes of one tap cell
+that can lie far away. ``checks/drc_windows.py`` places a window on the
+tile that leaves nothing outside but such a cell-sized group, and places it
+only when exactly one tile fits. It also hashes the GDS records with their
+time stamps blanked, so equal windows from different runs are known to be
+equal. The union is counted by tile and cross-checked by content: one tile
+must never show two contents, nor one content two tiles. A window that
+cannot be placed counts by its content alone.
+
+Run it from the project root on the run folders, in the order they were
+run::
+
+    $PYTHON_EXE checks/drc_windows.py build/drc/cluster-default build/drc/cluster-1 ... \
+        --cache build/drc/windows.cache.json --json build/drc/windows.json
+
+It prints each run as it is read, then a table per level and a map of the
+tiles judged. It stops with exit code 2 on a run folder it cannot read (no
+``report.json``, a drc status other than pass or fail, a window whose deck
+log has no ``DECK FINISHED``, a report that cannot be parsed, or a window
+count that differs from the report's note). It exits 1 when runs of one
+level read different inputs, when the cross-check fails, or when a judged
+rule failed, and with ``--complete`` also when a tile is left.
+
+Runs
+----
+
+Every run was ``signoff run signoff/tse_LEVEL.toml --only drc --seed N -j 2
+--out build/drc/LEVEL-N`` from the project root, with ``LEVEL-default``
+for the run without ``--seed``. At most two ran at a time, so the decks
+never held more than 4 cores. A top run took about 2 GB (1.2 GB for the
+sign-off process and 0.4 GB for each deck), a partition run less, and free
+memory stayed above 27 GB while other sign-off work was running as well. Every
+run of a level read the same inputs, by the SHA-256 sums in its report
+(``build/tse_cluster/final.gds`` 09da12f5..., ``build/tse_hub/final.gds``
+0d4f6037..., ``build/tse_top/final.gds`` bc8fc9c5...). The time stamps of
+the levels' ``final.gds`` and ``final.def`` changed at 21:12 (the top's
+GDS again at 21:21) while the first runs were going, but their sums did
+not, and the files still had those sums after the last run.
+
+The draw is far from even. Tiles at the die's edges and over the SRAM
+macros come up rarely, and a second seed at the top repeated half of the
+first draw. Running seeds one after another would have spent most runs on
+tiles already judged, so the seeds were screened. A run was started, its
+window GDS files (all written before the deck starts) were hashed against
+the windows already judged, and the run was stopped and its folder removed
+when it drew too few new ones. Such a run judged nothing and is not
+counted. A seed draws the same windows every time it is run. Seeds 21 and
+31 of the cluster, and 3, 6, 8, 9, 10, 14, 18, 20, 27, 36 and 47 of the
+hub, were screened first and run in full later, and each drew exactly the
+windows its screening had shown. Screened seeds that had drawn a missing
+window were therefore run again in full.
+
+Coverage
+--------
+
+Every run's ``drc`` check passed. The share counts each tile once, however
+many runs judged it.
+
+=================  =======  ============  ============  ===========================
+Level              Windows  Release draw  These runs    Seeds run in full
+=================  =======  ============  ============  ===========================
+tse_cluster        72       36 (50.0%)    71 (98.6%)    default, 1, 17, 21, 24, 25,
+                                                        31, 46, 47, 48
+tse_hub            100      36 (36.0%)    95 (95.0%)    default, 1, 2, 3, 4, 6, 8,
+                                                        9, 10, 14, 16, 18, 20, 27,
+                                                        36, 47
+tse_top            450      90 (20.0%)    197 (43.8%)   default, 1, 2, 3
+tse_top_mask_hold  450      90 (20.0%)    197 (43.8%)   default, 1, 2, 3
+=================  =======  ============  ============  ===========================
+
+The merge tool's tables, in the order the runs were made (``new`` is the
+number of tiles a run added to the union, ``deck s`` the check's own time
+at 2 cores)::
+
+    tse_cluster: 71 of 72 windows judged (98.6%), grid 12 x 6
+      seed       judged  new  union  deck s  finished (UTC)    folder
+      default        36   36     36     529  2026-12-25 21:17  build/drc/cluster-default
+      1              36   15     51     536  2026-12-25 21:17  build/drc/cluster-1
+      17             36    7     58     469  2026-12-25 21:46  build/drc/cluster-17
+      24             36    4     62     493  2026-12-25 21:50  build/drc/cluster-24
+      25             36    2     64     460  2026-12-25 21:54  build/drc/cluster-25
+      46             36    2     66     452  2026-12-25 22:13  build/drc/cluster-46
+      21             36    2     68     447  2026-12-25 22:21  build/drc/cluster-21
+      31             36    1     69     468  2026-12-25 22:29  build/drc/cluster-31
+      47             36    1     70     488  2026-12-25 22:37  build/drc/cluster-47
+      48             36    1     71     463  2026-12-25 22:45  build/drc/cluster-48
+
+    tse_hub: 95 of 100 windows judged (95.0%), grid 20 x 5
+      seed       judged  new  union  deck s  finished (UTC)    folder
+      default        36   36     36     576  2026-12-25 21:27  build/drc/hub-default
+      1              36   19     55     510  2026-12-25 21:59  build/drc/hub-1
+      2              36   12     67     542  2026-12-25 22:08  build/drc/hub-2
+      4              36    7     74     521  2026-12-25 22:19  build/drc/hub-4
+      16             36    5     79     508  2026-12-25 22:37  build/drc/hub-16
+      9              36    3     82     506  2026-12-25 22:45  build/drc/hub-9
+      6              36    2     84     543  2026-12-25 22:55  build/drc/hub-6
+      8              36    2     86     602  2026-12-25 23:05  build/drc/hub-8
+      14             36    2     88     571  2026-12-25 23:15  build/drc/hub-14
+      3              36    1     89     611  2026-12-25 23:25  build/drc/hub-3
+      10             36    1     90     595  2026-12-25 23:35  build/drc/hub-10
+      18             36    1     91     569  2026-12-26 00:33  build/drc/hub-18
+      20             36    1     92     567  2026-12-26 00:34  build/drc/hub-20
+      27             36    1     93     580  2026-12-26 00:43  build/drc/hub-27
+      36             36    1     94     569  2026-12-26 00:43  build/drc/hub-36
+      47             36    1     95     588  2026-12-26 00:53  build/drc/hub-47
+
+    tse_top: 197 of 450 windows judged (43.8%), grid 25 x 18
+      seed       judged  new  union  deck s  finished (UTC)    folder
+      default        90   90     90    1216  2026-12-25 21:38  build/drc/top-default
+      1              90   45    135    1285  2026-12-25 23:23  build/drc/top-1
+      2              90   35    170    1281  2026-12-25 23:44  build/drc/top-2
+      3              90   27    197    1134  2026-12-26 00:04  build/drc/top-3
+
+The whole output, with the maps of every level, is in
+``build/drc/windows.txt`` and the merged lists in ``build/drc/windows.json``.
+The seeds that were screened and stopped are, for the cluster, 2 to 16, 18
+to 20, 22, 23, 26 to 30, 32 to 45 and 49 to 73, and for the hub 5, 7, 11 to
+13, 15, 17, 19, 21 to 26, 28 to 35, 37 to 46 and 48 to 50. Each one's draw
+size and new windows at the time are listed in ``build/drc/screened.tsv``.
+
+Markers
+-------
+
+No run found a marker in a judged rule. ``drc_violations`` is 0 in every
+report, and the ``gds/wires`` and ``gds/cells`` items passed in each. The
+deck's markers in the rules that stock ASAP7 blocks break too are counted
+by sign-off as ``drc_stock_markers`` and not judged. They ran from 10,772
+to 11,532 per cluster run, 11,403 to 12,311 per hub run, 24,793 to 28,173
+per top run and 26,485 to 28,189 per mask-hold run, with their places in
+each run's ``drc/violations.txt``.
+
+Not covered
+-----------
+
+Six partition tiles were never drawn, by any seed run or screened:
+
+===========  ======  ==========  ========  ===============================
+Level        Tile    x (um)      y (um)    Draws tried
+===========  ======  ==========  ========  ===============================
+tse_cluster  (0,2)   0 to 9.6    17 to 26  74 (default and seeds 1 to 73)
+tse_hub      (1,0)   10 to 19    0 to 9    51 (default and seeds 1 to 50)
+tse_hub      (1,4)   10 to 19    35 to 43  51
+tse_hub      (18,2)  175 to 185  17 to 26  51
+tse_hub      (18,3)  175 to 185  26 to 35  51
+tse_hub      (19,3)  185 to 194  26 to 35  51
+===========  ======  ==========  ========  ===============================
+
+Tiles are given as (column, row) from the lower left corner. The cluster's
+tile lies over its left SRAM macro, and three of the hub's lie over and
+between its two SRAM macros (x 168 to 193 um). Since none came up in 74 and
+51 draws, each is drawn by fewer than about 4% (cluster) and 6% (hub) of
+seeds, and more seeds are no practical way to reach them. These windows
+have not been judged by the deck.
+
+At the top, 253 tiles were not judged. One top window (``window76.gds`` of
+``top-default``, and its counterpart in ``mh-default``) holds only a tap
+cell and one large shape on layer 32, fits several tiles and could not be
+placed, so it is counted once by its content among the 197. The
+top's draw clusters in the channels and around the hub, and the second seed
+repeated half of the first draw, so each further top run added fewer new
+windows (45, 35, then 27 of 90).
+
+Stand-in for the tiles never drawn
+----------------------------------
+
+Sign-off's draw cannot be steered to a tile, so the six partition tiles
+were judged by the project's own stand-in, ``checks/drc_stand_in.py``
+(``make drc-stand-in``). It cuts each tile out of the level's final GDS
+with 31 um of its surroundings, so that the deck sees the taps within the
+latch-up rule's 30 um and no wire cut short near the tile, runs the flow's
+ASAP7 deck (``platforms/asap7/drc/asap7.lydrc``) on the cut, and counts the
+markers that touch the tile. It fails on any rule that none of sign-off's
+judged windows of the level breaks, since those are the rules that
+sign-off does not judge. With a 0.6 um halo, as a first try, the cut left
+slivers of M4 and V4 at its edge and latch-up markers where the taps lay
+outside it, so the context was widened. A 10 nm M4 wire drawn in the
+cluster's tile fails it (``make drc-stand-in-bad``: ``1 markers of M4.W.1,
+a rule that no judged window breaks``).
+
+===========  ======  ================  ===============================
+Level        Tile    Markers in tile   Result
+===========  ======  ================  ===============================
+tse_cluster  (0,2)   88 in 1 rule      PASS, rules of judged windows
+tse_hub      (1,0)   198 in 4 rules    PASS, rules of judged windows
+tse_hub      (1,4)   174 in 2 rules    PASS, rules of judged windows
+tse_hub      (18,2)  44 in 1 rule      PASS, rules of judged windows
+tse_hub      (18,3)  52 in 2 rules     PASS, rules of judged windows
+tse_hub      (19,3)  92 in 1 rule      PASS, rules of judged windows
+===========  ======  ================  ===============================
+
+The stand-in is not sign-off's deck, and it judges a tile by rule class
+only, as sign-off does for the stock rules. The hub's tiles were run one at
+a time (logs ``build/drc-stand-in-hub-*.log``), after a first run of all
+five stopped after the second tile without a verdict.
+
+Mask-hold layout
+----------------
+
+The ECO's top layout (``build/mask_hold/final.gds``) was run with the
+default seed and seeds 1, 2 and 3, two at a time at 2 cores, about 20
+minutes each. A seed draws the same tiles at both top layouts, and the four
+runs judged the same 197 of 450 windows as at the released top, with no
+marker in a judged rule (``build/drc/windows-mh.txt``)::
+
+    tse_top_mask_hold: 197 of 450 windows judged
+      seed       judged  new  union  deck s  finished (UTC)    folder
+      default        90   90     90    1167  2026-12-26 00:24  build/drc/mh-default
+      1              90   45    135    1174  2026-12-26 00:24  build/drc/mh-1
+      2              90   35    170    1184  2026-12-26 01:22  build/drc/mh-2
+      3              90   27    197    1069  2026-12-26 01:20  build/drc/mh-3
+
+Not checked
+-----------
+
+The tile of each window is inferred from its shapes, because sign-off
+reports neither the seed nor the tiles. The inference was cross-checked on
+every run (no tile with two contents, no content on two tiles, no run with
+two windows on one tile, and each report's window total equal to the grid)
+but it is not a statement by sign-off. The run of the merge tool in
+``build/drc/windows.txt`` used ``--complete`` and exited 1, because tiles
+are left at every level.

@@ -11,14 +11,32 @@ pipeline stations between hub and clusters.
 
 ![The released top, routed: four clusters, the hub, the station strips, the edge rows of the port buffers and the thermal keep-out](runs/tse_top_route.png)
 
-This is **release 1.0**, and it is **signed off**. One `make -j2 signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit ed4af0c, with an empty
-`build/`, built every level to GDS through its ECO stage and ended with
-SIGNOFF PASS for `tse_cluster`, `tse_hub` and `tse_top` under the release
-bars. Flat timing across the levels passed in both modes at SS and FF, and
-every own check passed (`runs/release_1.0.rst`). Every figure below comes
-from that run. Figures that rest on the SRAM's typical-only view (IR drop,
-power) are estimates.
+This is **release 1.1**, and it is **signed off**. Release 1.1 adds
+CONTROL[16], MASK_HOLD, which freezes the clk-domain domain masks so that
+software can change them as whole values, as a functional ECO on release
+1.0's top. Its partitions are release 1.0's, file for file. One run on a
+clean checkout of commit bd64a9f, with an empty `build/`, ran
+
+    make -j2 signoff SIGNOFF_FLAGS=--release
+    make signoff-mask-hold SIGNOFF_FLAGS=--release
+    make handoff && make handoff-1.1
+
+and ended with SIGNOFF PASS for `tse_cluster`, `tse_hub` and `tse_top`
+(release 1.0, rebuilt from its frozen RTL and scripts) and for
+`tse_top_mask_hold` (the ECO's top), all under the release bars. Flat
+timing passed in both modes at SS and FF for both tops, every own check
+passed, and both hand-off sets were written and read back
+(`runs/release_1.1.rst`). Every figure below comes from that run. Figures
+that rest on the SRAM's typical-only view (IR drop, power) are estimates.
+
+Release 1.0 (commit ed4af0c, `runs/release_1.0.rst`) came out of the
+rebuild with exactly its recorded figures. The ECO added seven cells to its
+top, moved, removed and resized none, and rerouted 24 nets
+(`runs/mask_hold_eco.rst`). Its RTL and bench changes are patches in
+`eco/mask_hold/`, which make applies to a copy, so `rtl/` and `tb/` stay as
+released.
+
+![The ECO's seven cells (red) among the APB block's M2 and M3 wires, x 5 to 40 um, y 85 to 108 um](runs/tse_top_mask_hold_cells.png)
 
 The RTL is frozen (`runs/rtl_freeze.rst`), with two changes after freeze,
 each for a finding of a check: the cluster queue's batch-end flags gained a
@@ -45,6 +63,20 @@ um (`runs/floorplan_outline.rst`). What changed after freeze, and why, is in
 | Batch rate, sustained (bench) | <= 17 cycles | | | 17.00, also on every final netlist |
 | Ack to completion (bench) | <= 11 cycles | | | 9, also on every final netlist |
 
+The table gives release 1.0's levels, which release 1.1 keeps for the
+partitions. The ECO's top, against release 1.0's top in the same run:
+
+| Target | Limit | Release 1.0 top | Release 1.1 top (ECO) |
+|---|---|---|---|
+| Setup slack at SS with 5% OCV | >= 0 | +60.0 ps; flat +61.1 ps | +60.4 ps; flat +61.0 ps |
+| Hold slack at FF | >= 0 | +8.0 ps; flat +6.9 ps | +8.0 ps; flat +6.9 ps |
+| Skew and insertion, flat at SS | 100 ps, 590 ps | 78.6 ps, 384.8 ps | 78.6 ps, 384.8 ps |
+| Static IR drop | 1.5% | 0.83% (estimate) | 0.83% (estimate) |
+| Hold buffers, share of cell area | < 8% | 5.72% | 5.71% |
+| Cells added, moved (ECO goals) | <= 20, 0 | | 7, 0 (none removed or resized) |
+| Scan chain 23 | | 471 flops, inverted | 472 flops, true |
+| Batch rate, ack to completion (bench) | <= 17, <= 11 cycles | 17.00, 9 | 17.00, 9 |
+
 The thinnest margins are hold at the partitions alone. The cluster's worst
 hold path runs from its `scan_in[3]` port to the first flop of the chain
 (+1.1 ps) and the hub's from its `rst_n` port to its reset register (+3.0
@@ -65,7 +97,8 @@ project's sign-off. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off on lock, design and testbench at every level, takes the
+It runs sign-off on lock, design and testbench at every level and on the
+ECO's patched sources, runs the protocol models, takes the
 cluster through placement with its floorplan and scan check, proves the
 placed netlist equal to the RTL, and runs the early sign-off on every level.
 Other targets:
@@ -84,7 +117,12 @@ Other targets:
 | `make check` | sign-off on lock, design and bench at every level |
 | `make flat-timing` | flat timing across the levels in both modes at SS and FF |
 | `make own-checks` | scan shift through every chain at every level, four-state reset, layout shares, channels and keep-out, flat clock-tree figures |
-| `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks |
+| `make signoff` | every level to GDS, each level's whole sign-off in turn, flat timing and the own checks (release 1.0) |
+| `make mask-hold` | the mask-hold ECO: patches applied to `build/mask_hold/src`, the patched top synthesized, the ECO stage on release 1.0's final top into `build/mask_hold/final.*` |
+| `make signoff-mask-hold` | after `make signoff`: the ECO's whole sign-off, flat timing with the released partitions and the own checks on the ECO's layout |
+| `make handoff-1.1` | after `make handoff`: release 1.1's hand-off set in `build/handoff-1.1`, the partitions compared with release 1.0's by SHA-256 |
+| `make check-mask-hold`, `check-mask-hold-bad` | lock, design, bench and mutants of the ECO's configuration (in CI); its bench on seven spoiled copies, each of which must fail |
+| `make mask-hold-repair-test` | the ECO stage on a reachable and an unmet hold bound of the new register |
 | `make model` | the two protocol models (run in CI with `make model-bad`) |
 | `make own-checks-bad`, `make model-bad` | the own checks and the models on the spoiled inputs of `tests/cases/`, each of which must fail |
 
@@ -105,7 +143,8 @@ outside the checkout if you want builds kept apart from it.
 | `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
 | `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
-| `doc/` | the specification, the interface specification and the design review |
+| `eco/mask_hold/` | the RTL and bench patches of the mask-hold ECO, applied by make to a copy |
+| `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -113,6 +152,24 @@ outside the checkout if you want builds kept apart from it.
 
 `signoff/pending` is empty. These are known limits rather than failures:
 
+- DRC has judged 71 of the cluster's 72 windows, 95 of the hub's 100 and
+  197 of the 450 of each top, with no marker in a judged rule
+  (`runs/drc_coverage.rst`). The six partition tiles that no seed drew lie
+  over or beside the SRAMs. The project's own stand-in ran the flow's deck
+  on them instead. More than half of each top's windows are unjudged.
+- The cluster's sign-off `rtl` check rests three compare points
+  (`u_acks.event_stray_acks[3:1]`) on random cycles. The project's own
+  equivalence run proved the cluster's final netlist equal to the RTL at
+  every output and SRAM pin from reset, which covers those bits through
+  their port (`runs/release_1.1.rst`).
+- The ECO's bench has weaknesses listed in `runs/mask_hold_bench.rst`: a
+  few scenario checks of the E1 case were never seen to fail, no spoiled
+  input fails the all-ones check of `reset_both`, and the random run never
+  reaches a batch in flight at the mask switch.
+
+- The ECO's bench catches 28 of 30 mutants in the whole draw; its
+  survivors are release 1.0's (13, 28 and 95 at the top), and the one
+  mutant drawn in the mask-hold logic was caught.
 - Mutants survive the testbench: 3 of 30 at the cluster, 2 of 30 at the
   hub and 2 of 30 at the top, with a few more in the control draws. Each
   was worked through by hand (`runs/mutants.rst`). Cluster mutant 1 loses
