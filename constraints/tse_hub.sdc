@@ -10,6 +10,14 @@ if {[info exists ::env(TSE_MODE)]} {
 
 # Define the clock
 set clk_period 1176.0
+if {[info exists ::env(TSE_GRADE)]} {
+  # Take the func period of the speed grade
+  switch -- $::env(TSE_GRADE) {
+    850mhz { set clk_period 1176.0 }
+    1ghz { set clk_period 1000.0 }
+    default { error "unknown speed grade $::env(TSE_GRADE)" }
+  }
+}
 if {$mode eq "shift"} {
   set clk_period 10000.0
 }
