@@ -27,11 +27,19 @@ if {$repair} {
   global_route -start_incremental
   if {[dict get $found slew] + [dict get $found capacitance] > 0} {
     repair_design
+    set found [eco_violations]
   }
-  repair_timing -setup -skip_cell_moves -skip_placing_again
-  free_delay_cells
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
-  buffer_hold_leftovers HB1xp67_ASAP7_75t_R
+
+  # Repair timing only where it fails. Hold repair pads every end that meets
+  # hold narrowly as well, which would take area a slew repair never needed.
+  if {[dict get $found setup_ps] < 0 || [dict get $found setup] > 0} {
+    repair_timing -setup -skip_cell_moves -skip_placing_again
+  }
+  if {[dict get $found hold_ps] < 0 || [dict get $found hold] > 0} {
+    free_delay_cells
+    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    buffer_hold_leftovers HB1xp67_ASAP7_75t_R
+  }
 
   # Legalize the new, resized and moved cells around the others
   set locked [lock_unchanged_cells $cells]

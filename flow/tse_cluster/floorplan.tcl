@@ -10,6 +10,10 @@ set srams [macros_of fakeregfile_128x64]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $placement_growth) * (1.0 + $route_growth) + $sram_area) / $utilization}]
 set outline [cluster_outline $core_area]
+if {[info exists fixed_outline]} {
+  # Keep the released outline, which the die's floorplan is built around
+  set outline $fixed_outline
+}
 set width [dict get $outline width]
 set height [dict get $outline height]
 puts [format "floorplan: cells %.1f um2, scan twins add %.1f, SRAMs %.1f, core %.1f um2" \

@@ -48,3 +48,8 @@ set clock_max_skew 70
 set input_port_lead 30
 set clock_macro_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 6
+
+# Settings of a speed grade, over those above
+if {[info exists ::env(TSE_GRADE)]} {
+  source $flow_dir/$design/grade_$::env(TSE_GRADE).tcl
+}

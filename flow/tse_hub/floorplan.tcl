@@ -20,6 +20,10 @@ set srams [macros_of fakeregfile_128x64]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 set core_area [expr {(($cell_area + $scan_growth) * (1.0 + $placement_growth) * (1.0 + $route_growth) + $sram_area) / $utilization}]
 set outline [hub_outline $core_area $cluster_width $cluster_height]
+if {[info exists fixed_outline]} {
+  # Keep the released outline, which the die's floorplan is built around
+  set outline $fixed_outline
+}
 set width [dict get $outline width]
 set height [dict get $outline height]
 set die [die_outline $cluster_width $cluster_height $width $height]

@@ -57,3 +57,8 @@ set clock_max_skew 50
 set input_port_lead 50
 set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set hold_margin 6
+
+# Settings of a speed grade, over those above
+if {[info exists ::env(TSE_GRADE)]} {
+  source $flow_dir/$design/grade_$::env(TSE_GRADE).tcl
+}

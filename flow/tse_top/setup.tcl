@@ -203,3 +203,8 @@ proc add_edge_rows {bottom top} {
   }
   return $count
 }
+
+# Settings of a speed grade, over those above
+if {[info exists ::env(TSE_GRADE)]} {
+  source $flow_dir/$design/grade_$::env(TSE_GRADE).tcl
+}
