@@ -1,0 +1,35 @@
+# Duiker-TSE cluster partition, 1.0 GHz grade: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+# 4 mW at 850 MHz, scaled with the clock
+macro_mw.fakeregfile_128x64 = 4.71
+
+# Outline fixed at RTL freeze: 115.344 x 51.300 um
+[[goal]]
+figure = "die_area_um2"
+min = 5910.0
+max = 5925.0
