@@ -72,27 +72,28 @@ handoff-1.1-partitions:
 	done
 
 # Inputs taken from each routed level as they stand, so that the layout never reruns here
-handoff_from = $(if $(filter top,$(1)),$(HANDOFF_TOP_ROUTED),build/tse_$(1))
+HANDOFF_SUFFIX ?=
+handoff_from = $(if $(filter top,$(1)),$(HANDOFF_TOP_ROUTED),build/tse_$(1)$(HANDOFF_SUFFIX))
 handoff_routed = $(foreach kind,odb def gds v spef,$(call handoff_from,$(1))/final.$(kind)) constraints/tse_$(1).sdc
-handoff_views = build/tse_$(1)/route_views/tse_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/tse_$(1)/route_views/tse_$(1)_$(corner).lib)
+handoff_views = build/tse_$(1)$(HANDOFF_SUFFIX)/route_views/tse_$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/tse_$(1)$(HANDOFF_SUFFIX)/route_views/tse_$(1)_$(corner).lib)
 HANDOFF_INPUTS_cluster = $(call handoff_routed,cluster) $(call handoff_views,cluster)
 HANDOFF_INPUTS_hub = $(call handoff_routed,hub) $(call handoff_views,hub)
 HANDOFF_INPUTS_top = $(call handoff_routed,top) $(call handoff_views,cluster) $(call handoff_views,hub) \
   $(foreach level,cluster hub,$(HANDOFF_DIR)/tse_$(level)/tse_$(level).lef)
 
 # Pairs of files whose first must not be older than its second
-HANDOFF_ORDER_cluster = build/tse_cluster/route_views/tse_cluster.lef:build/tse_cluster/final.odb
-HANDOFF_ORDER_hub = build/tse_hub/route_views/tse_hub.lef:build/tse_hub/final.odb
-HANDOFF_ORDER_top = $(HANDOFF_TOP_ROUTED)/final.odb:build/tse_cluster/route_views/tse_cluster.lef \
-  $(HANDOFF_TOP_ROUTED)/final.odb:build/tse_hub/route_views/tse_hub.lef \
-  $(HANDOFF_TOP_ROUTED)/final.gds:build/tse_cluster/final.gds $(HANDOFF_TOP_ROUTED)/final.gds:build/tse_hub/final.gds
+HANDOFF_ORDER_cluster = $(call handoff_from,cluster)/route_views/tse_cluster.lef:$(call handoff_from,cluster)/final.odb
+HANDOFF_ORDER_hub = $(call handoff_from,hub)/route_views/tse_hub.lef:$(call handoff_from,hub)/final.odb
+HANDOFF_ORDER_top = $(HANDOFF_TOP_ROUTED)/final.odb:$(call handoff_from,cluster)/route_views/tse_cluster.lef \
+  $(HANDOFF_TOP_ROUTED)/final.odb:$(call handoff_from,hub)/route_views/tse_hub.lef \
+  $(HANDOFF_TOP_ROUTED)/final.gds:$(call handoff_from,cluster)/final.gds $(HANDOFF_TOP_ROUTED)/final.gds:$(call handoff_from,hub)/final.gds
 
 # Copy the partitions' views that the top was laid out over, and write the
 # top's own, one session a corner
 define handoff_views_partition
-	for corner in $(HANDOFF_CORNERS); do cp build/tse_$(1)/route_views/tse_$(1)_$$$$corner.lib $(2)/; done
-	cp build/tse_$(1)/route_views/tse_$(1).lef $(2)/
+	for corner in $(HANDOFF_CORNERS); do cp $(call handoff_from,$(1))/route_views/tse_$(1)_$$$$corner.lib $(2)/; done
+	cp $(call handoff_from,$(1))/route_views/tse_$(1).lef $(2)/
 endef
 
 define handoff_views_top
@@ -107,7 +108,8 @@ endef
 
 # Settings of a session on a routed level. TSE_MODE is cleared so that only
 # the SDC writer sets it. The top reads the partitions' hand-off views.
-handoff_env = env -u TSE_MODE PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(call handoff_from,$(1)) \
+HANDOFF_GRADE_ENV ?=
+handoff_env = env -u TSE_MODE $(HANDOFF_GRADE_ENV) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) BUILD_DIR=$(call handoff_from,$(1)) \
   SDC_FILE=constraints/tse_$(1).sdc CLUSTER_VIEWS=$(HANDOFF_DIR)/tse_cluster HUB_VIEWS=$(HANDOFF_DIR)/tse_hub
 HANDOFF_PARTITIONS_cluster :=
 HANDOFF_PARTITIONS_hub :=
