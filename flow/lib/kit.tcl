@@ -36,7 +36,11 @@ proc read_kit_corners {} {
 
 # Keep repair away from thin cells and from flops without a scan twin
 proc set_kit_dont_use {} {
+  global repair_dont_use
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* ICG*}
+  if {[info exists repair_dont_use]} {
+    set_dont_use $repair_dont_use
+  }
 }
 
 # Let hold repair use the delay cells, which the thin-cell pattern bars.

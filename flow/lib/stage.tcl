@@ -39,6 +39,20 @@ proc check_constraints {} {
   }
 }
 
+# Repair setup. Where a grade bars some thresholds from repair, they are
+# freed for a second pass only if ends still fail, so that they go only
+# where the others are not enough.
+proc repair_setup {args} {
+  global repair_dont_use
+  repair_timing -setup {*}$args
+  if {[info exists repair_dont_use] && [sta::endpoint_violation_count max] > 0} {
+    puts "repair: [sta::endpoint_violation_count max] ends still fail, freeing $repair_dont_use"
+    unset_dont_use $repair_dont_use
+    repair_timing -setup {*}$args
+    set_dont_use $repair_dont_use
+  }
+}
+
 # Save the database and the DEF of a stage
 proc write_stage {stage} {
   global build_dir

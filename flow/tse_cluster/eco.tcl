@@ -33,7 +33,7 @@ if {$repair} {
   # Repair timing only where it fails. Hold repair pads every end that meets
   # hold narrowly as well, which would take area a slew repair never needed.
   if {[dict get $found setup_ps] < 0 || [dict get $found setup] > 0} {
-    repair_timing -setup -skip_cell_moves -skip_placing_again
+    repair_setup -skip_cell_moves -skip_placing_again
   }
   if {[dict get $found hold_ps] < 0 || [dict get $found hold] > 0} {
     free_delay_cells

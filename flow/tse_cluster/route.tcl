@@ -17,7 +17,7 @@ report_corners groute
 
 # Repair on the global routes and route the changes again
 global_route -start_incremental
-repair_timing -setup
+repair_setup
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -23,10 +23,14 @@ set sram_clocks [detach_macro_clocks fakeregfile_128x64 {rclk wclk}]
 # the port regions have no room for hold buffers.
 set_clock_latency -$input_port_lead [input_port_clock_pins clk]
 
+# Free the tree's own buffers from any bar that repair works under
+unset_dont_use [concat $clock_root_buffer $clock_buffers $clock_macro_buffer]
+
 # Build the tree from the clock pin, the early port flops as planned skew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -latency_as_skew
 attach_macro_clocks $sram_clocks clk $clock_macro_buffer
+set_kit_dont_use
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -40,7 +44,7 @@ report_insertion clk
 report_clock_skew
 
 # Repair setup, then hold at both corners
-repair_timing -setup
+repair_setup
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

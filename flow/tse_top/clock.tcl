@@ -225,7 +225,7 @@ report_tree_figures cts_tree $tap_pins $views
 write_db $build_dir/cts_tree.odb
 
 # Repair setup, then hold at both corners
-repair_timing -setup
+repair_setup
 free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -33,7 +33,7 @@ if {$repair} {
   if {[dict get $found slew] + [dict get $found capacitance] > 0} {
     repair_design
   }
-  repair_timing -setup -skip_cell_moves -skip_placing_again
+  repair_setup -skip_cell_moves -skip_placing_again
   free_delay_cells
   repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
   buffer_hold_leftovers HB1xp67_ASAP7_75t_R
