@@ -20,14 +20,16 @@ grade_env = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) TSE_GRADE=$(GRAD
 # Synthesis at the grade's clock. The top is synthesized from the patched
 # copy with the mask hold; the copy is remade whenever either patch
 # changes, so only the RTL patch is a prerequisite.
-build/tse_cluster_1ghz/synth.v build/tse_hub_1ghz/synth.v: build/tse_%_1ghz/synth.v: tools/synth.tcl constraints/tse_%.sdc $(RTL_FILES)
+build/tse_cluster_1ghz/synth.v build/tse_hub_1ghz/synth.v: build/tse_%_1ghz/synth.v: tools/synth.tcl constraints/tse_%.sdc \
+    flow/tse_%/grade_$(GRADE).tcl $(RTL_FILES)
 	@mkdir -p $(@D)
 	@echo "synthesis of tse_$* at the $(GRADE) grade into $(@D)"
 	TSE_GRADE=$(GRADE) $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl tse_$* $(@D) constraints/tse_$*.sdc \
 	  2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/summary.txt
 
-build/tse_top_1ghz/synth.v: tools/synth.tcl constraints/tse_top.sdc $(RTL_FILES) eco/mask_hold/rtl.patch | $(MASK_HOLD_DIR)/src/applied
+build/tse_top_1ghz/synth.v: tools/synth.tcl constraints/tse_top.sdc flow/tse_top/grade_$(GRADE).tcl $(RTL_FILES) \
+    eco/mask_hold/rtl.patch | $(MASK_HOLD_DIR)/src/applied
 	@mkdir -p $(@D)
 	@echo "synthesis of the patched tse_top at the $(GRADE) grade into $(@D)"
 	TSE_GRADE=$(GRADE) RTL_DIR=$(MASK_HOLD_RTL_DIR) $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl \

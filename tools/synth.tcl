@@ -13,7 +13,17 @@ set_thread_count 4
 # clock-to-output and insertion delay are needed by the hub's retire path and
 # the 590 ps insertion limit. The SRAM comes last: the first file sets the units.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
+set vts {LVT RVT SLVT}
+
+# Take the thresholds from a speed grade's settings where it names them
+if {[info exists ::env(TSE_GRADE)]} {
+  source flow/$top/grade_$::env(TSE_GRADE).tcl
+  if {[info exists synthesis_vts]} {
+    set vts $synthesis_vts
+  }
+}
+puts "synth: thresholds $vts"
+foreach vt $vts {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
   }
