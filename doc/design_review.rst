@@ -246,3 +246,99 @@ while the core domain is in reset, the quiet time, scan shift, the new paths
 against the APB budget and the 1,176 ps bound between the clocks, one more
 sink on a pclk leaf against the 100 ps skew limit, and free sites near the
 APB block, and found them sound.
+
+1.0 GHz grade
+=============
+
+The plan for the 1.0 GHz grade of release 1.1, which implements the same RTL
+and testbench again within the same outlines and pins, was reviewed in the
+same way. It was worked against the requirements, the architecture and the
+released figures, for faults against the budgets and at limits and mode
+changes, and was changed as the rows below give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The mesh budgets were first cut to the same share of the new period
+       (426, 400 and 502 ps). They are the mesh stop's own flop, logic and
+       wire times, which the specification gives as times and which do not
+       shrink with the engine's clock, so the cut relaxed them.
+     - serious
+     - The grade keeps 500 ps in on ingress and ``egress_ready``, 470 ps in
+       on acks and 590 ps out on egress and both ready lines, in the top's
+       locked limits of the grade. The cluster's ``egress_ready`` cone then
+       has 410 ps inside, and flat ``egress*_ready`` drops from +76.7 ps to
+       about -99 ps, so that cone is the grade's main closure item.
+     - sign-off of ``tse_top_1ghz`` (``sdc``, ``slack``), flat timing of
+       the grade in ``make signoff-1ghz``
+   * - G2
+     - The plan left open which limits bind the grade. A configuration
+       that included release 1.1's limits would hold it to 1.176 ns and
+       4 mW, and a hub closed at 1.05 ns would pass as the 1.0 GHz hub.
+     - serious
+     - Each level of the grade has locked limits with the func clock at
+       1.000 ns and each SRAM at 4.71 mW, and each grade configuration
+       includes its own.
+     - sign-off of ``tse_cluster_1ghz``, ``tse_hub_1ghz`` and
+       ``tse_top_1ghz`` (``lock``)
+   * - G3
+     - Utilization ceilings of 57% (cluster) and 55% (hub) relaxed the
+       specification's 54% and 52%, which the project's own checks hold
+       within one point.
+     - serious
+     - Both targets stay. Speed comes from threshold-voltage swaps, which
+       keep the footprint, and from placement. Upsizing stays within the
+       headroom of about 50 um2 of cell area in the cluster and 150 um2 in
+       the hub.
+     - floorplan check in CI, the project's own layout-share check on each
+       routed layout of the grade
+   * - G4
+     - Sign-off holds port registers within 5% of the period of the mean
+       clock arrival, 50.0 ps in the grade. At 850 MHz the hub's input-port
+       registers lead by about 47 ps, which left 11.4 ps of the window and
+       would leave 2.6 ps in the grade. Faster cells also lower port hold
+       at FF.
+     - serious
+     - The leads are planned again below 50 ps with margin (hub 40 ps,
+       cluster 30 ps). Port hold is closed with delay cells in port regions
+       that leave room for them, and port skew is measured at SS and FF on
+       the first routed layout of each partition.
+     - sign-off of ``tse_cluster_1ghz`` and ``tse_hub_1ghz``
+       (``clocks``)
+   * - G5
+     - ``QUIET_CYCLES`` and the full-rate ack round trip are counted in
+       cycles but stand for time outside the engine, and both shrink by 15%.
+       The reset quiet time falls from 602 ns to 512 ns, so a core whose
+       slowest ack takes 560 ns is covered at 850 MHz but not in the grade,
+       and its old ack can clear a bit of the next batch on its tag. The
+       full-rate round trip falls from 454 ns to 386 ns. The testbench draws
+       ack delays in cycles and reports 17.00 cycles a batch either way.
+     - serious
+     - The interface specification and the integration notes give the
+       quiet time and the slow-ack tolerance in nanoseconds for each grade,
+       and software programs ``QUIET_CYCLES`` from the grade's clock.
+     - the interface specification (section Quiet time and ack delay) and
+       the integration notes. The testbench, unchanged for the grade, tests
+       the quiet time in cycles as before.
+   * - G6
+     - A level that still misses after three attempts stays on the pending
+       list, and ``--release`` allows nothing open, so the release run would
+       stop before the grade's hand-off set is written.
+     - minor
+     - Such a level is run without ``--release``, its hand-off views
+       come from its best routed database, and the README states that the
+       grade is not signed off at that level.
+     - the run record of release 1.2
+
+The review also worked through the configuration and snapshot crossings with
+``pclk`` at 100 MHz under the unchanged 1,176 ps bound between the clocks,
+the minimum reset length of 8 ``pclk`` cycles, scan shift at 10 ns, the SRAM
+read side (about 725 ps after the access) and the top's IR drop (about 0.98%
+against 1.5% with the SRAMs at 4.71 mW), and found them sound.

@@ -243,6 +243,37 @@ After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512.
 ``config_quiet`` is 1 from ``rst_n`` until QUIET_CYCLES cycles after that
 landing, counted from the landed value.
 
+Quiet time and ack delay
+------------------------
+
+QUIET_CYCLES and the ack delay that the engine sustains at full rate are
+counted in ``clk`` cycles, so their length in time depends on the grade.
+Release 1.1 runs ``clk`` at 1.176 ns (850 MHz) and the 1.0 GHz grade of
+release 1.2 at 1.000 ns.
+
+=========================================  ======  ========  ========
+Figure                                     Cycles  850 MHz   1.0 GHz
+=========================================  ======  ========  ========
+Quiet time at the reset value              512     602 ns    512 ns
+Longest round trip at full rate            386     454 ns    386 ns
+=========================================  ======  ========  ========
+
+The quiet time must be longer than the slowest sync-to-ack time of any core
+plus the mesh delay. An ack that arrives after the quiet time has ended can
+clear the bit of the next batch that takes its tag, before that core has
+invalidated anything. You program QUIET_CYCLES from the clock period of the
+grade you run, as the time you need divided by that period and rounded up.
+Carry no value over from 850 MHz, because the same count is 15% shorter at
+1.0 GHz. QUIET_CYCLES returns to 512 after ``presetn``, so you write it
+again after every ``presetn``.
+
+The round trip counts from the cycle the sync leaves the hub to the cycle the
+last ack of its batch reaches the hub, through the top's stations and the
+mesh. The engine retires a 16-entry batch every 17 cycles while the round
+trip is at most 17N - 22 cycles, with N = ``BATCHES_IN_FLIGHT`` = 24 (see the
+Duiker-TSE specification, section Throughput and tags). A longer round trip
+lowers the rate and never stops the engine.
+
 Changing masks with MASK_HOLD
 -----------------------------
 

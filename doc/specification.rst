@@ -315,6 +315,163 @@ Static IR drop is at most 3% per rail across both levels, because their drops
 add. It is split as 1.5% inside each partition and 1.5% in the top. Each SRAM
 is taken as 4 mW.
 
+1.0 GHz grade
+=============
+
+Release 1.2 adds a second implementation of release 1.1, the 1.0 GHz grade,
+in which ``clk`` runs at 1.000 ns in func mode. It is built from release
+1.1's RTL (with MASK_HOLD) and verified with release 1.1's testbench, and
+neither changes for it. Every level keeps release 1.1's outline, pins and die
+slot, so the die takes either grade without a change to its floorplan. Only
+the implementation differs: synthesis and layout settings, the
+threshold-voltage mix, sizing, clock trees and repair. Release 1.1 at 850 MHz
+keeps building and signing off as before.
+
+=======  =================================  ============================
+Level    Sign-off configuration             Build folder
+=======  =================================  ============================
+Cluster  ``signoff/tse_cluster_1ghz.toml``  ``build/tse_cluster_1ghz/``
+Hub      ``signoff/tse_hub_1ghz.toml``      ``build/tse_hub_1ghz/``
+Top      ``signoff/tse_top_1ghz.toml``      ``build/tse_top_1ghz/``
+=======  =================================  ============================
+
+Each configuration includes the grade's own locked limits for its level,
+which hold the func clock at 1.000 ns and, in the partitions, each SRAM at
+4.71 mW. The constraints read the func period from the environment variable
+``TSE_GRADE``, which is unset or ``850mhz`` for 1.176 ns and ``1ghz`` for
+1.000 ns, and no budget or exception changes with it. ``pclk`` stays at
+10 ns, and shift mode runs both clocks at 10 ns. The grade's stage settings,
+applied over release 1.1's, are in ``flow/tse_LEVEL/grade_1ghz.tcl``. You
+build and sign off every level of the grade with ``make signoff-1ghz`` and
+write its hand-off set with ``make handoff-1ghz``.
+
+Budgets of the grade
+--------------------
+
+A budget that is a time set outside the engine keeps its value, and only
+those given as a share of the period follow the clock. The mesh stop's
+budgets are the times of its own flop, logic and wire, which do not shrink
+with the engine's period, so they stay as in Partition ports.
+
+=======================================  =====================  =====================  ==================================
+Item                                     850 MHz                1.0 GHz                Rule
+=======================================  =====================  =====================  ==================================
+``clk`` period, func                     1.176 ns               1.000 ns               the grade's clock
+Clock uncertainty, setup and hold        35 and 10 ps           35 and 10 ps           absolute
+Mesh ingress and ``egress_ready`` in     500 ps                 500 ps                 the mesh stop's time
+Mesh acks in                             470 ps                 470 ps                 the mesh stop's time
+Mesh egress, ingress and ack ready out   590 ps                 590 ps                 the mesh stop's time
+APB each way, ``pclk`` at 100 MHz        4.5 ns                 4.5 ns                 ``pclk`` unchanged
+Scan shift period, ``clk`` and ``pclk``  10 ns                  10 ns                  absolute
+Top's scan ports on ``clk``, func        235.2 ps               200 ps                 20% of the period
+Top's scan chain 23, on ``pclk``         2 ns                   2 ns                   20% of the ``pclk`` period
+Bound between ``clk`` and ``pclk``       1,176 ps               1,176 ps               a fixed time, see below
+Bound on the reset inputs                1,000 ps               1,000 ps               a fixed time
+Partition ports                          see Partition ports    see the next section   60% of the period, or the mesh
+                                                                                       stop's time plus the port buffer
+Port registers from the mean arrival     58.8 ps                50.0 ps                5% of the period
+Taps, insertion, skew, clock slew (TT)   20, 590, 100, 60 ps    20, 590, 100, 60 ps    absolute
+SRAM power, for IR drop                  4 mW                   4.71 mW                dynamic power follows the clock
+Static IR drop per level                 1.5%                   1.5%                   3% shared by two levels
+Routed utilization, within one point     54% cluster, 52% hub   54% cluster, 52% hub   the outlines are fixed
+SLVT share of cells, at most             32%                    32%                    absolute
+Hold buffers' share of area, at most     8%                     8%                     absolute
+Batch rate                               17 cycles              17 cycles              the same RTL
+Ack to completion, at most               11 cycles              11 cycles              the same RTL
+=======================================  =====================  =====================  ==================================
+
+The bound between the clocks stays at 1,176 ps although it is now longer than
+the ``clk`` period. The shadow loads a configuration word only in the cycle
+after the request toggle has passed both synchronizer flops, which is at
+least two ``clk`` periods (2,000 ps) after the toggle and its words leave
+the ``pclk`` registers, and the counter snapshot waits for the acknowledgement
+on ``pclk`` in the same way.
+
+The quiet time after ``rst_n`` and the longest sync-to-last-ack round trip
+at full rate (see Throughput and tags) are counted in ``clk`` cycles, so in
+time both are 15% shorter in the grade. The Duiker-TSE interface
+specification gives them in nanoseconds for each grade, in section Quiet time
+and ack delay.
+
+Partition ports at 1.000 ns
+---------------------------
+
+The rule of Partition ports is applied again at 1.000 ns. The hub budgets
+every port, and the cluster its hub links, configuration, event, reset and
+scan ports, at 60% of the period outside. The cluster's mesh ports take the
+mesh stop's budget plus 55 ps for the top's port buffer. What is left inside
+the partition is the period less the outside budget and the 35 ps setup
+uncertainty.
+
+==========================================  ===============  =========  =========  =========  =========
+Ports                                       Outside rule     Outside,   Outside,   Inside,    Inside,
+                                                             850 MHz    1.0 GHz    850 MHz    1.0 GHz
+==========================================  ===============  =========  =========  =========  =========
+Ports at 60%, func                          60% of the       705.6 ps   600 ps     435.4 ps   365 ps
+                                            period
+Cluster ingress, ``egress_ready``           500 + 55 ps in   555 ps     555 ps     586 ps     410 ps
+Cluster acks                                470 + 55 ps in   525 ps     525 ps     616 ps     440 ps
+Cluster egress, ingress and ack ready       590 + 55 ps out  645 ps     645 ps     496 ps     320 ps
+==========================================  ===============  =========  =========  =========  =========
+
+In shift mode these ports keep 60% of 10 ns (6 ns) outside. At the top, the
+egress data leave 1,000 - 590 - 35 = 375 ps from the mean register clock for
+clock-to-output, the cluster's output buffer and the top's port buffer,
+where 850 MHz left 551 ps.
+
+Because the mesh budgets are fixed, the cluster's mesh ports lose the whole
+176 ps of the shorter period, while the ports at 60% lose 70.4 ps. The
+``egress_ready`` cone, which drives the egress pop and the credit return
+ahead of its register, is therefore the hardest path of the grade to close.
+
+Port registers in the grade
+---------------------------
+
+Sign-off holds every port register within 5% of the period of the mean clock
+arrival, which is 50.0 ps in the grade. The registers that take an input in
+are clocked early by planned skew of the partition's tree (see Partition
+ports), and that lead must stay below the window with margin for the spread
+of the tree.
+
+=========  ===============  ======================
+Partition  Input-port lead  Margin below 50.0 ps
+=========  ===============  ======================
+Cluster    30 ps            20 ps
+Hub        40 ps            10 ps
+=========  ===============  ======================
+
+At 850 MHz the hub's input-port flops lead by 50 ps, which came out as
+47.4 ps of port register skew on the routed hub (Hub clock tree and routing,
+section Figures). In a 50.0 ps window that would leave 2.6 ps, so the grade
+lowers the hub's lead by 10 ps. Hold at the hub's ports, which the lead no
+longer covers alone, is closed by hold repair with delay cells, and the port
+regions of the grade's layouts must leave room for them. Faster cells also
+lower hold margin at FF, so port skew and port hold are measured at SS and
+FF on the first routed layout of each partition.
+
+Threshold voltages
+------------------
+
+ASAP7's LVT and SLVT cells have the RVT footprints, so a threshold swap costs
+no area, and the grade takes its speed from swaps before sizing. The three
+thresholds are used in order of leakage.
+
+=============================  ==========================================================
+Cells                          Threshold
+=============================  ==========================================================
+Logic where slack allows       RVT, which synthesis maps first
+Registers                      LVT, as in release 1.1
+Critical cones                 LVT, by synthesis at 1.000 ns and by the repair of each stage
+Ends that LVT cannot close     SLVT, only in a second repair pass of the stage that fails
+Clock trees                    the buffers of release 1.1 (LVT, and SLVT in the hub)
+=============================  ==========================================================
+
+Synthesis reads only the RVT and LVT libraries. Every repair step of the
+layout works with SLVT barred, and a stage frees SLVT for a second pass only
+if setup still fails after the first. The SLVT share must stay within 32% of
+the cells at every level. The shares and the leakage against release 1.1 are
+given in the release record.
+
 Floorplan
 =========
 
