@@ -30,6 +30,7 @@ proc area_um2 {master} {
 # appear only where it inserted them or resized a port buffer into one.
 set cells 0
 set slvt 0
+set lvt 0
 set cell_area 0.0
 set macro_area 0.0
 set tap_area 0.0
@@ -56,6 +57,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
+  } elseif {[string match *_ASAP7_75t_L $name]} {
+    incr lvt
   }
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     incr hold_inserted
@@ -96,6 +99,8 @@ judge [expr {$hold_pct < $hold_limit_pct}] [format "hold cells %.2f%% of cell ar
 
 set slvt_pct [expr {100.0 * $slvt / $cells}]
 judge [expr {$slvt_pct <= $slvt_limit_pct}] [format "SLVT %d cells, %.2f%% of cells (limit %.0f%%)" $slvt $slvt_pct $slvt_limit_pct]
+
+puts [format "shares: LVT %d cells, %.2f%% of cells" $lvt [expr {100.0 * $lvt / $cells}]]
 
 set utilization_pct [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 if {$utilization_target_pct eq ""} {
