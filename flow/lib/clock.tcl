@@ -156,3 +156,12 @@ proc input_port_clock_pins {clock_port {levels 3}} {
   }
   return [lsort -unique $pins]
 }
+
+# Hold the input ports to a margin of their own. With both corners loaded,
+# the register nearest the mean clock arrival is chosen for both at once, and
+# at the fast corner it can lie 5 ps after the fast mean that sign-off takes,
+# one corner at a time. Hold at the ports then reads that much better here.
+proc add_port_hold_margin {clock margin} {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [all_inputs -no_clocks]
+  puts "clock: input ports held to $margin ps of hold margin beyond the constraints"
+}

@@ -39,6 +39,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists port_hold_margin]} {
+  add_port_hold_margin clk $port_hold_margin
+}
 estimate_parasitics -placement
 report_insertion clk
 report_clock_skew

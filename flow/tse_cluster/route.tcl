@@ -5,6 +5,9 @@ read_saved_stage_corners $build_dir/cts.odb $::env(SDC_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists port_hold_margin]} {
+  add_port_hold_margin clk $port_hold_margin
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route globally, and stop on overflow

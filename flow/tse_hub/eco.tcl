@@ -6,6 +6,9 @@ read_saved_stage_corners $build_dir/route.odb $::env(SDC_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {[info exists port_hold_margin]} {
+  add_port_hold_margin clk $port_hold_margin
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the routed layout on its extracted wires, corner by corner
