@@ -65,6 +65,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: early sign-off of the hub and the top on their netlists"
 	$(MAKE) --no-print-directory early-hub early-top
+	@echo "ci: the 1.0 GHz grade's configurations, and its cluster through placement"
+	$(MAKE) --no-print-directory ci-1ghz
 	@echo "ci: PASS"
 
 ci-flow:
@@ -162,3 +164,4 @@ drc-stand-in-bad:
 	@echo "bad: the spoiled tile failed the stand-in"
 
 include tools/mask_hold.mk
+include tools/grade.mk
