@@ -218,9 +218,32 @@
      check_completion_order(batch, item, presented);
      last_latency = presented - item.last_ack;
      completed_cycle[originator] = presented;
+@@ -786,6 +897,9 @@
+     post_queue[cluster][core].push_back(item);
+   endfunction
+ 
++  // scope argument of queue_batch for a random domain code per entry
++  localparam int ANY_DOMAIN = -2;
++
+   // Queue one batch of distinct pages; scope -1 picks a random code per entry.
+   function automatic int queue_batch(int cluster, int core, int size, int scope = 0, int duplicate_percent = 0);
+     int key = next_key++;
+@@ -796,7 +910,11 @@
+       if (duplicate_percent > 0 && i > 0 && chance(duplicate_percent)) begin
+         entry = entries[random_below(entries.size())];
+       end else begin
+-        scope_code = scope < 0 ? 4'(random_below(16)) : 4'(scope);
++        if (scope == ANY_DOMAIN) begin
++          scope_code = SCOPE_DOMAIN0 + 4'(random_below(4));
++        end else begin
++          scope_code = scope < 0 ? 4'(random_below(16)) : 4'(scope);
++        end
+         entry = make_entry(scope_code, 4'(random_below(15)), 16'(random64()), key,
+                            {15'(random64()), 5'(i)});
+       end
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
-@@ -295,6 +295,48 @@
+@@ -295,6 +295,52 @@
      write_register(ADDRESS_DOMAIN + 12'(8 * domain + 4), mask[63:32]);
    endtask
  
@@ -260,16 +283,20 @@
 +  // Post a batch of three entries for each domain, each from its own
 +  // cluster, and let them complete.
 +  task automatic probe_domains(input int turn, input string what);
++    int errors_before = errors;
 +    for (int d = 0; d < 4; d++) begin
 +      void'(queue_batch((d + turn) % CLUSTERS, (5 * d + turn) % CORES_PER_CLUSTER, 3, int'(SCOPE_DOMAIN0) + d));
 +    end
 +    wait_idle(4000, what);
++    if (errors != errors_before) begin
++      $display("[%0d] %s: probe failed %0d checks", cycle, what, errors - errors_before);
++    end
 +  endtask
 +
    // Poll STATUS until no update is in flight, so that every value written
    // so far has landed in the clk domain.
    task automatic wait_update_idle();
-@@ -329,6 +371,7 @@
+@@ -329,6 +375,7 @@
      reset_checks = 0;
      core_in_reset = 0;
      rst_n = 1;
@@ -277,14 +304,45 @@
      config_landed();
      clk_reset_released();
  
-@@ -730,8 +773,23 @@
+@@ -709,8 +756,13 @@
+     check_counters("latency");
+   endtask
+ 
++  // Run the random run's feed of posts while this is set. It is kept here
++  // because a forked process sees a copy of the task's automatic variables.
++  bit feeding;
++
+   task automatic run_random();
+     logic [63:0] masks [4];
++    int split_before;
+     for (int d = 0; d < 4; d++) begin
+       masks[d] = random64() | (64'h1 << random_below(64));
+     end
+@@ -730,8 +782,45 @@
        write_domain(random_below(4), random64() | (64'h1 << random_below(64)));
        $display("[%0d] random: domain mask rewritten in traffic", cycle);
      end
 +
-+    // rewrite masks under MASK_HOLD in more traffic
-+    random_traffic(15, 20, 15, -1);
-+    for (int i = 0; i < 4; i++) begin
++    // drain the rewrites without MASK_HOLD
+     wait_update_idle();
++    wait_idle(40000, "random, rewrites without MASK_HOLD");
++    split_before = split_batches;
++
++    // Rewrite masks under MASK_HOLD eight times while long batches of domain
++    // entries are fed in. The hub is then busy at each switch, and some
++    // batches go out under both values of a rewritten mask.
++    feeding = 1;
++    fork
++      while (feeding) begin
++        if (posts_waiting() < 150) begin
++          for (int c = 0; c < CLUSTERS; c++) begin
++            void'(queue_batch(c, random_below(CORES_PER_CLUSTER), random_range(12, 20), ANY_DOMAIN, 15));
++          end
++        end
++        wait_cycles(10);
++      end
++    join_none
++    for (int i = 0; i < 8; i++) begin
 +      bit [3:0] domains;
 +      wait_cycles(100 + random_below(300));
 +      domains = 4'(1 + random_below(15));
@@ -294,14 +352,19 @@
 +      write_masks_held(masks, domains, 150);
 +      $display("[%0d] random: domains %b rewritten under MASK_HOLD in traffic", cycle, domains);
 +    end
-     wait_update_idle();
++    wait_update_idle();
++    feeding = 0;
      wait_idle(40000, "random");
 +    $display("[%0d] random: %0d domain entries judged whole, %0d batches sent under two values of a mask", cycle,
 +             whole_checked, split_batches);
++    $display("[%0d] random: %0d batches in flight at a switch under MASK_HOLD", cycle, split_batches - split_before);
++    if (split_batches == split_before) begin
++      fail("random: no batch was in flight at a switch of masks under MASK_HOLD");
++    end
      check_counters("random");
    endtask
  
-@@ -1421,6 +1479,158 @@
+@@ -1421,6 +1510,167 @@
      end
      wait_idle(3000, "config, after rst_n");
      check_counters("config, after rst_n");
@@ -369,13 +432,13 @@
 +    return null;
 +  endfunction
 +
-+  // Core 3 closes batch B while all 24 tags are busy, so B waits in the hub.
-+  // Both halves of domains 0 and 1 are then rewritten under MASK_HOLD, and a
-+  // tag frees between the low and the high half-updates, so B is multicast
-+  // in between. Domain 0 moves from cores of the low half to cores of the
-+  // high half, so {old HI, new LO} is empty and would miss them all. B must
-+  // reach the old masks whole, and batches after the update that clears
-+  // MASK_HOLD the new ones.
++  // Core 3 opens batch B while all 24 tags are busy and closes it after
++  // MASK_HOLD is set, so B waits in the hub. Both halves of domains 0 and 1
++  // are then rewritten, and a tag frees between the low and the high
++  // half-updates, so B is multicast in between. Domain 0 moves from cores of
++  // the low half to cores of the high half, so {old HI, new LO} is empty and
++  // would miss them all. B must reach the old masks whole, and batches after
++  // the update that clears MASK_HOLD the new ones.
 +  task automatic held_across_halves();
 +    logic [63:0] old_masks [4];
 +    logic [63:0] new_masks [4];
@@ -402,15 +465,26 @@
 +    end
 +    wait_cycles(300);
 +
-+    // batch B of core 3 waits for a tag
++    // open batch B of core 3
 +    key = next_key++;
-+    for (int i = 0; i < 6; i++) begin
-+      queue_post(0, 3, make_entry(i % 2 == 0 ? SCOPE_DOMAIN0 : SCOPE_DOMAIN1, 4'h1, 16'h0033, key, 20'(i)), i == 5);
++    for (int i = 0; i < 5; i++) begin
++      queue_post(0, 3, make_entry(i % 2 == 0 ? SCOPE_DOMAIN0 : SCOPE_DOMAIN1, 4'h1, 16'h0033, key, 20'(i)), 0);
 +    end
++    wait_cycles(100);
++
++    // Close B under MASK_HOLD. Posts are never held, so B must close and
++    // wait in the hub for a tag.
++    write_register(ADDRESS_CONTROL, 32'hFFFF_0000 | 32'(quiet));
++    expect_register(ADDRESS_CONTROL, 32'h0001_0000 | 32'(quiet), "CONTROL with MASK_HOLD set");
++    queue_post(0, 3, make_entry(SCOPE_DOMAIN1, 4'h1, 16'h0033, key, 20'(5)), 1);
 +    wait_cycles(200);
 +    held = outstanding_by_key(3, key);
 +    if (held == null) begin
-+      fail("config: batch B of core 3 did not close");
++      fail("config: batch B of core 3 did not close under MASK_HOLD");
++      write_register(ADDRESS_CONTROL, 32'(quiet));
++      for (int c = 0; c < CLUSTERS; c++) begin
++        ack_hold[c] = 0;
++      end
 +      return;
 +    end
 +    if (held.bound) begin
@@ -418,8 +492,6 @@
 +    end
 +
 +    // low halves under MASK_HOLD, landed before a tag frees
-+    write_register(ADDRESS_CONTROL, 32'hFFFF_0000 | 32'(quiet));
-+    expect_register(ADDRESS_CONTROL, 32'h0001_0000 | 32'(quiet), "CONTROL with MASK_HOLD set");
 +    write_register(ADDRESS_DOMAIN, new_masks[0][31:0]);
 +    write_register(ADDRESS_DOMAIN + 8, new_masks[1][31:0]);
 +    wait_update_idle();
@@ -460,7 +532,7 @@
    endtask
  
    // Post sixteen entries without a last flag on every core, so that every
-@@ -1581,6 +1791,69 @@
+@@ -1581,6 +1831,69 @@
      check_counters("reset_clk, second");
      reset_in_update_clk();
      check_counters("reset_clk, updates cut");
@@ -530,7 +602,7 @@
    endtask
  
    // Cut a mask update with presetn at each clk cycle from the pclk edge
-@@ -1725,6 +1998,40 @@
+@@ -1725,6 +2038,40 @@
      check_counters("reset_apb");
      reset_in_update_apb();
      check_counters("reset_apb, updates cut");
@@ -571,7 +643,7 @@
    endtask
  
    task automatic run_reset_both();
-@@ -1803,6 +2110,33 @@
+@@ -1803,6 +2150,33 @@
        wait_idle(4000, $sformatf("reset_both, presetn %0d pclk cycles after rst_n release", offset));
      end
      check_counters("reset_both");
