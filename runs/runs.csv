@@ -52,3 +52,20 @@ signoff_final/tse_top,signoff,0.000,0.000,0.0088,0,0,1502.1
 release_1.0/tse_cluster,signoff,0.000,0.000,0.0011,0,0,2433.6
 release_1.0/tse_hub,signoff,0.000,0.000,0.0030,0,0,3455.3
 release_1.0/tse_top,signoff,0.000,0.000,0.0080,0,0,1342.0
+grade_1ghz_first/tse_cluster,synthesis,-0.1437,-13.0956,,,,2493.3
+grade_1ghz_first/tse_hub,synthesis,0.0369,0.000,,,,3301.3
+grade_1ghz_first/tse_top,synthesis,-0.0192,-0.0192,,,,894.8
+grade_1ghz_first/tse_cluster,route,0.0119,0.000,0.0066,0,,
+grade_1ghz_first/tse_hub,route,0.0443,0.000,0.0097,0,,3602.6
+grade_1ghz_first/tse_top,route,0.0416,0.000,0.0080,0,,
+grade_1ghz_first/tse_cluster,signoff,0.0356,0.000,-0.0007,0,0,
+grade_1ghz_vt/tse_cluster,route,0.0317,0.000,0.0043,0,,2447.2
+grade_1ghz_vt/tse_hub,route,0.0294,0.000,0.0070,0,,3558.3
+grade_1ghz_vt/tse_top,route,0.0525,0.000,0.0046,0,,1370.0
+grade_1ghz_vt/tse_hub,signoff_slack,0.0637,0.000,0.0037,,,
+grade_1ghz_port_hold/tse_cluster,signoff_slack,0.0197,0.000,0.0068,,,2447.0
+grade_1ghz_port_hold/tse_hub_6ps,signoff_slack,0.0519,0.000,0.0066,,,3600.8
+grade_1ghz/tse_cluster,signoff,0.0197,0.000,0.0068,0,0,2452.6
+grade_1ghz/tse_hub,signoff,0.0500,0.000,0.0039,0,0,3577.9
+grade_1ghz/tse_top,signoff,0.0383,0.000,0.0075,0,0,1393.7
+grade_1ghz/flat,flat_timing,0.0330,0.000,0.0049,,,

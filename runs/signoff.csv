@@ -14,6 +14,21 @@ tse_cluster,setup_slack_ns,0.083014
 tse_cluster,synth_cells,12079
 tse_cluster,timed_endpoints,15974
 tse_cluster,wire_length_um,92236.5
+tse_cluster_1ghz,bench_ack_to_completion_cycles,9
+tse_cluster_1ghz,bench_batch_cycles,17
+tse_cluster_1ghz,bench_single_cluster_batch_cycles,17
+tse_cluster_1ghz,cell_area_um2,2452.63
+tse_cluster_1ghz,core_area_um2,5561.86
+tse_cluster_1ghz,die_area_um2,5917.15
+tse_cluster_1ghz,excepted_endpoints,0
+tse_cluster_1ghz,exceptions,2
+tse_cluster_1ghz,hold_slack_ns,0.006759
+tse_cluster_1ghz,period_ns,1
+tse_cluster_1ghz,power_mw,25.0828
+tse_cluster_1ghz,setup_slack_ns,0.01969
+tse_cluster_1ghz,synth_cells,12006
+tse_cluster_1ghz,timed_endpoints,15974
+tse_cluster_1ghz,wire_length_um,92623
 tse_hub,bench_ack_to_completion_cycles,9
 tse_hub,bench_batch_cycles,17
 tse_hub,bench_single_cluster_batch_cycles,17
@@ -29,6 +44,21 @@ tse_hub,setup_slack_ns,0.09392
 tse_hub,synth_cells,18841
 tse_hub,timed_endpoints,21738
 tse_hub,wire_length_um,190375
+tse_hub_1ghz,bench_ack_to_completion_cycles,9
+tse_hub_1ghz,bench_batch_cycles,17
+tse_hub_1ghz,bench_single_cluster_batch_cycles,17
+tse_hub_1ghz,cell_area_um2,3577.95
+tse_hub_1ghz,core_area_um2,7889.53
+tse_hub_1ghz,die_area_um2,8398.08
+tse_hub_1ghz,excepted_endpoints,0
+tse_hub_1ghz,exceptions,2
+tse_hub_1ghz,hold_slack_ns,0.00394
+tse_hub_1ghz,period_ns,1
+tse_hub_1ghz,power_mw,26.2155
+tse_hub_1ghz,setup_slack_ns,0.049976
+tse_hub_1ghz,synth_cells,18840
+tse_hub_1ghz,timed_endpoints,21738
+tse_hub_1ghz,wire_length_um,191474
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17
@@ -45,6 +75,22 @@ tse_top,setup_slack_ns,0.060034
 tse_top,synth_cells,5755
 tse_top,timed_endpoints,13816
 tse_top,wire_length_um,69265.2
+tse_top_1ghz,bench_ack_to_completion_cycles,9
+tse_top_1ghz,bench_batch_cycles,17
+tse_top_1ghz,bench_single_cluster_batch_cycles,17
+tse_top_1ghz,cell_area_um2,1393.69
+tse_top_1ghz,core_area_um2,40912.6
+tse_top_1ghz,die_area_um2,41803.8
+tse_top_1ghz,excepted_endpoints,1764
+tse_top_1ghz,exceptions,10
+tse_top_1ghz,hold_slack_ns,0.007495
+tse_top_1ghz,max_delays_ns,2.176
+tse_top_1ghz,period_ns,1
+tse_top_1ghz,power_mw,129.702
+tse_top_1ghz,setup_slack_ns,0.038295
+tse_top_1ghz,synth_cells,5749
+tse_top_1ghz,timed_endpoints,13820
+tse_top_1ghz,wire_length_um,70792.6
 tse_top_mask_hold,bench_ack_to_completion_cycles,9
 tse_top_mask_hold,bench_batch_cycles,17
 tse_top_mask_hold,bench_single_cluster_batch_cycles,17

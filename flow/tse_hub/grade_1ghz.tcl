@@ -22,7 +22,7 @@ set clock_max_skew 50
 # SLVT is barred, and a stage frees it for a second pass only where setup
 # still fails after LVT. Input ports are repaired to 3 ps of hold beyond the
 # constraints, since the flow's mean clock arrival at FF reads late against
-# sign-off's. Sign-off read the hub's ports 3 ps under the flow, and 6 ps
+# sign-off's. Without it sign-off read the worst port at +3.7 ps, and 6 ps
 # took the routed utilization to 53.06%.
 set repair_dont_use {*_ASAP7_75t_SL}
 set hold_margin 6

@@ -123,6 +123,9 @@ Other targets:
 | `make handoff-1.1` | after `make handoff`: release 1.1's hand-off set in `build/handoff-1.1`, the partitions compared with release 1.0's by SHA-256 |
 | `make check-mask-hold`, `check-mask-hold-bad` | lock, design, bench and mutants of the ECO's configuration (in CI); its bench on seven spoiled copies, each of which must fail |
 | `make mask-hold-repair-test` | the ECO stage on a reachable and an unmet hold bound of the new register |
+| `make synth-cluster-1ghz` (`place-`, `route-`, `hub`, `top`) | the 1.0 GHz grade's stages into `build/tse_LEVEL_1ghz/`, with the grade's settings in `flow/tse_LEVEL/grade_1ghz.tcl` |
+| `make signoff-1ghz` | every level of the grade to GDS, each level's whole sign-off in turn, flat timing and the own checks on the grade's layouts |
+| `make handoff-1ghz` | after `make handoff-1.1`: the grade's hand-off set in `build/handoff-1ghz`, its scan chains traced, its pin tables compared with release 1.1's |
 | `make model` | the two protocol models (run in CI with `make model-bad`) |
 | `make own-checks-bad`, `make model-bad` | the own checks and the models on the spoiled inputs of `tests/cases/`, each of which must fail |
 
