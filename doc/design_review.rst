@@ -4,7 +4,8 @@ Duiker-TSE design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second review of the plan later added five
-cases (S1 to S5). Each row gives the failing case, its severity, the fix or
+cases (S1 to S5), and the plans of the mask-hold ECO (E1 to E5) and of the
+1.0 GHz grade (G1 to G6) were reviewed in the same way. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
 named by their plusarg. Requirements were not eased for any finding.
 

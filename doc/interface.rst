@@ -8,7 +8,8 @@ wherever two requests meet on one address or resource. The design and its
 budgets are in the Duiker-TSE specification. Field positions and constants
 match ``rtl/tse_pkg.sv``. It describes release 1.1, which differs from
 release 1.0 only in the MASK_HOLD bit of CONTROL (see Changing masks with
-MASK_HOLD).
+MASK_HOLD), and its 1.0 GHz grade of release 1.2, which has the same ports
+and registers with ``clk`` at 1.000 ns.
 
 Top-level ports
 ===============
@@ -21,7 +22,7 @@ edge.
 =========================  =====  =====  ======  ==========================================
 Port                       Dir    Width  Clock   Function
 =========================  =====  =====  ======  ==========================================
-``clk``                    in     1      --      core clock, 1.176 ns
+``clk``                    in     1      --      core clock, 1.176 ns (1.000 ns in the 1.0 GHz grade)
 ``rst_n``                  in     1      async   clk-domain reset, active low
 ``pclk``                   in     1      --      APB clock, 10 ns, asynchronous to clk
 ``presetn``                in     1      async   pclk-domain reset, active low

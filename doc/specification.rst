@@ -8,8 +8,8 @@ to the cores it targets, collects one acknowledgement per targeted core, and
 returns one completion per batch to the core that posted it. Completions reach
 each posting core in the order it posted its batches.
 
-The engine is built in ASAP7 at 850 MHz (clock period 1.176 ns) as three
-levels:
+The engine is built in ASAP7 at 850 MHz (clock period 1.176 ns), and in a
+1.0 GHz grade (1.000 ns, see 1.0 GHz grade), as three levels:
 
 =========  ===============  ==================================  =================  =====  ======
 Level      Module           Instances                           Planned cells      SRAMs  Layers
@@ -266,8 +266,10 @@ Input budgets have a minimum delay of 0, so a port register clocked at the mean
 arrival would miss hold by the OCV derate of its clock path, the hold
 uncertainty and its own hold time, and the port regions leave no room for hold
 buffers. The registers that take an input in are therefore clocked early by
-planned skew of the partition's tree, 40 ps in the cluster and 50 ps in the
-hub, within the port skew limit of 5% of the period (58.8 ps).
+planned skew of the partition's tree, 30 ps in the cluster and 50 ps in the
+hub, within the port skew limit of 5% of the period (58.8 ps). The cluster's
+lead was 40 ps until the flat skew check showed its port flops to be the
+die's earliest registers.
 
 ==================================  ===========================================
 Port group                          Budget outside the partition
@@ -560,7 +562,8 @@ tracks.
 Clocking and modes
 ==================
 
-``clk`` runs at 1.176 ns and ``pclk`` at 10 ns. They are asynchronous. The
+``clk`` runs at 1.176 ns (1.000 ns in the 1.0 GHz grade) and ``pclk`` at
+10 ns. They are asynchronous. The
 H-tree runs on M6 and M7 from the west clock port to equal-delay taps at every
 partition's clock pin, at the four station groups and at the top's register
 block. The partitions build their own trees from their clock pin. ``pclk`` has
@@ -569,7 +572,8 @@ a small tree in the APB block.
 ========  =============================  =====================================
 Mode      ``scan_en``, ``scan_mode``     Clocks
 ========  =============================  =====================================
-func      0, 0                           clk 1.176 ns, pclk 10 ns
+func      0, 0                           clk 1.176 ns (1.000 ns in the 1.0 GHz
+                                         grade), pclk 10 ns
 shift     1, 1                           clk 10 ns, pclk 10 ns
 ========  =============================  =====================================
 
