@@ -9,12 +9,15 @@ already holds the layouts of its four ``tse_cluster`` instances and its
 with the views that the top was laid out over, so that you can time the
 design flat and review the partitions' edges.
 
-Two releases have been handed over. Release 1.1 changes the top alone: an
+Three releases have been handed over. Release 1.1 changes the top alone: an
 ECO on release 1.0's final top layout adds the MASK_HOLD bit of CONTROL (see
 Mask hold below) and stitches its register into scan chain 23. Its
-partitions are those of release 1.0, file for file. A figure in these notes
-belongs to release 1.0 unless it is marked as release 1.1, and was not
-measured again on the 1.1 top.
+partitions are those of release 1.0, file for file. Release 1.2 adds a
+second speed grade of release 1.1, with ``clk`` at 1.0 GHz (1.000 ns), laid
+out anew at every level in the same outlines and with the same pins (see
+The 1.0 GHz grade below). A figure in these notes belongs to release 1.0
+unless it is marked as release 1.1 or as the grade's, and was not measured
+again on the 1.1 top.
 
 The hand-off set
 ================
@@ -94,6 +97,76 @@ files of ``tse_cluster`` and all 11 of ``tse_hub`` were identical to those
 that ``make handoff`` had written into ``build/handoff`` from the same
 routed files. The partitions' hand-off files of release 1.1 are therefore
 those of release 1.0, and the top's are the only new ones.
+
+The 1.0 GHz grade
+-----------------
+
+Release 1.2 adds the 1.0 GHz grade of release 1.1: the same RTL with
+MASK_HOLD, the same testbench, the same outlines, pins and pin order, laid
+out anew at every level with ``clk`` at 1.000 ns. The die takes either
+grade without a change to its floorplan. ``pclk`` stays at 100 MHz and the
+shift clocks at 10 ns.
+
+You build the grade's set with ``make handoff-1ghz``, after ``make
+handoff-1.1``. It runs the same rules into ``build/handoff-1ghz``, with every
+level taken from ``build/tse_LEVEL_1ghz``, and writes the constraints and
+timing views with the grade's clock (``TSE_GRADE=1ghz``). The folders hold
+the same files as release 1.1's. Two steps follow the read-back. The scan
+chains of the grade's top are traced with its partitions' final netlists,
+and each level's pin table is compared with release 1.1's, which it must
+equal byte for byte.
+
+The grade's constraints keep every budget that is a time, so the mesh
+ports keep 500 ps in on ingress and ``egress*_ready``, 470 ps in on acks and
+590 ps out. The budgets given as a share of the period follow the clock: the
+partitions' ports at 60% outside take 600 ps, and the top's scan ports on
+``clk`` 200 ps. The Duiker-TSE specification gives the whole table in
+section 1.0 GHz grade.
+
+Software must program ``QUIET_CYCLES`` from the grade's clock, because the
+same count is 15% shorter in time at 1.0 GHz. The reset value of 512 cycles
+is 602 ns at 850 MHz and 512 ns in the grade, and the longest sync-to-ack
+round trip at full rate is 454 ns and 386 ns. The Duiker-TSE interface
+specification gives both in section Quiet time and ack delay.
+
+The figures below come from the clean run of release 1.2 (commit 3131c41):
+the grade's whole sign-off runs, its flat timing and clock-tree checks on the
+final netlists and parasitics of all three levels, and its layout-share
+checks. Power and IR drop rest on the SRAM's typical view and are estimates.
+
+==========================================  ===========  ===========  =============
+Figure, 1.0 GHz grade                       Cluster      Hub          Top
+==========================================  ===========  ===========  =============
+Setup slack, func, SS                       +19.7 ps     +50.0 ps     +38.3 ps
+Hold slack, FF                              +6.8 ps      +3.9 ps      +7.5 ps
+Flat setup (SS) and hold (FF)                                         +33.0, +4.9 ps
+Port register skew (limit 50.0 ps)          28.8 ps      40.0 ps      24.1 ps
+Tap spread, flat, SS and FF                                           6.7, 3.2 ps
+Insertion, clk port to any register, SS                               381.1 ps
+Skew between any two registers, SS / FF                               71.1 / 55.0 ps
+Clock slew at any clock pin, flat, TT                                 40.8 ps
+Utilization, routed                         54.45%       52.70%       81.91%
+Hold buffers, share of cell area            3.06%        3.56%        4.34%
+SLVT cells                                  0.00%        1.49%        0.00%
+Static IR drop, SRAMs at 4.71 mW            0.74%        0.46%        0.98%
+Power at the workload                       25.1 mW      26.2 mW      129.7 mW, die
+==========================================  ===========  ===========  =============
+
+The hub's SLVT cells are its clock tree. The grade's set was read back like
+release 1.1's, on the router's SPEF with both corners loaded (logs in
+``build/handoff-1ghz/logs``). Every manifest names commit 3131c41 with no
+source changed and every layout current.
+
+=======  =====  ==============  ============
+Level    Mode   Setup, SS       Hold, FF
+=======  =====  ==============  ============
+cluster  func   +16.4 ps        +6.5 ps
+cluster  shift  +3,727.5 ps     +6.5 ps
+hub      func   +37.6 ps        +5.0 ps
+hub      shift  +3,698.8 ps     +5.0 ps
+top      func   +33.9 ps        +5.9 ps
+top      shift  +832.6 ps       +5.9 ps
+=======  =====  ==============  ============
 
 Outlines
 ========
@@ -278,7 +351,8 @@ mode, which leaves ``scan_en`` free and is not handed over.
 ========  =============================  =====================================
 Mode      ``scan_en``, ``scan_mode``     Clocks
 ========  =============================  =====================================
-func      0, 0                           clk 1.176 ns, pclk 10 ns
+func      0, 0                           clk 1.176 ns (1.000 ns in the 1.0 GHz
+                                         grade), pclk 10 ns
 shift     1, 1                           clk 10 ns, pclk 10 ns
 ========  =============================  =====================================
 
@@ -303,17 +377,22 @@ chain trace of ``make handoff-1.1`` on the ECO's final netlist (log
 chain 23: 472 flops, output true, clock pclk``, with chains 0 to 22 as in
 release 1.0. That run traces the netlist and simulates no shift.
 
-==========  =========  ========  ==========  ===========  ========
+==========  =========  ========  ==========  ===========  ==================
 Chains      Level      Clock     Flops       Output       Release
-==========  =========  ========  ==========  ===========  ========
-0 to 15     clusters   ``clk``   940 each    true         1.0, 1.1
-16 to 18    hub        ``clk``   1,286 each  true         1.0, 1.1
-19          hub        ``clk``   1,283       inverted     1.0, 1.1
-20, 21      top        ``clk``   572 each    true         1.0, 1.1
-22          top        ``clk``   571         inverted     1.0, 1.1
+==========  =========  ========  ==========  ===========  ==================
+0 to 15     clusters   ``clk``   940 each    true         1.0, 1.1, 1.0 GHz
+16 to 18    hub        ``clk``   1,286 each  true         1.0, 1.1, 1.0 GHz
+19          hub        ``clk``   1,283       inverted     1.0, 1.1, 1.0 GHz
+20, 21      top        ``clk``   572 each    true         1.0, 1.1, 1.0 GHz
+22          top        ``clk``   571         inverted     1.0, 1.1, 1.0 GHz
 23          top        ``pclk``  471         inverted     1.0
-23          top        ``pclk``  472         true         1.1
-==========  =========  ========  ==========  ===========  ========
+23          top        ``pclk``  472         true         1.1, 1.0 GHz
+==========  =========  ========  ==========  ===========  ==================
+
+The 1.0 GHz grade is placed anew and its chains are stitched again, and they
+came out with release 1.1's lengths and outputs. The own scan-shift check of
+the grade's clean run flushed every chain through the grade's whole top, and
+the chain trace of ``make handoff-1ghz`` gave the same table.
 
 Your test patterns for chain 23 must follow the release. In release 1.1 a
 bit shifted in at ``scan_in[23]`` reaches ``scan_out[23]`` after 472 shift

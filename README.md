@@ -4,34 +4,90 @@ Duiker-TSE is the TLB shootdown engine of a 64-core compute die. Cores post
 page invalidations over the mesh, four queue clusters collect them into
 batches of up to 16 entries, and a batch hub multicasts each batch to all
 cores, gathers their acknowledgements and returns one completion per batch,
-in order per posting core. It is built in ASAP7 at 850 MHz (1.176 ns) as a
-top level (`tse_top`) with four copies of the cluster partition
-(`tse_cluster`), one hub partition (`tse_hub`), the APB registers and the
-pipeline stations between hub and clusters.
+in order per posting core. It is built in ASAP7 in two speed grades, 850
+MHz (1.176 ns) and 1.0 GHz (1.000 ns), each as a top level (`tse_top`) with
+four copies of the cluster partition (`tse_cluster`), one hub partition
+(`tse_hub`), the APB registers and the pipeline stations between hub and
+clusters.
 
 ![The released top, routed: four clusters, the hub, the station strips, the edge rows of the port buffers and the thermal keep-out](runs/tse_top_route.png)
 
-This is **release 1.1**, and it is **signed off**. Release 1.1 adds
-CONTROL[16], MASK_HOLD, which freezes the clk-domain domain masks so that
-software can change them as whole values, as a functional ECO on release
-1.0's top. Its partitions are release 1.0's, file for file. One run on a
-clean checkout of commit bd64a9f, with an empty `build/`, ran
+This is **release 1.2**, and it is **signed off**. Release 1.2 adds a
+second speed grade: release 1.1 implemented again with `clk` at 1.0 GHz
+(1.000 ns), from the same RTL and testbench, in the same outlines and with
+the same pins, so that the die can take either grade without a floorplan
+change. One run on a clean checkout of commit 3131c41, with an empty
+`build/`, ran
 
     make -j2 signoff SIGNOFF_FLAGS=--release
     make signoff-mask-hold SIGNOFF_FLAGS=--release
-    make handoff && make handoff-1.1
+    make -j2 signoff-1ghz SIGNOFF_FLAGS=--release
+    make handoff && make handoff-1.1 && make handoff-1ghz
 
-and ended with SIGNOFF PASS for `tse_cluster`, `tse_hub` and `tse_top`
-(release 1.0, rebuilt from its frozen RTL and scripts) and for
-`tse_top_mask_hold` (the ECO's top), all under the release bars. Flat
-timing passed in both modes at SS and FF for both tops, every own check
-passed, and both hand-off sets were written and read back
-(`runs/release_1.1.rst`). Every figure below comes from that run. Figures
+and ended with SIGNOFF PASS under the release bars for every level of
+release 1.0 (`tse_cluster`, `tse_hub`, `tse_top`), for release 1.1's top
+(`tse_top_mask_hold`) and for the grade's three levels (`tse_cluster_1ghz`,
+`tse_hub_1ghz`, `tse_top_1ghz`). Flat timing passed in both modes at SS and
+FF for all three tops, every own check passed, and the hand-off sets of
+releases 1.0, 1.1 and the grade were written and read back
+(`runs/release_1.2.rst`). Every figure below comes from that run. Figures
 that rest on the SRAM's typical-only view (IR drop, power) are estimates.
 
-Release 1.0 (commit ed4af0c, `runs/release_1.0.rst`) came out of the
-rebuild with exactly its recorded figures. The ECO added seven cells to its
-top, moved, removed and resized none, and rerouted 24 nets
+## The 1.0 GHz grade
+
+The grade keeps every budget that is a time (the mesh stop's 500, 470 and
+590 ps, the APB's 4.5 ns, uncertainty, the clock-tree limits) and takes the
+new period only where a budget is a share of it. Its settings stand by
+stage in `flow/tse_LEVEL/grade_1ghz.tcl`: synthesis maps to RVT and LVT,
+every repair works with SLVT barred and would free it only where setup
+still failed (no stage needed it), the hub's input-port flops lead by 40 ps
+in place of 50 ps to stay inside the 50.0 ps port-register window, and the
+input ports are repaired to a hold margin of their own. How each setting was
+decided is in `runs/grade_1ghz.rst`.
+
+![The grade's top, routed](runs/tse_top_1ghz_route.png)
+
+| Figure | Limit | 850 MHz (1.1): cluster | hub | top | 1.0 GHz: cluster | hub | top |
+|---|---|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV | >= 0 | +68.9 ps | +93.9 ps | +60.4 ps | +19.7 ps | +50.0 ps | +38.3 ps |
+| Setup slack, flat, SS | >= 0 | | | +61.0 ps (`egress*_ready` +76.0) | | | +33.0 ps (`egress2_ready`) |
+| Hold slack at FF | >= 0 | +1.1 ps | +3.0 ps | +8.0 ps | +6.8 ps | +3.9 ps | +7.5 ps |
+| Hold slack, flat, FF | >= 0 | | | +6.9 ps | | | +4.9 ps |
+| Port register skew (sign-off `clocks`) | 5% of the period | 28.3 ps | 44.5 ps | 21.0 ps | 28.8 ps | 40.0 ps | 24.1 ps |
+| Skew between any two registers, flat, SS | 100 ps | | | 78.6 ps | | | 71.1 ps |
+| Insertion, flat, SS | 590 ps | | | 384.8 ps | | | 381.1 ps |
+| H-tree tap spread, flat, SS / FF | 20 ps | | | 6.7 / 4.1 ps | | | 6.7 / 3.2 ps |
+| Clock slew, flat, TT | 60 ps | | | 38.2 ps | | | 40.8 ps |
+| Utilization, routed | 54% / 52%, one point | 54.11% | 51.14% | | 54.45% | 52.70% | |
+| Hold buffers, share of cell area | < 8% | 2.54% | 2.98% | 5.71% | 3.06% | 3.56% | 4.34% |
+| SLVT cells | <= 32% | 0.06% | 2.20% | 0.01% | 0.00% | 1.49% (clock tree) | 0.00% |
+| LVT cells | | 1.97% | 1.89% | 2.28% | 5.20% | 12.21% | 2.35% |
+| Cell area (sign-off) | | 2,433.6 um2 | 3,455.3 um2 | 1,342.9 um2 | 2,452.6 um2 | 3,577.9 um2 | 1,393.7 um2 |
+| Leakage at TT (estimate) | | 0.261 mW | 0.279 mW | 0.002 mW | 0.262 mW | 0.280 mW | 0.002 mW |
+| Power at the workload (estimate) | | 21.3 mW | 22.3 mW | 110.2 mW, die | 25.1 mW | 26.2 mW | 129.7 mW, die |
+| Static IR drop (estimate) | 1.5% per level | 0.51% | 0.40% | 0.83% | 0.74% | 0.46% | 0.98% |
+| Batch rate, ack to completion, every final netlist | <= 17, <= 11 cycles | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 |
+
+Leakage is each level's own cells at TT, the cluster and hub with their
+SRAM views. Power is at the sustained workload, the top's for the whole die,
+with each SRAM at 4 mW in release 1.1 and 4.71 mW in the grade. The bench
+ran every test at 1.000 ns on the synthesized and the final netlist of each
+level, from four start states, and every final netlist gave the RTL's cycle
+figures.
+
+Software must program `QUIET_CYCLES` from the grade's clock: the reset value
+of 512 cycles is 602 ns at 850 MHz and 512 ns in the grade (Duiker-TSE
+interface specification, section Quiet time and ack delay).
+
+## Release 1.1 and 1.0
+
+Release 1.1 adds CONTROL[16], MASK_HOLD, which freezes the clk-domain
+domain masks so that software can change them as whole values, as a
+functional ECO on release 1.0's top. Its partitions are release 1.0's, file
+for file. The clean run of release 1.2 rebuilt both releases from their
+frozen RTL and scripts and gave exactly the figures of their own records
+(`runs/release_1.0.rst`, `runs/release_1.1.rst`). The ECO added seven cells
+to release 1.0's top, moved, removed and resized none, and rerouted 24 nets
 (`runs/mask_hold_eco.rst`). Its RTL and bench changes are patches in
 `eco/mask_hold/`, which make applies to a copy, so `rtl/` and `tb/` stay as
 released.
@@ -101,6 +157,9 @@ It runs sign-off on lock, design and testbench at every level and on the
 ECO's patched sources, runs the protocol models, takes the
 cluster through placement with its floorplan and scan check, proves the
 placed netlist equal to the RTL, and runs the early sign-off on every level.
+For the 1.0 GHz grade it runs lock and design of its three configurations
+and takes its cluster through placement with the floorplan check and the
+early sign-off run. It took 15 minutes on a clean clone of commit 3131c41.
 Other targets:
 
 | Target | What it does |
@@ -144,8 +203,8 @@ outside the checkout if you want builds kept apart from it.
 | `checks/` | the project's own layout, scan and reset checks with their benches |
 | `tests/cases/` | the spoiled inputs that the own checks and the models must fail on, and the RTL edits of the surviving mutants |
 | `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
-| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level |
-| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/pending` lists what is open |
+| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level, and each level's settings of the 1.0 GHz grade (`grade_1ghz.tcl`) |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations of both grades (`*_1ghz` for 1.0 GHz); `signoff/pending` lists what is open |
 | `eco/mask_hold/` | the RTL and bench patches of the mask-hold ECO, applied by make to a copy |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
@@ -165,10 +224,20 @@ outside the checkout if you want builds kept apart from it.
   equivalence run proved the cluster's final netlist equal to the RTL at
   every output and SRAM pin from reset, which covers those bits through
   their port (`runs/release_1.1.rst`).
-- The ECO's bench has weaknesses listed in `runs/mask_hold_bench.rst`: a
-  few scenario checks of the E1 case were never seen to fail, no spoiled
-  input fails the all-ones check of `reset_both`, and the random run never
-  reaches a batch in flight at the mask switch.
+- The grade's flat skew is 71.1 ps at SS, inside the 100 ps limit but over
+  the 60 ps that its trees were aimed at. Its ends are a cluster's
+  input-port flops, which lead by 30 ps and are the die's earliest, and the
+  hub's retire registers, its latest. Lowering the cluster's lead would move
+  its port hold onto delay cells, with half a point of utilization left
+  (`runs/grade_1ghz.rst`).
+- The grade's hub holds +3.9 ps alone at FF, on its `scan_in[1]` port into
+  the first flop of a chain, against 0 ps of minimum input delay. Flat, the
+  worst hold is +4.9 ps, inside cluster 1 (`u_merge.hub_upload_data`).
+- Two checks of the ECO's bench can still fail only in limited ways
+  (`runs/mask_hold_bench.rst`): the guard that batch B is not multicast
+  before the low halves land fails only with the guard before it, and the
+  all-ones probe of `reset_both` only on mask words that lose their
+  `presetn` reset, which the boot reads catch first.
 
 - The ECO's bench catches 28 of 30 mutants in the whole draw; its
   survivors are release 1.0's (13, 28 and 95 at the top), and the one
