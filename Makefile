@@ -143,25 +143,60 @@ check-mask-hold-bad: mask-hold-sources
 	done
 	@echo "check-mask-hold-bad: the bench failed every spoiled copy"
 
-# DRC of the partition tiles that sign-off's seeded draw never reached: the
-# flow's deck on each tile with 31 um of its surroundings, judged against
-# the rules that sign-off's judged windows break (run folders build/drc/)
+# DRC of the windows that sign-off's seeded draw never reached: the flow's
+# deck on a tile with 31 um of its surroundings, or on the whole die, judged
+# against the rules that sign-off's judged windows break (run folders build/drc/)
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_THREADS := 2
 DRC_STAND_IN_cluster := --grid 12x6 --tile 0,2
 DRC_STAND_IN_hub := --grid 20x5 --tile 1,0 --tile 1,4 --tile 18,2 --tile 18,3 --tile 19,3
 
-.PHONY: drc-stand-in drc-stand-in-bad
+# Layout, sign-off config and seeded runs of a level, by its run folder prefix
+DRC_GDS_mh := build/mask_hold/final.gds
+DRC_CONFIG_mh := signoff/tse_top_mask_hold.toml
+DRC_LEVEL = $(or $(LEVEL),top)
+DRC_GDS = $(or $(GDS),$(DRC_GDS_$(DRC_LEVEL)),build/tse_$(DRC_LEVEL)/final.gds)
+DRC_CONFIG = $(or $(CONFIG),$(DRC_CONFIG_$(DRC_LEVEL)),signoff/tse_$(DRC_LEVEL).toml)
+DRC_RUNS = $(or $(RUNS),$(filter-out %.log,$(wildcard build/drc/$(DRC_LEVEL)-*)))
+DRC_SEED = $(or $(SEED),1)
+DRC_JOBS = $(or $(JOBS),2)
+DRC_OUT = build/drc-stand-in-$(DRC_LEVEL)
+
+.PHONY: drc-stand-in drc-stand-in-bad drc-all drc-seed
 
 drc-stand-in:
 	$(foreach level,cluster hub,$(PYTHON) checks/drc_stand_in.py build/tse_$(level)/final.gds $(DRC_STAND_IN_$(level)) \
-	  --runs $$(ls -d build/drc/$(level)-* | grep -v '\.log$$') --deck $(DRC_DECK) --out build/drc-stand-in/$(level) &&) true
+	  --runs $$(ls -d build/drc/$(level)-* | grep -v '\.log$$') --deck $(DRC_DECK) --threads $(DRC_THREADS) \
+	  --out build/drc-stand-in/$(level) &&) true
 
-# A 10 nm M4 wire drawn in the cluster's tile must fail the stand-in
+# Every window of one layout: sign-off's seeded runs, then the deck on the whole die
+drc-all:
+	@mkdir -p $(DRC_OUT)
+	$(PYTHON) checks/drc_stand_in.py $(DRC_GDS) --whole --runs $(DRC_RUNS) --cache build/drc/windows.cache.json \
+	  --deck $(DRC_DECK) --jobs $(DRC_JOBS) --out $(DRC_OUT) 2>&1 | tee $(DRC_OUT)/drc-all.log
+
+# One more seeded sign-off drc run of a level (SEED=default for none)
+drc-seed:
+	$(SIGNOFF) run $(DRC_CONFIG) --only drc $(if $(filter default,$(DRC_SEED)),,--seed $(DRC_SEED)) -j 2 \
+	  --out build/drc/$(DRC_LEVEL)-$(DRC_SEED) 2>&1 | tee build/drc/$(DRC_LEVEL)-$(DRC_SEED).log
+
+# A 10 nm M4 wire drawn in the cluster's tile, and in the first tile of the
+# cluster's die that no seed reached, must fail the stand-in in both modes
 drc-stand-in-bad:
+	@mkdir -p build/drc-stand-in build/drc-stand-in-bad
 	@if $(PYTHON) checks/drc_stand_in.py build/tse_cluster/final.gds $(DRC_STAND_IN_cluster) \
-	    --runs $$(ls -d build/drc/cluster-* | grep -v '\.log$$') --deck $(DRC_DECK) --out build/drc-stand-in/cluster-bad --spoil; \
-	  then echo "bad: FAIL the stand-in passed a 10 nm M4 wire"; exit 1; fi
-	@echo "bad: the spoiled tile failed the stand-in"
+	    --runs $$(ls -d build/drc/cluster-* | grep -v '\.log$$') --deck $(DRC_DECK) --threads $(DRC_THREADS) \
+	    --out build/drc-stand-in/cluster-bad --spoil > build/drc-stand-in/cluster-bad.log 2>&1; \
+	  then cat build/drc-stand-in/cluster-bad.log; echo "bad: FAIL the stand-in passed a 10 nm M4 wire in a tile"; exit 1; fi
+	@grep -E "FAIL .*markers of M4.W.1" build/drc-stand-in/cluster-bad.log || { echo "bad: FAIL no M4.W.1 marker in the tile"; exit 1; }
+	@if $(PYTHON) checks/drc_stand_in.py build/tse_cluster/final.gds --whole \
+	    --runs $$(ls -d build/drc/cluster-* | grep -v '\.log$$') --cache build/drc/windows.cache.json \
+	    --deck $(DRC_DECK) --jobs 2 --out build/drc-stand-in-bad/cluster --spoil \
+	    > build/drc-stand-in-bad/cluster.log 2>&1; \
+	  then cat build/drc-stand-in-bad/cluster.log; echo "bad: FAIL the stand-in passed a 10 nm M4 wire on the whole die"; exit 1; fi
+	@grep -E "FAIL .*markers of M4.W.1" build/drc-stand-in-bad/cluster.log || { echo "bad: FAIL no M4.W.1 marker on the whole die"; exit 1; }
+	@grep -E "tile \([0-9]+,[0-9]+\) .*M4.W.1 [0-9]" build/drc-stand-in-bad/cluster.log || { echo "bad: FAIL the M4.W.1 marker lies on no tile"; exit 1; }
+	@echo "bad: the spoiled tile and the spoiled die failed the stand-in"
 
 include tools/mask_hold.mk
 include tools/grade.mk
