@@ -239,6 +239,53 @@ marker in a judged rule (``build/drc/windows-mh.txt``)::
       2              90   35    170    1184  2026-12-26 01:22  build/drc/mh-2
       3              90   27    197    1069  2026-12-26 01:20  build/drc/mh-3
 
+Every window of the tops and of the 1.0 GHz grade
+-------------------------------------------------
+
+``make drc-all`` runs the stand-in on every tile that sign-off's runs of a
+level left, with 2 um around the tile, and the deck's latch-up rule
+(ACTIVE.LUP.1) once on the whole die, where every tap is in reach. It
+reads the windows of the level's sign-off runs first, and a tile counts as
+judged by either. A tile's markers pass when every rule among them is one
+that sign-off's own judged windows of the level also break, and the run
+fails on any other. For the grade, the sign-off runs are the drc checks of
+the grade's whole sign-off runs (default seed), and the GDS files are
+byte-identical to those of the clean run of release 1.2 (SHA-256). The
+commands were::
+
+    make drc-all LEVEL=cluster_1ghz GDS=build/tse_cluster_1ghz/final.gds RUNS=build/signoff-tse_cluster_1ghz-full
+    make drc-all LEVEL=hub_1ghz GDS=build/tse_hub_1ghz/final.gds RUNS=build/signoff-tse_hub_1ghz-full
+    make drc-all LEVEL=top_1ghz GDS=build/tse_top_1ghz/final.gds RUNS=build/signoff-tse_top_1ghz-full DRC_JOBS=4
+    make drc-all LEVEL=top RUNS="build/drc/top-1 build/drc/top-2 build/drc/top-3 build/drc/top-default"
+
+=================  =======  ===============  ==========  ===================  =========================
+Level              Windows  Sign-off's draw  Stand-in    Markers beyond the   Whole-die latch-up pass
+                                                         judged rules
+=================  =======  ===============  ==========  ===================  =========================
+tse_cluster_1ghz   72       36, default      36          none                 0 markers, 592 s
+tse_hub_1ghz       100      36, default      64          none                 0 markers, 820 s
+tse_top_1ghz       450      90, default      361         none                 not finished
+tse_top            450      197, default,    254         none                 not finished
+                            1, 2, 3
+=================  =======  ===============  ==========  ===================  =========================
+
+Every window of the grade's partitions was judged, and the stand-in passed
+both (``drc stand-in: PASS, 72 of 72 windows judged`` and ``100 of 100``).
+At both tops every window was run through the deck, by sign-off's draw or
+the stand-in, and no window showed a marker beyond the rules that
+sign-off's judged windows break. The whole-die latch-up pass did not end
+on either top: on release 1.0's top it had run for more than two hours,
+and on the grade's for more than 80 minutes, both at the deck's line 187
+of 542, when the runs were written up. On the partitions it took 10 and
+14 minutes. Without it the tool writes no
+summary, so the top figures above are read from its progress lines, one
+per window (``build/drc-all-top_1ghz.log``,
+``build/drc-stand-in-top/drc-all.log``). Latch-up is therefore judged on
+the tops only inside the windows, by sign-off's draw and the stand-in, and
+the tops' verdict of the tool stays open. Release 1.1's top
+(``build/mask_hold/final.gds``) was not run through the stand-in; its
+seeded sign-off runs judged 197 of 450 windows, as above.
+
 Not checked
 -----------
 

@@ -214,11 +214,17 @@ outside the checkout if you want builds kept apart from it.
 
 `signoff/pending` is empty. These are known limits rather than failures:
 
-- DRC has judged 71 of the cluster's 72 windows, 95 of the hub's 100 and
-  197 of the 450 of each top, with no marker in a judged rule
-  (`runs/drc_coverage.rst`). The six partition tiles that no seed drew lie
-  over or beside the SRAMs. The project's own stand-in ran the flow's deck
-  on them instead. More than half of each top's windows are unjudged.
+- DRC judged every window of the grade's cluster (72) and hub (100), by
+  sign-off's draw and the project's stand-in of the flow's deck, with no
+  marker beyond the rules that sign-off's own judged windows break, and the
+  deck's latch-up rule found nothing on either whole die. At both tops of
+  release 1.0 and of the grade, every one of the 450 windows went through the
+  deck with the same result, but the latch-up rule's pass on the whole top
+  die had not ended after more than 80 minutes, so the tool's
+  verdict on the tops is open and latch-up is judged there only inside the
+  windows. Release 1.0's partitions had 71 of 72 and 95 of 100 windows
+  judged by seeded sign-off runs and the rest by the stand-in, and release
+  1.1's top 197 of 450 by seeded runs alone (`runs/drc_coverage.rst`).
 - The cluster's sign-off `rtl` check rests three compare points
   (`u_acks.event_stray_acks[3:1]`) on random cycles. The project's own
   equivalence run proved the cluster's final netlist equal to the RTL at
