@@ -13,6 +13,8 @@ start, from 05:08 to 07:44::
     make -j2 signoff-1ghz SIGNOFF_FLAGS=--release
     make handoff && make handoff-1.1 && make handoff-1ghz
 
+Commits after 3131c41 change documents, records and the DRC stand-in (its
+make targets and script), none of which the layouts or the sign-off read.
 The whole sign-off runs went one at a time, in that order. Work that runs no
 sign-off went beside them: the grade's layouts (``make -j2 grade-layouts``)
 beside release 1.0's runs, ``make handoff`` beside release 1.1's, and

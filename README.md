@@ -32,6 +32,7 @@ FF for all three tops, every own check passed, and the hand-off sets of
 releases 1.0, 1.1 and the grade were written and read back
 (`runs/release_1.2.rst`). Every figure below comes from that run. Figures
 that rest on the SRAM's typical-only view (IR drop, power) are estimates.
+Later commits change documents, records and the DRC stand-in only.
 
 ## The 1.0 GHz grade
 
