@@ -7,7 +7,11 @@ if {$design eq "tse_top"} {
     read_lef $folder/$name.lef
   }
 }
-read_def $::env(CHECK_DEF)
+if {[string match *.odb $::env(CHECK_DEF)]} {
+  read_db $::env(CHECK_DEF)
+} else {
+  read_def $::env(CHECK_DEF)
+}
 set block [ord::get_db_block]
 set failures 0
 
@@ -170,6 +174,10 @@ foreach inst [$block getInsts] {
     lappend loose [$inst getName]
   }
   if {[string match DFF* [[$inst getMaster] getName]] && ![matches_any [$inst getName] $scan_keep_off]} {
+    if {[string match spare_* [$inst getName]]} {
+      puts "check: spare flop [$inst getName] on no chain, its clock and D tied low and its output open"
+      continue
+    }
     lappend loose [$inst getName]
   }
 }
@@ -439,6 +447,92 @@ switch $design {
       check [expr {$outside == 0}] "$name hub-side pins lie over the hub ($outside outside)"
     }
   }
+}
+
+# Spare groups: whole, tied, protected and clear of the excluded areas
+if {[info exists spare_groups]} {
+  set kinds [dict create]
+  foreach {kind master_name} $spare_group_cells {
+    dict set kinds $kind $master_name
+  }
+  set excluded [spare_excluded_boxes $macro_halo $spare_edge_band]
+  set groups [dict create]
+  foreach inst [spare_insts] {
+    if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)$} [$inst getName] -> index kind]} {
+      check 0 "[$inst getName] is named as a spare"
+      continue
+    }
+    dict lappend groups $index $inst
+  }
+  set flops 0
+  dict for {index cells} $groups {
+    set problems {}
+    set tie_net [$block findNet spare_g${index}_tie_lo]
+    foreach inst $cells {
+      regexp {^spare_g[0-9]+_(.*)$} [$inst getName] -> kind
+      set master_name [[$inst getMaster] getName]
+      if {![dict exists $kinds $kind] || [dict get $kinds $kind] ne $master_name} {
+        lappend problems "[$inst getName] is $master_name"
+      }
+      if {[[$inst getMaster] isSequential]} {
+        incr flops
+        if {[$inst isDoNotTouch]} {
+          lappend problems "[$inst getName] is dont_touch"
+        }
+      } elseif {![$inst isDoNotTouch]} {
+        lappend problems "[$inst getName] is not dont_touch"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getIoType] eq "INPUT" && ($net eq "NULL" || $net ne $tie_net)} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on the tie"
+        }
+        if {[$iterm isOutputSignal] && $kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives a load"
+        }
+      }
+      set box [box_um [$inst getBBox]]
+      foreach other $excluded {
+        if {[overlaps $box $other]} {
+          lappend problems "[$inst getName] lies in an excluded area"
+          break
+        }
+      }
+    }
+    check [expr {[llength $cells] >= 11 && [llength $problems] == 0}] \
+      "spare group $index: [llength $cells] cells[expr {[llength $problems] ? ", [lrange $problems 0 3]" : ", tied, clear of excluded areas"}]"
+  }
+  check [expr {[dict size $groups] == $spare_groups}] "[dict size $groups] spare groups, $spare_groups planned"
+
+  # Top: groups within reach of the APB block
+  if {[info exists spare_apb_groups]} {
+    set apb_box {}
+    foreach inst [$block getInsts] {
+      if {[string match u_apb.* [$inst getName]]} {
+        set box [box_um [$inst getBBox]]
+        set apb_box [expr {$apb_box eq "" ? $box : [list [expr {min([lindex $apb_box 0], [lindex $box 0])}] \
+          [expr {min([lindex $apb_box 1], [lindex $box 1])}] [expr {max([lindex $apb_box 2], [lindex $box 2])}] \
+          [expr {max([lindex $apb_box 3], [lindex $box 3])}]]}]
+      }
+    }
+    set near 0
+    dict for {index cells} $groups {
+      lassign [box_um [[lindex $cells 0] getBBox]] x0 y0 x1 y1
+      lassign $apb_box ax0 ay0 ax1 ay1
+      set dx [expr {max(0.0, max($ax0 - $x1, $x0 - $ax1))}]
+      set dy [expr {max(0.0, max($ay0 - $y1, $y0 - $ay1))}]
+      if {hypot($dx, $dy) <= $spare_apb_reach} {
+        incr near
+      }
+    }
+    check [expr {$apb_box ne "" && $near >= $spare_apb_groups}] \
+      "$near spare groups within $spare_apb_reach um of the APB block, at least $spare_apb_groups"
+  }
+  check [expr {$flops == $spare_flop_groups}] "$flops spare flops, $spare_flop_groups planned"
+  check [expr {[llength [spare_insts]] == $spare_cells_expected}] "[llength [spare_insts]] spare cells, $spare_cells_expected planned"
 }
 
 if {$failures == 0} {

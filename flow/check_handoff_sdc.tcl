@@ -1,6 +1,7 @@
 # Read-back check of a level's netlist, parasitics and constraints in one mode
 
 source [file join [file dirname [info script]] lib kit.tcl]
+source [file join [file dirname [info script]] lib stage.tcl]
 set design $::env(LEVEL)
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(MODE)
@@ -69,7 +70,7 @@ if {$unannotated > 0} {
 # Read the mode's constraints as written, which source no script and read no variable
 read_sdc $handoff/${design}_$mode.sdc
 puts "check: read ${design}_$mode.sdc"
-if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+if {![check_setup_spares check]} {
   fail "the $mode constraints leave endpoints or registers untimed"
 }
 

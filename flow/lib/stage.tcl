@@ -34,9 +34,125 @@ proc read_saved_stage_corners {odb sdc} {
 # Stop where the constraints leave an endpoint untimed, a register without a
 # clock, or a combinational loop
 proc check_constraints {} {
-  if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  if {![check_setup_spares constraints]} {
     error "the constraints leave endpoints or registers untimed"
   }
+}
+
+# Run the setup checks, and return 1 where they find nothing. A spare flop
+# (instance prefix spare_) has its clock and D tied low and is an unclocked
+# register by design. Its clock and D pins are left out of the findings only
+# while its outputs drive nothing, and every spare flop is listed with the
+# reason. Without spare flops the checks run and print exactly as plain
+# check_setup.
+proc check_setup_spares {prefix} {
+  set spares {}
+  foreach cell [get_cells -quiet spare_*] {
+    if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+      lappend spares [get_full_name $cell]
+    }
+  }
+  if {[llength $spares] == 0} {
+    return [check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  }
+
+  # Judge each spare flop: clock and D tied low, no load on any output
+  set findings 0
+  set excused {}
+  foreach name $spares {
+    set faults {}
+    foreach pin_name {CLK D} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name/$pin_name]]
+      set tied 0
+      if {$net ni {"" NULL}} {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend faults "$pin_name not tied low"
+      }
+    }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL}} {
+        continue
+      }
+      set loads {}
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $other] ne [get_full_name $pin]} {
+          lappend loads [get_full_name $other]
+        }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        lappend loads [get_full_name $port]
+      }
+      if {[llength $loads] > 0} {
+        lappend faults "[get_full_name $pin] drives [llength $loads] loads ([join [lrange $loads 0 3] {, }])"
+      }
+    }
+    if {[llength $faults] > 0} {
+      puts "$prefix: FAIL spare flop $name: [join $faults {; }]"
+      incr findings
+    } else {
+      puts "$prefix: spare flop $name unclocked by design, CLK and D tied low and its output open"
+      lappend excused $name/CLK $name/D
+    }
+  }
+
+  # Read the full listing and drop the excused pins of the spare flops
+  with_output_to_variable report {
+    set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  }
+  puts -nonewline $report
+  set section ""
+  set listed 0
+  set expected 0
+  set left_out 0
+  foreach line [split $report \n] {
+    if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) [A-Z]+-\d+\]} $line]} {
+      continue
+    }
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count section]} {
+      if {$listed != $expected} {
+        puts "$prefix: FAIL $expected items announced, $listed listed"
+        incr findings
+      }
+      set expected $count
+      set listed 0
+      set kind [expr {[regexp {^unclocked register/latch pins?$} $section] \
+        || [regexp {^unconstrained endpoints?$} $section] ? "pins" : "other"}]
+      if {$kind eq "other"} {
+        incr findings $count
+      }
+      continue
+    }
+    if {$section eq "" || ![regexp {^\s+(\S.*)$} $line -> item]} {
+      puts "$prefix: FAIL unread line of check_setup: $line"
+      incr findings
+      continue
+    }
+    incr listed
+    if {$kind eq "pins"} {
+      if {$item in $excused} {
+        incr left_out
+      } else {
+        incr findings
+      }
+    }
+  }
+  if {$listed != $expected} {
+    puts "$prefix: FAIL $expected items announced, $listed listed"
+    incr findings
+  }
+  if {!$clean && $findings == 0 && $left_out == 0} {
+    puts "$prefix: FAIL check_setup failed and listed nothing"
+    incr findings
+  }
+  puts "$prefix: [llength $spares] spare flops, $left_out of their pins left out, $findings findings"
+  return [expr {$findings == 0}]
 }
 
 # Repair setup. Where a grade bars some thresholds from repair, they are
@@ -50,6 +166,16 @@ proc repair_setup {args} {
     unset_dont_use $repair_dont_use
     repair_timing -setup {*}$args
     set_dont_use $repair_dont_use
+  }
+}
+
+# Leave out of setup repair the paths from the inputs that a level's settings
+# name, after the constraints have been read
+proc skip_setup_repair_from {} {
+  global repair_skip_setup_from
+  if {[info exists repair_skip_setup_from]} {
+    set_false_path -setup -from [get_ports $repair_skip_setup_from]
+    puts "repair: setup from $repair_skip_setup_from left out"
   }
 }
 
@@ -131,6 +257,10 @@ proc report_stage {stage {timed 1}} {
     [format "macro_area_um2 %.1f" [dict get $figures macro_area]] \
     [format "core_area_um2 %.1f" [dict get $figures core_area]] \
     [format "slvt_pct %.1f" $slvt_share]
+  if {[info exists ::spare_cells_expected]} {
+    check_spare_count $stage
+    lappend lines "spare_cells [llength [spare_insts]]"
+  }
   set out [open $build_dir/$stage.figures w]
   foreach line $lines {
     puts "figure: $line"

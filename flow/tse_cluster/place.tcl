@@ -17,6 +17,14 @@ repair_design
 detailed_placement
 check_placement
 
+# Add the spare groups of a spare base on free sites, so that no placed cell
+# moves
+if {[info exists spare_groups]} {
+  source $flow_dir/spare_stage.tcl
+  detailed_placement
+  check_placement
+}
+
 # Placed timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/place.timing.rpt

@@ -53,3 +53,9 @@ set hold_margin 6
 if {[info exists ::env(TSE_GRADE)]} {
   source $flow_dir/$design/grade_$::env(TSE_GRADE).tcl
 }
+
+# Spare cells of a grade's base, over its settings
+if {[info exists ::env(TSE_SPARE)]} {
+  source $flow_dir/lib/spare.tcl
+  source $flow_dir/$design/spare_$::env(TSE_GRADE).tcl
+}

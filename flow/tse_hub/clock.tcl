@@ -38,6 +38,7 @@ estimate_parasitics -placement
 # mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+skip_setup_repair_from
 set_propagated_clock [all_clocks]
 if {[info exists port_hold_margin]} {
   add_port_hold_margin clk $port_hold_margin

@@ -5,6 +5,7 @@ source $flow_dir/eco_steps.tcl
 read_saved_stage_corners $build_dir/route.odb $::env(SDC_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+skip_setup_repair_from
 set_propagated_clock [all_clocks]
 if {[info exists port_hold_margin]} {
   add_port_hold_margin clk $port_hold_margin

@@ -17,10 +17,30 @@ repair_design
 detailed_placement
 check_placement
 
+# Add the spare groups of a spare base on free sites, so that no placed cell
+# moves
+if {[info exists spare_groups]} {
+  source $flow_dir/spare_stage.tcl
+  detailed_placement
+  check_placement
+}
+
 # Placed timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/place.timing.rpt
 report_checks -path_delay max
 report_design_area
 report_stage place
+
+# Stop where the spares would take the routed hub past its limit
+if {[info exists spare_utilization_stop]} {
+  set figures [open $build_dir/place.figures]
+  regexp {utilization_pct ([0-9.]+)} [read $figures] -> placed
+  close $figures
+  set projected [expr {$placed + $spare_routed_growth}]
+  puts [format "spare: placed utilization %.2f%%, routed projected %.2f%%, stop above %.2f%%" $placed $projected $spare_utilization_stop]
+  if {$projected > $spare_utilization_stop} {
+    error "spare: projected routed utilization $projected% passes $spare_utilization_stop%"
+  }
+}
 write_stage place

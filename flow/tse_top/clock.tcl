@@ -218,6 +218,7 @@ estimate_parasitics -placement
 # mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+skip_setup_repair_from
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set views [top_tap_views]

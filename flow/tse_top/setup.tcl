@@ -73,6 +73,7 @@ proc read_top_stage {netlist_or_odb sdc {corner SS}} {
     link_design $design
   }
   read_sdc $sdc
+  skip_setup_repair_from
   set_kit_rc
   set_kit_dont_use
 }
@@ -94,6 +95,7 @@ proc read_top_stage_corners {odb sdc} {
   }
   read_db $odb
   read_sdc $sdc
+  skip_setup_repair_from
   set_kit_rc
   set_kit_dont_use
 }
@@ -207,4 +209,10 @@ proc add_edge_rows {bottom top} {
 # Settings of a speed grade, over those above
 if {[info exists ::env(TSE_GRADE)]} {
   source $flow_dir/$design/grade_$::env(TSE_GRADE).tcl
+}
+
+# Spare cells of a grade's base, over its settings
+if {[info exists ::env(TSE_SPARE)]} {
+  source $flow_dir/lib/spare.tcl
+  source $flow_dir/$design/spare_$::env(TSE_GRADE).tcl
 }
