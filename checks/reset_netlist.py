@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from scan_chains import Netlist, PLAIN_FLOP, SCAN_FLOP, CLOCK_GATE, write_simulation_netlist
+from scan_chains import Netlist, PLAIN_FLOP, SCAN_FLOP, CLOCK_GATE, SPARE, spare_flops, write_simulation_netlist
 
 # Output ports that carry a payload under a valid of their own link, and the
 # scan data. Every other output port is a control output.
@@ -76,6 +76,7 @@ FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 BIT_INDEX = re.compile(r"\[\d+\]$")
 GENERATE_INDEX = re.compile(r"\[\d+\]")
 RESULT = re.compile(r"^reset: (\d+) of (\d+) flops and clock gates unknown")
+SPARE_LINE = re.compile(r"^reset: spare (\S+) (\S+)(?: in (\S+))?, (?:output open|fault (.+))$")
 
 
 # Name of the RTL register behind a flop, without the bit and with every
@@ -130,6 +131,15 @@ def write_harness(netlist, blocks, path):
     registers = [item for item in registers
                  if SCAN_FLOP.match(item[3]) or PLAIN_FLOP.match(item[3]) or CLOCK_GATE.match(item[3])]
 
+    # Spare flops, with the faults found in their own netlist's wiring
+    spares = []
+    for name, faults in spare_flops(netlist):
+        spares.append((netlist.module, "", name, faults))
+    for master, name, pins in netlist.logic_instances():
+        if master in blocks:
+            for inner_name, faults in spare_flops(blocks[master]):
+                spares.append((master, name, inner_name, faults))
+
     ready = ", ".join("1'b1" if re.fullmatch(r"ingress\d*_ready", port) else "1'b0" for port, _, _ in control)
     with open(path, "w") as out:
         out.write(f"localparam bit TWO_CLOCKS = {int('pclk' in netlist.ports)};\n")
@@ -153,11 +163,17 @@ def write_harness(netlist, blocks, path):
             where = f" in {instance}" if instance else ""
             out.write(f"  if ($isunknown(dut.{path_name}.{pin})) begin unknown++; "
                       f"$display(\"reset: unknown {module} {plain(name)}{where}\"); end\n")
+        for module, instance, name, faults in spares:
+            where = f" in {instance}" if instance else ""
+            verdict = f"fault {'; '.join(faults)}" if faults else "output open"
+            out.write(f"  $display(\"reset: spare {module} {plain(name)}{where}, {verdict}\");\n")
         out.write("endtask\n")
     print(f"reset: {len(control)} control output ports ({position} bits), "
           f"{len(registers)} flops and clock gates")
     for port, _, width in control:
         print(f"reset: control output {port}" + (f" [{width - 1}:0]" if width > 1 else ""))
+    if spares:
+        print(f"reset: {len(spares)} spare flops, judged after the simulation")
     return 0
 
 
@@ -166,11 +182,18 @@ def write_harness(netlist, blocks, path):
 def judge(log_path):
     failures = []
     unknown = []
+    spares = {}
     passed_ports = False
     counted = None
     with open(log_path) as log:
         for line in log:
-            if line.startswith("reset: unknown "):
+            if line.startswith("reset: spare "):
+                match = SPARE_LINE.match(line.rstrip("\n"))
+                if match is None:
+                    failures.append(f"unread spare line in {log_path}: {line.strip()}")
+                else:
+                    spares[match.group(1, 2, 3)] = match.group(4)
+            elif line.startswith("reset: unknown "):
                 fields = line.split()
                 unknown.append((fields[2], fields[3], fields[5] if len(fields) > 5 else ""))
             elif line.startswith("reset: PASS every control output known"):
@@ -186,8 +209,22 @@ def judge(log_path):
     elif counted[0] != len(unknown):
         failures.append(f"{counted[0]} flops counted unknown, {len(unknown)} listed")
 
+    # Excuse a spare flop, which is never clocked, only while its output is open
+    for (module, flop, instance), fault in sorted(spares.items(), key=lambda item: [part or "" for part in item[0]]):
+        where = f" in {instance}" if instance else ""
+        if fault:
+            failures.append(f"spare flop {module} {flop}{where} {fault}")
+        else:
+            state = "unknown" if (module, flop, instance or "") in unknown else "known"
+            print(f"reset: spare flop {module} {flop}{where} {state} after reset, never clocked "
+                  f"with its clock and D tied low, excused because its output is open")
+
     groups = {}
     for module, flop, instance in unknown:
+        if SPARE.match(flop):
+            if (module, flop, instance or None) not in spares:
+                failures.append(f"spare flop {module} {flop} unknown and not listed by the harness")
+            continue
         register, reason = classify(module, flop)
         groups.setdefault((module, register, reason), []).append(f"{instance}.{flop}" if instance else flop)
     control = 0

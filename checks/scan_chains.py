@@ -11,6 +11,8 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
+SPARE = re.compile(r"^spare_")
+TIE_LOW = re.compile(r"^TIELO")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|\[\d+:\d+\]|[(),;.={}]")
 
 Chain = namedtuple("Chain", "chain length inversion clock passes")
@@ -108,6 +110,51 @@ def instance_pins(netlist):
     return {name: (master, pins) for master, name, pins in netlist.logic_instances()}
 
 
+def is_spare_flop(master, name):
+    return bool(SPARE.match(name.lstrip("\\")) and (PLAIN_FLOP.match(master) or SCAN_FLOP.match(master)))
+
+
+# Judge the spare flops: clock and D tied low, and nothing on any output.
+# Return each spare flop's name with its faults, none for a good one.
+def spare_flops(netlist):
+    spares = [(master, name, pins) for master, name, pins in netlist.logic_instances() if is_spare_flop(master, name)]
+    if not spares:
+        return []
+    tied = {pins.get("L") for master, _, pins in netlist.logic_instances() if TIE_LOW.match(master)}
+    users = {}
+    for master, name, pins in netlist.logic_instances():
+        for pin, net in pins.items():
+            if net is not None:
+                users.setdefault(net, []).append(f"{name} {pin}")
+    for port, net in netlist.aliases.items():
+        users.setdefault(net, []).append(f"port {port}")
+    results = []
+    for master, name, pins in spares:
+        faults = [f"{pin} not tied low" for pin in ("CLK", "D") if pins.get(pin) is None or pins.get(pin) not in tied]
+        for pin in ("Q", "QN"):
+            net = pins.get(pin)
+            if net is None:
+                continue
+            loads = [user for user in users.get(net, []) if user != f"{name} {pin}"]
+            if net in netlist.ports:
+                loads.append(f"port {net}")
+            if loads:
+                faults.append(f"{pin} drives {len(loads)} loads ({', '.join(loads[:4])})")
+        results.append((name, faults))
+    return results
+
+
+# Print each spare flop and return the faults as findings
+def report_spares(spares, scope=""):
+    errors = []
+    for name, faults in spares:
+        if faults:
+            errors.append(f"{scope}spare flop {name} {'; '.join(faults)}")
+        else:
+            print(f"scan: {scope}spare flop {name} on no chain, its clock and D tied low and its output open")
+    return errors
+
+
 # Map each clock net to the buffer, inverter or clock gate driving it
 def clock_drivers(netlist):
     drivers = {}
@@ -171,7 +218,9 @@ def trace(netlist, blocks=None):
     drivers = clock_drivers(netlist)
     chains = netlist.ports.get("scan_in", ("input", 0))[1]
     scan_outs = {f"scan_out[{index}]" for index in range(chains)}
-    scan_flops = {name for master, name, pins in netlist.logic_instances() if SCAN_FLOP.match(master)}
+    scan_flops = {name for master, name, pins in netlist.logic_instances()
+                  if SCAN_FLOP.match(master) and not is_spare_flop(master, name)}
+    spares = {name for master, name, pins in netlist.logic_instances() if is_spare_flop(master, name)}
     block_chains = {f"{name} chain {index}" for master, name, pins in netlist.logic_instances()
                     if master in blocks for index in range(blocks[master]["count"])}
     on_chain = {}
@@ -203,6 +252,9 @@ def trace(netlist, blocks=None):
                     results.append(Chain(chain, length, inversion, clocks.pop(), passes))
                 break
             key = name if kind == "flop" else f"{name} chain {inner}"
+            if key in spares:
+                errors.append(f"chain {chain}: spare flop {key} on the chain")
+                break
             if key in on_chain:
                 errors.append(f"chain {chain}: {key} already on chain {on_chain[key]}")
                 break
@@ -244,8 +296,14 @@ def trace_block(path):
               f"output {'inverted' if result.inversion else 'true'}, clock {result.clock}")
     errors = [f"{netlist.module} {error}" for error in errors]
     block = {"count": netlist.ports.get("scan_in", ("input", 0))[1],
-             "chains": {result.chain: result for result in results}}
+             "chains": {result.chain: result for result in results},
+             "spares": spare_flops(netlist)}
+    errors += report_spares(block["spares"], f"{netlist.module} ")
     return netlist, block, errors
+
+
+def reference(name):
+    return f"{name} " if name.startswith("\\") else name
 
 
 # Write the copy for simulation, without physical-only cells and with every
@@ -262,7 +320,7 @@ def write_simulation_netlist(netlists, path):
 
 # Write the harness include, with the expected chains, their clocks and the
 # instance, every other input tied low
-def write_harness(netlist, results, path):
+def write_harness(netlist, results, path, spares=()):
     clocks = []
     for result in results:
         if result.clock not in clocks:
@@ -292,6 +350,12 @@ def write_harness(netlist, results, path):
         out.write(f"`define SCAN_DUT \\\n  {netlist.module} dut ( \\\n")
         out.write(", \\\n".join(connections))
         out.write(" \\\n  );\n")
+        if spares:
+            names = ", ".join(f'"{spare.replace(chr(92), "").replace(" ", "")}"' for spare in spares)
+            pins = ", ".join(f"dut.{spare}.CLK" for spare in reversed(spares))
+            out.write(f"\n`define SCAN_SPARES {len(spares)}\n")
+            out.write(f"`define SCAN_SPARE_NAMES '{{{names}}}\n")
+            out.write(f"`define SCAN_SPARE_CLOCKS {{{pins}}}\n")
 
 
 def main():
@@ -319,14 +383,25 @@ def main():
 
     results, top_errors, flops, own = trace(netlist, blocks)
     errors += top_errors
+    spares = spare_flops(netlist)
+    errors += report_spares(spares)
     for result in results:
         polarity = "inverted" if result.inversion else "true"
         through = f", through {', '.join(result.passes)}" if result.passes else ""
         print(f"scan: chain {result.chain}: {result.length} flops, output {polarity}, clock {result.clock}{through}")
     print(f"scan: {flops} scan flops, {own} on chains")
-    plain = sum(1 for master, _, _ in netlist.logic_instances() if PLAIN_FLOP.match(master))
+    plain = sum(1 for master, name, _ in netlist.logic_instances()
+                if PLAIN_FLOP.match(master) and not is_spare_flop(master, name))
     if plain:
         print(f"scan: {plain} flops without scan")
+
+    # Spare flops of this level and of every partition instance, by their path
+    spare_paths = [reference(name) for name, _ in spares]
+    for master, name, _ in netlist.logic_instances():
+        if master in blocks:
+            spare_paths += [f"{reference(name)}.{reference(spare)}" for spare, _ in blocks[master]["spares"]]
+    if spare_paths:
+        print(f"scan: {len(spare_paths)} spare flops off the chains")
     if args.simulation_netlist:
         write_simulation_netlist([netlist] + block_netlists, args.simulation_netlist)
     if errors:
@@ -340,7 +415,7 @@ def main():
             with open(args.expect) as source, open(args.harness, "w") as out:
                 out.write(source.read())
         else:
-            write_harness(netlist, results, args.harness)
+            write_harness(netlist, results, args.harness, spare_paths)
     return 0
 
 

@@ -16,6 +16,18 @@ module scan_shift_tb;
 
   `SCAN_DUT
 
+`ifdef SCAN_SPARES
+  // Count rising edges at the spare flops' clock pins, which are tied low
+  localparam int SPARES = `SCAN_SPARES;
+  localparam string SPARE_NAME [SPARES] = `SCAN_SPARE_NAMES;
+  wire [SPARES-1:0] spare_clock = `SCAN_SPARE_CLOCKS;
+  int spare_edges [SPARES];
+
+  for (genvar index = 0; index < SPARES; index++) begin : spares
+    always @(posedge spare_clock[index]) spare_edges[index]++;
+  end
+`endif
+
   // Run each further clock 4 ns slower than the one before, so that a chain
   // which strays onto another clock drops or repeats bits
   function automatic real period(int index);
@@ -71,6 +83,7 @@ module scan_shift_tb;
 
   initial begin
     automatic int failures = 0;
+    automatic int spare_failures = 0;
     automatic logic [31:0] random_state = SEED;
 
     // Build each chain's pattern: alternating bits, then random ones
@@ -122,8 +135,22 @@ module scan_shift_tb;
       end
     end
 
+`ifdef SCAN_SPARES
+    // Check that no spare flop was clocked during the shift
+    for (int spare = 0; spare < SPARES; spare++) begin
+      if (spare_edges[spare] == 0) begin
+        $display("scan: spare flop %s on no chain, no clock edge in %0d cycles", SPARE_NAME[spare], CYCLES);
+      end else begin
+        spare_failures++;
+        $display("scan: spare flop %s FAIL, %0d clock edges", SPARE_NAME[spare], spare_edges[spare]);
+      end
+    end
+`endif
+
     if (failures > 0) begin
       $error("scan: FAIL, %0d of %0d chains", failures, CHAINS);
+    end else if (spare_failures > 0) begin
+      $error("scan: FAIL, %0d spare flops clocked", spare_failures);
     end else begin
       $display("scan: PASS, every chain");
     end
