@@ -126,6 +126,21 @@ proc buffer_bare_inputs {clock_port buffer_cell} {
   puts "floorplan: buffered [llength $buffered] inputs"
 }
 
+# Hold the nets between the inputs and their first cells, so that repair
+# neither removes a port's buffer nor puts logic straight on the port
+proc hold_input_port_nets {clock_port} {
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "floorplan: held the nets of $held inputs"
+}
+
 # Keep every port's flop near its pin. The ports of one edge stretch are cut
 # into runs of a few pins, and each run's flops get a region of their own that
 # reaches in from the core edge under those pins. A run spans about

@@ -7,6 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Buffer the inputs that meet flops or logic
 buffer_bare_inputs clk $port_buffer_cell
 detailed_placement
+if {[info exists hold_input_port_nets]} {
+  hold_input_port_nets clk
+}
 
 # Estimate the tree's wires on M5, where it will be routed, in place of the
 # kit's mean clock wire

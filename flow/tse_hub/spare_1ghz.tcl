@@ -27,3 +27,8 @@ set spare_utilization_stop 52.85
 # have nanoseconds to spare. Setup repair spent up to 720 buffers on them,
 # most of the hub's 0.3 points of headroom below 53%.
 set repair_skip_setup_from {scan_en}
+
+# The nets from the inputs to their buffers are held from the tree on.
+# Repair once removed the buffer of egress_ready, which sign-off's port
+# buffer check then failed; release 1.2's repair kept every one by chance.
+set hold_input_port_nets 1
