@@ -67,6 +67,8 @@ ci:
 	$(MAKE) --no-print-directory early-hub early-top
 	@echo "ci: the 1.0 GHz grade's configurations, and its cluster through placement"
 	$(MAKE) --no-print-directory ci-1ghz
+	@echo "ci: the spare base's and the ECO's configurations, and the spare cluster through placement"
+	$(MAKE) --no-print-directory ci-1ghz-spare
 	@echo "ci: PASS"
 
 ci-flow:
@@ -199,4 +201,8 @@ drc-stand-in-bad:
 	@echo "bad: the spoiled tile and the spoiled die failed the stand-in"
 
 include tools/mask_hold.mk
+include tools/quiet_reset.mk
+include tools/quiet_reset_layout.mk
 include tools/grade.mk
+include tools/spare.mk
+include tools/releases.mk

@@ -13,7 +13,9 @@ CASES_DIR := tests/cases
         own-scan_shift-cluster-bad own-scan_shift-hub-bad own-scan_shift-top-bad \
         own-four_state_reset-top own-four_state_reset-top-bad \
         own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top \
-        own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top own-channels-top-bad
+        own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top own-channels-top-bad \
+        own-scan_shift-cluster-spares own-scan_shift-hub-spares own-scan_shift-top-spares \
+        own-four_state_reset-cluster-spares own-four_state_reset-hub-spares own-four_state_reset-top-netlist-spares
 
 # Every check on the current layouts, then every check on its spoiled inputs.
 # Each check runs; any failure fails.
@@ -29,6 +31,8 @@ own-checks-bad:
 	  own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_reset-top-netlist-bad \
 	  own-layout_shares-cluster-bad own-layout_shares-hub-bad own-channels-top-bad own-clock_tree-top-bad \
 	  check-floorplan-top-bad \
+	  own-scan_shift-cluster-spares own-scan_shift-hub-spares own-scan_shift-top-spares \
+	  own-four_state_reset-cluster-spares own-four_state_reset-hub-spares own-four_state_reset-top-netlist-spares \
 	  && echo "own-checks-bad: every spoiled input caught" || { echo "own-checks-bad: FAIL"; exit 1; }
 
 # Scan shift through every chain of a routed level, on the kit's RVT cell
@@ -166,6 +170,92 @@ own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_res
 	@grep -qF "reset: FAIL control register $(RESET_BAD_REGISTER_$(call reset_level,$*)) unknown" \
 	  $(CHECK_DIR)/four_state_reset-$*-bad/result.log || { echo "bad: FAIL no control register finding"; exit 1; }
 	@echo "bad: cut reset caught"
+
+# Spare cells on copies of a level's routed netlist. The good copy gets one
+# tied group of twelve cells, whose flop has its clock and D on the group's
+# TIELO and its QN on a net without loads. The spoiled copy also moves the A
+# input of the first synthesized cell onto that QN net. Each check must pass
+# the good copy and list its spare flop, and fail the spoiled one on the
+# spare flop. At the top, the partitions are the good copies too.
+SPARE_CASE_GROUP := spare_g99
+SPARE_CASE_DIR = $(CHECK_DIR)/spares
+
+define SPARE_CASE_CELLS
+ wire $(SPARE_CASE_GROUP)_low;
+ wire $(SPARE_CASE_GROUP)_dff_qn;
+ TIELOx1_ASAP7_75t_R $(SPARE_CASE_GROUP)_tie (.L($(SPARE_CASE_GROUP)_low));
+ INVx2_ASAP7_75t_R $(SPARE_CASE_GROUP)_inv0 (.A($(SPARE_CASE_GROUP)_low), .Y());
+ INVx2_ASAP7_75t_R $(SPARE_CASE_GROUP)_inv1 (.A($(SPARE_CASE_GROUP)_low), .Y());
+ BUFx2_ASAP7_75t_R $(SPARE_CASE_GROUP)_buf0 (.A($(SPARE_CASE_GROUP)_low), .Y());
+ NAND2x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_nand0 (.A($(SPARE_CASE_GROUP)_low), .B($(SPARE_CASE_GROUP)_low), .Y());
+ NAND2x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_nand1 (.A($(SPARE_CASE_GROUP)_low), .B($(SPARE_CASE_GROUP)_low), .Y());
+ NOR2x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_nor0 (.A($(SPARE_CASE_GROUP)_low), .B($(SPARE_CASE_GROUP)_low), .Y());
+ NOR2x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_nor1 (.A($(SPARE_CASE_GROUP)_low), .B($(SPARE_CASE_GROUP)_low), .Y());
+ AOI22x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_aoi0 (.A1($(SPARE_CASE_GROUP)_low), .A2($(SPARE_CASE_GROUP)_low), .B1($(SPARE_CASE_GROUP)_low), .B2($(SPARE_CASE_GROUP)_low), .Y());
+ OAI22x1_ASAP7_75t_R $(SPARE_CASE_GROUP)_oai0 (.A1($(SPARE_CASE_GROUP)_low), .A2($(SPARE_CASE_GROUP)_low), .B1($(SPARE_CASE_GROUP)_low), .B2($(SPARE_CASE_GROUP)_low), .Y());
+ AND2x2_ASAP7_75t_R $(SPARE_CASE_GROUP)_and0 (.A($(SPARE_CASE_GROUP)_low), .B($(SPARE_CASE_GROUP)_low), .Y());
+ DFFHQNx1_ASAP7_75t_R $(SPARE_CASE_GROUP)_dff (.CLK($(SPARE_CASE_GROUP)_low), .D($(SPARE_CASE_GROUP)_low), .QN($(SPARE_CASE_GROUP)_dff_qn));
+endef
+
+SPARE_CASE_LOAD := ^( [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ +_[0-9]+_ +\(\.A\()[^)]+\)
+
+# Write the good and the spoiled copy of one netlist: $(1) source, $(2) copy without .v
+define spare_case_copies
+	@mkdir -p $(dir $(2))
+	@printf '%s\n' "$$SPARE_CASE_TEXT" > $(2).cells
+	awk -v cells=$(2).cells '/^endmodule/ { while ((getline line < cells) > 0) print line } { print }' $(1) > $(2).v
+	sed -E '0,/$(SPARE_CASE_LOAD)/s//\1$(SPARE_CASE_GROUP)_dff_qn)/' $(2).v > $(2)_bad.v
+	@test $$(grep -c "^ [A-Za-z0-9]*_ASAP7_75t_R $(SPARE_CASE_GROUP)_" $(2).v) -eq 12 || { echo "bad: FAIL no spare group in $(2).v"; exit 1; }
+	@! cmp -s $(2).v $(2)_bad.v || { echo "bad: FAIL $(2)_bad.v was not spoiled"; exit 1; }
+	@{ diff $(2).v $(2)_bad.v || true; } | grep "^>" | sed "s/^> */spoiled: /"
+endef
+
+SPARE_CASE_BLOCKS_top = $(SPARE_CASE_DIR)/cluster.v $(SPARE_CASE_DIR)/hub.v
+
+own-scan_shift-%-spares own-four_state_reset-%-spares: export SPARE_CASE_TEXT = $(SPARE_CASE_CELLS)
+
+own-scan_shift-cluster-spares own-scan_shift-hub-spares own-scan_shift-top-spares: own-scan_shift-%-spares:
+	$(if $(filter top,$*),$(call spare_case_copies,$(SCAN_NETLIST_cluster),$(SPARE_CASE_DIR)/cluster))
+	$(if $(filter top,$*),$(call spare_case_copies,$(SCAN_NETLIST_hub),$(SPARE_CASE_DIR)/hub))
+	$(call spare_case_copies,$(SCAN_NETLIST_$*),$(SPARE_CASE_DIR)/$*)
+	@echo "spares: scan shift of $(SPARE_CASE_DIR)/$*.v"
+	@$(MAKE) --no-print-directory own-scan_shift-$* SCAN_NETLIST_$*=$(SPARE_CASE_DIR)/$*.v SCAN_RUN=spares \
+	  $(if $(SCAN_BLOCKS_$*),SCAN_BLOCKS_$*="$(SPARE_CASE_BLOCKS_$*)") > $(SPARE_CASE_DIR)/scan_shift-$*.log 2>&1 \
+	  || { tail -20 $(SPARE_CASE_DIR)/scan_shift-$*.log; echo "bad: FAIL the scan check failed the good spare group"; exit 1; }
+	@grep -E "^scan: .*spare flop|^scan: PASS" $(SPARE_CASE_DIR)/scan_shift-$*.log
+	@grep -q "^scan: spare flop $(SPARE_CASE_GROUP)_dff on no chain, its clock" $(SPARE_CASE_DIR)/scan_shift-$*.log \
+	  || { echo "bad: FAIL the spare flop is not listed"; exit 1; }
+	@echo "spares: scan shift of $(SPARE_CASE_DIR)/$*_bad.v"
+	@if $(MAKE) --no-print-directory own-scan_shift-$* SCAN_NETLIST_$*=$(SPARE_CASE_DIR)/$*_bad.v SCAN_RUN=spares-bad \
+	    $(if $(SCAN_BLOCKS_$*),SCAN_BLOCKS_$*="$(SPARE_CASE_BLOCKS_$*)") > $(SPARE_CASE_DIR)/scan_shift-$*_bad.log 2>&1; then \
+	  echo "bad: FAIL the scan check passed a spare flop that drives a load"; exit 1; fi
+	@grep "^scan: FAIL" $(SPARE_CASE_DIR)/scan_shift-$*_bad.log
+	@grep -q "^scan: FAIL spare flop $(SPARE_CASE_GROUP)_dff QN drives" $(SPARE_CASE_DIR)/scan_shift-$*_bad.log \
+	  || { echo "bad: FAIL no spare flop finding"; exit 1; }
+	@echo "bad: loaded spare flop caught"
+
+own-four_state_reset-cluster-spares own-four_state_reset-hub-spares own-four_state_reset-top-netlist-spares: \
+    own-four_state_reset-%-spares:
+	$(if $(filter top-netlist,$*),$(call spare_case_copies,$(RESET_NETLIST_cluster),$(SPARE_CASE_DIR)/cluster))
+	$(if $(filter top-netlist,$*),$(call spare_case_copies,$(RESET_NETLIST_hub),$(SPARE_CASE_DIR)/hub))
+	$(call spare_case_copies,$(RESET_NETLIST_$(call reset_level,$*)),$(SPARE_CASE_DIR)/$(call reset_level,$*))
+	@echo "spares: four-state reset of $(SPARE_CASE_DIR)/$(call reset_level,$*).v"
+	@$(MAKE) --no-print-directory own-four_state_reset-$* RESET_NETLIST_$(call reset_level,$*)=$(SPARE_CASE_DIR)/$(call reset_level,$*).v \
+	  $(if $(filter top-netlist,$*),RESET_NETLIST_cluster=$(SPARE_CASE_DIR)/cluster.v RESET_NETLIST_hub=$(SPARE_CASE_DIR)/hub.v) \
+	  RESET_RUN=spares > $(SPARE_CASE_DIR)/four_state_reset-$*.log 2>&1 \
+	  || { tail -20 $(SPARE_CASE_DIR)/four_state_reset-$*.log; echo "bad: FAIL the reset check failed the good spare group"; exit 1; }
+	@grep -E "^reset: (spare|PASS)" $(call reset_dir,$*)-spares/result.log
+	@grep -q "^reset: spare flop tse_[a-z]* $(SPARE_CASE_GROUP)_dff unknown after reset" $(call reset_dir,$*)-spares/result.log \
+	  || { echo "bad: FAIL the spare flop is not listed"; exit 1; }
+	@echo "spares: four-state reset of $(SPARE_CASE_DIR)/$(call reset_level,$*)_bad.v"
+	@if $(MAKE) --no-print-directory own-four_state_reset-$* RESET_NETLIST_$(call reset_level,$*)=$(SPARE_CASE_DIR)/$(call reset_level,$*)_bad.v \
+	    $(if $(filter top-netlist,$*),RESET_NETLIST_cluster=$(SPARE_CASE_DIR)/cluster.v RESET_NETLIST_hub=$(SPARE_CASE_DIR)/hub.v) \
+	    RESET_RUN=spares-bad > $(SPARE_CASE_DIR)/four_state_reset-$*_bad.log 2>&1; then \
+	  echo "bad: FAIL the reset check passed a spare flop that drives a load"; exit 1; fi
+	@grep "^reset: FAIL" $(call reset_dir,$*)-spares-bad/result.log
+	@grep -q "^reset: FAIL spare flop tse_[a-z]* $(SPARE_CASE_GROUP)_dff QN drives" $(call reset_dir,$*)-spares-bad/result.log \
+	  || { echo "bad: FAIL no spare flop finding"; exit 1; }
+	@echo "bad: loaded spare flop caught"
 
 # Hold-buffer, SLVT and utilization shares of a routed layout
 SHARES_DB_cluster ?= build/tse_cluster/final.odb

@@ -118,6 +118,16 @@ HANDOFF_PARTITIONS_top := $(HANDOFF_DIR)/tse_cluster $(HANDOFF_DIR)/tse_hub
 # A constraint that matches nothing, in the level's SDC or in a written one
 UNMATCHED := STA-0(36[0-9]|471)|not found\.|does nothing
 
+# Spare table of a level with spare cells, and the masks that a metal-only
+# ECO changed, for sets that have them
+HANDOFF_SPARES ?=
+HANDOFF_MASKS ?=
+define handoff_spares
+LAYOUT_DB=$(call handoff_from,$(1))/final.odb SPARE_TABLE=$(HANDOFF_DIR)/tse_$(1).partial/tse_$(1)_spares.csv \
+	  $(LAYPNR) -exit flow/spare_table.tcl > $(HANDOFF_LOGS)/tse_$(1)_spares.log 2>&1 \
+	  || { tail -5 $(HANDOFF_LOGS)/tse_$(1)_spares.log; exit 1; }; grep "^spare table:" $(HANDOFF_LOGS)/tse_$(1)_spares.log
+endef
+
 # One level's hand-off. It is built in a folder of its own and moved into
 # place only once every file has been written and read back.
 define handoff_rule
@@ -150,6 +160,8 @@ handoff-$(1):
 	done
 
 	$(HANDOFF_PYTHON) flow/pin_table.py $(call handoff_from,$(1))/final.def $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1)_pins.csv
+	$(if $(HANDOFF_SPARES),$(call handoff_spares,$(1)))
+	$(if $(and $(HANDOFF_MASKS),$(filter top,$(1))),cp $(HANDOFF_MASKS) $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1)_changed_masks.txt)
 
 	@echo "handoff: reading back the GDS of tse_$(1)"
 	$(GDS_PYTHON) flow/check_gds.py tse_$(1) $(HANDOFF_DIR)/tse_$(1).partial/tse_$(1).gds $(call handoff_from,$(1))/final.def
