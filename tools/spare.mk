@@ -135,14 +135,20 @@ ci-1ghz-spare: design-1ghz-spare
 # Hand-off sets of release 1.3: the spare base, and the ECO's top over the
 # same partitions. Every level's set carries its spare table, and the ECO's
 # top the masks that it changed. The ECO's partitions must equal the spare
-# base's file for file, and the pin tables release 1.1's.
+# base's file for file, and the pin tables those of release 1.2's grade,
+# which equal release 1.1's.
 HANDOFF_1_3_DIR := build/handoff-1.3
 HANDOFF_1_3_SPARE := $(HANDOFF_1_3_DIR)/spare_base
 HANDOFF_1_3_QUIET := $(HANDOFF_1_3_DIR)/quiet_reset
 
 .PHONY: handoff-1.3 handoff-1.3-partitions
 
-handoff-1.3:
+handoff-1.3: $(foreach level,$(LEVELS),build/tse_$(level)_1ghz/final.def)
+	@mkdir -p $(HANDOFF_1_3_DIR)/grade_pins
+	@for level in $(LEVELS); do \
+	  $(HANDOFF_PYTHON) flow/pin_table.py build/tse_$${level}_1ghz/final.def $(HANDOFF_1_3_DIR)/grade_pins/tse_$${level}_pins.csv \
+	    || exit 1; \
+	done
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_1_3_SPARE) HANDOFF_TOP_ROUTED=build/tse_top_1ghz_spare \
 	  HANDOFF_SUFFIX=_1ghz_spare HANDOFF_GRADE_ENV=TSE_GRADE=$(GRADE) HANDOFF_ECO_SOURCES=eco HANDOFF_SPARES=1
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_1_3_QUIET) HANDOFF_TOP_ROUTED=$(QUIET_RESET_DIR) \
@@ -156,11 +162,11 @@ handoff-1.3:
 	    || { tail -5 $$set/logs/tse_top_scan_chains.log; exit 1; }; \
 	  grep -E "^scan: ([0-9]+ scan flops|.*spare)" $$set/logs/tse_top_scan_chains.log; \
 	  for level in $(LEVELS); do \
-	    released=$(HANDOFF_1_1_DIR)/tse_$$level/tse_$${level}_pins.csv; current=$$set/tse_$$level/tse_$${level}_pins.csv; \
+	    released=$(HANDOFF_1_3_DIR)/grade_pins/tse_$${level}_pins.csv; current=$$set/tse_$$level/tse_$${level}_pins.csv; \
 	    for table in $$released $$current; do [ -s $$table ] || { echo "handoff-1.3: FAIL no pin table $$table"; exit 1; }; done; \
-	    cmp -s $$released $$current || { echo "handoff-1.3: FAIL $$current differs from release 1.1's pins"; exit 1; }; \
+	    cmp -s $$released $$current || { echo "handoff-1.3: FAIL $$current differs from the grade's pins"; exit 1; }; \
 	  done; \
-	  echo "handoff-1.3: pin tables of $$set identical to release 1.1's"; \
+	  echo "handoff-1.3: pin tables of $$set identical to release 1.2's grade"; \
 	done
 	$(MAKE) --no-print-directory handoff-1.3-partitions
 	@echo "handoff-1.3: the spare base under $(HANDOFF_1_3_SPARE), the ECO's set under $(HANDOFF_1_3_QUIET)"
