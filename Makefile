@@ -146,8 +146,9 @@ check-mask-hold-bad: mask-hold-sources
 	@echo "check-mask-hold-bad: the bench failed every spoiled copy"
 
 # DRC of the windows that sign-off's seeded draw never reached: the flow's
-# deck on a tile with 31 um of its surroundings, or on the whole die, judged
-# against the rules that sign-off's judged windows break (run folders build/drc/)
+# deck on a tile with 31 um of its surroundings, or on every tile left with
+# 2 um, judged against the rules that sign-off's judged windows break (run
+# folders build/drc/), and latch-up on regions of the die
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_THREADS := 2
 DRC_STAND_IN_cluster := --grid 12x6 --tile 0,2
@@ -164,18 +165,31 @@ DRC_SEED = $(or $(SEED),1)
 DRC_JOBS = $(or $(JOBS),2)
 DRC_OUT = build/drc-stand-in-$(DRC_LEVEL)
 
-.PHONY: drc-stand-in drc-stand-in-bad drc-all drc-seed
+.PHONY: drc-stand-in drc-stand-in-bad drc-all drc-seed drc-latchup drc-latchup-bad
 
 drc-stand-in:
 	$(foreach level,cluster hub,$(PYTHON) checks/drc_stand_in.py build/tse_$(level)/final.gds $(DRC_STAND_IN_$(level)) \
 	  --runs $$(ls -d build/drc/$(level)-* | grep -v '\.log$$') --deck $(DRC_DECK) --threads $(DRC_THREADS) \
 	  --out build/drc-stand-in/$(level) &&) true
 
-# Every window of one layout: sign-off's seeded runs, then the deck on the whole die
+# Every window of one layout: sign-off's seeded runs, the stand-in on the
+# tiles they left, then latch-up on regions of the die
 drc-all:
 	@mkdir -p $(DRC_OUT)
 	$(PYTHON) checks/drc_stand_in.py $(DRC_GDS) --whole --runs $(DRC_RUNS) --cache build/drc/windows.cache.json \
 	  --deck $(DRC_DECK) --jobs $(DRC_JOBS) --out $(DRC_OUT) 2>&1 | tee $(DRC_OUT)/drc-all.log
+	$(MAKE) --no-print-directory drc-latchup
+
+# Latch-up (ACTIVE.LUP.1) of one layout on a grid of regions, each cut with
+# 31 um of layout around it, four at a time
+LATCHUP_GRID = $(or $(GRID),2x2)
+LATCHUP_HALO := 31
+LATCHUP_OUT = build/drc-latchup/$(DRC_LEVEL)$(if $(GRID),-$(GRID))
+
+drc-latchup:
+	@mkdir -p $(LATCHUP_OUT)
+	$(PYTHON) checks/latchup.py $(DRC_GDS) --deck $(DRC_DECK) --grid $(LATCHUP_GRID) --halo $(LATCHUP_HALO) --jobs 4 \
+	  --out $(LATCHUP_OUT) 2>&1 | tee $(LATCHUP_OUT).log
 
 # One more seeded sign-off drc run of a level (SEED=default for none)
 drc-seed:
@@ -199,6 +213,29 @@ drc-stand-in-bad:
 	@grep -E "FAIL .*markers of M4.W.1" build/drc-stand-in-bad/cluster.log || { echo "bad: FAIL no M4.W.1 marker on the whole die"; exit 1; }
 	@grep -E "tile \([0-9]+,[0-9]+\) .*M4.W.1 [0-9]" build/drc-stand-in-bad/cluster.log || { echo "bad: FAIL the M4.W.1 marker lies on no tile"; exit 1; }
 	@echo "bad: the spoiled tile and the spoiled die failed the stand-in"
+
+# Release 1.0's top without the top cell's tap cells within 31 um of a point
+# on the die's left edge must fail on the devices left beyond 30 um of a tap,
+# and the cluster without any tap cell on markers of ACTIVE.LUP.1. Removing
+# one tap cell would not do, because every point of either top lies within
+# 30 um of two taps of each kind or more.
+LATCHUP_BAD := build/drc-latchup-bad
+
+drc-latchup-bad:
+	@mkdir -p $(LATCHUP_BAD)
+	$(PYTHON) checks/latchup.py build/tse_top/final.gds --spoiled $(LATCHUP_BAD)/top_left_edge.gds --tap 0.5,86.4 --within 31
+	@if $(PYTHON) checks/latchup.py $(LATCHUP_BAD)/top_left_edge.gds --deck $(DRC_DECK) --out $(LATCHUP_BAD)/top_left_edge \
+	    > $(LATCHUP_BAD)/top_left_edge.log 2>&1; \
+	  then cat $(LATCHUP_BAD)/top_left_edge.log; echo "bad: FAIL the latch-up check passed the top without its left edge's taps"; exit 1; fi
+	@grep -E "FAIL [0-9]+ markers of ACTIVE.LUP.1 and [1-9][0-9]* devices beyond" $(LATCHUP_BAD)/top_left_edge.log \
+	  || { echo "bad: FAIL no device beyond reach on the top without its left edge's taps"; exit 1; }
+	$(PYTHON) checks/latchup.py build/tse_cluster/final.gds --spoiled $(LATCHUP_BAD)/cluster_no_taps.gds --every-tap
+	@if $(PYTHON) checks/latchup.py $(LATCHUP_BAD)/cluster_no_taps.gds --deck $(DRC_DECK) --out $(LATCHUP_BAD)/cluster_no_taps \
+	    > $(LATCHUP_BAD)/cluster_no_taps.log 2>&1; \
+	  then cat $(LATCHUP_BAD)/cluster_no_taps.log; echo "bad: FAIL the latch-up check passed the cluster without taps"; exit 1; fi
+	@grep -E "FAIL [1-9][0-9]* markers of ACTIVE.LUP.1" $(LATCHUP_BAD)/cluster_no_taps.log \
+	  || { echo "bad: FAIL no marker of ACTIVE.LUP.1 on the cluster without taps"; exit 1; }
+	@echo "bad: both spoiled dies failed the latch-up check"
 
 include tools/mask_hold.mk
 include tools/quiet_reset.mk

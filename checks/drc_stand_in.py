@@ -26,11 +26,11 @@ CONTEXT_UM = 31.0
 
 # Every rule of the deck but latch-up looks no further than 1 um (M8.W.5
 # and M9.W.5), so a window of the whole-die mode takes each shape that
-# touches its tile grown by 2 um. Latch-up is judged once on the whole die
-# from the layers its rule reads.
+# touches its tile grown by 2 um. Its latch-up markers are left out, since
+# such a window lacks the taps around it, and the latch-up check on regions
+# of the die (checks/latchup.py) judges that rule instead.
 HALO_UM = 2.0
 LATCH_UP_RULE = "ACTIVE.LUP.1"
-LATCH_UP_LAYERS = {"nwell": (1, 0), "gate": (7, 0), "active": (11, 0), "nselect": (12, 0), "pselect": (13, 0)}
 DIE_LAYER = 235
 M4 = (40, 0)
 
@@ -105,24 +105,6 @@ def stock_rules(run_folders):
     return rules
 
 
-# Check the deck's latch-up rule reads only the layers the latch-up pass keeps
-def check_latch_up_layers(deck):
-    with open(deck) as handle:
-        text = handle.read().replace("&amp;", "&")
-    lines = [line for line in text.splitlines() if f'output("{LATCH_UP_RULE}"' in line]
-    if not lines:
-        fail(f"{deck} has no {LATCH_UP_RULE} rule")
-    for name, (layer, datatype) in LATCH_UP_LAYERS.items():
-        if not re.search(rf"^\s*{name}\s*=\s*input\({layer},\s*{datatype}\)", text, re.MULTILINE):
-            fail(f"{deck} does not read {name} from layer {layer}/{datatype}")
-    for line in lines:
-        code = re.sub(r'"[^"]*"', "", line)
-        names = set(re.findall(r"\b[a-z_]+\b", code)) - {"interacting", "not_interacting", "sized", "size",
-                                                          "output", "um"}
-        if names - set(LATCH_UP_LAYERS):
-            fail(f"{LATCH_UP_RULE} in {deck} reads {' '.join(sorted(names - set(LATCH_UP_LAYERS)))} too")
-
-
 # Die and tile grid as sign-off cuts them: the largest boundary, in 10 um steps
 def die_grid(layout):
     top = layout.top_cell()
@@ -140,20 +122,6 @@ def die_grid(layout):
 def tile_box(layout, xs, ys, tile):
     column, row = tile
     return db.Box(xs[column], ys[row], xs[column + 1], ys[row + 1]).to_dtype(layout.dbu)
-
-
-# Tiles a marker box belongs to: those it overlaps, or the one holding it
-# when it has no width or height
-def marker_tiles(box, xs, ys, dbu):
-    def span(low, high, edges):
-        low, high = round(low / dbu), round(high / dbu)
-        last = len(edges) - 2
-        if low == high:
-            return [min(last, sum(1 for edge in edges[1:-1] if edge <= low))]
-        hits = [index for index in range(last + 1) if edges[index] < high and edges[index + 1] > low]
-        return hits or [0 if high <= edges[0] else last]
-
-    return [(column, row) for column in span(box.left, box.right, xs) for row in span(box.bottom, box.top, ys)]
 
 
 # Bounding box of a marker, whatever its kind
@@ -396,7 +364,6 @@ def whole_mode(args, layout, die, grid, xs, ys):
     total = columns * rows
     top = layout.top_cell()
     started = time.time()
-    check_latch_up_layers(args.deck)
 
     # Merge sign-off's judged windows
     runs = read_runs(args)
@@ -442,21 +409,6 @@ def whole_mode(args, layout, die, grid, xs, ys):
         top.shapes(layout.layer(*M4)).insert(db.DBox(centre.x - 0.5, centre.y, centre.x + 0.5, centre.y + 0.01))
         say(f"drew a 10 nm M4 wire at {centre} in tile {spoiled_tile}")
 
-    # Layers of the latch-up rule, whole die
-    def make_latch_up():
-        feol = db.Layout()
-        feol.assign(layout)
-        keep = set(LATCH_UP_LAYERS.values())
-        for index in feol.layer_indexes():
-            info = feol.get_info(index)
-            if (info.layer, info.datatype) not in keep:
-                feol.clear_layer(index)
-        path = os.path.join(args.out, "latch_up.gds")
-        feol.write(path)
-        say(f"latch_up: layers {' '.join(f'{layer}/{datatype}' for layer, datatype in LATCH_UP_LAYERS.values())} "
-            f"of the whole die written to {path}")
-        return path
-
     os.makedirs(os.path.join(args.out, "windows"), exist_ok=True)
 
     def make_window(tile):
@@ -467,28 +419,14 @@ def whole_mode(args, layout, die, grid, xs, ys):
             return path
         return make
 
-    tasks = [{"name": "latch_up", "make": make_latch_up, "note": True}]
-    tasks += [{"name": f"tile_{tile[0]}_{tile[1]}", "tile": tile, "make": make_window(tile)} for tile in chosen]
+    tasks = [{"name": f"tile_{tile[0]}_{tile[1]}", "tile": tile, "make": make_window(tile)} for tile in chosen]
 
     # Place each deck's markers on the grid
     by_tile = collections.defaultdict(collections.Counter)
-    latch_up = collections.defaultdict(int)
     window_seconds = []
-    latch_up_run = {}
 
     def done(task, deck, count):
         markers = read_markers(deck.report, top.name, deck.name)
-        if "tile" not in task:
-            latch_up_run.update(seconds=deck.seconds, markers=0)
-            for rule, boxes in markers:
-                if rule != LATCH_UP_RULE:
-                    continue
-                latch_up_run["markers"] += 1
-                for tile in {tile for box in boxes for tile in marker_tiles(box, xs, ys, layout.dbu)}:
-                    latch_up[tile] += 1
-            say(f"latch_up: deck finished in {deck.seconds:.0f} s, {latch_up_run['markers']} markers of "
-                f"{LATCH_UP_RULE} [{count}]")
-            return
         tile = task["tile"]
         inside = tile_box(layout, xs, ys, tile)
         found = collections.Counter()
@@ -515,8 +453,6 @@ def whole_mode(args, layout, die, grid, xs, ys):
             tile = (column, row)
             found = by_tile.get(tile, collections.Counter())
             judged_rules = {rule: found[rule] for rule in sorted(found) if rule not in known}
-            if latch_up.get(tile) and LATCH_UP_RULE not in known:
-                judged_rules[LATCH_UP_RULE] = latch_up[tile]
             tiles.append({
                 "tile": [column, row],
                 "box": str(tile_box(layout, xs, ys, tile)),
@@ -548,8 +484,8 @@ def whole_mode(args, layout, die, grid, xs, ys):
         f"{placed} of them placed on the grid, seeds {seeds}",
         "  sign-off's judged markers: " + (" ".join(merged["failed_rules"] + merged["other_failures"]) or "none"),
         f"  stand-in: {len(chosen)} windows ({100.0 * len(chosen) / total:.1f}%) of {HALO_UM} um halo, "
-        f"{sum(window_seconds):.0f} s of deck time, and {LATCH_UP_RULE} on the whole die "
-        f"({latch_up_run['seconds']:.0f} s); {args.jobs} decks at a time, peak {peak:.1f} GB, {elapsed / 60:.0f} min",
+        f"{sum(window_seconds):.0f} s of deck time; {args.jobs} decks at a time, peak {peak:.1f} GB, "
+        f"{elapsed / 60:.0f} min",
         f"  judged by either: {judged} of {total} windows ({100.0 * judged / total:.1f}%)",
         f"  stand-in window markers in rules that judged windows break too: "
         f"{sum(number for rule, number in rules.items() if rule in known)}",
@@ -557,7 +493,7 @@ def whole_mode(args, layout, die, grid, xs, ys):
     for rule, number in sorted(rules.items()):
         if rule in known:
             lines.append(f"    {label(rule):<24} {number:>7}")
-    lines.append(f"  {LATCH_UP_RULE} markers on the whole die: {latch_up_run['markers']}")
+    lines.append(f"  {LATCH_UP_RULE}: left out of the windows, judged on regions of the die by checks/latchup.py")
     lines.append("  markers in rules sign-off judges: "
                  + (" ".join(f"{label(rule)} {sum(entry['judged_rule_markers'].get(rule, 0) for entry in tiles)}"
                              for rule in beyond) or "none"))
@@ -586,7 +522,7 @@ def whole_mode(args, layout, die, grid, xs, ys):
                                                             "failed_rules", "other_failures", "places")},
                    "known_rules": dict(known),
                    "stand_in": {"windows": len(chosen), "halo_um": HALO_UM, "window_seconds": sum(window_seconds),
-                                "latch_up": latch_up_run, "peak_gb": peak, "minutes": elapsed / 60,
+                                "peak_gb": peak, "minutes": elapsed / 60,
                                 "rules": dict(rules), "spoiled_tile": spoiled_tile},
                    "judged": judged, "tiles": tiles}, handle, indent=1)
     say(f"wrote {os.path.join(args.out, 'summary.txt')}, summary.json and tiles.tsv")
