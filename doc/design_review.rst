@@ -4,8 +4,9 @@ Duiker-TSE design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second review of the plan later added five
-cases (S1 to S5), and the plans of the mask-hold ECO (E1 to E5) and of the
-1.0 GHz grade (G1 to G6) were reviewed in the same way. Each row gives the failing case, its severity, the fix or
+cases (S1 to S5), and the plans of the mask-hold ECO (E1 to E5), of the
+1.0 GHz grade (G1 to G6) and of release 1.3's spare base and quiet-time reset
+ECO (Q1 to Q5) were reviewed in the same way. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
 named by their plusarg. Requirements were not eased for any finding.
 
@@ -337,6 +338,61 @@ changes, and was changed as the rows below give.
        come from its best routed database, and the README states that the
        grade is not signed off at that level.
      - the run record of release 1.2
+   * - Q1
+     - A spare ``DFFHQNx1`` with its clock and data tied low never sees an
+       edge, so its output stays unknown after reset, and the four-state
+       reset check fails on every spare flop at the cluster, the hub, the top
+       and the ECO's top.
+     - serious
+     - The reset check, like the scan-chain and unconstrained-endpoint
+       checks, lists spare flops by the ``spare_`` prefix with the reason,
+       and fails if a spare flop's output drives anything or its clock or
+       data is not tied low. Each is seen to fail once on a spoiled netlist.
+     - the own checks of ``make signoff-1ghz-spare`` and ``make
+       signoff-quiet-reset``; the ``-spares`` cases of ``make
+       own-checks-bad``
+   * - Q2
+     - The released ECO routing runs detailed routing over the whole top and
+       reroutes every signal wire on an error (release 1.1's rerouted 24 nets
+       for 13 changed wires). Next to the clock wiring on M4 to M7, any move
+       on V4 or above breaks the frozen layers and the mask list, and
+       dont_touch spares cannot be rewired.
+     - serious
+     - The stage lifts dont_touch on the chosen spares only, takes the reset
+       from a leaf inside the APB block, stops if a touched net has a shape
+       on V4 or above, routes the touched nets on M2 to M4 in a scratch
+       session with every other net held as special wiring, splices them
+       into the DEF and stops rather than reroute anything else. A goal holds
+       nets rerouted at the number of touched nets.
+     - the frozen check and goals of ``signoff/tse_top_1ghz_quiet.toml``;
+       the mask list of ``make signoff-quiet-reset``
+   * - Q3
+     - Sixteen hub groups take 19.4 um2 of the hub's 7,889.5 um2 core,
+       0.245 points, which takes the grade's 52.70% to 52.95% against 53.0%,
+       while hold repair has moved the hub by 0.29 points between runs.
+     - serious
+     - Eight hub groups, flops in two of them, kept off the retire cone, and
+       the spare stage stops the hub at placement above 52.85% projected.
+       Building it showed repair moving the hub by more than the plan
+       allowed (53.06%), so the spare hub and top also leave setup from
+       ``scan_en`` out of repair (see Spare cells in the specification).
+     - the layout-share check on the spare hub; the record of the spare base
+   * - Q4
+     - The reset value is defined once in the RTL package, and the bench's
+       model and read-back checks import it, so a copy left at 512 passes.
+     - minor
+     - The bench patch holds 602 as a constant of its own, and the spoiled
+       copy is run and recorded as failing.
+     - ``make quiet-reset-bad``; the quiet-time reset bench record
+   * - Q5
+     - A release's whole sign-off run where a rebuilt layout's hash
+       differed would let a changed layout pass as rebuilt, while release
+       1.3 also edits own checks that were part of the earlier verdicts.
+     - minor
+     - A hash that differs fails the release run and its cause is fixed, and
+       the own checks run again on the rebuilt layouts of releases 1.0, 1.1
+       and 1.2.
+     - ``make check-releases``; the record of release 1.3
 
 The review also worked through the configuration and snapshot crossings with
 ``pclk`` at 100 MHz under the unchanged 1,176 ps bound between the clocks,

@@ -208,7 +208,7 @@ byte address and 32-bit data. Reads never wait.
 ========  ==================  ======  ====================  ==========================================
 Address   Name                Access  Reset                 Fields
 ========  ==================  ======  ====================  ==========================================
-0x000     CONTROL             RW      0x0000_0200           [15:0] QUIET_CYCLES, [16] MASK_HOLD,
+0x000     CONTROL             RW      see below             [15:0] QUIET_CYCLES, [16] MASK_HOLD,
                                                             [31:17] read 0
 0x004     STATUS              RO      see fields            [0] UPDATE_BUSY, [1] CORE_IN_RESET
 0x008     SNAPSHOT            WO      --                    any write starts an update with counters
@@ -220,6 +220,11 @@ Address   Name                Access  Reset                 Fields
 0x04C     STRAY_ACKS          RO      0                     ack lanes dropped
 0x050     COMPLETIONS         RO      0                     completions sent
 ========  ==================  ======  ====================  ==========================================
+
+CONTROL resets to 0x0000_0200 (QUIET_CYCLES = 512) in releases 1.0 to 1.2
+and in the spare base of release 1.3, and to 0x0000_025A (QUIET_CYCLES = 602)
+in release 1.3's 1.0 GHz top after its metal-only change. MASK_HOLD resets
+to 0 in every release that has it.
 
 UPDATE_BUSY is 1 while an update is in flight, including the full update
 after a reset. CORE_IN_RESET is 1 while the clk domain is in reset as seen in
@@ -239,7 +244,8 @@ loads into its counter registers. The shadow masks load only at an update
 that carries MASK_HOLD = 0. A write to CONTROL, to a DOMAIN register or to
 SNAPSHOT starts an update.
 
-After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512.
+After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512 (602
+in release 1.3's 1.0 GHz top).
 ``config_ingress_enable`` is 0 until the first update after ``rst_n`` lands.
 ``config_quiet`` is 1 from ``rst_n`` until QUIET_CYCLES cycles after that
 landing, counted from the landed value.
@@ -255,9 +261,21 @@ release 1.2 at 1.000 ns.
 =========================================  ======  ========  ========
 Figure                                     Cycles  850 MHz   1.0 GHz
 =========================================  ======  ========  ========
-Quiet time at the reset value              512     602 ns    512 ns
 Longest round trip at full rate            386     454 ns    386 ns
 =========================================  ======  ========  ========
+
+The reset value of QUIET_CYCLES is set for each release so that, from release
+1.3 on, the quiet time after ``presetn`` is 602 ns in both grades.
+
+=================================  ===========  ================  ==============
+Release and grade                  ``clk``      QUIET_CYCLES      Quiet time
+                                                at reset          at reset
+=================================  ===========  ================  ==============
+1.0 and 1.1, 850 MHz               1.176 ns     512 (0x0200)      602 ns
+1.2, 1.0 GHz grade                 1.000 ns     512 (0x0200)      512 ns
+1.3 spare base, 1.0 GHz            1.000 ns     512 (0x0200)      512 ns
+1.3 after the ECO, 1.0 GHz         1.000 ns     602 (0x025A)      602 ns
+=================================  ===========  ================  ==============
 
 The quiet time must be longer than the slowest sync-to-ack time of any core
 plus the mesh delay. An ack that arrives after the quiet time has ended can
@@ -265,8 +283,10 @@ clear the bit of the next batch that takes its tag, before that core has
 invalidated anything. You program QUIET_CYCLES from the clock period of the
 grade you run, as the time you need divided by that period and rounded up.
 Carry no value over from 850 MHz, because the same count is 15% shorter at
-1.0 GHz. QUIET_CYCLES returns to 512 after ``presetn``, so you write it
-again after every ``presetn``.
+1.0 GHz. QUIET_CYCLES returns to its reset value after ``presetn``, so you
+write it again after every ``presetn`` unless the reset value gives the time
+you need. Release 1.2's 1.0 GHz grade resets to 512 cycles, which is only
+512 ns.
 
 The round trip counts from the cycle the sync leaves the hub to the cycle the
 last ack of its batch reaches the hub, through the top's stations and the

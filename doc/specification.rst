@@ -474,6 +474,113 @@ if setup still fails after the first. The SLVT share must stay within 32% of
 the cells at every level. The shares and the leakage against release 1.1 are
 given in the release record.
 
+Spare cells
+===========
+
+Release 1.3 gives the 1.0 GHz grade a base with spare cells at every level,
+so that a later change can be made in metal alone, without new base masks.
+The spare base is built with the grade's flow and settings plus a spare stage,
+and its levels keep the grade's outlines, pins, clocks and modes.
+
+=======  =======================================  ==================================
+Level    Sign-off configuration                   Build folder
+=======  =======================================  ==================================
+Cluster  ``signoff/tse_cluster_1ghz_spare.toml``  ``build/tse_cluster_1ghz_spare/``
+Hub      ``signoff/tse_hub_1ghz_spare.toml``      ``build/tse_hub_1ghz_spare/``
+Top      ``signoff/tse_top_1ghz_spare.toml``      ``build/tse_top_1ghz_spare/``
+=======  =======================================  ==================================
+
+Each configuration includes the grade's locked limits of its level. You build
+and sign off the spare base with ``make signoff-1ghz-spare``.
+
+Spare group
+-----------
+
+A group holds 12 RVT cells. Every input is tied to the group's own tie cell,
+and every output is left open.
+
+=================  =====  ==========================================
+Cell               Count  Instance names
+=================  =====  ==========================================
+``INVx2``          2      ``spare_gN_inv0``, ``spare_gN_inv1``
+``BUFx2``          1      ``spare_gN_buf``
+``NAND2x1``        2      ``spare_gN_nand0``, ``spare_gN_nand1``
+``NOR2x1``         2      ``spare_gN_nor0``, ``spare_gN_nor1``
+``AOI22x1``        1      ``spare_gN_aoi22``
+``OAI22x1``        1      ``spare_gN_oai22``
+``AND2x2``         1      ``spare_gN_and2``
+``DFFHQNx1``       1      ``spare_gN_dff``
+``TIELOx1``        1      ``spare_gN_tie``, driving ``spare_gN_tie_lo``
+=================  =====  ==========================================
+
+The flop's clock and data are tied low as well, so it is no sink of any clock
+tree and lies on no scan chain. Scripts find spares by the ``spare_`` prefix,
+and the rest of the name gives the group and the kind of cell.
+
+Counts and placement
+--------------------
+
+=======  ======  ===========  ====================================================
+Level    Groups  With a flop  Where
+=======  ======  ===========  ====================================================
+Cluster  10      10           the densest logic and registers of each copy
+Hub      8       2            the densest logic and registers off the retire cone
+Top      8       8            3 within 20 um of the APB block in the west
+                              section, 5 along the station strips
+=======  ======  ===========  ====================================================
+
+The spare stage runs after global placement and legalization. It scores bins
+of the core (6 um in the partitions, 5 um at the top) by the area of placed
+cells and the number of registers in them, and takes the densest bins that
+lie at least a set distance apart (12 um in the cluster, 10 um in the hub,
+40 um along the top's strips). Each group is then put on the free sites
+nearest its bin's centre, so that no placed cell moves, and is legalized
+with the rest.
+
+No group may touch the keep-out, the channels between partitions, the port
+register regions, the SRAM and partition halos (2 um), or a band of 8 um
+along each core edge that holds signal pins, where the port buffers sit. At
+the top, groups go only into the middle band, which also keeps them out of
+the channels and the rows of the mesh port buffers. In the hub, the retire
+cone is taken as the cells within six levels of the retire registers whose
+setup slack at placement is under 150 ps, and no group goes into a bin where
+they are more than a tenth of the cells.
+
+Protection
+----------
+
+Spare gates are set dont_touch, so that no repair step sizes, moves or
+removes them. Spare flops stay free, because the clock tree builder stops at
+a dont_touch flop. Each stage counts every ``spare_`` instance against the
+settings and stops on a difference, and the floorplan check of a placed
+level checks every group's cells, ties and place.
+
+The own checks that see every flop (scan chains and scan shift, the four-state
+reset check and the unconstrained-endpoint checks of the flow and hand-off)
+list each spare flop by its prefix with the reason, and fail if a spare
+flop's clock or data is not tied low or its output drives anything.
+
+Cost
+----
+
+A group takes 1.25 um2 with its tie cell, and 0.96 um2 in the hub's groups
+without a flop. The spare cells add 0.22 points of utilization to the cluster
+and 0.11 to the hub. Routed utilization must stay within 53.0 to 55.0% in the
+cluster and 51.0 to 53.0% in the hub. Because hold repair has moved the hub
+by up to 0.3 points between runs, the spare stage stops the hub at placement
+if its projected routed utilization passes 52.85%. The projection adds
+release 1.2's growth from placement to routing (3.36 points) to the placed
+figure.
+
+The hub has the least room, so its repair after the clock tree leaves out
+setup from ``scan_en``. The flow times ``scan_en`` at the func period, so that
+hold repair sees the shift paths, but sign-off holds ``scan_en`` at 0 in func
+mode and shifts at 10 ns, where these paths have nanoseconds of slack. In a
+spare hub built without this, setup repair spent up to 720 buffers on them
+and the hub came out at 53.06% (Spare base of the 1.0 GHz grade, the run
+record). The figures of the spare base against release 1.2's grade are given
+in the release record.
+
 Floorplan
 =========
 

@@ -282,9 +282,153 @@ summary, so the top figures above are read from its progress lines, one
 per window (``build/drc-all-top_1ghz.log``,
 ``build/drc-stand-in-top/drc-all.log``). Latch-up is therefore judged on
 the tops only inside the windows, by sign-off's draw and the stand-in, and
-the tops' verdict of the tool stays open. Release 1.1's top
+the tops' verdict of the tool stays open. The next section gives that
+verdict by another method. Release 1.1's top
 (``build/mask_hold/final.gds``) was not run through the stand-in; its
 seeded sign-off runs judged 197 of 450 windows, as above.
+
+Latch-up by regions
+-------------------
+
+The deck's latch-up rule (ACTIVE.LUP.1) is written as two lines, one for
+each kind of device. Device actives (ACTIVE that touches GATE) under
+NSELECT are grown by 30 um and merged, every merged group that touches no
+substrate tap (ACTIVE in PSELECT outside NWELL) is kept, and the kept
+groups are shrunk back by 30 um as markers. The second line does the same
+for device actives under PSELECT and well taps (ACTIVE in NSELECT inside
+NWELL). A group takes in every device that a chain of 60 um steps reaches,
+and on release 1.0's top one group of each kind covers the whole die and
+holds all 5,293 taps. The rule as the deck states it would therefore pass
+that top with a single tap left. The check adds a second test, which asks
+of every device active what the rule's description says: a tap of the
+other kind must lie within 30 um of it (the tap grown by 30 um must touch
+it). A layout passes only when both tests pass.
+
+The deck has no variable that selects one rule, so ``checks/latchup.py``
+mirrors this rule with KLayout's region operations on the five layers it
+reads (1/0, 7/0, 11/0, 12/0 and 13/0). On every run it reads the two lines
+from the flow's deck and stops when they differ from the ones it mirrors.
+The 30 um growth is made in two steps, 0.5 um and then 29.5 um. The first
+step merges each row's actives into a few strips, so the second merges a
+few thousand polygons instead of 400,000, and this is where the deck spent
+hours. KLayout grows a rectilinear shape as a square dilation, so the two
+steps give exactly the one-step shape. The check stops on a non-rectilinear
+active unless ``--one-step`` is given.
+
+The extent of the die's active layers is cut into a grid of regions. Each
+region is judged on a flattened cut with 31 um of layout around it, so
+every tap within 30 um of a device in the region is in the cut. Only what
+lies in the region's own box is counted: a marker is clipped to the box,
+and a device beyond reach counts in the region that holds its centre. A
+group cut short by the halo can only lose taps, so a region finds every
+marker that the whole die has in its box. It can also find markers that
+the whole die does not have, at the edge of the cut, but none were found.
+Every region runs in a fresh process, four at a time. The commands are::
+
+    make drc-latchup LEVEL=top
+    make drc-latchup LEVEL=top_1ghz
+    make drc-latchup LEVEL=top_1ghz_spare
+    make drc-latchup LEVEL=top GRID=1x1
+
+``LEVEL`` picks ``build/tse_LEVEL/final.gds`` unless ``GDS`` is given, and
+``GRID`` defaults to 2x2. The results are written to
+``build/drc-latchup/LEVEL`` (with ``-GRID`` added when it is given) as
+``summary.txt``, ``summary.json`` and ``markers.lyrdb``, which holds both
+kinds of finding. The check exits 1 on a marker or a device beyond reach,
+and 2 when it cannot judge the layout: a missing file, a changed rule in
+the deck, a halo under 31 um, a region without a result, no device found,
+or a GDS whose SHA-256 changed during the run. ``make drc-all`` now runs
+it after the stand-in's windows, in place of the deck's whole-die pass,
+and the stand-in's windows still leave latch-up markers out.
+
+Verdicts
+~~~~~~~~
+
+Release 1.0's top, release 1.2's top and the spare base's top pass. Each
+was run on 2 x 2 regions and, as a cross-check, on the whole die as one
+region, where the result is exactly the deck's rule. Release 1.1's top
+(``make drc-latchup LEVEL=mh``) passes on 2 x 2 regions as well. Wall time
+covers reading the GDS, the regions and the report, while other work ran
+on the machine. The region peak is the resident memory of one region's
+process.
+
+======================  ========  =======  =====  =====  ======  =======  ==============  ======
+Layout                  SHA-256   Regions  Halo   Wall   Region  Markers  Devices beyond  Result
+                                                         peak             30 um
+======================  ========  =======  =====  =====  ======  =======  ==============  ======
+tse_top (release 1.0)   bc8fc9c5  2 x 2    31 um  25 s   0.9 GB  0        0               PASS
+tse_top (release 1.0)   bc8fc9c5  1 x 1    none   53 s   1.8 GB  0        0               PASS
+tse_top_1ghz (1.2)      afa754aa  2 x 2    31 um  28 s   0.9 GB  0        0               PASS
+tse_top_1ghz (1.2)      afa754aa  1 x 1    none   57 s   1.8 GB  0        0               PASS
+tse_top_1ghz_spare      0dff80d8  2 x 2    31 um  24 s   0.9 GB  0        0               PASS
+tse_top_1ghz_spare      0dff80d8  1 x 1    none   52 s   1.8 GB  0        0               PASS
+mask_hold (1.1)         449dedae  2 x 2    31 um  28 s   0.9 GB  0        0               PASS
+======================  ========  =======  =====  =====  ======  =======  ==============  ======
+
+The summary of release 1.0's run (``build/drc-latchup/top/summary.txt``)::
+
+    build/tse_top/final.gds (sha256 bc8fc9c5132d480c): ACTIVE.LUP.1 on 4 regions (2 x 2), halo 31.0 um, 4 at a time, 25 s wall
+      region       box (um)                              nmos  ptaps    pmos  ntaps  markers   far     s    GB
+      region_0_0   (1.08,1.075;120.96,86.4)             44755   2570   50279   2570        0     0    22   0.9
+      region_0_1   (1.08,86.4;120.96,171.725)           50289   2570   56463   2570        0     0    23   0.9
+      region_1_0   (120.96,1.075;240.84,86.4)           45398   2093   50722   2093        0     0    22   0.9
+      region_1_1   (120.96,86.4;240.84,171.725)         45172   2093   50500   2093        0     0    21   0.9
+      devices judged: 185614 nmos, 207964 pmos
+      ACTIVE.LUP.1 markers: 0 (0 nmos, 0 pmos)
+      devices beyond 30.0 um of every tap: 0 (0 nmos, 0 pmos)
+
+The device columns count the devices whose centre lies in the region's
+box, and the tap columns the taps in its cut. Release 1.2's top holds
+187,648 NMOS and 210,001 PMOS devices, and the spare base's 186,678 and
+209,061, each with 5,293 taps of each kind.
+
+The spare base's top was judged as ``build/tse_top_1ghz_spare/final.gds``
+of 12:37 UTC (``make drc-latchup LEVEL=top_1ghz_spare``), which had not
+changed for more than 30 minutes when the run began. Its verdict holds for
+that SHA-256 only, and the same command must be run again on any later
+build of it.
+
+Checks of the check
+~~~~~~~~~~~~~~~~~~~
+
+The deck and the check were run on the same spoiled layout, release 1.0's
+cluster with all 668 tap cells removed and only the rule's layers kept
+(logs and reports in ``build/h3b``). The deck ran flat at 2 threads, as
+the stand-in runs it, in 653 s and wrote 2 markers of
+ACTIVE.LUP.1, 4,600.046 um2 in all. The check found the same 2 markers in
+11 s on one region, in 8.5 min with ``--one-step``, and as 8 clipped
+pieces in 20 s on 2 x 2 regions. In each case the XOR of its markers with
+the deck's is empty.
+
+No single tap cell can spoil a top. Every point of the extent of release
+1.0's, release 1.2's and the spare base's tops lies within 30 um of at least two taps of each kind (the area
+reached by fewer than two is 0 um2), and so does every point of the
+cluster and the hub. ``make drc-latchup-bad`` therefore takes release
+1.0's top without the 401 tap cells of the top cell that lie within 31 um
+of a point on the die's left edge (x 0.5 um, y 86.4 um, in the channel
+left of the hub), and the cluster without any tap cell. Both must fail, and both did in 43 s::
+
+    latch-up: removed 401 tap cell instances of tse_top within 31.0 um of 0.5,86.4; wrote build/drc-latchup-bad/top_left_edge.gds
+    latch-up: FAIL 0 markers of ACTIVE.LUP.1 and 51 devices beyond 30.0 um of every tap
+    latch-up: removed 668 tap cell instances; wrote build/drc-latchup-bad/cluster_no_taps.gds
+    latch-up: FAIL 8 markers of ACTIVE.LUP.1 and 65491 devices beyond 30.0 um of every tap
+    bad: both spoiled dies failed the latch-up check
+
+The 51 devices lie at x 1.2 to 2.7 um, y 86.2 to 90.6 um
+(``build/drc-latchup-bad/top_left_edge/markers.lyrdb``).
+
+On the spoiled top the rule as the deck states it still passes, because
+the one group keeps its other taps, and only the 30 um test fails.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The check was compared with the deck only on the cluster, whose one group
+of each kind has no tap at all. The deck's whole-die pass never finished
+on a top, so the two-step growth was not compared with the deck there, and
+no layout was at hand in which some groups have taps and others do not.
+The 30 um test is the project's reading of the rule's description and has
+no counterpart in the deck.
 
 Not checked
 -----------
