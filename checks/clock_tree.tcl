@@ -51,14 +51,28 @@ proc judge {passed text} {
 }
 
 # Collect the register clock pins of clk at every level
+# A spare flop's clock pin is tied low and has no clock. It is listed and
+# left out; any other register clock pin without a clock fails.
 set registers {}
+set spare_flops 0
 foreach pin [get_pins -hierarchical */*] {
   if {[get_property $pin is_register_clock]} {
-    set clocks [get_full_name [get_property $pin clocks]]
-    if {[lsearch -exact $clocks clk] >= 0} {
+    set pin_clocks [get_property $pin clocks]
+    if {[llength $pin_clocks] == 0} {
+      if {[string match spare_* [lindex [split [get_property $pin full_name] /.] end-1]]} {
+        incr spare_flops
+        continue
+      }
+      judge 0 "register clock pin [get_full_name $pin] has no clock"
+      continue
+    }
+    if {[lsearch -exact [get_full_name $pin_clocks] clk] >= 0} {
       lappend registers $pin
     }
   }
+}
+if {$spare_flops > 0} {
+  puts "clocks: $spare_flops spare flops left out, their clock pins tied low"
 }
 if {[llength $registers] < 1000} {
   puts "clocks: FAIL only [llength $registers] register clock pins of clk found"

@@ -347,3 +347,51 @@ loaded only by traffic, such as ``stream_flags_q`` above, is judged by the
 rule from the RTL, not by simulation. ``make own-checks`` and ``make
 own-checks-bad`` were not run as a whole, and the default ``final.v`` inputs
 were not checked.
+
+Spare flops
+-----------
+
+Release 1.3 puts spare cells into the 1.0 GHz grade's layouts. A spare flop
+(``spare_gN_dff``, a ``DFFHQNx1``) has its clock and data on its group's
+tie cell and its output open, so it is on no chain, never sees a clock edge
+and stays unknown after reset. The checks that see every flop list each
+spare flop by its ``spare_`` prefix with that reason, and fail if its clock
+or data is not driven by a TIELO or its output drives anything. Without
+spare flops they print exactly as before.
+
+========================================  ==========================================================
+Check                                     What it prints for a good spare flop
+========================================  ==========================================================
+Scan chains (``checks/scan_chains.py``)   ``spare flop ... on no chain, its clock and D tied low and
+                                          its output open``
+Scan shift (``checks/scan_shift_tb.sv``)  ``spare flop ... on no chain, no clock edge in N cycles``
+Four-state reset                          ``spare flop ... unknown after reset, never clocked with its
+                                          clock and D tied low, excused because its output is open``
+Unconstrained endpoints (flow stages and  ``spare flop ... unclocked by design, CLK and D tied low and
+hand-off read-back)                       its output open``, then the other findings as before
+========================================  ==========================================================
+
+The ``-spares`` targets of ``tools/checks.mk`` add one tied group of twelve
+cells to a copy of a level's final netlist, and a spoiled copy in which the
+first synthesized cell's A input is moved onto the spare flop's output. Each
+check must pass the good copy and list the flop, and fail the spoiled one
+on the flop. On the 1.0 GHz grade's final netlists at commit 3fb956c (``make
+own-scan_shift-LEVEL-spares``, ``own-four_state_reset-LEVEL-spares``, log
+lines below for the cluster), all six passed.
+
+::
+
+    scan: spare flop spare_g99_dff on no chain, its clock and D tied low and its output open
+    scan: spare flop spare_g99_dff on no chain, no clock edge in 2921 cycles
+    scan: PASS, every chain
+    scan: FAIL spare flop spare_g99_dff QN drives 1 loads (_11903_ A)
+    bad: loaded spare flop caught
+    reset: FAIL spare flop tse_cluster spare_g99_dff QN drives 1 loads (_11903_ A)
+    bad: loaded spare flop caught
+
+The flow's unconstrained-endpoint check was tested in a scratch session on
+a copy of the grade cluster's placed database with a group added, once
+tied and once with the flop's output on a load, and stopped only on the
+second. The same checks failed every spare flop of the first spare layouts,
+whose stage had left the flops' clock pins unconnected (Spare base of the
+1.0 GHz grade, the run record).
