@@ -29,6 +29,21 @@ tse_cluster_1ghz,setup_slack_ns,0.01969
 tse_cluster_1ghz,synth_cells,12006
 tse_cluster_1ghz,timed_endpoints,15974
 tse_cluster_1ghz,wire_length_um,92623
+tse_cluster_1ghz_spare,bench_ack_to_completion_cycles,9
+tse_cluster_1ghz_spare,bench_batch_cycles,17
+tse_cluster_1ghz_spare,bench_single_cluster_batch_cycles,17
+tse_cluster_1ghz_spare,cell_area_um2,2451.19
+tse_cluster_1ghz_spare,core_area_um2,5561.86
+tse_cluster_1ghz_spare,die_area_um2,5917.15
+tse_cluster_1ghz_spare,excepted_endpoints,0
+tse_cluster_1ghz_spare,exceptions,2
+tse_cluster_1ghz_spare,hold_slack_ns,0.006268
+tse_cluster_1ghz_spare,period_ns,1
+tse_cluster_1ghz_spare,power_mw,25.0213
+tse_cluster_1ghz_spare,setup_slack_ns,0.02842
+tse_cluster_1ghz_spare,synth_cells,12006
+tse_cluster_1ghz_spare,timed_endpoints,15974
+tse_cluster_1ghz_spare,wire_length_um,90830.1
 tse_hub,bench_ack_to_completion_cycles,9
 tse_hub,bench_batch_cycles,17
 tse_hub,bench_single_cluster_batch_cycles,17
@@ -59,6 +74,21 @@ tse_hub_1ghz,setup_slack_ns,0.049976
 tse_hub_1ghz,synth_cells,18840
 tse_hub_1ghz,timed_endpoints,21738
 tse_hub_1ghz,wire_length_um,191474
+tse_hub_1ghz_spare,bench_ack_to_completion_cycles,9
+tse_hub_1ghz_spare,bench_batch_cycles,17
+tse_hub_1ghz_spare,bench_single_cluster_batch_cycles,17
+tse_hub_1ghz_spare,cell_area_um2,3546.03
+tse_hub_1ghz_spare,core_area_um2,7889.53
+tse_hub_1ghz_spare,die_area_um2,8398.08
+tse_hub_1ghz_spare,excepted_endpoints,0
+tse_hub_1ghz_spare,exceptions,2
+tse_hub_1ghz_spare,hold_slack_ns,0.005459
+tse_hub_1ghz_spare,period_ns,1
+tse_hub_1ghz_spare,power_mw,26.1606
+tse_hub_1ghz_spare,setup_slack_ns,0.083231
+tse_hub_1ghz_spare,synth_cells,18840
+tse_hub_1ghz_spare,timed_endpoints,21738
+tse_hub_1ghz_spare,wire_length_um,191799
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17
@@ -91,6 +121,38 @@ tse_top_1ghz,setup_slack_ns,0.038295
 tse_top_1ghz,synth_cells,5749
 tse_top_1ghz,timed_endpoints,13820
 tse_top_1ghz,wire_length_um,70792.6
+tse_top_1ghz_quiet,bench_ack_to_completion_cycles,9
+tse_top_1ghz_quiet,bench_batch_cycles,17
+tse_top_1ghz_quiet,bench_single_cluster_batch_cycles,17
+tse_top_1ghz_quiet,cell_area_um2,1377.45
+tse_top_1ghz_quiet,core_area_um2,40912.6
+tse_top_1ghz_quiet,die_area_um2,41803.8
+tse_top_1ghz_quiet,excepted_endpoints,1764
+tse_top_1ghz_quiet,exceptions,10
+tse_top_1ghz_quiet,hold_slack_ns,0.004652
+tse_top_1ghz_quiet,max_delays_ns,2.176
+tse_top_1ghz_quiet,period_ns,1
+tse_top_1ghz_quiet,power_mw,129.461
+tse_top_1ghz_quiet,setup_slack_ns,0.044741
+tse_top_1ghz_quiet,synth_cells,5742
+tse_top_1ghz_quiet,timed_endpoints,13820
+tse_top_1ghz_quiet,wire_length_um,70659.2
+tse_top_1ghz_spare,bench_ack_to_completion_cycles,9
+tse_top_1ghz_spare,bench_batch_cycles,17
+tse_top_1ghz_spare,bench_single_cluster_batch_cycles,17
+tse_top_1ghz_spare,cell_area_um2,1377.45
+tse_top_1ghz_spare,core_area_um2,40912.6
+tse_top_1ghz_spare,die_area_um2,41803.8
+tse_top_1ghz_spare,excepted_endpoints,1764
+tse_top_1ghz_spare,exceptions,10
+tse_top_1ghz_spare,hold_slack_ns,0.004652
+tse_top_1ghz_spare,max_delays_ns,2.176
+tse_top_1ghz_spare,period_ns,1
+tse_top_1ghz_spare,power_mw,129.461
+tse_top_1ghz_spare,setup_slack_ns,0.044741
+tse_top_1ghz_spare,synth_cells,5749
+tse_top_1ghz_spare,timed_endpoints,13820
+tse_top_1ghz_spare,wire_length_um,70559.2
 tse_top_mask_hold,bench_ack_to_completion_cycles,9
 tse_top_mask_hold,bench_batch_cycles,17
 tse_top_mask_hold,bench_single_cluster_batch_cycles,17
