@@ -9,15 +9,17 @@ already holds the layouts of its four ``tse_cluster`` instances and its
 with the views that the top was laid out over, so that you can time the
 design flat and review the partitions' edges.
 
-Three releases have been handed over. Release 1.1 changes the top alone: an
+Four releases have been handed over. Release 1.1 changes the top alone: an
 ECO on release 1.0's final top layout adds the MASK_HOLD bit of CONTROL (see
 Mask hold below) and stitches its register into scan chain 23. Its
 partitions are those of release 1.0, file for file. Release 1.2 adds a
 second speed grade of release 1.1, with ``clk`` at 1.0 GHz (1.000 ns), laid
 out anew at every level in the same outlines and with the same pins (see
-The 1.0 GHz grade below). A figure in these notes belongs to release 1.0
-unless it is marked as release 1.1 or as the grade's, and was not measured
-again on the 1.1 top.
+The 1.0 GHz grade below). Release 1.3 builds the grade again with spare
+cells at every level and makes ``QUIET_CYCLES`` reset to 602 on that base
+by a change in metal only (see Release 1.3: spare base and quiet-time reset below). A figure in these notes
+belongs to release 1.0 unless it is marked as release 1.1, the grade's or
+release 1.3's, and was not measured again on the 1.1 top.
 
 The hand-off set
 ================
@@ -125,9 +127,10 @@ section 1.0 GHz grade.
 
 Software must program ``QUIET_CYCLES`` from the grade's clock, because the
 same count is 15% shorter in time at 1.0 GHz. The reset value of 512 cycles
-is 602 ns at 850 MHz and 512 ns in the grade, and the longest sync-to-ack
-round trip at full rate is 454 ns and 386 ns. The Duiker-TSE interface
-specification gives both in section Quiet time and ack delay.
+is 602 ns at 850 MHz and 512 ns in release 1.2's grade, and the longest
+sync-to-ack round trip at full rate is 454 ns and 386 ns. Release 1.3's ECO
+top resets the count to 602, which is 602 ns in the grade. The Duiker-TSE
+interface specification gives these in section Quiet time and ack delay.
 
 The figures below come from the clean run of release 1.2 (commit 3131c41):
 the grade's whole sign-off runs, its flat timing and clock-tree checks on the
@@ -167,6 +170,111 @@ hub      shift  +3,698.8 ps     +5.0 ps
 top      func   +33.9 ps        +5.9 ps
 top      shift  +832.6 ps       +5.9 ps
 =======  =====  ==============  ============
+
+Release 1.3: spare base and quiet-time reset
+--------------------------------------------
+
+Release 1.3 is the 1.0 GHz grade built again with spare cells at every level
+(the spare base), and one metal-only change made on it: ``QUIET_CYCLES``
+resets to 602, so that the quiet time after ``presetn`` is 602 ns in both
+grades. Outlines, pins, pin order, clocks, modes and chains are the grade's.
+The Duiker-TSE specification, section Spare cells, gives the groups, their
+counts and where they are placed.
+
+You build both sets with ``make handoff-1.3``, after the layouts of the
+spare base and of the ECO (``make signoff-1ghz-spare`` and ``make
+signoff-quiet-reset`` build them). The spare base's set goes to
+``build/handoff-1.3/spare_base`` and the ECO's to
+``build/handoff-1.3/quiet_reset``. The ECO's partitions are the spare base's,
+and the target fails unless every file of their sets is identical by
+SHA-256. It also traces the scan chains of both tops and fails unless each
+level's pin table equals that of release 1.2's grade, which equals release
+1.1's.
+
+Each level's folder of these sets holds two more files than the grade's.
+
+================================  ============================================
+File                              Contents
+================================  ============================================
+``tse_LEVEL_spares.csv``          every spare cell: instance, cell, x and y in
+                                  um, orientation, free or used
+``tse_top_changed_masks.txt``     the ECO's set only: the masks that differ
+                                  from the spare base's top, one a line
+================================  ============================================
+
+The spare table is written from the level's final database. A spare is
+used once an input has left its group's tie or an output drives a load.
+
+Making a metal-only change on this base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that fits into the free spares of a level can be made without new
+base masks. The quiet-time reset is the example, and
+``flow/tse_top/quiet_reset.tcl`` is the script to start from. The steps are:
+
+1. Apply the RTL change as a patch to a copy, and synthesize the copy, so
+   that the equivalence check has the netlist to compare against.
+2. Find by query the registers and nets that the change touches and the
+   nearest free spares of the kinds needed. Lift dont_touch on the chosen
+   spares only, and rewire them.
+3. Stop if a touched net already has a shape on V4 or above.
+4. Route only the touched nets, on M2 to M4, in a session read from the
+   DEF in which every other net is held as special wiring, and splice
+   their wiring into the DEF. Do not let the router touch anything else.
+5. Compare the new GDS with the base's layer by layer
+   (``flow/compare_masks.py``). Only V1, M2, V2, M3, V3 and M4 may differ.
+6. Sign off the new top with a configuration whose ``[frozen]`` table starts
+   from the base's final DEF, and whose goals hold cells added, removed,
+   moved and resized at 0 and nets rerouted at the number of touched nets.
+
+Inside a partition, the change must also keep the partition's pins, so that
+the top is not laid out again.
+
+The quiet-time reset ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+602 is 0x025A and 512 is 0x0200, so bits 1, 3, 4 and 6 of
+``u_apb.quiet_cycles_q`` load 1 in place of 0 while the synchronized
+``presetn`` is low. Each takes an inverter and a NAND2 of the spare groups
+beside the APB block: D = NAND2(INV(D before), reset), which is the old D
+outside reset and 1 in it. The reset comes from a leaf net of the
+``presetn`` synchronizer's tree inside the APB block. The registers are on
+``pclk``, so the change costs no ``clk`` timing.
+
+The change uses 8 of the top's 96 spare cells: an inverter and a NAND2 of
+each of groups 0, 1 and 2, the three beside the APB block. The ECO's spare
+table marks them used. It touches 16 nets, all routed on M2 to M4, and
+changes the masks V1, M2, V2, M3, V3 and M4. Every new VIA12 lands inside a
+cell pin's M1, so M1 is unchanged. No cell was added, removed, moved or
+resized.
+
+The figures below are from the whole sign-off runs of the spare base and of
+the ECO's top, with flat timing and the own checks on their layouts. Power
+and IR drop rest on the SRAM's typical view and are estimates. The ECO's
+top has the spare top's figures, except that its bench resets
+``QUIET_CYCLES`` to 602.
+
+==========================================  ===========  ===========  =============
+Figure, spare base of the 1.0 GHz grade     Cluster      Hub          Top
+==========================================  ===========  ===========  =============
+Setup slack, func, SS                       +28.4 ps     +83.2 ps     +44.7 ps
+Hold slack, FF                              +6.3 ps      +5.5 ps      +4.7 ps
+Flat setup (SS) and hold (FF)                                         +37.1, +5.5 ps
+Port register skew (limit 50.0 ps)          30.7 ps      42.7 ps      26.9 ps
+Skew between any two registers, flat, SS                              87.7 ps
+Insertion, clk port to any register, SS                               380.6 ps
+Clock slew at any clock pin, flat, TT                                 47.9 ps
+Utilization, routed                         54.41%       52.29%       81.87%
+Hold cells, share of cell area              2.56%        3.99%        2.84%
+SLVT cells                                  0.00%        1.57%        0.00%
+Spare cells                                 120 a copy   90           96
+Static IR drop, SRAMs at 4.71 mW            0.56%        0.47%        0.97%
+Power at the workload                       25.0 mW      26.2 mW      129.5 mW, die
+==========================================  ===========  ===========  =============
+
+The flat skew of 87.7 ps is within the 100 ps limit but 16.6 ps over the
+grade's. Its ends are a cluster's early input-port registers and the hub's
+retire registers (Spare base of the 1.0 GHz grade, the run record).
 
 Outlines
 ========
@@ -451,7 +559,7 @@ synchronizer inside the top. Hold each low for at least 8 ``pclk`` cycles
 
 After ``rst_n`` the engine accepts no post until the first full
 configuration update from the APB side has landed, and then stays quiet for
-``QUIET_CYCLES`` cycles (512 by default), during which acks are dropped and
+``QUIET_CYCLES`` cycles (512 at reset, 602 in release 1.3's ECO top), during which acks are dropped and
 no multicast starts. Software must set ``QUIET_CYCLES`` above the slowest
 sync-to-ack time of any core plus the mesh delay. The reasons, the reset of
 one domain alone and the derivation of the minimum lengths are in the
