@@ -69,3 +69,22 @@ grade_1ghz/tse_cluster,signoff,0.0197,0.000,0.0068,0,0,2452.6
 grade_1ghz/tse_hub,signoff,0.0500,0.000,0.0039,0,0,3577.9
 grade_1ghz/tse_top,signoff,0.0383,0.000,0.0075,0,0,1393.7
 grade_1ghz/flat,flat_timing,0.0330,0.000,0.0049,,,
+spare_first/tse_cluster,route,0.0224,0.000,,0,,
+spare_first/tse_hub,route,0.0373,0.000,,0,,
+spare_free_sites/tse_cluster,route,0.0224,0.000,,0,,
+spare_free_sites/tse_hub,route,0.0373,0.000,,0,,
+spare_flop_clock_tied/tse_cluster,route,0.0221,0.000,,0,,
+spare_flop_clock_tied/tse_hub,route,0.0378,0.000,,0,,
+spare_flop_clock_tied/tse_top,route,-0.2945,-0.2945,,0,,
+spare_scan_en_setup_out/tse_hub,route,0.0700,0.000,0.0060,0,,3541.4
+spare_scan_en_setup_out/tse_top,route,0.0421,0.000,0.0059,0,,
+spare_scan_en_setup_out/tse_cluster,signoff,0.0253,0.000,0.0075,0,0,2451.0
+spare_port_nets_held/tse_cluster,route,0.0259,0.000,,0,,
+spare_port_nets_held/tse_hub,route,0.0737,0.000,,0,,
+spare_port_nets_held/tse_top,route,0.0444,0.000,0.0072,0,,
+spare_record/tse_cluster,signoff,0.0284,0.000,0.0063,0,0,2451.2
+spare_record/tse_hub,signoff,0.0832,0.000,0.0055,0,0,3546.0
+spare_record/tse_top,signoff,0.0447,0.000,0.0047,0,0,1377.4
+spare_record/flat,flat_timing,0.0371,0.000,0.0055,,,
+quiet_reset_record/tse_top,signoff,0.0447,0.000,0.0047,0,0,1377.4
+quiet_reset_record/flat,flat_timing,0.0371,0.000,0.0055,,,

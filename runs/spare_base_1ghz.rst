@@ -83,9 +83,10 @@ Figures against release 1.2's grade
 
 The spare base's figures below are from the whole sign-off runs that
 recorded them (``signoff run ... --record``) and the flat timing and own
-checks on the same layouts, at commit 3fb956c with the working tree of
-d80309e. The grade's are from the clean run of release 1.2 (commit
-3131c41). Power and IR drop rest on the SRAM's typical view and are
+checks on the same layouts. Those layouts are byte-identical (SHA-256 of
+every final GDS and DEF) to the ones that the clean run of release 1.3
+built from commit 0e05dda. The grade's figures are from the clean run of
+release 1.2 (commit 3131c41). Power and IR drop rest on the SRAM's typical view and are
 estimates.
 
 ==================================  ==============  ==============  ==============  ==============  ==============  ==============
