@@ -399,6 +399,17 @@ def whole_mode(args, layout, die, grid, xs, ys):
         chosen = [(column, row) for row in range(rows) for column in range(columns)]
     else:
         chosen = [tuple(tile) for tile in merged["missing"]]
+    area = None
+    if args.within:
+        fields = [int(value) for value in args.within.split(",")]
+        if len(fields) != 4:
+            fail(f"--within {args.within} is not four numbers")
+        area = {(column, row) for column in range(fields[0], fields[2] + 1) for row in range(fields[1], fields[3] + 1)
+                if column < columns and row < rows}
+        if not area:
+            fail(f"--within {args.within} holds no tile of the grid")
+        chosen = [tile for tile in chosen if tile in area]
+        say(f"only the {len(area)} tiles from ({fields[0]},{fields[1]}) to ({fields[2]},{fields[3]})")
     say(f"{len(chosen)} windows for the stand-in, each its tile and {HALO_UM} um around it")
 
     # Draw the bad wire in the first of those tiles
@@ -534,6 +545,14 @@ def whole_mode(args, layout, die, grid, xs, ys):
             say(f"FAIL {sum(entry['judged_rule_markers'].get(rule, 0) for entry in tiles)} markers of "
                 f"{label(rule)}, a rule that no judged window breaks")
         fail(f"{len(beyond)} rules broken beyond those of the judged windows, in {len(bad_tiles)} tiles")
+    if area is not None:
+        left = area - set(signoff_tiles) - set(chosen)
+        if left:
+            fail(f"{len(left)} of the {len(area)} tiles asked for judged by neither sign-off nor the stand-in")
+        say(f"PASS, all {len(area)} tiles asked for judged, {len(area & set(signoff_tiles))} by sign-off's draw and "
+            f"{len(chosen)} by the stand-in, with markers only in rules that sign-off's judged windows break too; "
+            f"the other {total - len(area)} windows were not asked for")
+        return
     if judged != total:
         fail(f"{total - judged} windows judged by neither sign-off nor the stand-in")
     say(f"PASS, {judged} of {total} windows judged, {merged['covered']} by sign-off's draw and "
@@ -547,6 +566,7 @@ def main():
     parser.add_argument("--tile", action="append", help="column,row, cut out with its context")
     parser.add_argument("--whole", action="store_true", help="judge every window sign-off's draw left")
     parser.add_argument("--all", action="store_true", help="with --whole, run a window on every tile")
+    parser.add_argument("--within", help="with --whole, only the tiles from column,row to column,row, as 2,9,4,10")
     parser.add_argument("--runs", nargs="*", default=[], help="sign-off drc run folders of the level")
     parser.add_argument("--cache", help="window places of drc_windows.py, kept between calls")
     parser.add_argument("--deck", required=True)
