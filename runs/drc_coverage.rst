@@ -430,6 +430,45 @@ no layout was at hand in which some groups have taps and others do not.
 The 30 um test is the project's reading of the rule's description and has
 no counterpart in the deck.
 
+Release 1.3
+-----------
+
+The spare base's partitions were run through ``make drc-all`` with the
+windows of their recorded sign-off runs, on GDS files byte-identical to
+those of release 1.3's clean run. The ECO's top keeps the spare top's base
+layers (its frozen check), so only the tiles that hold its rerouted nets
+were asked for, with the stand-in's ``--within``: columns 2 to 4 and rows 9
+and 10 of the top's 25 x 18 grid, which take in every shape of the 16
+touched nets (x 24.6 to 39.7 um, y 87.6 to 99.4 um).
+
+::
+
+    make drc-all LEVEL=cluster_1ghz_spare GDS=build/tse_cluster_1ghz_spare/final.gds RUNS=build/signoff-tse_cluster_1ghz_spare-full
+    make drc-all LEVEL=hub_1ghz_spare GDS=build/tse_hub_1ghz_spare/final.gds RUNS=build/signoff-tse_hub_1ghz_spare-full
+    make drc-all LEVEL=top_1ghz_spare GDS=build/tse_top_1ghz_spare/final.gds RUNS=build/signoff-tse_top_1ghz_spare-full DRC_JOBS=3
+    python3 checks/drc_stand_in.py build/quiet_reset/final.gds --whole --all --within 2,9,4,10 \
+      --runs build/signoff-tse_top_1ghz_quiet-full --deck ... --jobs 2 --out build/drc-stand-in-quiet-all
+
+=======================  =======  ===============  ==========  ===================  ==========
+Level                    Windows  Sign-off's draw  Stand-in    Markers beyond the   Latch-up
+                                                               judged rules         by regions
+=======================  =======  ===============  ==========  ===================  ==========
+tse_cluster_1ghz_spare   72       36, default      36          none                 PASS, 6 s
+tse_hub_1ghz_spare       100      36, default      64          none                 PASS, 12 s
+tse_top_1ghz_spare       450      90, default      361         none                 PASS, 22 s
+tse_top_1ghz_quiet       6 asked  6, default       6 (all)     none                 as the
+                                                                                    spare top
+=======================  =======  ===============  ==========  ===================  ==========
+
+The cluster's run took 11 minutes and the hub's 21, two deck runs at a
+time, and the spare top's 82, three at a time. Every window of the three
+spare levels was judged (``drc stand-in: PASS, 450 of 450 windows judged``
+at the top). All six tiles of the ECO's nets were among the 90 windows of the
+ECO's own sign-off draw, and the stand-in ran them again with ``--all``
+and found no marker beyond the judged rules. The same six tiles with a
+10 nm M4 wire drawn in the first one failed (``FAIL 1 markers of M4.W.1, a
+rule that no judged window breaks``).
+
 Not checked
 -----------
 

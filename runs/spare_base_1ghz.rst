@@ -85,7 +85,7 @@ The spare base's figures below are from the whole sign-off runs that
 recorded them (``signoff run ... --record``) and the flat timing and own
 checks on the same layouts. Those layouts are byte-identical (SHA-256 of
 every final GDS and DEF) to the ones that the clean run of release 1.3
-built from commit 0e05dda. The grade's figures are from the clean run of
+built from commit d85dece. The grade's figures are from the clean run of
 release 1.2 (commit 3131c41). Power and IR drop rest on the SRAM's typical view and are
 estimates.
 

@@ -12,29 +12,90 @@ clusters.
 
 ![The released top, routed: four clusters, the hub, the station strips, the edge rows of the port buffers and the thermal keep-out](runs/tse_top_route.png)
 
-This is **release 1.2**, and it is **signed off**. Release 1.2 adds a
-second speed grade: release 1.1 implemented again with `clk` at 1.0 GHz
-(1.000 ns), from the same RTL and testbench, in the same outlines and with
-the same pins, so that the die can take either grade without a floorplan
-change. One run on a clean checkout of commit 3131c41, with an empty
-`build/`, ran
+This is **release 1.3**, and it is **signed off**. Release 1.3 gives the
+1.0 GHz grade a base with spare cells at every level, and makes the first
+change on that base in metal alone: `QUIET_CYCLES` resets to 602, so that
+the quiet time after `presetn` is 602 ns in both grades. One run on a clean
+checkout of commit d85dece, with an empty `build/`, ran
 
-    make -j2 signoff SIGNOFF_FLAGS=--release
-    make signoff-mask-hold SIGNOFF_FLAGS=--release
-    make -j2 signoff-1ghz SIGNOFF_FLAGS=--release
-    make handoff && make handoff-1.1 && make handoff-1ghz
+    make signoff-1ghz-spare SIGNOFF_FLAGS=--release
+    make signoff-quiet-reset SIGNOFF_FLAGS=--release
+    make handoff-1.3
+    make check-releases
 
-and ended with SIGNOFF PASS under the release bars for every level of
-release 1.0 (`tse_cluster`, `tse_hub`, `tse_top`), for release 1.1's top
-(`tse_top_mask_hold`) and for the grade's three levels (`tse_cluster_1ghz`,
-`tse_hub_1ghz`, `tse_top_1ghz`). Flat timing passed in both modes at SS and
-FF for all three tops, every own check passed, and the hand-off sets of
-releases 1.0, 1.1 and the grade were written and read back
-(`runs/release_1.2.rst`). Every figure below comes from that run. Figures
-that rest on the SRAM's typical-only view (IR drop, power) are estimates.
-Later commits change documents, records and the DRC stand-in only.
+and ended with SIGNOFF PASS under the release bars for the spare base's
+three levels (`tse_cluster_1ghz_spare`, `tse_hub_1ghz_spare`,
+`tse_top_1ghz_spare`) and for the ECO's top (`tse_top_1ghz_quiet`). Flat
+timing passed in both modes at SS and FF for both tops, every own check
+passed, the ECO changed only the masks V1, M2, V2, M3, V3 and M4, both
+hand-off sets were written and read back, and releases 1.0, 1.1 and 1.2
+rebuilt to the SHA-256 of release 1.2's layouts and passed the own checks
+again (`runs/release_1.3.rst`). In the spare cluster's and hub's runs the
+lock check found no locked limits beside the checkout and was not
+applicable; it passed in the other two runs, and for those two levels in
+the same checkout afterwards. Every figure of release 1.3 below comes from
+that run. Figures that rest on the SRAM's typical-only view (IR drop, power)
+are estimates. Later commits change documents, records and the DRC
+stand-in's tile option, which no sign-off or layout step reads.
+
+## Release 1.3: spare base and quiet-time reset
+
+The spare base is the grade built again with a spare stage after
+placement: groups of 12 RVT cells (2 INVx2, BUFx2, 2 NAND2x1, 2 NOR2x1,
+AOI22x1, OAI22x1, AND2x2, DFFHQNx1 and a TIELOx1 that ties every input),
+10 in each cluster, 8 in the hub (a flop in 2 of them, off the retire cone)
+and 8 at the top (3 beside the APB block). They sit on free sites of the
+densest logic, so that placement is otherwise the grade's, cell for cell.
+Spare gates are dont_touch, and every stage counts the spares
+(`flow/spare_stage.tcl`, `flow/tse_LEVEL/spare_1ghz.tcl`,
+`runs/spare_base_1ghz.rst`). The ECO rewires 8 spares beside the APB block
+and routes its 16 nets on M2 to M4 with every other wire held
+(`flow/tse_top/quiet_reset.tcl`, `runs/quiet_reset_eco.rst`). Its RTL and
+bench changes are patches in `eco/quiet_reset/`, applied after the mask
+hold's to a copy, and a copy still at 512 fails the bench
+(`runs/quiet_reset_bench.rst`).
+
+![The spare top, routed](runs/tse_top_1ghz_spare_route.png)
+
+| Figure | Limit | 1.2 grade: cluster | hub | top | 1.3 spare base: cluster | hub | top |
+|---|---|---|---|---|---|---|---|
+| Setup slack at SS, 5% OCV | >= 0 | +19.7 ps | +50.0 ps | +38.3 ps | +28.4 ps | +83.2 ps | +44.7 ps |
+| Setup slack, flat, SS | >= 0 | | | +33.0 ps | | | +37.1 ps |
+| Hold slack at FF | >= 0 | +6.8 ps | +3.9 ps | +7.5 ps | +6.3 ps | +5.5 ps | +4.7 ps |
+| Hold slack, flat, FF | >= 0 | | | +4.9 ps | | | +5.5 ps |
+| Port register skew | 50.0 ps | 28.8 ps | 40.0 ps | 24.1 ps | 30.7 ps | 42.7 ps | 26.9 ps |
+| Skew between any two registers, flat, SS | 100 ps | | | 71.1 ps | | | 87.7 ps |
+| Insertion, flat, SS | 590 ps | | | 381.1 ps | | | 380.6 ps |
+| Clock slew, flat, TT | 60 ps | | | 40.8 ps | | | 47.9 ps |
+| Utilization, routed | 54% / 52%, one point | 54.45% | 52.70% | | 54.41% | 52.29% | |
+| Hold cells, share of cell area | < 8% | 3.06% | 3.56% | 4.34% | 2.56% | 3.99% | 2.84% |
+| SLVT cells | <= 32% | 0.00% | 1.49% | 0.00% | 0.00% | 1.57% | 0.00% |
+| Spare cells | | | | | 120 | 90 | 96 |
+| Power at the workload (estimate) | | 25.1 mW | 26.2 mW | 129.7 mW, die | 25.0 mW | 26.2 mW | 129.5 mW, die |
+| Static IR drop (estimate) | 1.5% per level | 0.74% | 0.46% | 0.98% | 0.56% | 0.47% | 0.97% |
+| Batch rate, ack to completion, every final netlist | <= 17, <= 11 cycles | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 |
+
+The worst paths are the grade's, or their shifts have a found cause
+(`runs/spare_base_1ghz.rst`). The hub's repair after the tree leaves setup
+from `scan_en` out, which sign-off never times at 1.000 ns, because setup
+repair on the SE pins took the first spare hubs over 53.0%. The hub then
+gained 33 ps of setup, and the top follows the hub's new view.
+
+| ECO's top, against the spare top | Goal or limit | Value |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | the 16 touched | 16, on M2 to M4 |
+| Changed masks | V1 to M4 only | V1, M2, V2, M3, V3, M4 (M1 unchanged) |
+| Spares used | | 8 of the top's 96 |
+| Setup, hold at SS, FF | >= 0 | +44.7 ps, +4.7 ps; flat +37.1, +5.5 ps |
+| `QUIET_CYCLES` at reset | 602 | 602 (0x025A), read back after every `presetn` in the bench |
 
 ## The 1.0 GHz grade
+
+Release 1.2, the grade, was signed off by one clean run of commit 3131c41
+together with releases 1.0 and 1.1 (`runs/release_1.2.rst`), and its
+figures below come from that run. Release 1.3's clean run rebuilt the
+layouts of all three releases to the same bytes.
 
 The grade keeps every budget that is a time (the mesh stop's 500, 470 and
 590 ps, the APB's 4.5 ns, uncertainty, the clock-tree limits) and takes the
@@ -77,8 +138,9 @@ level, from four start states, and every final netlist gave the RTL's cycle
 figures.
 
 Software must program `QUIET_CYCLES` from the grade's clock: the reset value
-of 512 cycles is 602 ns at 850 MHz and 512 ns in the grade (Duiker-TSE
-interface specification, section Quiet time and ack delay).
+of 512 cycles is 602 ns at 850 MHz and 512 ns in release 1.2's grade, and
+release 1.3's ECO top resets it to 602 (Duiker-TSE interface specification,
+section Quiet time and ack delay).
 
 ## Release 1.1 and 1.0
 
@@ -160,7 +222,10 @@ cluster through placement with its floorplan and scan check, proves the
 placed netlist equal to the RTL, and runs the early sign-off on every level.
 For the 1.0 GHz grade it runs lock and design of its three configurations
 and takes its cluster through placement with the floorplan check and the
-early sign-off run. It took 15 minutes on a clean clone of commit 3131c41.
+early sign-off run, and for release 1.3 it does the same with the spare
+base's three configurations and the ECO's, the spare cluster's floorplan
+check counting its spare groups. It took 15 minutes on a clean clone of
+commit aa87683, on a machine busy with other runs.
 Other targets:
 
 | Target | What it does |
@@ -186,6 +251,15 @@ Other targets:
 | `make synth-cluster-1ghz` (`place-`, `route-`, `hub`, `top`) | the 1.0 GHz grade's stages into `build/tse_LEVEL_1ghz/`, with the grade's settings in `flow/tse_LEVEL/grade_1ghz.tcl` |
 | `make signoff-1ghz` | every level of the grade to GDS, each level's whole sign-off in turn, flat timing and the own checks on the grade's layouts |
 | `make handoff-1ghz` | after `make handoff-1.1`: the grade's hand-off set in `build/handoff-1ghz`, its scan chains traced, its pin tables compared with release 1.1's |
+| `make place-cluster-1ghz-spare` (`route-`, `hub`, `top`) | the spare base's stages into `build/tse_LEVEL_1ghz_spare/`, the grade's settings with `flow/tse_LEVEL/spare_1ghz.tcl` |
+| `make signoff-1ghz-spare` | every level of the spare base to GDS, each level's whole sign-off in turn, flat timing in both modes at SS and FF, and the own checks |
+| `make quiet-reset-bench`, `quiet-reset-bad` | the bench with both quiet-reset patches on the patched copy, and on a copy still at 512, which must fail |
+| `make quiet-reset-layout` | the quiet-reset ECO on the spare top's final layout into `build/quiet_reset/final.*` |
+| `make signoff-quiet-reset` | after `make signoff-1ghz-spare`: the ECO's whole sign-off, flat timing with the spare partitions, the own checks and the list of changed masks |
+| `make handoff-1.3` | the spare base's and the ECO's hand-off sets in `build/handoff-1.3/`, with spare tables and the ECO's changed masks, read back; the ECO's partitions compared with the spare base's |
+| `make check-releases` | releases 1.0, 1.1 and 1.2 rebuilt, every final GDS and DEF compared with `runs/release_hashes.csv`, and the own checks on them |
+| `make compare-masks-bad`, `check-releases-bad`, `quiet-reset-splice-bad` | the mask list, the hash comparison and the ECO's splice check on spoiled inputs, each of which must fail |
+| `make drc-latchup LEVEL=top` (`top_1ghz`, `top_1ghz_spare`), `drc-latchup-bad` | the latch-up rule on regions of a die, and on dies with taps removed, which must fail |
 | `make model` | the two protocol models (run in CI with `make model-bad`) |
 | `make own-checks-bad`, `make model-bad` | the own checks and the models on the spoiled inputs of `tests/cases/`, each of which must fail |
 
@@ -204,9 +278,9 @@ outside the checkout if you want builds kept apart from it.
 | `checks/` | the project's own layout, scan and reset checks with their benches |
 | `tests/cases/` | the spoiled inputs that the own checks and the models must fail on, and the RTL edits of the surviving mutants |
 | `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
-| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level, and each level's settings of the 1.0 GHz grade (`grade_1ghz.tcl`) |
+| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level, each level's settings of the 1.0 GHz grade (`grade_1ghz.tcl`) and of its spare base (`spare_1ghz.tcl`), the spare stage and the ECO stages |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both grades (`*_1ghz` for 1.0 GHz); `signoff/pending` lists what is open |
-| `eco/mask_hold/` | the RTL and bench patches of the mask-hold ECO, applied by make to a copy |
+| `eco/mask_hold/`, `eco/quiet_reset/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, applied by make to a copy |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -217,15 +291,35 @@ outside the checkout if you want builds kept apart from it.
 
 - DRC judged every window of the grade's cluster (72) and hub (100), by
   sign-off's draw and the project's stand-in of the flow's deck, with no
-  marker beyond the rules that sign-off's own judged windows break, and the
-  deck's latch-up rule found nothing on either whole die. At both tops of
-  release 1.0 and of the grade, every one of the 450 windows went through the
-  deck with the same result, but the latch-up rule's pass on the whole top
-  die had not ended after more than 80 minutes, so the tool's
-  verdict on the tops is open and latch-up is judged there only inside the
-  windows. Release 1.0's partitions had 71 of 72 and 95 of 100 windows
-  judged by seeded sign-off runs and the rest by the stand-in, and release
-  1.1's top 197 of 450 by seeded runs alone (`runs/drc_coverage.rst`).
+  marker beyond the rules that sign-off's own judged windows break. At both
+  tops of release 1.0 and of the grade, every one of the 450 windows went
+  through the deck with the same result. Latch-up, which a window cannot
+  judge, now has a finished verdict on every top that is handed off:
+  `checks/latchup.py` runs the deck's ACTIVE.LUP.1 on overlapping regions
+  with a 31 um halo, and also holds every device within 30 um of a tap. The
+  tops of releases 1.0, 1.1 and 1.2 and the spare top pass in under a
+  minute each, and a top with the taps near one edge removed fails. The
+  deck's own latch-up pass on a whole top never ended, and the check's copy
+  of the rule was compared with the deck only on a cluster without taps,
+  where both gave the same markers. Every window of the spare base's three
+  levels (72, 100 and 450) was judged by sign-off's draw or the stand-in,
+  with no marker beyond the judged rules, and so were the six tiles of the
+  ECO's rerouted nets; the ECO's other windows keep the spare top's base
+  and upper layers. Release 1.1's top had 197 of 450 windows judged by
+  seeded runs alone (`runs/drc_coverage.rst`).
+- The spare base's flat skew is 87.7 ps at SS, inside the 100 ps limit but
+  16.6 ps over the grade's 71.1 ps and over the trees' 60 ps aim. Its ends
+  are again a cluster's early input-port registers and the hub's retire
+  registers; the spare cluster's tree has 13.6 ps less insertion than the
+  grade's (`runs/spare_base_1ghz.rst`).
+- The spare hub and top leave setup from `scan_en` out of the flow's repair.
+  Sign-off times those paths only in shift mode at 10 ns, where they pass by
+  nanoseconds, so this is a choice of the flow, not an exception of the
+  constraints.
+- The quiet-reset ECO's `[frozen]` table names its 16 touched nets under
+  except, because their new VIA12 cuts count under M1. The names are those
+  of this netlist, and the ECO's make rule fails if they no longer match the
+  stage's touched nets. M1 itself is judged by the mask list, geometrically.
 - The cluster's sign-off `rtl` check rests three compare points
   (`u_acks.event_stray_acks[3:1]`) on random cycles. The project's own
   equivalence run proved the cluster's final netlist equal to the RTL at
