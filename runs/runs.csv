@@ -88,3 +88,8 @@ spare_record/tse_top,signoff,0.0447,0.000,0.0047,0,0,1377.4
 spare_record/flat,flat_timing,0.0371,0.000,0.0055,,,
 quiet_reset_record/tse_top,signoff,0.0447,0.000,0.0047,0,0,1377.4
 quiet_reset_record/flat,flat_timing,0.0371,0.000,0.0055,,,
+release_1.3/tse_cluster_1ghz_spare,signoff,0.0284,0.000,0.0063,0,0,2451.2
+release_1.3/tse_hub_1ghz_spare,signoff,0.0832,0.000,0.0055,0,0,3546.0
+release_1.3/tse_top_1ghz_spare,signoff,0.0447,0.000,0.0047,0,0,1377.4
+release_1.3/tse_top_1ghz_quiet,signoff,0.0447,0.000,0.0047,0,0,1377.4
+release_1.3/flat,flat_timing,0.0371,0.000,0.0055,,,
