@@ -165,3 +165,157 @@ proc add_port_hold_margin {clock margin} {
   set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [all_inputs -no_clocks]
   puts "clock: input ports held to $margin ps of hold margin beyond the constraints"
 }
+
+# Driver of a net: the instance pin that drives it, or "" for none
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock gates that drive the clock pins of every macro of a master.
+# Stops where a macro clock pin is not driven by a gate of its own.
+proc macro_clock_gates {master pins} {
+  set gates {}
+  foreach inst [macros_of $master] {
+    foreach pin $pins {
+      set driver [net_driver [[$inst findITerm $pin] getNet]]
+      if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "clock: [$inst getName]/$pin is not driven by a clock gate"
+      }
+      lappend gates [list [$driver getInst] $inst $pin]
+    }
+  }
+  return $gates
+}
+
+# Take the macros' clock gates off the tree builder. Their outputs stay on
+# the macro clock pins, so the macros are clocked only when enabled.
+proc detach_macro_clock_gates {master pins} {
+  set gates [macro_clock_gates $master $pins]
+  foreach item $gates {
+    [[lindex $item 0] findITerm CLK] disconnect
+  }
+  puts "clock: took [llength $gates] macro clock gates off the tree"
+  return $gates
+}
+
+# Feed each macro clock gate from the tree above the nearest leaf of the
+# register tree, and place it beside the pin that it drives. Of the nets from
+# that leaf's feed, where the macro buffer of an ungated macro is fed, up to
+# the root, the gate takes the one that puts its macro pin nearest the
+# registers' mean arrival at the slow corner. The gate's own delay is two to
+# three tree buffers, so the leaf's feed alone clocks the macro late.
+proc attach_macro_clock_gates {gates port} {
+  set leaves [register_leaf_nets $port]
+  if {[llength $leaves] == 0} {
+    error "clock: no leaf of the $port tree to hang the macro clock gates on"
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  set target [mean_clock_arrival $port slow]
+  if {$target <= 0.0} {
+    error "clock: no mean arrival of the $port tree to aim the macro clock pins at"
+  }
+  puts [format "clock: macro clock pins aimed at the registers' mean arrival, %.1f ps at SS" $target]
+  foreach item $gates {
+    lassign $item gate inst pin
+    set box [[$inst findITerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net location
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $gate setLocation [expr {$x + [ord::microns_to_dbu 2.0]}] $y
+    $gate setPlacementStatus PLACED
+
+    # Try each net from the leaf's feed to the root
+    set feeds {}
+    set net $best
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      lappend feeds $net
+    }
+    if {[llength $feeds] == 0} {
+      error "clock: the leaf [$best getName] has no feed"
+    }
+    set macro_pin [get_pins "[$inst getName]/$pin"]
+    set chosen ""
+    foreach feed $feeds {
+      set clock_pin [$gate findITerm CLK]
+      if {[$clock_pin getNet] ne "NULL"} {
+        $clock_pin disconnect
+      }
+      $clock_pin connect $feed
+      estimate_parasitics -placement
+      set arrival [get_property $macro_pin arrival_max_rise]
+      set gap [expr {abs($arrival - $target)}]
+      puts [format "clock: [$gate getName] on [$feed getName] clocks [$inst getName]/$pin at %.1f ps" $arrival]
+      if {$chosen eq "" || $gap < $chosen_gap} {
+        set chosen $feed
+        set chosen_gap $gap
+      }
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $chosen
+    puts "clock: [$gate getName] drives [$inst getName]/$pin, fed from [$chosen getName]"
+  }
+  estimate_parasitics -placement
+}
+
+# Fail wherever a macro clock pin is not driven by its own clock gate, or a
+# gate's clock pin hangs on no net of the tree
+proc check_macro_clock_gates {master pins port} {
+  set failures 0
+  set count 0
+  foreach inst [macros_of $master] {
+    foreach pin $pins {
+      incr count
+      set net [[$inst findITerm $pin] getNet]
+      set driver [net_driver $net]
+      set driver_master [expr {$driver eq "" ? "nothing" : [[[$driver getInst] getMaster] getName]}]
+      if {![string match ICG* $driver_master]} {
+        puts "clock: FAIL [$inst getName]/$pin is driven by $driver_master, not by its clock gate"
+        incr failures
+        continue
+      }
+      set gate [$driver getInst]
+      if {[llength [$net getITerms]] != 2} {
+        puts "clock: FAIL [$gate getName] drives [expr {[llength [$net getITerms]] - 1}] pins, not [$inst getName]/$pin alone"
+        incr failures
+      }
+      set clock_net [[$gate findITerm CLK] getNet]
+      if {$clock_net eq "NULL" || ![ungated_clock_net $clock_net $port]} {
+        puts "clock: FAIL [$gate getName] is not fed from the $port tree"
+        incr failures
+        continue
+      }
+      puts "clock: [$inst getName]/$pin on [$gate getName] ([[$gate getMaster] getName]), fed from [$clock_net getName]"
+    }
+  }
+  if {$count == 0} {
+    error "clock: no $master macro found"
+  }
+  if {$failures > 0} {
+    error "clock: $failures of $count macro clock pins not on their gates"
+  }
+  puts "clock: all $count macro clock pins on their gates"
+}

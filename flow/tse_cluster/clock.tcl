@@ -17,8 +17,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Take the SRAM clocks off the tree builder, which would give them a macro
-# tree of their own, clocked well apart from the flops around them
-set sram_clocks [detach_macro_clocks fakeregfile_128x64 {rclk wclk}]
+# tree of their own, clocked well apart from the flops around them. Gated
+# SRAM clocks keep their gates, and the gates come off the tree instead.
+if {[info exists macro_clock_gates]} {
+  set sram_gates [detach_macro_clock_gates fakeregfile_128x64 {rclk wclk}]
+} else {
+  set sram_clocks [detach_macro_clocks fakeregfile_128x64 {rclk wclk}]
+}
 
 # Clock the flops behind the input ports early. Input budgets count from
 # the mean arrival with no hold margin outside, so a port flop on time
@@ -32,7 +37,11 @@ unset_dont_use [concat $clock_root_buffer $clock_buffers $clock_macro_buffer]
 # Build the tree from the clock pin, the early port flops as planned skew
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -latency_as_skew
-attach_macro_clocks $sram_clocks clk $clock_macro_buffer
+if {[info exists macro_clock_gates]} {
+  attach_macro_clock_gates $sram_gates clk
+} else {
+  attach_macro_clocks $sram_clocks clk $clock_macro_buffer
+}
 set_kit_dont_use
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -66,4 +75,7 @@ report_clock_skew
 report_stage cts
 report_corners cts
 report_insertion clk cts
+if {[info exists macro_clock_gates]} {
+  check_macro_clock_gates fakeregfile_128x64 {rclk wclk} clk
+}
 write_stage cts

@@ -139,10 +139,24 @@ clock_tree_synthesis -clk_nets $local_nets -buf_list $local_buffers -root_buf [l
 # Lift the clock gates to the root of their tree. The tree builder hangs them
 # at its leaves and balances the gated branches not at all, so their
 # registers came out 50 to 85 ps after the others and missed hold from them.
+# A gate goes to the tap of its group, and to the register block's tap if
+# no group names it.
+proc gate_tap_net {name tap_groups tap_nets} {
+  dict for {group patterns} $tap_groups {
+    if {[dict exists $tap_nets $group]} {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          return [dict get $tap_nets $group]
+        }
+      }
+    }
+  }
+  return [dict get $tap_nets registers]
+}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set clock_pin [$inst findITerm CLK]
-    set gate_root [expr {[string match u_apb.* [$inst getName]] ? [$block findNet pclk] : [dict get $tap_nets registers]}]
+    set gate_root [expr {[string match u_apb.* [$inst getName]] ? [$block findNet pclk] : [gate_tap_net [$inst getName] $tap_groups $tap_nets]}]
     $clock_pin disconnect
     $clock_pin connect $gate_root
     puts "clock: [$inst getName] now hangs on [$gate_root getName]"

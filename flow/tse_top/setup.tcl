@@ -216,3 +216,13 @@ if {[info exists ::env(TSE_SPARE)]} {
   source $flow_dir/lib/spare.tcl
   source $flow_dir/$design/spare_$::env(TSE_GRADE).tcl
 }
+
+# Low-power revision of a grade, over its spare base's settings
+if {[info exists ::env(TSE_LP)] && $::env(TSE_LP) ne ""} {
+  source $flow_dir/$design/lp_$::env(TSE_GRADE).tcl
+}
+
+# Trial settings over the low-power revision's
+if {[info exists ::env(TSE_LP_TRIAL)] && $::env(TSE_LP_TRIAL) ne ""} {
+  source $flow_dir/$design/lp_trial_$::env(TSE_LP_TRIAL).tcl
+}
