@@ -2,15 +2,19 @@
 
 RELEASE_HASHES ?= runs/release_hashes.csv
 RELEASE_COMMIT := 3131c41
+RELEASE_HASHES_1.3 ?= runs/release_hashes_1.3.csv
+RELEASE_COMMIT_1.3 := d85dece
 RELEASE_BUILD ?= build
 RELEASE_CHECKS ?= build/checks-releases
 HASH_PYTHON ?= python3
 
-.PHONY: check-releases check-releases-bad release-hashes compare-release-hashes compare-masks-bad
+.PHONY: check-releases check-releases-bad release-hashes compare-release-hashes release-hashes-1.3 compare-release-hashes-1.3 \
+  compare-masks-bad
 
-# Table of every release's final GDS and DEF. RELEASE_BUILD must be a build
-# of RELEASE_COMMIT made from an empty build folder, with its hand-off sets,
-# whose manifests must name that commit.
+# Tables of the releases' final GDS and DEF, one for releases 1.0 to 1.2 and
+# one for release 1.3. RELEASE_BUILD must be a build of the table's commit
+# made from an empty build folder, with its hand-off sets, whose manifests
+# must name that commit.
 release-hashes:
 	$(HASH_PYTHON) checks/release_hashes.py write $(RELEASE_BUILD) --commit $(RELEASE_COMMIT) --table $(RELEASE_HASHES)
 
@@ -18,10 +22,21 @@ compare-release-hashes:
 	@mkdir -p $(RELEASE_CHECKS)
 	$(HASH_PYTHON) checks/release_hashes.py compare $(RELEASE_BUILD) --table $(RELEASE_HASHES) 2>&1 | tee $(RELEASE_CHECKS)/hashes.log
 
+release-hashes-1.3:
+	$(HASH_PYTHON) checks/release_hashes.py write $(RELEASE_BUILD) --releases 1.3 --commit $(RELEASE_COMMIT_1.3) \
+	  --table $(RELEASE_HASHES_1.3)
+
+compare-release-hashes-1.3:
+	@mkdir -p $(RELEASE_CHECKS)
+	$(HASH_PYTHON) checks/release_hashes.py compare $(RELEASE_BUILD) --releases 1.3 --table $(RELEASE_HASHES_1.3) 2>&1 \
+	  | tee $(RELEASE_CHECKS)/hashes-1.3.log
+
 # Own checks on the rebuilt layouts. Flat timing and the clock tree check
 # read the netlists and parasitics of each level's whole sign-off run, so
 # they stay with the sign-off targets. Release 1.1's partitions are release
-# 1.0's and are checked there.
+# 1.0's and are checked there. Release 1.3 is checked in two sets, the spare
+# base's three levels and the quiet-reset ECO's top, because each set takes
+# its own netlists, layouts and RTL.
 RELEASE_OWN_CHECKS_1.0 := own-scan_shift-cluster own-scan_shift-hub own-scan_shift-top own-four_state_reset-top \
   own-four_state_reset-cluster own-four_state_reset-hub own-four_state_reset-top-netlist \
   own-layout_shares-cluster own-layout_shares-hub own-layout_shares-top own-channels-top
@@ -30,12 +45,17 @@ RELEASE_OWN_CHECKS_1.2 := $(RELEASE_OWN_CHECKS_1.0)
 RELEASE_CHECK_VARS_1.0 :=
 RELEASE_CHECK_VARS_1.1 = $(filter-out CHECK_DIR=%,$(mask_hold_check_vars))
 RELEASE_CHECK_VARS_1.2 = $(filter-out CHECK_DIR=%,$(grade_check_vars))
+RELEASE_OWN_CHECKS_1.3-spare := $(filter-out own-clock_tree-top,$(GRADE_OWN_CHECKS))
+RELEASE_OWN_CHECKS_1.3-quiet := $(filter-out own-clock_tree-top,$(QUIET_RESET_OWN_CHECKS))
+RELEASE_CHECK_VARS_1.3-spare = $(filter-out CHECK_DIR=%,$(spare_check_vars))
+RELEASE_CHECK_VARS_1.3-quiet = $(filter-out CHECK_DIR=%,$(quiet_reset_check_vars))
+RELEASE_CHECK_SETS := 1.0 1.1 1.2 1.3-spare 1.3-quiet
 
 release_checks = $(MAKE) --no-print-directory -k $(RELEASE_OWN_CHECKS_$(1)) $(RELEASE_CHECK_VARS_$(1)) \
   CHECK_DIR=$(RELEASE_CHECKS)/$(1) > $(RELEASE_CHECKS)/own-checks-$(1).log 2>&1
 
-# Rebuild the final layouts of releases 1.0, 1.1 and 1.2 through their own
-# targets, compare every GDS and DEF with the committed table, then run the
+# Rebuild the final layouts of releases 1.0 to 1.3 through their own
+# targets, compare every GDS and DEF with the committed tables, then run the
 # own checks of each release in its own folder. Make redoes only what is out
 # of date, so a layout edited in place is caught by its hash. Every step
 # runs; any failure fails.
@@ -52,41 +72,59 @@ check-releases:
 	echo "check-releases: rebuilding release 1.2, log $(RELEASE_CHECKS)/rebuild-1.2.log"; \
 	$(MAKE) --no-print-directory grade-layouts > $(RELEASE_CHECKS)/rebuild-1.2.log 2>&1 \
 	  || { tail -5 $(RELEASE_CHECKS)/rebuild-1.2.log; failed="$$failed rebuild-1.2"; }; \
+	echo "check-releases: rebuilding release 1.3, log $(RELEASE_CHECKS)/rebuild-1.3.log"; \
+	{ $(MAKE) --no-print-directory spare-layouts \
+	  && $(MAKE) --no-print-directory $(QUIET_RESET_DIR)/final.gds; } > $(RELEASE_CHECKS)/rebuild-1.3.log 2>&1 \
+	  || { tail -5 $(RELEASE_CHECKS)/rebuild-1.3.log; failed="$$failed rebuild-1.3"; }; \
 	echo "check-releases: hashes against $(RELEASE_HASHES)"; \
 	$(MAKE) --no-print-directory compare-release-hashes > $(RELEASE_CHECKS)/compare.log 2>&1 || failed="$$failed hashes"; \
 	grep -E "^hashes: (FAIL|PASS)" $(RELEASE_CHECKS)/compare.log || tail -5 $(RELEASE_CHECKS)/compare.log; \
-	for release in 1.0 1.1 1.2; do \
+	echo "check-releases: hashes of release 1.3 against $(RELEASE_HASHES_1.3)"; \
+	$(MAKE) --no-print-directory compare-release-hashes-1.3 > $(RELEASE_CHECKS)/compare-1.3.log 2>&1 || failed="$$failed hashes-1.3"; \
+	grep -E "^hashes: (FAIL|PASS)" $(RELEASE_CHECKS)/compare-1.3.log || tail -5 $(RELEASE_CHECKS)/compare-1.3.log; \
+	for release in $(RELEASE_CHECK_SETS); do \
 	  echo "check-releases: own checks of release $$release in $(RELEASE_CHECKS)/$$release"; \
 	  case $$release in \
 	    1.0) $(call release_checks,1.0) || failed="$$failed own-checks-1.0";; \
 	    1.1) $(call release_checks,1.1) || failed="$$failed own-checks-1.1";; \
 	    1.2) $(call release_checks,1.2) || failed="$$failed own-checks-1.2";; \
+	    1.3-spare) $(call release_checks,1.3-spare) || failed="$$failed own-checks-1.3-spare";; \
+	    1.3-quiet) $(call release_checks,1.3-quiet) || failed="$$failed own-checks-1.3-quiet";; \
 	  esac; \
 	  grep -E "^(scan|reset|shares|channels): " $(RELEASE_CHECKS)/own-checks-$$release.log \
 	    || tail -5 $(RELEASE_CHECKS)/own-checks-$$release.log; \
 	done; \
 	grep -qF "$(MASK_HOLD_CHAIN_23)" $(RELEASE_CHECKS)/own-checks-1.1.log || failed="$$failed chain-23-1.1"; \
 	if [ -n "$$failed" ]; then echo "check-releases: FAIL at$$failed"; exit 1; fi; \
-	echo "check-releases: PASS, releases 1.0, 1.1 and 1.2 rebuilt, every final GDS and DEF equal to $(RELEASE_HASHES), every own check passed"
+	echo "check-releases: PASS, releases 1.0 to 1.3 rebuilt, every final GDS and DEF equal to $(RELEASE_HASHES) and $(RELEASE_HASHES_1.3), every own check passed"
 
 # The comparison must fail a table with one hash changed, a table without
-# that row, and a build folder without the layouts. The committed table
-# must pass first, or those failures prove nothing.
+# that row, and a build folder without the layouts, and release 1.3's table
+# with one hash changed. The committed tables must pass first, or those
+# failures prove nothing.
 RELEASE_BAD := $(RELEASE_CHECKS)/bad
 RELEASE_BAD_ROW := 1.1,tse_top_mask_hold,mask_hold/final.gds
 RELEASE_BAD_NAME = $(subst $(comma),$(space),$(RELEASE_BAD_ROW))
+RELEASE_BAD_ROW_1.3 := 1.3,tse_top_1ghz_quiet,quiet_reset/final.gds
+RELEASE_BAD_NAME_1.3 = $(subst $(comma),$(space),$(RELEASE_BAD_ROW_1.3))
+change_hash = awk -F, -v row="$(1)" 'BEGIN { OFS = "," } $$1 "," $$2 "," $$3 == row { $$4 = sprintf("%064d", 0) } { print }' \
+  $(2) > $(3)
 
 check-releases-bad:
 	@rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/no-layouts
 	@$(MAKE) --no-print-directory compare-release-hashes RELEASE_CHECKS=$(RELEASE_BAD)/clean > $(RELEASE_BAD)/clean.log 2>&1 \
 	  || { tail -5 $(RELEASE_BAD)/clean.log; echo "bad: FAIL $(RELEASE_BUILD) does not match $(RELEASE_HASHES)"; exit 1; }
 	@grep "^hashes: PASS" $(RELEASE_BAD)/clean.log
-	awk -F, -v row="$(RELEASE_BAD_ROW)" 'BEGIN { OFS = "," } $$1 "," $$2 "," $$3 == row { $$4 = sprintf("%064d", 0) } { print }' \
-	  $(RELEASE_HASHES) > $(RELEASE_BAD)/changed.csv
+	@$(MAKE) --no-print-directory compare-release-hashes-1.3 RELEASE_CHECKS=$(RELEASE_BAD)/clean-1.3 > $(RELEASE_BAD)/clean-1.3.log 2>&1 \
+	  || { tail -5 $(RELEASE_BAD)/clean-1.3.log; echo "bad: FAIL $(RELEASE_BUILD) does not match $(RELEASE_HASHES_1.3)"; exit 1; }
+	@grep "^hashes: PASS" $(RELEASE_BAD)/clean-1.3.log
+	$(call change_hash,$(RELEASE_BAD_ROW),$(RELEASE_HASHES),$(RELEASE_BAD)/changed.csv)
+	$(call change_hash,$(RELEASE_BAD_ROW_1.3),$(RELEASE_HASHES_1.3),$(RELEASE_BAD)/changed-1.3.csv)
 	grep -vF "$(RELEASE_BAD_ROW)," $(RELEASE_HASHES) > $(RELEASE_BAD)/dropped.csv
 	@for table in changed dropped; do \
 	  ! cmp -s $(RELEASE_HASHES) $(RELEASE_BAD)/$$table.csv || { echo "bad: FAIL the $$table table equals the committed one"; exit 1; }; \
 	done
+	@! cmp -s $(RELEASE_HASHES_1.3) $(RELEASE_BAD)/changed-1.3.csv || { echo "bad: FAIL the changed-1.3 table equals the committed one"; exit 1; }
 	@for case in changed:$(RELEASE_BAD)/changed.csv:$(RELEASE_BUILD):differs \
 	    dropped:$(RELEASE_BAD)/dropped.csv:$(RELEASE_BUILD):"has no row" \
 	    empty:$(RELEASE_HASHES):$(RELEASE_BAD)/no-layouts:missing; do \
@@ -99,7 +137,15 @@ check-releases-bad:
 	  grep -qF "hashes: FAIL $(RELEASE_BAD_NAME) $$finding" $(RELEASE_BAD)/$$name.log \
 	    || { echo "bad: FAIL no finding \"$$finding\" for $(RELEASE_BAD_NAME)"; exit 1; }; \
 	done
-	@echo "check-releases-bad: the changed hash, the dropped row and the missing layouts each failed the comparison"
+	@echo "bad: comparing $(RELEASE_BUILD) with $(RELEASE_BAD)/changed-1.3.csv"
+	@if $(MAKE) --no-print-directory compare-release-hashes-1.3 RELEASE_HASHES_1.3=$(RELEASE_BAD)/changed-1.3.csv \
+	    RELEASE_CHECKS=$(RELEASE_BAD)/changed-1.3 > $(RELEASE_BAD)/changed-1.3.log 2>&1; then \
+	  echo "bad: FAIL the comparison passed the changed-1.3 case"; exit 1; fi
+	@grep -E "^hashes: FAIL" $(RELEASE_BAD)/changed-1.3.log | head -3
+	@grep -qF "hashes: FAIL $(RELEASE_BAD_NAME_1.3) differs" $(RELEASE_BAD)/changed-1.3.log \
+	  || { echo "bad: FAIL no finding \"differs\" for $(RELEASE_BAD_NAME_1.3)"; exit 1; }
+	@grep -qF "of release 1.3 differ" $(RELEASE_BAD)/changed-1.3.log || { echo "bad: FAIL the finding does not name release 1.3"; exit 1; }
+	@echo "check-releases-bad: releases 1.0 to 1.2 failed on the changed hash, the dropped row and the missing layouts, and release 1.3 on the changed hash"
 
 # Mask list of a metal-only ECO, tried on the grade's top and spoiled copies
 # of it. An added M3 box and a moved M3-M4 via must pass with exactly their
