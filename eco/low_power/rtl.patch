@@ -199,16 +199,34 @@ diff -ruN a/rtl/tse_hub_upload.sv b/rtl/tse_hub_upload.sv
  
    // upload ports, registered at the port
    input  logic [CLUSTERS-1:0]    request,
-@@ -280,6 +281,8 @@
+@@ -52,10 +53,11 @@
+   logic [1:0]                owner_q [BANKS];
+   logic [SLOTS_PER_BANK-1:0] free_q [BANKS];
+ 
+-  // per slot state and arrival queue
+-  logic [3:0]                    last_index_q [BATCH_SLOTS];
+-  logic [5:0]                    originator_q [BATCH_SLOTS];
+-  logic [3:0]                    queue_q [BATCH_SLOTS];
++  // Per slot state and arrival queue. The gated rows are packed arrays, so
++  // that they stay registers and are not read as a memory on a gated clock.
++  logic [BATCH_SLOTS-1:0][3:0]   last_index_q;
++  logic [BATCH_SLOTS-1:0][5:0]   originator_q;
++  logic [BATCH_SLOTS-1:0][3:0]   queue_q;
+   logic [3:0]                    queue_head_q;
+   logic [3:0]                    queue_tail_q;
+   logic [COUNT_BITS-1:0]         queue_count_q;
+@@ -279,7 +281,9 @@
+   logic [BANKS-1:0]      write_last_q;
    logic [6:0]            write_address_q [BANKS];
    logic [ENTRY_BITS-1:0] write_data_q [BANKS];
-   logic [5:0]            write_originator_q [BANKS];
+-  logic [5:0]            write_originator_q [BANKS];
++  logic [BANKS-1:0][5:0] write_originator_q;
 +  logic [BANKS-1:0]      write_load;
 +  logic [BANKS-1:0]      write_clk;
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -293,13 +296,21 @@
+@@ -293,13 +297,21 @@
      end
    end
  
@@ -237,7 +255,7 @@ diff -ruN a/rtl/tse_hub_upload.sv b/rtl/tse_hub_upload.sv
      end
    end
  
-@@ -339,7 +350,20 @@
+@@ -339,7 +351,20 @@
      end
    end
  
