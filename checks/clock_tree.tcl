@@ -6,6 +6,9 @@ set corner $::env(CORNER)
 set tap_spread_limit 20.0
 set insertion_limit 590.0
 set skew_limit 100.0
+if {[info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+  set skew_limit $::env(CLOCK_SKEW_LIMIT)
+}
 set slew_limit 60.0
 puts "clocks: corner $corner"
 
@@ -129,6 +132,24 @@ foreach pin [get_pins -hierarchical */*] {
     }
   }
 }
+# Measure the SRAM clock pins and their gates' clock pins on their own, so
+# that a revision with gated SRAM clocks shows each of them timed
+set macro_pins [get_pins -hierarchical -quiet -filter "name == rclk || name == wclk" */*]
+set macro_slew 0.0
+set macro_timed 0
+foreach pin $macro_pins {
+  if {[get_property $pin is_clock]} {
+    incr macro_timed
+    set macro_slew [expr {max($macro_slew, [get_property $pin slew_max])}]
+  }
+}
+puts [format "clocks: %d of %d SRAM clock pins on the clock network, worst slew %.1f ps" \
+  $macro_timed [llength $macro_pins] $macro_slew]
+if {[info exists ::env(CLOCK_MACRO_PINS)] && $::env(CLOCK_MACRO_PINS) ne ""} {
+  judge [expr {$macro_timed == $::env(CLOCK_MACRO_PINS) && [llength $macro_pins] == $::env(CLOCK_MACRO_PINS)}] \
+    "$macro_timed SRAM clock pins timed on the clock network (expected $::env(CLOCK_MACRO_PINS))"
+}
+
 # The slew limit holds at the typical corner, as the sign-off's clock check
 # takes it for this kit. The slow and fast figures are reported only.
 if {$corner eq "TT"} {

@@ -5,7 +5,8 @@ import argparse
 import re
 import sys
 
-from scan_chains import Netlist, PLAIN_FLOP, SCAN_FLOP, CLOCK_GATE, SPARE, spare_flops, write_simulation_netlist
+from scan_chains import (Netlist, PLAIN_FLOP, SCAN_FLOP, CLOCK_GATE, PASS_THROUGH, SPARE, spare_flops,
+                         write_simulation_netlist)
 
 # Output ports that carry a payload under a valid of their own link, and the
 # scan data. Every other output port is a control output.
@@ -72,11 +73,16 @@ DATAPATH = {
     ],
 }
 
+SRAM = re.compile(r"^fakeregfile_")
+SRAM_CLOCK_PINS = ("rclk", "wclk")
+
 FLOP_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 BIT_INDEX = re.compile(r"\[\d+\]$")
 GENERATE_INDEX = re.compile(r"\[\d+\]")
 RESULT = re.compile(r"^reset: (\d+) of (\d+) flops and clock gates unknown")
 SPARE_LINE = re.compile(r"^reset: spare (\S+) (\S+)(?: in (\S+))?, (?:output open|fault (.+))$")
+SRAM_CLOCKS = re.compile(r"^reset: (\d+) SRAM clock pins, (\d+) of them on (\d+) clock gates$")
+CLOCK_LINE = re.compile(r"^reset: (?:FAIL )?SRAM clock (.+) on (no clock gate|\S+)(?:, known| unknown in .+)$")
 
 
 # Name of the RTL register behind a flop, without the bit and with every
@@ -99,12 +105,41 @@ def reference(name):
     return f"{name} " if name.startswith("\\") else name
 
 
+# Walk back from every SRAM clock pin through buffers and inverters to the
+# clock gate whose GCLK drives it. Return each pin with its gate, or None
+# where the walk ends on anything else.
+def sram_clocks(netlist):
+    drivers = {}
+    for master, name, pins in netlist.logic_instances():
+        if CLOCK_GATE.match(master) and pins.get("GCLK"):
+            drivers[pins["GCLK"]] = (master, name, None)
+        elif PASS_THROUGH.match(master) and pins.get("Y"):
+            drivers[pins["Y"]] = (master, name, pins.get("A"))
+    found = []
+    for master, name, pins in netlist.logic_instances():
+        if not SRAM.match(master):
+            continue
+        for pin in SRAM_CLOCK_PINS:
+            net = pins.get(pin)
+            gate = None
+            seen = set()
+            while net in drivers and net not in seen:
+                seen.add(net)
+                driver, driver_name, net = drivers[net]
+                if CLOCK_GATE.match(driver):
+                    gate = driver_name
+                    break
+            found.append((name, pin, gate))
+    return found
+
+
 def plain(name):
     return name.replace("\\", "").replace(" ", "")
 
 
 # Write the harness include: the instance with its ports wired, the control
-# outputs, and a task that reports every flop and clock gate still unknown
+# outputs, a task that reports every flop and clock gate still unknown, and
+# tasks that sample and report every SRAM clock pin
 def write_harness(netlist, blocks, path):
     control = []
     connections = []
@@ -140,6 +175,14 @@ def write_harness(netlist, blocks, path):
             for inner_name, faults in spare_flops(blocks[master]):
                 spares.append((master, name, inner_name, faults))
 
+    # SRAM clock pins, with the clock gate that drives each
+    clocks = [(netlist.module, "", macro, pin, gate) for macro, pin, gate in sram_clocks(netlist)]
+    for master, name, pins in netlist.logic_instances():
+        if master in blocks:
+            clocks += [(master, name, macro, pin, gate) for macro, pin, gate in sram_clocks(blocks[master])]
+    gated = [clock for clock in clocks if clock[4] is not None]
+    gates = {(instance, gate) for _, instance, _, _, gate in gated}
+
     ready = ", ".join("1'b1" if re.fullmatch(r"ingress\d*_ready", port) else "1'b0" for port, _, _ in control)
     with open(path, "w") as out:
         out.write(f"localparam bit TWO_CLOCKS = {int('pclk' in netlist.ports)};\n")
@@ -167,6 +210,26 @@ def write_harness(netlist, blocks, path):
             where = f" in {instance}" if instance else ""
             verdict = f"fault {'; '.join(faults)}" if faults else "output open"
             out.write(f"  $display(\"reset: spare {module} {plain(name)}{where}, {verdict}\");\n")
+        out.write("endtask\n\n")
+
+        out.write(f"int sram_clock_unknown [{max(len(clocks), 1)}];\n")
+        out.write(f"real sram_clock_first [{max(len(clocks), 1)}];\n\n")
+        out.write("task automatic sample_sram_clocks();\n")
+        for index, (module, instance, macro, pin, gate) in enumerate(clocks):
+            path_name = f"{instance}.{reference(macro)}" if instance else reference(macro)
+            out.write(f"  if ($isunknown(dut.{path_name}.{pin})) begin "
+                      f"if (sram_clock_unknown[{index}] == 0) sram_clock_first[{index}] = $realtime; "
+                      f"sram_clock_unknown[{index}]++; end\n")
+        out.write("endtask\n\n")
+        out.write("task automatic report_sram_clocks(output int failures);\n  failures = 0;\n")
+        out.write(f"  $display(\"reset: {len(clocks)} SRAM clock pins, {len(gated)} of them on "
+                  f"{len(gates)} clock gates\");\n")
+        for index, (module, instance, macro, pin, gate) in enumerate(clocks):
+            where = f" in {instance}" if instance else ""
+            name = f"{module} {plain(macro)}.{pin}{where} on {plain(gate) if gate else 'no clock gate'}"
+            out.write(f"  if (sram_clock_unknown[{index}] == 0) $display(\"reset: SRAM clock {name}, known\");\n")
+            out.write(f"  else begin failures++; $display(\"reset: FAIL SRAM clock {name} unknown in %0d samples, "
+                      f"first at %0.3f ns\", sram_clock_unknown[{index}], sram_clock_first[{index}]); end\n")
         out.write("endtask\n")
     print(f"reset: {len(control)} control output ports ({position} bits), "
           f"{len(registers)} flops and clock gates")
@@ -174,17 +237,25 @@ def write_harness(netlist, blocks, path):
         print(f"reset: control output {port}" + (f" [{width - 1}:0]" if width > 1 else ""))
     if spares:
         print(f"reset: {len(spares)} spare flops, judged after the simulation")
+    print(f"reset: {len(clocks)} SRAM clock pins, {len(gated)} of them on {len(gates)} clock gates")
+    for module, instance, macro, pin, gate in clocks:
+        where = f" in {instance}" if instance else ""
+        print(f"reset: SRAM clock {module} {plain(macro)}.{pin}{where} on {plain(gate) if gate else 'no clock gate'}")
     return 0
 
 
-# Judge the simulation log: every control output known, and every register
-# still unknown a datapath register by the table above
-def judge(log_path):
+# Judge the simulation log: every control output and SRAM clock pin known,
+# and every register still unknown a datapath register by the table above.
+# Where gated SRAM clocks are expected, every SRAM clock pin must be on a gate.
+def judge(log_path, expect_gated=False):
     failures = []
     unknown = []
     spares = {}
     passed_ports = False
     counted = None
+    sram_counted = None
+    gated = []
+    ungated = []
     with open(log_path) as log:
         for line in log:
             if line.startswith("reset: spare "):
@@ -196,6 +267,13 @@ def judge(log_path):
             elif line.startswith("reset: unknown "):
                 fields = line.split()
                 unknown.append((fields[2], fields[3], fields[5] if len(fields) > 5 else ""))
+            elif SRAM_CLOCKS.match(line):
+                sram_counted = tuple(int(field) for field in SRAM_CLOCKS.match(line).groups())
+            elif CLOCK_LINE.match(line):
+                name, gate = CLOCK_LINE.match(line).groups()
+                (ungated if gate == "no clock gate" else gated).append(name)
+                if line.startswith("reset: FAIL"):
+                    failures.append(line.strip()[len("reset: FAIL"):].lstrip(", "))
             elif line.startswith("reset: PASS every control output known"):
                 passed_ports = True
             elif line.startswith("reset: FAIL"):
@@ -208,6 +286,22 @@ def judge(log_path):
         failures.append("no flops found in the netlist")
     elif counted[0] != len(unknown):
         failures.append(f"{counted[0]} flops counted unknown, {len(unknown)} listed")
+
+    # Count the SRAM clock pins against the lines that name them
+    if sram_counted is None:
+        failures.append(f"no SRAM clock count from the simulation in {log_path}")
+    else:
+        pins, on_gates, gate_count = sram_counted
+        if len(gated) != on_gates or len(gated) + len(ungated) != pins:
+            failures.append(f"{pins} SRAM clock pins and {on_gates} gated counted, "
+                            f"{len(gated)} gated and {len(ungated)} ungated listed")
+        print(f"reset: {pins} SRAM clock pins, {on_gates} on {gate_count} clock gates"
+              + (", gated SRAM clocks expected" if expect_gated else ""))
+        if expect_gated and on_gates == 0:
+            failures.append(f"no SRAM clock pin on a clock gate, of {pins}, where gated SRAM clocks are expected")
+        if expect_gated:
+            for name in ungated:
+                failures.append(f"SRAM clock {name} on no clock gate, where gated SRAM clocks are expected")
 
     # Excuse a spare flop, which is never clocked, only while its output is open
     for (module, flop, instance), fault in sorted(spares.items(), key=lambda item: [part or "" for part in item[0]]):
@@ -239,7 +333,8 @@ def judge(log_path):
         print(f"reset: FAIL {failure}")
     if failures:
         return 1
-    print("reset: PASS, every control output and control register known after reset")
+    print(f"reset: PASS, every control output and control register known after reset, "
+          f"and every SRAM clock pin, {len(gated)} of {len(gated) + len(ungated)} on clock gates")
     return 0
 
 
@@ -251,10 +346,12 @@ def main():
     parser.add_argument("--simulation-netlist")
     parser.add_argument("--harness")
     parser.add_argument("--judge", help="simulation log to judge")
+    parser.add_argument("--expect-gated-sram-clocks", action="store_true",
+                        help="fail unless every SRAM clock pin is driven by a clock gate")
     args = parser.parse_args()
 
     if args.judge:
-        return judge(args.judge)
+        return judge(args.judge, args.expect_gated_sram_clocks)
 
     print(f"reset: reading {args.netlist}")
     netlist = Netlist(args.netlist)

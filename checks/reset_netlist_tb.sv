@@ -45,18 +45,31 @@ module reset_netlist_tb;
   always @(negedge clk) begin
     if (checking) begin
       sample();
+      sample_sram_clocks();
     end
   end
 
   always @(negedge pclk) begin
     if (checking && TWO_CLOCKS) begin
       sample();
+      sample_sram_clocks();
+    end
+  end
+
+  // Sample the SRAM clock pins with clk high as well. At a falling edge a
+  // clock gate's output is the AND of a low clock, so an unknown enable
+  // shows only while the clock is high.
+  always @(posedge clk) begin
+    if (checking) begin
+      #(CLK_PERIOD / 4);
+      sample_sram_clocks();
     end
   end
 
   initial begin
     automatic int failures = 0;
     automatic int unknown = 0;
+    automatic int clock_failures = 0;
 
     // Hold the resets for the minimum length, clocks running
     if (TWO_CLOCKS) begin
@@ -121,6 +134,10 @@ module reset_netlist_tb;
       end
     end
 
+    // Report each SRAM clock pin
+    report_sram_clocks(clock_failures);
+    failures += clock_failures;
+
     // List the registers still unknown, with clk high so that a clock gate
     // shows its latch
     @(posedge clk);
@@ -129,7 +146,7 @@ module reset_netlist_tb;
     $display("reset: %0d of %0d flops and clock gates unknown at %0.3f ns", unknown, REGISTERS, $realtime);
 
     if (failures > 0) begin
-      $display("reset: FAIL, %0d control output findings", failures);
+      $display("reset: FAIL, %0d findings at control outputs and SRAM clock pins", failures);
     end else begin
       $display("reset: PASS every control output known after reset");
     end
