@@ -105,7 +105,7 @@ dict for {name switching} $switching_of {
   set weight 0.0
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
     set capacitance [$net capacitance $corner max]

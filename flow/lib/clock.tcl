@@ -206,13 +206,17 @@ proc detach_macro_clock_gates {master pins} {
   return $gates
 }
 
-# Feed each macro clock gate from the tree above the nearest leaf of the
-# register tree, and place it beside the pin that it drives. Of the nets from
-# that leaf's feed, where the macro buffer of an ungated macro is fed, up to
-# the root, the gate takes the one that puts its macro pin nearest the
-# registers' mean arrival at the slow corner. The gate's own delay is two to
-# three tree buffers, so the leaf's feed alone clocks the macro late.
-proc attach_macro_clock_gates {gates port} {
+# Give each macro's clock gates a buffer of their own beside the macro, as
+# an ungated macro gets, fed from the net that feeds the nearest leaf of the
+# register tree or from one of the nets above it: the highest that still
+# clocks the macro no earlier than the registers' mean arrival at the slow
+# corner, or the leaf's feed where even that clocks it earlier. The gate and the buffer together take three or four tree
+# levels, so a macro fed where an ungated one is fed came out 80 ps after
+# the hub's mean. A macro clocked before the mean became the die's earliest
+# register and widened the flat skew. The buffer keeps the wire from the
+# tree off the gates' clock pins and the gates' load off the tree.
+proc attach_macro_clock_gates {gates port master {levels 4}} {
+  set block [ord::get_db_block]
   set leaves [register_leaf_nets $port]
   if {[llength $leaves] == 0} {
     error "clock: no leaf of the $port tree to hang the macro clock gates on"
@@ -224,10 +228,18 @@ proc attach_macro_clock_gates {gates port} {
   if {$target <= 0.0} {
     error "clock: no mean arrival of the $port tree to aim the macro clock pins at"
   }
-  puts [format "clock: macro clock pins aimed at the registers' mean arrival, %.1f ps at SS" $target]
+  puts [format "clock: registers' mean arrival %.1f ps at SS before the macro clock gates are fed" $target]
+
+  # Group the gates by macro
+  set by_macro [dict create]
   foreach item $gates {
     lassign $item gate inst pin
-    set box [[$inst findITerm $pin] getBBox]
+    dict lappend by_macro [$inst getName] [list $gate $pin]
+  }
+  dict for {name items} $by_macro {
+    set inst [$block findInst $name]
+    lassign [lindex $items 0] first_gate first_pin
+    set box [[$inst findITerm $first_pin] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -240,13 +252,28 @@ proc attach_macro_clock_gates {gates port} {
         set best_distance $distance
       }
     }
-    $gate setLocation [expr {$x + [ord::microns_to_dbu 2.0]}] $y
-    $gate setPlacementStatus PLACED
 
-    # Try each net from the leaf's feed to the root
+    # Place the buffer and the gates beside the macro's clock pins
+    set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $name _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
+    $buffer setLocation [expr {$x + [ord::microns_to_dbu 2.0]}] $y
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block ${buffer_name}_net]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm Y] connect $gate_net
+    set offset 4.0
+    foreach item $items {
+      lassign $item gate pin
+      $gate setLocation [expr {$x + [ord::microns_to_dbu $offset]}] $y
+      $gate setPlacementStatus PLACED
+      [$gate findITerm CLK] connect $gate_net
+      set offset [expr {$offset + 2.0}]
+    }
+
+    # Try the leaf's feed and the nets above it
     set feeds {}
     set net $best
-    while {1} {
+    while {[llength $feeds] < $levels} {
       set driver [net_driver $net]
       if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         break
@@ -257,28 +284,28 @@ proc attach_macro_clock_gates {gates port} {
     if {[llength $feeds] == 0} {
       error "clock: the leaf [$best getName] has no feed"
     }
-    set macro_pin [get_pins "[$inst getName]/$pin"]
+    set macro_pin [get_pins "$name/$first_pin"]
     set chosen ""
     foreach feed $feeds {
-      set clock_pin [$gate findITerm CLK]
-      if {[$clock_pin getNet] ne "NULL"} {
-        $clock_pin disconnect
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
       }
-      $clock_pin connect $feed
+      $input connect $feed
       estimate_parasitics -placement
       set arrival [get_property $macro_pin arrival_max_rise]
-      set gap [expr {abs($arrival - $target)}]
-      puts [format "clock: [$gate getName] on [$feed getName] clocks [$inst getName]/$pin at %.1f ps" $arrival]
-      if {$chosen eq "" || $gap < $chosen_gap} {
+      puts [format "clock: $buffer_name on [$feed getName] clocks $name/$first_pin at %.1f ps" $arrival]
+      if {$chosen eq "" || $arrival >= $target} {
         set chosen $feed
-        set chosen_gap $gap
       }
     }
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $chosen
-    puts "clock: [$gate getName] drives [$inst getName]/$pin, fed from [$chosen getName]"
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    puts "clock: $name gates on $buffer_name, fed from [$chosen getName]"
   }
+  global_connect
   estimate_parasitics -placement
+  puts [format "clock: registers' mean arrival %.1f ps at SS with the macro clock gates fed" [mean_clock_arrival $port slow]]
 }
 
 # Fail wherever a macro clock pin is not driven by its own clock gate, or a
@@ -318,4 +345,17 @@ proc check_macro_clock_gates {master pins port} {
     error "clock: $failures of $count macro clock pins not on their gates"
   }
   puts "clock: all $count macro clock pins on their gates"
+}
+
+# Clock gates that drive any of these register clock pins, ahead of the tree
+proc gates_of_pins {pins} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach pin $pins {
+    set driver [net_driver [[$block findITerm [get_full_name $pin]] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      lappend gates [[$driver getInst] getName]
+    }
+  }
+  return [lsort -unique $gates]
 }

@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 read_saved_stage $build_dir/floorplan.odb $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers
 
+# Price the workload's power in placement and repair, where the settings
+# name a script that reads its activity
+if {[info exists place_power_script]} {
+  source $place_power_script
+}
+
 # Place, then stitch the chains by where the flops landed. Timing-driven
 # placement has already buffered scan_en to every SE pin by then.
 global_placement -timing_driven -density $place_density

@@ -29,7 +29,11 @@ if {[info exists macro_clock_gates]} {
 # the mean arrival with no hold margin outside, so a port flop on time
 # misses hold by the derates, the uncertainty and its own hold time, and
 # the port regions have no room for hold buffers.
-set_clock_latency -$input_port_lead [input_port_clock_pins clk]
+set lead_pins [input_port_clock_pins clk]
+if {[info exists ungated_port_lead]} {
+  set lead_pins [lmap pin $lead_pins {expr {[llength [gates_of_pins [list $pin]]] ? [continue] : $pin}}]
+}
+set_clock_latency -$input_port_lead $lead_pins
 
 # Free the tree's own buffers from any bar that repair works under
 unset_dont_use [concat $clock_root_buffer $clock_buffers $clock_macro_buffer]
@@ -38,7 +42,7 @@ unset_dont_use [concat $clock_root_buffer $clock_buffers $clock_macro_buffer]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -latency_as_skew
 if {[info exists macro_clock_gates]} {
-  attach_macro_clock_gates $sram_gates clk
+  attach_macro_clock_gates $sram_gates clk $clock_macro_buffer
 } else {
   attach_macro_clocks $sram_clocks clk $clock_macro_buffer
 }

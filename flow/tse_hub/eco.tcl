@@ -23,7 +23,10 @@ set found [eco_violations]
 report_violations route $found
 set repair [eco_failing $found]
 
-if {$repair} {
+# Open the layout for power recovery even where nothing fails
+set rework [expr {$repair || [info exists power_recovery_percent]}]
+
+if {$rework} {
   # Repair on the extracted wires, with the fillers out of the way
   remove_fillers
   set cells [placement_snapshot]
@@ -31,6 +34,13 @@ if {$repair} {
   global_route -start_incremental
   if {[dict get $found slew] + [dict get $found capacitance] > 0} {
     repair_design
+    set found [eco_violations]
+  }
+
+  # Size down cells off the critical paths, then mend what that breaks
+  if {[info exists power_recovery_percent]} {
+    repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin \
+      -skip_cell_moves -skip_placing_again
     set found [eco_violations]
   }
 
@@ -69,7 +79,7 @@ write_verilog $build_dir/final.v
 puts "wrote $build_dir/final.v"
 
 # Extract a changed layout again, and keep the routed extraction otherwise
-if {$repair} {
+if {$rework} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/final.spef
   foreach corner {slow fast} {
@@ -91,7 +101,7 @@ report_stage final
 report_corners final
 
 # Report the changes, and stop on any violation left
-if {$repair} {
+if {$rework} {
   report_eco_changes $changes $rerouted
 } else {
   puts "eco: nothing to repair"

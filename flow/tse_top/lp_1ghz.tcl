@@ -1,5 +1,4 @@
 # Top settings of the 1.0 GHz grade's low-power revision
 
-# Clock tree
-# The stations' clock gates hang on their own station tap, as the register
-# block's gates hang on its tap.
+# The top takes the spare base's settings. Its tree scripts hang each new
+# station gate on its own station tap by query.
