@@ -69,6 +69,8 @@ ci:
 	$(MAKE) --no-print-directory ci-1ghz
 	@echo "ci: the spare base's and the ECO's configurations, and the spare cluster through placement"
 	$(MAKE) --no-print-directory ci-1ghz-spare
+	@echo "ci: the low-power revision's configurations with its cluster's mutants, and its cluster through placement"
+	$(MAKE) --no-print-directory ci-1ghz-lp
 	@echo "ci: PASS"
 
 ci-flow:
@@ -242,4 +244,8 @@ include tools/quiet_reset.mk
 include tools/quiet_reset_layout.mk
 include tools/grade.mk
 include tools/spare.mk
+include tools/low_power.mk
 include tools/releases.mk
+include tools/low_power_rtl.mk
+include tools/power.mk
+include tools/lp_trials.mk

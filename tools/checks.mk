@@ -99,7 +99,7 @@ own-four_state_reset-top:
 	@mkdir -p $(CHECK_DIR)
 	@test -f $(RESET_RTL_DIR)/tse_top.sv || { echo "reset: FAIL no RTL in $(RESET_RTL_DIR)"; exit 1; }
 	$(POPPY) sim --threads $(CHECK_THREADS) $(reset_files) sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_R.sv \
-	  checks/reset_tb.sv --top reset_tb 2>&1 | tee $(reset_log)
+	  sim/ICGx5_ASAP7_75t_R.sv checks/reset_tb.sv --top reset_tb 2>&1 | tee $(reset_log)
 	@grep -q "^reset: PASS, every control signal known after reset" $(reset_log)
 
 # Spoiled RTL: the cluster egress FIFO's count register loses its reset
@@ -121,6 +121,7 @@ RESET_NETLIST_hub ?= build/tse_hub/final.v
 RESET_NETLIST_top ?= build/tse_top/final.v
 RESET_BLOCKS_top = $(RESET_NETLIST_cluster) $(RESET_NETLIST_hub)
 RESET_RUN ?=
+RESET_GATED_SRAM_CLOCKS ?=
 reset_level = $(patsubst %-netlist,%,$(1))
 reset_dir = $(CHECK_DIR)/four_state_reset-$(1)$(if $(RESET_RUN),-$(RESET_RUN))
 
@@ -140,7 +141,8 @@ own-four_state_reset-cluster own-four_state_reset-hub own-four_state_reset-top-n
 	  $(call reset_dir,$*)/net.v checks/reset_netlist_tb.sv --top reset_netlist_tb > $(call reset_dir,$*)/sim.log 2>&1 \
 	  || { tail -20 $(call reset_dir,$*)/sim.log; exit 1; }
 	@grep -v "^reset: unknown " $(call reset_dir,$*)/sim.log
-	$(CHECK_PYTHON) checks/reset_netlist.py --judge $(call reset_dir,$*)/sim.log | tee $(call reset_dir,$*)/result.log
+	$(CHECK_PYTHON) checks/reset_netlist.py --judge $(call reset_dir,$*)/sim.log \
+	  $(if $(RESET_GATED_SRAM_CLOCKS),--expect-gated-sram-clocks) | tee $(call reset_dir,$*)/result.log
 	@grep -q "^reset: PASS, every control output" $(call reset_dir,$*)/result.log
 
 # Spoiled netlists: one control flop takes an unknown D input, as if its reset
@@ -170,6 +172,39 @@ own-four_state_reset-cluster-bad own-four_state_reset-hub-bad own-four_state_res
 	@grep -qF "reset: FAIL control register $(RESET_BAD_REGISTER_$(call reset_level,$*)) unknown" \
 	  $(CHECK_DIR)/four_state_reset-$*-bad/result.log || { echo "bad: FAIL no control register finding"; exit 1; }
 	@echo "bad: cut reset caught"
+
+# Spoiled gated SRAM clocks on copies of the cluster's netlist, which must
+# have them (the low-power revision's): one SRAM read gate with its ENA on an
+# undriven net, and one with its GCLK open. The check must fail each at the
+# macro's rclk pin. The released cluster, whose SRAM clocks are ungated, must
+# fail when gated ones are expected.
+RESET_GATE_BAD_GATE := u_queue.g_bank[0].u_sram.u_read_gate
+RESET_GATE_BAD_PIN := u_queue.g_bank[0].u_sram.u_macro.rclk
+RESET_GATE_BAD_UNGATED ?= build/tse_cluster_1ghz_spare/final.v
+
+.PHONY: own-four_state_reset-cluster-gate-bad
+
+own-four_state_reset-cluster-gate-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@for fault in enable output; do \
+	  netlist=$(CHECK_DIR)/bad/cluster_gate_$$fault.v; \
+	  $(CHECK_PYTHON) $(CASES_DIR)/gate_cut.py $(RESET_NETLIST_cluster) '$(RESET_GATE_BAD_GATE)' $$fault --out $$netlist \
+	    || exit 1; \
+	  if $(MAKE) --no-print-directory own-four_state_reset-cluster RESET_NETLIST_cluster=$$netlist RESET_RUN=gate-$$fault \
+	      RESET_GATED_SRAM_CLOCKS=1 > $(CHECK_DIR)/bad/cluster_gate_$$fault.log 2>&1; then \
+	    echo "bad: FAIL the reset check passed $$netlist"; exit 1; fi; \
+	  grep "^reset: FAIL" $(CHECK_DIR)/four_state_reset-cluster-gate-$$fault/result.log; \
+	  grep -qF "reset: FAIL SRAM clock tse_cluster $(RESET_GATE_BAD_PIN) on " \
+	    $(CHECK_DIR)/four_state_reset-cluster-gate-$$fault/result.log || { echo "bad: FAIL no finding at $(RESET_GATE_BAD_PIN)"; exit 1; }; \
+	  echo "bad: SRAM read gate with its $$fault spoiled caught"; \
+	done
+	@if $(MAKE) --no-print-directory own-four_state_reset-cluster RESET_NETLIST_cluster=$(RESET_GATE_BAD_UNGATED) \
+	    RESET_RUN=gate-ungated RESET_GATED_SRAM_CLOCKS=1 > $(CHECK_DIR)/bad/cluster_gate_ungated.log 2>&1; then \
+	  echo "bad: FAIL the reset check passed the ungated $(RESET_GATE_BAD_UNGATED)"; exit 1; fi
+	@grep "^reset: FAIL" $(CHECK_DIR)/four_state_reset-cluster-gate-ungated/result.log
+	@grep -q "^reset: FAIL no SRAM clock pin on a clock gate" $(CHECK_DIR)/four_state_reset-cluster-gate-ungated/result.log \
+	  || { echo "bad: FAIL no finding of the missing gates"; exit 1; }
+	@echo "bad: ungated SRAM clocks caught where gated ones are expected"
 
 # Spare cells on copies of a level's routed netlist. The good copy gets one
 # tied group of twelve cells, whose flop has its clock and D on the group's
@@ -354,6 +389,8 @@ $(addprefix flat-timing-,$(FLAT_CASES)): flat-timing-%:
 CLOCK_CORNERS := SS TT FF
 CLOCK_TOP_NETLIST ?= $(FLAT_RUN_tse_top)/layout/final.v
 CLOCK_RUN ?=
+CLOCK_SKEW_LIMIT ?=
+CLOCK_MACRO_PINS ?=
 clock_log = $(CHECK_DIR)/clock_tree-$(1)$(if $(CLOCK_RUN),-$(CLOCK_RUN)).log
 
 .PHONY: own-clock_tree-top own-clock_tree-top-bad
@@ -362,6 +399,7 @@ own-clock_tree-top:
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; for corner in $(CLOCK_CORNERS); do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
+	    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_MACRO_PINS=$(CLOCK_MACRO_PINS) \
 	    TOP_SPEF=$(FLAT_RUN_tse_top)/parasitics/$$corner.spef \
 	    CLUSTER_NETLIST=$(FLAT_RUN_tse_cluster)/layout/final.v CLUSTER_SPEF=$(FLAT_RUN_tse_cluster)/parasitics/$$corner.spef \
 	    HUB_NETLIST=$(FLAT_RUN_tse_hub)/layout/final.v HUB_SPEF=$(FLAT_RUN_tse_hub)/parasitics/$$corner.spef \
