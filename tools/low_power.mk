@@ -215,7 +215,8 @@ lp_check_vars = TSE_GRADE=$(GRADE) CHECK_DIR=$(LP_CHECKS) FLAT_DIR=build/flat-1g
   SHARES_BLOCK_LEFS_top="$(LP_PARTITION_LEFS)" CHANNELS_DB=build/tse_top_1ghz_lp/final.odb \
   RESET_RTL_DIR=$(LOW_POWER_RTL_DIR) RESET_LOG_SUFFIX= RESET_GATED_SRAM_CLOCKS=1 \
   CLOCK_SKEW_LIMIT=$(LP_SKEW_LIMIT) CLOCK_MACRO_PINS=$(LP_MACRO_CLOCK_PINS)
-LP_OWN_CHECKS := $(GRADE_OWN_CHECKS) check-macro-clocks-cluster-1ghz-lp check-macro-clocks-hub-1ghz-lp
+LP_OWN_CHECKS := $(GRADE_OWN_CHECKS) check-macro-clocks-cluster-1ghz-lp check-macro-clocks-hub-1ghz-lp \
+  check-macro-clocks-bad own-four_state_reset-cluster-gate-bad
 
 .PHONY: signoff-1ghz-lp flat-timing-1ghz-lp own-checks-1ghz-lp
 
@@ -243,7 +244,7 @@ own-checks-1ghz-lp:
 	@mkdir -p $(LP_CHECKS)
 	$(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) $(lp_check_vars) > $(LP_CHECKS)/own-checks.log 2>&1 \
 	  && status=0 || status=1; \
-	grep -E "^(scan|reset|shares|channels|clocks|macro clocks): " $(LP_CHECKS)/own-checks.log; \
+	grep -E "^(scan|reset|shares|channels|clocks|macro clocks|bad|check-macro-clocks-bad): " $(LP_CHECKS)/own-checks.log; \
 	[ $$status -eq 0 ] && echo "own-checks-1ghz-lp: PASS" || { echo "own-checks-1ghz-lp: FAIL, see $(LP_CHECKS)/own-checks.log"; exit 1; }
 
 # Equivalence of the revision's placed cluster with the patched copy, as
