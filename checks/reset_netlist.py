@@ -58,6 +58,14 @@ DATAPATH = {
          "while queue_count_q is nonzero"),
         ("u_upload.originator_q[]", "slot field written at the push, read only for the head slot "
          "while queue_count_q is nonzero"),
+        # The low-power revision holds these rows in packed arrays, whose
+        # flops carry one index, so they read as plain registers here
+        ("u_upload.write_originator_q", "SRAM write stage, read only under write_last_q"),
+        ("u_upload.queue_q", "arrival queue rows, read only at the head while queue_count_q is nonzero"),
+        ("u_upload.last_index_q", "slot field written at the push, read only for the head slot "
+         "while queue_count_q is nonzero"),
+        ("u_upload.originator_q", "slot field written at the push, read only for the head slot "
+         "while queue_count_q is nonzero"),
         ("u_retire.originator_q[]", "tag row written whole at allocation, read only under the "
          "tag's in_flight_q or pick_q bit"),
         ("u_retire.cluster_q[]", "tag row written whole at allocation, read only under the "
