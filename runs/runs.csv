@@ -93,3 +93,27 @@ release_1.3/tse_hub_1ghz_spare,signoff,0.0832,0.000,0.0055,0,0,3546.0
 release_1.3/tse_top_1ghz_spare,signoff,0.0447,0.000,0.0047,0,0,1377.4
 release_1.3/tse_top_1ghz_quiet,signoff,0.0447,0.000,0.0047,0,0,1377.4
 release_1.3/flat,flat_timing,0.0371,0.000,0.0055,,,
+lp_trials/noack/tse_hub,final,0.0662,0.000,0.0044,,,3542.6
+lp_trials/nolead/tse_hub,final,0.0647,0.000,0.0070,,,3560.3
+lp_trials/place-fanout/tse_cluster,final,0.0206,0.000,0.0081,,,2452.9
+lp_trials/place-fanout/tse_top,final,0.0438,0.000,0.0072,,,1447.0
+lp_trials/place-power/tse_cluster,final,0.0158,0.000,0.0068,,,2457.6
+lp_trials/place-power/tse_hub,final,0.0454,0.000,0.0073,,,3566.9
+lp_trials/recover-m10/tse_hub,final,-0.0029,-0.006,0.0068,,,3528.9
+lp_trials/recover-m25/tse_hub,final,0.0186,0.000,0.0068,,,3529.3
+lp_trials/recover/tse_cluster,final,0.0135,0.000,0.0064,,,2470.4
+lp_trials/recover/tse_hub,final,-0.0029,-0.003,0.0059,,,3533.3
+lp_trials/ref/tse_cluster,final,0.0135,0.000,0.0064,,,2470.4
+lp_trials/ref/tse_hub,final,0.0799,0.000,0.0066,,,3559.5
+lp_trials/skew30/tse_hub,final,0.0676,0.000,0.0073,,,3601.6
+lp_trials/skew40/tse_hub,final,0.0676,0.000,0.0073,,,3601.6
+lp_trials/sram-gates/tse_cluster,final,0.0209,0.000,0.0038,,,2448.2
+lp_trials/sram-gates/tse_hub,final,0.0950,0.000,0.0036,,,3583.5
+lp_trials/sram-gates/tse_top,final,0.0457,0.000,0.0085,,,1423.0
+lp_trials/tree-fanout/tse_cluster,final,0.0137,0.000,0.0072,,,2457.7
+lp_trials/tree-fanout/tse_hub,final,0.0635,0.000,0.0075,,,3584.6
+lp_trials/tree-fanout/tse_top,final,0.0392,0.000,0.0062,,,1448.2
+lp_trials/tree-lvt/tse_hub,final,0.0879,0.000,0.0052,,,3582.9
+lp_trials/tree-skew/tse_hub,final,0.0583,0.000,0.0053,,,3598.5
+lp_clock/leaf_feed/tse_cluster_1ghz_lp,final,0.0300,0.000,0.0052,,,2466.1
+lp_clock/leaf_feed/tse_hub_1ghz_lp,final,0.0817,0.000,0.0090,,,3603.8

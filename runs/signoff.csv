@@ -29,6 +29,22 @@ tse_cluster_1ghz,setup_slack_ns,0.01969
 tse_cluster_1ghz,synth_cells,12006
 tse_cluster_1ghz,timed_endpoints,15974
 tse_cluster_1ghz,wire_length_um,92623
+tse_cluster_1ghz_lp,bench_ack_to_completion_cycles,9
+tse_cluster_1ghz_lp,bench_batch_cycles,17
+tse_cluster_1ghz_lp,bench_single_cluster_batch_cycles,17
+tse_cluster_1ghz_lp,cell_area_um2,2464.19
+tse_cluster_1ghz_lp,core_area_um2,5561.86
+tse_cluster_1ghz_lp,die_area_um2,5917.15
+tse_cluster_1ghz_lp,excepted_endpoints,0
+tse_cluster_1ghz_lp,exceptions,2
+tse_cluster_1ghz_lp,hold_slack_ns,0.007322
+tse_cluster_1ghz_lp,logic_power_mw,3.31294
+tse_cluster_1ghz_lp,period_ns,1
+tse_cluster_1ghz_lp,power_mw,14.0094
+tse_cluster_1ghz_lp,setup_slack_ns,0.0209
+tse_cluster_1ghz_lp,synth_cells,12080
+tse_cluster_1ghz_lp,timed_endpoints,15988
+tse_cluster_1ghz_lp,wire_length_um,94583.6
 tse_cluster_1ghz_spare,bench_ack_to_completion_cycles,9
 tse_cluster_1ghz_spare,bench_batch_cycles,17
 tse_cluster_1ghz_spare,bench_single_cluster_batch_cycles,17
@@ -74,6 +90,22 @@ tse_hub_1ghz,setup_slack_ns,0.049976
 tse_hub_1ghz,synth_cells,18840
 tse_hub_1ghz,timed_endpoints,21738
 tse_hub_1ghz,wire_length_um,191474
+tse_hub_1ghz_lp,bench_ack_to_completion_cycles,9
+tse_hub_1ghz_lp,bench_batch_cycles,17
+tse_hub_1ghz_lp,bench_single_cluster_batch_cycles,17
+tse_hub_1ghz_lp,cell_area_um2,3566.21
+tse_hub_1ghz_lp,core_area_um2,7889.53
+tse_hub_1ghz_lp,die_area_um2,8398.08
+tse_hub_1ghz_lp,excepted_endpoints,0
+tse_hub_1ghz_lp,exceptions,2
+tse_hub_1ghz_lp,hold_slack_ns,0.005083
+tse_hub_1ghz_lp,logic_power_mw,4.68803
+tse_hub_1ghz_lp,period_ns,1
+tse_hub_1ghz_lp,power_mw,18.4174
+tse_hub_1ghz_lp,setup_slack_ns,0.075526
+tse_hub_1ghz_lp,synth_cells,18943
+tse_hub_1ghz_lp,timed_endpoints,21760
+tse_hub_1ghz_lp,wire_length_um,191522
 tse_hub_1ghz_spare,bench_ack_to_completion_cycles,9
 tse_hub_1ghz_spare,bench_batch_cycles,17
 tse_hub_1ghz_spare,bench_single_cluster_batch_cycles,17
@@ -121,6 +153,23 @@ tse_top_1ghz,setup_slack_ns,0.038295
 tse_top_1ghz,synth_cells,5749
 tse_top_1ghz,timed_endpoints,13820
 tse_top_1ghz,wire_length_um,70792.6
+tse_top_1ghz_lp,bench_ack_to_completion_cycles,9
+tse_top_1ghz_lp,bench_batch_cycles,17
+tse_top_1ghz_lp,bench_single_cluster_batch_cycles,17
+tse_top_1ghz_lp,cell_area_um2,1389.33
+tse_top_1ghz_lp,core_area_um2,40912.6
+tse_top_1ghz_lp,die_area_um2,41803.8
+tse_top_1ghz_lp,excepted_endpoints,1764
+tse_top_1ghz_lp,exceptions,10
+tse_top_1ghz_lp,hold_slack_ns,0.006048
+tse_top_1ghz_lp,logic_power_mw,2.27635
+tse_top_1ghz_lp,max_delays_ns,2.176
+tse_top_1ghz_lp,period_ns,1
+tse_top_1ghz_lp,power_mw,76.7314
+tse_top_1ghz_lp,setup_slack_ns,0.03127
+tse_top_1ghz_lp,synth_cells,5746
+tse_top_1ghz_lp,timed_endpoints,13844
+tse_top_1ghz_lp,wire_length_um,69601.5
 tse_top_1ghz_quiet,bench_ack_to_completion_cycles,9
 tse_top_1ghz_quiet,bench_batch_cycles,17
 tse_top_1ghz_quiet,bench_single_cluster_batch_cycles,17
