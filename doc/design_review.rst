@@ -5,8 +5,9 @@ Duiker-TSE design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second review of the plan later added five
 cases (S1 to S5), and the plans of the mask-hold ECO (E1 to E5), of the
-1.0 GHz grade (G1 to G6) and of release 1.3's spare base and quiet-time reset
-ECO (Q1 to Q5) were reviewed in the same way. Each row gives the failing case, its severity, the fix or
+1.0 GHz grade (G1 to G6), of release 1.3's spare base and quiet-time reset
+ECO (Q1 to Q5) and of release 1.4's low-power revision (P1 to P7) were
+reviewed in the same way. Each row gives the failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
 named by their plusarg. Requirements were not eased for any finding.
 
@@ -393,9 +394,113 @@ changes, and was changed as the rows below give.
        the own checks run again on the rebuilt layouts of releases 1.0, 1.1
        and 1.2.
      - ``make check-releases``; the record of release 1.3
+   * - P1
+     - The SRAMs' own Liberty power was taken for logic power. Sign-off adds
+       the fixed 4.71 mW of each SRAM to what its Liberty gives, and the
+       Liberty charges 1.345 pJ on every edge of ``rclk`` and ``wclk``,
+       5.38 mW an SRAM at 1 GHz. The spare cluster's ``macro_power_mw`` is
+       20.45 of its 25.02 mW, which leaves 4.57 mW of logic, not 15.6 mW, so
+       the first plan's cut of 10% asked for about 30% of the logic.
+     - serious
+     - The ceilings start from sign-off's breakdown of the spare base, and
+       the logic ceilings are on ``power_mw - macro_power_mw``. The SRAM
+       clocks run in every cycle while a cluster SRAM is enabled in one
+       cycle in eleven, so every SRAM port is gated, and the ``power_mw``
+       ceilings take 90% of that gating's ideal saving.
+     - the ``logic_power_mw`` and ``power_mw`` goals of the revision's whole
+       sign-off runs (``make signoff-1ghz-lp``)
+   * - P2
+     - A shorter cluster tree or a later hub takes the flat skew past its
+       limit. The spare base's 87.7 ps runs from a cluster's early
+       input-port registers to the hub's retire registers. Release 1.3's
+       cluster tree came out 13.6 ps shorter and the flat skew rose by
+       16.6 ps. Another 12.3 ps on either end reaches 100 ps, and a lever
+       judged on one level's layout does not show it.
+     - serious
+     - Every tree change is judged on the flat clock check over the die,
+       and the cluster's and the hub's insertion change together or not at
+       all. The revision holds the flat skew to the spare base's 87.7 ps,
+       and its cluster's input-port lead is 25 ps.
+     - the flat clock check of ``make own-checks-1ghz-lp`` at 87.7 ps; the
+       flat-skew column of every tree trial in the lever record
+   * - P3
+     - The first plan let utilization fall, which the layout-share check
+       does not allow. The check fails a level more than a point from 54%
+       or 52%. In the hub a point is 78.9 um2, 2.2% of its cell area, and
+       removing 72% of its hold cells would take that alone.
+     - serious
+     - The floors stay at 53.0% and 51.0%, area levers are held to about
+       78 um2 in a cluster and 100 um2 in the hub, no cell is added to make
+       up area, and the saving comes from switched capacitance.
+     - the layout-share check of ``make own-checks-1ghz-lp`` on the
+       revision's routed levels
+   * - P4
+     - The top's ceiling was below the sum of its parts. The partitions'
+       first ceilings added up to 118.32 mW, which left the top's own cells
+       2.88 mW against the 3.22 mW that they draw, and no lever was named
+       for them.
+     - minor
+     - The top's own cells have their own logic ceiling (2.893 mW), and the
+       die's power ceiling is the sum of the levels' ceilings (85.54 mW).
+     - the ``logic_power_mw`` and ``power_mw`` goals of the top's whole
+       sign-off run
+   * - P5
+     - The clock stage would take the SRAM clock pins off their gates. The
+       spare base's clock scripts of the cluster and the hub put ``rclk``
+       and ``wclk`` on a ``BUFx12f`` of their own, fed from a leaf of the
+       tree. Behind the patch that net is the gate's output, so the SRAMs
+       would be clocked in every cycle again, the gates would drive nothing
+       and the cluster would come out near 25.0 mW against 15.78 mW. CI's
+       flow stops at placement and would not see it.
+     - serious
+     - The clock stage takes the gates, not the pins, off the tree builder
+       and feeds the two gates of each SRAM through a shared buffer beside
+       it. A check after the clock stage fails where a macro clock pin is
+       not driven by its gate.
+     - the macro clock check after each clock stage, and ``make
+       check-macro-clocks-cluster-1ghz-lp`` and
+       ``check-macro-clocks-hub-1ghz-lp`` on the final layouts; ``make
+       check-macro-clocks-bad``, in which the spare base's
+       clock stage on the revision's placed cluster fails it (4 pins on
+       ``BUFx12f``); the four-state reset check with gated SRAM clocks
+       expected and its ``own-four_state_reset-cluster-gate-bad`` cases
+   * - P6
+     - An ``ICGx1`` cannot drive an SRAM clock pin, which takes 25 fF. It
+       would give about 224 ps of slew at TT and 364 ps at SS, against the
+       60 ps limit at TT and the SRAM's maximum transition of 227 ps.
+     - serious
+     - The wrapper's gates are ``ICGx5`` cells in the RTL (about 54 ps at TT
+       into 27 fF). Repair stays off every clock gate, because freeing
+       ``ICGx5`` let repair upsize the bank gates as well.
+     - the clock-slew measurement of the flat clock check at TT, which
+       counts the 20 SRAM clock pins of the die on the clock network;
+       sign-off's slew checks of every level
+   * - P7
+     - The gate's delay moves the SRAM clocks and their paths. A gate fed
+       where the macro buffer was fed puts ``rclk`` and ``wclk`` about
+       30 ps later. The hub's read path from ``rdata_out`` into the
+       multicast flit falls from +104.7 ps to about +77 ps at SS, and hold
+       at FF on ``wdata_in`` from +9.3 ps to about -20 ps. An ``ICGx1``
+       there would have put the cluster's ``rclk`` 167 ps from its earliest
+       register.
+     - serious
+     - The ``ICGx5`` gates of P6, behind a buffer fed from the highest tree
+       net that still clocks the macro no earlier than the registers' mean
+       arrival at SS. Both paths are timed again on the routed layouts.
+     - sign-off's timing of the cluster and the hub at SS and FF; the flat
+       timing and the flat clock check of ``make signoff-1ghz-lp``
 
 The review also worked through the configuration and snapshot crossings with
 ``pclk`` at 100 MHz under the unchanged 1,176 ps bound between the clocks,
 the minimum reset length of 8 ``pclk`` cycles, scan shift at 10 ns, the SRAM
 read side (about 725 ps after the access) and the top's IR drop (about 0.98%
 against 1.5% with the SRAMs at 4.71 mW), and found them sound.
+
+For the low-power revision it also worked through the setup of the gate
+enables (+234 ps on the cluster's write enable and +287 ps on the hub's read
+enable at SS, before about 70 ps for the gate and the earlier clock pin),
+enables from registers with a reset, so that no gated clock is unknown after
+reset, scan shift with every gate opened by ``scan_en``, the gate's latch,
+which opens on the falling edge after every enable has settled, mutants and
+equivalence with each enable and its ``ren_in`` or ``wen_in`` on one net,
+and the arithmetic of the ceilings, and found them sound.

@@ -17,9 +17,13 @@ second speed grade of release 1.1, with ``clk`` at 1.0 GHz (1.000 ns), laid
 out anew at every level in the same outlines and with the same pins (see
 The 1.0 GHz grade below). Release 1.3 builds the grade again with spare
 cells at every level and makes ``QUIET_CYCLES`` reset to 602 on that base
-by a change in metal only (see Release 1.3: spare base and quiet-time reset below). A figure in these notes
-belongs to release 1.0 unless it is marked as release 1.1, the grade's or
-release 1.3's, and was not measured again on the 1.1 top.
+by a change in metal only (see Release 1.3: spare base and quiet-time reset
+below). Release 1.4 builds the grade once more, with clock gates on every
+SRAM port and on the register banks that are loaded seldom, and with the
+same pins (see Release 1.4: low-power revision below). A figure in these
+notes belongs to release 1.0 unless it is marked as release 1.1's, the
+grade's, release 1.3's or release 1.4's, and was not measured again on the
+1.1 top.
 
 The hand-off set
 ================
@@ -129,7 +133,7 @@ Software must program ``QUIET_CYCLES`` from the grade's clock, because the
 same count is 15% shorter in time at 1.0 GHz. The reset value of 512 cycles
 is 602 ns at 850 MHz and 512 ns in release 1.2's grade, and the longest
 sync-to-ack round trip at full rate is 454 ns and 386 ns. Release 1.3's ECO
-top resets the count to 602, which is 602 ns in the grade. The Duiker-TSE
+top and release 1.4 reset the count to 602, which is 602 ns in the grade. The Duiker-TSE
 interface specification gives these in section Quiet time and ack delay.
 
 The figures below come from the clean run of release 1.2 (commit 3131c41):
@@ -275,6 +279,94 @@ Power at the workload                       25.0 mW      26.2 mW      129.5 mW, 
 The flat skew of 87.7 ps is within the 100 ps limit but 16.6 ps over the
 grade's. Its ends are a cluster's early input-port registers and the hub's
 retire registers (Spare base of the 1.0 GHz grade, the run record).
+
+Release 1.4: low-power revision
+-------------------------------
+
+Release 1.4 is the 1.0 GHz grade built again, over the spare base's stages,
+from an RTL with a clock gate on every SRAM port and on the register banks
+that are loaded seldom. Outlines, pins, pin order, budgets, clocks, modes and
+spare groups are those of release 1.3's spare base. The Duiker-TSE
+specification, section Power, gives the gates, the clock trees and the power
+ceilings.
+
+You build the set with ``make handoff-1.4``, after the revision's layouts
+(``make signoff-1ghz-lp`` builds them). It writes one set for the three
+levels to ``build/handoff-1.4/low_power``, with the files of release 1.3's
+spare base set, spare tables included, and reads every file back in the same
+way. It then traces the scan chains of the revision's top with its
+partitions' final netlists, and fails unless each level's pin table equals
+the grade's byte for byte and every level has its spare table. The grade's
+pin tables are written from its final DEFs into
+``build/handoff-1.4/grade_pins``.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing at the ports changes, so the die takes release 1.4 in place of
+release 1.3 without a change to its floorplan, its constraints or its
+connections. The gates take ``scan_en``, which is already a port of every
+level, and in shift mode ``scan_en`` opens every gate.
+
+``QUIET_CYCLES`` resets to 602 (602 ns in the grade) in the RTL, from
+synthesis on, so no metal ECO is needed for it and the set has no list of
+changed masks. MASK_HOLD is in CONTROL[16] as in every release since 1.1.
+Software programs the quiet time as for release 1.3's ECO top.
+
+The scan chains are stitched again by placement, and you must take their
+lengths and outputs from the chain trace of ``make handoff-1.4`` (log
+``build/handoff-1.4/low_power/logs/tse_top_scan_chains.log``).
+
+Power
+~~~~~
+
+The table sets the revision beside release 1.3's spare base, at TT in mode
+func with the workload's activity. Power, macro and logic figures are
+sign-off's. Idle figures are the flow's, over the window from 3830 ns to the
+end of the workload run, in which no batch is in flight, with the SRAMs at
+their Liberty power only. Every figure that holds an SRAM rests on its
+typical-only Liberty and is an estimate. The top's macro figure is its
+partitions' power. Release 1.3's rows are the spare base's (Power of the
+spare base, the run record).
+
+=======  =======  ============  ============  ============  ============  ============
+Level    Release  Power         Macros        Logic         Idle logic,   Idle SRAMs,
+                                                            flow          flow
+=======  =======  ============  ============  ============  ============  ============
+cluster  1.3      25.02 mW      20.45 mW      4.57 mW       3.90 mW       11.02 mW
+cluster  1.4      14.01 mW      10.70 mW      3.31 mW       2.12 mW       0.26 mW
+hub      1.3      26.16 mW      20.45 mW      5.71 mW       3.22 mW       11.02 mW
+hub      1.4      18.42 mW      13.73 mW      4.69 mW       1.96 mW       0.26 mW
+top      1.3      129.46 mW     126.25 mW     3.22 mW       2.85 mW
+top      1.4      76.73 mW      74.46 mW      2.28 mW       1.16 mW
+=======  =======  ============  ============  ============  ============  ============
+
+The revision's sign-off figures are those of its whole sign-off runs, each of
+which ended in SIGNOFF PASS with its power goals met. The top's power is the
+whole die's, 40.7% below the spare base's.
+
+Clock
+~~~~~
+
+Inside each partition, every SRAM's ``rclk`` and ``wclk`` are driven by a
+gate of their own, so an SRAM's clock pins toggle only in cycles in which
+its port is enabled. The two gates of an SRAM share a buffer fed from the
+partition's tree. The clock arcs of the partitions' timing views carry the
+revision's insertion.
+
+The hub's ungated input-port registers lead its mean arrival by 40 ps, as in
+the grade, and its gated ack payload registers take no lead. The cluster's
+input-port registers lead by 25 ps in place of 30 ps, so that they are no
+longer the die's earliest registers. On the flow's extraction of the three
+final layouts the flat skew at SS is 73.4 ps (86.5 ps for the spare base on
+the same extraction), insertion 397.1 ps and the tap spread 8.2 ps, and the
+worst clock slew at TT is 47.3 ps, at a hub SRAM's ``wclk``.
+
+These are not sign-off figures. On sign-off's parasitics the revision's own
+flat clock check gives 74.3 ps of skew at SS (87.7 ps for the spare base),
+399.0 ps of insertion, 7.5 ps of tap spread and 47.4 ps of clock slew at TT,
+and flat timing gives +17.3 ps of setup at SS and +6.8 ps of hold at FF
+(+37.1 and +5.5 ps for the spare base).
 
 Outlines
 ========
@@ -559,7 +651,7 @@ synchronizer inside the top. Hold each low for at least 8 ``pclk`` cycles
 
 After ``rst_n`` the engine accepts no post until the first full
 configuration update from the APB side has landed, and then stays quiet for
-``QUIET_CYCLES`` cycles (512 at reset, 602 in release 1.3's ECO top), during which acks are dropped and
+``QUIET_CYCLES`` cycles (512 at reset, 602 in release 1.3's ECO top and in release 1.4), during which acks are dropped and
 no multicast starts. Software must set ``QUIET_CYCLES`` above the slowest
 sync-to-ack time of any core plus the mesh delay. The reasons, the reset of
 one domain alone and the derivation of the minimum lengths are in the

@@ -581,6 +581,277 @@ and the hub came out at 53.06% (Spare base of the 1.0 GHz grade, the run
 record). The figures of the spare base against release 1.2's grade are given
 in the release record.
 
+Power
+=====
+
+Release 1.4 is the low-power revision of the 1.0 GHz grade. It is the spare
+base built again from an RTL in which every SRAM port and the register banks
+that are loaded seldom have clock gates, at the grade's clock and budgets and
+with the spare base's outlines, pins and spare cells. The mask hold and the
+quiet-time reset value of 602 are in its RTL from synthesis on, so it needs
+no metal ECO for them. Nothing at the ports changes. ``scan_en``, which the
+new gates take, is already a port of every level.
+
+=======  ====================================  ===============================
+Level    Sign-off configuration                Build folder
+=======  ====================================  ===============================
+Cluster  ``signoff/tse_cluster_1ghz_lp.toml``  ``build/tse_cluster_1ghz_lp/``
+Hub      ``signoff/tse_hub_1ghz_lp.toml``      ``build/tse_hub_1ghz_lp/``
+Top      ``signoff/tse_top_1ghz_lp.toml``      ``build/tse_top_1ghz_lp/``
+=======  ====================================  ===============================
+
+The revision's RTL and bench are copies of the released ones with the
+mask-hold, quiet-reset and low-power patches applied in that order
+(``eco/low_power``), and ``rtl/`` stays as released. Each configuration
+includes the revision's own locked limits, which are the grade's with the
+power check's mode (func) and workload fixed and two power goals (see
+Ceilings below). The flow reads ``flow/tse_LEVEL/lp_1ghz.tcl``
+after the grade's and the spare base's settings. You build and sign off
+every level with ``make signoff-1ghz-lp``.
+
+Where the power goes
+--------------------
+
+Sign-off's power check on the spare base, at TT in mode func with the
+activity of the workload run (``+test=workload +period_ns=1.0``), gives the
+figures below (Power of the spare base, the run record). Logic power is
+``power_mw`` less ``macro_power_mw``. The top's macro power is its
+partitions' sign-off power. Every macro and total figure rests on the
+SRAM's typical-only Liberty and is an estimate.
+
+=======================================  =========  =========  ===============
+Spare base, sign-off                     Cluster    Hub        Top
+=======================================  =========  =========  ===============
+Power (``power_mw``)                     25.02 mW   26.16 mW   129.46 mW, die
+Macros (``macro_power_mw``)              20.45 mW   20.45 mW   126.25 mW
+of which the fixed 4.71 mW an SRAM       9.42 mW    9.42 mW
+of which the SRAM's Liberty              11.03 mW   11.03 mW
+Logic                                    4.57 mW    5.71 mW    3.22 mW
+Clock                                    1.24 mW    1.83 mW    0.93 mW
+Sequential                               2.64 mW    3.16 mW    1.78 mW
+Combinational                            0.69 mW    0.72 mW    0.51 mW
+SRAM enables high (``ren_in``,           9.4%       37.5%
+``wen_in``), share of cycles
+=======================================  =========  =========  ===============
+
+The SRAM's Liberty charges 1.345 pJ on every edge of ``rclk`` and of
+``wclk``, whether or not the port is enabled. The spare base's wrapper ties
+both pins to ``clk``, so each SRAM draws 5.38 mW of clock power at 1 GHz,
+while a cluster SRAM is enabled in about one cycle in eleven and a hub SRAM
+in three cycles in eight. This is the largest part of the die's power that
+the design controls. The fixed 4.71 mW of each SRAM is added by sign-off,
+and no change of the design moves it.
+
+Of the logic power, the clock trees and the register clock pins take 67% in
+the cluster, 74% in the hub and 71% at the top. Leakage is 1.33 mW of the
+die, so a threshold swap cannot give a cut of 10%. The utilization targets
+also hold cell area nearly where it is, and the saving must therefore come
+from clock capacitance that switches less often.
+
+SRAM port gates
+---------------
+
+Behind the wrapper ``tse_sram_128x64``, ``u_read_gate`` drives ``rclk`` with
+the read enable and ``u_write_gate`` drives ``wclk`` with the write enable.
+Both are ``ICGx5`` cells with SE on ``scan_en``. The macro acts on an edge
+only while its port is enabled, so the gated port behaves as before. The
+wrapper gains a ``scan_en`` input, which the cluster queue and the hub pass
+down.
+
+Each SRAM clock pin takes 25 fF, as much as about fifty flop clock pins. An
+``ICGx1`` would drive it with about 224 ps of slew at TT against the 60 ps
+limit, and an ``ICGx5`` gives about 54 ps into 27 fF.
+
+Register bank gates
+-------------------
+
+The banks that sign-off's power table shows clocked in every cycle and
+loaded seldom take a ``tse_clock_gate`` (``ICGx1``, SE on ``scan_en``) with
+the bank's own load as enable. A bank that the synchronous reset clears has
+``!rst_n`` in its enable, so that its gate is open during reset. A payload
+register that the far side reads only under its valid loads only with that
+valid and holds stale data otherwise. The hub's retire unit reads the ack
+payloads only under ``ack_valid``. Duty is the share of cycles of the
+workload run in which the enable is high. N stands for a station of each
+direction and, in the hub, for the cluster of an ack port.
+
+=======  ====================================  =============================  ======  ======================  =====
+Level    Gate                                  Registers                      Flops   Enable                  Duty
+=======  ====================================  =============================  ======  ======================  =====
+Cluster  ``u_acks.u_expected_gate``            expected-ack table             384     ``taken``,              0.223
+                                               (``expected_q``)                       ``sync_valid``,
+                                                                                      ``!rst_n``
+Cluster  ``u_queue.u_flag_gate``               batch-end flags                256     ``post_write``,         0.270
+                                               (``last_flag_q``)                      ``!rst_n``
+Cluster  ``u_queue.u_state_gate``              per-core count, closed, tail,  352     ``post_write``,         0.352
+                                               head and open length                   ``stream_active_q``,
+                                                                                      ``stream_start``,
+                                                                                      ``!rst_n``
+Hub      ``u_upload.g_write[b].u_write_gate``  bank write stage (data,        2 x 77  the owner's stream      0.375
+                                               address, originator)                   writes to bank b
+Hub      ``u_upload.u_push_gate``              slot records (``queue_q``,     224     any push                0.047
+                                               ``last_index_q``,
+                                               ``originator_q``)
+Hub      ``g_ack_port[N].u_ack_gate``          ack payload port registers     4 x 96  ``clusterN_ack_valid``  0.094
+                                               (``ack_data_q``)
+Top      ``u_station_upN.g_high.u_high_gate``  upload part of the payload     4 x 69  upload valid            0.188
+Top      ``u_station_upN.u_low_gate``          ack part of the payload        4 x 96  ack valid               0.094
+Top      ``u_station_downN.u_low_gate``        multicast payload              4 x 96  multicast valid         0.797
+=======  ====================================  =============================  ======  ======================  =====
+
+Where the table gives several signals, the enable is their OR.
+
+The hub's gated slot records and its write stage's originator are packed
+arrays. Sign-off's prover takes an unpacked array on a gated clock for a
+memory that it cannot model, and with unpacked rows the hub's mutant score
+fell to 80% against the 85% required.
+
+Clock trees of the revision
+---------------------------
+
+The bank gates are left to the tree builder, as the grade's other clock
+gates are. The SRAM gates are not. Their clock pins are taken off the net
+before the tree is built, and the two gates of each SRAM then share a
+``BUFx12f`` beside the macro (``clkbuf_macro_*``). The buffer is fed from
+one of the four nets from the nearest leaf's feed upward, the highest that
+still clocks the macro no earlier than the registers' mean arrival at SS.
+Every macro clock pin stays on its gate, and a check after the clock stage
+fails where one is not. The feed was chosen on the flat clock check:
+
+* Fed from the leaf's feed alone, the hub's SRAMs were clocked 70 ps late at
+  FF, hold repair took 730 more buffers and the hub came out at 53.10%.
+* Gates fed straight from nets high in the tree, without the buffer, had
+  168 ps of slew at their clock pins, and the long wires on the upper nets
+  made the hub's tree 46 ps later.
+* Fed from the net nearest the mean, a cluster SRAM became the die's
+  earliest register, and the flat skew rose to 91.8 to 93 ps.
+
+Repair stays off every clock gate, ``ICGx5`` included. The ``ICG`` cells
+stay on the kit's don't-use list, and the RTL places each gate at its size. In a first run that freed ``ICGx5``, repair upsized bank gates from
+``ICGx1``, and 33 of the 40 clock gates of the netlist came out as
+``ICGx5``, which clock their banks at a higher power.
+
+In the hub the ack payload port registers are gated, and only the hub's
+ungated input-port registers take its 40 ps lead. Hold repair covers the
+gated ones. Asked of the tree builder behind the gates, the lead put the
+hub's whole tree about 40 ps later (insertion 178 to 236 ps after the clock
+stage, against 153 to 214 ps in the spare base). Gates lifted up the tree
+after the clock stage hung long wires on the root nets and put the routed
+hub 44 ps later (mean insertion 227 ps against 183 ps). Without the ack
+gates the hub's logic power would be 5.20 mW (flow), over its ceiling.
+
+The cluster's input-port registers lead by 25 ps in the revision, against
+30 ps in the grade, which leaves 25 ps below the 50.0 ps port window. With
+30 ps they came out as the die's earliest registers and the flat skew was
+92.7 ps at SS, and with 25 ps it is 73.4 ps (on the flow's extraction).
+
+At the top, each station's gates hang on that station's own H-tree tap. A
+lead at the hub's tap (5 to 15 ps) was tried and removed, because the routed
+tap spread came out at 20.3 to 20.9 ps, over the 20 ps limit, with no gain
+in skew.
+
+Placement priced by power
+-------------------------
+
+The cluster's placement and its repair price the power of the workload's
+activity against area, one for one. The activity is that of the cluster's
+ports in the bench's workload run on the revision's RTL
+(``build/tse_cluster_1ghz_lp/workload.vcd``). The price places registers
+closer by clock, and the cluster's tree came out with 269 buffers and
+7,757 um of wire against 399 and 10,089 um, hold cells fell from 1,241 to
+1,047, and the flow's logic power fell by 8.6% (Power levers of the
+low-power revision, the run record). The hub keeps the grade's placement,
+because the price raised its logic power by 1.2%.
+
+Ceilings
+--------
+
+Each level's limits are the grade's with two goals on sign-off's power
+check at the workload:
+
+* logic power (``power_mw - macro_power_mw``) 10% below the spare base's,
+  rounded down,
+* ``power_mw`` below the spare base's macro power by 90% of the ideal saving
+  of the SRAM gates, plus the logic ceiling.
+
+The ideal saving is the SRAM clock power of the cycles in which a port is
+not enabled: two SRAMs at 5.38 mW times the share of cycles with the enables
+low (90.6% in a cluster, 62.5% in the hub). The top's own cells get a logic
+ceiling of their own, and the die's power ceiling is the sum of the levels'
+ceilings.
+
+=======  ==============  ========  ============  ================  =================================
+Level    Logic, spare    Logic     Ideal saving  ``power_mw``,     ``power_mw`` ceiling
+         base            ceiling                 spare base
+=======  ==============  ========  ============  ================  =================================
+Cluster  4.574 mW        4.116 mW  9.751 mW      25.021 mW         20.447 - 0.9 x 9.751 + 4.116
+                                                                   = 15.78 mW
+Hub      5.707 mW        5.136 mW  6.725 mW      26.161 mW         20.454 - 0.9 x 6.725 + 5.136
+                                                                   = 19.53 mW
+Top      3.215 mW, own   2.893 mW                129.461 mW, die   4 x 15.78 + 19.53 + 2.893
+         cells                                                     = 85.54 mW
+=======  ==============  ========  ============  ================  =================================
+
+The die's ceiling lies 34% below the spare base's power. Every other limit
+of the grade holds as in the spare base, and the revision's own flat clock
+check holds the skew between any two registers to the spare base's 87.7 ps.
+Utilization stays within a point of 54% and 52%, and no cell is added to
+make up area.
+
+Figures
+-------
+
+The table gives sign-off's power check on the revision's layouts, at TT in
+mode func with the workload's activity, beside the ceilings. Macro and total
+figures rest on the SRAM's typical-only Liberty and are estimates.
+
+===============================  ==========  ==========  ===============
+Sign-off, revision               Cluster     Hub         Top
+===============================  ==========  ==========  ===============
+Power (``power_mw``)             14.01 mW    18.42 mW    76.73 mW, die
+Ceiling                          15.78 mW    19.53 mW    85.54 mW, die
+Macros (``macro_power_mw``)      10.70 mW    13.73 mW    74.46 mW
+Logic                            3.313 mW    4.688 mW    2.276 mW
+Ceiling                          4.116 mW    5.136 mW    2.893 mW
+Clock                            0.89 mW     1.59 mW     0.76 mW
+Sequential                       1.77 mW     2.40 mW     1.03 mW
+Combinational                    0.66 mW     0.70 mW     0.49 mW
+===============================  ==========  ==========  ===============
+
+The figures are from the revision's whole sign-off runs, each of which ended
+in SIGNOFF PASS with both power goals met. Logic power is 27.6% below the
+spare base's in the cluster, 17.9% in the hub and 29.2% in the top's own
+cells, and the die draws 40.7% less.
+
+The flow's figures come from the final layouts of commit 72801ce, read by
+the flow's power report at TT with the workload's activity. The flow counts
+the SRAMs at their Liberty power only, so its macro figure leaves out the
+fixed 9.42 mW of each partition, and it reads logic power about 0.9% above
+sign-off on the spare base. Idle is the window from 3830 ns to the end of
+the workload run, in which no batch is in flight. SRAM figures are
+estimates.
+
+==================================  ================  ================  ================
+Flow, revision (spare base)         Cluster           Hub               Top
+==================================  ================  ================  ================
+Logic power, workload               3.339 (4.617) mW  4.727 (5.759) mW  2.292 (3.242) mW
+SRAM Liberty power, workload        1.282 (11.03) mW  4.315 (11.04) mW
+Logic power, idle                   2.120 (3.897) mW  1.959 (3.224) mW  1.158 (2.848) mW
+SRAM Liberty power, idle            0.258 (11.02) mW  0.258 (11.02) mW
+Setup, SS                           +18.2 ps          +64.7 ps          +30.2 ps
+Hold, FF                            +7.4 ps           +7.0 ps           +8.2 ps
+Utilization, routed                 54.65% (54.41%)   52.55% (52.29%)
+==================================  ================  ================  ================
+
+The flat clock check on the flow's extraction of the three final layouts
+gives 73.4 ps of skew between any two registers at SS (86.5 ps for the spare
+base on the same extraction, where sign-off's parasitics give 87.7 ps),
+397.1 ps of insertion and 8.2 ps of tap spread. At TT the skew is 61.6 ps
+and the worst clock slew is 47.3 ps, at a hub SRAM's ``wclk``. All 20 SRAM
+clock pins of the die are on the clock network. These are not sign-off
+figures, which the own checks of ``make signoff-1ghz-lp`` give on sign-off's
+parasitics.
+
 Floorplan
 =========
 

@@ -53,12 +53,13 @@ partitions where it has them, and the revision's otherwise, and so does
 
 ``LP_TRIAL_SCRIPTS`` names a folder of stage scripts
 (``tse_LEVEL/place.tcl`` and so on) that stand in for the flow's. Two trials
-below needed one, because the option that they try has no setting in the
-flow. Their copies lie in ``build/lp-trials/scripts`` and differ from the
-flow's only in the lines named below
-(``LP_TRIAL_SCRIPTS=build/lp-trials/scripts/tree-slew55``, and
-``build/lp-trials/scripts/place-power`` with the VCD and its scope in
-``POWER_TEST_VCD`` and ``POWER_TEST_SCOPE``). For an RTL variant,
+below needed one, because the option that they try had no setting in the
+flow then. ``place-power`` added the two lines that the cluster's placement
+now takes from ``tools/place_power.tcl``, so the revision's own flow
+rebuilds it. ``tree-slew55`` added ``-max_slew 55`` to the tree builder's
+command in a copy of the clock stage that was not kept in the repository,
+so its figures below cannot be rebuilt from committed files and are not in
+the run table. For an RTL variant,
 ``lp-trial-sources LP_TRIAL_PATCH=FILE`` applies the mask-hold and
 quiet-reset patches and that file to a copy, and ``lp-trial-synth``
 synthesizes it with the revision's command. The trial then takes its own
@@ -74,9 +75,9 @@ the cluster queue and the hub. The cluster's ack table, batch-end flags and
 queue state, the hub's upload write and slot records and ack payloads, and
 the stations' payloads keep their ungated clocks, and the top's RTL has
 no change of the revision. All three levels were synthesized and laid out
-from the floorplan on, with the revision's settings. The patch is a scratch
-file of the build folder (``build/lp-trials/sram-gates.patch``) and is not
-part of the repository.
+from the floorplan on, with the revision's settings. The patch is
+``eco/low_power/trials/sram_gates.patch``, applied in place of the
+revision's patch by ``lp-trial-sources``.
 
 The spare base's power is its record's (Power of the spare base, section
 Flow against sign-off), and its other figures are from its final layouts.
@@ -279,7 +280,8 @@ extraction as above.
   clock stage 178 to 236 ps, against 153 to 214 ps in the spare base).
   Lifting those gates up the tree after the clock stage hung long wires on
   the root nets and put the routed hub 44 ps later (mean insertion 227 ps
-  against 183 ps). Dropping the ack gates instead left the hub's logic at
+  against 183 ps). Dropping the ack gates instead (trial ``noack``, RTL
+  ``eco/low_power/trials/no_ack_gates.patch``) left the hub's logic at
   5.20 mW, over its ceiling of 5.136 mW.
 - Cluster port lead. The cluster's input-port registers lead by 25 ps
   (``input_port_lead``, 30 ps in the grade). With 30 ps they came out as
@@ -330,7 +332,7 @@ What failed or went unchecked
   cluster). A cell with one output unconnected (``_29238_/SN`` in the hub)
   has no net there. Their logic figures were taken from the instance
   table, whose sum gives 3.6013 mW on the revision's cluster, as the report
-  does.
+  does. The report now skips such a pin.
 - The workload run of the bench passed on every trial netlist that
   reached its power report. Sign-off's setup with OCV, the port-register window, hold
   buffers, IR drop, the bench's other runs, equivalence and sign-off were
