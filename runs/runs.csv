@@ -117,3 +117,11 @@ lp_trials/tree-lvt/tse_hub,final,0.0879,0.000,0.0052,,,3582.9
 lp_trials/tree-skew/tse_hub,final,0.0583,0.000,0.0053,,,3598.5
 lp_clock/leaf_feed/tse_cluster_1ghz_lp,final,0.0300,0.000,0.0052,,,2466.1
 lp_clock/leaf_feed/tse_hub_1ghz_lp,final,0.0817,0.000,0.0090,,,3603.8
+lp_record/tse_cluster_1ghz_lp,signoff,0.0209,0.000,0.0073,0,0,2464.2
+lp_record/tse_hub_1ghz_lp,signoff,0.0755,0.000,0.0051,0,0,3566.2
+lp_record/tse_top_1ghz_lp,signoff,0.0313,0.000,0.0060,0,0,1389.3
+lp_record/flat,flat_timing,0.0173,0.000,0.0068,,,
+release_1.4/tse_cluster_1ghz_lp,signoff,0.0209,0.000,0.0073,0,0,2464.2
+release_1.4/tse_hub_1ghz_lp,signoff,0.0755,0.000,0.0051,0,0,3566.2
+release_1.4/tse_top_1ghz_lp,signoff,0.0313,0.000,0.0060,0,0,1389.3
+release_1.4/flat,flat_timing,0.0173,0.000,0.0068,,,

@@ -12,31 +12,75 @@ clusters.
 
 ![The released top, routed: four clusters, the hub, the station strips, the edge rows of the port buffers and the thermal keep-out](runs/tse_top_route.png)
 
-This is **release 1.3**, and it is **signed off**. Release 1.3 gives the
-1.0 GHz grade a base with spare cells at every level, and makes the first
-change on that base in metal alone: `QUIET_CYCLES` resets to 602, so that
-the quiet time after `presetn` is 602 ns in both grades. One run on a clean
-checkout of commit d85dece, with an empty `build/`, ran
+This is **release 1.4**, and it is **signed off**. Release 1.4 is the 1.0
+GHz grade's low-power revision: the spare base built again from an RTL with a
+clock gate on every SRAM port and on the register banks that are clocked in
+every cycle and loaded seldom, at the same clock, budgets, outlines, pins and
+spare cells. The die draws 76.7 mW at the sustained workload, against 129.5
+mW for release 1.3's spare base. `QUIET_CYCLES` resets to 602 in its RTL, so
+it needs no metal ECO. One run on a clean checkout of commit 5cde444,
+with an empty `build/` and the locked limits beside the checkout from its
+start, ran
 
-    make signoff-1ghz-spare SIGNOFF_FLAGS=--release
-    make signoff-quiet-reset SIGNOFF_FLAGS=--release
-    make handoff-1.3
+    make signoff-1ghz-lp SIGNOFF_FLAGS=--release
+    make handoff-1.4
     make check-releases
 
-and ended with SIGNOFF PASS under the release bars for the spare base's
-three levels (`tse_cluster_1ghz_spare`, `tse_hub_1ghz_spare`,
-`tse_top_1ghz_spare`) and for the ECO's top (`tse_top_1ghz_quiet`). Flat
-timing passed in both modes at SS and FF for both tops, every own check
-passed, the ECO changed only the masks V1, M2, V2, M3, V3 and M4, both
-hand-off sets were written and read back, and releases 1.0, 1.1 and 1.2
-rebuilt to the SHA-256 of release 1.2's layouts and passed the own checks
-again (`runs/release_1.3.rst`). In the spare cluster's and hub's runs the
-lock check found no locked limits beside the checkout and was not
-applicable; it passed in the other two runs, and for those two levels in
-the same checkout afterwards. Every figure of release 1.3 below comes from
-that run. Figures that rest on the SRAM's typical-only view (IR drop, power)
-are estimates. Later commits change documents, records and the DRC
-stand-in's tile option, which no sign-off or layout step reads.
+and ended with SIGNOFF PASS under the release bars for the revision's three
+levels (`tse_cluster_1ghz_lp`, `tse_hub_1ghz_lp`, `tse_top_1ghz_lp`), the lock
+check passing in each of the three whole runs and every power goal met. Flat
+timing passed in both modes at SS and FF, every own check passed, the
+hand-off set was written and read back with pin tables identical to the
+grade's, and releases 1.0 to 1.3 rebuilt to the SHA-256 of their released
+layouts and passed their own checks again (`runs/release_1.4.rst`). Every
+figure of release 1.4 below comes from that run. Figures that rest on the
+SRAM's typical-only view (power, IR drop) are estimates.
+
+## Release 1.4: low-power revision
+
+Each SRAM port is clocked by its own `ICGx5` behind the wrapper, `rclk` on
+the read enable and `wclk` on the write enable, with SE on `scan_en`; each
+SRAM's two gates share a buffer fed from the partition's tree. Nine kinds of
+register bank take an `ICGx1` on their own load (the cluster's ack table,
+batch-end flags and queue state, the hub's upload write stage, slot records
+and ack payloads, the stations' payloads). The cluster's placement prices
+the workload's power, the hub's gated ack port registers take no clock lead,
+and the cluster's port registers lead by 25 ps. The RTL change is
+`eco/low_power/rtl.patch`, applied to a copy after the mask-hold and
+quiet-reset patches, and the settings are `flow/tse_LEVEL/lp_1ghz.tcl`. The
+breakdown that chose the changes is `runs/power_breakdown_spare.rst`, the
+levers tried and their before-and-after rows are `runs/lp_levers.rst`, and
+the specification's Power section gives the gates, the ceilings and the
+figures.
+
+![The revision's top, routed](runs/tse_top_1ghz_lp_route.png)
+
+| Figure | Limit or goal | 1.3 spare base: cluster | hub | top | 1.4 revision: cluster | hub | top |
+|---|---|---|---|---|---|---|---|
+| Power at the workload (estimate) | 15.78 / 19.53 / 85.54 mW | 25.02 mW | 26.16 mW | 129.46 mW, die | 14.01 mW | 18.42 mW | 76.73 mW, die |
+| Logic power (power less macros) | 4.116 / 5.136 / 2.893 mW | 4.574 mW | 5.707 mW | 3.215 mW | 3.313 mW | 4.688 mW | 2.276 mW |
+| Idle logic power, flow's report | | 3.90 mW | 3.22 mW | 2.85 mW | 2.12 mW | 1.96 mW | 1.16 mW |
+| Setup slack at SS, 5% OCV | >= 0 | +28.4 ps | +83.2 ps | +44.7 ps | +20.9 ps | +75.5 ps | +31.3 ps |
+| Setup slack, flat, SS | >= 0 | | | +37.1 ps | | | +17.3 ps |
+| Hold slack at FF | >= 0 | +6.3 ps | +5.5 ps | +4.7 ps | +7.3 ps | +5.1 ps | +6.0 ps |
+| Hold slack, flat, FF | >= 0 | | | +5.5 ps | | | +6.8 ps |
+| Port register skew | 50.0 ps | 30.7 ps | 42.7 ps | 26.9 ps | 24.6 ps | 37.6 ps | 18.8 ps |
+| Skew between any two registers, flat, SS | 87.7 ps | | | 87.7 ps | | | 74.3 ps |
+| Insertion, flat, SS | 590 ps | | | 380.6 ps | | | 399.0 ps |
+| Tap spread, flat, SS | 20 ps | | | 7.7 ps | | | 7.5 ps |
+| Clock slew, flat, TT, every pin of every tree | 60 ps | | | 47.9 ps | | | 47.4 ps |
+| Utilization, routed | 54% / 52%, one point | 54.41% | 52.29% | | 54.65% | 52.55% | |
+| Hold cells, share of cell area | < 8% | 2.56% | 3.99% | 2.84% | 2.63% | 4.74% | 3.71% |
+| SLVT cells | <= 32% | 0.00% | 1.57% | 0.00% | 0.00% | 1.50% | 0.00% |
+| Spare cells | | 120 | 90 | 96 | 120 | 90 | 96 |
+| Static IR drop (estimate) | 1.5% per level | 0.56% | 0.47% | 0.97% | 0.24% | 0.31% | 0.68% |
+| Batch rate, ack to completion, every final netlist | <= 17, <= 11 cycles | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 | 17.00, 9 |
+
+The SRAM gates alone cut each partition's macro power and left its logic
+power where it was; the bank gates and the cluster's placement gave the
+logic cut. Of the levers tried in the plan's order, smaller or flatter
+trees, power recovery after closure and the hub's power-priced placement
+each gained under 1% or broke a bar, and were left out.
 
 ## Release 1.3: spare base and quiet-time reset
 
@@ -222,10 +266,16 @@ cluster through placement with its floorplan and scan check, proves the
 placed netlist equal to the RTL, and runs the early sign-off on every level.
 For the 1.0 GHz grade it runs lock and design of its three configurations
 and takes its cluster through placement with the floorplan check and the
-early sign-off run, and for release 1.3 it does the same with the spare
-base's three configurations and the ECO's, the spare cluster's floorplan
-check counting its spare groups. It took 15 minutes on a clean clone of
-commit aa87683, on a machine busy with other runs.
+early sign-off run, and for release 1.3 it runs lock and design of the
+spare base's three configurations and the ECO's. For release 1.4 it runs
+lock, design and bench of the revision's three configurations side by side
+and the mutants of its cluster, and takes the revision's cluster through
+placement with the floorplan check, which counts the spare groups, the early
+sign-off run and the equivalence of the placed netlist with the patched
+copy. The revision's cluster placement stands in for the spare cluster's,
+which CI no longer runs, so that CI stays near 20 minutes: it took 22.5
+minutes on a clean clone of commit 62e907e, on a machine busy with a whole
+sign-off run.
 Other targets:
 
 | Target | What it does |
@@ -257,7 +307,14 @@ Other targets:
 | `make quiet-reset-layout` | the quiet-reset ECO on the spare top's final layout into `build/quiet_reset/final.*` |
 | `make signoff-quiet-reset` | after `make signoff-1ghz-spare`: the ECO's whole sign-off, flat timing with the spare partitions, the own checks and the list of changed masks |
 | `make handoff-1.3` | the spare base's and the ECO's hand-off sets in `build/handoff-1.3/`, with spare tables and the ECO's changed masks, read back; the ECO's partitions compared with the spare base's |
-| `make check-releases` | releases 1.0, 1.1 and 1.2 rebuilt, every final GDS and DEF compared with `runs/release_hashes.csv`, and the own checks on them |
+| `make synth-cluster-1ghz-lp` (`place-`, `route-`, `hub`, `top`), `lp-layouts` | the low-power revision's stages into `build/tse_LEVEL_1ghz_lp/`, from the patched copy, with `flow/tse_LEVEL/lp_1ghz.tcl` over the spare base's settings |
+| `make low-power-sources`, `low-power-bench` | the revision's patched copy in `build/low_power/src`, and the twelve bench runs on it |
+| `make signoff-1ghz-lp` | every level of the revision to GDS, each level's whole sign-off in turn, flat timing in both modes at SS and FF, and the own checks (flat skew held to 87.7 ps, 20 gated SRAM clock pins) |
+| `make check-macro-clocks-cluster-1ghz-lp` (`hub`), `check-macro-clocks-bad` | every SRAM clock pin on its own gate in a stage's database; the spare base's clock stage on the revision's placed cluster, which must fail it |
+| `make handoff-1.4` | the revision's hand-off set in `build/handoff-1.4/low_power`, with spare tables, read back; its pin tables compared with the grade's |
+| `make power-report`, `power-breakdown`, `power-breakdown-bad` | the flow's power report of a level's stage at the workload's activity (or the idle window), its breakdown by class and unit, and the breakdown on spoiled tables |
+| `make lp-trial LP_TRIAL=NAME` | one lever trial of the revision, a settings file `flow/tse_LEVEL/lp_trial_NAME.tcl`, into `build/lp-trials/` |
+| `make check-releases` | releases 1.0 to 1.3 rebuilt, every final GDS and DEF compared with `runs/release_hashes.csv` (1.0 to 1.2) and `runs/release_hashes_1.3.csv`, and the own checks on them |
 | `make compare-masks-bad`, `check-releases-bad`, `quiet-reset-splice-bad` | the mask list, the hash comparison and the ECO's splice check on spoiled inputs, each of which must fail |
 | `make drc-latchup LEVEL=top` (`top_1ghz`, `top_1ghz_spare`), `drc-latchup-bad` | the latch-up rule on regions of a die, and on dies with taps removed, which must fail |
 | `make model` | the two protocol models (run in CI with `make model-bad`) |
@@ -278,9 +335,9 @@ outside the checkout if you want builds kept apart from it.
 | `checks/` | the project's own layout, scan and reset checks with their benches |
 | `tests/cases/` | the spoiled inputs that the own checks and the models must fail on, and the RTL edits of the surviving mutants |
 | `constraints/` | the SDC of each level, by clock and interface, for the `func` and `shift` modes |
-| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level, each level's settings of the 1.0 GHz grade (`grade_1ghz.tcl`) and of its spare base (`spare_1ghz.tcl`), the spare stage and the ECO stages |
+| `flow/` | the floorplan, grid, scan, placement, clock and routing scripts of each level, each level's settings of the 1.0 GHz grade (`grade_1ghz.tcl`), of its spare base (`spare_1ghz.tcl`) and of the low-power revision (`lp_1ghz.tcl`, with the lever trials' `lp_trial_*.tcl`), the spare stage, the ECO stages and the flow's power report |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations of both grades (`*_1ghz` for 1.0 GHz); `signoff/pending` lists what is open |
-| `eco/mask_hold/`, `eco/quiet_reset/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, applied by make to a copy |
+| `eco/mask_hold/`, `eco/quiet_reset/`, `eco/low_power/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs and the low-power revision's RTL patch (with the two variants its trials used), applied by make to a copy |
 | `doc/` | the specification, the interface specification, the design review and the integration notes |
 | `runs/` | the run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -288,6 +345,28 @@ outside the checkout if you want builds kept apart from it.
 ## Open items
 
 `signoff/pending` is empty. These are known limits rather than failures:
+
+- Release 1.4's bench leaves three mutants on the new gates alive: the
+  cluster's mutant 91 (`!rst_n` stuck at 0 in the enable of the ack
+  table's gate, so a reset no longer clears the table) and the cluster's
+  and hub's mutant 6 (SE inverted on an SRAM write gate, which opens the
+  gate in every cycle and changes power alone). A bench patch that bound
+  checks into the SRAM and clock-gate cells caught them, but sign-off's
+  design check refuses a bench that reaches inside the design, and checks
+  at the ports alone, which are all that a bench patch of the revision may
+  add, cannot see them. The mutant bars pass without them at every level
+  (86.7%, 90.0% and 90.0% of the draw). The top's mutant 16, a stuck bit of
+  a gated station payload, also survives.
+- Release 1.4's flat setup slack is +17.3 ps at SS, against +37.1 ps for
+  the spare base. The worst flat path is again the die's `egress2_ready`
+  input into cluster 2's egress registers, the grade's worst flat path
+  (+33.0 ps there). Its cause in the revision was not traced. Each level
+  alone keeps +20.9, +75.5 and +31.3 ps.
+- Release 1.4's idle power is the flow's report over the last 266 cycles
+  of the workload run; sign-off reports power for the whole workload only.
+- The revision's cluster placement prices the power of the RTL workload
+  run's port activity, so its layout follows the bench's workload; a
+  change of the bench's stimulus re-places the cluster.
 
 - DRC judged every window of the grade's cluster (72) and hub (100), by
   sign-off's draw and the project's stand-in of the flow's deck, with no
