@@ -67,7 +67,7 @@ ci:
 	$(MAKE) --no-print-directory early-hub early-top
 	@echo "ci: the 1.0 GHz grade's configurations, and its cluster through placement"
 	$(MAKE) --no-print-directory ci-1ghz
-	@echo "ci: the spare base's and the ECO's configurations, and the spare cluster through placement"
+	@echo "ci: the spare base's and the ECO's configurations"
 	$(MAKE) --no-print-directory ci-1ghz-spare
 	@echo "ci: the low-power revision's configurations with its cluster's mutants, and its cluster through placement"
 	$(MAKE) --no-print-directory ci-1ghz-lp

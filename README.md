@@ -273,9 +273,9 @@ and the mutants of its cluster, and takes the revision's cluster through
 placement with the floorplan check, which counts the spare groups, the early
 sign-off run and the equivalence of the placed netlist with the patched
 copy. The revision's cluster placement stands in for the spare cluster's,
-which CI no longer runs, so that CI stays near 20 minutes: it took 22.5
-minutes on a clean clone of commit 62e907e, on a machine busy with a whole
-sign-off run.
+which CI no longer runs, so that CI stays near 20 minutes: it took 21
+minutes on a clean clone of commit 8de6252, and 22.5 minutes on one of
+62e907e on a machine busy with a whole sign-off run.
 Other targets:
 
 | Target | What it does |
