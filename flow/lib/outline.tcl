@@ -33,6 +33,15 @@ set hub_pin_inset 2.0
 set station_strip_max 12.0
 set station_strip_plan 11.5
 
+# Row slot of the derivative: the die is fixed by the slot, the hub lies
+# above the south margin, and the keep-out's east gap stays under the
+# channel limit
+set row_die_width 295.920
+set row_die_height 147.960
+set row_north_margin 2.5
+set row_south_margin 2.16
+set row_keepout_east 9.924
+
 # Snap an unturned SRAM's x down to the site grid, with an M5 track on the
 # west edge of its pins. A via dropped onto a pin from an M5 track further
 # in comes too close to the SRAM's M4 supply bars, which start 48 nm from
@@ -138,4 +147,48 @@ proc die_outline {cluster_width cluster_height hub_width hub_height} {
     hub [list $hub_x $hub_y R0] \
     keepout [list $keepout_x $keepout_y [expr {$keepout_x + $keepout_size}] [expr {$keepout_y + $keepout_size}]] \
     west_width [expr {$hub_x - $die_margin}]]
+}
+
+# Row slot: the four clusters in a row along the north edge, and below the
+# station strip the west section, the hub and the keep-out. Settings of the
+# slot come from a level's row settings.
+proc row_die_plan {cluster_width cluster_height hub_width hub_height} {
+  global row_die_width row_die_height row_north_margin row_south_margin row_keepout_east \
+    die_margin keepout_size keepout_margin
+  set die_width $row_die_width
+  set die_height $row_die_height
+  set cluster_y [expr {$die_height - $row_north_margin - $cluster_height}]
+  set hub_y $row_south_margin
+  set strip_bottom [expr {$hub_y + $hub_height}]
+  set strip [expr {$cluster_y - $strip_bottom}]
+
+  # Spread the clusters with equal channels. An R0 origin sits on the M5
+  # track pitch, and an MY origin half a pitch off it, so that the mirrored
+  # pins land on the top's tracks.
+  set channel [expr {($die_width - 2.0 * $die_margin - 4.0 * $cluster_width) / 3.0}]
+  set sites {}
+  foreach index {0 1 2 3} orient {R0 R0 MY MY} {
+    set x [expr {$die_margin + $index * ($cluster_width + $channel)}]
+    if {$orient eq "R0"} {
+      set x [expr {round($x / 0.048) * 0.048}]
+    } else {
+      set x [expr {round(($x - 0.024) / 0.048) * 0.048 + 0.024}]
+    }
+    lappend sites cluster$index [list [format %.3f $x] [format %.3f $cluster_y] $orient]
+  }
+
+  # Put the keep-out level with the hub's north edge, a set gap from the east
+  # edge, and the hub a margin west of it
+  set keepout_x1 [expr {$die_width - $row_keepout_east}]
+  set keepout_x0 [expr {$keepout_x1 - $keepout_size}]
+  set keepout_y1 $strip_bottom
+  set keepout_y0 [expr {$keepout_y1 - $keepout_size}]
+  set hub_x [expr {floor(($keepout_x0 - $keepout_margin - $hub_width) / 0.048 + 1e-9) * 0.048}]
+
+  set plan [dict create die_width $die_width die_height $die_height channel $channel strip $strip \
+    strip_bottom $strip_bottom strip_top $cluster_y trunk_y [expr {($strip_bottom + $cluster_y) / 2.0}] \
+    hub [list [format %.3f $hub_x] [format %.3f $hub_y] R0] \
+    keepout [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] \
+    west_width [expr {$hub_x - $die_margin}] centre_x [expr {$die_width / 2.0}]]
+  return [dict merge $plan $sites]
 }

@@ -26,25 +26,47 @@ initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers
 
-# Place the SRAMs in the outer corners, pins facing the logic between them.
-# Writes come from the mesh ingress on the outer edge, so the queues sit there.
-if {[llength $srams] != 2} {
-  error "floorplan: expected two SRAMs, found [llength $srams]"
-}
-set sram_y [expr {floor(($height - $core_margin - $sram_height) / $sram_pin_pitch + 1e-9) * $sram_pin_pitch}]
-place_macro -macro_name [[lindex $srams 0] getName] -location [list $core_margin $sram_y] -orientation MY -exact
-place_macro -macro_name [[lindex $srams 1] getName] \
-  -location [list [expr {$width - $core_margin - $sram_width}] $sram_y] -orientation R0 -exact
-foreach sram $srams {
-  $sram setPlacementStatus FIRM
-}
+if {[info exists row_slot]} {
+  # Place the SRAMs upright along the west and east edges, at mid-height and
+  # pins facing the logic, which leaves the whole north edge to the mesh
+  if {[llength $srams] != 2} {
+    error "floorplan: expected two SRAMs, found [llength $srams]"
+  }
+  set sram_y [expr {round(($height - $sram_height) / 2.0 / $sram_pin_pitch) * $sram_pin_pitch}]
+  place_macro -macro_name [[lindex $srams 0] getName] -location [list $core_margin $sram_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $srams 1] getName] \
+    -location [list [snap_to_pin_access [expr {$width - $core_margin - $sram_width}]] $sram_y] -orientation R0 -exact
+  foreach sram $srams {
+    $sram setPlacementStatus FIRM
+  }
 
-# Mesh ports on the outer edge in mesh-stop order, clear of the SRAMs
-set mesh_ports [concat ingress_valid ingress_ready [bus_bits ingress_data 80] \
-  egress_valid egress_ready [bus_bits egress_data 96] \
-  ack_valid ack_ready [bus_bits ack_data 96]]
-set mesh_begin [expr {$core_margin + $sram_width + $macro_halo + 1.0}]
-place_ports_in_order $mesh_ports top $mesh_begin [expr {$width - $mesh_begin}] M5
+  # Mesh ports along the north edge in mesh-stop order
+  set mesh_ports [concat ingress_valid ingress_ready [bus_bits ingress_data 80] \
+    egress_valid egress_ready [bus_bits egress_data 96] \
+    ack_valid ack_ready [bus_bits ack_data 96]]
+  set mesh_begin [expr {$core_margin + 1.0}]
+  place_ports_in_order $mesh_ports top $mesh_begin [expr {$width - $mesh_begin}] M5
+} else {
+  # Place the SRAMs in the outer corners, pins facing the logic between them.
+  # Writes come from the mesh ingress on the outer edge, so the queues sit there.
+  if {[llength $srams] != 2} {
+    error "floorplan: expected two SRAMs, found [llength $srams]"
+  }
+  set sram_y [expr {floor(($height - $core_margin - $sram_height) / $sram_pin_pitch + 1e-9) * $sram_pin_pitch}]
+  place_macro -macro_name [[lindex $srams 0] getName] -location [list $core_margin $sram_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $srams 1] getName] \
+    -location [list [expr {$width - $core_margin - $sram_width}] $sram_y] -orientation R0 -exact
+  foreach sram $srams {
+    $sram setPlacementStatus FIRM
+  }
+
+  # Mesh ports on the outer edge in mesh-stop order, clear of the SRAMs
+  set mesh_ports [concat ingress_valid ingress_ready [bus_bits ingress_data 80] \
+    egress_valid egress_ready [bus_bits egress_data 96] \
+    ack_valid ack_ready [bus_bits ack_data 96]]
+  set mesh_begin [expr {$core_margin + $sram_width + $macro_halo + 1.0}]
+  place_ports_in_order $mesh_ports top $mesh_begin [expr {$width - $mesh_begin}] M5
+}
 
 # Hub links in one range at the east end of the inner edge
 set hub_ports [concat hub_upload_request hub_upload_grant hub_upload_valid [bus_bits hub_upload_data 69] \

@@ -26,7 +26,11 @@ if {[info exists fixed_outline]} {
 }
 set width [dict get $outline width]
 set height [dict get $outline height]
-set die [die_outline $cluster_width $cluster_height $width $height]
+if {[info exists row_slot]} {
+  set die [row_die_plan $cluster_width $cluster_height $width $height]
+} else {
+  set die [die_outline $cluster_width $cluster_height $width $height]
+}
 set hub_x [lindex [dict get $die hub] 0]
 puts [format "floorplan: cells %.1f um2, scan twins add %.1f, SRAMs %.1f, core %.1f um2" \
   $cell_area $scan_growth $sram_area $core_area]
@@ -66,34 +70,57 @@ foreach sram $srams {
 # Keep cells out of the channel, which is left to the outer SRAM's wires
 cut_rows_at [list [expr {$sram_west_x + $sram_width}] $sram_y $sram_east_x [expr {$sram_y + $sram_height}]]
 
-# The east clusters' pins end short of the SRAMs, west of their own range
-set west_range [cluster_range $die cluster0 $hub_x $cluster_width]
-set east_range [cluster_range $die cluster1 $hub_x $cluster_width]
-set east_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
-if {[lindex $east_range 1] > $east_end} {
-  set east_range [list [expr {$east_end - $hub_pin_range}] $east_end]
-}
-if {[lindex $west_range 0] < 1.0 || [lindex $west_range 1] > [lindex $east_range 0]} {
-  error "floorplan: cluster pin ranges $west_range and $east_range leave the hub or overlap"
-}
-puts [format "floorplan: SRAMs at x %.3f and %.3f, east cluster pins from %.3f to %.3f um" \
-  $sram_west_x $sram_east_x {*}$east_range]
-
-# Cluster links: 0 and 1 north, 2 and 3 south, in the cluster's pin order
+# Link ports of one cluster, in the cluster's pin order
 proc link_ports {cluster} {
   set prefix cluster$cluster
   return [concat ${prefix}_upload_request ${prefix}_upload_grant ${prefix}_upload_valid \
     [bus_bits ${prefix}_upload_data 69] ${prefix}_mcast_valid [bus_bits ${prefix}_mcast_data 96] \
     ${prefix}_mcast_credit ${prefix}_ack_valid [bus_bits ${prefix}_ack_data 96]]
 }
-place_ports_in_order [link_ports 0] top {*}$west_range M5
-place_ports_in_order [link_ports 1] top {*}$east_range M5
-place_ports_in_order [link_ports 2] bottom {*}$west_range M5
-place_ports_in_order [link_ports 3] bottom {*}$east_range M5
 
-# Clock at the middle of the west edge, which faces the clock trunk
-set middle_y [expr {$height / 2.0}]
-place_pin -pin_name clk -layer M4 -location [list 0.0 $middle_y] -force_to_die_boundary
+if {[info exists row_slot]} {
+  # Put the clock on the north edge under the die's centre, where the H-tree
+  # branches, and the four clusters' links along the rest of that edge in
+  # mesh-stop order. The links end short of the SRAMs. The mirrored clusters
+  # 2 and 3 take their links in reversed order, as their pins run.
+  set clock_x [expr {[dict get $die centre_x] - $hub_x}]
+  set links_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
+  set west_ranges [list $links_begin [expr {($clock_x - $clock_clearance + $links_begin) / 2.0}] [expr {$clock_x - $clock_clearance}]]
+  set east_ranges [list [expr {$clock_x + $clock_clearance}] [expr {($clock_x + $clock_clearance + $links_end) / 2.0}] $links_end]
+  place_ports_in_order [link_ports 0] top [lindex $west_ranges 0] [lindex $west_ranges 1] M5
+  place_ports_in_order [link_ports 1] top [lindex $west_ranges 1] [lindex $west_ranges 2] M5
+  place_ports_in_order [lreverse [link_ports 2]] top [lindex $east_ranges 0] [lindex $east_ranges 1] M5
+  place_ports_in_order [lreverse [link_ports 3]] top [lindex $east_ranges 1] [lindex $east_ranges 2] M5
+  place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
+  set middle_y [expr {$height / 2.0}]
+  puts [format "floorplan: SRAMs at x %.3f and %.3f, clock at x %.3f, links from %.3f to %.3f um" \
+    $sram_west_x $sram_east_x $clock_x $links_begin $links_end]
+  set link_edges {top top top top}
+} else {
+  # The east clusters' pins end short of the SRAMs, west of their own range
+  set west_range [cluster_range $die cluster0 $hub_x $cluster_width]
+  set east_range [cluster_range $die cluster1 $hub_x $cluster_width]
+  set east_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
+  if {[lindex $east_range 1] > $east_end} {
+    set east_range [list [expr {$east_end - $hub_pin_range}] $east_end]
+  }
+  if {[lindex $west_range 0] < 1.0 || [lindex $west_range 1] > [lindex $east_range 0]} {
+    error "floorplan: cluster pin ranges $west_range and $east_range leave the hub or overlap"
+  }
+  puts [format "floorplan: SRAMs at x %.3f and %.3f, east cluster pins from %.3f to %.3f um" \
+    $sram_west_x $sram_east_x {*}$east_range]
+
+  # Cluster links: 0 and 1 north, 2 and 3 south, in the cluster's pin order
+  place_ports_in_order [link_ports 0] top {*}$west_range M5
+  place_ports_in_order [link_ports 1] top {*}$east_range M5
+  place_ports_in_order [link_ports 2] bottom {*}$west_range M5
+  place_ports_in_order [link_ports 3] bottom {*}$east_range M5
+
+  # Clock at the middle of the west edge, which faces the clock trunk
+  set middle_y [expr {$height / 2.0}]
+  place_pin -pin_name clk -layer M4 -location [list 0.0 $middle_y] -force_to_die_boundary
+  set link_edges {top top bottom bottom}
+}
 
 # Configuration, events, reset and scan on the west edge, towards the top's registers
 set masks [bus_bits config_domain_mask 256]
@@ -112,7 +139,7 @@ partition_grid
 swap_scan_flops $scan_enable_port $scan_keep_off
 
 # Port flops stay close to their pins
-foreach cluster {0 1 2 3} edge {top top bottom bottom} {
+foreach cluster {0 1 2 3} edge $link_edges {
   keep_port_flops_near_pins cluster$cluster [link_ports $cluster] $edge 5.0 4.0
 }
 keep_port_flops_near_pins config_low $config_low left 5.0 4.0

@@ -23,80 +23,157 @@ dict for {name iterms} $loads {
   puts "clock: $name tap takes [llength $iterms] clock pins"
 }
 
-# Find the corners of the H from the partitions' clock pins. Its bars run
-# along the middle of the station strips, and its trunk along the clk port.
-set pin_of [dict create]
-foreach name {cluster0 cluster1 cluster2 cluster3 hub} {
-  dict set pin_of $name [iterm_centre [lindex [dict get $loads $name] 0]]
-}
-set hub [$block findInst u_hub]
-set hub_box [$hub getBBox]
-set hub_west [ord::dbu_to_microns [$hub_box xMin]]
-set hub_south [ord::dbu_to_microns [$hub_box yMin]]
-set hub_north [ord::dbu_to_microns [$hub_box yMax]]
-set west_x [lindex [dict get $pin_of cluster0] 0]
-set east_x [lindex [dict get $pin_of cluster1] 0]
-set centre_x [expr {($west_x + $east_x) / 2.0}]
-set north_y [expr {($hub_north + [lindex [dict get $pin_of cluster0] 1]) / 2.0}]
-set south_y [expr {($hub_south + [lindex [dict get $pin_of cluster2] 1]) / 2.0}]
-set box [[lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0] getBBox]
-set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-puts [format "clock: H from x %.2f to %.2f, bars at y %.2f and %.2f, trunk at y %.2f" \
-  $west_x $east_x $north_y $south_y $port_y]
-
-# Place the trunk and the bars of the H
-set root [add_tree_buffer htree_root $trunk_buffer 1.5 $port_y]
-set trunk [add_tree_buffer htree_trunk $trunk_buffer [expr {$hub_west - 3.0}] $port_y]
-set north [add_tree_buffer htree_north $trunk_buffer $centre_x $north_y]
-set south [add_tree_buffer htree_south $trunk_buffer $centre_x $south_y]
-set corner_of [dict create \
-  0 [add_tree_buffer htree_north_west $branch_buffer $west_x $north_y] \
-  1 [add_tree_buffer htree_north_east $branch_buffer $east_x $north_y] \
-  2 [add_tree_buffer htree_south_west $branch_buffer $west_x $south_y] \
-  3 [add_tree_buffer htree_south_east $branch_buffer $east_x $south_y]]
-
-# Find the middle of the register block. Its tap hangs on the north-west
-# corner of the H, and the hub's tap on the south-west corner.
-set registers_centre [iterms_centre [dict get $loads registers]]
-
-# Place a tap buffer at every partition pin and at the middle of every
-# station group and the register block
-set tap_buffers [dict create]
-foreach cluster {0 1 2 3} {
-  lassign [dict get $pin_of cluster$cluster] x y
-  set inward [expr {$cluster < 2 ? -1.5 : 1.5}]
-  dict set tap_buffers cluster$cluster [add_tree_buffer htree_tap_cluster$cluster $tap_buffer $x [expr {$y + $inward}]]
-  dict set tap_buffers stations$cluster [add_tree_buffer htree_tap_stations$cluster $tap_buffer \
-    {*}[iterms_centre [dict get $loads stations$cluster]]]
-}
-lassign [dict get $pin_of hub] x y
-dict set tap_buffers hub [add_tree_buffer htree_tap_hub $tap_buffer [expr {$x - 1.5}] $y]
-dict set tap_buffers registers [add_tree_buffer htree_tap_registers $tap_buffer {*}$registers_centre]
-
-# Wire the tree from the port down to the taps
-foreach iterm [$clk_net getITerms] {
-  $iterm disconnect
-}
-[$root findITerm A] connect $clk_net
-set nets [list $clk_net]
-set corner_taps [dict create 0 {cluster0 stations0 registers} 1 {cluster1 stations1} \
-  2 {cluster2 stations2 hub} 3 {cluster3 stations3}]
-foreach {driver loads_of_driver} [list \
-    $root [list $trunk] \
-    $trunk [list $north $south] \
-    $north [list [dict get $corner_of 0] [dict get $corner_of 1]] \
-    $south [list [dict get $corner_of 2] [dict get $corner_of 3]]] {
-  set net [add_tree_net $driver]
-  lappend nets $net
-  foreach load $loads_of_driver {
-    [$load findITerm A] connect $net
+if {[info exists htree_shape] && $htree_shape eq "row"} {
+  # Find the branch points from the partitions' clock pins. The trunk runs
+  # along the station strip at the clk port's height, and branches midway
+  # between the clock pins of each pair of clusters.
+  set pin_of [dict create]
+  foreach name {cluster0 cluster1 cluster2 cluster3 hub} {
+    dict set pin_of $name [iterm_centre [lindex [dict get $loads $name] 0]]
   }
-}
-dict for {corner names} $corner_taps {
-  set net [add_tree_net [dict get $corner_of $corner]]
+  set box [[lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0] getBBox]
+  set trunk_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set west_x [expr {([lindex [dict get $pin_of cluster0] 0] + [lindex [dict get $pin_of cluster1] 0]) / 2.0}]
+  set east_x [expr {([lindex [dict get $pin_of cluster2] 0] + [lindex [dict get $pin_of cluster3] 0]) / 2.0}]
+  set centre_x [expr {($west_x + $east_x) / 2.0}]
+  puts [format "clock: trunk at y %.2f, centre at x %.2f, branches at x %.2f and %.2f" \
+    $trunk_y $centre_x $west_x $east_x]
+
+  # Place the trunk, its centre and the branches, with the hub's branch at
+  # the centre over the hub's clock pin
+  set root [add_tree_buffer htree_root $trunk_buffer 1.5 $trunk_y]
+  set trunk [add_tree_buffer htree_trunk $trunk_buffer [expr {($centre_x + 1.5) / 2.0}] $trunk_y]
+  set centre [add_tree_buffer htree_centre $trunk_buffer $centre_x $trunk_y]
+  set hub_branch [add_tree_buffer htree_hub $branch_buffer [lindex [dict get $pin_of hub] 0] [expr {$trunk_y - 2.0}]]
+  set corner_of [dict create \
+    west [add_tree_buffer htree_west $branch_buffer $west_x $trunk_y] \
+    east [add_tree_buffer htree_east $branch_buffer $east_x $trunk_y] \
+    hub $hub_branch]
+
+  # Delay the hub's branch by a buffer of its own, sized with the hub's tap.
+  # Its wire from the centre is short, and its tap came 33 ps before the
+  # clusters' with the slowest tap buffer alone.
+  set hub_delay [add_tree_buffer htree_hub_delay $tap_buffer [lindex [dict get $pin_of hub] 0] [expr {$trunk_y - 3.0}]]
+
+  # Place a tap buffer under every cluster's pin, over the hub's, and at the
+  # middle of every station group and the register block
+  set tap_buffers [dict create]
+  foreach cluster {0 1 2 3} {
+    lassign [dict get $pin_of cluster$cluster] x y
+    dict set tap_buffers cluster$cluster [add_tree_buffer htree_tap_cluster$cluster $tap_buffer $x [expr {$y - 1.5}]]
+    dict set tap_buffers stations$cluster [add_tree_buffer htree_tap_stations$cluster $tap_buffer \
+      {*}[iterms_centre [dict get $loads stations$cluster]]]
+  }
+  lassign [dict get $pin_of hub] x y
+  dict set tap_buffers hub [add_tree_buffer htree_tap_hub $tap_buffer $x [expr {$y + 1.5}]]
+  dict set tap_buffers registers [add_tree_buffer htree_tap_registers $tap_buffer \
+    {*}[iterms_centre [dict get $loads registers]]]
+
+  # Wire the tree from the port down to the taps
+  foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+  }
+  [$root findITerm A] connect $clk_net
+  set nets [list $clk_net]
+  set corner_taps [dict create west {cluster0 cluster1 stations0 stations1 registers} \
+    east {cluster2 cluster3 stations2 stations3}]
+  foreach {driver loads_of_driver} [list \
+      $root [list $trunk] \
+      $trunk [list $centre] \
+      $centre [dict values $corner_of] \
+      $hub_branch [list $hub_delay]] {
+    set net [add_tree_net $driver]
+    lappend nets $net
+    foreach load $loads_of_driver {
+      [$load findITerm A] connect $net
+    }
+  }
+  dict for {corner names} $corner_taps {
+    set net [add_tree_net [dict get $corner_of $corner]]
+    lappend nets $net
+    foreach name $names {
+      [[dict get $tap_buffers $name] findITerm A] connect $net
+    }
+  }
+  set net [add_tree_net $hub_delay]
   lappend nets $net
-  foreach name $names {
-    [[dict get $tap_buffers $name] findITerm A] connect $net
+  [[dict get $tap_buffers hub] findITerm A] connect $net
+} else {
+  # Find the corners of the H from the partitions' clock pins. Its bars run
+  # along the middle of the station strips, and its trunk along the clk port.
+  set pin_of [dict create]
+  foreach name {cluster0 cluster1 cluster2 cluster3 hub} {
+    dict set pin_of $name [iterm_centre [lindex [dict get $loads $name] 0]]
+  }
+  set hub [$block findInst u_hub]
+  set hub_box [$hub getBBox]
+  set hub_west [ord::dbu_to_microns [$hub_box xMin]]
+  set hub_south [ord::dbu_to_microns [$hub_box yMin]]
+  set hub_north [ord::dbu_to_microns [$hub_box yMax]]
+  set west_x [lindex [dict get $pin_of cluster0] 0]
+  set east_x [lindex [dict get $pin_of cluster1] 0]
+  set centre_x [expr {($west_x + $east_x) / 2.0}]
+  set north_y [expr {($hub_north + [lindex [dict get $pin_of cluster0] 1]) / 2.0}]
+  set south_y [expr {($hub_south + [lindex [dict get $pin_of cluster2] 1]) / 2.0}]
+  set box [[lindex [[lindex [$clk_net getBTerms] 0] getBPins] 0] getBBox]
+  set port_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts [format "clock: H from x %.2f to %.2f, bars at y %.2f and %.2f, trunk at y %.2f" \
+    $west_x $east_x $north_y $south_y $port_y]
+
+  # Place the trunk and the bars of the H
+  set root [add_tree_buffer htree_root $trunk_buffer 1.5 $port_y]
+  set trunk [add_tree_buffer htree_trunk $trunk_buffer [expr {$hub_west - 3.0}] $port_y]
+  set north [add_tree_buffer htree_north $trunk_buffer $centre_x $north_y]
+  set south [add_tree_buffer htree_south $trunk_buffer $centre_x $south_y]
+  set corner_of [dict create \
+    0 [add_tree_buffer htree_north_west $branch_buffer $west_x $north_y] \
+    1 [add_tree_buffer htree_north_east $branch_buffer $east_x $north_y] \
+    2 [add_tree_buffer htree_south_west $branch_buffer $west_x $south_y] \
+    3 [add_tree_buffer htree_south_east $branch_buffer $east_x $south_y]]
+
+  # Find the middle of the register block. Its tap hangs on the north-west
+  # corner of the H, and the hub's tap on the south-west corner.
+  set registers_centre [iterms_centre [dict get $loads registers]]
+
+  # Place a tap buffer at every partition pin and at the middle of every
+  # station group and the register block
+  set tap_buffers [dict create]
+  foreach cluster {0 1 2 3} {
+    lassign [dict get $pin_of cluster$cluster] x y
+    set inward [expr {$cluster < 2 ? -1.5 : 1.5}]
+    dict set tap_buffers cluster$cluster [add_tree_buffer htree_tap_cluster$cluster $tap_buffer $x [expr {$y + $inward}]]
+    dict set tap_buffers stations$cluster [add_tree_buffer htree_tap_stations$cluster $tap_buffer \
+      {*}[iterms_centre [dict get $loads stations$cluster]]]
+  }
+  lassign [dict get $pin_of hub] x y
+  dict set tap_buffers hub [add_tree_buffer htree_tap_hub $tap_buffer [expr {$x - 1.5}] $y]
+  dict set tap_buffers registers [add_tree_buffer htree_tap_registers $tap_buffer {*}$registers_centre]
+
+  # Wire the tree from the port down to the taps
+  foreach iterm [$clk_net getITerms] {
+    $iterm disconnect
+  }
+  [$root findITerm A] connect $clk_net
+  set nets [list $clk_net]
+  set corner_taps [dict create 0 {cluster0 stations0 registers} 1 {cluster1 stations1} \
+    2 {cluster2 stations2 hub} 3 {cluster3 stations3}]
+  foreach {driver loads_of_driver} [list \
+      $root [list $trunk] \
+      $trunk [list $north $south] \
+      $north [list [dict get $corner_of 0] [dict get $corner_of 1]] \
+      $south [list [dict get $corner_of 2] [dict get $corner_of 3]]] {
+    set net [add_tree_net $driver]
+    lappend nets $net
+    foreach load $loads_of_driver {
+      [$load findITerm A] connect $net
+    }
+  }
+  dict for {corner names} $corner_taps {
+    set net [add_tree_net [dict get $corner_of $corner]]
+    lappend nets $net
+    foreach name $names {
+      [[dict get $tap_buffers $name] findITerm A] connect $net
+    }
   }
 }
 
@@ -188,6 +265,9 @@ foreach pass {1 2} {
   set sizing {}
   dict for {name buffer} $tap_buffers {
     lappend sizing [$buffer getName] $name
+  }
+  if {[info exists hub_delay]} {
+    lappend sizing [$hub_delay getName] hub
   }
   size_to_arrival $sizing $tap_pins [cluster_tap_targets $tap_pins] $tap_masters
 }

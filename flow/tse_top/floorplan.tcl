@@ -11,12 +11,21 @@ set cluster_width [ord::dbu_to_microns [$cluster_master getWidth]]
 set cluster_height [ord::dbu_to_microns [$cluster_master getHeight]]
 set hub_width [ord::dbu_to_microns [$hub_master getWidth]]
 set hub_height [ord::dbu_to_microns [$hub_master getHeight]]
-set die [die_outline $cluster_width $cluster_height $hub_width $hub_height]
+if {[info exists row_slot]} {
+  set die [row_die_plan $cluster_width $cluster_height $hub_width $hub_height]
+} else {
+  set die [die_outline $cluster_width $cluster_height $hub_width $hub_height]
+}
 set width [dict get $die die_width]
 set height [dict get $die die_height]
 puts [format "floorplan: die %.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]
-puts [format "floorplan: middle band %.1f um from y %.3f, station strips %.2f um, west section %.2f um, cluster channel %.2f um" \
-  [dict get $die band] [dict get $die band_bottom] [dict get $die strip] [dict get $die west_width] [dict get $die channel]]
+if {[info exists row_slot]} {
+  puts [format "floorplan: station strip %.2f um from y %.3f, west section %.2f um, cluster channels %.3f um" \
+    [dict get $die strip] [dict get $die strip_bottom] [dict get $die west_width] [dict get $die channel]]
+} else {
+  puts [format "floorplan: middle band %.1f um from y %.3f, station strips %.2f um, west section %.2f um, cluster channel %.2f um" \
+    [dict get $die band] [dict get $die band_bottom] [dict get $die strip] [dict get $die west_width] [dict get $die channel]]
+}
 
 # Make the die, rows and tracks
 set block [ord::get_db_block]
@@ -35,8 +44,13 @@ if {[llength $clusters] != 4 || [llength $hubs] != 1} {
 foreach inst $clusters site {cluster0 cluster1 cluster2 cluster3} {
   lassign [dict get $die $site] x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {[info exists row_slot]} {
+    # Hold each origin exactly where the plan puts it, since a mirrored
+    # cluster's origin lies half a track pitch off the grid
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
   $inst setPlacementStatus FIRM
-  puts "floorplan: [$inst getName] at $x $y $orient"
+  puts "floorplan: [$inst getName] at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] [$inst getOrient]"
 }
 lassign [dict get $die hub] x y orient
 place_macro -macro_name [[lindex $hubs 0] getName] -location [list $x $y] -orientation $orient
@@ -49,7 +63,14 @@ create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   create_obstruction -region $keepout -layer $layer
 }
-cut_rows_at $keepout
+if {[info exists row_slot]} {
+  # Cut the rows that only touch the keep-out too, because its edges lie on
+  # row boundaries and the rails there would reach into it
+  lassign $keepout x0 y0 x1 y1
+  cut_rows_at [list $x0 [expr {$y0 - $row_height}] $x1 [expr {$y1 + $row_height}]]
+} else {
+  cut_rows_at $keepout
+}
 puts "floorplan: keep-out at $keepout"
 
 # Mesh ports straight across from their cluster pins
@@ -57,19 +78,27 @@ foreach cluster {0 1 2 3} {
   set ports [concat ingress${cluster}_valid ingress${cluster}_ready [bus_bits ingress${cluster}_data 80] \
     egress${cluster}_valid egress${cluster}_ready [bus_bits egress${cluster}_data 96] \
     ack${cluster}_valid ack${cluster}_ready [bus_bits ack${cluster}_data 96]]
-  place_ports_over_block_pins $ports [expr {$cluster < 2 ? "top" : "bottom"}] M5
+  place_ports_over_block_pins $ports [expr {$cluster < 2 || [info exists row_slot] ? "top" : "bottom"}] M5
 }
 
 # Clock at the middle of the west edge, where the trunk starts. APB, the
 # resets and scan above it, where the middle band has rows beside the pins
 # for their buffers.
-set middle [expr {$height / 2.0}]
-set band_top [expr {[dict get $die band_bottom] + [dict get $die band]}]
-place_pin -pin_name clk -layer M4 -location [list 0.0 $middle] -force_to_die_boundary
 set apb_ports [concat pclk presetn rst_n apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 12] \
   [bus_bits apb_pwdata 32] [bus_bits apb_prdata 32] apb_pready apb_pslverr]
 set scan_ports [concat scan_en scan_mode [bus_bits scan_in 24] [bus_bits scan_out 24]]
-place_ports_in_order [concat $apb_ports $scan_ports] left [expr {$middle + 1.0}] [expr {$band_top - 1.0}] M4
+if {[info exists row_slot]} {
+  # Put the clock level with the trunk in the station strip, and APB, the
+  # resets and scan below it along the west section
+  set trunk_y [dict get $die trunk_y]
+  place_pin -pin_name clk -layer M4 -location [list 0.0 $trunk_y] -force_to_die_boundary
+  place_ports_in_order [concat $apb_ports $scan_ports] left [expr {$core_margin + 1.0}] [expr {$trunk_y - 1.0}] M4
+} else {
+  set middle [expr {$height / 2.0}]
+  set band_top [expr {[dict get $die band_bottom] + [dict get $die band]}]
+  place_pin -pin_name clk -layer M4 -location [list 0.0 $middle] -force_to_die_boundary
+  place_ports_in_order [concat $apb_ports $scan_ports] left [expr {$middle + 1.0}] [expr {$band_top - 1.0}] M4
+}
 
 # Taps, and rows for the mesh port buffers along the north and south edges.
 # The taps' halo around the clusters takes out the rows between a cluster
@@ -80,7 +109,11 @@ insert_taps
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
-set south_rows [add_edge_rows $core_bottom [expr {[lindex [dict get $die cluster2] 1] - $pin_access_strip}]]
+if {[info exists row_slot]} {
+  set south_rows 0
+} else {
+  set south_rows [add_edge_rows $core_bottom [expr {[lindex [dict get $die cluster2] 1] - $pin_access_strip}]]
+}
 set north_rows [add_edge_rows [expr {[lindex [dict get $die cluster0] 1] + $cluster_height + $pin_access_strip}] $core_top]
 puts "floorplan: $south_rows rows along the south edge and $north_rows along the north edge for the port buffers"
 

@@ -222,6 +222,11 @@ if {[info exists ::env(TSE_LP)] && $::env(TSE_LP) ne ""} {
   source $flow_dir/$design/lp_$::env(TSE_GRADE).tcl
 }
 
+# Row-slot derivative of the low-power revision, over its settings
+if {[info exists ::env(TSE_ROW)] && $::env(TSE_ROW) ne ""} {
+  source $flow_dir/$design/row.tcl
+}
+
 # Trial settings over the low-power revision's
 if {[info exists ::env(TSE_LP_TRIAL)] && $::env(TSE_LP_TRIAL) ne ""} {
   source $flow_dir/$design/lp_trial_$::env(TSE_LP_TRIAL).tcl

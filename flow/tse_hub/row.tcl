@@ -1,0 +1,13 @@
+# Hub settings of the row-slot derivative
+
+# Floorplan
+# The hub keeps release 1.4's outline and SRAMs at the east end, and takes
+# every cluster link on its north edge. Its clock pin moves to that edge
+# under the die's centre, with a gap either side free of links.
+set row_slot 1
+set clock_clearance 2.0
+
+# The links start clear of the west edge's port regions. Starting at 1 um,
+# cluster 0's first upload flops shared the north-west corner with the
+# control ports' region, and 32 of them found no legal site.
+set links_begin 8.0

@@ -1,0 +1,22 @@
+# Top settings of the row-slot derivative
+
+# Floorplan
+# The slot fixes the die at 295.920 x 147.960 um. The clusters stand in a
+# row along the north edge, 0 and 1 unturned and 2 and 3 mirrored, so that
+# each cluster's hub-side pins lie near the hub.
+set row_slot 1
+
+# Clock tree
+# The H-tree runs along the station strip on M6, branches at the die's
+# centre and midway between the clock pins of clusters 0 and 1 and of
+# clusters 2 and 3, and hangs the hub's tap on a branch of its own at the
+# centre.
+set htree_shape row
+
+# Spare stage
+# The strip leaves 7.5 um between the partitions' halos, and 5 um bins on the
+# core's grid straddle one halo or the other, so bins are 4 um. The five
+# strip groups lie along the one strip over the hub, which at 40 um apart
+# took only three of them.
+set spare_bin 4.0
+set spare_spacing 20.0
