@@ -249,3 +249,4 @@ include tools/releases.mk
 include tools/low_power_rtl.mk
 include tools/power.mk
 include tools/lp_trials.mk
+include tools/row.mk
