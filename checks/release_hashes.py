@@ -25,6 +25,11 @@ LAYOUTS_1_3 = [
     ("1.3", "tse_top_1ghz_spare", "tse_top_1ghz_spare", "handoff-1.3/spare_base/tse_top"),
     ("1.3", "tse_top_1ghz_quiet", "quiet_reset", "handoff-1.3/quiet_reset/tse_top"),
 ]
+LAYOUTS_1_4 = [
+    ("1.4", "tse_cluster_1ghz_lp", "tse_cluster_1ghz_lp", "handoff-1.4/low_power/tse_cluster"),
+    ("1.4", "tse_hub_1ghz_lp", "tse_hub_1ghz_lp", "handoff-1.4/low_power/tse_hub"),
+    ("1.4", "tse_top_1ghz_lp", "tse_top_1ghz_lp", "handoff-1.4/low_power/tse_top"),
+]
 
 # Layouts, table and make target of each set of releases
 TABLES = {
@@ -39,6 +44,12 @@ TABLES = {
         "table": "runs/release_hashes_1.3.csv",
         "releases": "release 1.3",
         "target": "release-hashes-1.3",
+    },
+    "1.4": {
+        "layouts": LAYOUTS_1_4,
+        "table": "runs/release_hashes_1.4.csv",
+        "releases": "release 1.4",
+        "target": "release-hashes-1.4",
     },
 }
 KINDS = ("gds", "def")
