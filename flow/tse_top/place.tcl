@@ -48,6 +48,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Give the egress ready inputs the cell that the settings name, and keep
+# repair off them
+if {[info exists ready_buffer_cell]} {
+  foreach bterm [$block getBTerms] {
+    if {![string match egress*_ready [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        $inst swapMaster [[ord::get_db] findMaster $ready_buffer_cell]
+        set_dont_touch [get_cells [$inst getName]]
+        puts "place: [$inst getName] on [$bterm getName] is $ready_buffer_cell"
+      }
+    }
+  }
+}
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -20,3 +20,10 @@ set htree_shape row
 # took only three of them.
 set spare_bin 4.0
 set spare_spacing 20.0
+
+# Placement
+# The egress ready inputs drive the clusters' egress pop ahead of its
+# register, the die's worst flat path. Release 1.4's repair left one of the
+# four port buffers at the BUFx2 of buffer_ports and sized the others up,
+# which cost that path 15 ps flat, so all four get the larger cell here.
+set ready_buffer_cell BUFx6f_ASAP7_75t_L
