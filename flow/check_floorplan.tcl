@@ -77,6 +77,56 @@ proc check_ports {pattern edge {begin ""} {end ""}} {
     "[llength $names] ports $pattern on $where[expr {[llength $wrong] ? ", not: [lrange $wrong 0 4]" : ""}]"
 }
 
+# Row slot checks
+set pin_clearance 0.5
+
+proc port_xs {patterns} {
+  set xs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend xs [port_x [$bterm getName]]
+        break
+      }
+    }
+  }
+  return $xs
+}
+
+proc value_span {values} {
+  if {[llength $values] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Check that groups of pins follow one another west to east, none reaching into the next
+proc check_group_order {names spans} {
+  foreach west [lrange $names 0 end-1] east [lrange $names 1 end] \
+      west_span [lrange $spans 0 end-1] east_span [lrange $spans 1 end] {
+    if {$west_span eq "" || $east_span eq ""} {
+      check 0 "the $west and the $east have pins"
+      continue
+    }
+    check [expr {[lindex $west_span 1] < [lindex $east_span 0]}] \
+      [format "%s end at x %.3f um, west of the %s from x %.3f" $west [lindex $west_span 1] $east [lindex $east_span 0]]
+  }
+}
+
+# Check that a clock pin lies outside the span of the hub-side pins, with clearance
+proc check_clock_clear {owner clock_x hub_xs} {
+  global pin_clearance
+  set span [value_span $hub_xs]
+  if {$span eq ""} {
+    check 0 "$owner has hub-side pins"
+    return
+  }
+  lassign $span low high
+  set clear [expr {max($low - $clock_x, $clock_x - $high)}]
+  check [expr {$clear >= $pin_clearance}] [format "%s clk at x %.3f um, clearance %.3f um to its %d hub-side pins from %.3f to %.3f (at least %.1f)" \
+    $owner $clock_x $clear [llength $hub_xs] $low $high $pin_clearance]
+}
+
 # Utilization of cells, taps and macros over the core
 set figures [cell_figures]
 dict with figures {
@@ -288,30 +338,94 @@ switch $design {
       check_ports $pattern bottom $hub_begin $hub_end
     }
     check_ports clk bottom [expr {$die_width / 2.0 - 1.0}] [expr {$die_width / 2.0 + 1.0}]
-    foreach pattern {config_* event_* rst_n scan_*} {
-      check_ports $pattern bottom
+    if {[info exists row_slot]} {
+      # Control ports west of the clock, and the clock clear of the hub-side range
+      set clock_x [port_x clk]
+      foreach pattern {config_* event_* rst_n scan_*} {
+        check_ports $pattern bottom 0.0 [expr {$clock_x - $pin_clearance}]
+      }
+      set hub_xs [lmap bterm [$block getBTerms] {
+        expr {[string match hub_* [$bterm getName]] ? [port_x [$bterm getName]] : [continue]}
+      }]
+      check_clock_clear $design $clock_x $hub_xs
+    } else {
+      foreach pattern {config_* event_* rst_n scan_*} {
+        check_ports $pattern bottom
+      }
     }
   }
   tse_hub {
-    foreach cluster {0 1} {
-      check_ports cluster${cluster}_* top
-    }
-    foreach cluster {2 3} {
-      check_ports cluster${cluster}_* bottom
-    }
-    foreach pattern {clk config_* event_* rst_n scan_*} {
-      check_ports $pattern left
+    if {[info exists row_slot]} {
+      # Every cluster's links on the north edge in mesh-stop order, and the
+      # clock between clusters 1 and 2 under the die's centre. The hub's site
+      # follows from its own width alone, so the plan is asked with no cluster size.
+      set names {}
+      set spans {}
+      foreach cluster {0 1 2 3} {
+        check_ports cluster${cluster}_* top
+        lappend names "links of cluster $cluster"
+        lappend spans [value_span [port_xs cluster${cluster}_*]]
+      }
+      check_group_order $names $spans
+      set hub_x [lindex [dict get [row_die_plan 0.0 0.0 $die_width $die_height] hub] 0]
+      set clock_x [expr {$row_die_width / 2.0 - $hub_x}]
+      check_ports clk top [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}]
+      if {[lindex $spans 1] ne "" && [lindex $spans 2] ne ""} {
+        set clock_x [port_x clk]
+        check [expr {$clock_x > [lindex $spans 1 1] + $pin_clearance && $clock_x < [lindex $spans 2 0] - $pin_clearance}] \
+          [format "clk at x %.3f um lies between the links of cluster 1 to %.3f and of cluster 2 from %.3f, %.1f um clear" \
+            $clock_x [lindex $spans 1 1] [lindex $spans 2 0] $pin_clearance]
+      }
+      foreach pattern {config_* event_* rst_n scan_*} {
+        check_ports $pattern left
+      }
+    } else {
+      foreach cluster {0 1} {
+        check_ports cluster${cluster}_* top
+      }
+      foreach cluster {2 3} {
+        check_ports cluster${cluster}_* bottom
+      }
+      foreach pattern {clk config_* event_* rst_n scan_*} {
+        check_ports $pattern left
+      }
     }
   }
   tse_top {
-    foreach cluster {0 1} {
-      foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
-        check_ports $pattern top
+    if {[info exists row_slot]} {
+      # Mesh ports on the north edge, each cluster's group over that cluster,
+      # the groups in mesh-stop order
+      set names {}
+      set spans {}
+      foreach cluster {0 1 2 3} {
+        set patterns [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*]
+        foreach pattern $patterns {
+          check_ports $pattern top
+        }
+        set span [value_span [port_xs $patterns]]
+        lappend names "mesh ports of cluster $cluster"
+        lappend spans $span
+        set inst [$block findInst u_cluster$cluster]
+        if {$inst eq "NULL" || $span eq ""} {
+          check 0 "the mesh ports of cluster $cluster and u_cluster$cluster exist"
+          continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        check [expr {[lindex $span 0] >= $x0 && [lindex $span 1] <= $x1}] \
+          [format "mesh ports of cluster %d from x %.3f to %.3f um lie over u_cluster%d (%.3f to %.3f)" \
+            $cluster {*}$span $cluster $x0 $x1]
       }
-    }
-    foreach cluster {2 3} {
-      foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
-        check_ports $pattern bottom
+      check_group_order $names $spans
+    } else {
+      foreach cluster {0 1} {
+        foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
+          check_ports $pattern top
+        }
+      }
+      foreach cluster {2 3} {
+        foreach pattern [list ingress${cluster}_* egress${cluster}_* ack${cluster}_*] {
+          check_ports $pattern bottom
+        }
       }
     }
     foreach pattern {clk pclk rst_n presetn apb_* scan_*} {
@@ -357,9 +471,15 @@ switch $design {
         $port_buffer_distance $worst $worst_port [expr {[llength $far] ? ", [llength $far] not: [lrange $far 0 4]" : ""}]]
     }
 
-    # Die aspect
-    check [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
-      [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+    if {[info exists row_slot]} {
+      # Slot outline
+      check [expr {abs($die_width - $row_die_width) <= 0.02 && abs($die_height - $row_die_height) <= 0.02}] \
+        [format "die %.3f x %.3f um, slot %.3f x %.3f within 0.02" $die_width $die_height $row_die_width $row_die_height]
+    } else {
+      # Die aspect
+      check [expr {abs($die_width / $die_height - $die_aspect) < 0.01}] \
+        [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+    }
 
     # Keep-out: a placement blockage and obstructions on M1 to M7, and
     # nothing placed or drawn over it
@@ -371,7 +491,19 @@ switch $design {
     if {$keepout ne ""} {
       lassign $keepout x0 y0 x1 y1
       check [expr {abs($x1 - $x0 - $keepout_size) < 0.01 && abs($y1 - $y0 - $keepout_size) < 0.01}] "keep-out is $keepout_size um square"
-      check [expr {$x1 <= $die_width / 2.0 && $y1 <= $die_height / 2.0}] "keep-out lies in the southwest quadrant"
+      if {[info exists row_slot]} {
+        # Southeast quadrant, off its centre. Off centre is taken to mean that
+        # the quadrant's centre point lies outside the keep-out.
+        set quadrant_x [expr {0.75 * $die_width}]
+        set quadrant_y [expr {0.25 * $die_height}]
+        check [expr {$x0 >= $die_width / 2.0 && $y1 <= $die_height / 2.0 && $x1 <= $die_width && $y0 >= 0.0}] \
+          [format "keep-out at %.3f %.3f %.3f %.3f um lies in the southeast quadrant" $x0 $y0 $x1 $y1]
+        set inside [expr {$quadrant_x > $x0 && $quadrant_x < $x1 && $quadrant_y > $y0 && $quadrant_y < $y1}]
+        check [expr {!$inside}] [format "keep-out is off the quadrant's centre %.2f %.2f um, its own centre %.2f um away" \
+          $quadrant_x $quadrant_y [expr {hypot(($x0 + $x1) / 2.0 - $quadrant_x, ($y0 + $y1) / 2.0 - $quadrant_y)}]]
+      } else {
+        check [expr {$x1 <= $die_width / 2.0 && $y1 <= $die_height / 2.0}] "keep-out lies in the southwest quadrant"
+      }
       set obstructed {}
       foreach obstruction [$block getObstructions] {
         if {[overlaps [box_um [$obstruction getBBox]] $keepout] || [box_um [$obstruction getBBox]] eq $keepout} {
@@ -419,22 +551,79 @@ switch $design {
     }
     set clusters [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "tse_cluster" ? [$inst getName] : [continue]}}]]
     set hub [lmap inst $macros {expr {[[$inst getMaster] getName] eq "tse_hub" ? [$inst getName] : [continue]}}]
-    lassign $clusters c0 c1 c2 c3
-    set north_gap [expr {[lindex [dict get $boxes $c1] 0] - [lindex [dict get $boxes $c0] 2]}]
-    set south_gap [expr {[lindex [dict get $boxes $c3] 0] - [lindex [dict get $boxes $c2] 2]}]
     set hub_box [dict get $boxes $hub]
-    set east_gap [expr {[lindex [dict get $boxes $c1] 2] - [lindex $hub_box 2]}]
-    set upper_strip [expr {[lindex [dict get $boxes $c0] 1] - [lindex $hub_box 3]}]
-    set lower_strip [expr {[lindex $hub_box 1] - [lindex [dict get $boxes $c2] 3]}]
-    foreach {name gap} [list "channel between clusters 0 and 1" $north_gap "channel between clusters 2 and 3" $south_gap \
-        "gap east of the hub" $east_gap "strip above the hub" $upper_strip "strip below the hub" $lower_strip] {
-      check [expr {$gap <= 12.0 + 1e-6}] [format "%s is %.2f um (at most 12)" $name $gap]
+    if {[info exists row_slot]} {
+      # The keep-out is an obstacle, so it bounds the channels it faces: the
+      # gap to the hub, the gap to the die's east edge and the gap under the
+      # cluster above it. The space between it and the die's south edge borders
+      # no partition and is not a channel.
+      puts "check: note channels beside the keep-out are measured from its edges, and the space below it to the south edge is not a channel"
+      set row [lmap item [lsort -real -index 1 [lmap name $clusters {list $name [lindex [dict get $boxes $name] 0]}]] {lindex $item 0}]
+      set gaps {}
+      foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+        lappend gaps "channel between $west and $east" \
+          [expr {[lindex [dict get $boxes $east] 0] - [lindex [dict get $boxes $west] 2]}]
+      }
+      lassign $hub_box hx0 hy0 hx1 hy1
+      foreach name $row {
+        lassign [dict get $boxes $name] cx0 cy0 cx1 cy1
+        if {$cx0 < $hx1 && $cx1 > $hx0} {
+          lappend gaps "station strip between $hub and $name" [expr {$cy0 - $hy1}]
+        }
+      }
+      if {$keepout ne ""} {
+        lassign $keepout kx0 ky0 kx1 ky1
+        lappend gaps "channel between $hub and the keep-out" [expr {max($kx0 - $hx1, $hx0 - $kx1)}]
+        lappend gaps "channel between the keep-out and the east edge" [expr {[lindex $die 2] - $kx1}]
+        set above {}
+        foreach name $row {
+          lassign [dict get $boxes $name] cx0 cy0 cx1 cy1
+          if {$cx0 < $kx1 && $cx1 > $kx0} {
+            lappend above $name
+            lappend gaps "channel between the keep-out and $name" [expr {$cy0 - $ky1}]
+          }
+        }
+        check [expr {[llength $above] > 0}] "keep-out lies under [expr {[llength $above] ? [join $above " and "] : "no cluster"}]"
+      }
+      foreach {name gap} $gaps {
+        check [expr {$gap <= 12.0 + 1e-6}] [format "%s is %.2f um (at most 12)" $name $gap]
+      }
+    } else {
+      lassign $clusters c0 c1 c2 c3
+      set north_gap [expr {[lindex [dict get $boxes $c1] 0] - [lindex [dict get $boxes $c0] 2]}]
+      set south_gap [expr {[lindex [dict get $boxes $c3] 0] - [lindex [dict get $boxes $c2] 2]}]
+      set east_gap [expr {[lindex [dict get $boxes $c1] 2] - [lindex $hub_box 2]}]
+      set upper_strip [expr {[lindex [dict get $boxes $c0] 1] - [lindex $hub_box 3]}]
+      set lower_strip [expr {[lindex $hub_box 1] - [lindex [dict get $boxes $c2] 3]}]
+      foreach {name gap} [list "channel between clusters 0 and 1" $north_gap "channel between clusters 2 and 3" $south_gap \
+          "gap east of the hub" $east_gap "strip above the hub" $upper_strip "strip below the hub" $lower_strip] {
+        check [expr {$gap <= 12.0 + 1e-6}] [format "%s is %.2f um (at most 12)" $name $gap]
+      }
     }
 
     # Cluster orientations and hub-side pins over the hub
-    foreach name $clusters orient {R0 R0 MX MX} {
+    set orients [expr {[info exists row_slot] ? {R0 R0 MY MY} : {R0 R0 MX MX}}]
+    foreach name $clusters orient $orients {
       set inst [$block findInst $name]
       check [expr {[$inst getOrient] eq $orient}] "$name is $orient"
+      if {[info exists row_slot]} {
+        # In the row slot the stations of clusters 0 and 3 carry their links
+        # along the strip to the hub's ends, so the range need only reach
+        # over the hub in part
+        set low ""
+        set high ""
+        foreach iterm [$inst getITerms] {
+          if {[string match hub_* [[$iterm getMTerm] getName]]} {
+            lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+            set low [expr {$low eq "" ? $x0 : min($low, $x0)}]
+            set high [expr {$high eq "" ? $x1 : max($high, $x1)}]
+          }
+        }
+        check [expr {$low ne "" && $high > [lindex $hub_box 0] && $low < [lindex $hub_box 2]}] \
+          [format "%s hub-side pins from x %.3f to %.3f um reach over the hub (%.3f to %.3f um)" \
+            $name $low $high [lindex $hub_box 0] [lindex $hub_box 2]]
+        continue
+      }
       set outside 0
       foreach iterm [$inst getITerms] {
         if {[string match hub_* [[$iterm getMTerm] getName]]} {
@@ -445,6 +634,81 @@ switch $design {
         }
       }
       check [expr {$outside == 0}] "$name hub-side pins lie over the hub ($outside outside)"
+    }
+
+    if {[info exists row_slot]} {
+      # Cluster clocks clear of the hub-side range, in die coordinates
+      foreach name $clusters {
+        set inst [$block findInst $name]
+        set clock_x ""
+        set hub_xs {}
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin ne "clk" && ![string match hub_* $pin]} {
+            continue
+          }
+          lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+          if {$pin eq "clk"} {
+            set clock_x [expr {($x0 + $x1) / 2.0}]
+          } else {
+            lappend hub_xs [expr {($x0 + $x1) / 2.0}]
+          }
+        }
+        if {$clock_x eq ""} {
+          check 0 "$name has a clk pin"
+        } else {
+          check_clock_clear $name $clock_x $hub_xs
+        }
+      }
+
+      # Partition pins on the top's tracks. A pin on a vertical layer must
+      # have its centre on one of that layer's x tracks, a pin on a horizontal
+      # layer on one of its y tracks. Supply pins are left out, since the
+      # top's grid meets them with stripes of its own.
+      set tracks [dict create]
+      foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set positions [dict create]
+        if {$grid ne "NULL"} {
+          foreach position [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}] {
+            dict set positions $position 1
+          }
+        }
+        dict set tracks [$layer getName] [list $vertical $positions]
+      }
+      foreach inst $macros {
+        if {[[$inst getMaster] getName] ni {tse_cluster tse_hub}} {
+          continue
+        }
+        set tested 0
+        set off {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set geometries [$iterm getGeometries]
+          if {[llength $geometries] == 0} {
+            continue
+          }
+          incr tested
+          foreach shape $geometries {
+            lassign $shape layer rect
+            lassign [dict get $tracks [$layer getName]] vertical positions
+            set twice [expr {$vertical ? [$rect xMin] + [$rect xMax] : [$rect yMin] + [$rect yMax]}]
+            if {$twice % 2 != 0 || ![dict exists $positions [expr {$twice / 2}]]} {
+              lappend off [format "%s (%s %s %.3f)" [[$iterm getMTerm] getName] [$layer getName] \
+                [expr {$vertical ? "x" : "y"}] [expr {$twice / 2.0 / [$block getDbUnitsPerMicron]}]]
+              break
+            }
+          }
+        }
+        check [expr {$tested > 0 && [llength $off] == 0}] \
+          "[$inst getName] pins on the top's tracks, $tested tested, [llength $off] off[expr {[llength $off] ? ": [lrange $off 0 2]" : ""}]"
+      }
     }
   }
 }

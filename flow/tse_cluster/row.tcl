@@ -8,7 +8,7 @@ set row_slot 1
 set fixed_outline [dict create width 66.960 height 88.560]
 
 # The hub-side range at the east end stops short of the clock pin at the
-# middle of the south edge. Under MY the range comes to the west end, over
-# the hub at all four sites.
+# middle of the south edge. Under MY the range comes to the west end, so
+# that at every site it lies over the hub at least in part.
 set hub_pin_range 30.0
 set hub_pin_inset 2.0
