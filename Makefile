@@ -69,8 +69,10 @@ ci:
 	$(MAKE) --no-print-directory ci-1ghz
 	@echo "ci: the spare base's and the ECO's configurations"
 	$(MAKE) --no-print-directory ci-1ghz-spare
-	@echo "ci: the low-power revision's configurations with its cluster's mutants, and its cluster through placement"
+	@echo "ci: the low-power revision's configurations with its cluster's mutants"
 	$(MAKE) --no-print-directory ci-1ghz-lp
+	@echo "ci: the row-slot derivative's configurations, and its cluster through placement"
+	$(MAKE) --no-print-directory ci-row
 	@echo "ci: PASS"
 
 ci-flow:
@@ -250,3 +252,4 @@ include tools/low_power_rtl.mk
 include tools/power.mk
 include tools/lp_trials.mk
 include tools/row.mk
+include tools/row_checks.mk

@@ -158,8 +158,8 @@ check-macro-clocks-bad: build/tse_cluster_1ghz_lp/place.def
 	@grep -E "^clock: FAIL|^macro clocks: FAIL" $(MACRO_CLOCKS_BAD_DIR)/check.log
 	@echo "check-macro-clocks-bad: the check failed the spare base's clock stage, as it must"
 
-# Checks of the revision in CI: lock, design and bench of its configurations,
-# the mutants of its cluster, and its cluster through placement with the
+# Checks of the revision: lock, design and bench of its configurations, the
+# mutants of its cluster, and its cluster through placement with the
 # floorplan check, the early run and the equivalence of the placed netlist
 # with the patched copy
 LP_CONFIGS := tse_cluster_1ghz_lp tse_hub_1ghz_lp tse_top_1ghz_lp
@@ -188,11 +188,10 @@ check-floorplan-cluster-1ghz-lp: build/tse_cluster_1ghz_lp/place.def
 early-cluster-1ghz-lp: build/tse_cluster_1ghz_lp/place.def
 	$(SIGNOFF) run signoff/tse_cluster_1ghz_lp.toml --early $< --out build/signoff-tse_cluster_1ghz_lp-early
 
+# The derivative's cluster placement (ci-row) stands in for the revision's
+# in CI, which keeps CI near 20 minutes; make place-cluster-1ghz-lp and the
+# three targets after it still run the revision's by hand
 ci-1ghz-lp: design-1ghz-lp
-	$(MAKE) --no-print-directory place-cluster-1ghz-lp
-	$(MAKE) --no-print-directory check-floorplan-cluster-1ghz-lp
-	$(MAKE) --no-print-directory early-cluster-1ghz-lp
-	$(MAKE) --no-print-directory equiv-cluster-1ghz-lp
 
 # Sign-off of the revision: every level to GDS, each level's whole sign-off
 # run in turn, then flat timing in both modes at SS and FF and the own checks

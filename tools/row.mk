@@ -154,7 +154,7 @@ row_check_vars = TSE_GRADE=$(GRADE) CHECK_DIR=$(ROW_CHECKS) FLAT_DIR=build/flat-
   RESET_RTL_DIR=$(LOW_POWER_RTL_DIR) RESET_LOG_SUFFIX= RESET_GATED_SRAM_CLOCKS=1 \
   CLOCK_SKEW_LIMIT=$(LP_SKEW_LIMIT) CLOCK_MACRO_PINS=$(LP_MACRO_CLOCK_PINS)
 ROW_OWN_CHECKS := $(filter-out own-channels-top,$(GRADE_OWN_CHECKS)) own-channels-top-row \
-  check-floorplan-cluster-row check-floorplan-hub-row check-floorplan-top-row check-floorplan-row-bad \
+  check-floorplan-cluster-row check-floorplan-hub-row check-floorplan-top-row check-floorplan-row-bad own-channels-top-row-bad \
   check-macro-clocks-cluster-row check-macro-clocks-hub-row own-four_state_reset-cluster-gate-bad
 
 .PHONY: signoff-row flat-timing-row own-checks-row
