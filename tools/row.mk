@@ -138,7 +138,9 @@ check-macro-clocks-cluster-row check-macro-clocks-hub-row: check-macro-clocks-%-
 # sign-off run in turn, then flat timing in both modes at SS and FF and the
 # own checks on its layouts. Every step runs; any failure fails. The flat
 # skew is held to 87.7 ps, and every gated SRAM clock pin of the die is
-# timed.
+# timed. The reset check's spoiled gate cases read release 1.3's spare
+# cluster, which check-releases rebuilds beside this run, so they run with
+# release 1.4's checks there and not here.
 ROW_SIGNOFF_RUN = build/signoff-tse_$(1)_row-full
 ROW_CHECKS := build/checks-row
 SIGNOFF_FLAGS_ROW_cluster ?= $(SIGNOFF_FLAGS)
@@ -155,7 +157,7 @@ row_check_vars = TSE_GRADE=$(GRADE) CHECK_DIR=$(ROW_CHECKS) FLAT_DIR=build/flat-
   CLOCK_SKEW_LIMIT=$(LP_SKEW_LIMIT) CLOCK_MACRO_PINS=$(LP_MACRO_CLOCK_PINS)
 ROW_OWN_CHECKS := $(filter-out own-channels-top,$(GRADE_OWN_CHECKS)) own-channels-top-row \
   check-floorplan-cluster-row check-floorplan-hub-row check-floorplan-top-row check-floorplan-row-bad own-channels-top-row-bad \
-  check-macro-clocks-cluster-row check-macro-clocks-hub-row own-four_state_reset-cluster-gate-bad
+  check-macro-clocks-cluster-row check-macro-clocks-hub-row
 
 .PHONY: signoff-row flat-timing-row own-checks-row
 
