@@ -6,10 +6,11 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. A second review of the plan later added five
 cases (S1 to S5), and the plans of the mask-hold ECO (E1 to E5), of the
 1.0 GHz grade (G1 to G6), of release 1.3's spare base and quiet-time reset
-ECO (Q1 to Q5) and of release 1.4's low-power revision (P1 to P7) were
-reviewed in the same way. Each row gives the failing case, its severity, the fix or
-the reason for none, and the test or run that covers it. Testbench runs are
-named by their plusarg. Requirements were not eased for any finding.
+ECO (Q1 to Q5), of release 1.4's low-power revision (P1 to P7) and of
+release 1.5's row-slot derivative (D1 to D5) were reviewed in the same way.
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Testbench runs are named by their
+plusarg. Requirements were not eased for any finding.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +490,62 @@ changes, and was changed as the rows below give.
        arrival at SS. Both paths are timed again on the routed layouts.
      - sign-off's timing of the cluster and the hub at SS and FF; the flat
        timing and the flat clock check of ``make signoff-1ghz-lp``
+   * - D1
+     - With the keep-out at y 8 to 38 um, the gap between its top and
+       cluster 3 (y 56.9 um) is 18.9 um, a plain channel over the 12 um
+       limit.
+     - serious
+     - The keep-out lies at y 15.36 to 45.36 um, level with the hub's north
+       edge, which leaves 11.54 um under cluster 3, 1.5 um to the hub and
+       9.924 um to the east edge.
+     - ``make check-floorplan-top-row`` and ``own-channels-top-row`` in the
+       release 1.5 clean run; ``make check-floorplan-row-bad`` and
+       ``own-channels-top-row-bad``, with the keep-out moved to y 8 um
+       (18.90 um found)
+   * - D2
+     - The plan mis-sized the hub's pins and its re-shape. All 1,068 link
+       pins (4 x 267) on the hub's 194.4 um north edge come to one per
+       0.18 um, which is looser than release 1.4's 267 pins in a 32 um
+       range, so the edge takes them as it is. A re-shape down to the SRAM's
+       bare height would leave no M2 or M4 track past the SRAMs.
+     - serious
+     - The hub stays 43.2 um tall with release 1.4's outline and its SRAMs
+       at the east end, and takes every link on its north edge.
+     - the hub's global route (overflow cleared, detailed route clean) and
+       its sign-off in the release 1.5 clean run
+   * - D3
+     - Release 1.4's 32 um hub-side range at the east end of the cluster's
+       66.96 um south edge runs from 32.96 to 64.96 um and covers the clock
+       pin at the middle (33.48 um).
+     - serious
+     - A 30 um range from 34.96 to 64.96 um, with ``clk`` at 33.48 um and
+       the control ports from 9.48 to 31.48 um.
+     - the cluster's pin table; ``make check-floorplan-cluster-row`` and
+       ``check-floorplan-top-row`` (each clock at least 0.5 um clear of its
+       range)
+   * - D4
+     - A cluster's M5 pins lie at 0.012 um plus whole 0.048 um pitches from
+       its origin. Mirrored with its origin on the 0.048 um grid, the
+       cluster puts every pin between the top's M5 tracks.
+     - serious
+     - The MY origins of clusters 2 and 3 lie 0.024 um off the grid
+       (x 151.992 and 226.968 um), and the top sets them exactly.
+     - the track rule of the floorplan check in ``make
+       check-floorplan-top-row``; ``make check-floorplan-row-bad``, in which
+       cluster 2 moved onto the grid has 567 of its 567 pins off the tracks
+   * - D5
+     - The plan's clock section did not give the row's layers and lengths.
+       The trunk runs on M6 along the strip, the tree is about 266 um from
+       the port to the farthest tap, the branch points lie midway between
+       the clock pins of each pair of clusters, and the flat skew must stay
+       within release 1.4's 87.7 ps.
+     - minor
+     - The tree is built that way, with the trunk on M6 along the station
+       strip, branch buffers at x 72.97 and 222.97 um and the hub's tap on a
+       branch of its own behind a delay buffer. The flat clock check holds
+       the skew to 87.7 ps.
+     - the flat clock check (tap spread, insertion and skew) in the release
+       1.5 clean run
 
 The review also worked through the configuration and snapshot crossings with
 ``pclk`` at 100 MHz under the unchanged 1,176 ps bound between the clocks,

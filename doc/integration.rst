@@ -20,10 +20,11 @@ cells at every level and makes ``QUIET_CYCLES`` reset to 602 on that base
 by a change in metal only (see Release 1.3: spare base and quiet-time reset
 below). Release 1.4 builds the grade once more, with clock gates on every
 SRAM port and on the register banks that are loaded seldom, and with the
-same pins (see Release 1.4: low-power revision below). A figure in these
-notes belongs to release 1.0 unless it is marked as release 1.1's, the
-grade's, release 1.3's or release 1.4's, and was not measured again on the
-1.1 top.
+same pins (see Release 1.4: low-power revision below). Release 1.5 lays
+release 1.4 out again for another die slot (see Release 1.5: row-slot
+derivative below). A figure in these notes belongs to release 1.0 unless it
+is marked as release 1.1's, the grade's or that of a later release, and was
+not measured again on the 1.1 top.
 
 The hand-off set
 ================
@@ -367,6 +368,108 @@ flat clock check gives 74.3 ps of skew at SS (87.7 ps for the spare base),
 399.0 ps of insertion, 7.5 ps of tap spread and 47.4 ps of clock slew at TT,
 and flat timing gives +17.3 ps of setup at SS and +6.8 ps of hold at FF
 (+37.1 and +5.5 ps for the spare base).
+
+Release 1.5: row-slot derivative
+--------------------------------
+
+Release 1.5 is release 1.4 laid out again for another slot of the compute
+die, 295.920 x 147.960 um against the south side of the last mesh row. RTL,
+bench, clocks, modes, budgets, spare groups and power ceilings are release
+1.4's. The outlines, the places of the partitions and every pin are new. The
+Duiker-TSE specification, section Row-slot derivative, gives the floorplan,
+the pin ranges, the keep-out and the clock tree.
+
+You build the set with ``make handoff-1.5``, after the derivative's layouts
+(``make signoff-row`` builds them). It writes each level to
+``build/handoff-1.5/tse_LEVEL`` with the files of release 1.4's set, spare
+table included, and reads every file back in the same way. It then traces
+the scan chains of ``build/tse_top_row/final.v`` with the partitions' final
+netlists (log ``build/handoff-1.5/logs/tse_top_scan_chains.log``), and fails
+unless every level has its pin table and its spare table. The pin tables
+(``tse_LEVEL_pins.csv``) hold the slot's positions, so they are not compared
+with those of an earlier release.
+
+What changes for you
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 goes into the row slot of the compute die, not into release
+1.4's place, and you connect it from its own pin tables. The mesh ports leave
+through the north edge alone, and the west edge carries APB, the clocks, the
+resets and scan, as before. The thermal monitor goes into the keep-out at
+x 255.996 to 285.996 um and y 15.36 to 45.36 um. The hand-off opens it in the top's LEF from the routed layout's
+blockage, as for release 1.4, and the read-back checks that it is open.
+
+The port budgets are release 1.4's, and the table in Port budgets below
+holds with the periods of the 1.0 GHz grade (600 ps at 60% of the period in
+func). The top's constraints are the same file. Software sees no change, and
+``QUIET_CYCLES`` resets to 602 as in release 1.4. Take the chain lengths and
+outputs from the chain trace of ``make handoff-1.5``.
+
+Pin order in the slot
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster's 278 mesh ports lie on the top's north edge within that
+cluster's x span, straight over the cluster's own pins. The figures below
+are the pin positions in the top's final DEF at commit f6933d8.
+
+===========  ===========  ====================  =========================
+Mesh ports   Orientation  x span (um)           Order from west to east
+===========  ===========  ====================  =========================
+cluster 0    R0           4.188 to 66.780       the cluster's order
+cluster 1    R0           79.164 to 141.756     the cluster's order
+cluster 2    MY           154.188 to 216.780    reversed
+cluster 3    MY           229.164 to 291.756    reversed
+===========  ===========  ====================  =========================
+
+The cluster's order runs ``ingress_valid``, ``ingress_ready``,
+``ingress_data[0]`` to ``[79]``, then the egress ports and the ack ports in
+the same pattern. Clusters 0 and 1 take it from west to east, so
+``ingress0_data[0]`` lies at x 4.668 um and ``ingress0_data[79]`` at
+22.524 um. Clusters 2 and 3 are mirrored, and the whole sequence runs from
+east to west. ``ingress2_valid`` is the easternmost pin of cluster 2's group
+(x 216.780 um) and ``ack2_data[95]`` the westernmost (x 154.188 um), and
+within each bus bit 0 lies furthest east, so ``ingress2_data[0]`` is at
+x 216.300 um and ``ingress2_data[79]`` at 198.444 um. Cluster 3 follows the
+same pattern.
+
+The pins of every level are placed as follows (positions in the final DEFs
+at commit f6933d8, in each level's own coordinates):
+
+=======  ======  =====  =====  =====================================================
+Level    Edge    Pins   Layer  Pins along the edge
+=======  ======  =====  =====  =====================================================
+top      north   1,112  M5     mesh ports of clusters 0 to 3, as above
+top      west    135    M4     ``pclk`` (y 2.268 um), ``presetn``, ``rst_n``, APB,
+                               scan (up to y 49.932 um), ``clk`` (y 51.132 um)
+cluster  north   278    M5     ingress, egress and ack ports (x 2.172 to 64.764 um)
+cluster  south   289    M5     reset, configuration, events and scan (x 9.996 to
+                               30.972 um), ``clk`` (x 33.468 um), hub links
+                               (x 35.004 to 64.908 um)
+hub      north   1,069  M5     links of cluster 0 (x 8.076 to 46.860 um) and
+                               cluster 1 (x 47.004 to 85.788 um), ``clk``
+                               (x 87.852 um), links of cluster 2 (x 89.916 to
+                               125.964 um) and cluster 3 (x 126.060 to
+                               162.108 um)
+hub      west    269    M4     ``config_domain_mask`` (y 1.068 to 34.044 um),
+                               ``config_quiet``, ``event_completion``, ``rst_n``,
+                               scan (up to y 41.916 um)
+=======  ======  =====  =====  =====================================================
+
+No level has a pin on its east edge, and the top and the hub have none on
+their south edge. The hub takes the links of clusters 0 and 1 in the
+cluster's order, from ``upload_request`` at the west to ``ack_data[95]``.
+Those of clusters 2 and 3 run in reversed order, from ``ack_data[95]`` at the
+west to ``upload_request``, as the mirrored clusters' pins run above them.
+
+Clock
+~~~~~
+
+``clk`` enters the top at the west edge in the middle of the station strip,
+and its tree runs along the strip on M6 (see the specification, section
+Row-slot derivative). The cluster's clock pin is at the middle of its south
+edge, just west of its hub-side range, and the hub's is on its north edge
+under the die's centre. The timing views carry each level's insertion as
+before.
 
 Outlines
 ========

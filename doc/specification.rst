@@ -852,6 +852,310 @@ clock pins of the die are on the clock network. These are not sign-off
 figures, which the own checks of ``make signoff-1ghz-lp`` give on sign-off's
 parasitics.
 
+Row-slot derivative
+===================
+
+Release 1.5 is release 1.4 laid out again for another slot of the compute
+die. The engine lies against the south side of the compute die's last mesh
+row, so the mesh links of all four clusters leave through the north edge.
+Only the layout changes, and everything else is release 1.4's (see Held from
+release 1.4 below).
+
+=======  ================================  ============================
+Level    Sign-off configuration            Build folder
+=======  ================================  ============================
+Cluster  ``signoff/tse_cluster_row.toml``  ``build/tse_cluster_row/``
+Hub      ``signoff/tse_hub_row.toml``      ``build/tse_hub_row/``
+Top      ``signoff/tse_top_row.toml``      ``build/tse_top_row/``
+=======  ================================  ============================
+
+Each configuration includes its own limits. They are release 1.4's, except
+that the top's hold the slot's outline and the partitions' have no area
+goal. The flow reads ``flow/tse_LEVEL/row.tcl`` after release 1.4's
+settings. You build the three levels with ``make row-layouts``, sign them
+off with ``make signoff-row`` and write the hand-off set with ``make
+handoff-1.5``.
+
+The slot
+--------
+
+The slot fixes the die at 295.920 x 147.960 um (aspect 2.000, 43,784.3 um2).
+The mesh links of clusters 0 to 3 must reach the north edge in mesh-stop
+order from west to east, and the APB, clock, reset and scan ports the west
+edge. The 30 x 30 um thermal keep-out must lie in the southeast quadrant and
+away from its centre. Routing layers, the keep-out's rule of no cells and no
+routing on M1 to M7, the 12 um limit on plain channels and the utilization
+targets are those of release 1.4.
+
+Floorplan of the slot
+---------------------
+
+The four clusters stand in a row along the north edge. Below them a station
+strip runs the width of the die, and under the strip lie the west section,
+the hub and the keep-out, from west to east. The west section is 58.1 um
+wide and holds the APB block, the configuration registers and the reset
+synchronizers.
+
+The die's height is shared out as follows:
+
+=============  =========  ====================================================
+Item           Height     Reason
+=============  =========  ====================================================
+North margin   2.50 um    four rows for the top's mesh port buffers
+Cluster        88.56 um   the lowest height on the 1.08 um grid that keeps
+                          the station strip within 12 um
+Station strip  11.54 um   what the cluster leaves
+Hub            43.20 um   release 1.4's outline
+South margin   2.16 um    die edge to the hub
+Die            147.96 um
+=============  =========  ====================================================
+
+The cluster keeps release 1.4's area. Its outline of 115.344 x 51.300 um is
+5,917 um2, which needs 66.81 um of width at a height of 88.56 um. Rounded up
+on the 1.08 um grid this gives 66.960 x 88.560 um (5,930 um2). Four clusters
+and the 2 um margins leave 24.08 um for three channels. The clusters are
+spread evenly and their origins are then snapped to the 0.048 um pitch of the
+M5 tracks.
+
+==============  ================  ================  ===========
+Instance        Size (um)         Origin (um)       Orientation
+==============  ================  ================  ===========
+``u_cluster0``  66.960 x 88.560   2.016, 56.900     R0
+``u_cluster1``  66.960 x 88.560   76.992, 56.900    R0
+``u_cluster2``  66.960 x 88.560   151.992, 56.900   MY
+``u_cluster3``  66.960 x 88.560   226.968, 56.900   MY
+``u_hub``       194.400 x 43.200  60.096, 2.160     R0
+Keep-out        30.000 x 30.000   255.996, 15.360
+==============  ================  ================  ===========
+
+An R0 origin lies on the 0.048 um pitch, and an MY origin 0.024 um off it. A
+cluster's M5 pins lie at 0.012 um plus a whole number of pitches from its
+origin, and the cluster is a whole number of pitches wide. Under MY a pin
+therefore lands on one of the top's M5 tracks only when the origin is half a
+pitch off the grid. The top sets each origin exactly as the floorplan
+computes it and fixes it there. The hub lies 1.5 um west of the keep-out,
+rounded down to the 0.048 um pitch.
+
+In the cluster the SRAMs stand upright at mid-height (origin y 27.504 um) on
+the west edge (MY) and the east edge (R0), pins facing the logic, so that the
+whole north edge is free for the mesh pins. The hub keeps release 1.4's
+outline and its SRAMs upright at the east end (x 168.156 and 184.572 um).
+
+Pins of the slot
+----------------
+
+Each group of pins is placed in order within a range of its edge. Positions
+are in the level's own coordinates.
+
+=======  ======  =====  =======================================  ===================
+Level    Edge    Layer  Pins                                     Range (um)
+=======  ======  =====  =======================================  ===================
+Cluster  north   M5     ingress, egress and ack ports            x 2.08 to 64.88
+Cluster  south   M5     reset, configuration, events and scan    x 9.48 to 31.48
+Cluster  south   M5     ``clk``                                  x 33.48
+Cluster  south   M5     hub links                                x 34.96 to 64.96
+Hub      north   M5     links of cluster 0                       x 8.000 to 46.932
+Hub      north   M5     links of cluster 1                       x 46.932 to 85.864
+Hub      north   M5     ``clk``                                  x 87.864
+Hub      north   M5     links of cluster 2, in reversed order    x 89.864 to 126.010
+Hub      north   M5     links of cluster 3, in reversed order    x 126.010 to 162.156
+Hub      west    M4     configuration, events, reset and scan    y 1.00 to 42.20
+Top      north   M5     mesh ports of each cluster               over that cluster's
+                                                                 pins
+Top      west    M4     ``pclk``, resets, APB and scan           y 2.08 to 50.13
+Top      west    M4     ``clk``                                  y 51.13
+=======  ======  =====  =======================================  ===================
+
+The cluster's hub-side range takes 30 um at the east end of its south edge,
+2 um in from the corner, and stops short of the clock pin at the middle of
+that edge. Release 1.4's 32 um range would run from 32.96 um and cover the
+clock pin. Under MY the range comes to the west end of the cluster, so that
+it lies over the hub at least in part at every site.
+
+The hub takes all 1,068 link pins (4 x 267) on its north edge. They start
+8 um from its west end, clear of the regions that hold the port flops of the
+west edge, and end 6 um short of the west SRAM. The clock pin lies under the
+die's centre (x 147.96 um in the top), where the H-tree branches, with 2 um
+free of links on either side. Clusters 0 and 1 take their links west of the
+clock and clusters 2 and 3 east of it. The links of clusters 2 and 3 run in
+reversed order, as their mirrored pins do, so each starts at the west with
+``ack_data[95]`` and ends with ``upload_request``. Each cluster's 267 links
+take 30 um at the cluster and 36 to 39 um at the hub.
+
+Arrangement of the clusters
+---------------------------
+
+Three arrangements were compared by their station wire. The estimate takes
+each link bit's Manhattan distance from the cluster's pin to the hub's pin,
+with the hub's pin slots of this floorplan for all three arrangements. You
+run it with ``python3 flow/row_options.py build/tse_cluster_row/final.def
+build/tse_hub_row/final.def``.
+
+===============================  =========  =========  =========  =========  =========  =============
+Arrangement                      Cluster 0  Cluster 1  Cluster 2  Cluster 3  All        Longest bit
+===============================  =========  =========  =========  =========  =========  =============
+All R0, range at the east end    12,583 um  3,684 um   12,138 um  22,505 um  50,909 um  87.4 um,
+                                                                                        cluster 3
+All R0, range at the west end    21,383 um  11,759 um  3,531 um   13,705 um  50,379 um  84.5 um,
+                                                                                        cluster 0
+Clusters 0 and 1 R0, 2 and 3 MY  12,583 um  3,684 um   3,531 um   13,705 um  33,502 um  54.4 um,
+                                                                                        cluster 3
+===============================  =========  =========  =========  =========  =========  =============
+
+Pin density is the same in all three. The mirrored arrangement needs 34%
+less station wire than either of the others and shortens the longest bit by
+about 30 um, so clusters 0 and 1 are placed R0 and clusters 2 and 3 MY. The
+top places its mesh ports straight over the cluster pins, and the mesh pins
+of clusters 2 and 3 therefore run in reversed bit order along the die's
+north edge.
+
+Keep-out and channels
+---------------------
+
+The keep-out lies at x 255.996 to 285.996 um and y 15.36 to 45.36 um. Its
+top is level with the hub's north edge, so cluster 3 stands 11.54 um above
+it, as it does above the hub. It lies wholly in the southeast quadrant, and
+the quadrant's centre (221.94, 36.99 um) lies outside it. The top blocks
+placement over it and obstructs M1 to M7 there. The rows that only touch its
+edges are cut as well, because its edges lie on row boundaries and the rails
+of those rows would reach into it.
+
+A channel is measured between neighbouring partitions. The keep-out counts
+as an obstacle and bounds the channels that it faces. The 15.36 um between
+the keep-out and the south edge borders no partition and is not a channel.
+
+=================================  =========
+Channel                            Width
+=================================  =========
+Between clusters 0 and 1           8.016 um
+Between clusters 1 and 2           8.040 um
+Between clusters 2 and 3           8.016 um
+Station strip, hub to a cluster    11.54 um
+Hub to the keep-out                1.50 um
+Keep-out to cluster 3              11.54 um
+Keep-out to the east edge          9.924 um
+=================================  =========
+
+With the keep-out at y 8 to 38 um the channel under cluster 3 would be
+18.9 um wide, and the channel check fails such a layout.
+
+Clock tree of the slot
+----------------------
+
+``clk`` enters at the west edge in the middle of the station strip. The trunk
+runs along the strip on M6, since M7 runs north to south, from a root buffer
+beside the port through a repeater midway to a centre buffer at x 147.97 um.
+From the centre, branch buffers lie midway between the clock pins of
+clusters 0 and 1 (x 72.97 um) and of clusters 2 and 3 (x 222.97 um). A tap
+buffer stands under each cluster's clock pin and at the middle of each
+station group and of the register block. The west branch feeds the taps of
+clusters 0 and 1, their station groups and the register block, and the east
+branch those of clusters 2 and 3 and their station groups. From the port to
+the farthest tap, under cluster 3's clock pin, the tree runs about 266 um.
+
+The hub's tap hangs on a branch of its own at the centre, over the hub's
+clock pin, behind one extra buffer that is sized with the tap. Its wire from
+the centre is short, and with the slowest tap buffer alone the hub's tap came
+33 ps before the clusters'. With the delay buffer the taps spread over 8.8 ps
+at SS after sizing and before repair.
+
+The figures are the flow's figures of the top's layout at commit f6933d8.
+Insertion is the latest register's, across both levels.
+
+==============================  ===========  ========  ========
+Figure                          Clock stage  Routed    Limit
+==============================  ===========  ========  ========
+Tap spread, SS                  9.7 ps       16.2 ps   20 ps
+Tap spread, FF                  10.6 ps      3.8 ps    20 ps
+Insertion, SS                   420.0 ps     389.5 ps  590 ps
+==============================  ===========  ========  ========
+
+The derivative's flat clock check holds the skew between any two registers
+to release 1.4's 87.7 ps, and the tree aims at 80 ps. The clock slew must
+stay within 60 ps at TT at every pin of the tree, and every SRAM clock pin
+must be on its own gate.
+
+Budgets of the slot
+-------------------
+
+The port budgets are derived again by the rule of Partition ports, from the
+slot's paths at the top, and they come out as release 1.4's. A mesh path
+still runs from the die pin to the top's port buffer and straight on into the
+cluster's north pin. The buffers stand in the four rows of the 2.5 um north
+margin, over the cluster's pins, so the 55 ps allowed for the top's port
+buffer and its wire still hold. The hub-cluster links keep 60% of the period
+outside. Their station wires are longer in the slot (54.4 um for the longest
+bit in the estimate above), and that length comes out of the top's share.
+
+=======================================  ===============  ===========  ===========
+Ports                                    Outside rule     Outside,     Outside,
+                                                          release 1.4  release 1.5
+=======================================  ===============  ===========  ===========
+Hub-cluster links, func                  60% of the       600 ps       600 ps
+                                         period
+Cluster ingress, ``egress_ready``        500 + 55 ps in   555 ps       555 ps
+Cluster acks                             470 + 55 ps in   525 ps       525 ps
+Cluster egress, ingress and ack ready    590 + 55 ps out  645 ps       645 ps
+=======================================  ===============  ===========  ===========
+
+The port registers lead as in release 1.4. The cluster's input-port
+registers lead by 25 ps, the hub's ungated input-port registers by 40 ps,
+and the hub's gated ack payload registers take no lead.
+
+The top gives its four egress ready inputs ``BUFx6f_ASAP7_75t_L`` port
+buffers and keeps repair off them. Release 1.4's repair left one of them at
+the ``BUFx2`` that every port buffer starts as, which cost its flat setup
+15 ps (Flat setup of release 1.4, the run record).
+
+Spare cells of the slot
+-----------------------
+
+The spare groups and their counts are release 1.4's (120 cells in 10 groups
+in each cluster copy, 90 in 8 hub groups and 96 in 8 top groups). The top's
+spare stage is set for the narrow strip. The strip leaves 7.5 um between the
+partitions' halos, and a 5 um bin on the core's grid straddles one halo or
+the other, so the bins are 4 um. The five strip groups lie along the one
+strip over the hub, which at 40 um apart took only three of them, so they
+lie 20 um apart.
+
+Held from release 1.4
+---------------------
+
+The derivative takes the following from release 1.4 unchanged:
+
+* the patched RTL copy (``eco/low_power``) and its bench,
+* ``clk`` at 1.000 ns and ``pclk`` at 10 ns in func mode, both at 10 ns in
+  shift mode,
+* the constraints, the port budgets and the port-register leads,
+* the hub's outline and the place of its SRAMs,
+* the clock gates of the SRAMs and register banks, and the clock stage's
+  treatment of the SRAM gates,
+* the cluster's placement priced by the workload's power,
+* the spare groups and their counts,
+* the power ceilings and every sign-off limit but the outline.
+
+Figures of the slot
+-------------------
+
+These are the flow's figures of the layouts at commit f6933d8. The top's
+first pass (``build/tse_top_row_pass1``) was built before its egress ready
+inputs got their own buffers. Paths through an SRAM rest on its typical-only
+view, so their timing is an estimate. These are not sign-off figures.
+
+===============================  ==========  ==========  ==========  ==========
+Flow, routed                     Cluster     Hub         Top, first  Top
+                                                         pass
+===============================  ==========  ==========  ==========  ==========
+Setup, SS                        +9.6 ps     +72.9 ps    +22.4 ps    +31.0 ps
+Hold, FF                         +6.9 ps     +7.1 ps     +5.4 ps     +7.0 ps
+Utilization                      54.45%      52.76%      80.09%      80.08%
+Hold cells, share of cell area                           5.11%       4.93%
+Spare cells                      120         90          96          96
+===============================  ==========  ==========  ==========  ==========
+
+The run record Floorplan of the row slot gives the placed figures and the
+fixes found while the floorplan was made.
+
 Floorplan
 =========
 
