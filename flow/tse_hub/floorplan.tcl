@@ -85,12 +85,13 @@ if {[info exists row_slot]} {
   # 2 and 3 take their links in reversed order, as their pins run.
   set clock_x [expr {[dict get $die centre_x] - $hub_x}]
   set links_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
-  set west_ranges [list $links_begin [expr {($clock_x - $clock_clearance + $links_begin) / 2.0}] [expr {$clock_x - $clock_clearance}]]
-  set east_ranges [list [expr {$clock_x + $clock_clearance}] [expr {($clock_x + $clock_clearance + $links_end) / 2.0}] $links_end]
-  place_ports_in_order [link_ports 0] top [lindex $west_ranges 0] [lindex $west_ranges 1] M5
-  place_ports_in_order [link_ports 1] top [lindex $west_ranges 1] [lindex $west_ranges 2] M5
-  place_ports_in_order [lreverse [link_ports 2]] top [lindex $east_ranges 0] [lindex $east_ranges 1] M5
-  place_ports_in_order [lreverse [link_ports 3]] top [lindex $east_ranges 1] [lindex $east_ranges 2] M5
+  set west_middle [expr {($clock_x - $clock_clearance + $links_begin) / 2.0}]
+  set east_middle [expr {($clock_x + $clock_clearance + $links_end) / 2.0}]
+  set half_gap [expr {$links_gap / 2.0}]
+  place_ports_in_order [link_ports 0] top $links_begin [expr {$west_middle - $half_gap}] M5
+  place_ports_in_order [link_ports 1] top [expr {$west_middle + $half_gap}] [expr {$clock_x - $clock_clearance}] M5
+  place_ports_in_order [lreverse [link_ports 2]] top [expr {$clock_x + $clock_clearance}] [expr {$east_middle - $half_gap}] M5
+  place_ports_in_order [lreverse [link_ports 3]] top [expr {$east_middle + $half_gap}] $links_end M5
   place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
   set middle_y [expr {$height / 2.0}]
   puts [format "floorplan: SRAMs at x %.3f and %.3f, clock at x %.3f, links from %.3f to %.3f um" \
@@ -139,8 +140,9 @@ partition_grid
 swap_scan_flops $scan_enable_port $scan_keep_off
 
 # Port flops stay close to their pins
+set link_depth [expr {[info exists link_flop_depth] ? $link_flop_depth : 5.0}]
 foreach cluster {0 1 2 3} edge $link_edges {
-  keep_port_flops_near_pins cluster$cluster [link_ports $cluster] $edge 5.0 4.0
+  keep_port_flops_near_pins cluster$cluster [link_ports $cluster] $edge $link_depth 4.0
 }
 keep_port_flops_near_pins config_low $config_low left 5.0 4.0
 keep_port_flops_near_pins config_high $config_high left 5.0 4.0

@@ -11,3 +11,13 @@ set clock_clearance 2.0
 # cluster 0's first upload flops shared the north-west corner with the
 # control ports' region, and 32 of them found no legal site.
 set links_begin 8.0
+
+# Neighbouring clusters' links stand 2 um apart. Touching ranges made the
+# port flop regions at their ends overlap, and a flop of cluster 1 that lay
+# in both failed sign-off's legality check.
+set links_gap 2.0
+
+# The link flops' regions reach 6 um in from the north edge. With the gaps
+# the links are denser than in release 1.4, and at 5 um two ack flops at the
+# start of the ranges of clusters 2 and 3 found no legal site.
+set link_flop_depth 6.0
