@@ -356,9 +356,8 @@ switch $design {
   }
   tse_hub {
     if {[info exists row_slot]} {
-      # Every cluster's links on the north edge in mesh-stop order, and the
-      # clock between clusters 1 and 2 under the die's centre. The hub's site
-      # follows from its own width alone, so the plan is asked with no cluster size.
+      # Every cluster's links on the north edge in mesh-stop order, the
+      # clock and control ports on the west edge
       set names {}
       set spans {}
       foreach cluster {0 1 2 3} {
@@ -367,16 +366,7 @@ switch $design {
         lappend spans [value_span [port_xs cluster${cluster}_*]]
       }
       check_group_order $names $spans
-      set hub_x [lindex [dict get [row_die_plan 0.0 0.0 $die_width $die_height] hub] 0]
-      set clock_x [expr {$row_die_width / 2.0 - $hub_x}]
-      check_ports clk top [expr {$clock_x - 0.1}] [expr {$clock_x + 0.1}]
-      if {[lindex $spans 1] ne "" && [lindex $spans 2] ne ""} {
-        set clock_x [port_x clk]
-        check [expr {$clock_x > [lindex $spans 1 1] + $pin_clearance && $clock_x < [lindex $spans 2 0] - $pin_clearance}] \
-          [format "clk at x %.3f um lies between the links of cluster 1 to %.3f and of cluster 2 from %.3f, %.1f um clear" \
-            $clock_x [lindex $spans 1 1] [lindex $spans 2 0] $pin_clearance]
-      }
-      foreach pattern {config_* event_* rst_n scan_*} {
+      foreach pattern {clk config_* event_* rst_n scan_*} {
         check_ports $pattern left
       }
     } else {

@@ -79,23 +79,25 @@ proc link_ports {cluster} {
 }
 
 if {[info exists row_slot]} {
-  # Put the clock on the north edge under the die's centre, where the H-tree
-  # branches, and the four clusters' links along the rest of that edge in
-  # mesh-stop order. The links end short of the SRAMs. The mirrored clusters
-  # 2 and 3 take their links in reversed order, as their pins run.
-  set clock_x [expr {[dict get $die centre_x] - $hub_x}]
+  # Put the four clusters' links along the north edge in mesh-stop order,
+  # short of the SRAMs and apart from each other. The mirrored clusters 2
+  # and 3 take theirs in reversed order, as their pins run.
   set links_end [expr {$sram_west_x - $macro_halo - $sram_clearance}]
-  set west_middle [expr {($clock_x - $clock_clearance + $links_begin) / 2.0}]
-  set east_middle [expr {($clock_x + $clock_clearance + $links_end) / 2.0}]
-  set half_gap [expr {$links_gap / 2.0}]
-  place_ports_in_order [link_ports 0] top $links_begin [expr {$west_middle - $half_gap}] M5
-  place_ports_in_order [link_ports 1] top [expr {$west_middle + $half_gap}] [expr {$clock_x - $clock_clearance}] M5
-  place_ports_in_order [lreverse [link_ports 2]] top [expr {$clock_x + $clock_clearance}] [expr {$east_middle - $half_gap}] M5
-  place_ports_in_order [lreverse [link_ports 3]] top [expr {$east_middle + $half_gap}] $links_end M5
-  place_pin -pin_name clk -layer M5 -location [list $clock_x $height] -force_to_die_boundary
+  set step [expr {($links_end - $links_begin + $links_gap) / 4.0}]
+  foreach cluster {0 1 2 3} {
+    set ports [link_ports $cluster]
+    if {$cluster >= 2} {
+      set ports [lreverse $ports]
+    }
+    set begin [expr {$links_begin + $cluster * $step}]
+    place_ports_in_order $ports top $begin [expr {$begin + $step - $links_gap}] M5
+  }
+  puts [format "floorplan: SRAMs at x %.3f and %.3f, links from %.3f to %.3f um" \
+    $sram_west_x $sram_east_x $links_begin $links_end]
+
+  # Clock at the middle of the west edge, as in release 1.4
   set middle_y [expr {$height / 2.0}]
-  puts [format "floorplan: SRAMs at x %.3f and %.3f, clock at x %.3f, links from %.3f to %.3f um" \
-    $sram_west_x $sram_east_x $clock_x $links_begin $links_end]
+  place_pin -pin_name clk -layer M4 -location [list 0.0 $middle_y] -force_to_die_boundary
   set link_edges {top top top top}
 } else {
   # The east clusters' pins end short of the SRAMs, west of their own range

@@ -1,11 +1,13 @@
 # Hub settings of the row-slot derivative
 
 # Floorplan
-# The hub keeps release 1.4's outline and SRAMs at the east end, and takes
-# every cluster link on its north edge. Its clock pin moves to that edge
-# under the die's centre, with a gap either side free of links.
+# The hub keeps release 1.4's outline, SRAMs at the east end and clock pin
+# on the west edge, and takes every cluster link on its north edge. With
+# its clock pin at the north edge under the die's centre, its own insertion
+# fell to a mean of 150 ps at SS against the cluster's 184, so its link
+# registers launched that much before the stations, and the top's hold
+# buffers rose to 8.43% of its cell area.
 set row_slot 1
-set clock_clearance 2.0
 
 # The links start clear of the west edge's port regions. Starting at 1 um,
 # cluster 0's first upload flops shared the north-west corner with the

@@ -39,24 +39,17 @@ if {[info exists htree_shape] && $htree_shape eq "row"} {
   puts [format "clock: trunk at y %.2f, centre at x %.2f, branches at x %.2f and %.2f" \
     $trunk_y $centre_x $west_x $east_x]
 
-  # Place the trunk, its centre and the branches, with the hub's branch at
-  # the centre over the hub's clock pin
+  # Place the trunk, its centre and the branches
   set root [add_tree_buffer htree_root $trunk_buffer 1.5 $trunk_y]
   set trunk [add_tree_buffer htree_trunk $trunk_buffer [expr {($centre_x + 1.5) / 2.0}] $trunk_y]
   set centre [add_tree_buffer htree_centre $trunk_buffer $centre_x $trunk_y]
-  set hub_branch [add_tree_buffer htree_hub $branch_buffer [lindex [dict get $pin_of hub] 0] [expr {$trunk_y - 2.0}]]
   set corner_of [dict create \
     west [add_tree_buffer htree_west $branch_buffer $west_x $trunk_y] \
-    east [add_tree_buffer htree_east $branch_buffer $east_x $trunk_y] \
-    hub $hub_branch]
+    east [add_tree_buffer htree_east $branch_buffer $east_x $trunk_y]]
 
-  # Delay the hub's branch by a buffer of its own, sized with the hub's tap.
-  # Its wire from the centre is short, and its tap came 33 ps before the
-  # clusters' with the slowest tap buffer alone.
-  set hub_delay [add_tree_buffer htree_hub_delay $tap_buffer [lindex [dict get $pin_of hub] 0] [expr {$trunk_y - 3.0}]]
-
-  # Place a tap buffer under every cluster's pin, over the hub's, and at the
-  # middle of every station group and the register block
+  # Place a tap buffer under every cluster's pin, beside the hub's on its
+  # west edge, and at the middle of every station group and the register
+  # block
   set tap_buffers [dict create]
   foreach cluster {0 1 2 3} {
     lassign [dict get $pin_of cluster$cluster] x y
@@ -65,7 +58,7 @@ if {[info exists htree_shape] && $htree_shape eq "row"} {
       {*}[iterms_centre [dict get $loads stations$cluster]]]
   }
   lassign [dict get $pin_of hub] x y
-  dict set tap_buffers hub [add_tree_buffer htree_tap_hub $tap_buffer $x [expr {$y + 1.5}]]
+  dict set tap_buffers hub [add_tree_buffer htree_tap_hub $tap_buffer [expr {$x - 1.5}] $y]
   dict set tap_buffers registers [add_tree_buffer htree_tap_registers $tap_buffer \
     {*}[iterms_centre [dict get $loads registers]]]
 
@@ -75,13 +68,12 @@ if {[info exists htree_shape] && $htree_shape eq "row"} {
   }
   [$root findITerm A] connect $clk_net
   set nets [list $clk_net]
-  set corner_taps [dict create west {cluster0 cluster1 stations0 stations1 registers} \
+  set corner_taps [dict create west {cluster0 cluster1 stations0 stations1 registers hub} \
     east {cluster2 cluster3 stations2 stations3}]
   foreach {driver loads_of_driver} [list \
       $root [list $trunk] \
       $trunk [list $centre] \
-      $centre [dict values $corner_of] \
-      $hub_branch [list $hub_delay]] {
+      $centre [dict values $corner_of]] {
     set net [add_tree_net $driver]
     lappend nets $net
     foreach load $loads_of_driver {
@@ -95,9 +87,6 @@ if {[info exists htree_shape] && $htree_shape eq "row"} {
       [[dict get $tap_buffers $name] findITerm A] connect $net
     }
   }
-  set net [add_tree_net $hub_delay]
-  lappend nets $net
-  [[dict get $tap_buffers hub] findITerm A] connect $net
 } else {
   # Find the corners of the H from the partitions' clock pins. Its bars run
   # along the middle of the station strips, and its trunk along the clk port.
@@ -265,9 +254,6 @@ foreach pass {1 2} {
   set sizing {}
   dict for {name buffer} $tap_buffers {
     lappend sizing [$buffer getName] $name
-  }
-  if {[info exists hub_delay]} {
-    lappend sizing [$hub_delay getName] hub
   }
   size_to_arrival $sizing $tap_pins [cluster_tap_targets $tap_pins] $tap_masters
 }

@@ -9,8 +9,8 @@ set row_slot 1
 # Clock tree
 # The H-tree runs along the station strip on M6, branches at the die's
 # centre and midway between the clock pins of clusters 0 and 1 and of
-# clusters 2 and 3, and hangs the hub's tap on a branch of its own at the
-# centre.
+# clusters 2 and 3, and hangs the hub's tap, on the hub's west edge, on the
+# west branch with the register block's.
 set htree_shape row
 
 # Spare stage
