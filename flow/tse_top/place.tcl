@@ -69,6 +69,31 @@ if {[info exists ready_buffer_cell]} {
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+
+# Drive the ports that the constraints hold constant, which repair leaves
+# alone. The settings name each port, the cell of its buffer and of a
+# repeater, and the partitions whose pins the repeater takes over.
+if {[info exists constant_port_drive]} {
+  foreach {port cell far} $constant_port_drive {
+    set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set net [[$buffer findITerm Y] getNet]
+    set names {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] in $far} {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        lassign [iterm_centre $iterm] pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $far]}]
+        set y [expr {$y + $pin_y / [llength $far]}]
+      }
+    }
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins $names] \
+      -location [list $x [expr {$y - 2.0}]] -buffer_name ${port}_repeater -net_name ${port}_far
+    puts [format "place: %s buffered by %s, a repeater at %.1f %.1f um takes %s" $port $cell $x [expr {$y - 2.0}] $far]
+  }
+}
 detailed_placement
 check_placement
 

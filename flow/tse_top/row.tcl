@@ -27,3 +27,9 @@ set spare_spacing 20.0
 # four port buffers at the BUFx2 of buffer_ports and sized the others up,
 # which cost that path 15 ps flat, so all four get the larger cell here.
 set ready_buffer_cell BUFx6f_ASAP7_75t_L
+
+# The constraints hold scan_mode at 0 outside shift, so repair leaves its
+# net alone. Across the slot its one port buffer left 328 to 352 ps of slew
+# at the pins of clusters 1 to 3, over the 320 ps limit, so it gets a BUFx6f
+# and a repeater for clusters 2 and 3.
+set constant_port_drive {scan_mode BUFx6f_ASAP7_75t_R {u_cluster2 u_cluster3}}
