@@ -541,9 +541,9 @@ changes, and was changed as the rows below give.
        within release 1.4's 87.7 ps.
      - minor
      - The tree is built that way, with the trunk on M6 along the station
-       strip, branch buffers at x 72.97 and 222.97 um and the hub's tap on a
-       branch of its own behind a delay buffer. The flat clock check holds
-       the skew to 87.7 ps.
+       strip, branch buffers at x 72.97 and 222.97 um and the hub's tap,
+       beside its clock pin on its west edge, on the west branch. The flat
+       clock check holds the skew to 87.7 ps.
      - the flat clock check (tap spread, insertion and skew) in the release
        1.5 clean run
 

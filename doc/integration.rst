@@ -445,14 +445,14 @@ cluster  north   278    M5     ingress, egress and ack ports (x 2.172 to 64.764 
 cluster  south   289    M5     reset, configuration, events and scan (x 9.996 to
                                30.972 um), ``clk`` (x 33.468 um), hub links
                                (x 35.004 to 64.908 um)
-hub      north   1,069  M5     links of cluster 0 (x 8.076 to 46.860 um) and
-                               cluster 1 (x 47.004 to 85.788 um), ``clk``
-                               (x 87.852 um), links of cluster 2 (x 89.916 to
-                               125.964 um) and cluster 3 (x 126.060 to
-                               162.108 um)
-hub      west    269    M4     ``config_domain_mask`` (y 1.068 to 34.044 um),
-                               ``config_quiet``, ``event_completion``, ``rst_n``,
-                               scan (up to y 41.916 um)
+hub      north   1,068  M5     links of cluster 0 (x 8.076 to 44.988 um),
+                               cluster 1 (x 47.100 to 84.012 um), cluster 2
+                               (x 86.124 to 123.036 um) and cluster 3
+                               (x 125.196 to 162.108 um)
+hub      west    270    M4     ``config_domain_mask`` (y 1.068 to 34.044 um),
+                               ``clk`` (y 21.612 um), ``config_quiet``,
+                               ``event_completion``, ``rst_n``, scan (up to
+                               y 41.916 um)
 =======  ======  =====  =====  =====================================================
 
 No level has a pin on its east edge, and the top and the hub have none on
@@ -467,8 +467,8 @@ Clock
 ``clk`` enters the top at the west edge in the middle of the station strip,
 and its tree runs along the strip on M6 (see the specification, section
 Row-slot derivative). The cluster's clock pin is at the middle of its south
-edge, just west of its hub-side range, and the hub's is on its north edge
-under the die's centre. The timing views carry each level's insertion as
+edge, just west of its hub-side range, and the hub's at the middle of its
+west edge, as in release 1.4. The timing views carry each level's insertion as
 before.
 
 Outlines

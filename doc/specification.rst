@@ -954,11 +954,11 @@ Cluster  north   M5     ingress, egress and ack ports            x 2.08 to 64.88
 Cluster  south   M5     reset, configuration, events and scan    x 9.48 to 31.48
 Cluster  south   M5     ``clk``                                  x 33.48
 Cluster  south   M5     hub links                                x 34.96 to 64.96
-Hub      north   M5     links of cluster 0                       x 8.000 to 46.932
-Hub      north   M5     links of cluster 1                       x 46.932 to 85.864
-Hub      north   M5     ``clk``                                  x 87.864
-Hub      north   M5     links of cluster 2, in reversed order    x 89.864 to 126.010
-Hub      north   M5     links of cluster 3, in reversed order    x 126.010 to 162.156
+Hub      north   M5     links of cluster 0                       x 8.000 to 45.039
+Hub      north   M5     links of cluster 1                       x 47.039 to 84.078
+Hub      north   M5     links of cluster 2, in reversed order    x 86.078 to 123.117
+Hub      north   M5     links of cluster 3, in reversed order    x 125.117 to 162.156
+Hub      west    M4     ``clk``                                  y 21.60
 Hub      west    M4     configuration, events, reset and scan    y 1.00 to 42.20
 Top      north   M5     mesh ports of each cluster               over that cluster's
                                                                  pins
@@ -1053,11 +1053,14 @@ clusters 0 and 1, their station groups and the register block, and the east
 branch those of clusters 2 and 3 and their station groups. From the port to
 the farthest tap, under cluster 3's clock pin, the tree runs about 266 um.
 
-The hub's tap hangs on a branch of its own at the centre, over the hub's
-clock pin, behind one extra buffer that is sized with the tap. Its wire from
-the centre is short, and with the slowest tap buffer alone the hub's tap came
-33 ps before the clusters'. With the delay buffer the taps spread over 8.8 ps
-at SS after sizing and before repair.
+The hub keeps release 1.4's clock pin at the middle of its west edge, and its
+tap, beside that pin, hangs on the west branch with the register block's. Its
+wire from the branch is about as long as a cluster tap's. The first layouts
+put the hub's pin on its north edge under the die's centre, on a branch of
+its own with a delay buffer. The hub's own insertion then fell to a mean of
+150 ps at SS against the cluster's 184 ps, its link registers launched that
+much before the stations, and the top's hold buffers rose to 8.43% of its
+cell area, over the 8% limit (run record Closure of the row slot).
 
 The figures are the flow's figures of the top's layout at commit f6933d8.
 Insertion is the latest register's, across both levels.

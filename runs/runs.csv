@@ -125,3 +125,19 @@ release_1.4/tse_cluster_1ghz_lp,signoff,0.0209,0.000,0.0073,0,0,2464.2
 release_1.4/tse_hub_1ghz_lp,signoff,0.0755,0.000,0.0051,0,0,3566.2
 release_1.4/tse_top_1ghz_lp,signoff,0.0313,0.000,0.0060,0,0,1389.3
 release_1.4/flat,flat_timing,0.0173,0.000,0.0068,,,
+row_floorplan/tse_cluster_row,place,0.0533,0.000,,,,2318.7
+row_floorplan/tse_hub_row,place,0.0223,0.000,,,,3302.1
+row_floorplan/tse_top_row_trial,place,0.0694,0.000,,,,1357.2
+row_closure/tse_cluster_row,route,0.0096,0.000,0.0069,,0,2460.4
+row_closure/tse_top_row_1,route,0.0224,0.000,0.0054,,0,1370.7
+row_closure/tse_top_row_2,route,0.0310,0.000,0.0070,,0,1365.6
+row_closure/tse_hub_row_1,route,0.0729,0.000,0.0071,,0,3577.5
+row_closure/tse_hub_row_1,signoff,0.0813,0.000,0.0031,,0,
+row_closure/tse_hub_row_2,route,0.0196,0.000,0.0036,,0,3541.5
+row_closure/tse_top_row_3,route,0.0376,0.000,0.0045,,0,1404.1
+row_closure/tse_hub_row_3,route,0.0599,0.000,0.0046,,0,3584.7
+row_closure/tse_top_row_4,route,0.0201,0.000,0.0036,,0,1374.6
+row_record/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
+row_record/tse_hub_row,signoff,0.0795,0.000,0.0062,0,0,3590.6
+row_closure/tse_top_row_5,route,0.0193,0.000,0.0031,,0,1369.4
+row_record/flat,flat_timing,0.0247,0.000,0.0043,,,
