@@ -173,8 +173,8 @@ proc buffered_nets {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^(CK)?INV} $master]}]]
       }
     }
   }
