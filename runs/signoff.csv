@@ -60,6 +60,22 @@ tse_cluster_1ghz_spare,setup_slack_ns,0.02842
 tse_cluster_1ghz_spare,synth_cells,12006
 tse_cluster_1ghz_spare,timed_endpoints,15974
 tse_cluster_1ghz_spare,wire_length_um,90830.1
+tse_cluster_row,bench_ack_to_completion_cycles,9
+tse_cluster_row,bench_batch_cycles,17
+tse_cluster_row,bench_single_cluster_batch_cycles,17
+tse_cluster_row,cell_area_um2,2466.48
+tse_cluster_row,core_area_um2,5598.72
+tse_cluster_row,die_area_um2,5929.98
+tse_cluster_row,excepted_endpoints,0
+tse_cluster_row,exceptions,2
+tse_cluster_row,hold_slack_ns,0.006566
+tse_cluster_row,logic_power_mw,3.32393
+tse_cluster_row,period_ns,1
+tse_cluster_row,power_mw,14.0159
+tse_cluster_row,setup_slack_ns,0.012016
+tse_cluster_row,synth_cells,12080
+tse_cluster_row,timed_endpoints,15988
+tse_cluster_row,wire_length_um,93143.6
 tse_hub,bench_ack_to_completion_cycles,9
 tse_hub,bench_batch_cycles,17
 tse_hub,bench_single_cluster_batch_cycles,17
@@ -121,6 +137,22 @@ tse_hub_1ghz_spare,setup_slack_ns,0.083231
 tse_hub_1ghz_spare,synth_cells,18840
 tse_hub_1ghz_spare,timed_endpoints,21738
 tse_hub_1ghz_spare,wire_length_um,191799
+tse_hub_row,bench_ack_to_completion_cycles,9
+tse_hub_row,bench_batch_cycles,17
+tse_hub_row,bench_single_cluster_batch_cycles,17
+tse_hub_row,cell_area_um2,3590.65
+tse_hub_row,core_area_um2,7889.53
+tse_hub_row,die_area_um2,8398.08
+tse_hub_row,excepted_endpoints,0
+tse_hub_row,exceptions,2
+tse_hub_row,hold_slack_ns,0.006241
+tse_hub_row,logic_power_mw,4.57088
+tse_hub_row,period_ns,1
+tse_hub_row,power_mw,18.2995
+tse_hub_row,setup_slack_ns,0.07945
+tse_hub_row,synth_cells,18943
+tse_hub_row,timed_endpoints,21760
+tse_hub_row,wire_length_um,200010
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17
@@ -218,3 +250,20 @@ tse_top_mask_hold,setup_slack_ns,0.060374
 tse_top_mask_hold,synth_cells,5762
 tse_top_mask_hold,timed_endpoints,13820
 tse_top_mask_hold,wire_length_um,68949.4
+tse_top_row,bench_ack_to_completion_cycles,9
+tse_top_row,bench_batch_cycles,17
+tse_top_row,bench_single_cluster_batch_cycles,17
+tse_top_row,cell_area_um2,1370.01
+tse_top_row,core_area_um2,42830.2
+tse_top_row,die_area_um2,43784.3
+tse_top_row,excepted_endpoints,1764
+tse_top_row,exceptions,10
+tse_top_row,hold_slack_ns,0.008955
+tse_top_row,logic_power_mw,2.30953
+tse_top_row,max_delays_ns,2.176
+tse_top_row,period_ns,1
+tse_top_row,power_mw,76.6725
+tse_top_row,setup_slack_ns,0.027446
+tse_top_row,synth_cells,5746
+tse_top_row,timed_endpoints,13844
+tse_top_row,wire_length_um,77240.4
