@@ -219,3 +219,172 @@ that were written since the reset, so in two states the bench cannot see
 the lost reset. The four-state netlist check of the cluster, which is not
 part of the mutation run, fails on exactly this case (record Own checks).
 This is argued by reading and by that check's finding, not proven.
+
+Release 1.4
+-----------
+
+Release 1.4's configurations (``signoff/tse_LEVEL_1ghz_lp.toml``) draw their
+mutants from the revision's patched copy of the RTL, so their numbers are
+not those above. The revision's first bench was the released one with the
+mask-hold and quiet-reset patches, and it left three survivors on the new
+clock gates and one on a gated station payload. The revision now has a
+bench patch of its own (``eco/low_power/bench.patch``), which ``make
+low-power-sources`` applies after the RTL patch. It drives and checks only
+the top's ports, and it adds to the end of two runs, ``+test=latency`` and
+``+test=reset_clk``. The other ten runs print exactly what they printed
+before, so the workload's port activity and the figures stay as they were
+(``batch_cycles`` 17, ``single_cluster_batch_cycles`` 17,
+``ack_to_completion_cycles`` 9).
+
+=============  ===================================================  ==================================
+Mutant         Change                                               Result
+=============  ===================================================  ==================================
+top 16         Bit 29 of ``u_station_up0``'s payload stuck at 1.    Caught by ``+test=latency``
+               It is core 4's valid in cluster 0's ack flit, in
+               the part that ``u_low_gate`` loads only with
+               ``cluster_ack_valid[0]``.
+cluster 91     ``!rst_n`` stuck at 0 in ``u_acks.expected_load``,   Caught by ``+test=reset_clk``
+               so the gate of the expected-ack table stays closed
+               in reset and the table keeps its rows.
+cluster 6,     SE of one SRAM's write gate inverted, so the gate    Survives, power only
+hub 6          passes every clock edge.
+hub 15         ``ack_valid[1]`` stuck at 1 in one term of the       Survives, see below
+               retire unit's clear, that of core 16 and tag 10.
+=============  ===================================================  ==================================
+
+Stuck lane valid of a station (top 16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster sets every lane that it does not forward to 0, tag field
+included. With bit 29 stuck, the hub reads an ack of core 4 for tag 0 in
+every flit of cluster 0 that lacks lane 4, and clears core 4's bit of tag 0.
+The ports show this only when core 4 is the last target of a batch on tag 0
+to ack, by more than the time from last ack to completion. No run did that.
+The directed runs hold and release acks by cluster, and in the runs with
+random ack delays core 4 is seldom the last of up to 64 targets. A probe of
+the hub's retire unit in all twelve runs on the RTL (a scratch file, not
+part of the bench, which may not reach inside the design) found cluster 0
+flits without lane 4 while core 4 owed tag 0 in every run (30 in
+``latency``, 3,095 in ``random``), but core 4's own ack never reached the
+hub more than 2 cycles after the rest of the batch.
+
+``+test=latency`` now lets each of the 64 cores in turn ack 40 cycles after
+the other cores of its cluster, twice in a row. Each batch is alone in the
+engine and takes tag 0. It must not complete while the late ack is held,
+and must complete within 11 cycles of it. On mutant 16 (sign-off's run of
+the mutant, as its ``mutants/runs/16.log`` shows)::
+
+    ERROR [cycle 2587] completion of batch 18 (core 5, key 0, 1 uploads) tag 0 presented before core 4 acked
+    ERROR [cycle 2617] latency: core 5's batch completed while core 4 still held its ack
+
+The second time, the late ack of the first is still the last flit in the
+payload registers of the station and of the hub's ack port, which load only
+with a valid. A valid taken as 1 would replay that flit and clear the late
+core's bit of the new batch. Release 1.0's argument for hub 15, that the
+ack data is 0 whenever its valid is, therefore no longer holds in the
+revision. Its edit hub-15 in ``tests/cases/mutant_patches.py`` (cluster 1's
+ack valid taken as 1 for every tag and lane), applied by hand to the
+revision's hub, now fails ``+test=latency`` on the simulator, and so does
+the same edit for tag 0 and core 16 alone::
+
+    ERROR [cycle 4459] completion of batch 42 (core 17, key 0, 1 uploads) tag 0 presented before core 16 acked
+
+Reset of the ack table (cluster 91)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stale row can reach a port, through ``STRAY_ACKS``. ``rst_n`` drops every
+batch, and a cluster forwards a lane only while its bit in the expected-ack
+table is set (specification, Data flow, Cluster, Acks). After the quiet
+time, with nothing in flight, every ack lane must therefore be dropped and
+counted. A stale bit forwards its lane instead, and ``STRAY_ACKS`` reads
+low. The forwarded lane changes nothing at the hub, where no batch holds
+that tag, and a new sync on the tag sets the bits of its own targets
+anyway, so the counter is the only port that shows the mutant. The
+release's reset tests could not show it. Every ack owed across a reset
+arrives in the quiet time, when every lane is dropped whatever the table
+holds, and the only acks for lanes with no batch (the stray sweeps of
+``+test=errors``) are never sent after a reset.
+
+``+test=reset_clk`` now ends with a reset of a full table. Every tag is taken
+by a batch for all 64 cores with every ack held, eight more batches wait in
+the hub for a tag, and ``rst_n`` is held for 80 ns. The 1,536 acks owed go
+in the quiet time and must all be dropped. After the quiet time every lane
+acks every tag from 0 to 31, and all 2,048 of these acks must be counted.
+Traffic then runs to completion. On the RTL the counters read::
+
+    [32752] reset_clk: rst_n asserted with every tag in use, 1536 acks owed and 8 batches waiting
+    [33315] reset_clk, acks after the quiet time: counters posts 0 parity 0 duplicates 0 stray 3584 completions 0
+
+On mutant 91::
+
+    ERROR [cycle 33285] reset_clk, acks after the quiet time: STRAY_ACKS (04c) reads 00000800, expected 00000e00
+
+The 1,536 stale bits (24 tags of 16 lanes in each of the four clusters)
+forwarded their lanes, and only the 512 acks of tags 24 to 31 were counted.
+
+Survivors
+~~~~~~~~~
+
+Cluster 6 and hub 6 invert SE of one SRAM's write gate while the bench
+holds ``scan_en`` at 0, so ``wclk`` toggles in every cycle. The macro writes
+only on a ``wclk`` edge with ``wen_in`` high, and ``wen_in`` still comes from
+the write enable, so every write and read is unchanged and no port can show
+the mutant. It adds up to 2.69 mW to that SRAM's clock power at 1 GHz
+(1.345 pJ an edge by the SRAM's Liberty, an estimate on the typical-only
+view). Only a check at the macro's clock pin can see it, and sign-off's
+design check refuses a bench that reaches inside the design. Sign-off's rule
+for mutants that change only a RAM's idle pins did not set these two aside.
+
+Hub 15 clears core 16's pending bit of tag 10 whenever the held payload of
+cluster 1's ack port carries core 16's ack for tag 10. It shows at the ports
+only if the port's last flit carries that ack when a later batch on tag 10
+for core 16 is multicast, and core 16 is then the last target to ack, late
+enough that the batch completes first. The check above does this for tag 0
+alone. The same edit for tag 10 and core 16, applied by hand, passes
+``+test=latency``. Every tag of every lane at every port would take 1,536
+such sequences of about 80 cycles, which would make ``+test=latency`` some
+ten times longer, and they were not added.
+
+The other survivors are those of release 1.0, with the same arguments:
+cluster 1, 15 and 19, cluster 103 and 106 (101 and 104 there), hub 4 and 95,
+and top 12 (13 there), 28 and 95. Cluster 103 was read again for the held
+payloads. The cluster loads ``hub_ack_data`` in every cycle, with 0 in every
+lane it does not forward, so a valid stuck at 1 loads zeros into the station
+and the hub's port. The others were not read again for the revision.
+
+Scores
+~~~~~~
+
+Each level was run with ``signoff run signoff/tse_LEVEL_1ghz_lp.toml --only
+lock,design,bench,mutants -j 4`` on the revision's sources of commit 728cdb6
+(before), and with the same groups on the sources with the bench patch
+(after). The runs after used copies of the three configurations that differ
+only in their design file, which names a copy of the patched sources built
+by ``make low-power-sources`` into another build folder. Every mutant was
+drawn with the same number and change in both runs.
+
+=======  ==========  ==========  ==========  ==========  =================================
+Level    Whole,      Whole,      Control,    Control,    Survivors after
+         before      after       before      after
+=======  ==========  ==========  ==========  ==========  =================================
+Cluster  26 of 30    26 of 30    17 of 20    18 of 20    1, 6, 15, 19 (all), 103, 106
+                                                         (control)
+Hub      27 of 30    27 of 30    19 of 20    19 of 20    4, 6, 15 (all), 95 (control)
+Top      27 of 30    28 of 30    19 of 20    19 of 20    12, 28 (all), 95 (control)
+=======  ==========  ==========  ==========  ==========  =================================
+
+The bench still passes every run on the RTL, on the simulator
+(``make low-power-bench``, 12 passed) and in sign-off's bench group at each
+level. ``+test=latency`` runs to cycle 12,175 instead of 1,925, and
+``+test=reset_clk`` to 33,725 instead of 32,615. In Verilator the twelve
+runs took 3.3 to 5.1 s together at the three levels, against 3.4 to 3.9 s
+before, and ``+test=latency`` 0.22 to 0.41 s instead of about 0.07 s. The
+bench group took 142 s at the top (131 s before) and 273 to 276 s at the
+partitions (225 and 269 s before), most of it in building the bench.
+
+The top's coverage and gate simulation were also run with the patch
+(``--only coverage,gatesim`` on the same copy of its configuration and the
+revision's netlists). Both passed, with lines and branches at 100% and all
+24 gate runs passing, the new parts of ``+test=latency`` and
+``+test=reset_clk`` included. The partitions' coverage and gate simulation
+and whole sign-off runs of the three levels were not run with the patch.
