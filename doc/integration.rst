@@ -410,7 +410,7 @@ Pin order in the slot
 
 Each cluster's 278 mesh ports lie on the top's north edge within that
 cluster's x span, straight over the cluster's own pins. The figures below
-are the pin positions in the top's final DEF at commit f6933d8.
+are the pin positions in the top's final DEF of release 1.5 (commit 43cac29).
 
 ===========  ===========  ====================  =========================
 Mesh ports   Orientation  x span (um)           Order from west to east
@@ -433,7 +433,7 @@ x 216.300 um and ``ingress2_data[79]`` at 198.444 um. Cluster 3 follows the
 same pattern.
 
 The pins of every level are placed as follows (positions in the final DEFs
-at commit f6933d8, in each level's own coordinates):
+of release 1.5 (commit 43cac29), in each level's own coordinates):
 
 =======  ======  =====  =====  =====================================================
 Level    Edge    Pins   Layer  Pins along the edge

@@ -1062,15 +1062,16 @@ its own with a delay buffer. The hub's own insertion then fell to a mean of
 much before the stations, and the top's hold buffers rose to 8.43% of its
 cell area, over the 8% limit (run record Closure of the row slot).
 
-The figures are the flow's figures of the top's layout at commit f6933d8.
-Insertion is the latest register's, across both levels.
+The figures below are the flow's figures of the top's layout in release
+1.5's clean run (commit 43cac29). Insertion is the latest register's, across
+both levels.
 
 ==============================  ===========  ========  ========
 Figure                          Clock stage  Routed    Limit
 ==============================  ===========  ========  ========
-Tap spread, SS                  9.7 ps       16.2 ps   20 ps
-Tap spread, FF                  10.6 ps      3.8 ps    20 ps
-Insertion, SS                   420.0 ps     389.5 ps  590 ps
+Tap spread, SS                  13.8 ps      14.4 ps   20 ps
+Tap spread, FF                  9.4 ps       6.9 ps    20 ps
+Insertion, SS                   424.2 ps     388.1 ps  590 ps
 ==============================  ===========  ========  ========
 
 The derivative's flat clock check holds the skew between any two registers
@@ -1140,24 +1141,35 @@ The derivative takes the following from release 1.4 unchanged:
 Figures of the slot
 -------------------
 
-These are the flow's figures of the layouts at commit f6933d8. The top's
-first pass (``build/tse_top_row_pass1``) was built before its egress ready
-inputs got their own buffers. Paths through an SRAM rest on its typical-only
-view, so their timing is an estimate. These are not sign-off figures.
+These are the sign-off figures of release 1.5's clean run (commit 43cac29),
+with the flat figures and the own checks' shares and channels of the same
+layouts. Power, IR drop and paths through an SRAM rest on its typical-only
+view and are estimates.
 
-===============================  ==========  ==========  ==========  ==========
-Flow, routed                     Cluster     Hub         Top, first  Top
-                                                         pass
-===============================  ==========  ==========  ==========  ==========
-Setup, SS                        +9.6 ps     +72.9 ps    +22.4 ps    +31.0 ps
-Hold, FF                         +6.9 ps     +7.1 ps     +5.4 ps     +7.0 ps
-Utilization                      54.45%      52.76%      80.09%      80.08%
-Hold cells, share of cell area                           5.11%       4.93%
-Spare cells                      120         90          96          96
-===============================  ==========  ==========  ==========  ==========
+===============================  ==========  ==========  ==============  ==============
+Figure                           Cluster     Hub         Top             Limit or goal
+===============================  ==========  ==========  ==============  ==============
+Setup, SS, 5% OCV                +12.0 ps    +79.5 ps    +27.4 ps        >= 0
+Setup, flat, SS                                          +24.7 ps        >= 0
+Hold, FF                         +6.6 ps     +6.2 ps     +9.0 ps         >= 0
+Hold, flat, FF                                           +4.3 ps         >= 0
+Port register skew               30.2 ps     40.5 ps     26.4 ps         50.0 ps
+Utilization, routed              54.45%      52.86%                      54%, 52% +- 1
+Hold cells, share of cell area   2.71%       4.60%       6.69%           under 8%
+SLVT cells                       0.00%       1.51%       0.00%           32%
+Power at the workload            14.02 mW    18.30 mW    76.67 mW, die   15.78, 19.53,
+                                                                         85.54 mW
+Logic power                      3.324 mW    4.571 mW    2.310 mW        4.116, 5.136,
+                                                                         2.893 mW
+Tap spread, flat, SS                                     15.8 ps         20 ps
+Insertion, flat, SS                                      415.9 ps        590 ps
+Skew, flat, SS                                           70.4 ps         87.7 ps
+Clock slew, flat, TT                                     48.7 ps         60 ps
+Spare cells                      120         90          96              120, 90, 96
+===============================  ==========  ==========  ==============  ==============
 
-The run record Floorplan of the row slot gives the placed figures and the
-fixes found while the floorplan was made.
+The run records Floorplan of the row slot and Closure of the row slot give
+the placed figures and each pass that led to these layouts.
 
 Floorplan
 =========
