@@ -15,7 +15,7 @@ figures given here.
 =======  =======  ===========================================================  ========
 Release  Commit   Contents                                                     ``clk``
 =======  =======  ===========================================================  ========
-1.5               row-slot derivative of release 1.4                           1.000 ns
+1.5      43cac29  row-slot derivative of release 1.4                           1.000 ns
 1.4      5cde444  low-power revision of the 1.0 GHz grade                      1.000 ns
 1.3      d85dece  spare base of the grade, and the quiet-time reset ECO on it  1.000 ns
 1.2      3131c41  the 1.0 GHz grade of release 1.1                             1.000 ns
@@ -29,13 +29,103 @@ view, so they are estimates in every release.
 Release 1.5: row-slot derivative
 ================================
 
-Release 1.5 is release 1.4 laid out again for another slot of the compute
-die. It keeps release 1.4's RTL, bench, clocks, modes, budgets, spare cells
-and power ceilings. The slot is 295.920 x 147.960 um, the mesh links of all
-four clusters are on its north edge in mesh-stop order, and the thermal
-keep-out lies in the southeast quadrant. You sign it off with ``make
-signoff-row SIGNOFF_FLAGS=--release`` and write its hand-off set with ``make
-handoff-1.5``. Its figures and its clean run will be given here.
+Release 1.5 is release 1.4 laid out again for the row slot of the next
+compute die, against the south side of its last mesh row. It keeps release
+1.4's RTL (with the revision's bench patch), clocks, modes, budgets, spare
+cells and power ceilings. The slot is 295.920 x 147.960 um. The four
+clusters stand in a row along its north edge, 0 and 1 unturned and 2 and 3
+mirrored, with their mesh links on that edge in mesh-stop order. The station
+strip runs under them, and the west section, the hub and the thermal
+keep-out in the southeast quadrant lie below the strip. The cluster is
+portrait, 66.960 x 88.560 um, and the hub keeps release 1.4's outline with
+all 1,068 links on its north edge. The H-tree runs along the strip on M6.
+
+The settings are in ``flow/tse_LEVEL/row.tcl``, read over the revision's.
+The floorplan, pins, clock, budgets and figures are given in the Duiker-TSE
+specification, section Row-slot derivative, and the slot's pin order in the
+integration notes. The first floorplan is in the run record Floorplan of the
+row slot and the passes that closed it in the run record Closure of the row
+slot.
+
+.. figure:: ../runs/tse_top_row_route.png
+   :width: 60%
+
+   The derivative's top, routed.
+
+Clean run
+---------
+
+Commit 43cac29 was signed off by one run on a clean checkout, with an empty
+``build/`` and the locked limits beside the checkout from its start::
+
+    make signoff-row SIGNOFF_FLAGS=--release
+    make handoff-1.5
+    make check-releases
+
+It ended with SIGNOFF PASS under the release bars for ``tse_cluster_row``,
+``tse_hub_row`` and ``tse_top_row``, with the lock check passing in each of
+the three whole runs and every power goal and the slot's outline met. Flat
+timing passed in both modes at SS and FF, and every own check passed,
+including the slot's floorplan and channel checks and their two spoiled
+cases. The hand-off set was written and read back with the slot's pin
+tables and the spare tables. Releases 1.0 to 1.4 were rebuilt to the
+SHA-256 of their released layouts, release 1.4's table being new, and passed
+their own checks again (run record Release 1.5).
+
+Figures
+-------
+
+Release 1.4's figures are those of its clean run, and release 1.5's those of
+its own (run record Release 1.5). Flat figures are in the top's columns.
+
+Figures
+-------
+
+Release 1.4's figures are those of its clean run, and release 1.5's those of
+its own (run record Release 1.5). Flat figures are in the top's columns, and
+outlines in um.
+
+================================  =========================  ================  ============  =================  ===============  ============  =================
+Figure                            Limit or goal              1.4 cluster       1.4 hub       1.4 top            1.5 cluster      1.5 hub       1.5 top
+================================  =========================  ================  ============  =================  ===============  ============  =================
+Power at the workload (estimate)  15.78, 19.53, 85.54 mW     14.01 mW          18.42 mW      76.73 mW, die      14.02 mW         18.30 mW      76.67 mW, die
+Logic power (power less macros)   4.116, 5.136, 2.893 mW     3.313 mW          4.688 mW      2.276 mW           3.324 mW         4.571 mW      2.310 mW
+Setup slack at SS, 5% OCV         >= 0                       +20.9 ps          +75.5 ps      +31.3 ps           +12.0 ps         +79.5 ps      +27.4 ps
+Setup slack, flat, SS             >= 0                                                       +17.3 ps                                          +24.7 ps
+Hold slack at FF                  >= 0                       +7.3 ps           +5.1 ps       +6.0 ps            +6.6 ps          +6.2 ps       +9.0 ps
+Hold slack, flat, FF              >= 0                                                       +6.8 ps                                           +4.3 ps
+Port register skew                50.0 ps                    24.6 ps           37.6 ps       18.8 ps            30.2 ps          40.5 ps       26.4 ps
+Skew, flat, SS                    87.7 ps                                                    74.3 ps                                           70.4 ps
+Tap spread, flat, SS              20 ps                                                      7.5 ps                                            15.8 ps
+Insertion, flat, SS               590 ps                                                     399.0 ps                                          415.9 ps
+Clock slew, flat, TT              60 ps                                                      47.4 ps                                           48.7 ps
+Utilization, routed               54%, 52% +- 1              54.65%            52.55%                           54.45%           52.86%
+Hold cells, share of cell area    under 8%                   2.63%             4.74%         3.71%              2.71%            4.60%         6.69%
+SLVT cells                        32%                        0.00%             1.50%         0.00%              0.00%            1.51%         0.00%
+IR drop (estimate)                1.5%                       0.24%             0.31%         0.68%              0.32%            0.31%         0.68%
+Spare cells                       120, 90, 96                120               90            96                 120              90            96
+Die or outline                    slot 295.920 x 147.960 um  115.344 x 51.300  194.4 x 43.2  241.920 x 172.800  66.960 x 88.560  194.4 x 43.2  295.920 x 147.960
+================================  =========================  ================  ============  =================  ===============  ============  =================
+
+Make targets
+------------
+
+===================================  ==========================================================
+Target                               What it does
+===================================  ==========================================================
+``make row-layouts``                 every level of the derivative to GDS, partitions first
+``make place-LEVEL-row``             one level through placement (also ``floorplan-``, ``cts-``,
+                                     ``route-LEVEL-row``)
+``make signoff-row``                 the layouts, each whole sign-off in turn, flat timing and
+                                     ``own-checks-row``
+``make check-floorplan-LEVEL-row``   the slot's floorplan check of one level
+``make own-channels-top-row``        channels and keep-out of the routed top
+``make check-floorplan-row-bad``     both checks on a keep-out moved to y 8 um and on a
+                                     mirrored cluster on the 0.048 um grid, which must fail
+``make handoff-1.5``                 the hand-off set, written and read back
+``make ci-row``                      lock and design of the three configurations, and the
+                                     cluster through placement with its checks
+===================================  ==========================================================
 
 Release 1.4: low-power revision
 ===============================
@@ -154,12 +244,18 @@ caught them, but sign-off's design check refuses a bench that reaches inside
 the design, and checks at the ports, which are all that a bench patch of the
 revision may add, cannot see them. The top's mutant 16, a stuck bit of a
 gated station payload, also survives. The mutant bars pass without them at
-every level (86.7%, 90.0% and 90.0% of the draw).
+every level (86.7%, 90.0% and 90.0% of the draw). After the release, the
+revision's bench patch (``eco/low_power/bench.patch``), which release 1.5
+takes, added port-level tests that catch mutants 16 and 91 (run record
+Mutant survivors). Release 1.4's layouts are unchanged by it, since the
+workload run's port activity is the same byte for byte.
 
 Flat setup is +17.3 ps at SS, against +37.1 ps for the spare base. The worst
 flat path is again the die's ``egress2_ready`` input into cluster 2's egress
-registers, the grade's worst flat path (+33.0 ps there), and its cause in
-the revision was not traced. The cluster's placement prices the power of the
+registers, the grade's worst flat path (+33.0 ps there). Its cause, traced
+after the release, is the top's port buffer of that input, left at ``BUFx2``
+while repair sized its three siblings up, with a slower egress cone in the
+cluster (run record Flat setup of release 1.4). The cluster's placement prices the power of the
 port activity of the bench's workload run, so a change of the bench's
 stimulus re-places the cluster. The DRC stand-in of the flow's deck was not
 run on the revision, whose windows sign-off judged by its own draw.

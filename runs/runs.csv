@@ -142,3 +142,7 @@ row_record/tse_hub_row,signoff,0.0795,0.000,0.0062,0,0,3590.6
 row_closure/tse_top_row_5,route,0.0193,0.000,0.0031,,0,1369.4
 row_record/flat,flat_timing,0.0247,0.000,0.0043,,,
 row_record/tse_top_row,signoff,0.0274,0.000,0.0090,0,0,1370.0
+release_1.5/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
+release_1.5/tse_hub_row,signoff,0.0795,0.000,0.0062,0,0,3590.6
+release_1.5/tse_top_row,signoff,0.0274,0.000,0.0090,0,0,1370.0
+release_1.5/flat,flat_timing,0.0247,0.000,0.0043,,,

@@ -45,9 +45,7 @@ logic was added to reach the plan.
 | Logic power, cluster / hub / top's own cells | 4.116 / 5.136 / 2.893 mW in release 1.4 | no goal | 3.313 / 4.688 / 2.276 mW | 3.324 / 4.571 / 2.310 mW |
 | Die outline | 241.920 x 172.800 um, or a slot of 295.920 x 147.960 um in release 1.5 | 241.920 x 172.800 um | 241.920 x 172.800 um | 295.920 x 147.960 um |
 
-Release 1.5 figures: to be filled from its clean run.
-
-Releases 1.0 to 1.4 are signed off, each by one run on a clean checkout.
+Releases 1.0 to 1.5 are signed off, each by one run on a clean checkout.
 The 850 MHz column is release 1.0's clean run (commit ed4af0c), with the
 mask-hold top of release 1.1's (commit bd64a9f). Release 1.0's own top gave
 +60.0 ps of setup, +61.1 ps flat and 5.72% hold buffers. Port register skew
@@ -55,7 +53,8 @@ and partition power are from release 1.2's clean run (commit 3131c41), which
 rebuilt both releases with the same figures. The 1.0 GHz low-power column is
 release 1.4's clean run (commit 5cde444), but its channel widths are the own
 check's on the record runs' layouts, which that run rebuilt to the same
-bytes. Power, IR drop and timing through an SRAM rest on its typical-only
+bytes. The row-slot column is release 1.5's clean run (commit 43cac29), its
+shares and channels the own checks' of that run. Power, IR drop and timing through an SRAM rest on its typical-only
 view and are estimates. The Duiker-TSE release notes describe every release.
 
 ## Using it
@@ -84,7 +83,8 @@ check, the early sign-off run and the equivalence of the placed netlist.
 The derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
 stays near 20 minutes: it took 24 minutes on a clean clone of commit
-01edad0 on a machine busy with whole sign-off runs.
+01edad0 and 26.5 minutes on one of bf1045f, each on a machine busy with
+whole sign-off runs.
 
 Each release is built and signed off, and its hand-off set written, by the
 targets below. A release run must start with an empty `build/` and with the
