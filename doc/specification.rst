@@ -974,13 +974,15 @@ it lies over the hub at least in part at every site.
 
 The hub takes all 1,068 link pins (4 x 267) on its north edge. They start
 8 um from its west end, clear of the regions that hold the port flops of the
-west edge, and end 6 um short of the west SRAM. The clock pin lies under the
-die's centre (x 147.96 um in the top), where the H-tree branches, with 2 um
-free of links on either side. Clusters 0 and 1 take their links west of the
-clock and clusters 2 and 3 east of it. The links of clusters 2 and 3 run in
-reversed order, as their mirrored pins do, so each starts at the west with
-``ack_data[95]`` and ends with ``upload_request``. Each cluster's 267 links
-take 30 um at the cluster and 36 to 39 um at the hub.
+west edge, and end 6 um short of the west SRAM. The four clusters' links
+take four equal ranges in mesh-stop order, 2 um apart, because touching
+ranges let the port flop regions at their ends overlap, which sign-off's
+legality check refuses. The link flops' regions reach 6 um in from the edge.
+The links of clusters 2 and 3 run in reversed order, as their mirrored pins
+do, so each starts at the west with ``ack_data[95]`` and ends with
+``upload_request``. Each cluster's 267 links take 30 um at the cluster and
+37 um at the hub. The hub's clock pin stays at the middle of its west edge,
+as in release 1.4 (section Clock tree of the slot).
 
 Arrangement of the clusters
 ---------------------------

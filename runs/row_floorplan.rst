@@ -194,3 +194,8 @@ Not checked
   comparable with release 1.4's top.
 - Why the hub places better than release 1.4's, and why its global route
   overflows more after repair, was not traced.
+
+Later passes moved the hub's clock pin back to its west edge, put its four
+link ranges 2 um apart and dropped the hub tap's delay buffer, and the
+released layouts differ from this first floorplan there (run record Closure
+of the row slot).
