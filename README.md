@@ -82,8 +82,8 @@ configurations and takes its cluster through placement with the floorplan
 check, the early sign-off run and the equivalence of the placed netlist.
 The derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
-stays near 20 minutes: it took 25.5 minutes on a clean clone of commit
-64cdc9c, the release's documents included, where release 1.4's CI took 21.
+stays near its 20-minute aim. It took 25.5 minutes on a clean clone of
+commit 64cdc9c, over the aim, where release 1.4's CI took 21.
 
 Each release is built and signed off, and its hand-off set written, by the
 targets below. A release run must start with an empty `build/` and with the
