@@ -2,7 +2,9 @@
 
 # Pick the mode. The build mode (the default, for synthesis and layout) keeps
 # the functional clock and leaves scan_en free, so that repair also sees the
-# shift paths. Sign-off runs func and shift, which fix scan_en.
+# shift paths. Sign-off runs func, which holds scan_en at 0, and shift, which
+# leaves scan_en free with its input delay, so that its paths to the SE pins
+# of the scan flops and clock gates are timed at the shift clock.
 set mode build
 if {[info exists ::env(TSE_MODE)]} {
   set mode $::env(TSE_MODE)
@@ -48,10 +50,6 @@ set_load 4 [all_outputs]
 if {$mode eq "func"} {
   # Hold scan off, as in functional operation
   set_case_analysis 0 [get_ports scan_en]
-}
-if {$mode eq "shift"} {
-  # Hold scan on, so that every register shifts and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Count budgets from the mean clock arrival at the registers

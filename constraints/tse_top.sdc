@@ -2,7 +2,9 @@
 
 # Pick the mode. The build mode (the default, for synthesis and layout) keeps
 # the functional clocks and leaves scan_en free, so that repair also sees the
-# shift paths. Sign-off runs func and shift, which fix scan_en.
+# shift paths. Sign-off runs func, which holds scan_en at 0, and shift, which
+# leaves scan_en free with its input delay, so that its paths to the SE pins
+# of the scan flops and clock gates are timed at the shift clock.
 set mode build
 if {[info exists ::env(TSE_MODE)]} {
   set mode $::env(TSE_MODE)
@@ -52,9 +54,8 @@ set_load 4 [all_outputs]
 
 # Hold scan per mode
 if {$mode eq "shift"} {
-  # Hold scan on, so that every register shifts and every clock gate is open
-  set_case_analysis 1 [get_ports scan_en]
-  # Hold the reset synchronizers' asynchronous clears released, as the tester does
+  # Hold the reset synchronizers' asynchronous clears released, as the tester
+  # does. scan_en stays free, timed from its input delay below.
   set_case_analysis 1 [get_ports scan_mode]
 } else {
   # Hold the reset synchronizers' clears on the reset inputs, as in operation
@@ -109,7 +110,7 @@ set_output_delay {*}$outside -max $scan_share $scan_clk_out
 set_output_delay {*}$outside -min 0 $scan_clk_out
 
 # Budget the APB chain. scan_en keeps its clk budget alone, and its paths to the
-# APB registers fall under the bound between the clocks below.
+# APB registers fall under a bound between the clocks below.
 set scan_apb_share [expr {0.2 * $pclk_period}]
 set_input_delay {*}$apb_outside -max $scan_apb_share [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
@@ -133,3 +134,9 @@ set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check between the asynchronous clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+if {$mode eq "shift"} {
+  # In shift mode scan_en is free and also reaches chain 23's pclk registers.
+  # Bound those paths to one shift period, in which its 20% outside budget
+  # leaves the top the other 80%, in place of the bound of the crossing words.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $pclk_period
+}
