@@ -253,3 +253,5 @@ include tools/power.mk
 include tools/lp_trials.mk
 include tools/row.mk
 include tools/row_checks.mk
+include tools/flit_mask_layout.mk
+include tools/flit_mask.mk

@@ -73,10 +73,11 @@ handoff-1.1-partitions:
 
 # Inputs taken from each routed level as they stand, so that the layout never reruns here
 HANDOFF_SUFFIX ?=
-handoff_from = $(if $(filter top,$(1)),$(HANDOFF_TOP_ROUTED),build/tse_$(1)$(HANDOFF_SUFFIX))
+HANDOFF_HUB_ROUTED ?=
+handoff_from = $(if $(filter top,$(1)),$(HANDOFF_TOP_ROUTED),$(if $(and $(filter hub,$(1)),$(HANDOFF_HUB_ROUTED)),$(HANDOFF_HUB_ROUTED),build/tse_$(1)$(HANDOFF_SUFFIX)))
 handoff_routed = $(foreach kind,odb def gds v spef,$(call handoff_from,$(1))/final.$(kind)) constraints/tse_$(1).sdc
-handoff_views = build/tse_$(1)$(HANDOFF_SUFFIX)/route_views/tse_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/tse_$(1)$(HANDOFF_SUFFIX)/route_views/tse_$(1)_$(corner).lib)
+handoff_views = $(call handoff_from,$(1))/route_views/tse_$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_from,$(1))/route_views/tse_$(1)_$(corner).lib)
 HANDOFF_INPUTS_cluster = $(call handoff_routed,cluster) $(call handoff_views,cluster)
 HANDOFF_INPUTS_hub = $(call handoff_routed,hub) $(call handoff_views,hub)
 HANDOFF_INPUTS_top = $(call handoff_routed,top) $(call handoff_views,cluster) $(call handoff_views,hub) \

@@ -1,0 +1,263 @@
+# Command lines of releases 1.1.1 and 1.5.1: the hub of each line laid out
+# again from its copy with the flit-mask patch, the released tops streamed
+# with the new hub, and the sign-off of every level of both lines
+
+FLIT_MASK_SRC := build/flit_mask/src
+FLIT_MASK_ROW_SRC := build/flit_mask_row/src
+FM_HUB := build/tse_hub_flit_mask
+FM_ROW_HUB := build/tse_hub_row_flit_mask
+FM_TOP := build/tse_top_flit_mask
+FM_ROW_TOP := build/tse_top_row_flit_mask
+
+.PRECIOUS: $(FM_HUB)/% $(FM_ROW_HUB)/% $(FM_TOP)/% $(FM_ROW_TOP)/%
+.PHONY: route-hub-flit-mask route-hub-row-flit-mask flit-mask-layouts
+
+# Each hub with the settings of its line, in its own folder
+fm_hub_env = $(call pnr_env,hub) BUILD_DIR=$(FM_HUB) NETLIST=$(FM_HUB)/synth.v
+fm_row_hub_env = $(call row_env,hub) BUILD_DIR=$(FM_ROW_HUB) NETLIST=$(FM_ROW_HUB)/synth.v
+
+# Synthesis of each patched copy
+$(FM_HUB)/synth.v: tools/synth.tcl constraints/tse_hub.sdc $(FLIT_MASK_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis of the mended tse_hub of release 1.1.1 into $(@D)"
+	RTL_DIR=$(FLIT_MASK_SRC)/rtl $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl \
+	  tse_hub $(@D) constraints/tse_hub.sdc 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/summary.txt
+
+$(FM_ROW_HUB)/synth.v: tools/synth.tcl constraints/tse_hub.sdc flow/tse_hub/grade_$(GRADE).tcl $(FLIT_MASK_ROW_SRC)/applied
+	@mkdir -p $(@D)
+	@echo "synthesis of the mended tse_hub of release 1.5.1 into $(@D)"
+	TSE_GRADE=$(GRADE) RTL_DIR=$(FLIT_MASK_ROW_SRC)/rtl $(GATESYN) --run-record $(@D)/synth.run.json tools/synth.tcl \
+	  tse_hub $(@D) constraints/tse_hub.sdc 2>&1 | tee $(@D)/synth.log
+	@cat $(@D)/summary.txt
+
+# One stage of a hub: env, folder, log name, script, database written
+define fm_stage
+	@echo "$(3) of the mended tse_hub in $(2)"
+	$(1) $(LAYPNR) -exit flow/tse_hub/$(4).tcl 2>&1 | tee $(2)/$(3).log
+	@grep -q "^wrote $(2)/$(5).odb" $(2)/$(3).log
+	@! grep -E "STA-0(36[0-9]|471)|not found\.|does nothing" $(2)/$(3).log \
+	  || { echo "$(3): a constraint matches nothing"; exit 1; }
+endef
+
+# Stages of the 850 MHz hub, as release 1.0's
+$(FM_HUB)/floorplan.def: $(FM_HUB)/synth.v constraints/tse_hub.sdc flow/tse_hub/setup.tcl flow/tse_hub/floorplan.tcl \
+    $(FLOW_LIB) build/tse_cluster/floorplan.def
+	$(call fm_stage,$(fm_hub_env),$(FM_HUB),floorplan,floorplan,floorplan)
+
+$(FM_HUB)/place.def: $(FM_HUB)/floorplan.def flow/tse_hub/place.tcl
+	$(call fm_stage,$(fm_hub_env),$(FM_HUB),place,place,place)
+
+$(FM_HUB)/cts.def: $(FM_HUB)/place.def flow/tse_hub/clock.tcl
+	$(call fm_stage,$(fm_hub_env),$(FM_HUB),cts,clock,cts)
+
+$(FM_HUB)/route.def: $(FM_HUB)/cts.def flow/tse_hub/route.tcl
+	$(call fm_stage,$(fm_hub_env),$(FM_HUB),route,route,route)
+
+$(FM_HUB)/final.def: $(FM_HUB)/route.def flow/tse_hub/eco.tcl flow/eco_steps.tcl
+	$(call fm_stage,$(fm_hub_env),$(FM_HUB),eco,eco,final)
+	@grep -q "^wrote $(@D)/final.spef" $(@D)/eco.log
+	@grep -E "^eco: (nothing to repair|[0-9]+ cells added)" $(@D)/eco.log
+
+# Stages of the row-slot hub, as release 1.5's
+FM_ROW_SETTINGS := $(call ROW_SETTINGS,hub)
+
+$(FM_ROW_HUB)/floorplan.def: $(FM_ROW_HUB)/synth.v constraints/tse_hub.sdc flow/tse_hub/floorplan.tcl $(FLOW_LIB) \
+    $(FM_ROW_SETTINGS) build/tse_cluster_row/floorplan.def
+	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),floorplan,floorplan,floorplan)
+	@grep "^spare: [0-9]* spare_ cells after" $(@D)/floorplan.log
+
+$(FM_ROW_HUB)/place.def: $(FM_ROW_HUB)/floorplan.def flow/tse_hub/place.tcl $(FM_ROW_SETTINGS)
+	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),place,place,place)
+	@grep "^spare: [0-9]* spare_ cells after" $(@D)/place.log
+
+$(FM_ROW_HUB)/cts.def: $(FM_ROW_HUB)/place.def flow/tse_hub/clock.tcl $(FM_ROW_SETTINGS)
+	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),cts,clock,cts)
+	@grep "^spare: [0-9]* spare_ cells after" $(@D)/cts.log
+	@grep "^clock: all [0-9]* macro clock pins on their gates" $(@D)/cts.log
+
+$(FM_ROW_HUB)/route.def: $(FM_ROW_HUB)/cts.def flow/tse_hub/route.tcl $(FM_ROW_SETTINGS)
+	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),route,route,route)
+	@grep "^spare: [0-9]* spare_ cells after" $(@D)/route.log
+
+$(FM_ROW_HUB)/final.def: $(FM_ROW_HUB)/route.def flow/tse_hub/eco.tcl flow/eco_steps.tcl $(FM_ROW_SETTINGS)
+	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),eco,eco,final)
+	@grep "^spare: [0-9]* spare_ cells after" $(@D)/eco.log
+	@grep -q "^wrote $(@D)/final.spef" $(@D)/eco.log
+	@grep -E "^eco: (nothing to repair|[0-9]+ cells added)" $(@D)/eco.log
+
+# GDS of each hub
+$(FM_HUB)/final.gds $(FM_ROW_HUB)/final.gds: %/final.gds: %/final.def flow/stream_gds.py
+	DEF=$< GDS=$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt LEFS="$(KIT_LEFS)" CELL_GDS="$(KIT_GDS)" \
+	  ALLOW_EMPTY='^fakeregfile_128x64$$' $(PYTHON) flow/stream_gds.py 2>&1 | tee $(@D)/stream.log
+
+# Views of each hub, one session a corner
+define fm_views_rule
+$(2)/route_views/tse_hub.lef $(foreach corner,$(VIEW_CORNERS),$(2)/route_views/tse_hub_$(corner).lib) &: \
+    $(2)/final.def flow/write_views.tcl
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "routed views of the mended tse_hub in $(2) at $$$$corner"; \
+	  $($(1)) LEVEL=tse_hub CORNER=$$$$corner STAGE=final $(LAYPNR) -exit flow/write_views.tcl \
+	    > $(2)/route_views_$$$$corner.log 2>&1 || { tail -20 $(2)/route_views_$$$$corner.log; exit 1; }; \
+	  grep "^views:" $(2)/route_views_$$$$corner.log; \
+	done
+endef
+$(eval $(call fm_views_rule,fm_hub_env,$(FM_HUB)))
+$(eval $(call fm_views_rule,fm_row_hub_env,$(FM_ROW_HUB)))
+
+# The released tops are not laid out again. Their final files are copied
+# and streamed with the new hub, which must keep the released hub's
+# abstract, or the top's wiring would no longer meet its pins.
+define fm_top_gds_rule
+$(1)/final.gds: $(2)/final.def flow/stream_gds.py $(3)/final.gds $(4)/final.gds $(4)/route_views/tse_hub.lef \
+    $(3)/route_views/tse_cluster.lef $(5)/route_views/tse_hub.lef
+	@mkdir -p $(1)
+	@cmp $(5)/route_views/tse_hub.lef $(4)/route_views/tse_hub.lef \
+	  || { echo "flit-mask: FAIL the new hub's abstract differs from the released hub's"; exit 1; }
+	for kind in odb def v spef; do cp $(2)/final.$$$$kind $(1)/final.$$$$kind; done
+	DEF=$(1)/final.def GDS=$$@ LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEFS="$(KIT_LEFS) $(3)/route_views/tse_cluster.lef $(4)/route_views/tse_hub.lef" \
+	  CELL_GDS="$(KIT_GDS) $(3)/final.gds $(4)/final.gds" ALLOW_EMPTY='^fakeregfile_128x64$$$$' \
+	  $(PYTHON) flow/stream_gds.py 2>&1 | tee $(1)/stream.log
+endef
+$(eval $(call fm_top_gds_rule,$(FM_TOP),$(MASK_HOLD_DIR),build/tse_cluster,$(FM_HUB),build/tse_hub))
+$(eval $(call fm_top_gds_rule,$(FM_ROW_TOP),build/tse_top_row,build/tse_cluster_row,$(FM_ROW_HUB),build/tse_hub_row))
+
+route-hub-flit-mask: $(FM_HUB)/final.gds $(FM_HUB)/route_views/tse_hub.lef
+route-hub-row-flit-mask: $(FM_ROW_HUB)/final.gds $(FM_ROW_HUB)/route_views/tse_hub.lef
+
+# Both lines to GDS: the released layouts first, then the new hubs and the tops
+flit-mask-layouts: flit-mask-sources
+	$(MAKE) --no-print-directory route-cluster route-hub route-views-cluster route-views-hub
+	$(MAKE) --no-print-directory mask-hold row-layouts
+	$(MAKE) --no-print-directory route-hub-flit-mask route-hub-row-flit-mask
+	$(MAKE) --no-print-directory $(FM_TOP)/final.gds $(FM_ROW_TOP)/final.gds
+
+# Sign-off of a line: each level's whole run in turn, then flat timing in
+# both modes at SS and FF and the own checks on its layouts. Every step
+# runs; any failure fails. The clusters are the released layouts, signed off
+# again under the constraints that time scan_en in shift mode.
+FM_CHECKS := build/checks-flit-mask
+FM_ROW_CHECKS := build/checks-row-flit-mask
+SIGNOFF_FLAGS_FM ?= $(SIGNOFF_FLAGS)
+
+fm_check_vars = CHECK_DIR=$(FM_CHECKS) FLAT_DIR=build/flat-flit-mask \
+  FLAT_RUN_tse_cluster=build/signoff-tse_cluster-full FLAT_RUN_tse_hub=build/signoff-tse_hub_flit_mask-full \
+  FLAT_RUN_tse_top=build/signoff-tse_top_flit_mask-full \
+  SCAN_NETLIST_hub=$(FM_HUB)/final.v SCAN_NETLIST_top=$(FM_TOP)/final.v \
+  SCAN_BLOCKS_top="build/tse_cluster/final.v $(FM_HUB)/final.v" \
+  RESET_NETLIST_hub=$(FM_HUB)/final.v RESET_NETLIST_top=$(FM_TOP)/final.v \
+  SHARES_DB_hub=$(FM_HUB)/final.odb SHARES_DB_top=$(FM_TOP)/final.odb CHANNELS_DB=$(FM_TOP)/final.odb \
+  SHARES_BLOCK_LEFS_top="build/tse_cluster/route_views/tse_cluster.lef $(FM_HUB)/route_views/tse_hub.lef" \
+  RESET_RTL_DIR=$(FLIT_MASK_SRC)/rtl RESET_LOG_SUFFIX=
+FM_OWN_CHECKS := own-scan_shift-hub own-scan_shift-top own-four_state_reset-top own-four_state_reset-hub \
+  own-four_state_reset-top-netlist own-layout_shares-hub own-layout_shares-top own-channels-top own-clock_tree-top \
+  check-floorplan-hub-flit-mask
+
+fm_row_check_vars = TSE_GRADE=$(GRADE) CHECK_DIR=$(FM_ROW_CHECKS) FLAT_DIR=build/flat-row-flit-mask \
+  FLAT_RUN_tse_cluster=build/signoff-tse_cluster_row-full FLAT_RUN_tse_hub=build/signoff-tse_hub_row_flit_mask-full \
+  FLAT_RUN_tse_top=build/signoff-tse_top_row_flit_mask-full \
+  SCAN_NETLIST_hub=$(FM_ROW_HUB)/final.v SCAN_NETLIST_top=$(FM_ROW_TOP)/final.v \
+  SCAN_BLOCKS_top="build/tse_cluster_row/final.v $(FM_ROW_HUB)/final.v" \
+  RESET_NETLIST_hub=$(FM_ROW_HUB)/final.v RESET_NETLIST_top=$(FM_ROW_TOP)/final.v \
+  SHARES_DB_hub=$(FM_ROW_HUB)/final.odb SHARES_DB_top=$(FM_ROW_TOP)/final.odb \
+  SHARES_BLOCK_LEFS_top="build/tse_cluster_row/route_views/tse_cluster.lef $(FM_ROW_HUB)/route_views/tse_hub.lef" \
+  RESET_RTL_DIR=$(FLIT_MASK_ROW_SRC)/rtl RESET_LOG_SUFFIX= RESET_GATED_SRAM_CLOCKS=1 \
+  CLOCK_SKEW_LIMIT=$(LP_SKEW_LIMIT) CLOCK_MACRO_PINS=$(LP_MACRO_CLOCK_PINS)
+FM_ROW_OWN_CHECKS := own-scan_shift-hub own-scan_shift-top own-four_state_reset-top own-four_state_reset-hub \
+  own-four_state_reset-top-netlist own-layout_shares-hub own-layout_shares-top own-clock_tree-top \
+  check-floorplan-hub-row-flit-mask check-macro-clocks-hub-row-flit-mask
+
+.PHONY: signoff-flit-mask signoff-row-flit-mask flat-timing-flit-mask flat-timing-row-flit-mask \
+  own-checks-flit-mask own-checks-row-flit-mask check-floorplan-hub-flit-mask check-floorplan-hub-row-flit-mask \
+  check-macro-clocks-hub-row-flit-mask
+
+# Floorplan and scan rules of the new hubs, and their SRAM clock gates
+check-floorplan-hub-flit-mask:
+	@mkdir -p $(FM_CHECKS)
+	@test -f $(FM_HUB)/final.def || { echo "check: FAIL no layout $(FM_HUB)/final.def"; exit 1; }
+	$(fm_hub_env) LEVEL=tse_hub CHECK_DEF=$(FM_HUB)/final.def CHECK_STAGE=route $(LAYPNR) -exit flow/check_floorplan.tcl \
+	  2>&1 | tee $(FM_CHECKS)/check_floorplan-hub.log
+	@grep -q "^check: PASS" $(FM_CHECKS)/check_floorplan-hub.log
+
+check-floorplan-hub-row-flit-mask:
+	@mkdir -p $(FM_ROW_CHECKS)
+	@test -f $(FM_ROW_HUB)/final.odb || { echo "check: FAIL no layout $(FM_ROW_HUB)/final.odb"; exit 1; }
+	$(fm_row_hub_env) $(row_check_views) LEVEL=tse_hub CHECK_DEF=$(FM_ROW_HUB)/final.odb CHECK_STAGE=route \
+	  $(LAYPNR) -exit flow/check_floorplan.tcl 2>&1 | tee $(FM_ROW_CHECKS)/check_floorplan-hub.log
+	@grep -q "^check: PASS" $(FM_ROW_CHECKS)/check_floorplan-hub.log
+
+check-macro-clocks-hub-row-flit-mask:
+	@mkdir -p $(FM_ROW_CHECKS)
+	$(fm_row_hub_env) LEVEL=tse_hub CHECK_DB=$(FM_ROW_HUB)/final.odb $(LAYPNR) -exit flow/check_macro_clocks.tcl \
+	  2>&1 | tee $(FM_ROW_CHECKS)/check_macro_clocks-hub.log
+	@grep -q "^macro clocks: PASS" $(FM_ROW_CHECKS)/check_macro_clocks-hub.log
+
+flat-timing-flit-mask:
+	$(MAKE) --no-print-directory flat-timing $(fm_check_vars)
+
+flat-timing-row-flit-mask:
+	$(MAKE) --no-print-directory flat-timing $(fm_row_check_vars)
+
+own-checks-flit-mask:
+	@mkdir -p $(FM_CHECKS)
+	$(MAKE) --no-print-directory -k $(FM_OWN_CHECKS) $(fm_check_vars) > $(FM_CHECKS)/own-checks.log 2>&1 \
+	  && status=0 || status=1; \
+	grep -E "^(scan|reset|shares|channels|clocks|check): " $(FM_CHECKS)/own-checks.log; \
+	grep -qF "$(MASK_HOLD_CHAIN_23)" $(FM_CHECKS)/own-checks.log || { echo "own-checks-flit-mask: FAIL chain 23"; status=1; }; \
+	[ $$status -eq 0 ] && echo "own-checks-flit-mask: PASS" || { echo "own-checks-flit-mask: FAIL, see $(FM_CHECKS)/own-checks.log"; exit 1; }
+
+own-checks-row-flit-mask:
+	@mkdir -p $(FM_ROW_CHECKS)
+	$(MAKE) --no-print-directory -k $(FM_ROW_OWN_CHECKS) $(fm_row_check_vars) > $(FM_ROW_CHECKS)/own-checks.log 2>&1 \
+	  && status=0 || status=1; \
+	grep -E "^(scan|reset|shares|channels|clocks|macro clocks|check): " $(FM_ROW_CHECKS)/own-checks.log; \
+	[ $$status -eq 0 ] && echo "own-checks-row-flit-mask: PASS" || { echo "own-checks-row-flit-mask: FAIL, see $(FM_ROW_CHECKS)/own-checks.log"; exit 1; }
+
+# One line's whole runs: cluster, hub and top, then flat timing and own checks
+define fm_signoff
+	@failed=""; \
+	for config in $(1); do \
+	  echo "signoff: $$config"; \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS_FM) --out build/signoff-$$config-full \
+	    || failed="$$failed $$config"; \
+	done; \
+	$(MAKE) --no-print-directory $(2) || failed="$$failed flat-timing"; \
+	$(MAKE) --no-print-directory $(3) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "$(4): failed at$$failed"; exit 1; fi; \
+	echo "$(4): every level and every own check passed"
+endef
+
+signoff-flit-mask: flit-mask-layouts
+	$(call fm_signoff,tse_cluster tse_hub_flit_mask tse_top_flit_mask,flat-timing-flit-mask,own-checks-flit-mask,signoff-flit-mask)
+
+signoff-row-flit-mask: flit-mask-layouts
+	$(call fm_signoff,tse_cluster_row tse_hub_row_flit_mask tse_top_row_flit_mask,flat-timing-row-flit-mask,own-checks-row-flit-mask,signoff-row-flit-mask)
+
+# Hand-off sets of releases 1.1.1 and 1.5.1: the released clusters, the new
+# hub and the released top with the new hub in its GDS
+.PHONY: handoff-1.1.1 handoff-1.5.1
+
+handoff-1.1.1: $(FM_TOP)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-1.1.1 HANDOFF_TOP_ROUTED=$(FM_TOP) \
+	  HANDOFF_HUB_ROUTED=$(FM_HUB) HANDOFF_ECO_SOURCES=eco
+	$(HANDOFF_PYTHON) checks/scan_chains.py $(FM_TOP)/final.v --block build/tse_cluster/final.v --block $(FM_HUB)/final.v \
+	  > build/handoff-1.1.1/logs/tse_top_scan_chains.log
+	@grep -E "^scan: (chain 2[0-3]:|[0-9]+ scan flops)" build/handoff-1.1.1/logs/tse_top_scan_chains.log
+	@grep -qF "$(MASK_HOLD_CHAIN_23)" build/handoff-1.1.1/logs/tse_top_scan_chains.log \
+	  || { echo "handoff-1.1.1: FAIL chain 23 is not \"$(MASK_HOLD_CHAIN_23)\""; exit 1; }
+	@echo "handoff-1.1.1: release 1.1's top and cluster with the mended hub under build/handoff-1.1.1"
+
+handoff-1.5.1: $(FM_ROW_TOP)/final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff-1.5.1 HANDOFF_TOP_ROUTED=$(FM_ROW_TOP) \
+	  HANDOFF_HUB_ROUTED=$(FM_ROW_HUB) HANDOFF_SUFFIX=_row HANDOFF_GRADE_ENV="TSE_GRADE=$(GRADE) TSE_ROW=1" \
+	  HANDOFF_ECO_SOURCES=eco HANDOFF_SPARES=1
+	$(HANDOFF_PYTHON) checks/scan_chains.py $(FM_ROW_TOP)/final.v --block build/tse_cluster_row/final.v \
+	  --block $(FM_ROW_HUB)/final.v > build/handoff-1.5.1/logs/tse_top_scan_chains.log
+	@grep -E "^scan: ([0-9]+ scan flops|.*spare)" build/handoff-1.5.1/logs/tse_top_scan_chains.log
+	@for level in $(LEVELS); do \
+	  for table in pins spares; do \
+	    [ -s build/handoff-1.5.1/tse_$$level/tse_$${level}_$$table.csv ] || { echo "handoff-1.5.1: FAIL no $$table table of tse_$$level"; exit 1; }; \
+	  done; \
+	done
+	@echo "handoff-1.5.1: release 1.5's top and cluster with the mended hub under build/handoff-1.5.1"
