@@ -112,11 +112,12 @@ plusarg. Requirements were not eased for any finding.
        acknowledgement returns.
      - ``+test=config`` (back-to-back mask writes during traffic)
    * - R12
-     - The credit loop is 7 cycles, not about 6, and had no check or return
-       point. An 8-deep FIFO would send 8 flits in 9 cycles.
+     - The credit loop is 8 cycles, not about 6, and had no check or return
+       point. An 8-deep FIFO could not send one flit a cycle.
      - minor
-     - Credit checked when the hub output register is loaded and returned at
-       FIFO exit. The FIFO is 10 deep.
+     - Credit checked when the hub output register is loaded and returned when
+       the mesh takes the flit from the egress port register, the FIFO's
+       head. The FIFO is 10 deep, 2 flits over the loop.
      - ``+test=workload`` (``FIGURE batch_cycles``)
    * - R13
      - The one-cycle retire path (ack port, decode, clear, 64-bit zero test,

@@ -181,8 +181,8 @@ Release 1.3: spare base and quiet-time reset
 
 Release 1.3 is the 1.0 GHz grade built again with spare cells at every level
 (the spare base), and one metal-only change made on it: ``QUIET_CYCLES``
-resets to 602, so that the quiet time after ``presetn`` is 602 ns in both
-grades. Outlines, pins, pin order, clocks, modes and chains are the grade's.
+resets to 602, so that the quiet time at QUIET_CYCLES' reset value is
+602 ns in both grades. Outlines, pins, pin order, clocks, modes and chains are the grade's.
 The Duiker-TSE specification, section Spare cells, gives the groups, their
 counts and where they are placed.
 
@@ -662,9 +662,13 @@ shift     1, 1                           clk 10 ns, pclk 10 ns
 The top has 24 scan chains in both releases, each a ``scan_in`` and
 ``scan_out`` bit. Bits [4c+3:4c] are the chains of cluster c, [19:16] those
 of the hub, [22:20] the top's own ``clk`` chains and [23] its ``pclk``
-chain. Only the flops of the
-reset synchronizers and the two-flop synchronizers are off the chains. In
-shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
+chain. Only the 16 flops of the four reset synchronizers are off the
+chains. The four flops of the update handshake's two-flop synchronizers are
+on them and capture data launched on the other clock, the ``clk`` pair
+(``u_config.u_request_sync``) on chain 21 in releases 1.0 to 1.1.1 and on
+chain 20 in releases 1.5 and 1.5.1, the ``pclk`` pair (``u_apb.u_ack_sync``)
+on chain 23. A capture must pulse only one of ``clk`` and ``pclk``, or mask
+these four cells. In shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
 released, so that the chains own the reset. The partitions do not read
 ``scan_mode``.
 

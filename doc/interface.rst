@@ -6,17 +6,21 @@ This document gives what you see at the ports and registers of Duiker-TSE:
 every port, flit field and APB register, the handshakes, and the outcome
 wherever two requests meet on one address or resource. The design and its
 budgets are in the Duiker-TSE specification. Field positions and constants
-match ``rtl/tse_pkg.sv``. It describes release 1.1, which differs from
-release 1.0 only in the MASK_HOLD bit of CONTROL (see Changing masks with
-MASK_HOLD), and its 1.0 GHz grade of release 1.2, which has the same ports
-and registers with ``clk`` at 1.000 ns.
+match ``rtl/tse_pkg.sv``. It describes releases 1.0 to 1.5, 1.1.1 and 1.5.1,
+which have the same ports, flits and registers. Release 1.0 lacks the
+MASK_HOLD bit of CONTROL (see Changing masks with MASK_HOLD). Releases 1.2 to
+1.5 and 1.5.1 run ``clk`` at 1.000 ns, and releases 1.5 and 1.5.1 place every
+cluster's mesh pins on the north edge. Releases 1.1.1 and 1.5.1 are releases
+1.1 and 1.5 with the hub's multicast mended (see Changing masks with
+MASK_HOLD). Where a value differs between releases, the release is named.
 
 Top-level ports
 ===============
 
 ``c`` stands for the cluster number, 0 to 3. All mesh ports are on ``clk``.
 Mesh pins of clusters 0 and 1 are on the north edge and those of clusters 2
-and 3 on the south edge, in mesh-stop order. Everything else is on the west
+and 3 on the south edge, in mesh-stop order (all four on the north edge in
+releases 1.5 and 1.5.1). Everything else is on the west
 edge.
 
 =========================  =====  =====  ======  ==========================================
@@ -221,22 +225,26 @@ Address   Name                Access  Reset                 Fields
 0x050     COMPLETIONS         RO      0                     completions sent
 ========  ==================  ======  ====================  ==========================================
 
-CONTROL resets to 0x0000_0200 (QUIET_CYCLES = 512) in releases 1.0 to 1.2
-and in the spare base of release 1.3, and to 0x0000_025A (QUIET_CYCLES = 602)
-in release 1.3's 1.0 GHz top after its metal-only change. MASK_HOLD resets
-to 0 in every release that has it.
+CONTROL resets to 0x0000_0200 (QUIET_CYCLES = 512) in releases 1.0 to 1.2,
+1.1.1 and the spare base of release 1.3, and to 0x0000_025A (QUIET_CYCLES =
+602) in release 1.3's 1.0 GHz top after its metal-only change and in
+releases 1.4, 1.5 and 1.5.1. MASK_HOLD resets to 0 in every release that has
+it.
 
 UPDATE_BUSY is 1 while an update is in flight, including the full update
-after a reset. CORE_IN_RESET is 1 while the clk domain is in reset as seen in
-the pclk domain. The counters hold the values of the last snapshot. They are
-32 bits and wrap. In the clk domain, POSTS, PARITY_ERRORS, DUPLICATES and
-STRAY_ACKS count the sums of all four clusters' events, COMPLETIONS counts the
-hub's, and all five are reset by ``rst_n``. The RO registers read 0 after
-``presetn``.
+after a reset. UPDATE_BUSY is also 1 while the clk domain is in reset.
+CORE_IN_RESET is 1 while the clk domain is in reset as seen in the pclk
+domain. The counters hold the values of the last snapshot. They are 32 bits
+and wrap. In the clk domain, POSTS, PARITY_ERRORS, DUPLICATES and STRAY_ACKS
+count the sums of all four clusters' events, COMPLETIONS counts the hub's,
+and all five are reset by ``rst_n``. The five counters are captured in the
+same ``clk`` cycle. The counters read 0 after ``presetn`` until the next
+snapshot.
 
 A read of an address not in the table returns 0 with ``apb_pslverr`` = 1. A
-write to a RO register or to an unlisted address has no effect and ends with
-``apb_pslverr`` = 1. A read of SNAPSHOT returns 0 without an error.
+write to a RO register or to an unlisted address has no effect and ends at
+once with ``apb_pslverr`` = 1, also while an update is in flight. A read of
+SNAPSHOT returns 0 without an error.
 
 An update copies QUIET_CYCLES, MASK_HOLD and the four domain masks into the
 clk domain and returns a snapshot of the five counters, which the pclk side
@@ -245,18 +253,19 @@ that carries MASK_HOLD = 0. A write to CONTROL, to a DOMAIN register or to
 SNAPSHOT starts an update.
 
 After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512 (602
-in release 1.3's 1.0 GHz top).
+in release 1.3's 1.0 GHz top and in releases 1.4, 1.5 and 1.5.1).
 ``config_ingress_enable`` is 0 until the first update after ``rst_n`` lands.
 ``config_quiet`` is 1 from ``rst_n`` until QUIET_CYCLES cycles after that
-landing, counted from the landed value.
+landing, counted from the landed value. ``presetn`` alone starts no quiet
+time.
 
 Quiet time and ack delay
 ------------------------
 
 QUIET_CYCLES and the ack delay that the engine sustains at full rate are
 counted in ``clk`` cycles, so their length in time depends on the grade.
-Release 1.1 runs ``clk`` at 1.176 ns (850 MHz) and the 1.0 GHz grade of
-release 1.2 at 1.000 ns.
+Releases 1.0, 1.1 and 1.1.1 run ``clk`` at 1.176 ns (850 MHz), and the
+1.0 GHz grade of releases 1.2 to 1.5 and 1.5.1 at 1.000 ns.
 
 =========================================  ======  ========  ========
 Figure                                     Cycles  850 MHz   1.0 GHz
@@ -265,16 +274,17 @@ Longest round trip at full rate            386     454 ns    386 ns
 =========================================  ======  ========  ========
 
 The reset value of QUIET_CYCLES is set for each release so that, from release
-1.3 on, the quiet time after ``presetn`` is 602 ns in both grades.
+1.3 on, the quiet time at QUIET_CYCLES' reset value is 602 ns in both grades.
 
 =================================  ===========  ================  ==============
 Release and grade                  ``clk``      QUIET_CYCLES      Quiet time
                                                 at reset          at reset
 =================================  ===========  ================  ==============
-1.0 and 1.1, 850 MHz               1.176 ns     512 (0x0200)      602 ns
+1.0, 1.1 and 1.1.1, 850 MHz       1.176 ns     512 (0x0200)      602 ns
 1.2, 1.0 GHz grade                 1.000 ns     512 (0x0200)      512 ns
 1.3 spare base, 1.0 GHz            1.000 ns     512 (0x0200)      512 ns
 1.3 after the ECO, 1.0 GHz         1.000 ns     602 (0x025A)      602 ns
+1.4, 1.5 and 1.5.1, 1.0 GHz        1.000 ns     602 (0x025A)      602 ns
 =================================  ===========  ================  ==============
 
 The quiet time must be longer than the slowest sync-to-ack time of any core
@@ -352,6 +362,8 @@ Post with a parity error                          Kept with its entry replaced b
                                                   and last kept). Counted in PARITY_ERRORS.
 First post from a core after ``rst_n``            Kept with its entry replaced by ``FLUSH_ALL_ENTRY`` (core
                                                   and last kept). Not counted as a parity error. One per core.
+                                                  A first post that also has a parity error is counted in
+                                                  PARITY_ERRORS.
 Post that repeats an entry of its batch           Dropped and counted in DUPLICATES, except the closing entry
                                                   of the batch, which always goes up with ``last``.
 16th entry of a batch without ``last``            Closes the batch. Cores must still set ``last`` on the
@@ -423,13 +435,19 @@ Counter event and snapshot in one cycle           The event is counted. Whether 
 Resets at the ports
 ===================
 
-No port accepts a transfer while the logic behind it is in reset.
-``ingress_ready`` and ``ack_ready`` are 0 while ``rst_n`` is asserted and until
-the partition has left reset, and ``ingress_ready`` stays 0 until the first
-update after ``rst_n`` lands. ``egress_valid`` and ``hub_*`` valid outputs are
-0 in reset. ``apb_pready`` is 0 while ``presetn`` is asserted, so no APB
-transfer completes then. An access in the first cycle after the release is
-served with the reset values.
+The resets reach the ports a few edges after they are asserted. ``rst_n``
+passes the two plain flops of its synchronizer and the partition's port
+register, so ``ingress_ready``, ``ack_ready`` and ``egress_valid`` fall at the
+fourth ``clk`` edge after ``rst_n`` falls. A post or ack taken at the first
+four edges is dropped with the reset. The ports stay at 0 until the partition
+has left reset, and ``ingress_ready`` stays 0 until the first update after
+``rst_n`` lands. The ``hub_*`` valid outputs are 0 in reset.
+
+``presetn`` passes the two plain flops of its synchronizer, so ``apb_pready``
+is 0 from the third ``pclk`` edge after ``presetn`` falls until the release. A
+transfer can still complete at the first three edges, and a write completed
+there is overwritten by the reset. An access in the first cycle after the
+release is served with the reset values.
 
 A reset of the clk domain alone drops every queued and in-flight batch and
 sends no completion for them. Flits already accepted by the mesh stop are not

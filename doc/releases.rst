@@ -297,8 +297,8 @@ Release 1.3: spare base and quiet-time reset
 
 Release 1.3 gives the 1.0 GHz grade a base with spare cells at every level,
 and makes the first change on that base in metal alone: ``QUIET_CYCLES``
-resets to 602, so that the quiet time after ``presetn`` is 602 ns in both
-grades.
+resets to 602, so that the quiet time at QUIET_CYCLES' reset value is
+602 ns in both grades.
 
 The spare base is the grade built again with a spare stage after placement.
 A spare group holds 12 RVT cells (2 INVx2, BUFx2, 2 NAND2x1, 2 NOR2x1,

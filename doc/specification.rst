@@ -108,8 +108,9 @@ core the next batch belongs to.
 **Egress.** Every hub flit is registered at ``hub_mcast_*``. A sync flit sets
 its mask bits in the expected-ack table at that register, before any core can
 see it. A flit with mask 0 and no completion is dropped there. Others enter a
-10-deep egress FIFO, which is bypassed when empty. One ``hub_mcast_credit``
-pulse returns for every flit that leaves the FIFO or is dropped.
+10-deep egress FIFO, whose head is the egress port register and which is
+bypassed when empty. One ``hub_mcast_credit`` pulse returns for every flit
+that the mesh takes or that is dropped.
 
 **Acks.** The ack flit is registered at the port. A lane is forwarded to the
 hub only if its bit in the expected-ack table (``BATCHES_IN_FLIGHT`` rows of 16
@@ -142,20 +143,40 @@ than two grants, and
 A port waits for a bank when it has a request not yet granted and owns no
 bank. While a port waits and no bank is open, an owner stays a candidate
 only until it has had four grants (``RUN_LIMIT``) since it took its bank.
-Its bank opens once its streams have ended, and the round-robin then decides
-between the waiting ports, the former owner among them. While no port waits,
+Its bank opens once its streams have ended, unless the arbiter chooses the
+owner again in the cycle its last stream ends, and the round-robin then
+decides between the waiting ports, the former owner among them. While no port waits,
 an owner is not limited, so two clusters that each own a bank are never
 slowed by a hand-over.
+
+A port that stays a candidate is granted within three grants to other ports,
+one to each, because the round-robin reaches it within one turn. A port that
+is not a candidate waits for its own streams to end, for the multicast to
+free a slot of its bank or for a bank, and that wait has no bound in grants.
+An owner whose last stream ends in the cycle in which the arbiter chooses it
+again keeps its bank, because the bank is open only in the cycle that applies
+the grant, when no choice is made, and its count toward ``RUN_LIMIT`` starts
+again at 1. Owners that keep meeting that cycle can hold both banks for as
+long as the multicast frees their slots, while a port waits for a bank. A
+port-level test can rely on the bound for a candidate only.
 
 **Multicast.** Fully uploaded batches wait in arrival order (the cycle the last
 flit arrived, ties to the lower cluster number). While ``config_quiet`` is 0,
 the multicast takes the oldest waiting batch and allocates the lowest free
-tag. It stalls while every tag is in use. It sends one entry per cycle and
-then the sync, and the first entry of the next batch may follow in the cycle
-after the sync, so no cycle is lost between batches. The target set of an entry is all 64 cores
-for scope 0, the originator's 16 cores for scope 1, the domain mask for scopes
-2 to 5 and all 64 cores for any other code. It is ORed into the tag's pending
-vector. An entry or sync flit needs a credit on all four outputs. A completion
+tag. It stalls while every tag is in use. It takes the next batch and the
+lowest free tag as it issues the previous batch's sync, while that batch's
+last entry and sync may still wait for credits, so a tag freed during a
+credit wait goes to a later batch. It sends one entry per cycle and then the
+sync, and the first entry of the next batch may follow in the cycle after the
+sync, so no cycle is lost between batches. The target set of an entry is all
+64 cores for scope 0, the originator's 16 cores for scope 1, the domain mask
+for scopes 2 to 5 and all 64 cores for any other code. The flit stage keeps
+the entry's scope and computes the set from the masks in force in the cycle
+the outputs take the flit, so an entry that waits for a credit goes out
+under a mask that lands during the wait. The set is ORed into the tag's
+pending vector and into the batch's union, which the sync carries. Releases
+before 1.1.1 and 1.5.1 take the set when the entry loads the flit stage and
+keep it through a credit wait. An entry or sync flit needs a credit on all four outputs. A completion
 alone needs one credit on its own output. A completion and an entry or sync in
 the same cycle share one flit and one credit.
 
@@ -207,22 +228,28 @@ Credit loop and egress FIFO
 ---------------------------
 
 The credit is taken when the hub's output register is loaded and comes back
-when the flit leaves the cluster FIFO. The loop is 7 cycles:
+when the mesh takes the flit from the cluster's egress port register, which is
+the head of the FIFO. The loop is 8 cycles:
 
-=====  =======================================
+=====  ==================================================
 Edge   Register
-=====  =======================================
+=====  ==================================================
 1      hub output register (credit taken)
 2      top station toward the cluster
 3      cluster multicast input register
-4      FIFO exit to the mesh (credit pulse set)
-5      top station toward the hub
-6      hub credit port register
-7      credit counter (credit usable again)
-=====  =======================================
+4      cluster egress port register
+5      transfer to the mesh (credit pulse set)
+6      top station toward the hub
+7      hub credit port register
+8      credit counter (credit usable again)
+=====  ==================================================
 
-One flit a cycle therefore needs 7 credits. The FIFO is 10 deep and starts
-with 10 credits, which leaves 3 flits of slack for the mesh's ready stalls.
+One flit a cycle therefore needs 8 credits. The FIFO is 10 deep and starts
+with 10 credits, which leaves 2 flits of slack for the mesh's ready stalls.
+With ``egress_ready`` otherwise at 1, a ready stall of 2 cycles costs the
+multicast nothing, one of 3 cycles costs it one cycle and one of 4 cycles two.
+The credit returns when the mesh takes the flit, so a stalled port holds at
+most 10 flits, its port register included.
 
 Ack to completion
 -----------------
@@ -1286,8 +1313,14 @@ Scan
 
 Every register takes a scan flop, which is why every register has a
 synchronous reset (ASAP7 has no scan flop with an asynchronous reset). Only
-the flops inside ``tse_reset_sync`` and ``tse_sync`` stay off the chains.
-Chains are split by clock domain and hold at most about 1,200 flops each.
+the 16 flops of the four reset synchronizers (``tse_reset_sync``) stay off
+the chains. The four flops of the update handshake's two ``tse_sync``
+synchronizers are on the chains and capture data launched on the other
+clock. The pair in clk (``u_config.u_request_sync``) is on a top ``clk``
+chain, chain 21 in releases 1.0 to 1.1.1 and chain 20 in releases 1.5 and
+1.5.1, and the pair in pclk (``u_apb.u_ack_sync``) is on chain 23. A capture
+must therefore pulse only one of ``clk`` and ``pclk``, or mask these four
+cells. Chains are split by clock domain and hold at most about 1,200 flops each.
 ``scan_in`` and ``scan_out`` exist at every level. ``scan_out`` is tied to 0 in
 the RTL until the chains are stitched after placement. ``scan_mode`` releases
 the asynchronous clear inside the reset synchronizers so that the chains own
@@ -1316,9 +1349,10 @@ completion field on the egress port. ``rst_n`` is synchronized into clk and
 pclk, and ``presetn`` into pclk and clk. The partitions take the synchronized
 ``rst_n`` and register it once at their port before using it.
 
-No port accepts a transfer while the logic behind it is in reset. The
-Duiker-TSE interface specification gives ``ingress_ready``, ``ack_ready`` and
-``apb_pready`` in each reset.
+The ports fall a few edges after a reset is asserted, once it has passed the
+synchronizer's plain flops. The Duiker-TSE interface specification gives the
+edge at which ``ingress_ready``, ``ack_ready``, ``egress_valid`` and
+``apb_pready`` fall in each reset.
 
 Reset of the clk domain alone
 -----------------------------
@@ -1330,7 +1364,8 @@ rules:
 * After the release, ``config_ingress_enable`` stays 0 until the first full
   update has landed, so the engine never works with a shadow it has not
   received.
-* For the quiet time after that landing (``QUIET_CYCLES``, default 512 cycles)
+* For the quiet time after that landing (``QUIET_CYCLES``, 512 or 602 cycles
+  at reset by release)
   ``config_quiet`` is 1. The clusters drop and count every ack and the hub
   starts no multicast. Acks still owed for batches from before the reset carry
   tags that will be reused, and without the quiet time such an ack could clear
