@@ -73,6 +73,8 @@ ci:
 	$(MAKE) --no-print-directory ci-1ghz-lp
 	@echo "ci: the row-slot derivative's configurations, and its cluster through placement"
 	$(MAKE) --no-print-directory ci-row
+	@echo "ci: releases 1.1.1 and 1.5.1: the mended configurations and both patched benches"
+	$(MAKE) --no-print-directory ci-flit-mask
 	@echo "ci: PASS"
 
 ci-flow:

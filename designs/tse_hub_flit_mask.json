@@ -58,8 +58,7 @@
       "+test=config",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=reset_both",
-      "+test=flit_mask"
+      "+test=reset_both"
     ],
     "instance": "dut.u_hub"
   },

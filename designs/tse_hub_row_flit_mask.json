@@ -58,8 +58,7 @@
       "+test=config +period_ns=1.0",
       "+test=reset_clk +period_ns=1.0",
       "+test=reset_apb +period_ns=1.0",
-      "+test=reset_both +period_ns=1.0",
-      "+test=flit_mask +period_ns=1.0"
+      "+test=reset_both +period_ns=1.0"
     ],
     "instance": "dut.u_hub"
   },

@@ -70,8 +70,7 @@
       "+test=config",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=reset_both",
-      "+test=flit_mask"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,8 +70,7 @@
       "+test=config +period_ns=1.0",
       "+test=reset_clk +period_ns=1.0",
       "+test=reset_apb +period_ns=1.0",
-      "+test=reset_both +period_ns=1.0",
-      "+test=flit_mask +period_ns=1.0"
+      "+test=reset_both +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",

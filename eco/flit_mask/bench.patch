@@ -1,6 +1,14 @@
 --- a/tb/tse_tb.sv
 +++ b/tb/tse_tb.sv
-@@ -2179,6 +2179,227 @@
+@@ -1415,6 +1415,7 @@
+     wait_idle(15000, "egress_stall, output 1 short of credits");
+     cluster_stall_percent[1] = 0;
+     check_counters("egress_stall");
++    held_entries();
+   endtask
+ 
+   task automatic run_config();
+@@ -2179,6 +2180,227 @@
      $display("[%0d] reset_both: both resets cleared MASK_HOLD, then the next mask write landed", cycle);
    endtask
  
@@ -208,31 +216,23 @@
 +             held_tag, NEW_CORE, ack_at, HELD_POSTER, completion_at);
 +  endtask
 +
-+  // Play the sequence with plain mask writes, then again after rst_n with
-+  // the new mask written under MASK_HOLD.
-+  task automatic run_flit_mask();
-+    boot(32, default_masks);
++  // Play the held-entry sequence after rst_n with plain mask writes, then
++  // again after rst_n with the new mask written under MASK_HOLD.
++  task automatic held_entries();
 +    ingress_interleave = 0;
-+    held_entry_pass("flit_mask, plain writes", 0);
-+    check_counters("flit_mask, plain writes");
-+
-+    assert_clk_reset();
-+    #80.0;
-+    release_clk_reset();
-+    wait_update_idle();
-+    $display("[%0d] flit_mask: rst_n released between the passes", cycle);
-+    held_entry_pass("flit_mask, MASK_HOLD", 1);
-+    check_counters("flit_mask, MASK_HOLD");
++    for (int pass = 0; pass < 2; pass++) begin
++      string what;
++      what = pass == 0 ? "flit_mask, plain writes" : "flit_mask, MASK_HOLD";
++      assert_clk_reset();
++      #80.0;
++      release_clk_reset();
++      wait_update_idle();
++      $display("[%0d] %s: rst_n released", cycle, what);
++      held_entry_pass(what, pass == 1);
++      check_counters(what);
++    end
 +  endtask
 +
    // ------------------------------------------------------------------
    // main
  
-@@ -2220,6 +2441,7 @@
-       "reset_clk": run_reset_clk();
-       "reset_apb": run_reset_apb();
-       "reset_both": run_reset_both();
-+      "flit_mask": run_flit_mask();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();

@@ -79,6 +79,11 @@ if {[info exists ::env(TSE_ROW)] && $::env(TSE_ROW) ne ""} {
   source $flow_dir/$design/row.tcl
 }
 
+# Mended hub of release 1.1.1, over the settings above
+if {[info exists ::env(TSE_FLIT_MASK)] && $::env(TSE_FLIT_MASK) ne ""} {
+  source $flow_dir/$design/flit_mask.tcl
+}
+
 # Trial settings over the low-power revision's
 if {[info exists ::env(TSE_LP_TRIAL)] && $::env(TSE_LP_TRIAL) ne ""} {
   source $flow_dir/$design/lp_trial_$::env(TSE_LP_TRIAL).tcl

@@ -1,0 +1,7 @@
+# Mended hub of release 1.1.1, over release 1.0's settings
+
+# Keep release 1.0's outline, so that release 1.1's top takes the mended hub
+# as it stands. Sized from its own netlist, the hub came out 1.296 um narrower.
+if {![info exists fixed_outline]} {
+  set fixed_outline [dict create width 194.400 height 43.200]
+}
