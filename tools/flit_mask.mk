@@ -50,8 +50,8 @@ flit-mask-bench-1.1: QUIET_RESET_DESIGN := $(FLIT_MASK_DESIGN)
 flit-mask-bench-1.1: QUIET_RESET_JOBS := $(FLIT_MASK_JOBS)
 flit-mask-bench-1.1: $(FLIT_MASK_DIR)/src/applied
 	$(call quiet_reset_runs,$(FLIT_MASK_DIR)/src,$(FLIT_MASK_DIR)/bench)
-	@grep -q "^+test=flit_mask\b" $(FLIT_MASK_DIR)/bench/runs.txt \
-	  || { echo "flit-mask-bench-1.1: FAIL no flit_mask run in $(FLIT_MASK_DESIGN)"; exit 1; }
+	@grep -c "^\[[0-9]*\] flit_mask, \(plain writes\|MASK_HOLD\): tag" $(FLIT_MASK_DIR)/bench/egress_stall.log | grep -qx 2 \
+	  || { echo "flit-mask-bench-1.1: FAIL the egress_stall run did not play both held-entry passes"; exit 1; }
 	@grep -q " 0 failed$$" $(FLIT_MASK_DIR)/bench/summary.txt \
 	  || { echo "flit-mask-bench-1.1: FAIL, logs in $(FLIT_MASK_DIR)/bench"; exit 1; }
 
@@ -59,13 +59,13 @@ flit-mask-bench-1.5: QUIET_RESET_DESIGN := $(FLIT_MASK_ROW_DESIGN)
 flit-mask-bench-1.5: QUIET_RESET_JOBS := $(FLIT_MASK_JOBS)
 flit-mask-bench-1.5: $(FLIT_MASK_ROW_DIR)/src/applied
 	$(call quiet_reset_runs,$(FLIT_MASK_ROW_DIR)/src,$(FLIT_MASK_ROW_DIR)/bench)
-	@grep -q "^+test=flit_mask\b" $(FLIT_MASK_ROW_DIR)/bench/runs.txt \
-	  || { echo "flit-mask-bench-1.5: FAIL no flit_mask run in $(FLIT_MASK_ROW_DESIGN)"; exit 1; }
+	@grep -c "^\[[0-9]*\] flit_mask, \(plain writes\|MASK_HOLD\): tag" $(FLIT_MASK_ROW_DIR)/bench/egress_stall.log | grep -qx 2 \
+	  || { echo "flit-mask-bench-1.5: FAIL the egress_stall run did not play both held-entry passes"; exit 1; }
 	@grep -q " 0 failed$$" $(FLIT_MASK_ROW_DIR)/bench/summary.txt \
 	  || { echo "flit-mask-bench-1.5: FAIL, logs in $(FLIT_MASK_ROW_DIR)/bench"; exit 1; }
 
 # The patched bench on each copy with the RTL patch taken back out. The
-# flit_mask run must fail, in both of its passes, on the held entry and on
+# egress_stall run must fail, in both held-entry passes, on the held entry and on
 # its sync reaching core 23 on cluster 1 instead of core 47.
 flit-mask-bad: flit-mask-sources
 	@for line in $(FLIT_MASK_DIR):1.176 $(FLIT_MASK_ROW_DIR):1.0; do \
@@ -76,8 +76,8 @@ flit-mask-bad: flit-mask-sources
 	  grep -q "flit_targets_q <= targets;" $$folder/src/rtl/tse_hub_mcast.sv \
 	    || { echo "bad: FAIL $$folder does not hold the released multicast"; exit 1; }; \
 	  sed -e "s|^rtl/|$$folder/src/rtl/|" -e "s|^tb/|$$folder/src/tb/|" $$folder/src/tb/tse_tb.f > $$folder/tse_tb.f; \
-	  echo "bad: flit_mask on $$folder at $$period ns"; \
-	  if $(POPPY) sim --threads 1 --build-threads 1 -f $$folder/tse_tb.f --top tse_tb +test=flit_mask +period_ns=$$period \
+	  echo "bad: egress_stall with the held entries on $$folder at $$period ns"; \
+	  if $(POPPY) sim --threads 1 --build-threads 1 -f $$folder/tse_tb.f --top tse_tb +test=egress_stall +period_ns=$$period \
 	      > $$folder/flit_mask.log 2>&1; then \
 	    echo "bad: FAIL the bench passed the released multicast in $$folder"; exit 1; fi; \
 	  grep -q "^BENCH FAIL" $$folder/flit_mask.log || { echo "bad: FAIL the run in $$folder did not finish"; exit 1; }; \

@@ -13,7 +13,7 @@ FM_ROW_TOP := build/tse_top_row_flit_mask
 .PHONY: route-hub-flit-mask route-hub-row-flit-mask flit-mask-layouts
 
 # Each hub with the settings of its line, in its own folder
-fm_hub_env = $(call pnr_env,hub) BUILD_DIR=$(FM_HUB) NETLIST=$(FM_HUB)/synth.v
+fm_hub_env = $(call pnr_env,hub) TSE_FLIT_MASK=1 BUILD_DIR=$(FM_HUB) NETLIST=$(FM_HUB)/synth.v
 fm_row_hub_env = $(call row_env,hub) BUILD_DIR=$(FM_ROW_HUB) NETLIST=$(FM_ROW_HUB)/synth.v
 
 # Synthesis of each patched copy
@@ -42,7 +42,7 @@ endef
 
 # Stages of the 850 MHz hub, as release 1.0's
 $(FM_HUB)/floorplan.def: $(FM_HUB)/synth.v constraints/tse_hub.sdc flow/tse_hub/setup.tcl flow/tse_hub/floorplan.tcl \
-    $(FLOW_LIB) build/tse_cluster/floorplan.def
+    flow/tse_hub/flit_mask.tcl $(FLOW_LIB) build/tse_cluster/floorplan.def
 	$(call fm_stage,$(fm_hub_env),$(FM_HUB),floorplan,floorplan,floorplan)
 
 $(FM_HUB)/place.def: $(FM_HUB)/floorplan.def flow/tse_hub/place.tcl
@@ -261,3 +261,23 @@ handoff-1.5.1: $(FM_ROW_TOP)/final.gds
 	  done; \
 	done
 	@echo "handoff-1.5.1: release 1.5's top and cluster with the mended hub under build/handoff-1.5.1"
+
+# Checks of both lines in CI: lock and design of the four new
+# configurations, every bench run on both patched copies, and the new run
+# failing on both copies without the RTL patch
+FM_CONFIGS := tse_hub_flit_mask tse_top_flit_mask tse_hub_row_flit_mask tse_top_row_flit_mask
+
+.PHONY: design-flit-mask $(addprefix design-,$(FM_CONFIGS)) ci-flit-mask
+
+design-flit-mask: flit-mask-sources
+	$(MAKE) --no-print-directory -j 4 $(addprefix design-,$(FM_CONFIGS))
+
+$(addprefix design-,$(FM_CONFIGS)): design-%:
+	@echo "check: $* (lock,design)"
+	@$(SIGNOFF) run signoff/$*.toml --only lock,design -j 2 --out build/signoff-$*-design \
+	  > build/signoff-$*-design.log 2>&1 || { cat build/signoff-$*-design.log; exit 1; }
+	@grep -E "^(PASS|FAIL|OPEN|ERROR|N/A) |^SIGNOFF" build/signoff-$*-design.log
+
+ci-flit-mask: design-flit-mask
+	$(MAKE) --no-print-directory flit-mask-bench
+	$(MAKE) --no-print-directory flit-mask-bad
