@@ -167,6 +167,33 @@ proc buffer_hold_leftovers {delay_cell {limit 50}} {
   return $count
 }
 
+# List the macro inputs that meet hold at the fast corner by less than the
+# floor, in ps
+proc macro_hold_ends {floor} {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -corner fast -slack_max $floor \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [$end pin]]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Put a delay cell in front of each of these macro inputs, at the pin
+proc pad_macro_inputs {names delay_cell} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $name] -buffer_name eco_hold -net_name eco_hold \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts "eco: gave [llength $names] macro inputs a delay cell of their own"
+}
+
 # Route the touched nets in detail. The router can stop on a pin without an
 # access point on a net that was not touched (DRT-1231), and then routes
 # again with every signal wire taken off and the global routes kept.

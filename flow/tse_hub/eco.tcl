@@ -23,8 +23,13 @@ set found [eco_violations]
 report_violations route $found
 set repair [eco_failing $found]
 
-# Open the layout for power recovery even where nothing fails
-set rework [expr {$repair || [info exists power_recovery_percent]}]
+# Open the layout for power recovery even where nothing fails, and for macro
+# inputs under their hold floor
+set padded {}
+if {[info exists macro_hold_floor]} {
+  set padded [macro_hold_ends $macro_hold_floor]
+}
+set rework [expr {$repair || [info exists power_recovery_percent] || [llength $padded] > 0}]
 
 if {$rework} {
   # Repair on the extracted wires, with the fillers out of the way
@@ -53,6 +58,9 @@ if {$rework} {
     free_delay_cells
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
     buffer_hold_leftovers HB1xp67_ASAP7_75t_R
+  }
+  if {[info exists macro_hold_floor]} {
+    pad_macro_inputs [macro_hold_ends $macro_hold_floor] HB1xp67_ASAP7_75t_R
   }
 
   # Legalize the new, resized and moved cells around the others
