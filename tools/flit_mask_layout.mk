@@ -14,7 +14,7 @@ FM_ROW_TOP := build/tse_top_row_flit_mask
 
 # Each hub with the settings of its line, in its own folder
 fm_hub_env = $(call pnr_env,hub) TSE_FLIT_MASK=1 BUILD_DIR=$(FM_HUB) NETLIST=$(FM_HUB)/synth.v
-fm_row_hub_env = $(call row_env,hub) BUILD_DIR=$(FM_ROW_HUB) NETLIST=$(FM_ROW_HUB)/synth.v
+fm_row_hub_env = $(call row_env,hub) TSE_FLIT_MASK=1 BUILD_DIR=$(FM_ROW_HUB) NETLIST=$(FM_ROW_HUB)/synth.v
 
 # Synthesis of each patched copy
 $(FM_HUB)/synth.v: tools/synth.tcl constraints/tse_hub.sdc $(FLIT_MASK_SRC)/applied
@@ -80,7 +80,8 @@ $(FM_ROW_HUB)/route.def: $(FM_ROW_HUB)/cts.def flow/tse_hub/route.tcl $(FM_ROW_S
 	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),route,route,route)
 	@grep "^spare: [0-9]* spare_ cells after" $(@D)/route.log
 
-$(FM_ROW_HUB)/final.def: $(FM_ROW_HUB)/route.def flow/tse_hub/eco.tcl flow/eco_steps.tcl $(FM_ROW_SETTINGS)
+$(FM_ROW_HUB)/final.def: $(FM_ROW_HUB)/route.def flow/tse_hub/eco.tcl flow/eco_steps.tcl flow/tse_hub/flit_mask.tcl \
+    $(FM_ROW_SETTINGS)
 	$(call fm_stage,$(fm_row_hub_env),$(FM_ROW_HUB),eco,eco,final)
 	@grep "^spare: [0-9]* spare_ cells after" $(@D)/eco.log
 	@grep -q "^wrote $(@D)/final.spef" $(@D)/eco.log
