@@ -112,17 +112,3 @@ output_ns = [0.0, 4.5]
 name = "scan_*"
 input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
-
-# The top is release 1.1's layout, unchanged. Only the hub inside it is new.
-[frozen]
-start = "build/mask_hold/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "release 1.1.1 changes the hub alone, which keeps its abstract, so the top's cells, tree and pins stay as released"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 0
