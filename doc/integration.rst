@@ -656,8 +656,14 @@ Mode      ``scan_en``, ``scan_mode``     Clocks
 ========  =============================  =====================================
 func      0, 0                           clk 1.176 ns (1.000 ns in the 1.0 GHz
                                          grade), pclk 10 ns
-shift     1, 1                           clk 10 ns, pclk 10 ns
+shift     timed from its budget, 1       clk 10 ns, pclk 10 ns
 ========  =============================  =====================================
+
+In the shift SDC of releases 1.1.1 and 1.5.1, ``scan_en`` carries the input
+delay of its budget above, so the ``scan_en`` budget is timed to every SE pin
+of the scan flops and clock gates at the shift clock, and its paths to chain
+23's ``pclk`` registers are bounded by one shift period. The shift SDC of
+releases 1.0 to 1.5 holds ``scan_en`` at 1 and times no path from it.
 
 The top has 24 scan chains in both releases, each a ``scan_in`` and
 ``scan_out`` bit. Bits [4c+3:4c] are the chains of cluster c, [19:16] those

@@ -26,19 +26,39 @@ Release  Commit   Contents                                                     `
 Timing through an SRAM, power and IR drop rest on the SRAM's typical-only
 view, so they are estimates in every release.
 
+Known defects
+=============
+
+Releases 1.0 to 1.5 have two defects, which releases 1.1.1 and 1.5.1 mend
+for the lines of releases 1.1 and 1.5. Releases 1.0, 1.2, 1.3 and 1.4 have no
+mended release.
+
+* An entry of scope 2 to 5 that waits in the hub for an egress credit is
+  multicast with the domain masks in force when it entered the hub's flit
+  stage, and its batch's sync keeps them too. A mask update that lands during
+  the wait is not applied to that entry, so a core that the update adds to
+  the domain does not receive it, and the batch completes without that
+  core's ack. The wait arises only while a mesh stop holds ``egress_ready``
+  at 0 long enough to use up the output's 10 credits.
+* Sign-off held ``scan_en`` at 1 in shift mode, so no mode timed ``scan_en``
+  to the SE pins of the scan flops and clock gates, and the shift SDC of the
+  hand-off set carries the same constant. The ``scan_en`` budget of the
+  integration notes was therefore not checked.
+
 Release 1.5: row-slot derivative
 ================================
 
-Release 1.5 is release 1.4 laid out again for the row slot of the next
-compute die, against the south side of its last mesh row. It keeps release
-1.4's RTL (with the revision's bench patch), clocks, modes, budgets, spare
-cells and power ceilings. The slot is 295.920 x 147.960 um. The four
-clusters stand in a row along its north edge, 0 and 1 unturned and 2 and 3
-mirrored, with their mesh links on that edge in mesh-stop order. The station
-strip runs under them, and the west section, the hub and the thermal
-keep-out in the southeast quadrant lie below the strip. The cluster is
-portrait, 66.960 x 88.560 um, and the hub keeps release 1.4's outline with
-all 1,068 links on its north edge. The H-tree runs along the strip on M6.
+Release 1.5 has both known defects, which release 1.5.1 mends. It is release
+1.4 laid out again for the row slot of the next compute die, against the
+south side of its last mesh row. It keeps release 1.4's RTL (with the
+revision's bench patch), clocks, modes, budgets, spare cells and power
+ceilings. The slot is 295.920 x 147.960 um. The four clusters stand in a row
+along its north edge, 0 and 1 unturned and 2 and 3 mirrored, with their mesh
+links on that edge in mesh-stop order. The station strip runs under them,
+and the west section, the hub and the thermal keep-out in the southeast
+quadrant lie below the strip. The cluster is portrait, 66.960 x 88.560 um,
+and the hub keeps release 1.4's outline with all 1,068 links on its north
+edge. The H-tree runs along the strip on M6.
 
 The settings are in ``flow/tse_LEVEL/row.tcl``, read over the revision's.
 The floorplan, pins, clock, budgets and figures are given in the Duiker-TSE
@@ -71,12 +91,6 @@ cases. The hand-off set was written and read back with the slot's pin
 tables and the spare tables. Releases 1.0 to 1.4 were rebuilt to the
 SHA-256 of their released layouts, release 1.4's table being new, and passed
 their own checks again (run record Release 1.5).
-
-Figures
--------
-
-Release 1.4's figures are those of its clean run, and release 1.5's those of
-its own (run record Release 1.5). Flat figures are in the top's columns.
 
 Figures
 -------
@@ -130,7 +144,8 @@ Target                               What it does
 Release 1.4: low-power revision
 ===============================
 
-Release 1.4 is the 1.0 GHz grade's low-power revision. It is release 1.3's
+Release 1.4 has both known defects, with no mended release. It is the
+1.0 GHz grade's low-power revision. It is release 1.3's
 spare base built again from an RTL with a clock gate on every SRAM port and
 on the register banks that are clocked in every cycle and loaded seldom, at
 the same clock, budgets, outlines, pins and spare cells. The die draws 76.7
@@ -295,7 +310,8 @@ Target                                                                          
 Release 1.3: spare base and quiet-time reset
 ============================================
 
-Release 1.3 gives the 1.0 GHz grade a base with spare cells at every level,
+Release 1.3 has both known defects, with no mended release. It gives the
+1.0 GHz grade a base with spare cells at every level,
 and makes the first change on that base in metal alone: ``QUIET_CYCLES``
 resets to 602, so that the quiet time at QUIET_CYCLES' reset value is
 602 ns in both grades.
@@ -375,9 +391,9 @@ Ack to completion, every final netlist    <= 11 cycles         9            9   
 The worst paths are the grade's, or their shifts have a found cause (run
 record Spare base of the 1.0 GHz grade). The hub's repair after the tree
 leaves setup from ``scan_en`` out, because setup repair on the SE pins took
-the first spare hubs over 53.0%. Sign-off times those paths only in shift
-mode at 10 ns, where they pass by nanoseconds, so this is a choice of the
-flow and no exception of the constraints. The hub then gained 33 ps of
+the first spare hubs over 53.0%. This is a choice of the flow and no
+exception of the constraints. Release 1.3's sign-off timed those paths in no
+mode (see Known defects). The hub then gained 33 ps of
 setup, and the top follows the hub's new view. The spare top leaves the same
 paths out.
 
@@ -455,7 +471,8 @@ Target                                                                          
 Release 1.2: the 1.0 GHz grade
 ==============================
 
-Release 1.2 is release 1.1 laid out anew at every level with ``clk`` at
+Release 1.2 has both known defects, with no mended release. It is release
+1.1 laid out anew at every level with ``clk`` at
 1.000 ns, from the same RTL with MASK_HOLD and the same testbench, in
 release 1.1's outlines and with its pins. The grade keeps every budget that
 is a time (the mesh stop's 500, 470 and 590 ps, the APB's 4.5 ns,
@@ -573,7 +590,8 @@ Target                                                                  What it 
 Release 1.1: mask hold
 ======================
 
-Release 1.1 adds CONTROL[16], MASK_HOLD, which freezes the clk-domain domain
+Release 1.1 has both known defects, which release 1.1.1 mends. It adds
+CONTROL[16], MASK_HOLD, which freezes the clk-domain domain
 masks so that software can change them as whole values, as a functional ECO
 on release 1.0's top. Its partitions are release 1.0's, file for file. The
 ECO added seven cells to release 1.0's top, moved, removed and resized none,
@@ -662,7 +680,8 @@ Target                                             What it does
 Release 1.0
 ===========
 
-Release 1.0 is the first signed-off layout of the engine at 850 MHz. The RTL
+Release 1.0 has both known defects, with no mended release. It is the
+first signed-off layout of the engine at 850 MHz. The RTL
 is frozen (run record RTL freeze), with two changes after freeze, each for a
 finding of a check. The cluster queue's batch-end flags gained a reset, and
 an APB read in the first cycle after ``presetn`` returns the reset value.

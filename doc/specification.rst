@@ -601,8 +601,11 @@ figure.
 
 The hub has the least room, so its repair after the clock tree leaves out
 setup from ``scan_en``. The flow times ``scan_en`` at the func period, so that
-hold repair sees the shift paths, but sign-off holds ``scan_en`` at 0 in func
-mode and shifts at 10 ns, where these paths have nanoseconds of slack. In a
+hold repair sees the shift paths. Sign-off holds ``scan_en`` at 0 in func
+mode and times it in shift mode at 10 ns from its input delay (60% of the
+period outside a partition, 20% outside the top), where these paths have
+nanoseconds of slack. Sign-off of releases 1.0 to 1.5 held ``scan_en`` at 1
+in shift mode, so it timed these paths in no mode. In a
 spare hub built without this, setup repair spent up to 720 buffers on them
 and the hub came out at 53.06% (Spare base of the 1.0 GHz grade, the run
 record). The figures of the spare base against release 1.2's grade are given
@@ -1300,8 +1303,13 @@ Mode      ``scan_en``, ``scan_mode``     Clocks
 ========  =============================  =====================================
 func      0, 0                           clk 1.176 ns (1.000 ns in the 1.0 GHz
                                          grade), pclk 10 ns
-shift     1, 1                           clk 10 ns, pclk 10 ns
+shift     timed from its budget, 1       clk 10 ns, pclk 10 ns
 ========  =============================  =====================================
+
+In shift mode ``scan_en`` carries its input delay, so sign-off times it to
+every SE pin of the scan flops and clock gates at the shift clock. Its paths
+to chain 23's ``pclk`` registers are bounded by one shift period. Releases
+1.0 to 1.5 held ``scan_en`` at 1 in shift mode.
 
 Clock gates are ICG cells behind ``tse_clock_gate`` with SE tied to
 ``scan_en``. They gate wide register banks with one enable (CAM rows, FIFO

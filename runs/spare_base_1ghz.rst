@@ -53,8 +53,10 @@ had let the run go on, since the stop is at 52.85%.
 The setup repair's worst ends were the SE pins of the scan flops, timed
 from the ``scan_en`` port at the func period. The flow leaves ``scan_en``
 free so that hold repair sees the shift paths, but sign-off never times
-these setup paths at 1.000 ns: func mode holds ``scan_en`` at 0 and shift
-mode runs at 10 ns, where they have nanoseconds of slack. The spare hub now
+these setup paths at 1.000 ns: func mode holds ``scan_en`` at 0. This record
+first said that shift mode times them at 10 ns. It did not, because shift
+mode held ``scan_en`` at 1 until releases 1.1.1 and 1.5.1, whose shift mode
+times them at 10 ns with nanoseconds of slack. The spare hub now
 leaves setup from ``scan_en`` out of repair after the tree
 (``repair_skip_setup_from``). Hold from ``scan_en`` and every other path
 are repaired as before. The hub's view then carried the unrepaired
