@@ -2,18 +2,18 @@ name,figure,value
 tse_cluster,bench_ack_to_completion_cycles,9
 tse_cluster,bench_batch_cycles,17
 tse_cluster,bench_single_cluster_batch_cycles,17
-tse_cluster,cell_area_um2,2413.05
+tse_cluster,cell_area_um2,2433.62
 tse_cluster,core_area_um2,5561.86
 tse_cluster,die_area_um2,5917.15
 tse_cluster,excepted_endpoints,0
-tse_cluster,exceptions,2
-tse_cluster,hold_slack_ns,0.000301
+tse_cluster,exceptions,1
+tse_cluster,hold_slack_ns,0.001071
 tse_cluster,period_ns,1.176
-tse_cluster,power_mw,21.2981
-tse_cluster,setup_slack_ns,0.083014
+tse_cluster,power_mw,21.3123
+tse_cluster,setup_slack_ns,0.068883
 tse_cluster,synth_cells,12079
-tse_cluster,timed_endpoints,15974
-tse_cluster,wire_length_um,92236.5
+tse_cluster,timed_endpoints,19761
+tse_cluster,wire_length_um,92490.9
 tse_cluster_1ghz,bench_ack_to_completion_cycles,9
 tse_cluster_1ghz,bench_batch_cycles,17
 tse_cluster_1ghz,bench_single_cluster_batch_cycles,17
@@ -67,14 +67,14 @@ tse_cluster_row,cell_area_um2,2466.48
 tse_cluster_row,core_area_um2,5598.72
 tse_cluster_row,die_area_um2,5929.98
 tse_cluster_row,excepted_endpoints,0
-tse_cluster_row,exceptions,2
+tse_cluster_row,exceptions,1
 tse_cluster_row,hold_slack_ns,0.006566
 tse_cluster_row,logic_power_mw,3.32393
 tse_cluster_row,period_ns,1
 tse_cluster_row,power_mw,14.0159
 tse_cluster_row,setup_slack_ns,0.012016
 tse_cluster_row,synth_cells,12080
-tse_cluster_row,timed_endpoints,15988
+tse_cluster_row,timed_endpoints,19782
 tse_cluster_row,wire_length_um,93143.6
 tse_hub,bench_ack_to_completion_cycles,9
 tse_hub,bench_batch_cycles,17
@@ -137,6 +137,21 @@ tse_hub_1ghz_spare,setup_slack_ns,0.083231
 tse_hub_1ghz_spare,synth_cells,18840
 tse_hub_1ghz_spare,timed_endpoints,21738
 tse_hub_1ghz_spare,wire_length_um,191799
+tse_hub_flit_mask,bench_ack_to_completion_cycles,9
+tse_hub_flit_mask,bench_batch_cycles,17
+tse_hub_flit_mask,bench_single_cluster_batch_cycles,17
+tse_hub_flit_mask,cell_area_um2,3468.1
+tse_hub_flit_mask,core_area_um2,7889.53
+tse_hub_flit_mask,die_area_um2,8398.08
+tse_hub_flit_mask,excepted_endpoints,0
+tse_hub_flit_mask,exceptions,1
+tse_hub_flit_mask,hold_slack_ns,0.005816
+tse_hub_flit_mask,period_ns,1.176
+tse_hub_flit_mask,power_mw,22.2534
+tse_hub_flit_mask,setup_slack_ns,0.052246
+tse_hub_flit_mask,synth_cells,18772
+tse_hub_flit_mask,timed_endpoints,26637
+tse_hub_flit_mask,wire_length_um,196085
 tse_hub_row,bench_ack_to_completion_cycles,9
 tse_hub_row,bench_batch_cycles,17
 tse_hub_row,bench_single_cluster_batch_cycles,17
@@ -153,6 +168,22 @@ tse_hub_row,setup_slack_ns,0.07945
 tse_hub_row,synth_cells,18943
 tse_hub_row,timed_endpoints,21760
 tse_hub_row,wire_length_um,200010
+tse_hub_row_flit_mask,bench_ack_to_completion_cycles,9
+tse_hub_row_flit_mask,bench_batch_cycles,17
+tse_hub_row_flit_mask,bench_single_cluster_batch_cycles,17
+tse_hub_row_flit_mask,cell_area_um2,3598.8
+tse_hub_row_flit_mask,core_area_um2,7889.53
+tse_hub_row_flit_mask,die_area_um2,8398.08
+tse_hub_row_flit_mask,excepted_endpoints,0
+tse_hub_row_flit_mask,exceptions,1
+tse_hub_row_flit_mask,hold_slack_ns,0.006571
+tse_hub_row_flit_mask,logic_power_mw,4.6193
+tse_hub_row_flit_mask,period_ns,1
+tse_hub_row_flit_mask,power_mw,18.3488
+tse_hub_row_flit_mask,setup_slack_ns,0.062988
+tse_hub_row_flit_mask,synth_cells,18798
+tse_hub_row_flit_mask,timed_endpoints,26670
+tse_hub_row_flit_mask,wire_length_um,202335
 tse_top,bench_ack_to_completion_cycles,9
 tse_top,bench_batch_cycles,17
 tse_top,bench_single_cluster_batch_cycles,17
@@ -234,6 +265,22 @@ tse_top_1ghz_spare,setup_slack_ns,0.044741
 tse_top_1ghz_spare,synth_cells,5749
 tse_top_1ghz_spare,timed_endpoints,13820
 tse_top_1ghz_spare,wire_length_um,70559.2
+tse_top_flit_mask,bench_ack_to_completion_cycles,9
+tse_top_flit_mask,bench_batch_cycles,17
+tse_top_flit_mask,bench_single_cluster_batch_cycles,17
+tse_top_flit_mask,cell_area_um2,1342.93
+tse_top_flit_mask,core_area_um2,40912.6
+tse_top_flit_mask,die_area_um2,41803.8
+tse_top_flit_mask,excepted_endpoints,3183
+tse_top_flit_mask,exceptions,10
+tse_top_flit_mask,hold_slack_ns,0.008004
+tse_top_flit_mask,max_delays_ns,12.176
+tse_top_flit_mask,period_ns,1.176
+tse_top_flit_mask,power_mw,110.202
+tse_top_flit_mask,setup_slack_ns,0.060374
+tse_top_flit_mask,synth_cells,5762
+tse_top_flit_mask,timed_endpoints,16015
+tse_top_flit_mask,wire_length_um,68949.4
 tse_top_mask_hold,bench_ack_to_completion_cycles,9
 tse_top_mask_hold,bench_batch_cycles,17
 tse_top_mask_hold,bench_single_cluster_batch_cycles,17
@@ -267,3 +314,20 @@ tse_top_row,setup_slack_ns,0.027446
 tse_top_row,synth_cells,5746
 tse_top_row,timed_endpoints,13844
 tse_top_row,wire_length_um,77240.4
+tse_top_row_flit_mask,bench_ack_to_completion_cycles,9
+tse_top_row_flit_mask,bench_batch_cycles,17
+tse_top_row_flit_mask,bench_single_cluster_batch_cycles,17
+tse_top_row_flit_mask,cell_area_um2,1370.01
+tse_top_row_flit_mask,core_area_um2,42830.2
+tse_top_row_flit_mask,die_area_um2,43784.3
+tse_top_row_flit_mask,excepted_endpoints,3183
+tse_top_row_flit_mask,exceptions,10
+tse_top_row_flit_mask,hold_slack_ns,0.002365
+tse_top_row_flit_mask,logic_power_mw,2.30976
+tse_top_row_flit_mask,max_delays_ns,12.176
+tse_top_row_flit_mask,period_ns,1
+tse_top_row_flit_mask,power_mw,76.722
+tse_top_row_flit_mask,setup_slack_ns,0.027446
+tse_top_row_flit_mask,synth_cells,5746
+tse_top_row_flit_mask,timed_endpoints,16051
+tse_top_row_flit_mask,wire_length_um,77240.4
