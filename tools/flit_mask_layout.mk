@@ -158,9 +158,10 @@ FM_OWN_CHECKS := own-scan_shift-hub own-scan_shift-top own-four_state_reset-top 
 fm_row_check_vars = TSE_GRADE=$(GRADE) CHECK_DIR=$(FM_ROW_CHECKS) FLAT_DIR=build/flat-row-flit-mask \
   FLAT_RUN_tse_cluster=build/signoff-tse_cluster_row-full FLAT_RUN_tse_hub=build/signoff-tse_hub_row_flit_mask-full \
   FLAT_RUN_tse_top=build/signoff-tse_top_row_flit_mask-full \
-  SCAN_NETLIST_hub=$(FM_ROW_HUB)/final.v SCAN_NETLIST_top=$(FM_ROW_TOP)/final.v \
-  SCAN_BLOCKS_top="build/tse_cluster_row/final.v $(FM_ROW_HUB)/final.v" \
-  RESET_NETLIST_hub=$(FM_ROW_HUB)/final.v RESET_NETLIST_top=$(FM_ROW_TOP)/final.v \
+  SCAN_NETLIST_cluster=build/tse_cluster_row/final.v SCAN_NETLIST_hub=$(FM_ROW_HUB)/final.v \
+  SCAN_NETLIST_top=$(FM_ROW_TOP)/final.v SCAN_BLOCKS_top="build/tse_cluster_row/final.v $(FM_ROW_HUB)/final.v" \
+  RESET_NETLIST_cluster=build/tse_cluster_row/final.v RESET_NETLIST_hub=$(FM_ROW_HUB)/final.v \
+  RESET_NETLIST_top=$(FM_ROW_TOP)/final.v SHARES_DB_cluster=build/tse_cluster_row/final.odb \
   SHARES_DB_hub=$(FM_ROW_HUB)/final.odb SHARES_DB_top=$(FM_ROW_TOP)/final.odb \
   SHARES_BLOCK_LEFS_top="build/tse_cluster_row/route_views/tse_cluster.lef $(FM_ROW_HUB)/route_views/tse_hub.lef" \
   RESET_RTL_DIR=$(FLIT_MASK_ROW_SRC)/rtl RESET_LOG_SUFFIX= RESET_GATED_SRAM_CLOCKS=1 \
