@@ -283,3 +283,9 @@ $(addprefix design-,$(FM_CONFIGS)): design-%:
 ci-flit-mask: design-flit-mask
 	$(MAKE) --no-print-directory flit-mask-bench
 	$(MAKE) --no-print-directory flit-mask-bad
+
+# Pictures of the new hubs' final layouts
+runs/tse_hub_flit_mask_route.png runs/tse_hub_row_flit_mask_route.png: runs/%_route.png: build/%/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< PICTURE=$@ BLOCK_LEFS="" \
+	  $(OPENROAD) -exit flow/picture.tcl > $(<D)/picture_route.log 2>&1 || { tail -20 $(<D)/picture_route.log; exit 1; }
+	@echo "picture: $@"
