@@ -9,7 +9,7 @@ already holds the layouts of its four ``tse_cluster`` instances and its
 with the views that the top was laid out over, so that you can time the
 design flat and review the partitions' edges.
 
-Four releases have been handed over. Release 1.1 changes the top alone: an
+Eight releases have been handed over. Release 1.1 changes the top alone: an
 ECO on release 1.0's final top layout adds the MASK_HOLD bit of CONTROL (see
 Mask hold below) and stitches its register into scan chain 23. Its
 partitions are those of release 1.0, file for file. Release 1.2 adds a
@@ -22,7 +22,9 @@ below). Release 1.4 builds the grade once more, with clock gates on every
 SRAM port and on the register banks that are loaded seldom, and with the
 same pins (see Release 1.4: low-power revision below). Release 1.5 lays
 release 1.4 out again for another die slot (see Release 1.5: row-slot
-derivative below). A figure in these notes belongs to release 1.0 unless it
+derivative below). Releases 1.1.1 and 1.5.1 mend the hub of releases 1.1 and
+1.5 and time ``scan_en`` in shift mode, in the released outlines and pins
+(see Releases 1.1.1 and 1.5.1: mended hub below). A figure in these notes belongs to release 1.0 unless it
 is marked as release 1.1's, the grade's or that of a later release, and was
 not measured again on the 1.1 top.
 
@@ -470,6 +472,44 @@ Row-slot derivative). The cluster's clock pin is at the middle of its south
 edge, just west of its hub-side range, and the hub's at the middle of its
 west edge, as in release 1.4. The timing views carry each level's insertion as
 before.
+
+Releases 1.1.1 and 1.5.1: mended hub
+------------------------------------
+
+Releases 1.1.1 and 1.5.1 replace the hub of releases 1.1 and 1.5 with one
+whose multicast applies the domain masks in force when the outputs take an
+entry, and time ``scan_en`` in shift mode (release notes, Known defects). The
+ports, pins, outlines, registers and budgets stay as released, and software
+sees no change except that a mask update now reaches an entry that waits for
+an egress credit.
+
+You build the sets with ``make handoff-1.1.1`` and ``make handoff-1.5.1``,
+after the layouts (``make signoff-flit-mask`` and ``make
+signoff-row-flit-mask`` build them). Each writes every level to
+``build/handoff-1.1.1`` or ``build/handoff-1.5.1`` and reads it back as
+before, with the hub taken from ``build/tse_hub_flit_mask`` or
+``build/tse_hub_row_flit_mask``. Release 1.5.1's set has the spare tables of
+release 1.5's.
+
+=====================================  =============================================
+Files                                  Against release 1.1 or 1.5
+=====================================  =============================================
+``tse_hub.gds``, ``.v``, ``.spef``,    new
+``tse_hub_*.lib``
+``tse_hub.lef``, ``tse_hub_pins.csv``  as released (the abstract is byte-identical)
+``tse_top.gds``                        new, with the new hub inside
+``tse_top.v``, ``.spef``, ``.lef``,    the released top's layout
+``tse_top_pins.csv``
+``tse_top_*.lib``                      written again over the new hub's views
+``tse_cluster.*``                      the released cluster's layout
+``tse_LEVEL_shift.sdc``                ``scan_en`` free with its budget
+=====================================  =============================================
+
+If you have placed release 1.1's or 1.5's top, you can take the new one as
+it stands, because its outline, pins and abstract are unchanged. Time it
+with the new views. Release 1.5.1's top reads +2.4 ps of hold at FF over
+the new hub's views (release 1.5 +9.0 ps). Apply the shift SDC of the new set
+to time ``scan_en`` from your tester's port.
 
 Outlines
 ========

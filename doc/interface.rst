@@ -280,7 +280,7 @@ The reset value of QUIET_CYCLES is set for each release so that, from release
 Release and grade                  ``clk``      QUIET_CYCLES      Quiet time
                                                 at reset          at reset
 =================================  ===========  ================  ==============
-1.0, 1.1 and 1.1.1, 850 MHz       1.176 ns     512 (0x0200)      602 ns
+1.0, 1.1 and 1.1.1, 850 MHz        1.176 ns     512 (0x0200)      602 ns
 1.2, 1.0 GHz grade                 1.000 ns     512 (0x0200)      512 ns
 1.3 spare base, 1.0 GHz            1.000 ns     512 (0x0200)      512 ns
 1.3 after the ECO, 1.0 GHz         1.000 ns     602 (0x025A)      602 ns
@@ -327,6 +327,9 @@ masks in one ``clk`` cycle. You can rely on the following:
   with the masks in force before MASK_HOLD was set, each mask whole.
 * Once STATUS.UPDATE_BUSY reads 0 after the write that clears MASK_HOLD,
   every entry and sync multicast from then on uses the new masks, each whole.
+  An entry is multicast in the cycle the hub's outputs take it, so one that
+  waits for an egress credit goes out under the masks in force then. Releases
+  1.1 to 1.5 break this for such an entry (release notes, Known defects).
 * A batch in flight at the switch can have entries sent under both sets of
   masks, as in release 1.0, and its sync mask on each cluster is the OR of
   the targets actually sent there.

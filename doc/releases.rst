@@ -12,16 +12,18 @@ compares their layouts with the committed hashes. The run record of each
 release, in ``runs/``, holds its verdict lines and the detail behind the
 figures given here.
 
-=======  =======  ===========================================================  ========
-Release  Commit   Contents                                                     ``clk``
-=======  =======  ===========================================================  ========
-1.5      43cac29  row-slot derivative of release 1.4                           1.000 ns
-1.4      5cde444  low-power revision of the 1.0 GHz grade                      1.000 ns
-1.3      d85dece  spare base of the grade, and the quiet-time reset ECO on it  1.000 ns
-1.2      3131c41  the 1.0 GHz grade of release 1.1                             1.000 ns
-1.1      bd64a9f  mask-hold ECO on release 1.0's top                           1.176 ns
-1.0      ed4af0c  first release                                                1.176 ns
-=======  =======  ===========================================================  ========
+=======  ===========  ===========================================================  ========
+Release  Commit       Contents                                                     ``clk``
+=======  ===========  ===========================================================  ========
+1.5.1    e12855d      release 1.5 with the mended hub                              1.000 ns
+1.1.1    e12855d      release 1.1 with the mended hub                              1.176 ns
+1.5      43cac29      row-slot derivative of release 1.4                           1.000 ns
+1.4      5cde444      low-power revision of the 1.0 GHz grade                      1.000 ns
+1.3      d85dece      spare base of the grade, and the quiet-time reset ECO on it  1.000 ns
+1.2      3131c41      the 1.0 GHz grade of release 1.1                             1.000 ns
+1.1      bd64a9f      mask-hold ECO on release 1.0's top                           1.176 ns
+1.0      ed4af0c      first release                                                1.176 ns
+=======  ===========  ===========================================================  ========
 
 Timing through an SRAM, power and IR drop rest on the SRAM's typical-only
 view, so they are estimates in every release.
@@ -44,6 +46,98 @@ mended release.
   to the SE pins of the scan flops and clock gates, and the shift SDC of the
   hand-off set carries the same constant. The ``scan_en`` budget of the
   integration notes was therefore not checked.
+
+Releases 1.1.1 and 1.5.1: mended hub
+====================================
+
+Releases 1.1.1 and 1.5.1 are releases 1.1 and 1.5 with both known defects
+mended. Their hub's multicast keeps the scope of the entry in its flit
+stage and takes the target set from the masks in force in the cycle the
+outputs take the flit, and the sync carries the OR of the targets taken
+(``eco/flit_mask/rtl.patch``). Their constraints time ``scan_en`` in shift
+mode from its budget. Nothing at the ports, pins or registers changes.
+
+The hub of each line is synthesized from its patched copy and laid out
+again with that line's settings. The 850 MHz hub keeps release 1.0's
+outline (``flow/tse_hub/flit_mask.tcl``), and the row-slot hub's ECO stage
+gives SRAM inputs under 12 ps of hold a delay cell of their own. Both hubs'
+abstracts are byte-identical to the released hubs', which make checks. The
+clusters and the tops are the released layouts: release 1.0's cluster and
+release 1.1's top, and release 1.5's cluster and top. make copies the
+tops' final files and streams their GDS with the new hub. The bench patch
+(``eco/flit_mask/bench.patch``) adds the held-entry sequence to the end of
+``+test=egress_stall``, with plain mask writes and with MASK_HOLD, and fails
+on both released multicasts.
+
+Clean run
+---------
+
+Commit e12855d was signed off by one run on a clean checkout, with an empty
+``build/`` and the locked limits beside the checkout from its start::
+
+    make signoff-row-flit-mask SIGNOFF_FLAGS=--release
+    make signoff-flit-mask SIGNOFF_FLAGS=--release
+    make handoff-1.5.1
+    make handoff-1.1.1
+    make check-releases
+
+It ended with SIGNOFF PASS under the release bars for ``tse_cluster_row``,
+``tse_hub_row_flit_mask``, ``tse_top_row_flit_mask``, ``tse_cluster``,
+``tse_hub_flit_mask`` and ``tse_top_flit_mask``, each with its lock, goals
+and record checks passing. Flat timing passed on both lines in both modes at
+SS and FF, and every own check passed. Both hand-off sets were written and
+read back, with manifests naming e12855d and no source changed. Releases 1.0
+to 1.4 were rebuilt to the SHA-256 of their released layouts and passed
+their own checks again (run record Releases 1.1.1 and 1.5.1).
+
+Figures
+-------
+
+Figures are those of the clean run and of its record runs, which gave the
+same. Flat figures are in the top's columns.
+
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                            Limit or goal       1.1 hub     1.1 top     1.1.1 hub   1.1.1 top   1.5 hub     1.5.1 hub
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup slack at SS, 5% OCV         >= 0                +93.9 ps    +60.4 ps    +52.2 ps    +60.4 ps    +79.5 ps    +63.0 ps
+Setup slack, flat, SS             >= 0                            +61.0 ps                +31.4 ps
+Hold slack at FF                  >= 0                +3.0 ps     +8.0 ps     +5.8 ps     +8.0 ps     +6.2 ps     +6.6 ps
+Hold slack, flat, FF              >= 0                            +6.9 ps                 +5.8 ps
+Port register skew                5% of the period    44.5 ps     21.0 ps     45.6 ps     21.0 ps     40.5 ps     38.3 ps
+Skew, flat, SS                    100, 87.7 ps                    78.6 ps                 81.8 ps
+Utilization, routed               52% +- 1            51.14%                  51.31%                  52.86%      52.96%
+Hold cells, share of cell area    under 8%            2.98%       5.71%       3.81%       5.71%       4.60%       4.79%
+Power at the workload (estimate)  19.53 mW (1.5 hub)  22.2 mW     110.2 mW    22.3 mW     110.2 mW    18.30 mW    18.35 mW
+Logic power                       5.136 mW (1.5 hub)                                                  4.571 mW    4.619 mW
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Release 1.5.1's top reads setup +27.4 ps and hold +2.4 ps at FF with the new
+hub's views (release 1.5 +27.4 and +9.0 ps), flat setup +22.1 ps and flat
+hold +4.3 ps (+24.7 and +4.3 ps), and a flat skew of 64.0 ps at SS (70.4 ps).
+Its die power is 76.72 mW (76.67 mW). The clusters' figures are those of
+their releases. In shift mode the partitions' worst setup path now starts at
+``scan_en``, with about 3 ns of slack.
+
+Make targets
+------------
+
+=================================  ============================================================
+Target                             What it does
+=================================  ============================================================
+``make flit-mask-sources``         both patched copies, ``build/flit_mask/src`` (release 1.1's
+                                   line) and ``build/flit_mask_row/src`` (release 1.5's)
+``make flit-mask-bench``           every bench run of both copies
+``make flit-mask-bad``             ``+test=egress_stall`` on both copies without the RTL patch,
+                                   which must fail on the held entry and its sync
+``make flit-mask-layouts``         the released layouts of both lines, the new hubs and the
+                                   tops' GDS
+``make signoff-flit-mask``         release 1.1.1: each whole sign-off in turn, flat timing and
+                                   ``own-checks-flit-mask``
+``make signoff-row-flit-mask``     release 1.5.1, likewise
+``make handoff-1.1.1``             release 1.1.1's hand-off set, written and read back
+``make handoff-1.5.1``             release 1.5.1's hand-off set, written and read back
+``make ci-flit-mask``              lock and design of the four configurations and both benches
+=================================  ============================================================
 
 Release 1.5: row-slot derivative
 ================================

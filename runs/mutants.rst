@@ -388,3 +388,34 @@ revision's netlists). Both passed, with lines and branches at 100% and all
 24 gate runs passing, the new parts of ``+test=latency`` and
 ``+test=reset_clk`` included. The partitions' coverage and gate simulation
 and whole sign-off runs of the three levels were not run with the patch.
+
+Releases 1.1.1 and 1.5.1
+------------------------
+
+The mended configurations draw from their patched copies, in which only the
+hub's multicast and the bench's ``+test=egress_stall`` differ, so the draws
+mostly repeat those of releases 1.1 and 1.5 under other numbers. Figures are
+those of the record runs (record Releases 1.1.1 and 1.5.1).
+
+==========================  ===========  ===========  ========================================
+Configuration               Whole draw   Control      Survivors
+==========================  ===========  ===========  ========================================
+``tse_hub_flit_mask``       28 of 30     19 of 20     4, 17 (all), 95 (control)
+``tse_top_flit_mask``       28 of 30     19 of 20     13, 28 (all), 95 (control)
+``tse_hub_row_flit_mask``   27 of 30     19 of 20     4, 6, 17 (all), 95 (control)
+``tse_top_row_flit_mask``   28 of 30     19 of 20     12, 28 (all), 95 (control)
+==========================  ===========  ===========  ========================================
+
+Hub 4 is release 1.0's hub 4 (pending bits from the sync alone), hub 17
+release 1.4's hub 15 (``ack_valid[1]`` stuck in one term of the clear), hub
+95 and hub 6 as before, and top 12, 13 and 28 release 1.0's and 1.5's. In
+hub 4 the sync still carries the union of the targets actually taken, so the
+argument of release 1.0 holds for the mended multicast too.
+
+Top 95 in both lines is new. ``issue_slot_q[3]`` stuck at 0 in bank 0's read
+enable makes bank 0 read at every read of a bank-1 batch. The issue stage
+reads only while the data stage can advance, so the word that bank 0's
+spurious read replaces is never the one that the data stage still holds,
+and bank 0 is read again before its next entry is used. The change shows
+only in the SRAM's power. This is argued by reading, not proven, and no test
+was added for it.

@@ -146,3 +146,11 @@ release_1.5/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
 release_1.5/tse_hub_row,signoff,0.0795,0.000,0.0062,0,0,3590.6
 release_1.5/tse_top_row,signoff,0.0274,0.000,0.0090,0,0,1370.0
 release_1.5/flat,flat_timing,0.0247,0.000,0.0043,,,
+release_1.1.1/tse_cluster,signoff,0.0689,0.000,0.0011,0,0,2433.6
+release_1.1.1/tse_hub_flit_mask,signoff,0.0522,0.000,0.0058,0,0,3468.1
+release_1.1.1/tse_top_flit_mask,signoff,0.0604,0.000,0.0080,0,0,1342.9
+release_1.1.1/flat,flat_timing,0.0314,0.000,0.0058,,,
+release_1.5.1/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
+release_1.5.1/tse_hub_row_flit_mask,signoff,0.0630,0.000,0.0066,0,0,3598.8
+release_1.5.1/tse_top_row_flit_mask,signoff,0.0274,0.000,0.0024,0,0,1370.0
+release_1.5.1/flat,flat_timing,0.0221,0.000,0.0043,,,

@@ -10,14 +10,16 @@ between hub and clusters and a scripted clock H-tree. It is built in ASAP7
 in two speed grades, 850 MHz and 1.0 GHz, with 10 SRAM macros, two in each
 partition, and the 1.0 GHz low-power revision is also laid out for a row
 slot of the compute die, with every cluster's mesh links on its north edge.
+Releases 1.1.1 and 1.5.1, the current releases at 850 MHz and in the row
+slot, carry a mended hub and time `scan_en` in shift mode.
 It was planned at about 115,000 cells. Synthesis gives about 73,000, and no
 logic was added to reach the plan.
 
-![Release 1.5's top, routed: the four clusters in a row along the north edge, the station strip, the hub with the west section and the thermal keep-out below it](runs/tse_top_row_route.png)
+![Release 1.5.1's top, routed (release 1.5's top layout): the four clusters in a row along the north edge, the station strip, the hub with the west section and the thermal keep-out below it](runs/tse_top_row_route.png)
 
 ## Targets and results
 
-| Target | Requirement | 850 MHz (release 1.0/1.1) | 1.0 GHz low-power (release 1.4) | Row-slot derivative (release 1.5) |
+| Target | Requirement | 850 MHz (release 1.1.1) | 1.0 GHz low-power (release 1.4) | Row-slot derivative (release 1.5.1) |
 |---|---|---|---|---|
 | `clk` period, func | 1.176 ns, or 1.000 ns in the 1.0 GHz grade | 1.176 ns | 1.000 ns | 1.000 ns |
 | Clock uncertainty, setup / hold | 35 / 10 ps | 35 / 10 ps | 35 / 10 ps | 35 / 10 ps |
@@ -25,37 +27,39 @@ logic was added to reach the plan.
 | Mesh output budget outside | 590 ps | 590 ps | 590 ps | 590 ps |
 | Hub-cluster link budget outside | 60% of the period | 705.6 ps | 600 ps | 600 ps |
 | APB budget, each way | 4.5 ns | 4.5 ns | 4.5 ns | 4.5 ns |
-| Setup slack at SS, 5% OCV, cluster / hub / top | >= 0 | +68.9 / +93.9 / +60.4 ps | +20.9 / +75.5 / +31.3 ps | +12.0 / +79.5 / +27.4 ps |
-| Setup slack, flat, SS | >= 0 | +61.0 ps | +17.3 ps | +24.7 ps |
-| Hold slack at FF, cluster / hub / top | >= 0 | +1.1 / +3.0 / +8.0 ps | +7.3 / +5.1 / +6.0 ps | +6.6 / +6.2 / +9.0 ps |
-| Hold slack, flat, FF | >= 0 | +6.9 ps | +6.8 ps | +4.3 ps |
-| Port register skew, cluster / hub / top | 5% of the period | 28.3 / 44.5 / 21.0 ps | 24.6 / 37.6 / 18.8 ps | 30.2 / 40.5 / 26.4 ps |
-| Utilization, routed, cluster / hub | 54% / 52%, within one point | 54.11% / 51.14% | 54.65% / 52.55% | 54.45% / 52.86% |
+| `scan_en` budget outside, partitions / top, timed in shift mode | 60% / 20% of the period | 6 / 2 ns | not timed | 6 / 2 ns |
+| Setup slack at SS, 5% OCV, cluster / hub / top | >= 0 | +68.9 / +52.2 / +60.4 ps | +20.9 / +75.5 / +31.3 ps | +12.0 / +63.0 / +27.4 ps |
+| Setup slack, flat, SS | >= 0 | +31.4 ps | +17.3 ps | +22.1 ps |
+| Hold slack at FF, cluster / hub / top | >= 0 | +1.1 / +5.8 / +8.0 ps | +7.3 / +5.1 / +6.0 ps | +6.6 / +6.6 / +2.4 ps |
+| Hold slack, flat, FF | >= 0 | +5.8 ps | +6.8 ps | +4.3 ps |
+| Port register skew, cluster / hub / top | 5% of the period | 28.3 / 45.6 / 21.0 ps | 24.6 / 37.6 / 18.8 ps | 30.2 / 38.3 / 26.4 ps |
+| Utilization, routed, cluster / hub | 54% / 52%, within one point | 54.11% / 51.31% | 54.65% / 52.55% | 54.45% / 52.96% |
 | Plain channels, between clusters / beside the hub | <= 12 um | 7.25 / 11.50 um | 7.25 / 11.50 um | 8.04 / 11.54 um |
 | H-tree tap spread, flat, SS | 20 ps | 6.7 ps | 7.5 ps | 15.8 ps |
-| Insertion, flat, SS | 590 ps | 384.8 ps | 399.0 ps | 415.9 ps |
-| Skew between any two registers, flat, SS | 100 ps, held to 87.7 ps in release 1.4 | 78.6 ps | 74.3 ps | 70.4 ps |
-| Clock slew, flat, TT | 60 ps | 38.2 ps | 47.4 ps | 48.7 ps |
-| Hold buffers, share of cell area, cluster / hub / top | < 8% | 2.54 / 2.98 / 5.71% | 2.63 / 4.74 / 3.71% | 2.71 / 4.60 / 6.69% |
-| SLVT cells, cluster / hub / top | <= 32% | 0.06 / 2.20 / 0.01% | 0.00 / 1.50 / 0.00% | 0.00 / 1.51 / 0.00% |
+| Insertion, flat, SS | 590 ps | 387.9 ps | 399.0 ps | 417.9 ps |
+| Skew between any two registers, flat, SS | 100 ps, held to 87.7 ps in release 1.4 | 81.8 ps | 74.3 ps | 64.0 ps |
+| Clock slew, flat, TT | 60 ps | 40.8 ps | 47.4 ps | 49.1 ps |
+| Hold buffers, share of cell area, cluster / hub / top | < 8% | 2.54 / 3.81 / 5.71% | 2.63 / 4.74 / 3.71% | 2.71 / 4.79 / 6.69% |
+| SLVT cells, cluster / hub / top | <= 32% | 0.06 / 1.85 / 0.01% | 0.00 / 1.50 / 0.00% | 0.00 / 1.47 / 0.00% |
 | Static IR drop per level, cluster / hub / top (estimate) | 1.5% | 0.51 / 0.40 / 0.83% | 0.24 / 0.31 / 0.68% | 0.32 / 0.31 / 0.68% |
 | Ack to completion, every final netlist | <= 11 cycles | 9 | 9 | 9 |
 | Batch rate, sustained, every final netlist | <= 17 cycles | 17.00 | 17.00 | 17.00 |
-| Power at the workload, cluster / hub / die (estimate) | 15.78 / 19.53 / 85.54 mW in release 1.4 | 21.3 / 22.3 / 110.2 mW | 14.01 / 18.42 / 76.73 mW | 14.02 / 18.30 / 76.67 mW |
-| Logic power, cluster / hub / top's own cells | 4.116 / 5.136 / 2.893 mW in release 1.4 | no goal | 3.313 / 4.688 / 2.276 mW | 3.324 / 4.571 / 2.310 mW |
+| Power at the workload, cluster / hub / die (estimate) | 15.78 / 19.53 / 85.54 mW in release 1.4 | 21.3 / 22.3 / 110.2 mW | 14.01 / 18.42 / 76.73 mW | 14.02 / 18.35 / 76.72 mW |
+| Logic power, cluster / hub / top's own cells | 4.116 / 5.136 / 2.893 mW in release 1.4 | no goal | 3.313 / 4.688 / 2.276 mW | 3.324 / 4.619 / 2.310 mW |
 | Die outline | 241.920 x 172.800 um, or a slot of 295.920 x 147.960 um in release 1.5 | 241.920 x 172.800 um | 241.920 x 172.800 um | 295.920 x 147.960 um |
 
-Releases 1.0 to 1.5 are signed off, each by one run on a clean checkout.
-The 850 MHz column is release 1.0's clean run (commit ed4af0c), with the
-mask-hold top of release 1.1's (commit bd64a9f). Release 1.0's own top gave
-+60.0 ps of setup, +61.1 ps flat and 5.72% hold buffers. Port register skew
-and partition power are from release 1.2's clean run (commit 3131c41), which
-rebuilt both releases with the same figures. The 1.0 GHz low-power column is
-release 1.4's clean run (commit 5cde444), but its channel widths are the own
-check's on the record runs' layouts, which that run rebuilt to the same
-bytes. The row-slot column is release 1.5's clean run (commit 43cac29), its
-shares and channels the own checks' of that run. Power, IR drop and timing through an SRAM rest on its typical-only
-view and are estimates. The Duiker-TSE release notes describe every release.
+Releases 1.0 to 1.5 are signed off, each by one run on a clean checkout, and
+releases 1.1.1 and 1.5.1 by one run together. Releases 1.1.1 and 1.5.1 mend
+two defects of every earlier release (release notes, Known defects). Their
+hubs are laid out again, and their clusters and tops are the layouts of
+releases 1.0, 1.1 and 1.5, with the new hub in the top's GDS. The 850 MHz
+and row-slot columns are the clean run of commit e12855d, but the
+clusters' shares are the own checks of releases 1.0 and 1.5 on the same
+layouts, and the row-slot column's channels release 1.5's. The 1.0 GHz low-power column is release 1.4's clean
+run (commit 5cde444), with its channel widths from the own check on the
+same layouts. Power, IR drop and timing through an SRAM rest on its
+typical-only view and are estimates. The Duiker-TSE release notes describe
+every release.
 
 ## Using it
 
@@ -80,10 +84,14 @@ sign-off run and the equivalence of the placed netlist with the patched
 copy. For release 1.5 it runs lock and design of the derivative's three
 configurations and takes its cluster through placement with the floorplan
 check, the early sign-off run and the equivalence of the placed netlist.
-The derivative's cluster placement stands in for the revision's, and the
+For releases 1.1.1 and 1.5.1 it runs lock and design of the four mended
+configurations, every bench run on both patched copies, and the bench on
+both copies without the RTL patch, which must fail on the held entry. The
+derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
-stays near its 20-minute aim. It took 25.5 minutes on a clean clone of
-commit 64cdc9c, over the aim, where release 1.4's CI took 21.
+stays near its 20-minute aim. It took 29.4 minutes on a clean clone of
+commit 66cee4b, run at low priority beside the release run, over the aim.
+Release 1.5's CI took 25.5 minutes on an idle machine.
 
 Each release is built and signed off, and its hand-off set written, by the
 targets below. A release run must start with an empty `build/` and with the
@@ -97,6 +105,8 @@ locked limits beside the checkout, or the lock check has nothing to compare.
 | 1.3 | `make signoff-1ghz-spare SIGNOFF_FLAGS=--release`, then `make signoff-quiet-reset SIGNOFF_FLAGS=--release` | `make handoff-1.3` |
 | 1.4 | `make signoff-1ghz-lp SIGNOFF_FLAGS=--release` | `make handoff-1.4` |
 | 1.5 | `make signoff-row SIGNOFF_FLAGS=--release` | `make handoff-1.5` |
+| 1.5.1 | `make signoff-row-flit-mask SIGNOFF_FLAGS=--release` | `make handoff-1.5.1` |
+| 1.1.1 | `make signoff-flit-mask SIGNOFF_FLAGS=--release` | `make handoff-1.1.1` |
 
 `make check-releases` rebuilds releases 1.0 to 1.4, compares every final
 GDS and DEF with `runs/release_hashes.csv` (1.0 to 1.2),
@@ -117,7 +127,7 @@ builds kept apart from it.
 | `checks/`, `tests/cases/` | the project's own layout, scan and reset checks with their benches, and the spoiled inputs and mutant edits they and the models are run on |
 | `constraints/`, `flow/` | the SDC of each level by clock and interface for `func` and `shift`, and the layout scripts and settings of each level, grade and revision |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations (`*_1ghz` for 1.0 GHz), and `signoff/pending`, which lists what is open |
-| `eco/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs and the low-power revision, applied by make to a copy |
+| `eco/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, the low-power revision and the flit-mask mend, applied by make to a copy |
 | `doc/` | the specification, the interface specification, the design review, the integration notes and the release notes |
 | `runs/` | the run table, run records, sign-off figures, release hashes and layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
@@ -126,11 +136,36 @@ builds kept apart from it.
 
 `signoff/pending` is empty. These are known limits rather than failures:
 
+- Releases 1.0, 1.2, 1.3 and 1.4 keep both defects that releases 1.1.1 and
+  1.5.1 mend, an entry held for an egress credit going out under the masks
+  from before an update, and `scan_en` timed in no sign-off mode (release
+  notes, Known defects). They have no mended release.
+- The hub's upload arbiter bounds a port's wait only while the port stays a
+  candidate (three grants to others). A port that waits for a bank can wait
+  without bound, because an owner chosen again in the cycle its last stream
+  ends keeps its bank and restarts its count toward `RUN_LIMIT` (Duiker-TSE
+  specification, Bank hand-over). This was found by reading and by a
+  simulation of the arbiter alone with an adversarial stream timing. The RTL
+  is unchanged and no test of the project covers it.
+- Release 1.5.1's top keeps release 1.5's layout and reads +2.4 ps of hold
+  at FF with the mended hub's views, against +9.0 ps in release 1.5. Its
+  flat hold is +4.3 ps as before. The mended row hub stands at 52.96%
+  against the 53.0% limit, with 1,688 hold buffers from its tree stage
+  against release 1.5's 1,281, and one SRAM input padded by its ECO stage
+  after sign-off read it 5.4 ps later than the router did (run record
+  Releases 1.1.1 and 1.5.1).
+- The held-entry test plays the nine-entry stall twice. The 14-entry variant,
+  in which the eleventh entry is the one held, is not played, and the
+  reference model accepts any mask in force between a batch's close and its
+  sync, so only the test's own checks hold the rule.
+
 - In the revision's draw, the cluster's and hub's mutant 6 (SE inverted on
   an SRAM write gate) changes power alone, and only a check at the SRAM's
   clock pin, which sign-off refuses in a bench, could see it. The hub's
-  mutant 15 survives on a tag that only a sweep of every tag and lane would
-  reach, about ten times the latency run (run record Mutant survivors).
+  mutant 15 (17 in the mended hubs' draws) survives on a tag that only a
+  sweep of every tag and lane would reach, about ten times the latency run.
+  The mended tops' control mutant 95 makes bank 0 read at bank 1's reads,
+  which only the SRAM's power shows (run record Mutant survivors).
 - Release 1.5's top holds its hold buffers at 6.69% of its cell area, inside
   the 8% limit but over release 1.4's 3.71%, because its link registers sit
   farther from the stations across the slot. Its flat hold is +4.3 ps at FF,
@@ -153,9 +188,10 @@ builds kept apart from it.
   registers. Lowering the cluster's lead would move its port hold onto delay
   cells with half a point of utilization left. At 850 MHz it is 78.6 ps,
   within its aim of 85 ps.
-- The spare hub and top leave setup from `scan_en` out of the flow's repair.
-  Sign-off times those paths only in shift mode at 10 ns, where they pass by
-  nanoseconds, so this is a choice of the flow and no exception.
+- The spare hub and top, and the revision's and the derivative's, leave
+  setup from `scan_en` out of the flow's repair. Sign-off of releases 1.1.1
+  and 1.5.1 times those paths in shift mode at 10 ns, where the partitions
+  pass by about 3 ns. Releases 1.0 to 1.5 timed them in no mode.
 - The quiet-reset ECO's `[frozen]` table names its 16 touched nets under
   except, because their new VIA12 cuts count under M1.
 - The grade's hub holds +3.9 ps alone at FF, from `scan_in[1]` into the first
