@@ -89,9 +89,8 @@ configurations, every bench run on both patched copies, and the bench on
 both copies without the RTL patch, which must fail on the held entry. The
 derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
-stays near its 20-minute aim. It took 29.4 minutes on a clean clone of
-commit 66cee4b, run at low priority beside the release run, over the aim.
-Release 1.5's CI took 25.5 minutes on an idle machine.
+stays near its 20-minute aim. It took 21.5 minutes on a clean clone of
+commit 1a63232 on an idle machine, just over the aim.
 
 Each release is built and signed off, and its hand-off set written, by the
 targets below. A release run must start with an empty `build/` and with the
