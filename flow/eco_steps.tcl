@@ -194,6 +194,29 @@ proc pad_macro_inputs {names delay_cell} {
   puts "eco: gave [llength $names] macro inputs a delay cell of their own"
 }
 
+# Scan inputs of flops that meet hold at the fast corner by less than the
+# floor, on paths from the scan_in ports
+proc scan_input_hold_ends {floor} {
+  set names {}
+  foreach end [find_timing_paths -from [get_ports scan_in*] -path_delay min -corner fast -slack_max $floor \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [get_full_name [$end pin]]
+  }
+  return $names
+}
+
+# Put a delay cell in front of each of these scan inputs, at the pin
+proc pad_scan_inputs {names delay_cell} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set iterm [$block findITerm $name]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $name] -buffer_name eco_scan_hold \
+      -net_name eco_scan_hold -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts "eco: gave [llength $names] scan inputs a delay cell of their own"
+}
+
 # Route the touched nets in detail. The router can stop on a pin without an
 # access point on a net that was not touched (DRT-1231), and then routes
 # again with every signal wire taken off and the global routes kept.

@@ -24,10 +24,13 @@ report_violations route $found
 set repair [eco_failing $found]
 
 # Open the layout for power recovery even where nothing fails, and for macro
-# inputs under their hold floor
+# and scan inputs under their hold floors
 set padded {}
 if {[info exists macro_hold_floor]} {
   set padded [macro_hold_ends $macro_hold_floor]
+}
+if {[info exists scan_hold_floor]} {
+  lappend padded {*}[scan_input_hold_ends $scan_hold_floor]
 }
 set rework [expr {$repair || [info exists power_recovery_percent] || [llength $padded] > 0}]
 
@@ -61,6 +64,9 @@ if {$rework} {
   }
   if {[info exists macro_hold_floor]} {
     pad_macro_inputs [macro_hold_ends $macro_hold_floor] HB1xp67_ASAP7_75t_R
+  }
+  if {[info exists scan_hold_floor]} {
+    pad_scan_inputs [scan_input_hold_ends $scan_hold_floor] HB1xp67_ASAP7_75t_R
   }
 
   # Legalize the new, resized and moved cells around the others

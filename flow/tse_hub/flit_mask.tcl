@@ -1,4 +1,5 @@
-# Mended hub of release 1.1.1, over release 1.0's settings
+# Mended hubs: releases 1.1.1 and 1.1.2 over release 1.0's settings, and
+# releases 1.5.1 and 1.5.2 over release 1.5's
 
 # Keep release 1.0's outline, so that release 1.1's top takes the mended hub
 # as it stands. Sized from its own netlist, the hub came out 1.296 um narrower.
@@ -11,4 +12,11 @@ if {![info exists fixed_outline]} {
 # the router's did and missed hold there by 4.8 ps.
 if {[info exists row_slot]} {
   set macro_hold_floor 12
+}
+
+# Pad the scan inputs of release 1.1.2's hub that meet hold by less than 10
+# ps at the fast corner. Sign-off's extraction read the path from scan_in[1]
+# into the first flop of chain 1 6.5 ps below the router's, at -0.1 ps.
+if {[info exists ::env(TSE_BANK_WAIT)] && $::env(TSE_BANK_WAIT) ne "" && ![info exists row_slot]} {
+  set scan_hold_floor 10
 }
