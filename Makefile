@@ -73,8 +73,8 @@ ci:
 	$(MAKE) --no-print-directory ci-1ghz-lp
 	@echo "ci: the row-slot derivative's configurations, and its cluster through placement"
 	$(MAKE) --no-print-directory ci-row
-	@echo "ci: releases 1.1.1 and 1.5.1: the mended configurations and both patched benches"
-	$(MAKE) --no-print-directory ci-flit-mask
+	@echo "ci: releases 1.1.2 and 1.5.2: the mended configurations and both patched benches"
+	$(MAKE) --no-print-directory ci-bank-wait
 	@echo "ci: PASS"
 
 ci-flow:
@@ -257,3 +257,5 @@ include tools/row.mk
 include tools/row_checks.mk
 include tools/flit_mask_layout.mk
 include tools/flit_mask.mk
+include tools/bank_wait.mk
+include tools/bank_wait_layout.mk
