@@ -137,6 +137,21 @@ tse_hub_1ghz_spare,setup_slack_ns,0.083231
 tse_hub_1ghz_spare,synth_cells,18840
 tse_hub_1ghz_spare,timed_endpoints,21738
 tse_hub_1ghz_spare,wire_length_um,191799
+tse_hub_bank_wait,bench_ack_to_completion_cycles,9
+tse_hub_bank_wait,bench_batch_cycles,17
+tse_hub_bank_wait,bench_single_cluster_batch_cycles,17
+tse_hub_bank_wait,cell_area_um2,3446.48
+tse_hub_bank_wait,core_area_um2,7889.53
+tse_hub_bank_wait,die_area_um2,8398.08
+tse_hub_bank_wait,excepted_endpoints,0
+tse_hub_bank_wait,exceptions,1
+tse_hub_bank_wait,hold_slack_ns,0.004524
+tse_hub_bank_wait,period_ns,1.176
+tse_hub_bank_wait,power_mw,22.2115
+tse_hub_bank_wait,setup_slack_ns,0.120222
+tse_hub_bank_wait,synth_cells,18807
+tse_hub_bank_wait,timed_endpoints,26642
+tse_hub_bank_wait,wire_length_um,189703
 tse_hub_flit_mask,bench_ack_to_completion_cycles,9
 tse_hub_flit_mask,bench_batch_cycles,17
 tse_hub_flit_mask,bench_single_cluster_batch_cycles,17
@@ -168,6 +183,22 @@ tse_hub_row,setup_slack_ns,0.07945
 tse_hub_row,synth_cells,18943
 tse_hub_row,timed_endpoints,21760
 tse_hub_row,wire_length_um,200010
+tse_hub_row_bank_wait,bench_ack_to_completion_cycles,9
+tse_hub_row_bank_wait,bench_batch_cycles,17
+tse_hub_row_bank_wait,bench_single_cluster_batch_cycles,17
+tse_hub_row_bank_wait,cell_area_um2,3586.32
+tse_hub_row_bank_wait,core_area_um2,7889.53
+tse_hub_row_bank_wait,die_area_um2,8398.08
+tse_hub_row_bank_wait,excepted_endpoints,0
+tse_hub_row_bank_wait,exceptions,1
+tse_hub_row_bank_wait,hold_slack_ns,0.007728
+tse_hub_row_bank_wait,logic_power_mw,4.55118
+tse_hub_row_bank_wait,period_ns,1
+tse_hub_row_bank_wait,power_mw,18.2806
+tse_hub_row_bank_wait,setup_slack_ns,0.079226
+tse_hub_row_bank_wait,synth_cells,18922
+tse_hub_row_bank_wait,timed_endpoints,26675
+tse_hub_row_bank_wait,wire_length_um,199830
 tse_hub_row_flit_mask,bench_ack_to_completion_cycles,9
 tse_hub_row_flit_mask,bench_batch_cycles,17
 tse_hub_row_flit_mask,bench_single_cluster_batch_cycles,17
@@ -265,6 +296,22 @@ tse_top_1ghz_spare,setup_slack_ns,0.044741
 tse_top_1ghz_spare,synth_cells,5749
 tse_top_1ghz_spare,timed_endpoints,13820
 tse_top_1ghz_spare,wire_length_um,70559.2
+tse_top_bank_wait,bench_ack_to_completion_cycles,9
+tse_top_bank_wait,bench_batch_cycles,17
+tse_top_bank_wait,bench_single_cluster_batch_cycles,17
+tse_top_bank_wait,cell_area_um2,1342.93
+tse_top_bank_wait,core_area_um2,40912.6
+tse_top_bank_wait,die_area_um2,41803.8
+tse_top_bank_wait,excepted_endpoints,3183
+tse_top_bank_wait,exceptions,10
+tse_top_bank_wait,hold_slack_ns,0.008004
+tse_top_bank_wait,max_delays_ns,12.176
+tse_top_bank_wait,period_ns,1.176
+tse_top_bank_wait,power_mw,110.16
+tse_top_bank_wait,setup_slack_ns,0.060374
+tse_top_bank_wait,synth_cells,5762
+tse_top_bank_wait,timed_endpoints,16015
+tse_top_bank_wait,wire_length_um,68949.4
 tse_top_flit_mask,bench_ack_to_completion_cycles,9
 tse_top_flit_mask,bench_batch_cycles,17
 tse_top_flit_mask,bench_single_cluster_batch_cycles,17
@@ -314,6 +361,23 @@ tse_top_row,setup_slack_ns,0.027446
 tse_top_row,synth_cells,5746
 tse_top_row,timed_endpoints,13844
 tse_top_row,wire_length_um,77240.4
+tse_top_row_bank_wait,bench_ack_to_completion_cycles,9
+tse_top_row_bank_wait,bench_batch_cycles,17
+tse_top_row_bank_wait,bench_single_cluster_batch_cycles,17
+tse_top_row_bank_wait,cell_area_um2,1370.01
+tse_top_row_bank_wait,core_area_um2,42830.2
+tse_top_row_bank_wait,die_area_um2,43784.3
+tse_top_row_bank_wait,excepted_endpoints,3183
+tse_top_row_bank_wait,exceptions,10
+tse_top_row_bank_wait,hold_slack_ns,0.008955
+tse_top_row_bank_wait,logic_power_mw,2.30957
+tse_top_row_bank_wait,max_delays_ns,12.176
+tse_top_row_bank_wait,period_ns,1
+tse_top_row_bank_wait,power_mw,76.6536
+tse_top_row_bank_wait,setup_slack_ns,0.027446
+tse_top_row_bank_wait,synth_cells,5746
+tse_top_row_bank_wait,timed_endpoints,16051
+tse_top_row_bank_wait,wire_length_um,77240.4
 tse_top_row_flit_mask,bench_ack_to_completion_cycles,9
 tse_top_row_flit_mask,bench_batch_cycles,17
 tse_top_row_flit_mask,bench_single_cluster_batch_cycles,17
