@@ -24,7 +24,9 @@ same pins (see Release 1.4: low-power revision below). Release 1.5 lays
 release 1.4 out again for another die slot (see Release 1.5: row-slot
 derivative below). Releases 1.1.1 and 1.5.1 mend the hub of releases 1.1 and
 1.5 and time ``scan_en`` in shift mode, in the released outlines and pins
-(see Releases 1.1.1 and 1.5.1: mended hub below). A figure in these notes belongs to release 1.0 unless it
+(see Releases 1.1.1 and 1.5.1: mended hub below), and releases 1.1.2 and
+1.5.2 mend its upload arbiter as well (see Releases 1.1.2 and 1.5.2: mended
+upload arbiter below). A figure in these notes belongs to release 1.0 unless it
 is marked as release 1.1's, the grade's or that of a later release, and was
 not measured again on the 1.1 top.
 
@@ -511,6 +513,28 @@ with the new views. Release 1.5.1's top reads +2.4 ps of hold at FF over
 the new hub's views (release 1.5 +9.0 ps). Apply the shift SDC of the new set
 to time ``scan_en`` from your tester's port.
 
+Releases 1.1.2 and 1.5.2: mended upload arbiter
+------------------------------------------------
+
+Releases 1.1.2 and 1.5.2 replace the hub of releases 1.1.1 and 1.5.1 with
+one whose upload arbiter grants a cluster that waits for a bank after at
+most 19 grants to other clusters (specification, Bank hand-over; release
+notes, Known defects). Everything else stands as in releases 1.1.1 and
+1.5.1: ports, pins, outlines, registers, budgets, the tops' and clusters'
+layouts, and the multicast's mend.
+
+You build the sets with ``make handoff-1.1.2`` and ``make handoff-1.5.2``,
+after the layouts (``make signoff-bank-wait`` and ``make
+signoff-row-bank-wait`` build them). Each writes every level to
+``build/handoff-1.1.2`` or ``build/handoff-1.5.2`` and reads it back, with
+the hub taken from ``build/tse_hub_bank_wait`` or
+``build/tse_hub_row_bank_wait``. The files compare with release 1.1.1's and
+1.5.1's as those did with release 1.1's and 1.5's: the hub's GDS, netlist,
+parasitics and views are new, its LEF and pin table byte-identical, the
+top's GDS new with the new hub inside and its views written again over the
+new hub's, and everything else the released layouts'. Time the top with
+the new views.
+
 Outlines
 ========
 
@@ -711,9 +735,9 @@ of the hub, [22:20] the top's own ``clk`` chains and [23] its ``pclk``
 chain. Only the 16 flops of the four reset synchronizers are off the
 chains. The four flops of the update handshake's two-flop synchronizers are
 on them and capture data launched on the other clock, the ``clk`` pair
-(``u_config.u_request_sync``) on chain 21 in releases 1.0 to 1.1.1 and on
-chain 20 in releases 1.5 and 1.5.1, the ``pclk`` pair (``u_apb.u_ack_sync``)
-on chain 23. A capture must pulse only one of ``clk`` and ``pclk``, or mask
+(``u_config.u_request_sync``) on chain 21 in releases 1.0 to 1.4, 1.1.1 and
+1.1.2 and on chain 20 in releases 1.5, 1.5.1 and 1.5.2, the ``pclk`` pair
+(``u_apb.u_ack_sync``) on chain 23. A capture must pulse only one of ``clk`` and ``pclk``, or mask
 these four cells. In shift mode, ``scan_mode`` holds the reset synchronizers' asynchronous clears
 released, so that the chains own the reset. The partitions do not read
 ``scan_mode``.

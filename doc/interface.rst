@@ -6,13 +6,15 @@ This document gives what you see at the ports and registers of Duiker-TSE:
 every port, flit field and APB register, the handshakes, and the outcome
 wherever two requests meet on one address or resource. The design and its
 budgets are in the Duiker-TSE specification. Field positions and constants
-match ``rtl/tse_pkg.sv``. It describes releases 1.0 to 1.5, 1.1.1 and 1.5.1,
-which have the same ports, flits and registers. Release 1.0 lacks the
-MASK_HOLD bit of CONTROL (see Changing masks with MASK_HOLD). Releases 1.2 to
-1.5 and 1.5.1 run ``clk`` at 1.000 ns, and releases 1.5 and 1.5.1 place every
-cluster's mesh pins on the north edge. Releases 1.1.1 and 1.5.1 are releases
-1.1 and 1.5 with the hub's multicast mended (see Changing masks with
-MASK_HOLD). Where a value differs between releases, the release is named.
+match ``rtl/tse_pkg.sv``. It describes releases 1.0 to 1.5, 1.1.1, 1.5.1,
+1.1.2 and 1.5.2, which have the same ports, flits and registers. Release 1.0
+lacks the MASK_HOLD bit of CONTROL (see Changing masks with MASK_HOLD).
+Releases 1.2 to 1.5, 1.5.1 and 1.5.2 run ``clk`` at 1.000 ns, and releases
+1.5, 1.5.1 and 1.5.2 place every cluster's mesh pins on the north edge.
+Releases 1.1.1 and 1.5.1 are releases 1.1 and 1.5 with the hub's multicast
+mended (see Changing masks with MASK_HOLD), and releases 1.1.2 and 1.5.2
+mend the hub's upload arbiter as well (see Where requests meet). Where a
+value differs between releases, the release is named.
 
 Top-level ports
 ===============
@@ -20,7 +22,7 @@ Top-level ports
 ``c`` stands for the cluster number, 0 to 3. All mesh ports are on ``clk``.
 Mesh pins of clusters 0 and 1 are on the north edge and those of clusters 2
 and 3 on the south edge, in mesh-stop order (all four on the north edge in
-releases 1.5 and 1.5.1). Everything else is on the west
+releases 1.5, 1.5.1 and 1.5.2). Everything else is on the west
 edge.
 
 =========================  =====  =====  ======  ==========================================
@@ -226,9 +228,9 @@ Address   Name                Access  Reset                 Fields
 ========  ==================  ======  ====================  ==========================================
 
 CONTROL resets to 0x0000_0200 (QUIET_CYCLES = 512) in releases 1.0 to 1.2,
-1.1.1 and the spare base of release 1.3, and to 0x0000_025A (QUIET_CYCLES =
-602) in release 1.3's 1.0 GHz top after its metal-only change and in
-releases 1.4, 1.5 and 1.5.1. MASK_HOLD resets to 0 in every release that has
+1.1.1, 1.1.2 and the spare base of release 1.3, and to 0x0000_025A
+(QUIET_CYCLES = 602) in release 1.3's 1.0 GHz top after its metal-only change
+and in releases 1.4, 1.5, 1.5.1 and 1.5.2. MASK_HOLD resets to 0 in every release that has
 it.
 
 UPDATE_BUSY is 1 while an update is in flight, including the full update
@@ -253,7 +255,7 @@ that carries MASK_HOLD = 0. A write to CONTROL, to a DOMAIN register or to
 SNAPSHOT starts an update.
 
 After ``rst_n``, the shadow masks are all ones and QUIET_CYCLES is 512 (602
-in release 1.3's 1.0 GHz top and in releases 1.4, 1.5 and 1.5.1).
+in release 1.3's 1.0 GHz top and in releases 1.4, 1.5, 1.5.1 and 1.5.2).
 ``config_ingress_enable`` is 0 until the first update after ``rst_n`` lands.
 ``config_quiet`` is 1 from ``rst_n`` until QUIET_CYCLES cycles after that
 landing, counted from the landed value. ``presetn`` alone starts no quiet
@@ -264,8 +266,8 @@ Quiet time and ack delay
 
 QUIET_CYCLES and the ack delay that the engine sustains at full rate are
 counted in ``clk`` cycles, so their length in time depends on the grade.
-Releases 1.0, 1.1 and 1.1.1 run ``clk`` at 1.176 ns (850 MHz), and the
-1.0 GHz grade of releases 1.2 to 1.5 and 1.5.1 at 1.000 ns.
+Releases 1.0, 1.1, 1.1.1 and 1.1.2 run ``clk`` at 1.176 ns (850 MHz), and
+the 1.0 GHz grade of releases 1.2 to 1.5, 1.5.1 and 1.5.2 at 1.000 ns.
 
 =========================================  ======  ========  ========
 Figure                                     Cycles  850 MHz   1.0 GHz
@@ -280,11 +282,11 @@ The reset value of QUIET_CYCLES is set for each release so that, from release
 Release and grade                  ``clk``      QUIET_CYCLES      Quiet time
                                                 at reset          at reset
 =================================  ===========  ================  ==============
-1.0, 1.1 and 1.1.1, 850 MHz        1.176 ns     512 (0x0200)      602 ns
+1.0 to 1.1.2, 850 MHz              1.176 ns     512 (0x0200)      602 ns
 1.2, 1.0 GHz grade                 1.000 ns     512 (0x0200)      512 ns
 1.3 spare base, 1.0 GHz            1.000 ns     512 (0x0200)      512 ns
 1.3 after the ECO, 1.0 GHz         1.000 ns     602 (0x025A)      602 ns
-1.4, 1.5 and 1.5.1, 1.0 GHz        1.000 ns     602 (0x025A)      602 ns
+1.4 to 1.5.2, 1.0 GHz              1.000 ns     602 (0x025A)      602 ns
 =================================  ===========  ================  ==============
 
 The quiet time must be longer than the slowest sync-to-ack time of any core
@@ -373,7 +375,9 @@ Post that repeats an entry of its batch           Dropped and counted in DUPLICA
                                                   final entry of every batch.
 Closed batches of several clusters                Upload in the order the hub grants (round-robin over ports).
                                                   They multicast in the order their last flit arrived, ties to
-                                                  the lower cluster number.
+                                                  the lower cluster number. In releases 1.1.2 and 1.5.2 a
+                                                  cluster that waits for a bank is granted after at most 19
+                                                  grants to other clusters (specification, Bank hand-over).
 Two streams for one hub SRAM bank                 Never granted together. Two streams run at once only in
                                                   different banks.
 All tags in use                                   The multicast stalls. Uploads go on while slots are free.

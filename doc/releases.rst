@@ -31,9 +31,10 @@ view, so they are estimates in every release.
 Known defects
 =============
 
-Releases 1.0 to 1.5 have two defects, which releases 1.1.1 and 1.5.1 mend
-for the lines of releases 1.1 and 1.5. Releases 1.0, 1.2, 1.3 and 1.4 have no
-mended release.
+Releases 1.0 to 1.5 have the first two defects below, which releases 1.1.1
+and 1.5.1 mend for the lines of releases 1.1 and 1.5, and releases 1.0 to
+1.5.1 have the third, which releases 1.1.2 and 1.5.2 mend for those lines.
+Releases 1.0, 1.2, 1.3 and 1.4 have no mended release.
 
 * An entry of scope 2 to 5 that waits in the hub for an egress credit is
   multicast with the domain masks in force when it entered the hub's flit
@@ -46,12 +47,20 @@ mended release.
   to the SE pins of the scan flops and clock gates, and the shift SDC of the
   hand-off set carries the same constant. The ``scan_en`` budget of the
   integration notes was therefore not checked.
+* A cluster that waits for an upload bank can wait without bound while two
+  other clusters keep posting. An owner chosen again in the cycle its last
+  stream ends keeps its bank with its count toward ``RUN_LIMIT`` started
+  again, and owners' grants during a hand-over can move the round-robin past
+  the waiting port, so the former owner takes its bank back each time it
+  opens. With two clusters posting 4-entry batches every 14 cycles, 428 of
+  their batches that closed after a third cluster's went ahead of it, which
+  was multicast only once they stopped.
 
 Releases 1.1.1 and 1.5.1: mended hub
 ====================================
 
-Releases 1.1.1 and 1.5.1 are releases 1.1 and 1.5 with both known defects
-mended. Their hub's multicast keeps the scope of the entry in its flit
+Releases 1.1.1 and 1.5.1 are releases 1.1 and 1.5 with the first two known
+defects mended, and keep the third. Their hub's multicast keeps the scope of the entry in its flit
 stage and takes the target set from the masks in force in the cycle the
 outputs take the flit, and the sync carries the OR of the targets taken
 (``eco/flit_mask/rtl.patch``). Their constraints time ``scan_en`` in shift
@@ -142,7 +151,8 @@ Target                             What it does
 Release 1.5: row-slot derivative
 ================================
 
-Release 1.5 has both known defects, which release 1.5.1 mends. It is release
+Release 1.5 has the three known defects. Release 1.5.1 mends the first two
+and release 1.5.2 all three. It is release
 1.4 laid out again for the row slot of the next compute die, against the
 south side of its last mesh row. It keeps release 1.4's RTL (with the
 revision's bench patch), clocks, modes, budgets, spare cells and power
@@ -238,7 +248,7 @@ Target                               What it does
 Release 1.4: low-power revision
 ===============================
 
-Release 1.4 has both known defects, with no mended release. It is the
+Release 1.4 has the three known defects, with no mended release. It is the
 1.0 GHz grade's low-power revision. It is release 1.3's
 spare base built again from an RTL with a clock gate on every SRAM port and
 on the register banks that are clocked in every cycle and loaded seldom, at
@@ -404,7 +414,7 @@ Target                                                                          
 Release 1.3: spare base and quiet-time reset
 ============================================
 
-Release 1.3 has both known defects, with no mended release. It gives the
+Release 1.3 has the three known defects, with no mended release. It gives the
 1.0 GHz grade a base with spare cells at every level,
 and makes the first change on that base in metal alone: ``QUIET_CYCLES``
 resets to 602, so that the quiet time at QUIET_CYCLES' reset value is
@@ -565,7 +575,7 @@ Target                                                                          
 Release 1.2: the 1.0 GHz grade
 ==============================
 
-Release 1.2 has both known defects, with no mended release. It is release
+Release 1.2 has the three known defects, with no mended release. It is release
 1.1 laid out anew at every level with ``clk`` at
 1.000 ns, from the same RTL with MASK_HOLD and the same testbench, in
 release 1.1's outlines and with its pins. The grade keeps every budget that
@@ -684,7 +694,8 @@ Target                                                                  What it 
 Release 1.1: mask hold
 ======================
 
-Release 1.1 has both known defects, which release 1.1.1 mends. It adds
+Release 1.1 has the three known defects. Release 1.1.1 mends the first two
+and release 1.1.2 all three. It adds
 CONTROL[16], MASK_HOLD, which freezes the clk-domain domain
 masks so that software can change them as whole values, as a functional ECO
 on release 1.0's top. Its partitions are release 1.0's, file for file. The
@@ -774,7 +785,7 @@ Target                                             What it does
 Release 1.0
 ===========
 
-Release 1.0 has both known defects, with no mended release. It is the
+Release 1.0 has the three known defects, with no mended release. It is the
 first signed-off layout of the engine at 850 MHz. The RTL
 is frozen (run record RTL freeze), with two changes after freeze, each for a
 finding of a check. The cluster queue's batch-end flags gained a reset, and

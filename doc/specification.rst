@@ -132,33 +132,39 @@ at a time, so two streams (one per bank) can run at once.
 while it holds grants, so all its streams in that time go to that bank. It
 gives the bank up when the last stream it holds a grant for ends at the hub.
 The arbiter chooses at most once every other cycle, and it goes round-robin
-over the candidate ports, starting with the port after the one granted last.
-A port is a candidate when it has a request not yet granted and holds fewer
-than two grants, and
+over the candidate ports, starting with the port after the one it granted
+last outside a hand-over. A port is a candidate when it has a request not yet
+granted and holds fewer than two grants, and
 
 * if it owns a bank, that bank has a free slot, or
 * if it owns no bank, a bank is open, that is, owned by no port and with a
   free slot. A port that takes a bank gets bank 0 if that one is open.
 
 A port waits for a bank when it has a request not yet granted and owns no
-bank. While a port waits and no bank is open, an owner stays a candidate
-only until it has had four grants (``RUN_LIMIT``) since it took its bank.
-Its bank opens once its streams have ended, unless the arbiter chooses the
-owner again in the cycle its last stream ends, and the round-robin then
-decides between the waiting ports, the former owner among them. While no port waits,
-an owner is not limited, so two clusters that each own a bank are never
-slowed by a hand-over.
+bank, and a hand-over lasts while a port waits and no bank is open. During a
+hand-over an owner stays a candidate only until it has had four grants
+(``RUN_LIMIT``) since it took its bank, and a grant leaves the round-robin
+where it was. An owner chosen in the cycle its last stream ends keeps its
+bank, and that grant counts toward its four. Its bank opens once its streams
+have ended, and the round-robin then decides between the waiting ports, the
+former owner among them. While no port waits, an owner is not limited, so
+two clusters that each own a bank are never slowed by a hand-over.
 
-A port that stays a candidate is granted within three grants to other ports,
-one to each, because the round-robin reaches it within one turn. A port that
-is not a candidate waits for its own streams to end, for the multicast to
-free a slot of its bank or for a bank, and that wait has no bound in grants.
-An owner whose last stream ends in the cycle in which the arbiter chooses it
-again keeps its bank, because the bank is open only in the cycle that applies
-the grant, when no choice is made, and its count toward ``RUN_LIMIT`` starts
-again at 1. Owners that keep meeting that cycle can hold both banks for as
-long as the multicast frees their slots, while a port waits for a bank. A
-port-level test can rely on the bound for a candidate only.
+A port that waits for a bank is granted after at most 19 grants to other
+ports:
+
+* 1 already chosen when it begins to wait;
+* 3 while a bank is open, since it is then a candidate and each of them
+  brings the round-robin one port nearer to it;
+* ``RUN_LIMIT`` - 1 = 3 during hand-overs for each bank that another port
+  owns in that time: the two owned when the wait begins, and one taken with
+  each of the 3 grants above, 15 in all.
+
+The two grants a port may hold and the 16 slots add no grant to this: a port
+that holds two grants, or whose bank has no free slot, is no candidate, and
+a bank without a free slot is not open. They lengthen the wait in cycles,
+which also depends on how soon the streams end and the multicast frees
+slots. Releases 1.0 to 1.5.1 differ (release notes, Known defects).
 
 **Multicast.** Fully uploaded batches wait in arrival order (the cycle the last
 flit arrived, ties to the lower cluster number). While ``config_quiet`` is 0,
@@ -1325,8 +1331,9 @@ the 16 flops of the four reset synchronizers (``tse_reset_sync``) stay off
 the chains. The four flops of the update handshake's two ``tse_sync``
 synchronizers are on the chains and capture data launched on the other
 clock. The pair in clk (``u_config.u_request_sync``) is on a top ``clk``
-chain, chain 21 in releases 1.0 to 1.1.1 and chain 20 in releases 1.5 and
-1.5.1, and the pair in pclk (``u_apb.u_ack_sync``) is on chain 23. A capture
+chain, chain 21 in releases 1.0 to 1.4, 1.1.1 and 1.1.2 and chain 20 in
+releases 1.5, 1.5.1 and 1.5.2, and the pair in pclk (``u_apb.u_ack_sync``) is
+on chain 23. A capture
 must therefore pulse only one of ``clk`` and ``pclk``, or mask these four
 cells. Chains are split by clock domain and hold at most about 1,200 flops each.
 ``scan_in`` and ``scan_out`` exist at every level. ``scan_out`` is tied to 0 in

@@ -10,8 +10,9 @@ between hub and clusters and a scripted clock H-tree. It is built in ASAP7
 in two speed grades, 850 MHz and 1.0 GHz, with 10 SRAM macros, two in each
 partition, and the 1.0 GHz low-power revision is also laid out for a row
 slot of the compute die, with every cluster's mesh links on its north edge.
-Releases 1.1.1 and 1.5.1, the current releases at 850 MHz and in the row
-slot, carry a mended hub and time `scan_en` in shift mode.
+Releases 1.1.2 and 1.5.2, the current releases at 850 MHz and in the row
+slot, carry a hub with a mended multicast and upload arbiter and time
+`scan_en` in shift mode.
 It was planned at about 115,000 cells. Synthesis gives about 73,000, and no
 logic was added to reach the plan.
 
@@ -84,9 +85,11 @@ sign-off run and the equivalence of the placed netlist with the patched
 copy. For release 1.5 it runs lock and design of the derivative's three
 configurations and takes its cluster through placement with the floorplan
 check, the early sign-off run and the equivalence of the placed netlist.
-For releases 1.1.1 and 1.5.1 it runs lock and design of the four mended
+For releases 1.1.2 and 1.5.2 it runs lock and design of the four mended
 configurations, every bench run on both patched copies, and the bench on
-both copies without the RTL patch, which must fail on the held entry. The
+both copies without the bank-wait RTL patch, which must fail on the waiting
+cluster, and on the flit-mask copies without theirs, which must fail on the
+held entry. The
 derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
 stays near its 20-minute aim. It took 21.5 minutes on a clean clone of
@@ -106,6 +109,8 @@ locked limits beside the checkout, or the lock check has nothing to compare.
 | 1.5 | `make signoff-row SIGNOFF_FLAGS=--release` | `make handoff-1.5` |
 | 1.5.1 | `make signoff-row-flit-mask SIGNOFF_FLAGS=--release` | `make handoff-1.5.1` |
 | 1.1.1 | `make signoff-flit-mask SIGNOFF_FLAGS=--release` | `make handoff-1.1.1` |
+| 1.5.2 | `make signoff-row-bank-wait SIGNOFF_FLAGS=--release` | `make handoff-1.5.2` |
+| 1.1.2 | `make signoff-bank-wait SIGNOFF_FLAGS=--release` | `make handoff-1.1.2` |
 
 `make check-releases` rebuilds releases 1.0 to 1.4, compares every final
 GDS and DEF with `runs/release_hashes.csv` (1.0 to 1.2),
@@ -126,7 +131,7 @@ builds kept apart from it.
 | `checks/`, `tests/cases/` | the project's own layout, scan and reset checks with their benches, and the spoiled inputs and mutant edits they and the models are run on |
 | `constraints/`, `flow/` | the SDC of each level by clock and interface for `func` and `shift`, and the layout scripts and settings of each level, grade and revision |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations (`*_1ghz` for 1.0 GHz), and `signoff/pending`, which lists what is open |
-| `eco/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, the low-power revision and the flit-mask mend, applied by make to a copy |
+| `eco/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, the low-power revision and the flit-mask and bank-wait mends, applied by make to a copy |
 | `doc/` | the specification, the interface specification, the design review, the integration notes and the release notes |
 | `runs/` | the run table, run records, sign-off figures, release hashes and layout pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
@@ -135,17 +140,12 @@ builds kept apart from it.
 
 `signoff/pending` is empty. These are known limits rather than failures:
 
-- Releases 1.0, 1.2, 1.3 and 1.4 keep both defects that releases 1.1.1 and
-  1.5.1 mend, an entry held for an egress credit going out under the masks
-  from before an update, and `scan_en` timed in no sign-off mode (release
-  notes, Known defects). They have no mended release.
-- The hub's upload arbiter bounds a port's wait only while the port stays a
-  candidate (three grants to others). A port that waits for a bank can wait
-  without bound, because an owner chosen again in the cycle its last stream
-  ends keeps its bank and restarts its count toward `RUN_LIMIT` (Duiker-TSE
-  specification, Bank hand-over). This was found by reading and by a
-  simulation of the arbiter alone with an adversarial stream timing. The RTL
-  is unchanged and no test of the project covers it.
+- Releases 1.0, 1.2, 1.3 and 1.4 keep the three defects that releases 1.1.2
+  and 1.5.2 mend: an entry held for an egress credit going out under the
+  masks from before an update, `scan_en` timed in no sign-off mode, and a
+  cluster's unbounded wait for an upload bank (release notes, Known
+  defects). They have no mended release. Releases 1.1, 1.5, 1.1.1 and 1.5.1
+  are mended by releases 1.1.2 and 1.5.2.
 - Release 1.5.1's top keeps release 1.5's layout and reads +2.4 ps of hold
   at FF with the mended hub's views, against +9.0 ps in release 1.5. Its
   flat hold is +4.3 ps as before. The mended row hub stands at 52.96%
