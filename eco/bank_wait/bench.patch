@@ -32,7 +32,7 @@
 +
 +  // Largest number of grants to other ports before a port that waits for a
 +  // bank is granted (specification, Bank hand-over)
-+  localparam int WAIT_BOUND = 19;
++  localparam int WAIT_BOUND = 15;
 +
 +  // Core 0 of clusters 0 and 1 each post a batch of size entries, one entry
 +  // a cycle, every period cycles, cluster 1 half a period after cluster 0,
