@@ -7,8 +7,10 @@ concurrent assertions are taken out, because the formal front end reads none,
 and checks/upload_wait_bound.sv adds the environment and the bound. The
 request counts are cut from nine bits to two, which is exact under the
 harness's environment of at most one request pending a port. Where a proof
-is expected, sby runs ABC's property-directed reachability, which ends in a
-proof for every reachable state or in a counterexample. Where a
+is expected, the harness also asserts the specification's count of the
+grants still possible and the arbiter's invariants it rests on, and sby runs
+ABC's property-directed reachability, which ends in a proof for every
+reachable state or in a counterexample. Where a
 counterexample is expected, it runs ABC's bounded model check to a depth in
 cycles, which finds the shortest one. Anything else, a time-out or a bounded
 check that finds none included, is an error.
@@ -74,7 +76,7 @@ def main():
     args.out.mkdir(parents=True)
     shutil.copy(args.rtl / "tse_pkg.sv", args.out / "tse_pkg.sv")
     (args.out / "upload_formal.sv").write_text(text)
-    defines = f"-DBOUND={args.bound}"
+    defines = f"-DBOUND={args.bound}" + (" -DPROOF" if args.expect == "proof" else "")
     if args.expect == "proof":
         options, engine = "mode prove", "abc pdr"
     else:
