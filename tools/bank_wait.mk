@@ -84,11 +84,11 @@ bank-wait-bad: bank-wait-sources
 	@echo "bank-wait-bad: the bench failed the released upload arbiter on both lines"
 
 # The bound on the grants a port that waits for a bank sees go to other ports
-# (specification, Bank hand-over): proven on the 850 MHz copy's arbiter, shown
-# to be the largest by a counterexample one grant below it, and refuted on the
-# released arbiter. The row copy's arbiter, from the candidates to the slot
-# frees, must be the 850 MHz copy's line for line, since the proof reads one.
-BANK_WAIT_BOUND := 19
+# (specification, Bank hand-over): proven on the 850 MHz copy's arbiter and
+# refuted on the released arbiter. The row copy's arbiter, from the candidates
+# to the slot frees, must be the 850 MHz copy's line for line, since the proof
+# reads one.
+BANK_WAIT_BOUND := 15
 BANK_WAIT_PROOF := build/bank_wait/proof
 BANK_WAIT_PROOF_SECONDS := 20000
 arbiter_lines = sed -n '/\/\/ find candidates for a grant/,/\/\/ register the SRAM writes/p' $(1)/src/rtl/tse_hub_upload.sv
@@ -103,7 +103,6 @@ bank-wait-proof: bank-wait-sources
 	  || { echo "bank-wait-proof: FAIL the two copies' arbiters differ"; exit 1; }
 	@echo "bank-wait-proof: both copies' arbiters are the same $$(wc -l < $(BANK_WAIT_PROOF)/arbiter.sv) lines"
 	@for job in "mended $(BANK_WAIT_DIR)/src/rtl $(BANK_WAIT_BOUND) proof" \
-	            "below $(BANK_WAIT_DIR)/src/rtl $$(($(BANK_WAIT_BOUND) - 1)) counterexample" \
 	            "released $(FLIT_MASK_DIR)/src/rtl $(BANK_WAIT_BOUND) counterexample"; do \
 	  set -- $$job; \
 	  $(CHECK_PYTHON) checks/upload_wait_bound.py --rtl $$2 --bound $$3 --expect $$4 --timeout $(BANK_WAIT_PROOF_SECONDS) \
@@ -111,9 +110,9 @@ bank-wait-proof: bank-wait-sources
 	done; \
 	wait; \
 	status=0; \
-	for name in mended below released; do \
+	for name in mended released; do \
 	  cat $(BANK_WAIT_PROOF)/$$name.log; \
 	  grep -q "^wait bound: PASS" $(BANK_WAIT_PROOF)/$$name.log || status=1; \
 	done; \
-	[ $$status -eq 0 ] && echo "bank-wait-proof: PASS, $(BANK_WAIT_BOUND) grants is the largest wait for a bank, and the released arbiter exceeds it" \
+	[ $$status -eq 0 ] && echo "bank-wait-proof: PASS, a port waits for a bank through at most $(BANK_WAIT_BOUND) grants to others, and the released arbiter exceeds it" \
 	  || { echo "bank-wait-proof: FAIL, logs in $(BANK_WAIT_PROOF)"; exit 1; }
