@@ -518,7 +518,7 @@ Releases 1.1.2 and 1.5.2: mended upload arbiter
 
 Releases 1.1.2 and 1.5.2 replace the hub of releases 1.1.1 and 1.5.1 with
 one whose upload arbiter grants a cluster that waits for a bank after at
-most 19 grants to other clusters (specification, Bank hand-over; release
+most 15 grants to other clusters (specification, Bank hand-over; release
 notes, Known defects). Everything else stands as in releases 1.1.1 and
 1.5.1: ports, pins, outlines, registers, budgets, the tops' and clusters'
 layouts, and the multicast's mend.

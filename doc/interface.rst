@@ -376,7 +376,7 @@ Post that repeats an entry of its batch           Dropped and counted in DUPLICA
 Closed batches of several clusters                Upload in the order the hub grants (round-robin over ports).
                                                   They multicast in the order their last flit arrived, ties to
                                                   the lower cluster number. In releases 1.1.2 and 1.5.2 a
-                                                  cluster that waits for a bank is granted after at most 19
+                                                  cluster that waits for a bank is granted after at most 15
                                                   grants to other clusters (specification, Bank hand-over).
 Two streams for one hub SRAM bank                 Never granted together. Two streams run at once only in
                                                   different banks.

@@ -56,6 +56,55 @@ Releases 1.0, 1.2, 1.3 and 1.4 have no mended release.
   their batches that closed after a third cluster's went ahead of it, which
   was multicast only once they stopped.
 
+Releases 1.1.2 and 1.5.2: mended upload arbiter
+===============================================
+
+Releases 1.1.2 and 1.5.2 are releases 1.1.1 and 1.5.1 with the third known
+defect mended as well. Their hub's upload arbiter counts a grant to an
+owner chosen in the cycle its last stream ends toward the owner's run, and
+a choice made during a hand-over leaves the round-robin where it is
+(``eco/bank_wait/rtl.patch``). A cluster that waits for a bank is then
+granted after at most 15 grants to other clusters (specification, Bank
+hand-over). Nothing at the ports, pins or registers changes.
+
+The hub of each line is synthesized from its patched copy, which is the
+line's flit-mask copy with the bank-wait patches on top, and laid out again
+with the flit-mask hubs' settings. The 850 MHz hub's ECO stage gives scan
+inputs under 10 ps of hold a delay cell of their own. Both hubs' abstracts
+are byte-identical to the released hubs', which make checks, and the
+clusters and tops are the released layouts, with the tops' GDS streamed
+over the new hub. The bench patch (``eco/bank_wait/bench.patch``) plays
+two clusters posting while a third waits for a bank, four times at the end
+of ``+test=single_cluster``, and fails on both released arbiters.
+``make bank-wait-proof`` checks the bound formally (run record Releases
+1.1.2 and 1.5.2).
+
+CLEAN_RUN_112
+
+Make targets
+------------
+
+=================================  ============================================================
+Target                             What it does
+=================================  ============================================================
+``make bank-wait-sources``         both patched copies, ``build/bank_wait/src`` (release 1.1.1's
+                                   line) and ``build/bank_wait_row/src`` (release 1.5.1's)
+``make bank-wait-bench``           every bench run of both copies
+``make bank-wait-bad``             ``+test=single_cluster`` on both copies without the RTL patch,
+                                   which must fail in every play of the bank wait
+``make bank-wait-proof``           the bound on the wait for a bank, formally, on the mended
+                                   and the released arbiter
+``make bank-wait-layouts``         the released layouts of both lines, the new hubs and the
+                                   tops' GDS
+``make signoff-bank-wait``         release 1.1.2: each whole sign-off in turn, flat timing and
+                                   ``own-checks-bank-wait``
+``make signoff-row-bank-wait``     release 1.5.2, likewise
+``make handoff-1.1.2``             release 1.1.2's hand-off set, written and read back
+``make handoff-1.5.2``             release 1.5.2's hand-off set, written and read back
+``make ci-bank-wait``              lock and design of the four configurations, both benches,
+                                   and both spoiled benches
+=================================  ============================================================
+
 Releases 1.1.1 and 1.5.1: mended hub
 ====================================
 

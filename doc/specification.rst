@@ -150,15 +150,24 @@ have ended, and the round-robin then decides between the waiting ports, the
 former owner among them. While no port waits, an owner is not limited, so
 two clusters that each own a bank are never slowed by a hand-over.
 
-A port that waits for a bank is granted after at most 19 grants to other
-ports:
+A port that waits for a bank is granted after at most 15 grants to other
+ports, the largest number the arbiter allows. While it waits, a grant made while a bank is open
+brings the round-robin at least one port nearer to it, since it is then a
+candidate itself, and a grant during a hand-over leaves the round-robin
+where it is and goes to an owner within its run. It therefore sees at most:
 
-* 1 already chosen when it begins to wait;
-* 3 while a bank is open, since it is then a candidate and each of them
-  brings the round-robin one port nearer to it;
-* ``RUN_LIMIT`` - 1 = 3 during hand-overs for each bank that another port
-  owns in that time: the two owned when the wait begins, and one taken with
-  each of the 3 grants above, 15 in all.
+* 1 grant already chosen when it begins to wait;
+* 4 for each port ahead of it in the round-robin: the grant with which that
+  port passes it, maybe taking a bank, and ``RUN_LIMIT`` - 1 = 3 more in that
+  bank during hand-overs;
+* what the runs of the banks' owners leave of ``RUN_LIMIT``, at most 3 a
+  bank.
+
+The round-robin stands after the port last granted outside a hand-over. If
+that is another port, at most two are ahead: 1 + 2 x 4 + 2 x 3 = 15. If it is
+the waiting port itself, no bank has been taken since, so its former bank
+has no other owner, one run counts, and a grant already chosen is one of
+that run's: 3 x 4 + 3 = 15.
 
 The two grants a port may hold and the 16 slots add no grant to this: a port
 that holds two grants, or whose bank has no free slot, is no candidate, and

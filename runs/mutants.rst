@@ -419,3 +419,29 @@ spurious read replaces is never the one that the data stage still holds,
 and bank 0 is read again before its next entry is used. The change shows
 only in the SRAM's power. This is argued by reading, not proven, and no test
 was added for it.
+
+Releases 1.1.2 and 1.5.2
+------------------------
+
+The configurations of releases 1.1.2 and 1.5.2 draw from their bank-wait
+copies, in which the hub's upload arbiter and the bench's
+``+test=single_cluster`` differ from releases 1.1.1 and 1.5.1. Figures are
+those of the record runs (record Releases 1.1.2 and 1.5.2).
+
+==========================  ===========  ===========  ========================================
+Configuration               Whole draw   Control      Survivors
+==========================  ===========  ===========  ========================================
+``tse_hub_bank_wait``       28 of 30     19 of 20     4, 17 (all), 95 (control)
+``tse_top_bank_wait``       28 of 30     19 of 20     13, 28 (all), 95 (control)
+``tse_hub_row_bank_wait``   27 of 30     19 of 20     4, 6, 17 (all), 95 (control)
+``tse_top_row_bank_wait``   28 of 30     19 of 20     12, 28 (all), 95 (control)
+==========================  ===========  ===========  ========================================
+
+The survivors are those of releases 1.1.1 and 1.5.1 under the same numbers,
+and the arguments above hold for them. No mutant of these draws changed the
+lines the mend adds (``grant_kept_q`` and the hand-over's hold on
+``round_robin_q``). By reading: the bench's plays fail if the count starts
+again on a re-take (the released behaviour), but they pass with the
+round-robin moved by a hand-over's grants, as the first version of the mend
+showed. Only the formal check of the bound (record Releases 1.1.2 and 1.5.2,
+The mend) sees that part.
