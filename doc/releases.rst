@@ -79,8 +79,6 @@ of ``+test=single_cluster``, and fails on both released arbiters.
 ``make bank-wait-proof`` checks the bound formally (run record Releases
 1.1.2 and 1.5.2).
 
-CLEAN_RUN_112
-
 Make targets
 ------------
 
