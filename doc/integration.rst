@@ -533,7 +533,8 @@ the hub taken from ``build/tse_hub_bank_wait`` or
 parasitics and views are new, its LEF and pin table byte-identical, the
 top's GDS new with the new hub inside and its views written again over the
 new hub's, and everything else the released layouts'. Time the top with
-the new views.
+the new views: release 1.5.2's top reads +9.0 ps of hold at FF over them
+(release 1.5.1 +2.4 ps).
 
 Outlines
 ========

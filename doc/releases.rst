@@ -15,6 +15,8 @@ figures given here.
 =======  ===========  ===========================================================  ========
 Release  Commit       Contents                                                     ``clk``
 =======  ===========  ===========================================================  ========
+1.5.2    4254a57      release 1.5.1 with the mended upload arbiter                 1.000 ns
+1.1.2    4254a57      release 1.1.1 with the mended upload arbiter                 1.176 ns
 1.5.1    e12855d      release 1.5 with the mended hub                              1.000 ns
 1.1.1    e12855d      release 1.1 with the mended hub                              1.176 ns
 1.5      43cac29      row-slot derivative of release 1.4                           1.000 ns
@@ -78,6 +80,57 @@ two clusters posting while a third waits for a bank, four times at the end
 of ``+test=single_cluster``, and fails on both released arbiters.
 ``make bank-wait-proof`` checks the bound formally (run record Releases
 1.1.2 and 1.5.2).
+
+Clean run
+---------
+
+Commit 4254a57 was signed off by one run on a clean checkout, with an empty
+``build/`` and the locked limits beside the checkout from its start::
+
+    make signoff-row-bank-wait SIGNOFF_FLAGS=--release
+    make signoff-bank-wait SIGNOFF_FLAGS=--release
+    make handoff-1.5.2
+    make handoff-1.1.2
+    make bank-wait-proof
+    make check-releases
+
+It ended with SIGNOFF PASS under the release bars for ``tse_cluster_row``,
+``tse_hub_row_bank_wait``, ``tse_top_row_bank_wait``, ``tse_cluster``,
+``tse_hub_bank_wait`` and ``tse_top_bank_wait``, each with its lock, goals
+and record checks passing. Flat timing passed on both lines in both modes at
+SS and FF, and every own check passed. Both hand-off sets were written and
+read back, with manifests naming 4254a57 and no source changed. The formal
+check proved the bound of 15 on the mended arbiter and found a
+counterexample on the released one. Releases 1.0 to 1.4 were rebuilt to the
+SHA-256 of their released layouts and passed their own checks again (run
+record Releases 1.1.2 and 1.5.2).
+
+Figures
+-------
+
+Figures are those of the clean run and of its record runs, which gave the
+same. Flat figures are in the top's columns.
+
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                            Limit or goal       1.1.1 hub   1.1.2 hub   1.1.2 top   1.5.1 hub   1.5.2 hub   1.5.2 top
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup slack at SS, 5% OCV         >= 0                +52.2 ps    +120.2 ps   +60.4 ps    +63.0 ps    +79.2 ps    +27.4 ps
+Setup slack, flat, SS             >= 0                                        +61.0 ps                            +26.5 ps
+Hold slack at FF                  >= 0                +5.8 ps     +4.5 ps     +8.0 ps     +6.6 ps     +7.7 ps     +9.0 ps
+Hold slack, flat, FF              >= 0                                        +6.2 ps                             +4.3 ps
+Port register skew                5% of the period    45.6 ps     46.3 ps     21.0 ps     38.3 ps     40.6 ps     26.4 ps
+Skew, flat, SS                    100, 87.7 ps                                75.4 ps                             73.7 ps
+Utilization, routed               52% +- 1            51.31%      51.03%                  52.96%      52.80%
+Hold cells, share of cell area    under 8%            3.81%       3.35%       5.71%       4.79%       4.36%       6.69%
+Power at the workload (estimate)  19.53 mW (1.5 hub)  22.3 mW     22.2 mW     110.2 mW    18.35 mW    18.28 mW    76.65 mW
+Logic power                       5.136 mW (1.5 hub)                                      4.619 mW    4.551 mW    2.310 mW
+================================  ==================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The tops keep the released layouts. Over the new hubs' views, release
+1.5.2's top reads +9.0 ps of hold at FF (release 1.5.1 +2.4 ps), and both
+flat setups rose, to +61.0 ps at 850 MHz (1.1.1 +31.4 ps) and +26.5 ps in
+the row slot (1.5.1 +22.1 ps). The clusters' figures are those of their
+releases.
 
 Make targets
 ------------

@@ -154,3 +154,11 @@ release_1.5.1/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
 release_1.5.1/tse_hub_row_flit_mask,signoff,0.0630,0.000,0.0066,0,0,3598.8
 release_1.5.1/tse_top_row_flit_mask,signoff,0.0274,0.000,0.0024,0,0,1370.0
 release_1.5.1/flat,flat_timing,0.0221,0.000,0.0043,,,
+release_1.1.2/tse_cluster,signoff,0.0689,0.000,0.0011,0,0,2433.6
+release_1.1.2/tse_hub_bank_wait,signoff,0.1202,0.000,0.0045,0,0,3446.5
+release_1.1.2/tse_top_bank_wait,signoff,0.0604,0.000,0.0080,0,0,1342.9
+release_1.1.2/flat,flat_timing,0.0610,0.000,0.0062,,,
+release_1.5.2/tse_cluster_row,signoff,0.0120,0.000,0.0066,0,0,2466.5
+release_1.5.2/tse_hub_row_bank_wait,signoff,0.0792,0.000,0.0077,0,0,3586.3
+release_1.5.2/tse_top_row_bank_wait,signoff,0.0274,0.000,0.0090,0,0,1370.0
+release_1.5.2/flat,flat_timing,0.0265,0.000,0.0043,,,

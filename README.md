@@ -16,11 +16,11 @@ slot, carry a hub with a mended multicast and upload arbiter and time
 It was planned at about 115,000 cells. Synthesis gives about 73,000, and no
 logic was added to reach the plan.
 
-![Release 1.5.1's top, routed (release 1.5's top layout): the four clusters in a row along the north edge, the station strip, the hub with the west section and the thermal keep-out below it](runs/tse_top_row_route.png)
+![Release 1.5.2's top, routed (release 1.5's top layout): the four clusters in a row along the north edge, the station strip, the hub with the west section and the thermal keep-out below it](runs/tse_top_row_route.png)
 
 ## Targets and results
 
-| Target | Requirement | 850 MHz (release 1.1.1) | 1.0 GHz low-power (release 1.4) | Row-slot derivative (release 1.5.1) |
+| Target | Requirement | 850 MHz (release 1.1.2) | 1.0 GHz low-power (release 1.4) | Row-slot derivative (release 1.5.2) |
 |---|---|---|---|---|
 | `clk` period, func | 1.176 ns, or 1.000 ns in the 1.0 GHz grade | 1.176 ns | 1.000 ns | 1.000 ns |
 | Clock uncertainty, setup / hold | 35 / 10 ps | 35 / 10 ps | 35 / 10 ps | 35 / 10 ps |
@@ -29,34 +29,35 @@ logic was added to reach the plan.
 | Hub-cluster link budget outside | 60% of the period | 705.6 ps | 600 ps | 600 ps |
 | APB budget, each way | 4.5 ns | 4.5 ns | 4.5 ns | 4.5 ns |
 | `scan_en` budget outside, partitions / top, timed in shift mode | 60% / 20% of the period | 6 / 2 ns | not timed | 6 / 2 ns |
-| Setup slack at SS, 5% OCV, cluster / hub / top | >= 0 | +68.9 / +52.2 / +60.4 ps | +20.9 / +75.5 / +31.3 ps | +12.0 / +63.0 / +27.4 ps |
-| Setup slack, flat, SS | >= 0 | +31.4 ps | +17.3 ps | +22.1 ps |
-| Hold slack at FF, cluster / hub / top | >= 0 | +1.1 / +5.8 / +8.0 ps | +7.3 / +5.1 / +6.0 ps | +6.6 / +6.6 / +2.4 ps |
-| Hold slack, flat, FF | >= 0 | +5.8 ps | +6.8 ps | +4.3 ps |
-| Port register skew, cluster / hub / top | 5% of the period | 28.3 / 45.6 / 21.0 ps | 24.6 / 37.6 / 18.8 ps | 30.2 / 38.3 / 26.4 ps |
-| Utilization, routed, cluster / hub | 54% / 52%, within one point | 54.11% / 51.31% | 54.65% / 52.55% | 54.45% / 52.96% |
+| Setup slack at SS, 5% OCV, cluster / hub / top | >= 0 | +68.9 / +120.2 / +60.4 ps | +20.9 / +75.5 / +31.3 ps | +12.0 / +79.2 / +27.4 ps |
+| Setup slack, flat, SS | >= 0 | +61.0 ps | +17.3 ps | +26.5 ps |
+| Hold slack at FF, cluster / hub / top | >= 0 | +1.1 / +4.5 / +8.0 ps | +7.3 / +5.1 / +6.0 ps | +6.6 / +7.7 / +9.0 ps |
+| Hold slack, flat, FF | >= 0 | +6.2 ps | +6.8 ps | +4.3 ps |
+| Port register skew, cluster / hub / top | 5% of the period | 28.3 / 46.3 / 21.0 ps | 24.6 / 37.6 / 18.8 ps | 30.2 / 40.6 / 26.4 ps |
+| Utilization, routed, cluster / hub | 54% / 52%, within one point | 54.11% / 51.03% | 54.65% / 52.55% | 54.45% / 52.80% |
 | Plain channels, between clusters / beside the hub | <= 12 um | 7.25 / 11.50 um | 7.25 / 11.50 um | 8.04 / 11.54 um |
 | H-tree tap spread, flat, SS | 20 ps | 6.7 ps | 7.5 ps | 15.8 ps |
-| Insertion, flat, SS | 590 ps | 387.9 ps | 399.0 ps | 417.9 ps |
-| Skew between any two registers, flat, SS | 100 ps, held to 87.7 ps in release 1.4 | 81.8 ps | 74.3 ps | 64.0 ps |
-| Clock slew, flat, TT | 60 ps | 40.8 ps | 47.4 ps | 49.1 ps |
-| Hold buffers, share of cell area, cluster / hub / top | < 8% | 2.54 / 3.81 / 5.71% | 2.63 / 4.74 / 3.71% | 2.71 / 4.79 / 6.69% |
-| SLVT cells, cluster / hub / top | <= 32% | 0.06 / 1.85 / 0.01% | 0.00 / 1.50 / 0.00% | 0.00 / 1.47 / 0.00% |
+| Insertion, flat, SS | 590 ps | 381.5 ps | 399.0 ps | 415.9 ps |
+| Skew between any two registers, flat, SS | 100 ps, held to 87.7 ps in release 1.4 | 75.4 ps | 74.3 ps | 73.7 ps |
+| Clock slew, flat, TT | 60 ps | 42.2 ps | 47.4 ps | 48.4 ps |
+| Hold buffers, share of cell area, cluster / hub / top | < 8% | 2.54 / 3.35 / 5.71% | 2.63 / 4.74 / 3.71% | 2.71 / 4.36 / 6.69% |
+| SLVT cells, cluster / hub / top | <= 32% | 0.06 / 1.88 / 0.01% | 0.00 / 1.50 / 0.00% | 0.00 / 1.38 / 0.00% |
 | Static IR drop per level, cluster / hub / top (estimate) | 1.5% | 0.51 / 0.40 / 0.83% | 0.24 / 0.31 / 0.68% | 0.32 / 0.31 / 0.68% |
 | Ack to completion, every final netlist | <= 11 cycles | 9 | 9 | 9 |
 | Batch rate, sustained, every final netlist | <= 17 cycles | 17.00 | 17.00 | 17.00 |
-| Power at the workload, cluster / hub / die (estimate) | 15.78 / 19.53 / 85.54 mW in release 1.4 | 21.3 / 22.3 / 110.2 mW | 14.01 / 18.42 / 76.73 mW | 14.02 / 18.35 / 76.72 mW |
-| Logic power, cluster / hub / top's own cells | 4.116 / 5.136 / 2.893 mW in release 1.4 | no goal | 3.313 / 4.688 / 2.276 mW | 3.324 / 4.619 / 2.310 mW |
+| Power at the workload, cluster / hub / die (estimate) | 15.78 / 19.53 / 85.54 mW in release 1.4 | 21.3 / 22.2 / 110.2 mW | 14.01 / 18.42 / 76.73 mW | 14.02 / 18.28 / 76.65 mW |
+| Logic power, cluster / hub / top's own cells | 4.116 / 5.136 / 2.893 mW in release 1.4 | no goal | 3.313 / 4.688 / 2.276 mW | 3.324 / 4.551 / 2.310 mW |
 | Die outline | 241.920 x 172.800 um, or a slot of 295.920 x 147.960 um in release 1.5 | 241.920 x 172.800 um | 241.920 x 172.800 um | 295.920 x 147.960 um |
 
-Releases 1.0 to 1.5 are signed off, each by one run on a clean checkout, and
-releases 1.1.1 and 1.5.1 by one run together. Releases 1.1.1 and 1.5.1 mend
-two defects of every earlier release (release notes, Known defects). Their
-hubs are laid out again, and their clusters and tops are the layouts of
-releases 1.0, 1.1 and 1.5, with the new hub in the top's GDS. The 850 MHz
-and row-slot columns are the clean run of commit e12855d, but the
-clusters' shares are the own checks of releases 1.0 and 1.5 on the same
-layouts, and the row-slot column's channels release 1.5's. The 1.0 GHz low-power column is release 1.4's clean
+Releases 1.0 to 1.5 are signed off, each by one run on a clean checkout,
+releases 1.1.1 and 1.5.1 by one run together, and releases 1.1.2 and 1.5.2
+by one run together. Releases 1.1.2 and 1.5.2 mend three defects of the
+earlier releases (release notes, Known defects). Their hubs are laid out
+again, and their clusters and tops are the layouts of releases 1.0, 1.1 and
+1.5, with the new hub in the top's GDS. The 850 MHz and row-slot columns
+are the clean run of commit 4254a57, but the clusters' shares are the own
+checks of releases 1.0 and 1.5 on the same layouts, and the row-slot
+column's channels release 1.5's. The 1.0 GHz low-power column is release 1.4's clean
 run (commit 5cde444), with its channel widths from the own check on the
 same layouts. Power, IR drop and timing through an SRAM rest on its
 typical-only view and are estimates. The Duiker-TSE release notes describe
@@ -92,8 +93,8 @@ cluster, and on the flit-mask copies without theirs, which must fail on the
 held entry. The
 derivative's cluster placement stands in for the revision's, and the
 revision's for the spare cluster's, which CI no longer runs, so that CI
-stays near its 20-minute aim. It took 21.5 minutes on a clean clone of
-commit 1a63232 on an idle machine, just over the aim.
+stays near its 20-minute aim. It took 19.7 minutes on a clean clone of
+commit 4254a57, run at low priority beside that commit's release run.
 
 Each release is built and signed off, and its hand-off set written, by the
 targets below. A release run must start with an empty `build/` and with the
@@ -146,13 +147,20 @@ builds kept apart from it.
   cluster's unbounded wait for an upload bank (release notes, Known
   defects). They have no mended release. Releases 1.1, 1.5, 1.1.1 and 1.5.1
   are mended by releases 1.1.2 and 1.5.2.
-- Release 1.5.1's top keeps release 1.5's layout and reads +2.4 ps of hold
-  at FF with the mended hub's views, against +9.0 ps in release 1.5. Its
-  flat hold is +4.3 ps as before. The mended row hub stands at 52.96%
-  against the 53.0% limit, with 1,688 hold buffers from its tree stage
-  against release 1.5's 1,281, and one SRAM input padded by its ECO stage
-  after sign-off read it 5.4 ps later than the router did (run record
-  Releases 1.1.1 and 1.5.1).
+- Release 1.5.2's row hub stands at 52.80% against the 53.0% limit, and
+  release 1.1.2's hub meets hold from `scan_in[1]` into chain 1's first flop
+  only through the delay cell that its ECO stage adds there, after sign-off
+  read that path 6.5 ps below the router (run record Releases 1.1.2 and
+  1.5.2).
+- The bench's bank-wait plays fail if an owner's count starts again on a
+  re-take, but pass if the round-robin moves during a hand-over; only the
+  formal check (`make bank-wait-proof`) sees that part of the mend. The
+  bound of 15 grants is the arbiter's largest with streams and slot frees
+  timed freely, and whether the die's clusters and multicast can reach it
+  was not shown.
+- Releases 1.1.1 and 1.5.1 were signed off at commit e12855d by the
+  flit-mask targets, which stay in the tree but are no longer run by CI or
+  by the current releases' runs, and their layouts are held to no hash.
 - The held-entry test plays the nine-entry stall twice. The 14-entry variant,
   in which the eleventh entry is the one held, is not played, and the
   reference model accepts any mask in force between a batch's close and its
@@ -185,12 +193,12 @@ builds kept apart from it.
   the trees' 60 ps aim in the grade (71.1 ps) and the spare base (87.7 ps),
   between a cluster's early input-port registers and the hub's retire
   registers. Lowering the cluster's lead would move its port hold onto delay
-  cells with half a point of utilization left. At 850 MHz it is 78.6 ps,
-  within its aim of 85 ps.
+  cells with half a point of utilization left. At 850 MHz it is 75.4 ps in
+  release 1.1.2, within its aim of 85 ps.
 - The spare hub and top, and the revision's and the derivative's, leave
-  setup from `scan_en` out of the flow's repair. Sign-off of releases 1.1.1
-  and 1.5.1 times those paths in shift mode at 10 ns, where the partitions
-  pass by about 3 ns. Releases 1.0 to 1.5 timed them in no mode.
+  setup from `scan_en` out of the flow's repair. Sign-off of releases 1.1.1,
+  1.5.1, 1.1.2 and 1.5.2 times those paths in shift mode at 10 ns, where the
+  partitions pass by about 3 ns. Releases 1.0 to 1.5 timed them in no mode.
 - The quiet-reset ECO's `[frozen]` table names its 16 touched nets under
   except, because their new VIA12 cuts count under M1.
 - The grade's hub holds +3.9 ps alone at FF, from `scan_in[1]` into the first
