@@ -129,7 +129,7 @@ builds kept apart from it.
 |---|---|
 | `rtl/`, `sim/` | SystemVerilog RTL, one module per file, with wrappers for the SRAM, clock gates and synchronizers, and simulation models of the register-file macro and the clock-gate cell |
 | `tb/`, `model/` | the top-level testbench with its reference model, and the message and retire-pipeline protocol models |
-| `checks/`, `tests/cases/` | the project's own layout, scan and reset checks with their benches, and the spoiled inputs and mutant edits they and the models are run on |
+| `checks/`, `tests/cases/` | the project's own layout, scan and reset checks with their benches, the formal check of the upload arbiter's wait bound, and the spoiled inputs and mutant edits they and the models are run on |
 | `constraints/`, `flow/` | the SDC of each level by clock and interface for `func` and `shift`, and the layout scripts and settings of each level, grade and revision |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations (`*_1ghz` for 1.0 GHz), and `signoff/pending`, which lists what is open |
 | `eco/` | the RTL and bench patches of the mask-hold and quiet-reset ECOs, the low-power revision and the flit-mask and bank-wait mends, applied by make to a copy |
